@@ -1,0 +1,778 @@
+.. ============================================================================
+.. plan.rst : Bebhionn-IQE specification
+.. ============================================================================
+
+==========================
+Bebhionn-IQE specification
+==========================
+
+1 Design
+========
+
+Bebhionn-IQE estimates the transmit and receive IQ imbalance of both
+polarizations from equalized symbols and returns a receive correction matrix
+to the equalizer. It is one flat block on ASAP7 (level and top module ``iqe``)
+with seven SRAM macros and about 50,000 standard cells. The core clock
+``clk`` has a period of 941 ps. Configuration, status and estimates are
+reached over AXI4-Lite on ``axi_clk``, which has twice that period and comes
+from the same source.
+
+1.1 Units
+---------
+
+Data flows one way through the units below, and the floorplan follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Modules
+     - Function
+   * - Capture
+     - ``iqe_capture``
+     - Judges bursts on the symbol tap and writes accepted ones into four
+       256x64 buffers (``iqe_sram_256x64``).
+   * - Moment array
+     - ``iqe_moment_*``
+     - Reads a block back, ``LANES`` symbols per polarization per cycle, and
+       forms the 24 moments in an 8-stage pipeline.
+   * - Block accumulators
+     - ``iqe_accum``
+     - Sum the 24 moments of a block to 32 bits, one accumulate per cycle.
+   * - Window
+     - ``iqe_window``
+     - Keeps the last 64 block sums in three 64x256 macros
+       (``iqe_sram_64x256``) and the 24 sliding window sums.
+   * - Solver
+     - ``iqe_solver_*``
+     - Runs two Gauss-Newton iterations per polarization on the window sums
+       and forms the correction matrices.
+   * - Correction output
+     - ``iqe_correction``
+     - Stages the matrices and releases them on ``corr_data`` 1,024 cycles
+       after the window close.
+   * - Register file
+     - ``iqe_regs*``
+     - AXI4-Lite slave with configuration, status, counters, records and
+       estimates.
+   * - Resets and clock gates
+     - ``iqe_reset_sync``, ``iqe_clock_gate``
+     - One reset synchronizer per domain and the wrapper of the kit's
+       integrated clock gate.
+
+1.2 Number formats
+------------------
+
+Every rounding in the block is to nearest with ties away from zero, and every
+narrowing saturates to the target range unless the table says the range
+cannot be exceeded. The formats along the data path are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Quantity
+     - Format
+     - Note
+   * - Symbol I and Q
+     - 8-bit signed
+     - Two's complement integers.
+   * - Products a = I², b = Q², c = I·Q
+     - 16-bit signed
+     - Exact.
+   * - Rounded products
+     - 10-bit signed
+     - r(v) = sign(v) · floor((\|v\| + 32) / 64), range -254 to 256.
+   * - Fourth-order moments
+     - 20-bit signed
+     - Exact 10x10 products of rounded values.
+   * - Block sums
+     - 32-bit signed
+     - Second order within ±2^18, fourth order within ±2^26.
+   * - Window sums
+     - 38-bit signed
+     - At most 64 block sums.
+   * - Solver operands
+     - Q3.20
+     - 24-bit signed, range -8 to 8.
+   * - Solver accumulator
+     - 48-bit signed
+     - Products are rounded from Q6.40 to Q9.37 before they are added.
+   * - Correction entries
+     - Q2.14
+     - 16-bit signed. The identity has m00 = m11 = 0x4000.
+
+2 Operation
+===========
+
+2.1 Capture
+-----------
+
+A burst is 256 consecutive beats with ``sym_valid`` high, the first of them
+carrying ``sym_first``. A beat holds four symbol times of both polarizations,
+so one burst fills one buffer per polarization with a 1,024-symbol block. The
+buffers are X ping (index 0), X pong (1), Y ping and Y pong, and X and Y of
+one burst use the same index. Word w of a buffer holds beat w, with slot s at
+bits [16s +: 16] and I in the upper byte.
+
+A first beat is accepted when all of the following hold in its cycle:
+
+* ``capture_en`` is 1.
+* It is the first accepted burst since the core reset, or it comes at least
+  1,024 cycles after the first beat of the last accepted burst. Bursts that
+  were later aborted count as accepted here.
+* A buffer index is free, that is, not holding a block that is still to be
+  read or being read.
+
+Otherwise the whole burst is dropped and counted once, at its first beat.
+``sym_first`` is only seen together with ``sym_valid``. A beat without
+``sym_first`` while no burst is in progress is ignored and not counted.
+
+An accepted burst is aborted by a cycle without ``sym_valid``, or by a beat
+with ``sym_first``, before its 256th beat. The abort is counted and the index
+becomes free again. A ``sym_first`` that aborts a burst is itself the first
+beat of a new burst and is judged in the same cycle. A burst that reaches its
+256th beat is counted as accepted and queued, and its read starts only after
+that beat has been written. Clearing ``capture_en`` drops later bursts but
+lets a burst in progress complete.
+
+2.2 Moment array
+----------------
+
+For each symbol and polarization the lane forms a, b and c, rounds them to 10
+bits and multiplies the rounded values into the fourth-order moments. Cross
+moments pair the X and Y symbols of the same symbol time. The moment index
+below is used by the accumulators, the window, the register map and the
+solver alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 23 10 23 10 24
+
+   * - Index
+     - Moment
+     - Index
+     - Moment
+     - Index
+     - Moment
+   * - 0
+     - aX
+     - 8
+     - aY
+     - 16
+     - aX·aY
+   * - 1
+     - bX
+     - 9
+     - bY
+     - 17
+     - aX·bY
+   * - 2
+     - cX
+     - 10
+     - cY
+     - 18
+     - bX·aY
+   * - 3
+     - aX·aX
+     - 11
+     - aY·aY
+     - 19
+     - bX·bY
+   * - 4
+     - bX·bX
+     - 12
+     - bY·bY
+     - 20
+     - cX·aY
+   * - 5
+     - aX·bX
+     - 13
+     - aY·bY
+     - 21
+     - cX·bY
+   * - 6
+     - aX·cX
+     - 14
+     - aY·cY
+     - 22
+     - aX·cY
+   * - 7
+     - bX·cX
+     - 15
+     - bY·cY
+     - 23
+     - bX·cY
+
+Each lane takes one X and one Y symbol per cycle, so a block takes
+ceil(1,024 / ``LANES``) read cycles. With ``LANES`` = 2 every buffer word is
+read in two consecutive cycles (slots 0 and 1, then 2 and 3), which gives 512
+read cycles, and the X and Y buffers are read with the same address.
+
+The pipeline has exactly 8 stages. A word whose address the buffer samples at
+edge E has its contribution in the accumulator register at edge E + 8. The
+stages are balanced as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Step
+   * - 1
+     - Buffer read, data registered in the macro.
+   * - 2
+     - Ping-pong select and lane gearbox into the lane symbol register.
+   * - 3
+     - 8x8 products to 16 bits.
+   * - 4
+     - Rounding to 10 bits. This register feeds every fourth-order multiplier
+       of its lane and is cloned in layout.
+   * - 5
+     - 10x10 partial products reduced to carry-save form.
+   * - 6
+     - Carry-propagate add to the 20-bit moments.
+   * - 7
+     - Sum over the lanes. Second-order values are delayed to arrive here
+       with the rest.
+   * - 8
+     - 32-bit accumulate, closed in one cycle.
+
+2.3 Block accumulators
+----------------------
+
+The 24 block sums accumulate in one cycle each and are cleared as a block
+starts. The accumulator close is the edge that loads the last contribution
+of a block. With ``LANES`` of 2 or 3 the accumulators are idle between blocks
+and the window takes the sums from them directly. With ``LANES`` = 1 blocks
+run back to back, so the sums are copied into a 768-bit holding register at
+the close.
+
+2.4 Window
+----------
+
+The window holds 2^k blocks, with k from 0 to 6. The history word of a block
+is its 24 sums (768 bits) spread over the three macros. Macro m holds moments
+8m to 8m + 7, moment 8m + j at bits [32j +: 32].
+
+Block n, counted from the last restart, is written at index n mod 64. The
+block that leaves, n - 2^k, is read at index (n - 2^k) mod 64 in the cycle
+before that write, and every window sum then takes W + new - old in one
+cycle. While n < 2^k the old value is taken as zero, so the history contents
+before the window fills are never used. The window close is the edge at
+which the window sums take their new value. The close of block n has
+``window_full`` set when n ≥ 2^k - 1.
+
+The core runs the window with its own copy of k (6 after reset). When the
+configured k differs from it, the window restarts: the sums, the block count
+and the fill return to zero and the running k takes the configured value.
+The restart waits for a cycle in which no window update is in progress
+(from accumulator close to window close) and the solver is idle, because a
+restart in the middle of a run would hand the solver sums of two windows.
+A block that is being accumulated at the restart becomes block 0 of the new
+window. A release that is already counting still fires.
+
+2.5 Solver
+----------
+
+The solver starts at a window close with ``window_full`` = 1 and
+``solver_en`` = 1. Two identical datapaths, one per polarization, run in
+lockstep under one sequencer. Each estimates the transmit gain and phase
+(gt, pt) and the receive gain and phase (gr, pr) of its polarization with two
+Gauss-Newton iterations, starting from the previous estimates (zero after a
+core reset). The receive correction C = R^-1 of each polarization goes to the
+staging register when the run ends. The run must end within 900 cycles of
+the window close.
+
+A pivot whose magnitude is below ``THRESHOLD`` sets the sticky pivot bit of
+its polarization, and that iteration makes no step and returns the
+polarization's estimates to zero. This keeps a failed run from leaving the
+solver at a low-rank point until reset. A saturating accumulate sets the
+sticky overflow bit of its polarization.
+
+The constellations are square QAM (QPSK, 16-QAM and 64-QAM). With a
+symmetric transmit form and the receive imbalance on the Q branch, the four
+derivatives at zero are independent whenever the normalized fourth moment
+``KAPPA`` differs from 3. ``KAPPA`` must be set for the constellation in
+use. A near-circular constellation gives pivots below the threshold, so it
+sets the sticky bit and the estimates return to zero instead of drifting.
+
+The features, the model and its Jacobian, the elimination, the correction
+matrix, the program and its cycle schedule are given in the solver chapter,
+which is part of this specification.
+
+2.6 Correction release
+----------------------
+
+The staging register has the layout of ``corr_data`` and resets to the
+identity. A release counter starts at every window close at which the
+solver starts. At edge E + 1,024, where E is that close, ``corr_data`` takes
+the staging register and ``corr_strobe`` is high for the one cycle after
+that edge. The counter restarts in the cycle in which it fires when that
+cycle is another start.
+
+If ``update_hold`` is 1 at the firing edge, the strobe stays low,
+``corr_data`` keeps its value and the sticky ``update_dropped`` bit is set.
+That update is dropped and never issued later.
+
+Accepted bursts are at least 1,024 cycles apart and every step from burst to
+window close has a fixed length, so window closes are also at least 1,024
+cycles apart. In steady state the release of block n falls on the close of
+block n + 1. The run for block n + 1 writes the staging register only at its
+end, at most 900 cycles later, so a release never sees a half-written matrix.
+
+2.7 Records and timestamps
+--------------------------
+
+A free-running 32-bit cycle counter (``CYCLE``) counts ``clk`` cycles from
+the end of a core reset and wraps. The timestamp of an event is the counter
+value in the cycle that ends with the event's edge. The events of a block
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Timestamp
+     - Cycle recorded
+   * - First beat
+     - The first beat of the accepted burst is on the port.
+   * - First read
+     - Its end edge samples the block's first buffer read address.
+   * - Last read
+     - Its end edge samples the block's last buffer read address.
+   * - Accumulator close
+     - Its end edge loads the block's last contribution.
+   * - Window close
+     - Its end edge loads the new window sums.
+   * - Update
+     - Its end edge loads ``corr_data`` and raises ``corr_strobe``.
+
+The block figures follow from these. The block length is last read minus
+first read plus one (512 at ``LANES`` = 2), the moment latency is
+accumulator close minus last read (8), and the update latency is update
+minus window close (1,024).
+
+Updates of one block and the timestamps of the next overlap in steady state,
+so each record moves through three copies. At every window close at which the
+solver starts, a sequence number (1 for the first) and the block's
+timestamps move from the live record to the pending copy. The run writes its
+estimates and matrices into the pending copy when it ends. At the update the
+pending copy moves to the shadow with the update timestamp. A held update
+does not move it. Reading ``REC_SEQ`` copies the whole shadow into a snapshot
+in one ``clk`` cycle, and the other record registers are read from the
+snapshot, so the words of one read sequence always belong to one block.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+``clk`` runs at 941 ps and ``axi_clk`` at 1,882 ps, divided by two from the
+same source by the chip's clock controller. Every other rising edge of
+``clk`` coincides with a rising edge of ``axi_clk``. The two trees are built
+to the same insertion delay at the registers, within 20 ps. The seven macro
+clock pins are clocked about 40 ps ahead of the register tree. This meets the
+macros' 50 ps hold requirement without hold buffers on their 1,088 inputs,
+at a small cost in read and write slack.
+
+3.2 Crossings
+-------------
+
+Every crossing between the domains is timed and has no synchronizer. A path
+from ``clk`` to ``axi_clk``, or back, has one core period (941 ps) for setup,
+because the nearest capture edge comes one core period after the launch, and
+its hold check is at the shared edge. A signal crosses as a level or a
+toggle, never as a one-cycle pulse, because the core would see an AXI pulse
+twice and the AXI side would miss half of the core's pulses. Every AXI port
+is registered on ``axi_clk``, since the 940 ps port budget leaves no room for
+logic or for a capture at the next ``clk`` edge. The crossings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 12 34
+
+   * - Signal
+     - Direction
+     - Kind
+     - Use
+   * - ``capture_en``, ``solver_en``, ``update_hold``, window k
+     - to core
+     - level
+     - Configuration.
+   * - ``THRESHOLD``, ``SCALE2``, ``SCALE4``, ``KAPPA``
+     - to core
+     - level
+     - Solver constants.
+   * - Sticky clear with its bit mask
+     - to core
+     - toggle
+     - Write-one-to-clear of ``ERRORS``. The mask is held with the toggle.
+   * - Snapshot request
+     - to core
+     - toggle
+     - Read of ``REC_SEQ``.
+   * - Core reset status
+     - to AXI
+     - level
+     - Core ``rst_sync_n``, for ``CORE_STATE`` and the SLVERR rule.
+   * - Status, sticky bits, counters, cycle counter, records, estimates,
+       matrices, window sums
+     - to AXI
+     - level
+     - Read data of the core registers.
+
+3.3 Resets
+----------
+
+Each domain has an active-low reset (``rst_n`` for ``clk``, ``axi_rst_n`` for
+``axi_clk``) that is asserted asynchronously. ``iqe_reset_sync`` clears two
+flops at once when its reset falls and releases them through the two stages.
+Its output ``rst_async_n`` gates the ports only: the AXI ``awready``,
+``wready``, ``bvalid``, ``arready`` and ``rvalid`` outputs, and
+``corr_strobe``. It then passes through two more plain flops without reset,
+whose output ``rst_sync_n`` drives every synchronous reset, every clock-gate
+enable and the reset status that crosses to the other domain. The plain
+stages keep an asynchronous assertion from reaching the other, running domain
+without passing a synchronizing flop. All other flops reset synchronously or,
+where they hold data only, have no reset. ``scan_mode`` = 1 bypasses the
+synchronizer so that the tester drives the reset directly.
+
+The resets may be asserted at any time, in any order, alone or together. A
+reset of one domain alone has the effects below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - Core alone
+     - Every ``clk`` state returns to its reset value: capture idle,
+       accumulators, window sums, block count and fill zero, running k 6,
+       estimates zero, staging and ``corr_data`` the identity, release
+       counter idle, counters, sticky bits, cycle counter and records zero.
+       ``corr_strobe`` falls as ``rst_n`` falls, and ``corr_data`` is the
+       identity from the third ``clk`` edge after it falls until the first
+       update. AXI accesses to core registers end with SLVERR and have no
+       effect while the AXI side sees the core in reset. The AXI side keeps
+       its configuration.
+   * - AXI alone
+     - The configuration returns to its reset values (k to 6). The AXI ready
+       and valid outputs fall at once and a transfer in progress is abandoned.
+       The core keeps running, and it restarts the window at its next safe
+       point if its running k differs from 6.
+
+The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 8 ``axi_clk``
+cycles for ``axi_rst_n``. What each reset must clear, counted in edges of its
+own clock after it falls, is shown below. The synchronizer stretches any
+assertion to at least two edges at its output, so the length covers the
+other steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 19 19
+
+   * - Step
+     - Core edges
+     - AXI edges
+   * - Synchronizer stages cleared, ports gated
+     - 0
+     - 0
+   * - Two plain stages pass the reset to ``rst_sync_n``
+     - 2
+     - 2
+   * - Clock-gate latch opens in the low phase, every flop with a reset
+       takes it, gated or not
+     - 3
+     - 3
+   * - Deepest pipeline cleared (moment array and solver datapaths hold data
+       only, and their valid bits reset with the rest)
+     - 3
+     - none
+   * - Other domain sees the reset (core status at the next ``axi_clk`` edge,
+       AXI configuration at the next ``clk`` edge)
+     - 4
+     - 4
+   * - Crossing handshakes settled (sticky clear and snapshot toggles reset
+       with their mask, an access to a core register answered with SLVERR)
+     - 4
+     - 4
+   * - Minimum length
+     - 8
+     - 8
+
+After a reset port rises, ``rst_sync_n`` rises at the fourth edge of its
+clock (one more if the rise falls inside the first stage's setup and hold window). The first cycle
+after the reset ends is the one that ends with the next edge.
+
+3.4 Modes and clock gates
+-------------------------
+
+The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0.
+In ``shift`` the tester drives both clock pins at 5.0 ns, holds ``scan_en``
+and ``scan_mode`` at 1 and shifts 16 chains from ``scan_in[15:0]`` to
+``scan_out[15:0]``. A chain holds flops of one domain only. Every flop is on a
+chain except the four async-clear synchronizer stages. The chains are
+stitched by location in layout, after cloning, so the RTL leaves
+``scan_in`` unconnected and ties ``scan_out`` to 0.
+
+Clock gates sit on each lane, the accumulators, the window sums, each solver
+datapath and the AXI configuration registers. ``iqe_clock_gate`` instantiates
+the kit's ``ICGx1_ASAP7_75t_L``. Its enable is the functional enable ORed with
+the inverted ``rst_sync_n``, so flops behind a closed gate still see the edge
+that resets them, and its SE pin is ``scan_en``.
+
+4 Size and outline
+==================
+
+4.1 Cell budget and lanes
+-------------------------
+
+The unit budget below is checked against the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Cells, ``LANES`` = 2
+     - Cells, ``LANES`` = 1
+   * - Capture
+     - 1,000
+     - 1,000
+   * - Moment array (10,500 per lane)
+     - 21,000
+     - 10,500
+   * - Accumulators and lane sums
+     - 6,000
+     - 6,000
+   * - Window
+     - 6,000
+     - 6,000
+   * - Solver
+     - 15,000
+     - 15,000
+   * - Register file
+     - 2,500
+     - 2,500
+   * - Correction output, resets, clock gates
+     - 1,000
+     - 1,000
+   * - Total
+     - 52,500
+     - 42,000
+
+``LANES`` is planned at 2. A block then takes 512 cycles, half of the
+1,024-cycle cadence, and the count is near the 50,000-cell target. With 1 the
+blocks run back to back and need the holding register of section 2.3. With 3
+a block takes 342 cycles, but a lane group can span two buffer words, so the
+arithmetic would have to fit in 7 stages. The choice is made from trial
+synthesis and recorded in its run record.
+
+4.2 Outline
+-----------
+
+Utilization is counted at the floorplan as the synthesized, scan-inserted
+cells plus taps plus macros over the core area, and it is 54% there. The core
+is a rectangle whose west edge is 1.6 times its north edge, so with area A
+the north edge is sqrt(A / 1.6). The planning estimate at the 50,000-cell
+target is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term
+     - Area
+   * - Cells, 50,000 at 0.13 µm²
+     - 6,500.0 µm²
+   * - Taps (about 760 rows of 6 to 7 taps at 0.029 µm²)
+     - 150 µm²
+   * - ``fakeram_256x64``, 4 x 702.2 µm²
+     - 2,808.8 µm²
+   * - ``fakeram7_64x256``, 3 x 1,556.1 µm²
+     - 4,668.3 µm²
+   * - Placed total
+     - 14,127.1 µm²
+   * - Core at 54%
+     - 26,161 µm²
+   * - North edge, sqrt(26,161 / 1.6)
+     - 127.9 µm
+   * - West edge, 1.6 x 127.9
+     - 204.6 µm
+
+The unit budget of 52,500 cells would give 129.3 by 206.9 µm. Repair
+buffers and the clock tree add several points of utilization after the
+floorplan, and the routed figure is reported beside the floorplan figure.
+The outline is fixed from the synthesized area at RTL freeze by the same
+arithmetic.
+
+Both macro columns fit the planning outline. The four buffers stack to
+168.0 µm of the 204.6 µm west edge and are 16.7 µm wide. The three history
+macros stack to 140.4 µm and are 33.3 µm wide, which leaves a standard-cell
+span of about 78 µm between the columns.
+
+4.3 Pins
+--------
+
+The pin counts per edge are set against the planning outline below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 14 40
+
+   * - Edge
+     - Pins
+     - Edge length
+     - Layer
+     - Pitch
+   * - West
+     - 259
+     - 204.6 µm
+     - M6
+     - 0.79 µm per pin, about 12 M6 tracks
+   * - South
+     - 144
+     - 127.9 µm
+     - M5
+     - 0.89 µm per pin, about 18 M5 tracks
+
+The west edge carries the symbol tap and the correction bus in the
+equalizer's order, which the interface document records as the interface
+agreement. Clocks, resets, AXI4-Lite and scan are on the south edge.
+
+5 Floorplan
+===========
+
+Tap and correction enter and leave on the west, the work moves east, and the
+results return west along the south. The regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Region
+     - Contents
+   * - West column, flush with the core edge
+     - The four capture buffers, stacked and abutted, mirrored so that their
+       pins face east.
+   * - Band east of the buffers
+     - Tap and correction port registers, buffer write and read data, buffer
+       select.
+   * - Centre
+     - Moment array lanes.
+   * - East of centre
+     - Accumulators and window sums.
+   * - East column, flush with the core edge, north
+     - The three history macros, pins facing west.
+   * - South band
+     - Solver datapaths and sequencer, with the register file next to the
+       south pins.
+
+The west pins are on M6 and pass over the buffers, which block M1 to M4. The
+south pins are on M5. Rows narrower than 14 µm beside a macro get a
+placement blockage, because they would hold no tap.
+
+6 Power grid
+============
+
+Signals use M1 to M7. The rails run on M1 and M2 along the rows, and the
+grid's straps run on M8 and M9. Via stacks join the straps to the rails and
+to the macros' M4 supply pins. The block is fed at points on its M9 straps,
+at a 50 µm pitch for each rail, as a bump array above it would feed it
+(about 3 by 4 points per rail on the planning outline). The static drop
+limit is 3% of the supply on each rail, counting 1.2 mW for each
+``fakeram_256x64`` and 2.0 mW for each ``fakeram7_64x256`` (10.8 mW for the
+seven macros) with the standard cells at the power of the sustained workload.
+
+7 Timing budgets
+================
+
+The specification's targets are listed below. Setup is signed off at SS,
+0.63 V, 100 °C with 5% OCV, and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Target
+     - Value
+   * - ``clk`` period
+     - 941 ps (1.06 GHz)
+   * - ``axi_clk`` period
+     - 1,882 ps (531 MHz), synchronous to ``clk``
+   * - Shift period, both clocks
+     - 5.0 ns (200 MHz)
+   * - Uncertainty
+     - 30 ps setup, 10 ps hold
+   * - Input delay, ``sym_*``
+     - 400 ps
+   * - Output delay, ``corr_*``
+     - 330 ps
+   * - Input and output delay, ``s_axi_*``
+     - 940 ps, 5 fF load
+   * - Input and output delay, ``scan_*`` in ``shift``
+     - 2.0 ns
+   * - Other ports
+     - Driven by ``BUFx2_ASAP7_75t_L``, 3 fF load
+   * - Reset port to synchronizer
+     - 0.941 ns
+   * - Utilization at the floorplan
+     - 54%
+   * - Outline
+     - Rectangle, west edge 1.6 times the north edge
+   * - Routing
+     - Signals on M1 to M7, grid on M8 and M9
+   * - Static IR drop
+     - 3% per rail
+   * - SLVT share
+     - At most 32% of cells, LVT unrestricted
+   * - Fanout in the moment array and solver
+     - At most 32 sinks per register in the routed database
+   * - Moment latency
+     - At most 8 cycles from buffer read to accumulator
+   * - Update latency
+     - 1,024 cycles from window close to ``corr_strobe``
+   * - Block cadence
+     - One block per polarization every 1,024 cycles
+
+The internal budgets at the ports follow from these. They are counted from
+the mean clock arrival at the registers, before OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Arithmetic
+     - Inside the block
+   * - ``sym_*`` to first register
+     - 941 - 400 - 30
+     - 511 ps
+   * - Register to ``corr_*``
+     - 941 - 330 - 30
+     - 581 ps
+   * - ``s_axi_*`` to register, register to ``s_axi_*``
+     - 1,882 - 940 - 30
+     - 912 ps
+   * - Crossing between the domains
+     - 941 - 30
+     - 911 ps
+
+8 Implementation flow
+=====================
+
+Synthesis maps to LVT and moves critical paths to SLVT within the 32% share.
+The layout runs as the project's own stages in order: floorplan, scan flop
+swap, power grid, global placement, register cloning, chain stitching by
+location, detailed placement, clock tree, routing and ECO. Each stage saves
+its database. The cloning stage reads the placed database and splits the
+sinks of every register whose fanout limits timing or exceeds 32, by
+location. A sink is a cell input reached from the register through buffers
+and inverters only. The stage writes a table of each cloned register with
+its sinks and its slack before and after. The stage-4 registers of the
+moment array and the solver's operand registers are expected there.
