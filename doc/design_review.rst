@@ -1,0 +1,209 @@
+.. ============================================================================
+.. design_review.rst : Bebhionn-IQE design review findings
+.. ============================================================================
+
+==========================
+Bebhionn-IQE design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed twice by working concrete cases through it. The first
+review gave findings R1 to R14 and the review of the revised plan gave cases
+S1 to S6. Every finding came with a failing case, and the specification was
+changed where a fix is given. The bench runs named below are runs of the
+top-level testbench (workload, window, resets, bursts, axi, solver). The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At k = 3, block 8 must remove block 0 from index 0, but the leaving
+       block was read from index 8, which holds stale or unwritten data.
+       Every k below 6 drifts.
+     - high
+     - The leaving block n - 2^k is read from index (n - 2^k) mod 64 in the
+       cycle before block n is written at n mod 64.
+     - Bench run window, at k = 0, 3 and 6 over more than 2^k + 64 blocks
+       from a random history state.
+   * - R2
+     - k is written to 3 and then to 4, so a toggle crossing ends at 0. An
+       AXI reset alone then returns k to 6 without a restart, and the window
+       subtracts blocks that were never added.
+     - high
+     - The core keeps the running k and restarts whenever the configured k,
+       crossed as a level, differs from it.
+     - Bench run resets, with an AXI reset alone in mid-stream after a k
+       change.
+   * - R3
+     - A flop behind a closed clock gate never sees its synchronous reset.
+       After a core reset alone the window sums keep the old total and the
+       first update is twice the true value.
+     - high
+     - Every gate enable is ORed with its domain's inverted synchronized
+       reset, and the minimum reset length counts the gate's latch.
+     - Bench run resets, with a core reset alone on a full window and from
+       a random start state.
+   * - R4
+     - A Q3.20 product is Q6.40 and fills 48 bits, so two products near 64
+       wrap the accumulator to a negative pivot.
+     - high
+     - Products are rounded to Q9.37 before a saturating 48-bit accumulate
+       with a sticky overflow bit. Normal-system entries are means over 8
+       rows, and the pivot threshold is at least 1/8.
+     - Bench run solver at the format extremes with the overflow bit
+       observed, and the model self-test.
+   * - R5
+     - ``arready`` is high as ``axi_rst_n`` falls and, reset synchronously,
+       stays high to the next edge, so the bridge completes a read that is
+       then lost. ``corr_strobe`` can pulse in the first core cycle of a
+       reset.
+     - high
+     - The AXI ready and valid outputs and ``corr_strobe`` are gated by the
+       asynchronously asserted synchronizer output, and those arcs are
+       constrained as asynchronous paths.
+     - Bench run resets, with each reset in every phase of an AXI transfer
+       and of an update, and an access in the first cycle after each reset.
+   * - R6
+     - One-cycle core events counted on ``axi_clk`` are lost when they fall
+       between its edges, which is half of them.
+     - medium
+     - Counters, sticky bits, the cycle counter and the timestamps stay on
+       ``clk``, and every crossing is a level or a toggle.
+     - Bench run bursts, with drops and aborts offered on both phases of
+       ``axi_clk``.
+   * - R7
+     - With bursts every 1,024 cycles, update n falls on the close of block
+       n + 1, so single timestamps mix two blocks and the measured update
+       latency reads 0.
+     - medium
+     - Each block's record moves to a pending copy at its window close and
+       to a shadow at its update, with a sequence number.
+     - Bench run workload, which prints the latency and cadence figures
+       from the records.
+   * - R8
+     - The macro inputs need about 37 ps more hold at FF (50 ps hold, 10%
+       derate on a typical-only view). Buffering 1,088 inputs costs about
+       4,000 cells crowded on the macro faces.
+     - medium
+     - The macro clock pins are clocked about 40 ps ahead of the register
+       tree.
+     - Layout run record, with hold at FF after the clock tree and the
+       count of hold buffers on macro inputs.
+   * - R9
+     - Cloning after chain stitching leaves 200 or more cloned flops on no
+       chain.
+     - medium
+     - Chains are stitched by location after cloning.
+     - Layout run record, with the scan shift simulation through every chain
+       on the routed netlist, and the chain check in CI.
+   * - R10
+     - Taps and layout growth were left out of the 54% sum, and 50,000 x
+       0.13 µm² was miscounted.
+     - medium
+     - Utilization is defined at the floorplan on the scan netlist with taps
+       and macros, the routed figure is reported beside it, and the outline
+       is fixed at RTL freeze.
+     - Layout run record, with the utilization script on the placed and
+       routed databases.
+   * - R11
+     - The locked ceiling of 100,000 cells would pass a netlist far above the
+       50,000-cell size.
+     - medium
+     - None. The ceiling guards against a runaway netlist and is twice the
+       estimate, because synthesis settings alone move the count by half.
+       The size is held by the choice of ``LANES`` and reported against
+       50,000.
+     - Trial synthesis record, with the count per unit and the ``LANES``
+       decision.
+   * - R12
+     - A 32-word solver register file cannot hold the Jacobian (32 words)
+       together with the features, parameters and normal system.
+     - medium
+     - 64 words per datapath.
+     - Schedule in the solver chapter, and the bench run solver, which
+       checks that every run ends within 900 cycles.
+   * - R13
+     - An AXI input captured at the next ``clk`` edge has
+       941 - 940 - 30 = -29 ps, and a combinational AXI input-to-output
+       path has -28 ps.
+     - medium
+     - Every AXI port is registered on ``axi_clk``.
+     - Port budget timing in ``func`` at SS in the sign-off run.
+   * - R14
+     - With ``LANES`` = 1 blocks run back to back, and the accumulators
+       reload in the cycle after they close.
+     - medium
+     - A 768-bit holding register, for ``LANES`` = 1 only.
+     - Not applicable at ``LANES`` = 2. A ``LANES`` = 1 bench build if 1 is
+       chosen.
+   * - S1
+     - The plan did not say whether the tap is taken before or after the
+       receive correction. With a corrected tap the estimate oscillates at
+       k = 0 and settles at half the imbalance at k = 6.
+     - high
+     - The tap is taken ahead of the correction, as the interface agreement
+       states.
+     - Model self-test, closed loop with the correction applied downstream.
+   * - S2
+     - After a pivot failure the solver can stay at a low-rank point until
+       the next reset.
+     - high
+     - A failed iteration makes no step and returns that polarization's
+       estimates to zero.
+     - Bench run solver, with loss and return of signal.
+   * - S3
+     - No full-rank Jacobian exists for a circular constellation, so the
+       estimates could never leave zero.
+     - high
+     - The constellations are square QAM (QPSK, 16-QAM, 64-QAM). The
+       transmit form is symmetric and the receive form acts on the Q branch,
+       so the four derivatives at zero are independent when ``KAPPA``
+       differs from 3. A near-circular constellation fails the pivot check
+       and sets the sticky bit.
+     - Model self-test, which shows every pivot above the threshold at zero
+       and the sticky bit for a near-circular case.
+   * - S4
+     - A window restart during a solver run changes the sums under it, and
+       the released matrix is wrong.
+     - high
+     - The restart waits until no window update is in progress and the
+       solver is idle.
+     - Bench run window, with k written during a run.
+   * - S5
+     - The asynchronous assertion of one domain's reset reaches flops of the
+       other, running domain without a synchronizing flop, through the
+       reset status and the gate enables.
+     - high
+     - Two plain flops after each synchronizer drive the synchronous resets,
+       the gate enables and the reset status. The direct output only gates
+       ports.
+     - Bench run resets, from a random start state and in every cycle of a
+       transfer between the clocks.
+   * - S6
+     - AXI reads of one record can return words of two blocks when an update
+       falls between them.
+     - medium
+     - Reading ``REC_SEQ`` copies the whole shadow into a snapshot in one
+       cycle, and the other record words are read from the snapshot.
+     - Bench run axi, with a ``REC_SEQ`` read against an update.
+
+2 Lesser points
+===============
+
+Several smaller points were folded into the specification without a failing
+case of their own. A new ``sym_first`` in mid-burst aborts the burst, k
+above 6 gets SLVERR, a held update is dropped and never issued late, and the
+release counter restarts in the cycle in which it fires. ``LANES`` = 3 would
+need the moment arithmetic in 7 stages. The solver schedule is counted from
+the reference model before the RTL. The 3% drop limit is the block's own
+share of the chip's budget, and the grid is fed at points at a 50 µm pitch
+per rail, as a bump array would feed it, rather than along whole straps.
