@@ -1,0 +1,111 @@
+# ============================================================================
+# iqe_func.sdc : functional mode constraints, times in ps, loads in fF
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# Both clocks come from one source, so axi_clk rises with every other clk
+# edge and the crossings between them are timed as synchronous paths.
+create_clock -name clk     -period 941  -waveform {0 470.5} [get_ports clk]
+create_clock -name axi_clk -period 1882 -waveform {0 941}   [get_ports axi_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds the scan enable and the test mode low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+set_load 3 [all_outputs]
+set_load 5 [get_ports s_axi_* -filter "direction == output"]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros come with a typical view only, so they take twice the
+# derate of the cells.
+set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late  -cell_delay 1.10 $macro_cells
+
+# ----------------------------------------------------------------------------
+# Symbol tap and correction bus, against clk
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+set core_edge [at_mean_arrival clk]
+set tap_inputs   [get_ports {sym_valid sym_first sym_data[*]}]
+set corr_outputs [get_ports {corr_strobe corr_data[*]}]
+
+set_input_delay  {*}$core_edge -max 400 $tap_inputs
+set_input_delay  {*}$core_edge -min 0   $tap_inputs
+set_output_delay {*}$core_edge -max 330 $corr_outputs
+set_output_delay {*}$core_edge -min 0   $corr_outputs
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite, against axi_clk
+# ----------------------------------------------------------------------------
+
+set axi_edge [at_mean_arrival axi_clk]
+set axi_inputs  [get_ports s_axi_* -filter "direction == input"]
+set axi_outputs [get_ports s_axi_* -filter "direction == output"]
+
+set_input_delay  {*}$axi_edge -max 940 $axi_inputs
+set_input_delay  {*}$axi_edge -min 0   $axi_inputs
+set_output_delay {*}$axi_edge -max 940 $axi_outputs
+set_output_delay {*}$axi_edge -min 0   $axi_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# Each reset clears its synchronizer at once and, through that clear, drops
+# the gated AXI ready and valid outputs and corr_strobe. These arcs have no
+# launching clock, so each is bounded to one core period: into the
+# registers, and up to the driver of each gated output.
+set reset_ports [get_ports {rst_n axi_rst_n}]
+set_max_delay 941 -ignore_clock_latency -from $reset_ports -to [all_registers]
+
+# The bound on a gated output ends at its driver, because a port-to-port
+# bound would also have to absorb the output's own budget (940 ps on AXI).
+set gated_drivers {}
+foreach port {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid corr_strobe} {
+    set port_net [get_nets -of_objects [get_ports $port]]
+    lappend gated_drivers {*}[get_pins -of_objects $port_net -filter "direction == output"]
+}
+set_max_delay 941 -ignore_clock_latency -from $reset_ports -to $gated_drivers
+
+# Reset assertion has no hold requirement, and its release is resampled by
+# the synchronizer stages.
+set_false_path -hold -from $reset_ports
+
+# ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+
+# The chain outputs are read by the tester in shift mode only and carry no
+# data while scan_en is low.
+set_false_path -to [get_ports scan_out[*]]

@@ -1,0 +1,124 @@
+# ============================================================================
+# iqe_shift.sdc : scan shift mode constraints, times in ps, loads in fF
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# The tester drives both clock pins at 200 MHz with aligned edges.
+create_clock -name clk     -period 5000 -waveform {0 2500} [get_ports clk]
+create_clock -name axi_clk -period 5000 -waveform {0 2500} [get_ports axi_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode holds the scan enable and the test mode high, which opens every
+# clock gate and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+set_load 3 [all_outputs]
+set_load 5 [get_ports s_axi_* -filter "direction == output"]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros come with a typical view only, so they take twice the
+# derate of the cells.
+set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late  -cell_delay 1.10 $macro_cells
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+set core_edge [at_mean_arrival clk]
+set axi_edge  [at_mean_arrival axi_clk]
+
+# Chains 0 to 14 hold clk registers and chain 15 holds the axi_clk
+# registers, so each chain port is timed against its own tree.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_inputs  [get_ports [concat {scan_en scan_mode} [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
+set axi_scan_inputs   [get_ports {scan_in[15]}]
+set axi_scan_outputs  [get_ports {scan_out[15]}]
+
+set_input_delay  {*}$core_edge -max 2000 $core_scan_inputs
+set_input_delay  {*}$core_edge -min 0    $core_scan_inputs
+set_output_delay {*}$core_edge -max 2000 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0    $core_scan_outputs
+
+set_input_delay  {*}$axi_edge  -max 2000 $axi_scan_inputs
+set_input_delay  {*}$axi_edge  -min 0    $axi_scan_inputs
+set_output_delay {*}$axi_edge  -max 2000 $axi_scan_outputs
+set_output_delay {*}$axi_edge  -min 0    $axi_scan_outputs
+
+# ----------------------------------------------------------------------------
+# Functional ports
+# ----------------------------------------------------------------------------
+
+# The functional budgets are kept in shift mode, so that no port is left
+# untimed while the chains shift.
+set tap_inputs   [get_ports {sym_valid sym_first sym_data[*]}]
+set corr_outputs [get_ports {corr_strobe corr_data[*]}]
+
+set_input_delay  {*}$core_edge -max 400 $tap_inputs
+set_input_delay  {*}$core_edge -min 0   $tap_inputs
+set_output_delay {*}$core_edge -max 330 $corr_outputs
+set_output_delay {*}$core_edge -min 0   $corr_outputs
+
+set axi_inputs  [get_ports s_axi_* -filter "direction == input"]
+set axi_outputs [get_ports s_axi_* -filter "direction == output"]
+
+set_input_delay  {*}$axi_edge -max 940 $axi_inputs
+set_input_delay  {*}$axi_edge -min 0   $axi_inputs
+set_output_delay {*}$axi_edge -max 940 $axi_outputs
+set_output_delay {*}$axi_edge -min 0   $axi_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# With the synchronizers bypassed, each reset reaches the retiming flops and
+# the gated port outputs directly. These arcs have no launching clock, so
+# each is bounded to one core period: into the registers, and up to the
+# driver of each gated output.
+set reset_ports [get_ports {rst_n axi_rst_n}]
+set_max_delay 941 -ignore_clock_latency -from $reset_ports -to [all_registers]
+
+# The bound on a gated output ends at its driver, because a port-to-port
+# bound would also have to absorb the output's own budget (940 ps on AXI).
+set gated_drivers {}
+foreach port {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid corr_strobe} {
+    set port_net [get_nets -of_objects [get_ports $port]]
+    lappend gated_drivers {*}[get_pins -of_objects $port_net -filter "direction == output"]
+}
+set_max_delay 941 -ignore_clock_latency -from $reset_ports -to $gated_drivers
+
+# Reset assertion has no hold requirement, and its release is resampled by
+# the retiming flops.
+set_false_path -hold -from $reset_ports
