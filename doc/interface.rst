@@ -11,7 +11,7 @@ Bebhionn-IQE interface
 
 The block ``iqe`` has one parameter, ``LANES`` (default 2), and the ports
 below. The AXI4-Lite slave has no protection inputs, which the protocol
-allows. All active-low signals end in ``_n``.
+allows.
 
 .. list-table::
    :header-rows: 1

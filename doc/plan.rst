@@ -15,7 +15,8 @@ to the equalizer. It is one flat block on ASAP7 (level and top module ``iqe``)
 with seven SRAM macros and about 50,000 standard cells. The core clock
 ``clk`` has a period of 941 ps. Configuration, status and estimates are
 reached over AXI4-Lite on ``axi_clk``, which has twice that period and comes
-from the same source.
+from the same source. Every result at the ports and registers matches the
+reference model bit for bit.
 
 1.1 Units
 ---------
@@ -642,8 +643,8 @@ The pin counts per edge are set against the planning outline below.
      - 0.89 µm per pin, about 18 M5 tracks
 
 The west edge carries the symbol tap and the correction bus in the
-equalizer's order, which the interface document records as the interface
-agreement. Clocks, resets, AXI4-Lite and scan are on the south edge.
+equalizer's order, which the interface agreement records (Bebhionn-IQE
+interface, section 2.3). Clocks, resets, AXI4-Lite and scan are on the south edge.
 
 5 Floorplan
 ===========
@@ -740,7 +741,9 @@ The specification's targets are listed below. Setup is signed off at SS,
    * - Block cadence
      - One block per polarization every 1,024 cycles
 
-The internal budgets at the ports follow from these. They are counted from
+Paths through the SRAM macros are timed with the PDK's typical-only macro
+views, so their slack at SS and FF is an estimate. The internal budgets at
+the ports follow from the targets. They are counted from
 the mean clock arrival at the registers, before OCV.
 
 .. list-table::
