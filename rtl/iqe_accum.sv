@@ -1,0 +1,124 @@
+// ============================================================================
+// iqe_accum.sv : lane sums and 32-bit block accumulators
+// ============================================================================
+
+module iqe_accum #(
+  parameter int LANES = 2
+) (
+  input  logic                           clk,
+  input  logic                           rst_sync_n,
+  input  logic                           scan_en,
+
+  input  logic [LANES-1:0][23:0][19:0]   lane_moment,
+  input  logic                           moment_valid,
+  input  logic                           moment_first,
+  input  logic                           moment_last,
+
+  output logic [23:0][31:0]              block_sum,
+  output logic                           ev_acc_close
+);
+
+  // ==========================================================================
+  // Accumulator clock
+  // ==========================================================================
+
+  logic sum_valid;
+  logic sum_first;
+  logic sum_last;
+  logic hold_load;
+  logic accum_enable;
+  logic accum_clk;
+
+  assign accum_enable = moment_valid || sum_valid || hold_load || !rst_sync_n;
+
+  iqe_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (accum_enable),
+    .scan_en   (scan_en),
+    .gated_clk (accum_clk)
+  );
+
+  // ==========================================================================
+  // Stage 7, sum over lanes
+  // ==========================================================================
+
+  localparam int TOTAL_BITS = 20 + $clog2(LANES);
+
+  logic [23:0][TOTAL_BITS-1:0] lane_total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= moment_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_first <= moment_first;
+    sum_last  <= moment_last;
+  end
+
+  always_ff @(posedge accum_clk) begin
+    for (int index = 0; index < 24; index++) begin
+      logic [TOTAL_BITS-1:0] total;
+      total = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        total = total + TOTAL_BITS'($signed(lane_moment[lane][index]));
+      end
+      lane_total[index] <= total;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 8, block accumulate
+  // ==========================================================================
+
+  // The first word of a block loads instead of adding, so no clear cycle
+  // is needed between blocks.
+  logic [23:0][31:0] accumulator;
+
+  always_ff @(posedge accum_clk) begin
+    if (!rst_sync_n) begin
+      accumulator <= '0;
+    end else if (sum_valid) begin
+      for (int index = 0; index < 24; index++) begin
+        accumulator[index] <= (sum_first ? 32'd0 : accumulator[index]) + 32'($signed(lane_total[index]));
+      end
+    end
+  end
+
+  assign ev_acc_close = sum_valid && sum_last;
+
+  // ==========================================================================
+  // Block sums
+  // ==========================================================================
+
+  // With one lane the next block can load the accumulators in the cycle
+  // after the close, so the window takes the sums from a copy.
+  if (LANES == 1) begin : g_hold
+    logic [23:0][31:0] held_sum;
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        hold_load <= 1'b0;
+      end else begin
+        hold_load <= ev_acc_close;
+      end
+    end
+
+    always_ff @(posedge accum_clk) begin
+      if (!rst_sync_n) begin
+        held_sum <= '0;
+      end else if (hold_load) begin
+        held_sum <= accumulator;
+      end
+    end
+
+    assign block_sum = held_sum;
+  end else begin : g_direct
+    assign hold_load = 1'b0;
+    assign block_sum = accumulator;
+  end
+
+endmodule
