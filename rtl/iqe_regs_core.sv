@@ -1,0 +1,381 @@
+// ============================================================================
+// iqe_regs_core.sv : core-side counters, status and block records
+// ============================================================================
+
+module iqe_regs_core (
+  input  logic                  clk,
+  input  logic                  rst_sync_n,
+  input  logic                  scan_en,
+  input  logic                  axi_rst_sync_n,
+
+  input  logic [6:0]            read_word,
+  input  logic                  snapshot_toggle,
+  input  logic                  clear_toggle,
+  input  logic [6:0]            clear_mask,
+  output logic [31:0]           read_data,
+  output logic                  read_mapped,
+
+  input  logic                  solver_en,
+
+  input  logic                  ev_first_beat,
+  input  logic                  ev_burst_drop,
+  input  logic                  ev_burst_abort,
+  input  logic                  ev_burst_accept,
+  input  logic                  ev_first_read,
+  input  logic                  ev_last_read,
+  input  logic                  ev_acc_close,
+  input  logic                  ev_window_close,
+  input  logic                  window_full,
+  input  logic [23:0][37:0]     window_sum,
+  input  logic [2:0]            running_k,
+
+  input  logic                  solver_busy,
+  input  logic                  solver_done,
+  input  logic [3:0][23:0]      estimate_x,
+  input  logic [3:0][23:0]      estimate_y,
+  input  logic [127:0]          staged_matrix,
+  input  logic                  pivot_fail_x,
+  input  logic                  pivot_fail_y,
+  input  logic                  overflow_x,
+  input  logic                  overflow_y,
+  input  logic                  release_pending,
+  input  logic                  ev_update,
+  input  logic                  ev_update_drop,
+  input  logic [127:0]          corr_data_reg
+);
+
+  // ==========================================================================
+  // Word addresses (byte address / 4)
+  // ==========================================================================
+
+  localparam logic [6:0] WORD_STATUS           = 7'd8;
+  localparam logic [6:0] WORD_ERRORS           = 7'd9;
+  localparam logic [6:0] WORD_ACCEPTED         = 7'd10;
+  localparam logic [6:0] WORD_DROPPED          = 7'd11;
+  localparam logic [6:0] WORD_ABORTED          = 7'd12;
+  localparam logic [6:0] WORD_CYCLE            = 7'd13;
+  localparam logic [6:0] WORD_REC_SEQ          = 7'd16;
+  localparam logic [6:0] WORD_REC_FIRST_BEAT   = 7'd17;
+  localparam logic [6:0] WORD_REC_FIRST_READ   = 7'd18;
+  localparam logic [6:0] WORD_REC_LAST_READ    = 7'd19;
+  localparam logic [6:0] WORD_REC_ACC_CLOSE    = 7'd20;
+  localparam logic [6:0] WORD_REC_WINDOW_CLOSE = 7'd21;
+  localparam logic [6:0] WORD_REC_UPDATE       = 7'd22;
+  localparam logic [6:0] WORD_REC_EST          = 7'd24;
+  localparam logic [6:0] WORD_REC_MATRIX       = 7'd32;
+  localparam logic [6:0] WORD_EST              = 7'd36;
+  localparam logic [6:0] WORD_MATRIX           = 7'd44;
+  localparam logic [6:0] WORD_WSUM             = 7'd64;
+  localparam int         WSUM_WORDS            = 48;
+
+  typedef struct packed {
+    logic [31:0] first_beat;
+    logic [31:0] first_read;
+    logic [31:0] last_read;
+    logic [31:0] acc_close;
+    logic [31:0] window_close;
+  } stamps_t;
+
+  typedef struct packed {
+    logic [7:0][23:0] estimate;
+    logic [127:0]     matrix;
+  } results_t;
+
+  typedef struct packed {
+    stamps_t     stamps;
+    results_t    results;
+    logic [31:0] update;
+  } record_t;
+
+  // ==========================================================================
+  // Cycle counter and burst counters
+  // ==========================================================================
+
+  logic [31:0] cycle_count;
+  logic [31:0] accepted_count;
+  logic [31:0] dropped_count;
+  logic [31:0] aborted_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      cycle_count    <= '0;
+      accepted_count <= '0;
+      dropped_count  <= '0;
+      aborted_count  <= '0;
+    end else begin
+      cycle_count <= cycle_count + 32'd1;
+      if (ev_burst_accept) begin
+        accepted_count <= accepted_count + 32'd1;
+      end
+      if (ev_burst_drop) begin
+        dropped_count <= dropped_count + 32'd1;
+      end
+      if (ev_burst_abort) begin
+        aborted_count <= aborted_count + 32'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Requests from the AXI side
+  // ==========================================================================
+
+  // The seen copies follow the toggles through every reset, so a reset of
+  // either domain alone never looks like a request. Requests are ignored
+  // while the AXI side is in reset, where its toggles return to zero.
+  logic snapshot_seen;
+  logic clear_seen;
+  logic snapshot_request;
+  logic clear_request;
+
+  always_ff @(posedge clk) begin
+    snapshot_seen <= snapshot_toggle;
+    clear_seen    <= clear_toggle;
+  end
+
+  assign snapshot_request = (snapshot_toggle ^ snapshot_seen) & axi_rst_sync_n;
+  assign clear_request    = (clear_toggle ^ clear_seen) & axi_rst_sync_n;
+
+  // ==========================================================================
+  // Sticky errors and status
+  // ==========================================================================
+
+  logic [6:0] errors;
+  logic [6:0] error_events;
+  logic       window_full_held;
+  logic [2:0] running_k_previous;
+
+  assign error_events = {ev_update_drop, ev_burst_abort, ev_burst_drop,
+                         overflow_y, overflow_x, pivot_fail_y, pivot_fail_x};
+
+  // An event in the clearing cycle wins over the clear
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      errors <= '0;
+    end else begin
+      errors <= (errors & ~(clear_request ? clear_mask : 7'd0)) | error_events;
+    end
+  end
+
+  // A change of the running k means the window restarted empty
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      window_full_held   <= 1'b0;
+      running_k_previous <= 3'd6;
+    end else begin
+      running_k_previous <= running_k;
+      if (ev_window_close) begin
+        window_full_held <= window_full;
+      end else if (running_k != running_k_previous) begin
+        window_full_held <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Live record
+  // ==========================================================================
+
+  // Each block's stamps advance through three stages, so the next burst's
+  // first beat or first read never overwrites a block that has not closed.
+  logic [31:0] beat_stamp;
+  logic [31:0] reading_first_beat;
+  logic [31:0] reading_first_read;
+  stamps_t     closing;
+  logic [31:0] sequence_count;
+  logic        solver_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      beat_stamp         <= '0;
+      reading_first_beat <= '0;
+      reading_first_read <= '0;
+      closing            <= '0;
+    end else begin
+      if (ev_first_beat) begin
+        beat_stamp <= cycle_count;
+      end
+      if (ev_first_read) begin
+        reading_first_beat <= beat_stamp;
+        reading_first_read <= cycle_count;
+      end
+      if (ev_last_read) begin
+        closing.first_beat <= reading_first_beat;
+        closing.first_read <= reading_first_read;
+        closing.last_read  <= cycle_count;
+      end
+      if (ev_acc_close) begin
+        closing.acc_close <= cycle_count;
+      end
+    end
+  end
+
+  assign solver_start = ev_window_close & window_full & solver_en;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sequence_count <= '0;
+    end else if (solver_start) begin
+      sequence_count <= sequence_count + 32'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Pending, shadow and snapshot copies
+  // ==========================================================================
+
+  logic        pending_stamps_clk;
+  logic        pending_results_clk;
+  logic        shadow_clk;
+  logic        snapshot_clk;
+  logic [31:0] pending_sequence;
+  stamps_t     pending_stamps;
+  results_t    pending_results;
+  results_t    run_results;
+  logic [31:0] shadow_sequence;
+  record_t     shadow;
+  record_t     snapshot;
+
+  iqe_clock_gate u_pending_stamps_gate (
+    .clk       (clk),
+    .enable    (solver_start | ~rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (pending_stamps_clk)
+  );
+
+  iqe_clock_gate u_pending_results_gate (
+    .clk       (clk),
+    .enable    (solver_done | ~rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (pending_results_clk)
+  );
+
+  iqe_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (ev_update | ~rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  iqe_clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (snapshot_request | ~rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  // Window close at a solver start
+  always_ff @(posedge pending_stamps_clk) begin
+    if (!rst_sync_n) begin
+      pending_sequence <= '0;
+      pending_stamps   <= '0;
+    end else begin
+      pending_sequence            <= sequence_count + 32'd1;
+      pending_stamps              <= closing;
+      pending_stamps.window_close <= cycle_count;
+    end
+  end
+
+  // Solver results
+  assign run_results.estimate = {estimate_y, estimate_x};
+  assign run_results.matrix   = staged_matrix;
+
+  always_ff @(posedge pending_results_clk) begin
+    if (!rst_sync_n) begin
+      pending_results <= '0;
+    end else begin
+      pending_results <= run_results;
+    end
+  end
+
+  // Release
+  always_ff @(posedge shadow_clk) begin
+    if (!rst_sync_n) begin
+      shadow_sequence <= '0;
+      shadow          <= '0;
+    end else begin
+      shadow_sequence <= pending_sequence;
+      shadow.stamps   <= pending_stamps;
+      shadow.results  <= pending_results;
+      shadow.update   <= cycle_count;
+    end
+  end
+
+  // REC_SEQ read
+  always_ff @(posedge snapshot_clk) begin
+    if (!rst_sync_n) begin
+      snapshot <= '0;
+    end else begin
+      snapshot <= shadow;
+    end
+  end
+
+  // ==========================================================================
+  // Read multiplexer
+  // ==========================================================================
+
+  logic [7:0][23:0] live_estimate;
+  logic [2:0]       estimate_index;
+  logic [4:0]       wsum_index;
+  logic [37:0]      wsum_value;
+  logic [31:0]      read_value;
+  logic             read_hit;
+
+  assign live_estimate  = {estimate_y, estimate_x};
+  assign estimate_index = 3'(read_word - WORD_EST);
+  assign wsum_index     = read_word[5:1];
+  assign wsum_value     = window_sum[wsum_index];
+
+  // REC_SEQ returns the shadow's number. The snapshot is copied on the same
+  // edge, so that number is the one its other words belong to.
+  always_comb begin
+    read_value = '0;
+    read_hit   = 1'b1;
+    if (read_word == WORD_STATUS) begin
+      read_value = {25'd0, running_k, 1'b0, release_pending, solver_busy, window_full_held};
+    end else if (read_word == WORD_ERRORS) begin
+      read_value = {25'd0, errors};
+    end else if (read_word == WORD_ACCEPTED) begin
+      read_value = accepted_count;
+    end else if (read_word == WORD_DROPPED) begin
+      read_value = dropped_count;
+    end else if (read_word == WORD_ABORTED) begin
+      read_value = aborted_count;
+    end else if (read_word == WORD_CYCLE) begin
+      read_value = cycle_count;
+    end else if (read_word == WORD_REC_SEQ) begin
+      read_value = shadow_sequence;
+    end else if (read_word == WORD_REC_FIRST_BEAT) begin
+      read_value = snapshot.stamps.first_beat;
+    end else if (read_word == WORD_REC_FIRST_READ) begin
+      read_value = snapshot.stamps.first_read;
+    end else if (read_word == WORD_REC_LAST_READ) begin
+      read_value = snapshot.stamps.last_read;
+    end else if (read_word == WORD_REC_ACC_CLOSE) begin
+      read_value = snapshot.stamps.acc_close;
+    end else if (read_word == WORD_REC_WINDOW_CLOSE) begin
+      read_value = snapshot.stamps.window_close;
+    end else if (read_word == WORD_REC_UPDATE) begin
+      read_value = snapshot.update;
+    end else if (read_word >= WORD_REC_EST && read_word < WORD_REC_MATRIX) begin
+      read_value = 32'(signed'(snapshot.results.estimate[read_word[2:0]]));
+    end else if (read_word >= WORD_REC_MATRIX && read_word < WORD_EST) begin
+      read_value = snapshot.results.matrix[32 * read_word[1:0] +: 32];
+    end else if (read_word >= WORD_EST && read_word < WORD_MATRIX) begin
+      read_value = 32'(signed'(live_estimate[estimate_index]));
+    end else if (read_word >= WORD_MATRIX && read_word < WORD_MATRIX + 7'd4) begin
+      read_value = corr_data_reg[32 * read_word[1:0] +: 32];
+    end else if (read_word >= WORD_WSUM && read_word < WORD_WSUM + 7'(WSUM_WORDS)) begin
+      read_value = read_word[0] ? 32'(signed'(wsum_value[37:32])) : wsum_value[31:0];
+    end else begin
+      read_hit = 1'b0;
+    end
+  end
+
+  // Read data register, sampled by the AXI side one clk cycle later
+  always_ff @(posedge clk) begin
+    read_data   <= read_value;
+    read_mapped <= read_hit;
+  end
+
+endmodule
