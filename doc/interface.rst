@@ -348,8 +348,8 @@ Group 3 holds slot 3 and entry 3.
 3 Register map
 ==============
 
-The slave decodes a 12-bit byte address into 32-bit words. Address bits [1:0]
-are ignored. Registers from 0x000 to 0x01C are kept on ``axi_clk`` and are
+The slave decodes a 12-bit byte address into 32-bit words. An address whose
+bits [1:0] are not 00 is unmapped. Registers from 0x000 to 0x01C are kept on ``axi_clk`` and are
 always reachable. Registers from 0x020 up are kept on ``clk`` and read over
 the timed crossing. Q3.20 values are read sign-extended to 32 bits. The map is
 listed below, and every address not listed is unmapped.
@@ -615,8 +615,7 @@ may arrive in either order or together, and each accepted write gets one
 response after both. Each accepted read gets one response. Responses on each
 channel come in the order of the requests. The read latency, from the address
 handshake to ``s_axi_rvalid``, is fixed (value to be confirmed). A read of
-``REC_SEQ`` waits for the snapshot copy and has its own fixed latency (value
-to be confirmed).
+``REC_SEQ`` returns after the snapshot copy has been made.
 
 Every request ends with one of the responses below. A request that gets
 SLVERR has no effect, and a read that gets SLVERR returns 0.
@@ -651,7 +650,8 @@ SLVERR has no effect, and a read that gets SLVERR returns 0.
 
 A write to an AXI-side register takes effect at one ``axi_clk`` edge, and the
 core uses the new value from the first ``clk`` edge after it. A clear of
-``ERRORS`` takes effect in the core before the write response is given. A read
+``ERRORS`` takes effect in the core before the write response handshake can
+complete. A read
 whose address handshake comes after the response handshake of a write
 returns a value that includes that write.
 
