@@ -123,8 +123,9 @@ A first beat is accepted when all of the following hold in its cycle:
 * It is the first accepted burst since the core reset, or it comes at least
   1,024 cycles after the first beat of the last accepted burst. Bursts that
   were later aborted count as accepted here.
-* A buffer index is free, that is, not holding a block that is still to be
-  read or being read.
+* The next buffer index is free, that is, not holding a block that is
+  still to be read or being read. The indices alternate, and an aborted
+  burst's index is used again.
 
 Otherwise the whole burst is dropped and counted once, at its first beat.
 ``sym_first`` is only seen together with ``sym_valid``. A beat without
@@ -523,7 +524,7 @@ stitched by location in layout, after cloning, so the RTL leaves
 
 Clock gates sit on each lane, the accumulators, the window sums, each solver
 datapath and the AXI configuration registers. ``iqe_clock_gate`` instantiates
-the kit's ``ICGx1_ASAP7_75t_L``. Its enable is the functional enable ORed with
+the kit's ``ICGx4_ASAP7_75t_L``. Its enable is the functional enable ORed with
 the inverted ``rst_sync_n``, so flops behind a closed gate still see the edge
 that resets them, and its SE pin is ``scan_en``.
 
