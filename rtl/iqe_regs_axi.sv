@@ -97,10 +97,11 @@ module iqe_regs_axi (
   // Write channel
   // ==========================================================================
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WRITE_IDLE,
     WRITE_ACCEPT,
     WRITE_DECODE,
+    WRITE_COMMIT,
     WRITE_RESPONSE
   } write_state_t;
 
@@ -164,6 +165,9 @@ module iqe_regs_axi (
         end
         WRITE_DECODE: begin
           bresp_q     <= write_legal ? RESPONSE_OKAY : RESPONSE_SLVERR;
+          write_state <= WRITE_COMMIT;
+        end
+        WRITE_COMMIT: begin
           write_state <= WRITE_RESPONSE;
         end
         WRITE_RESPONSE: begin
@@ -171,17 +175,19 @@ module iqe_regs_axi (
             write_state <= WRITE_IDLE;
           end
         end
+        default: write_state <= WRITE_IDLE;
       endcase
     end
   end
 
-  // BREADY reaches this register through one gate. The valid must fall on the
-  // edge that completes the handshake, and a registered ready would accept a
-  // second response.
+  // The response waits one cycle so that an ERRORS clear reaches the core
+  // first. BREADY reaches this register through one gate: the valid must
+  // fall on the edge that completes the handshake, and a registered ready
+  // would accept a second response.
   always_ff @(posedge axi_clk) begin
     if (!rst_sync_n) begin
       bvalid_q <= 1'b0;
-    end else if (write_state == WRITE_DECODE) begin
+    end else if (write_state == WRITE_COMMIT) begin
       bvalid_q <= 1'b1;
     end else if (s_axi_bready) begin
       bvalid_q <= 1'b0;
