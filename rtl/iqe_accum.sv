@@ -39,12 +39,8 @@ module iqe_accum #(
   );
 
   // ==========================================================================
-  // Stage 7, sum over lanes
+  // Stages 7 and 8, lane sum and block accumulate
   // ==========================================================================
-
-  localparam int TOTAL_BITS = 20 + $clog2(LANES);
-
-  logic [23:0][TOTAL_BITS-1:0] lane_total;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -59,31 +55,30 @@ module iqe_accum #(
     sum_last  <= moment_last;
   end
 
-  always_ff @(posedge accum_clk) begin
-    for (int index = 0; index < 24; index++) begin
-      logic [TOTAL_BITS-1:0] total;
-      total = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        total = total + TOTAL_BITS'($signed(lane_moment[lane][index]));
-      end
-      lane_total[index] <= total;
-    end
-  end
-
-  // ==========================================================================
-  // Stage 8, block accumulate
-  // ==========================================================================
-
   // The first word of a block loads instead of adding, so no clear cycle
   // is needed between blocks.
   logic [23:0][31:0] accumulator;
 
-  always_ff @(posedge accum_clk) begin
-    if (!rst_sync_n) begin
-      accumulator <= '0;
-    end else if (sum_valid) begin
-      for (int index = 0; index < 24; index++) begin
-        accumulator[index] <= (sum_first ? 32'd0 : accumulator[index]) + 32'($signed(lane_total[index]));
+  for (genvar index = 0; index < 24; index++) begin : g_moment
+    localparam int WIDTH      = (index < 16 && index % 8 < 3) ? 10 : 20;
+    localparam int TOTAL_BITS = WIDTH + $clog2(LANES);
+
+    logic [TOTAL_BITS-1:0] lane_total;
+
+    always_ff @(posedge accum_clk) begin
+      logic [TOTAL_BITS-1:0] total;
+      total = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        total = total + TOTAL_BITS'($signed(lane_moment[lane][index][WIDTH-1:0]));
+      end
+      lane_total <= total;
+    end
+
+    always_ff @(posedge accum_clk) begin
+      if (!rst_sync_n) begin
+        accumulator[index] <= '0;
+      end else if (sum_valid) begin
+        accumulator[index] <= (sum_first ? 32'd0 : accumulator[index]) + 32'($signed(lane_total));
       end
     end
   end

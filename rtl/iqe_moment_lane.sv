@@ -80,13 +80,21 @@ module iqe_moment_lane (
   // Stage 3, second-order products
   // ==========================================================================
 
-  logic [5:0][15:0] product;
+  // A square is at most 2^14, so bits 14 to 5 carry all that its rounding
+  // needs.
+  logic [1:0][9:0]  square_i;
+  logic [1:0][9:0]  square_q;
+  logic [1:0][15:0] product_iq;
 
   always_ff @(posedge lane_clk) begin
     for (int p = 0; p < 2; p++) begin
-      product[3*p]   <= 16'($signed(in_phase[p]) * $signed(in_phase[p]));
-      product[3*p+1] <= 16'($signed(quadrature[p]) * $signed(quadrature[p]));
-      product[3*p+2] <= 16'($signed(in_phase[p]) * $signed(quadrature[p]));
+      logic [15:0] full_i;
+      logic [15:0] full_q;
+      full_i      = 16'($signed(in_phase[p]) * $signed(in_phase[p]));
+      full_q      = 16'($signed(quadrature[p]) * $signed(quadrature[p]));
+      square_i[p] <= full_i[14:5];
+      square_q[p] <= full_q[14:5];
+      product_iq[p]    <= 16'($signed(in_phase[p]) * $signed(quadrature[p]));
     end
   end
 
@@ -97,18 +105,19 @@ module iqe_moment_lane (
   // Adding 31 instead of 32 below zero turns the arithmetic shift into
   // rounding half away from zero. This register feeds every fourth-order
   // multiplier of the lane and is kept as one copy.
-  logic [5:0][9:0]  rounded;
-  logic [5:0][15:0] biased;
-
-  always_comb begin
-    for (int q = 0; q < 6; q++) begin
-      biased[q] = product[q] + (product[q][15] ? 16'd31 : 16'd32);
-    end
-  end
+  logic [5:0][9:0] rounded;
 
   always_ff @(posedge lane_clk) begin
-    for (int q = 0; q < 6; q++) begin
-      rounded[q] <= biased[q][15:6];
+    for (int p = 0; p < 2; p++) begin
+      logic [10:0] biased_i;
+      logic [10:0] biased_q;
+      logic [15:0] biased_iq;
+      biased_i       = {1'b0, square_i[p]} + 11'd1;
+      biased_q       = {1'b0, square_q[p]} + 11'd1;
+      biased_iq   = product_iq[p] + (product_iq[p][15] ? 16'd31 : 16'd32);
+      rounded[3*p]   <= biased_i[10:1];
+      rounded[3*p+1] <= biased_q[10:1];
+      rounded[3*p+2] <= biased_iq[15:6];
     end
   end
 
@@ -116,13 +125,13 @@ module iqe_moment_lane (
   // Stage 5, partial products to carry-save
   // ==========================================================================
 
-  logic [17:0][19:0] fourth_sum;
-  logic [17:0][19:0] fourth_carry;
+  logic [17:0][18:0] fourth_sum;
+  logic [17:0][18:6] fourth_carry;
   logic [5:0][9:0]   second_delayed;
 
   for (genvar k = 0; k < 18; k++) begin : g_product
-    logic [19:0] tree_sum;
-    logic [19:0] tree_carry;
+    logic [18:0] tree_sum;
+    logic [18:6] tree_carry;
 
     iqe_moment_multiplier u_multiplier (
       .multiplicand (rounded[first_operand(k)]),
@@ -145,13 +154,26 @@ module iqe_moment_lane (
   // Stage 6, carry-propagate add
   // ==========================================================================
 
+  // The constant adds the Baugh-Wooley correction ones.
+  localparam logic [19:0] CORRECTION = 20'h80400;
+
+  logic [17:0][19:0] fourth_moment;
+  logic [5:0][9:0]   second_moment;
+
   always_ff @(posedge lane_clk) begin
     for (int k = 0; k < 18; k++) begin
-      moment[moment_index(k)] <= fourth_sum[k] + fourth_carry[k];
+      fourth_moment[k] <= {1'b0, fourth_sum[k]} + {1'b0, fourth_carry[k], 6'd0} + CORRECTION;
+    end
+    second_moment <= second_delayed;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 18; k++) begin
+      moment[moment_index(k)] = fourth_moment[k];
     end
     for (int p = 0; p < 2; p++) begin
       for (int q = 0; q < 3; q++) begin
-        moment[8*p+q] <= 20'($signed(second_delayed[3*p+q]));
+        moment[8*p+q] = 20'($signed(second_moment[3*p+q]));
       end
     end
   end

@@ -5,8 +5,8 @@
 module iqe_moment_multiplier (
   input  logic [9:0]  multiplicand,
   input  logic [9:0]  multiplier,
-  output logic [19:0] sum,
-  output logic [19:0] carry
+  output logic [18:0] sum,
+  output logic [18:6] carry
 );
 
   // ==========================================================================
@@ -14,8 +14,9 @@ module iqe_moment_multiplier (
   // ==========================================================================
 
   // Modified Baugh-Wooley rows. The terms that pair one sign bit with a
-  // magnitude bit are inverted, and the two correction ones sit at bits 10
-  // and 19 of the first and last rows.
+  // magnitude bit are inverted. The correction ones at bits 10 and 19 are
+  // left to the carry-propagate stage, so that no register of the carry-save
+  // pair holds a constant.
   logic [9:0][19:0] row;
 
   always_comb begin
@@ -25,8 +26,6 @@ module iqe_moment_multiplier (
         row[j][i+j] = (multiplicand[i] && multiplier[j]) ^ ((i == 9) != (j == 9));
       end
     end
-    row[0][10] = 1'b1;
-    row[9][19] = 1'b1;
   end
 
   // ==========================================================================
@@ -75,6 +74,13 @@ module iqe_moment_multiplier (
   assign {carry_4, sum_4} = compress(sum_3, carry_3, carry_2b);
 
   // level 5, three rows to two
-  assign {carry, sum} = compress(sum_4, carry_4, row[9]);
+  logic [19:0] sum_5;
+  logic [19:0] carry_5;
+
+  assign {carry_5, sum_5} = compress(sum_4, carry_4, row[9]);
+
+  // Bit 19 of both and bits 5 to 0 of the carry are zero for every input.
+  assign sum   = sum_5[18:0];
+  assign carry = carry_5[18:6];
 
 endmodule
