@@ -717,8 +717,7 @@ the solver starts, ``STATUS.solver_busy`` and ``STATUS.release_pending`` rise.
 During the run ``EST`` changes as iterations commit, and at its end ``EST``
 holds the run's final estimates and ``solver_busy`` falls. A failed pivot sets
 its ``pivot_fail`` bit, and that polarization's ``EST`` words return to zero
-when the iteration commits. The run's outputs match the reference model bit
-for bit.
+when the iteration commits.
 
 5.3 Update
 ----------
