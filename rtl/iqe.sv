@@ -1,0 +1,302 @@
+// ============================================================================
+// iqe.sv : IQ-imbalance estimator top level
+// ============================================================================
+
+module iqe #(
+  parameter int LANES = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         axi_clk,
+  input  logic         axi_rst_n,
+
+  input  logic         sym_valid,
+  input  logic         sym_first,
+  input  logic [127:0] sym_data,
+  output logic         corr_strobe,
+  output logic [127:0] corr_data,
+
+  input  logic [11:0]  s_axi_awaddr,
+  input  logic         s_axi_awvalid,
+  output logic         s_axi_awready,
+  input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
+  input  logic         s_axi_wvalid,
+  output logic         s_axi_wready,
+  output logic [1:0]   s_axi_bresp,
+  output logic         s_axi_bvalid,
+  input  logic         s_axi_bready,
+  input  logic [11:0]  s_axi_araddr,
+  input  logic         s_axi_arvalid,
+  output logic         s_axi_arready,
+  output logic [31:0]  s_axi_rdata,
+  output logic [1:0]   s_axi_rresp,
+  output logic         s_axi_rvalid,
+  input  logic         s_axi_rready,
+
+  input  logic         scan_en,
+  input  logic         scan_mode,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic core_rst_async_n;
+  logic core_rst_sync_n;
+  logic axi_rst_async_n;
+  logic axi_rst_sync_n;
+
+  iqe_reset_sync u_core_reset (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_async_n (core_rst_async_n),
+    .rst_sync_n  (core_rst_sync_n)
+  );
+
+  iqe_reset_sync u_axi_reset (
+    .clk         (axi_clk),
+    .rst_n       (axi_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_async_n (axi_rst_async_n),
+    .rst_sync_n  (axi_rst_sync_n)
+  );
+
+  // ==========================================================================
+  // Boundary signals
+  // ==========================================================================
+
+  logic                         capture_en;
+  logic                         solver_en;
+  logic                         update_hold;
+  logic [2:0]                   window_k;
+  logic [23:0]                  threshold;
+  logic [23:0]                  scale2;
+  logic [23:0]                  scale4;
+  logic [23:0]                  kappa;
+
+  logic [63:0]                  read_word_x;
+  logic [63:0]                  read_word_y;
+  logic                         read_valid;
+  logic [1:0]                   read_group;
+  logic                         read_first;
+  logic                         read_last;
+  logic [LANES-1:0][23:0][19:0] lane_moment;
+  logic                         moment_valid;
+  logic                         moment_first;
+  logic                         moment_last;
+  logic [23:0][31:0]            block_sum;
+
+  logic                         ev_first_beat;
+  logic                         ev_burst_drop;
+  logic                         ev_burst_abort;
+  logic                         ev_burst_accept;
+  logic                         ev_first_read;
+  logic                         ev_last_read;
+  logic                         ev_acc_close;
+  logic                         ev_window_close;
+  logic                         window_full;
+  logic                         window_busy;
+  logic [23:0][37:0]            window_sum;
+  logic [2:0]                   running_k;
+
+  logic                         solver_busy;
+  logic                         solver_done;
+  logic [3:0][23:0]             estimate_x;
+  logic [3:0][23:0]             estimate_y;
+  logic [127:0]                 staged_matrix;
+  logic                         pivot_fail_x;
+  logic                         pivot_fail_y;
+  logic                         overflow_x;
+  logic                         overflow_y;
+  logic                         release_pending;
+  logic                         ev_update;
+  logic                         ev_update_drop;
+  logic [127:0]                 corr_data_reg;
+  logic                         corr_strobe_reg;
+
+  // ==========================================================================
+  // Capture, moments, accumulators and window
+  // ==========================================================================
+
+  iqe_capture #(
+    .LANES (LANES)
+  ) u_capture (
+    .clk             (clk),
+    .rst_sync_n      (core_rst_sync_n),
+    .sym_valid       (sym_valid),
+    .sym_first       (sym_first),
+    .sym_data        (sym_data),
+    .capture_en      (capture_en),
+    .read_word_x     (read_word_x),
+    .read_word_y     (read_word_y),
+    .read_valid      (read_valid),
+    .read_group      (read_group),
+    .read_first      (read_first),
+    .read_last       (read_last),
+    .ev_first_beat   (ev_first_beat),
+    .ev_burst_drop   (ev_burst_drop),
+    .ev_burst_abort  (ev_burst_abort),
+    .ev_burst_accept (ev_burst_accept),
+    .ev_first_read   (ev_first_read),
+    .ev_last_read    (ev_last_read)
+  );
+
+  iqe_moment_array #(
+    .LANES (LANES)
+  ) u_moment_array (
+    .clk          (clk),
+    .rst_sync_n   (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .read_word_x  (read_word_x),
+    .read_word_y  (read_word_y),
+    .read_valid   (read_valid),
+    .read_group   (read_group),
+    .read_first   (read_first),
+    .read_last    (read_last),
+    .lane_moment  (lane_moment),
+    .moment_valid (moment_valid),
+    .moment_first (moment_first),
+    .moment_last  (moment_last)
+  );
+
+  iqe_accum #(
+    .LANES (LANES)
+  ) u_accum (
+    .clk          (clk),
+    .rst_sync_n   (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .lane_moment  (lane_moment),
+    .moment_valid (moment_valid),
+    .moment_first (moment_first),
+    .moment_last  (moment_last),
+    .block_sum    (block_sum),
+    .ev_acc_close (ev_acc_close)
+  );
+
+  iqe_window u_window (
+    .clk             (clk),
+    .rst_sync_n      (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .block_sum       (block_sum),
+    .ev_acc_close    (ev_acc_close),
+    .window_k        (window_k),
+    .solver_busy     (solver_busy),
+    .window_sum      (window_sum),
+    .running_k       (running_k),
+    .window_full     (window_full),
+    .window_busy     (window_busy),
+    .ev_window_close (ev_window_close)
+  );
+
+  // ==========================================================================
+  // Solver and correction output
+  // ==========================================================================
+
+  iqe_solver u_solver (
+    .clk             (clk),
+    .rst_sync_n      (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .ev_window_close (ev_window_close),
+    .window_full     (window_full),
+    .window_sum      (window_sum),
+    .running_k       (running_k),
+    .solver_en       (solver_en),
+    .update_hold     (update_hold),
+    .threshold       (threshold),
+    .scale2          (scale2),
+    .scale4          (scale4),
+    .kappa           (kappa),
+    .solver_busy     (solver_busy),
+    .solver_done     (solver_done),
+    .estimate_x      (estimate_x),
+    .estimate_y      (estimate_y),
+    .staged_matrix   (staged_matrix),
+    .pivot_fail_x    (pivot_fail_x),
+    .pivot_fail_y    (pivot_fail_y),
+    .overflow_x      (overflow_x),
+    .overflow_y      (overflow_y),
+    .release_pending (release_pending),
+    .ev_update       (ev_update),
+    .ev_update_drop  (ev_update_drop),
+    .corr_data_reg   (corr_data_reg),
+    .corr_strobe_reg (corr_strobe_reg)
+  );
+
+  // The strobe falls as soon as the core reset asserts
+  assign corr_strobe = corr_strobe_reg & core_rst_async_n;
+  assign corr_data   = corr_data_reg;
+
+  // ==========================================================================
+  // Register file
+  // ==========================================================================
+
+  iqe_regs u_regs (
+    .axi_clk         (axi_clk),
+    .axi_rst_async_n (axi_rst_async_n),
+    .axi_rst_sync_n  (axi_rst_sync_n),
+    .clk             (clk),
+    .core_rst_sync_n (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .capture_en      (capture_en),
+    .solver_en       (solver_en),
+    .update_hold     (update_hold),
+    .window_k        (window_k),
+    .threshold       (threshold),
+    .scale2          (scale2),
+    .scale4          (scale4),
+    .kappa           (kappa),
+    .ev_first_beat   (ev_first_beat),
+    .ev_burst_drop   (ev_burst_drop),
+    .ev_burst_abort  (ev_burst_abort),
+    .ev_burst_accept (ev_burst_accept),
+    .ev_first_read   (ev_first_read),
+    .ev_last_read    (ev_last_read),
+    .ev_acc_close    (ev_acc_close),
+    .ev_window_close (ev_window_close),
+    .window_full     (window_full),
+    .window_sum      (window_sum),
+    .running_k       (running_k),
+    .solver_busy     (solver_busy),
+    .solver_done     (solver_done),
+    .estimate_x      (estimate_x),
+    .estimate_y      (estimate_y),
+    .staged_matrix   (staged_matrix),
+    .pivot_fail_x    (pivot_fail_x),
+    .pivot_fail_y    (pivot_fail_y),
+    .overflow_x      (overflow_x),
+    .overflow_y      (overflow_y),
+    .release_pending (release_pending),
+    .ev_update       (ev_update),
+    .ev_update_drop  (ev_update_drop),
+    .corr_data_reg   (corr_data_reg)
+  );
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+
+  // Chains are stitched into the netlist after placement
+  assign scan_out = '0;
+
+endmodule
