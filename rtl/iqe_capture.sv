@@ -16,7 +16,7 @@ module iqe_capture #(
   output logic [63:0]  read_word_x,
   output logic [63:0]  read_word_y,
   output logic         read_valid,
-  output logic [(LANES == 1 ? 1 : 0):0] read_group,
+  output logic [1:0]   read_group,
   output logic         read_first,
   output logic         read_last,
 
@@ -221,6 +221,7 @@ module iqe_capture #(
   logic [GROUP_BITS-1:0] macro_group;
   logic                  macro_first;
   logic                  macro_last;
+  logic [GROUP_BITS-1:0] slot_group;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -242,9 +243,11 @@ module iqe_capture #(
   always_ff @(posedge clk) begin
     read_word_x <= macro_rdata[{1'b0, macro_index}];
     read_word_y <= macro_rdata[{1'b1, macro_index}];
-    read_group  <= macro_group;
+    slot_group  <= macro_group;
     read_first  <= macro_first;
     read_last   <= macro_last;
   end
+
+  assign read_group = 2'(slot_group);
 
 endmodule

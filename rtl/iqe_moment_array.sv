@@ -12,7 +12,7 @@ module iqe_moment_array #(
   input  logic [63:0]                    read_word_x,
   input  logic [63:0]                    read_word_y,
   input  logic                           read_valid,
-  input  logic [(LANES == 1 ? 1 : 0):0]  read_group,
+  input  logic [1:0]                     read_group,
   input  logic                           read_first,
   input  logic                           read_last,
 
