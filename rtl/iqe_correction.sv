@@ -1,0 +1,85 @@
+// ============================================================================
+// iqe_correction.sv : correction matrix staging and timed release
+// ============================================================================
+
+module iqe_correction (
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             start,
+  input  logic             update_hold,
+  input  logic [1:0]       out_valid,
+  input  logic [1:0][1:0]  out_entry,
+  input  logic [1:0][15:0] out_value,
+  output logic [127:0]     staged_matrix,
+  output logic             release_pending,
+  output logic             ev_update,
+  output logic             ev_update_drop,
+  output logic [127:0]     corr_data_reg,
+  output logic             corr_strobe_reg
+);
+
+  // Entry e of polarization p sits at [32e + 16p +: 16], so the identity has
+  // 1.0 in Q2.14 at entries 0 and 3 of both polarizations.
+  localparam logic [127:0] IDENTITY = {32'h4000_4000, 32'h0000_0000, 32'h0000_0000, 32'h4000_4000};
+
+  localparam logic [9:0] RELEASE_LAST = 10'd1023;
+
+  // --------------------------------------------------------------------------
+  // Staging
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      staged_matrix <= IDENTITY;
+    end else begin
+      for (int polarization = 0; polarization < 2; polarization++) begin
+        if (out_valid[polarization]) begin
+          staged_matrix[32*out_entry[polarization] + 16*polarization +: 16] <= out_value[polarization];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Release counter
+  // --------------------------------------------------------------------------
+
+  // The count starts at the window close edge and fires in the cycle that
+  // ends with the 1,024th edge after it.
+  logic [9:0] release_count;
+  logic       release_fire;
+
+  assign release_fire   = release_pending && release_count == RELEASE_LAST;
+  assign ev_update      = release_fire && !update_hold;
+  assign ev_update_drop = release_fire && update_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      release_pending <= 1'b0;
+      release_count   <= '0;
+    end else if (start) begin
+      release_pending <= 1'b1;
+      release_count   <= '0;
+    end else if (release_pending) begin
+      release_pending <= !release_fire;
+      release_count   <= release_count + 10'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      corr_data_reg   <= IDENTITY;
+      corr_strobe_reg <= 1'b0;
+    end else begin
+      corr_strobe_reg <= ev_update;
+      if (ev_update) begin
+        corr_data_reg <= staged_matrix;
+      end
+    end
+  end
+
+endmodule
