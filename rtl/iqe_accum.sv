@@ -19,28 +19,12 @@ module iqe_accum #(
 );
 
   // ==========================================================================
-  // Accumulator clock
+  // Stage flags
   // ==========================================================================
 
   logic sum_valid;
   logic sum_first;
   logic sum_last;
-  logic hold_load;
-  logic accum_enable;
-  logic accum_clk;
-
-  assign accum_enable = moment_valid || sum_valid || hold_load || !rst_sync_n;
-
-  iqe_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (accum_enable),
-    .scan_en   (scan_en),
-    .gated_clk (accum_clk)
-  );
-
-  // ==========================================================================
-  // Stages 7 and 8, lane sum and block accumulate
-  // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -55,6 +39,35 @@ module iqe_accum #(
     sum_last  <= moment_last;
   end
 
+  assign ev_acc_close = sum_valid && sum_last;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // The gates carry the load enables, so the registers behind them need no
+  // hold multiplexer.
+  logic total_clk;
+  logic accum_clk;
+
+  iqe_clock_gate u_total_gate (
+    .clk       (clk),
+    .enable    (moment_valid || !rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
+
+  iqe_clock_gate u_accum_gate (
+    .clk       (clk),
+    .enable    (sum_valid || !rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (accum_clk)
+  );
+
+  // ==========================================================================
+  // Stages 7 and 8, lane sum and block accumulate
+  // ==========================================================================
+
   // The first word of a block loads instead of adding, so no clear cycle
   // is needed between blocks.
   logic [23:0][31:0] accumulator;
@@ -65,7 +78,7 @@ module iqe_accum #(
 
     logic [TOTAL_BITS-1:0] lane_total;
 
-    always_ff @(posedge accum_clk) begin
+    always_ff @(posedge total_clk) begin
       logic [TOTAL_BITS-1:0] total;
       total = '0;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -77,13 +90,11 @@ module iqe_accum #(
     always_ff @(posedge accum_clk) begin
       if (!rst_sync_n) begin
         accumulator[index] <= '0;
-      end else if (sum_valid) begin
+      end else begin
         accumulator[index] <= (sum_first ? 32'd0 : accumulator[index]) + 32'($signed(lane_total));
       end
     end
   end
-
-  assign ev_acc_close = sum_valid && sum_last;
 
   // ==========================================================================
   // Block sums
@@ -92,6 +103,8 @@ module iqe_accum #(
   // With one lane the next block can load the accumulators in the cycle
   // after the close, so the window takes the sums from a copy.
   if (LANES == 1) begin : g_hold
+    logic              hold_load;
+    logic              hold_clk;
     logic [23:0][31:0] held_sum;
 
     always_ff @(posedge clk) begin
@@ -102,17 +115,23 @@ module iqe_accum #(
       end
     end
 
-    always_ff @(posedge accum_clk) begin
+    iqe_clock_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (hold_load || !rst_sync_n),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
       if (!rst_sync_n) begin
         held_sum <= '0;
-      end else if (hold_load) begin
+      end else begin
         held_sum <= accumulator;
       end
     end
 
     assign block_sum = held_sum;
   end else begin : g_direct
-    assign hold_load = 1'b0;
     assign block_sum = accumulator;
   end
 

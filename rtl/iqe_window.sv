@@ -112,11 +112,12 @@ module iqe_window (
     .gated_clk (sum_clk)
   );
 
-  // Old is zero until the window holds 2^k blocks.
+  // The gate carries the update enable. Old is zero until the window holds
+  // 2^k blocks.
   always_ff @(posedge sum_clk) begin
     if (!rst_sync_n || restart) begin
       window_sum <= '0;
-    end else if (write_phase) begin
+    end else begin
       for (int index = 0; index < 24; index++) begin
         logic [31:0] leaving;
         leaving           = old_read ? history_rdata[32*index +: 32] : 32'd0;
