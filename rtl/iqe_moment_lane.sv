@@ -66,8 +66,8 @@ module iqe_moment_lane (
   // Stage 2, lane symbol
   // ==========================================================================
 
-  logic signed [1:0][7:0] in_phase;
-  logic signed [1:0][7:0] quadrature;
+  logic [1:0][7:0] in_phase;
+  logic [1:0][7:0] quadrature;
 
   always_ff @(posedge lane_clk) begin
     in_phase[0]   <= symbol_x[15:8];
@@ -90,11 +90,11 @@ module iqe_moment_lane (
     for (int p = 0; p < 2; p++) begin
       logic [15:0] full_i;
       logic [15:0] full_q;
-      full_i      = 16'($signed(in_phase[p]) * $signed(in_phase[p]));
-      full_q      = 16'($signed(quadrature[p]) * $signed(quadrature[p]));
-      square_i[p] <= full_i[14:5];
-      square_q[p] <= full_q[14:5];
-      product_iq[p]    <= 16'($signed(in_phase[p]) * $signed(quadrature[p]));
+      full_i        = 16'($signed(in_phase[p]) * $signed(in_phase[p]));
+      full_q        = 16'($signed(quadrature[p]) * $signed(quadrature[p]));
+      square_i[p]   <= full_i[14:5];
+      square_q[p]   <= full_q[14:5];
+      product_iq[p] <= 16'($signed(in_phase[p]) * $signed(quadrature[p]));
     end
   end
 
@@ -102,9 +102,9 @@ module iqe_moment_lane (
   // Stage 4, rounding to 10 bits
   // ==========================================================================
 
-  // Adding 31 instead of 32 below zero turns the arithmetic shift into
-  // rounding half away from zero. This register feeds every fourth-order
-  // multiplier of the lane and is kept as one copy.
+  // The I times Q product adds 31 instead of 32 below zero, which turns the
+  // arithmetic shift into rounding half away from zero. This register feeds
+  // every fourth-order multiplier of the lane and is kept as one copy.
   logic [5:0][9:0] rounded;
 
   always_ff @(posedge lane_clk) begin
@@ -114,7 +114,7 @@ module iqe_moment_lane (
       logic [15:0] biased_iq;
       biased_i       = {1'b0, square_i[p]} + 11'd1;
       biased_q       = {1'b0, square_q[p]} + 11'd1;
-      biased_iq   = product_iq[p] + (product_iq[p][15] ? 16'd31 : 16'd32);
+      biased_iq      = product_iq[p] + (product_iq[p][15] ? 16'd31 : 16'd32);
       rounded[3*p]   <= biased_i[10:1];
       rounded[3*p+1] <= biased_q[10:1];
       rounded[3*p+2] <= biased_iq[15:6];
