@@ -45,7 +45,6 @@ module iqe_capture #(
   logic [7:0]              beat_count;
   logic                    fill_index;
   logic [SPACING_BITS-1:0] since_first;
-  logic [1:0]              buffer_full;
 
   logic burst_start;
   logic burst_abort;
@@ -53,15 +52,16 @@ module iqe_capture #(
   logic burst_complete;
   logic burst_accept;
   logic spacing_met;
-  logic buffer_free;
 
+  // A buffer is always free when the spacing is met. A block is read out
+  // within 1,282 cycles of its first beat, and its buffer is filled again
+  // no earlier than 2,048 cycles after it, so acceptance needs no check.
   assign spacing_met    = since_first[SPACING_BITS-1];
-  assign buffer_free    = !buffer_full[fill_index];
   assign burst_start    = sym_valid && sym_first;
   assign burst_abort    = filling && (!sym_valid || sym_first);
   assign burst_continue = filling && sym_valid && !sym_first;
   assign burst_complete = burst_continue && (beat_count == 8'd255);
-  assign burst_accept   = burst_start && capture_en && spacing_met && buffer_free;
+  assign burst_accept   = burst_start && capture_en && spacing_met;
 
   assign ev_first_beat   = burst_accept;
   assign ev_burst_drop   = burst_start && !burst_accept;
@@ -71,18 +71,22 @@ module iqe_capture #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       filling    <= 1'b0;
-      beat_count <= '0;
       fill_index <= 1'b0;
     end else if (burst_accept) begin
       filling    <= 1'b1;
-      beat_count <= 8'd1;
     end else if (burst_complete) begin
       filling    <= 1'b0;
       fill_index <= !fill_index;
-    end else if (burst_continue) begin
-      beat_count <= beat_count + 8'd1;
     end else if (burst_abort) begin
       filling    <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_accept) begin
+      beat_count <= 8'd1;
+    end else if (burst_continue) begin
+      beat_count <= beat_count + 8'd1;
     end
   end
 
@@ -127,6 +131,7 @@ module iqe_capture #(
 
   // A buffer becomes full with the write of its last word, so that its read
   // can never start before the burst is in the macro.
+  logic [1:0]            buffer_full;
   logic                  reading;
   logic [COUNT_BITS-1:0] read_count;
   logic                  read_index;

@@ -49,12 +49,14 @@ module iqe_window (
     if (!rst_sync_n) begin
       read_phase  <= 1'b0;
       write_phase <= 1'b0;
-      old_read    <= 1'b0;
     end else begin
       read_phase  <= ev_acc_close;
       write_phase <= read_phase;
-      old_read    <= read_phase && old_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    old_read <= read_phase && old_valid;
   end
 
   always_ff @(posedge clk) begin
