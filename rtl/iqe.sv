@@ -104,7 +104,6 @@ module iqe #(
   logic [2:0]                   running_k;
 
   logic                         solver_busy;
-  logic                         solver_done;
   logic [3:0][23:0]             estimate_x;
   logic [3:0][23:0]             estimate_y;
   logic [127:0]                 staged_matrix;
@@ -211,7 +210,7 @@ module iqe #(
     .scale4          (scale4),
     .kappa           (kappa),
     .solver_busy     (solver_busy),
-    .solver_done     (solver_done),
+    .solver_done     (),
     .estimate_x      (estimate_x),
     .estimate_y      (estimate_y),
     .staged_matrix   (staged_matrix),
@@ -278,7 +277,6 @@ module iqe #(
     .window_sum      (window_sum),
     .running_k       (running_k),
     .solver_busy     (solver_busy),
-    .solver_done     (solver_done),
     .estimate_x      (estimate_x),
     .estimate_y      (estimate_y),
     .staged_matrix   (staged_matrix),

@@ -50,7 +50,6 @@ module iqe_regs (
   input  logic [2:0]        running_k,
 
   input  logic              solver_busy,
-  input  logic              solver_done,
   input  logic [3:0][23:0]  estimate_x,
   input  logic [3:0][23:0]  estimate_y,
   input  logic [127:0]      staged_matrix,
@@ -142,7 +141,6 @@ module iqe_regs (
     .window_sum       (window_sum),
     .running_k        (running_k),
     .solver_busy      (solver_busy),
-    .solver_done      (solver_done),
     .estimate_x       (estimate_x),
     .estimate_y       (estimate_y),
     .staged_matrix    (staged_matrix),

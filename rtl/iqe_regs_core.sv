@@ -30,7 +30,6 @@ module iqe_regs_core (
   input  logic [2:0]            running_k,
 
   input  logic                  solver_busy,
-  input  logic                  solver_done,
   input  logic [3:0][23:0]      estimate_x,
   input  logic [3:0][23:0]      estimate_y,
   input  logic [127:0]          staged_matrix,
@@ -225,12 +224,10 @@ module iqe_regs_core (
   // ==========================================================================
 
   logic        pending_stamps_clk;
-  logic        pending_results_clk;
   logic        shadow_clk;
   logic        snapshot_clk;
   logic [31:0] pending_sequence;
   stamps_t     pending_stamps;
-  results_t    pending_results;
   results_t    run_results;
   logic [31:0] shadow_sequence;
   record_t     shadow;
@@ -241,13 +238,6 @@ module iqe_regs_core (
     .enable    (solver_start | ~rst_sync_n),
     .scan_en   (scan_en),
     .gated_clk (pending_stamps_clk)
-  );
-
-  iqe_clock_gate u_pending_results_gate (
-    .clk       (clk),
-    .enable    (solver_done | ~rst_sync_n),
-    .scan_en   (scan_en),
-    .gated_clk (pending_results_clk)
   );
 
   iqe_clock_gate u_shadow_gate (
@@ -276,17 +266,11 @@ module iqe_regs_core (
     end
   end
 
-  // Solver results
+  // The estimates and the staged matrix hold the run's results from its end
+  // until the next run writes, which always comes after the release, so the
+  // shadow takes them straight from the solver.
   assign run_results.estimate = {estimate_y, estimate_x};
   assign run_results.matrix   = staged_matrix;
-
-  always_ff @(posedge pending_results_clk) begin
-    if (!rst_sync_n) begin
-      pending_results <= '0;
-    end else begin
-      pending_results <= run_results;
-    end
-  end
 
   // Release
   always_ff @(posedge shadow_clk) begin
@@ -296,7 +280,7 @@ module iqe_regs_core (
     end else begin
       shadow_sequence <= pending_sequence;
       shadow.stamps   <= pending_stamps;
-      shadow.results  <= pending_results;
+      shadow.results  <= run_results;
       shadow.update   <= cycle_count;
     end
   end
@@ -324,7 +308,16 @@ module iqe_regs_core (
   assign live_estimate  = {estimate_y, estimate_x};
   assign estimate_index = 3'(read_word - WORD_EST);
   assign wsum_index     = read_word[5:1];
-  assign wsum_value     = window_sum[wsum_index];
+
+  // Window sum select, kept inside the 24 sums
+  always_comb begin
+    wsum_value = '0;
+    for (int i = 0; i < 24; i++) begin
+      if (wsum_index == 5'(i)) begin
+        wsum_value = window_sum[i];
+      end
+    end
+  end
 
   // REC_SEQ returns the shadow's number. The snapshot is copied on the same
   // edge, so that number is the one its other words belong to.
