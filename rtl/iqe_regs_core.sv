@@ -90,10 +90,30 @@ module iqe_regs_core (
   // Cycle counter and burst counters
   // ==========================================================================
 
+  // The capture events are decoded straight from the tap ports, so they are
+  // registered here before they reach any counter or stamp.
+  logic        first_beat_q;
+  logic        burst_drop_q;
+  logic        burst_abort_q;
+  logic        burst_accept_q;
   logic [31:0] cycle_count;
   logic [31:0] accepted_count;
   logic [31:0] dropped_count;
   logic [31:0] aborted_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      first_beat_q   <= 1'b0;
+      burst_drop_q   <= 1'b0;
+      burst_abort_q  <= 1'b0;
+      burst_accept_q <= 1'b0;
+    end else begin
+      first_beat_q   <= ev_first_beat;
+      burst_drop_q   <= ev_burst_drop;
+      burst_abort_q  <= ev_burst_abort;
+      burst_accept_q <= ev_burst_accept;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -103,13 +123,13 @@ module iqe_regs_core (
       aborted_count  <= '0;
     end else begin
       cycle_count <= cycle_count + 32'd1;
-      if (ev_burst_accept) begin
+      if (burst_accept_q) begin
         accepted_count <= accepted_count + 32'd1;
       end
-      if (ev_burst_drop) begin
+      if (burst_drop_q) begin
         dropped_count <= dropped_count + 32'd1;
       end
-      if (ev_burst_abort) begin
+      if (burst_abort_q) begin
         aborted_count <= aborted_count + 32'd1;
       end
     end
@@ -144,7 +164,7 @@ module iqe_regs_core (
   logic       window_full_held;
   logic [2:0] running_k_previous;
 
-  assign error_events = {ev_update_drop, ev_burst_abort, ev_burst_drop,
+  assign error_events = {ev_update_drop, burst_abort_q, burst_drop_q,
                          overflow_y, overflow_x, pivot_fail_y, pivot_fail_x};
 
   // An event in the clearing cycle wins over the clear
@@ -191,8 +211,8 @@ module iqe_regs_core (
       reading_first_read <= '0;
       closing            <= '0;
     end else begin
-      if (ev_first_beat) begin
-        beat_stamp <= cycle_count;
+      if (first_beat_q) begin
+        beat_stamp <= cycle_count - 32'd1;
       end
       if (ev_first_read) begin
         reading_first_beat <= beat_stamp;
