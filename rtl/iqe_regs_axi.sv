@@ -175,7 +175,6 @@ module iqe_regs_axi (
             write_state <= WRITE_IDLE;
           end
         end
-        default: write_state <= WRITE_IDLE;
       endcase
     end
   end
@@ -226,19 +225,28 @@ module iqe_regs_axi (
       clear_toggle_q <= 1'b0;
       clear_mask_q   <= '0;
     end else begin
-      unique case (write_word)
-        WORD_CTRL:      control_q   <= wdata_q[2:0];
-        WORD_WINDOW:    window_q    <= wdata_q[2:0];
-        WORD_THRESHOLD: threshold_q <= wdata_q[23:0];
-        WORD_SCALE2:    scale2_q    <= wdata_q[23:0];
-        WORD_SCALE4:    scale4_q    <= wdata_q[23:0];
-        WORD_KAPPA:     kappa_q     <= wdata_q[23:0];
-        WORD_ERRORS: begin
-          clear_toggle_q <= ~clear_toggle_q;
-          clear_mask_q   <= wdata_q[6:0];
-        end
-        default: ;
-      endcase
+      if (write_word == WORD_CTRL) begin
+        control_q <= wdata_q[2:0];
+      end
+      if (write_word == WORD_WINDOW) begin
+        window_q <= wdata_q[2:0];
+      end
+      if (write_word == WORD_THRESHOLD) begin
+        threshold_q <= wdata_q[23:0];
+      end
+      if (write_word == WORD_SCALE2) begin
+        scale2_q <= wdata_q[23:0];
+      end
+      if (write_word == WORD_SCALE4) begin
+        scale4_q <= wdata_q[23:0];
+      end
+      if (write_word == WORD_KAPPA) begin
+        kappa_q <= wdata_q[23:0];
+      end
+      if (write_word == WORD_ERRORS) begin
+        clear_toggle_q <= ~clear_toggle_q;
+        clear_mask_q   <= wdata_q[6:0];
+      end
     end
   end
 
@@ -343,7 +351,6 @@ module iqe_regs_axi (
             read_state <= READ_IDLE;
           end
         end
-        default: read_state <= READ_IDLE;
       endcase
     end
   end
