@@ -7,6 +7,7 @@ module iqe_solver_datapath (
   input  logic             rst_sync_n,
   input  logic             scan_en,
   input  logic             busy,
+  input  logic             run_start,
   input  logic [40:0]      next_instruction,
   input  logic [23:0]      constant_operand,
   input  logic [7:0][37:0] features,
@@ -169,7 +170,7 @@ module iqe_solver_datapath (
       pivot_fail <= 1'b0;
     end else begin
       pivot_fail <= issue_div && issue_chk && pivot_small;
-      if (issue_clrf) begin
+      if (run_start || issue_clrf) begin
         fail_flag <= 1'b0;
       end else if (issue_div && issue_chk && pivot_small) begin
         fail_flag <= 1'b1;

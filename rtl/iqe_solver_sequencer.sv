@@ -11,6 +11,7 @@ module iqe_solver_sequencer (
   output logic [9:0]  fetch_address,
   output logic        fetch_valid,
   output logic        busy,
+  output logic        run_start,
   output logic        done
 );
 
@@ -100,6 +101,7 @@ module iqe_solver_sequencer (
     end
   end
 
-  assign done = end_stage[4];
+  assign done      = end_stage[4];
+  assign run_start = first_fetch;
 
 endmodule
