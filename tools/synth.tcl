@@ -1,0 +1,92 @@
+# ============================================================================
+# synth.tcl : gatesyn script for the iqe netlist at the slow corner
+# ============================================================================
+
+set out_dir [lindex $argv 0]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Libraries, SS 0.63 V 100 C
+# ----------------------------------------------------------------------------
+
+# LVT comes first and sets the units. SLVT logic is offered for the critical
+# paths, while every flop and clock gate stays LVT. The macros come last,
+# since their views are in ns and pF.
+read_liberty [list \
+    $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/fakeram_256x64.lib \
+    $lib_dir/fakeram7_64x256.lib]
+
+read_lef [list \
+    $lef_dir/asap7_tech_1x_201209.lef \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $lef_dir/fakeram_256x64.lef \
+    $lef_dir/fakeram7_64x256.lef]
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+# Every flop must have a scan twin for the swap after the floorplan, so only
+# the DFFHQN family stays (SDFH has the same QN output). The tiny xp and x1p
+# cells are barred as in the platform, to ease pin access.
+set_dont_use [list \
+    DFFHQx4_* \
+    DFFLQ* \
+    DHL* \
+    DLL* \
+    SDF* \
+    *x1p*_ASAP7* \
+    *xp*_ASAP7*]
+
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
+set_port_buffer BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+
+# Registers pair by name with the RTL for the register-level checks, keep
+# their polarity and are never merged, even where equal from reset.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+set sources [concat \
+    [lsort [glob -nocomplain rtl/*_pkg.sv]] \
+    [lsort [lsearch -all -inline -not [glob rtl/*.sv] *_pkg.sv]]]
+
+read_rtl -top iqe {*}$sources
+
+read_sdc -read_dir /opt/signoff constraints/iqe_func.sdc
+
+# ----------------------------------------------------------------------------
+# Build and write
+# ----------------------------------------------------------------------------
+
+synthesize -stages $out_dir/stages
+
+write_netlist $out_dir/iqe_synth.v
+write_register_record $out_dir/iqe_synth.registers.tsv
+
+report_cell_usage                 > $out_dir/cells.rpt
+report_design_area                > $out_dir/area.rpt
+report_estimate                   > $out_dir/estimate.rpt
+report_checks -path_count 20      > $out_dir/paths.rpt
+report_results                    > $out_dir/results.rpt

@@ -1,0 +1,78 @@
+# ============================================================================
+# tools.mk : tool commands behind the synthesis, layout and proof steps
+# ============================================================================
+
+THREADS        ?= 4
+
+SYNTH_DIR      ?= build/synth
+FLOW_DIR       ?= build/flow
+EQUIV_DIR      ?= build/equiv
+
+RTL_SOURCES    := $(wildcard rtl/*.sv)
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+SYNTHESIS      := gatesyn
+ROUTER         := laypnr
+SIMULATOR      := poppy
+EQUIVALENCE    := eqcheck
+
+# A layout stage: the router runs one script of flow/ and exits.
+ROUTER_RUN      = $(ROUTER) -exit -no_splash -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(SYNTH_DIR)/iqe_synth.v: $(RTL_SOURCES) constraints/iqe_func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } \
+	    END { printf "SLVT share %.1f %% of %d cells\n", 100 * slvt / cells, cells }' $(SYNTH_DIR)/cells.rpt
+
+synth: $(SYNTH_DIR)/iqe_synth.v
+
+# ----------------------------------------------------------------------------
+# Equivalence of a layout netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the resolved build folder with its inputs in work/.
+# The chains are compared in functional mode, with scan_en low and the
+# scan outputs taken off both designs.
+EQUIV_NETLIST  ?= $(FLOW_DIR)/3_4_detail.v
+EQUIV_REAL      = $(abspath $(realpath build))/$(notdir $(EQUIV_DIR))
+LIB_NLDM        = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIB_FILES = $(LIB_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                  $(LIB_NLDM)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                  $(LIB_NLDM)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                  $(LIB_NLDM)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+                  $(LIB_NLDM)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+                  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+                  $(LIB_NLDM)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+                  $(LIB_NLDM)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+                  $(LIB_NLDM)/fakeram_256x64.lib \
+                  $(LIB_NLDM)/fakeram7_64x256.lib
+comma          := ,
+EQUIV_LIBS      = $(subst ' ','$(comma) ',$(patsubst %,'%',$(EQUIV_LIB_FILES)))
+RTL_ORDERED     = $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/iqe_synth.v
+	rm -rf $(EQUIV_REAL) && mkdir -p $(EQUIV_REAL)/work
+	$(SYNTHESIS) ref --top iqe --remove-port scan_out \
+	    $(foreach lib,$(EQUIV_LIB_FILES),--lib $(lib)) \
+	    -o $(EQUIV_REAL)/work/ref.v $(RTL_ORDERED) > $(EQUIV_REAL)/ref.log 2>&1 \
+	    || { tail -20 $(EQUIV_REAL)/ref.log; exit 1; }
+	python3 scripts/remove_output_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_REAL)/work/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_REAL)/work/stages
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" tools/equiv.yaml > $(EQUIV_REAL)/job.yaml
+	cd $(EQUIV_REAL) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; tail -5 equiv.log; exit $$status
+
+.PHONY: synth equiv
