@@ -1,0 +1,234 @@
+# ============================================================================
+# 2_1_floorplan.tcl : outline, macros, pins, blockages and taps
+# ============================================================================
+
+source flow/platform.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_slow_corner
+read_verilog build/synth/iqe_synth.v
+link_design iqe
+read_flow_constraints
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc master_area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Utilization is counted on the scan netlist, so each plain flop is taken at
+# the area of the scan flop that replaces it after the floorplan.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set name [$master getName]
+    foreach {plain scan} $scan_flop_map {
+        if {[string match ${plain}_* $name]} {
+            set master [$db findMaster [string map [list $plain $scan] $name]]
+        }
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+foreach lib [$db getLibs] {
+    if {[$lib findSite $site_name] ne "NULL"} {
+        set site [$lib findSite $site_name]
+    }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set tap        [$db findMaster $tap_master]
+set tap_area   [master_area $tap]
+
+# Each row holds two end caps and one tap every two tap distances of its
+# free width, as taps alternate between rows. The tap area depends on the
+# outline, so the sum is iterated. The die width w solves
+# (w - 2m)(a w - 2m) = core area for the aspect a and the margin m.
+set a         $die_aspect
+set m         $core_margin
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+for {set pass 0} {$pass < 6} {incr pass} {
+    set die_width   [expr {(2 * $m * (1 + $a) + sqrt(4 * $m * $m * (1 + $a) ** 2 - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
+    set core_width  [expr {floor(($die_width - 2 * $m) / $site_width) * $site_width}]
+    set core_height [expr {round(($a * $die_width - 2 * $m) / $row_height) * $row_height}]
+    set rows        [expr {round($core_height / $row_height)}]
+    set free_width  [expr {($core_width * $core_height - $macro_area) / $core_height}]
+    set taps        [expr {$rows * (2 + $free_width / (2.0 * $tap_distance))}]
+    set core_area   [expr {($cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
+}
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_lx    $core_margin
+set core_ly    $core_margin
+set core_ux    [expr {$core_margin + $core_width}]
+set core_uy    [expr {$core_margin + $core_height}]
+
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy] \
+    -site      $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um" \
+    $die_width $die_height $core_width $core_height]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, taps about %.0f" \
+    $cell_area $macro_area $taps]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc place_column {names x orientation} {
+    set top $::core_uy
+    foreach name $names {
+        set inst   [$::block findInst $name]
+        set height [microns [[$inst getMaster] getHeight]]
+        place_macro -macro_name $name -location [list $x [expr {$top - $height}]] \
+            -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        set top [expr {$top - $height}]
+    }
+}
+
+# The capture buffers form the west column, flush with the core edge and
+# mirrored so that their pins face the port registers to the east.
+set capture_buffers [macros_of fakeram_256x64]
+place_column $capture_buffers $core_lx MY
+
+# The history macros form the east column at the north end, pins facing west.
+set history_macros [macros_of fakeram7_64x256]
+set history_width  [microns [[[$block findInst [lindex $history_macros 0]] getMaster] getWidth]]
+place_column $history_macros [expr {$core_ux - $history_width}] R0
+
+if {[llength $capture_buffers] != 4 || [llength $history_macros] != 3} {
+    error "expected four capture buffers and three history macros"
+}
+
+# ----------------------------------------------------------------------------
+# Rows, blockages and taps
+# ----------------------------------------------------------------------------
+
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# A row piece beside a macro that is narrower than the tap spacing allows
+# would get no tap, so no cell may be placed there.
+set narrow_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [expr {[$box xMax] - [$box xMin]}]] < $narrow_row_width} {
+        set blockage [odb::dbBlockage_create $block \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        incr narrow_rows
+    }
+}
+puts "Rows: $narrow_rows narrow row pieces blocked"
+
+tapcell \
+    -distance       $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master  $tap_master \
+    -halo_width_x   $macro_halo_x \
+    -halo_width_y   $macro_halo_y
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The pin order file lists ranges in edge order, most significant bit first.
+proc read_pin_order {path} {
+    set sides {west {} south {}}
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line side range
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $range -> bus msb lsb]} {
+            for {set bit $msb} {$bit >= $lsb} {incr bit -1} {
+                dict lappend sides $side "$bus\[$bit\]"
+            }
+        } else {
+            dict lappend sides $side $range
+        }
+    }
+    close $file
+    return $sides
+}
+
+set pin_order [read_pin_order doc/pin_order.txt]
+set west_pins  [dict get $pin_order west]
+set south_pins [dict get $pin_order south]
+
+set port_count [llength [$block getBTerms]]
+if {[llength $west_pins] + [llength $south_pins] != $port_count} {
+    error "pin order names [expr {[llength $west_pins] + [llength $south_pins]}] pins, the design has $port_count"
+}
+
+proc on_track {value offset pitch} {
+    return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+# West pins run north to south over the capture buffers, on M6 above their
+# blockage.
+set west_top    [microns [[[$block findInst [lindex $capture_buffers 0]] getBBox] yMax]]
+set west_bottom [microns [[[$block findInst [lindex $capture_buffers end]] getBBox] yMin]]
+set west_step   [expr {($west_top - $west_bottom) / [llength $west_pins]}]
+set index 0
+foreach pin $west_pins {
+    set y [on_track [expr {$west_top - ($index + 0.5) * $west_step}] 0.016 0.064]
+    place_pin -pin_name $pin -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
+    incr index
+}
+
+# South pins run west to east along the whole core width on M5.
+set south_step [expr {$core_width / [llength $south_pins]}]
+set index 0
+foreach pin $south_pins {
+    set x [on_track [expr {$core_lx + ($index + 0.5) * $south_step}] 0.012 0.048]
+    place_pin -pin_name $pin -layer $south_pin_layer -location [list $x 0] -force_to_die_boundary
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set tap_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        incr tap_count
+    }
+}
+set utilization [expr {($cell_area + $macro_area + $tap_count * $tap_area) / ($core_width * $core_height)}]
+puts [format "Utilization: %.2f %% (cells %.1f, taps %d, macros %.1f, core %.1f um2)" \
+    [expr {100 * $utilization}] $cell_area $tap_count $macro_area [expr {$core_width * $core_height}]]
+
+save_stage 2_1_floorplan

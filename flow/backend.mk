@@ -1,0 +1,153 @@
+# ============================================================================
+# backend.mk : clock tree, routing, ECO, GDS, views and layout checks
+# ============================================================================
+
+# The router's command line (ROUTER_RUN) and the simulator's come from the
+# tool includes.
+-include tools/simulation.mk
+
+PLACED_ODB     ?= $(FLOW_DIR)/3_4_detail.odb
+export PLACED_ODB
+STAMP_DIR      := $(FLOW_DIR)/stamps
+VIEW_DIR       := $(FLOW_DIR)/views
+CHECK_DIR      ?= build/checks
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+KIT_VERILOG    := $(FLOW_HOME)/platforms/asap7/verilog
+
+BACKEND_COMMON := flow/platform.tcl flow/corners.tcl constraints/iqe_func.sdc
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stamp holds the inputs' hashes and is rewritten only when they differ.
+define content_stamp
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	$(ROUTER_RUN) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null \
+	    || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	cat $(FLOW_DIR)/reports/$(1).rpt 2>/dev/null || true
+endef
+
+$(STAMP_DIR)/4_1_cts: $(PLACED_ODB) flow/4_1_cts.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/5_1_global_route: $(FLOW_DIR)/4_1_cts.odb flow/5_1_global_route.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/5_2_detail_route: $(FLOW_DIR)/5_1_global_route.odb flow/5_2_detail_route.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/6_1_eco: $(FLOW_DIR)/5_2_detail_route.odb flow/6_1_eco.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/7_1_gds: $(FLOW_DIR)/final.def flow/7_1_gds.py FORCE
+	$(content_stamp)
+$(STAMP_DIR)/7_2_views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/7_2_views.tcl $(BACKEND_COMMON) FORCE
+	$(content_stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/4_1_cts.odb: $(STAMP_DIR)/4_1_cts
+	$(call run_stage,4_1_cts)
+	grep -E "^(Scan enable|Macro clocks|Tree balance|Trees)" $(FLOW_DIR)/4_1_cts.log || true
+
+$(FLOW_DIR)/5_1_global_route.odb: $(STAMP_DIR)/5_1_global_route
+	$(call run_stage,5_1_global_route)
+
+$(FLOW_DIR)/5_2_detail_route.odb: $(STAMP_DIR)/5_2_detail_route
+	$(call run_stage,5_2_detail_route)
+	grep -E "^Violations left|DRT-9910" $(FLOW_DIR)/5_2_detail_route.log || true
+
+$(FLOW_DIR)/final.odb: $(STAMP_DIR)/6_1_eco
+	$(call run_stage,6_1_eco)
+	grep -E "^ECO:" $(FLOW_DIR)/6_1_eco.log || true
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.gds: $(STAMP_DIR)/7_1_gds
+	$(KLAYOUT_PYTHON) flow/7_1_gds.py $(FLOW_DIR) > $(FLOW_DIR)/7_1_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/7_1_gds.log; exit 1; }
+	tail -1 $(FLOW_DIR)/7_1_gds.log
+
+# The views' constraints are the functional ones without driving cells,
+# which a timing view would count into every arc.
+$(VIEW_DIR)/iqe_views.sdc: constraints/iqe_func.sdc
+	mkdir -p $(VIEW_DIR)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEW_DIR)/iqe_slow.lib: $(STAMP_DIR)/7_2_views $(VIEW_DIR)/iqe_views.sdc
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(ROUTER_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/7_2_views.tcl > /dev/null \
+	        || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/iqe.v
+	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/iqe.gds
+	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/iqe.spef
+	cp $(VIEW_DIR)/iqe_views.sdc $(VIEW_DIR)/iqe.sdc
+	cp doc/pin_order.txt $(VIEW_DIR)/pin_order.txt
+
+$(VIEW_DIR)/iqe_slow.lib: $(FLOW_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+
+CHECK_TCL      := check_sinks check_slvt check_clock_trees check_utilization
+
+$(CHECK_DIR)/%.log: scripts/%.tcl $(FLOW_DIR)/final.odb
+	mkdir -p $(CHECK_DIR)
+	$(ROUTER_RUN) -log $@ scripts/$*.tcl > /dev/null || { grep -E "^(Fault|FAIL|Sinks|SLVT|Utilization)" $@; exit 1; }
+	grep -E "^(PASS|Sinks:|SLVT:|Utilization:|Trees at|Macro )" $@
+
+# Scan flush on the final netlist, with the kit's cell models under the
+# names of the flavours in use.
+$(CHECK_DIR)/cells.v: scripts/cell_models.py
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/cell_models.py $@
+
+$(CHECK_DIR)/scan/chains.svh: $(FLOW_DIR)/final.v scripts/scan_chains.py
+	mkdir -p $(CHECK_DIR)/scan
+	python3 scripts/scan_chains.py $< $@ | tee $(CHECK_DIR)/scan/chains.log
+
+$(CHECK_DIR)/scan/scan.f: $(CHECK_DIR)/scan/chains.svh $(CHECK_DIR)/cells.v scripts/scan_shift_tb.sv
+	printf "%s\n" $(abspath $(CHECK_DIR)/cells.v) $(abspath $(wildcard rtl/sim/fakeram*.sv)) \
+	    $(abspath $(FLOW_DIR)/final.v) $(abspath scripts/scan_shift_tb.sv) > $@
+
+$(CHECK_DIR)/scan/scan.log: $(CHECK_DIR)/scan/scan.f
+	cd $(CHECK_DIR)/scan && $(call SIMULATE,scan.f,scan_shift_tb,scan.log,netlist) \
+	    || { grep -v "^warning" scan.log | tail -20; exit 1; }
+	grep -E "^(chain|scan shift)" $@
+
+# Four-state reset check on the RTL, whose pessimism shows any state that
+# the resets leave unknown.
+$(CHECK_DIR)/reset/reset.f: scripts/reset_outputs_tb.sv design.json
+	mkdir -p $(CHECK_DIR)/reset
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" \
+	    | sed 's|^|$(CURDIR)/|' > $@
+	printf "%s\n" $(abspath $(wildcard rtl/sim/*.sv)) $(abspath scripts/reset_outputs_tb.sv) >> $@
+
+$(CHECK_DIR)/reset/reset.log: $(CHECK_DIR)/reset/reset.f $(RTL_SOURCES)
+	cd $(CHECK_DIR)/reset && $(call SIMULATE,reset.f,reset_outputs_tb,reset.log,rtl) \
+	    || { grep -v "warning" reset.log | tail -20; exit 1; }
+	grep "^reset outputs" $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+cts:            $(FLOW_DIR)/4_1_cts.odb
+route:          $(FLOW_DIR)/5_2_detail_route.odb
+eco:            $(FLOW_DIR)/final.odb
+gds:            $(FLOW_DIR)/final.gds
+views:          $(VIEW_DIR)/iqe_slow.lib
+layout-checks:  $(foreach check,$(CHECK_TCL),$(CHECK_DIR)/$(check).log) \
+                $(CHECK_DIR)/scan/scan.log $(CHECK_DIR)/reset/reset.log
+backend:        views layout-checks
+
+FORCE:
+
+.PHONY: cts route eco gds views layout-checks backend FORCE

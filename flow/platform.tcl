@@ -1,0 +1,118 @@
+# ============================================================================
+# platform.tcl : kit views and settings shared by the layout stages
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set flow_dir     build/flow
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set tech_lef   $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs  [list \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+    $lef_dir/fakeram_256x64.lef \
+    $lef_dir/fakeram7_64x256.lef]
+
+# Slow corner, SS 0.63 V 100 C
+set slow_libs [list \
+    $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/fakeram_256x64.lib \
+    $lib_dir/fakeram7_64x256.lib]
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+
+# Floorplan
+set target_utilization 0.54
+set die_aspect         1.6
+set core_margin        1.08
+set macro_halo_x       1.944
+set macro_halo_y       0.54
+set narrow_row_width   14.0
+set tap_distance       25
+set tap_master         TAPCELL_ASAP7_75t_L
+set site_name          asap7sc7p5t
+
+# Pins
+set west_pin_layer     M6
+set south_pin_layer    M5
+
+# Power grid
+set rail_width         0.018
+set mesh_width_m8      0.08
+set mesh_pitch_m8      0.54
+set mesh_width_m9      1.6
+set mesh_pitch_m9      10.8
+
+# Placement
+set place_density      0.62
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+
+# Cloning: any register over the sink limit, and the stage-4 rounding
+# registers of the moment lanes and the solver's operand registers where
+# their paths fail
+set clone_fanout         32
+set clone_critical       {*u_lane.rounded* *u_datapath_?.operand_?*}
+set clone_critical_group 16
+
+# Scan
+set scan_chains        16
+set axi_chains         {15}
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Cells that repair may not use: no flop without a scan twin, and none of
+# the tiny cells that crowd pin access.
+set barred_cells [list DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*]
+
+# ----------------------------------------------------------------------------
+# Stage entry
+# ----------------------------------------------------------------------------
+
+proc read_slow_corner {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+# The flow times the functional mode with the scan pins left free, so that
+# chain links get hold repair before the modes are judged apart.
+proc read_flow_constraints {} {
+    read_sdc constraints/iqe_func.sdc
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::barred_cells
+
+    # The platform leaves M8 and M9 without resistance, which stops the
+    # grid's drop analysis. These are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc open_stage {odb} {
+    read_db $odb
+    read_slow_corner
+    read_flow_constraints
+}
+
+proc save_stage {name} {
+    write_db $::flow_dir/$name.odb
+    write_verilog $::flow_dir/$name.v
+    write_def $::flow_dir/$name.def
+}

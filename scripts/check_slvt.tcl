@@ -1,0 +1,41 @@
+# ============================================================================
+# check_slvt.tcl : share of SLVT cells in the routed design
+# ============================================================================
+
+set odb   [expr {[info exists ::env(CHECK_ODB)]  ? $::env(CHECK_ODB)  : "build/flow/final.odb"}]
+set limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 32.0}]
+
+if {![file exists $odb]} {
+    puts "FAIL: slvt, missing $odb"
+    exit 1
+}
+read_db $odb
+
+# Fill and taps carry no logic and are left out of the count.
+set counts {L 0 SL 0 other 0}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
+    if {[regexp {_ASAP7_75t_(L|SL)$} $name -> flavor]} {
+        dict incr counts $flavor
+    } else {
+        dict incr counts other
+    }
+}
+
+set total [expr {[dict get $counts L] + [dict get $counts SL] + [dict get $counts other]}]
+if {$total == 0} {
+    puts "FAIL: slvt, no cells"
+    exit 1
+}
+set share [expr {100.0 * [dict get $counts SL] / $total}]
+puts [format "SLVT: %d of %d cells, %.1f %% (LVT %d, other %d), limit %.0f %%" \
+    [dict get $counts SL] $total $share [dict get $counts L] [dict get $counts other] $limit]
+puts [format "FIGURE slvt_share_pct %.2f" $share]
+
+if {$share > $limit || [dict get $counts other] > 0} {
+    puts "FAIL: slvt"
+    exit 1
+}
+puts "PASS: slvt"
