@@ -76,6 +76,10 @@ read_rtl -top iqe {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/iqe_func.sdc
 
+# Logic is built 5% beyond the layout's late derate, which leaves room for
+# the wires, scan flops and clones that placement adds.
+set_timing_derate -late -cell_delay 1.10
+
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
