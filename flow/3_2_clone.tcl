@@ -233,9 +233,13 @@ foreach candidate $candidates {
     lappend table [list $name $sinks $copies $before $made]
 }
 
+# Each clone loads the net of its register's data input from its own
+# place, so the paths into the clones are repaired as well.
 global_connect
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
+global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
