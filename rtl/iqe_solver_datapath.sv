@@ -152,9 +152,9 @@ module iqe_solver_datapath (
   // Pivot check
   // --------------------------------------------------------------------------
 
-  // Both compares run beside each other and the sign picks one, to keep an
-  // absolute value off the read path: |a| < T is a - T < 0 for a >= 0 and
-  // a + T > 0 for a < 0.
+  // Two compares run side by side and the operand's sign picks one, which
+  // keeps an absolute value off the read path. A positive pivot is small
+  // when a - T < 0, a negative one when a + T > 0.
   logic signed [25:0] pivot;
   logic signed [25:0] limit;
   logic               pivot_small;
