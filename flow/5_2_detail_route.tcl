@@ -16,6 +16,8 @@ detailed_route \
     -top_routing_layer    M7 \
     -verbose              1
 
+report_violations $flow_dir/reports/5_2_route_drc.rpt
+
 # ASAP7 has no antenna rules, so the check is kept only as a record.
 check_antennas -report_file $flow_dir/reports/5_2_antenna.rpt
 

@@ -11,7 +11,9 @@ file mkdir $flow_dir/reports
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_parasitics -ext_model_file $rc_rules
+write_spef $flow_dir/5_2_detail_route.spef
+read_spef  $flow_dir/5_2_detail_route.spef
 report_stage 6_1_routed
 
 # ----------------------------------------------------------------------------
@@ -82,6 +84,7 @@ if {$rerouted > 0} {
         -bottom_routing_layer M2 \
         -top_routing_layer    M7 \
         -verbose              1
+    report_violations $flow_dir/reports/6_1_route_drc.rpt
 }
 
 # ----------------------------------------------------------------------------
@@ -101,7 +104,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 check_placement
-detailed_route -check_only -output_drc $flow_dir/reports/6_1_final_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Final views

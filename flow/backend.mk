@@ -60,11 +60,11 @@ $(FLOW_DIR)/5_1_global_route.odb: $(STAMP_DIR)/5_1_global_route
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(STAMP_DIR)/5_2_detail_route
 	$(call run_stage,5_2_detail_route)
-	grep -E "^Violations left|DRT-9910" $(FLOW_DIR)/5_2_detail_route.log || true
+	grep -E "^Route:" $(FLOW_DIR)/5_2_detail_route.log || true
 
 $(FLOW_DIR)/final.odb: $(STAMP_DIR)/6_1_eco
 	$(call run_stage,6_1_eco)
-	grep -E "^ECO:" $(FLOW_DIR)/6_1_eco.log || true
+	grep -E "^(ECO|Route):" $(FLOW_DIR)/6_1_eco.log || true
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 
@@ -151,3 +151,4 @@ backend:        views layout-checks
 FORCE:
 
 .PHONY: cts route eco gds views layout-checks backend FORCE
+.DELETE_ON_ERROR:

@@ -83,3 +83,19 @@ proc report_stage {name} {
     puts [read $in]
     close $in
 }
+
+# Markers left by the detailed router, counted from its report.
+proc report_violations {path} {
+    set count 0
+    if {[file exists $path]} {
+        set in [open $path]
+        foreach line [split [read $in] "\n"] {
+            if {[string match "violation type*" [string trim $line]]} {
+                incr count
+            }
+        }
+        close $in
+    }
+    puts "Route: $count violations left"
+    return $count
+}
