@@ -51,14 +51,19 @@ module iqe_solver
   logic        run_start;
   logic [40:0] next_instruction;
 
-  function automatic logic [40:0] program_word(logic [9:0] address);
-    if (address < 10'(PROGRAM_LENGTH)) begin
-      return PROGRAM[address];
-    end
-    return '0;
+  localparam int STORE_BITS = $clog2(PROGRAM_LENGTH);
+
+  logic [STORE_BITS-1:0] store_address;
+  logic                  store_hit;
+
+  assign store_address = fetch_address[STORE_BITS-1:0];
+  assign store_hit     = fetch_address < 10'(PROGRAM_LENGTH);
+
+  function automatic logic [40:0] program_word(logic [STORE_BITS-1:0] address);
+    return PROGRAM[address];
   endfunction
 
-  assign next_instruction = fetch_valid ? program_word(fetch_address) : '0;
+  assign next_instruction = (fetch_valid && store_hit) ? program_word(store_address) : '0;
 
   iqe_solver_sequencer u_sequencer (
     .clk                 (clk),
@@ -102,7 +107,7 @@ module iqe_solver
   logic [23:0] constant_fixed;
   logic [23:0] constant_operand;
 
-  assign constant_fixed = (fetch_address < 10'(PROGRAM_LENGTH)) ? CONSTANT_STORE[fetch_address] : '0;
+  assign constant_fixed = store_hit ? CONSTANT_STORE[store_address] : '0;
 
   always_ff @(posedge clk) begin
     if (solver_busy) begin
