@@ -98,6 +98,30 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Hold buffers in front of the SRAM inputs, which the advance should spare.
+set padded  0
+set buffers 0
+set inputs  0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+        incr inputs
+        set chain 0
+        set driver [[$iterm getNet] getFirstOutput]
+        while {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+            incr chain
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+        if {$chain} {
+            incr padded
+            incr buffers $chain
+        }
+    }
+}
+puts "Macro inputs: $padded of $inputs pins behind hold buffers, $buffers buffers"
+puts "FIGURE macro_input_hold_buffers $buffers"
+
 foreach failure $failures {
     puts "Fault: $failure"
 }
