@@ -284,7 +284,6 @@ def build_program():
     preamble = Section("preamble")
     body = Section("body")
     tail = Section("tail")
-    estimate = {PARAMETERS[index]: PARAMETERS[index] for index in range(4)}
 
     # Constants and scales
     preamble.add("const", "one", index=("fraction", Fraction(1)))
@@ -302,8 +301,8 @@ def build_program():
     # Iteration start
     body.add("clrf")
     for parameter in PARAMETERS:
-        body.chain(f"kappa_{parameter}", [(False, estimate[parameter], ("table", CONST_KAPPA))])
-        body.chain(f"half_{parameter}", [(False, estimate[parameter], _const(Fraction(1, 2)))])
+        body.chain(f"kappa_{parameter}", [(False, parameter, ("table", CONST_KAPPA))])
+        body.chain(f"half_{parameter}", [(False, parameter, _const(Fraction(1, 2)))])
 
     # Jacobian, sharing entries that are equal up to sign
     jacobian_value = {}
@@ -328,7 +327,7 @@ def build_program():
                     terms += _scaled_terms(coefficient, "one", "kappa")
                 else:
                     parameter = PARAMETERS[exponent.index(1)]
-                    terms += _scaled_terms(coefficient, estimate[parameter], f"kappa_{parameter}")
+                    terms += _scaled_terms(coefficient, parameter, f"kappa_{parameter}")
             body.chain(result, terms)
             known[key] = result
             jacobian_value[(name, index)] = (result, False)
@@ -352,7 +351,7 @@ def build_program():
             at_zero = split_kappa(JACOBIAN[(name, index)]).get((0, 0, 0, 0))
             if at_zero:
                 terms += [(not t[0], t[1], t[2])
-                          for t in _scaled_terms(at_zero, estimate[parameter], f"kappa_{parameter}", Fraction(1, 2))]
+                          for t in _scaled_terms(at_zero, parameter, f"kappa_{parameter}", Fraction(1, 2))]
             if (name, index) in jacobian_value:
                 source, negated = jacobian_value[(name, index)]
                 terms.append((not negated, f"half_{parameter}", _value(source)))
@@ -419,7 +418,7 @@ def build_program():
         terms = [(False, normalised[(pivot, "g")], _const(1))]
         terms += [(True, step[col], _value(normalised[(pivot, col)])) for col in later]
         if stage == 0:
-            terms.insert(0, (False, estimate[PARAMETERS[pivot]], _const(1)))
+            terms.insert(0, (False, PARAMETERS[pivot], _const(1)))
             result = f"next_{PARAMETERS[pivot]}"
             candidate[pivot] = result
         else:
@@ -431,9 +430,9 @@ def build_program():
         parameter = PARAMETERS[index]
         if index not in candidate:
             candidate[index] = f"next_{parameter}"
-            body.chain(candidate[index], [(False, estimate[parameter], _const(1)),
+            body.chain(candidate[index], [(False, parameter, _const(1)),
                                           (False, step[index], _const(1))])
-        body.add("commit", estimate[parameter], [candidate[index], ("after", last_div)])
+        body.add("commit", parameter, [candidate[index], ("after", last_div)])
     body.add("loop")
 
     # Correction matrix from the receive estimates
@@ -464,10 +463,8 @@ def schedule(sections):
     ready = {name: 0 for name in PARAMETERS}
     slots = []
     last_div = -10 ** 6
-    section_start = {}
     for section in sections:
         start = len(slots)
-        section_start[section.name] = start
         producers = {node.result: node for node in section.nodes
                      if node.result and node.result not in PARAMETERS}
 
@@ -973,26 +970,24 @@ def _reciprocal(magnitude):
 
 
 def _retire(events, cycle):
+    """End of a cycle: accumulate, then register writes, then flags."""
     actions = events.pop(cycle, [])
-    seen = {}
     for action in actions:
         if action[0] == "acc":
             action[2]()
+    written = set()
+    ports = set()
     for action in actions:
-        if action[0] == "write":
-            _, pol, register, port, apply = action
-            key = (pol, register)
-            if key in seen:
-                raise HazardError(f"cycle {cycle}: two writes to RF[{register}]")
-            seen[key] = port
-            apply()
-    ports = {}
-    for action in actions:
-        if action[0] == "write":
-            ports.setdefault((action[1], action[3]), 0)
-            ports[(action[1], action[3])] += 1
-    if any(count > 1 for count in ports.values()):
-        raise HazardError(f"cycle {cycle}: write port used twice")
+        if action[0] != "write":
+            continue
+        _, pol, register, port, apply = action
+        if (pol, register) in written:
+            raise HazardError(f"cycle {cycle}: two writes to RF[{register}]")
+        if (pol, port) in ports:
+            raise HazardError(f"cycle {cycle}: write port {port} used twice")
+        written.add((pol, register))
+        ports.add((pol, port))
+        apply()
     for action in actions:
         if action[0] in ("flag", "out"):
             action[2]()
