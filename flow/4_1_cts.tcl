@@ -240,6 +240,20 @@ proc mean_arrival {pins corner} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# The one load of a clock port net that leads to the register tree.
+proc tree_root {port} {
+    set found {}
+    foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+        if {![string match macro_clock_* [[$iterm getInst] getName]]} {
+            lappend found $iterm
+        }
+    }
+    if {[llength $found] != 1} {
+        error "the $port port net has [llength $found] tree roots, not one"
+    }
+    return [lindex $found 0]
+}
+
 # ----------------------------------------------------------------------------
 # Macro clock advance
 # ----------------------------------------------------------------------------
@@ -248,10 +262,12 @@ proc mean_arrival {pins corner} {
 # at the fast corner. This gives the SRAM inputs their 50 ps hold without
 # delay cells on 1,088 pins.
 set macro_advance 40.0
+set chain_reserve 20.0
 
 # Each column gets a branch from the clock port: a buffer at the port, a
-# trunk to the column and a buffer beside each macro pin. A clock pin takes
-# 25 fF, which would skew pins on a shared column net by some 30 ps.
+# trunk to a buffer in the middle of the column and a buffer beside each
+# macro pin. A clock pin takes 25 fF, which would skew pins on a shared
+# column net by some 30 ps.
 proc place_buffer {cell name x y input output} {
     set buffer [odb::dbInst_create $::block [$::db findMaster $cell] $name]
     set net    [odb::dbNet_create $::block ${name}_net]
@@ -269,10 +285,20 @@ proc place_buffer {cell name x y input output} {
 lassign [[$block findBTerm clk] getFirstPinLocation] ok port_x port_y
 set port_y [expr {$port_y + 2 * $dbu}]
 dict for {column pins} $macro_branches {
-    set trunk [place_buffer BUFx12f_ASAP7_75t_L macro_clock_$column $port_x $port_y $core_clock_net ""]
+    set sum_x 0
+    set sum_y 0
     foreach iterm $pins {
         lassign [$iterm getAvgXY] ok x y
-        place_buffer BUFx4_ASAP7_75t_L [[$iterm getInst] getName]_clock $x $y $trunk $iterm
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    set trunk [place_buffer BUFx12f_ASAP7_75t_L macro_clock_$column $port_x $port_y $core_clock_net ""]
+    set spine [place_buffer BUFx8_ASAP7_75t_L macro_clock_${column}_spine \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}] $trunk ""]
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] ok x y
+        place_buffer BUFx4_ASAP7_75t_L [[$iterm getInst] getName]_clock $x $y $spine $iterm
     }
 }
 detailed_placement
@@ -281,22 +307,16 @@ estimate_parasitics -placement
 # The far column's branch is longer than the core tree allows for, so the
 # core tree is delayed at its root until every column can be clocked the
 # full advance ahead of it. Each column is then delayed to that advance.
+# The root delay keeps 20 ps in hand, so that each column chain has a few
+# stages that the ECO stage can take out again once the wires are
+# extracted, where the long trunks come out up to 15 ps off the estimate.
 set latest 0.0
 dict for {column pins} $macro_branches {
     set names [lmap iterm $pins {pin_name $iterm}]
     set latest [expr {max($latest, [mean_arrival $names fast])}]
 }
-set root_loads {}
-foreach iterm [$core_clock_net getITerms] {
-    if {![string match macro_clock_* [[$iterm getInst] getName]]} {
-        lappend root_loads $iterm
-    }
-}
-if {[llength $root_loads] != 1} {
-    error "the clk port net has [llength $root_loads] tree roots, not one"
-}
-set gap [delay_until [lindex $root_loads 0] $port_x $port_y [list mean_clock_arrival clk fast] \
-    [expr {$latest + $macro_advance}] BUFx2_ASAP7_75t_L clk_root_delay]
+set gap [delay_until [tree_root clk] $port_x $port_y [list mean_clock_arrival clk fast] \
+    [expr {$latest + $macro_advance + $chain_reserve}] BUFx2_ASAP7_75t_L clk_root_delay]
 report_trees "with the root delay"
 
 set target [expr {[mean_clock_arrival clk fast] - $macro_advance}]
@@ -317,14 +337,12 @@ dict for {column pins} $macro_branches {
 
 # The AXI tree has a few hundred sinks and comes out far earlier than the
 # core tree. The crossings between them are timed, so the earlier tree is
-# delayed at its root until the mean register arrivals agree, on average
-# over the two corners.
+# delayed at its root until the mean register arrivals agree at the slow
+# corner, first in steps of a BUFx2 and then of a BUFx4. The chain scales
+# less than a tree from slow to fast, which leaves the fast corner some
+# 10 ps apart.
 proc tree_gap {first second} {
-    set sum 0.0
-    foreach corner {slow fast} {
-        set sum [expr {$sum + [mean_clock_arrival $first $corner] - [mean_clock_arrival $second $corner]}]
-    }
-    return [expr {$sum / 2}]
+    return [expr {[mean_clock_arrival $first slow] - [mean_clock_arrival $second slow]}]
 }
 
 set core_arrival [mean_clock_arrival clk slow]
@@ -334,22 +352,15 @@ if {$core_arrival > $axi_arrival} {
 } else {
     lassign {axi_clk clk} late early
 }
-set root_loads {}
-foreach iterm [[[$block findBTerm $early] getNet] getITerms] {
-    if {![string match macro_clock_* [[$iterm getInst] getName]]} {
-        lappend root_loads $iterm
-    }
-}
-if {[llength $root_loads] != 1} {
-    error "the $early port net has [llength $root_loads] tree roots, not one"
-}
 lassign [[$block findBTerm $early] getFirstPinLocation] ok x y
-set gap [delay_until [lindex $root_loads 0] $x [expr {$y + 2 * $dbu}] [list tree_gap $early $late] 0.0 \
-    BUFx2_ASAP7_75t_L ${early}_balance]
-puts [format "Tree balance: %s delayed, %.1f ps left" $early $gap]
+delay_until [tree_root $early] $x [expr {$y + 2 * $dbu}] [list tree_gap $early $late] 0.0 \
+    BUFx2_ASAP7_75t_L ${early}_balance
+set gap [delay_until [tree_root $early] $x [expr {$y + 2 * $dbu}] [list tree_gap $early $late] 0.0 \
+    BUFx4_ASAP7_75t_L ${early}_trim]
+puts [format "Tree balance: %s delayed, %.1f ps left at slow" $early $gap]
 
 foreach inst [$block getInsts] {
-    if {[regexp {(_delay|_balance)_[0-9]+$|^macro_clock_|_macro_clock$} [$inst getName]]} {
+    if {[regexp {(_delay|_balance|_trim)_[0-9]+$|^macro_clock_|_macro_clock$} [$inst getName]]} {
         set_dont_touch [$inst getName]
     }
 }

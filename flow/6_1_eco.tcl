@@ -37,12 +37,106 @@ proc instance_record {} {
     return $record
 }
 
+set before [instance_record]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Macro clock trim
+# ----------------------------------------------------------------------------
+
+# The clock tree stage set each column's delay chain on estimated wires.
+# On extracted wires the chain is made longer or shorter by whole stages,
+# each measured here, to bring the column back to 40 ps ahead of the mean
+# register arrival at the fast corner.
+set macro_advance 40.0
+
+proc arrival {pin corner} {
+    with_output_to_variable text {
+        report_arrival -scene $corner -digits 3 $pin
+    }
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    error "no rising clock arrival at $pin"
+}
+
+set register_arrival [mean_clock_arrival clk fast]
+foreach {column master} {west fakeram_256x64 east fakeram7_64x256} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend names "[$inst getName]/clk"
+        }
+    }
+    set sum 0.0
+    foreach name $names {
+        set sum [expr {$sum + [arrival $name fast]}]
+    }
+    set advance [expr {$register_arrival - $sum / [llength $names]}]
+
+    set chain {}
+    for {set index 0} {[$block findInst macro_clock_${column}_delay_$index] ne "NULL"} {incr index} {
+        lappend chain [$block findInst macro_clock_${column}_delay_$index]
+    }
+    if {![llength $chain]} {
+        puts [format "Trim: %s column %.1f ps ahead, no chain to trim" $column $advance]
+        continue
+    }
+    set last  [lindex $chain end]
+    set stage [expr {[arrival "[$last getName]/Y" fast] - [arrival "[$last getName]/A" fast]}]
+    set steps [expr {int(round(($advance - $macro_advance) / $stage))}]
+    puts [format "Trim: %s column %.1f ps ahead, stage %.1f ps, %+d stages" $column $advance $stage $steps]
+
+    # Stage N of the chain hangs on the clock port and drives stage N-1, so
+    # stages are taken off or added at the port end. The chain and the
+    # trunk buffer are freed for the edit and held again after it.
+    set trunk [$block findInst macro_clock_$column]
+    foreach inst [concat $chain [list $trunk]] {
+        $inst setDoNotTouch 0
+    }
+    for {set step 0} {$step < -$steps && [llength $chain] > 0} {incr step} {
+        set buffer [lindex $chain end]
+        set chain  [lrange $chain 0 end-1]
+        set output [[$buffer findITerm Y] getNet]
+        set input  [[$buffer findITerm A] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    for {set step 0} {$step < $steps} {incr step} {
+        set last   [lindex $chain end]
+        set load   [$last findITerm A]
+        set input  [$load getNet]
+        set name   macro_clock_${column}_delay_[llength $chain]
+        set buffer [odb::dbInst_create $block [$last getMaster] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        lassign [$last getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $load disconnect
+        $load connect $output
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        lappend chain $buffer
+    }
+    foreach inst [concat $chain [list $trunk]] {
+        $inst setDoNotTouch 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
 set setup_margin 0
 set hold_margin  3
 
-set before [instance_record]
-
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin

@@ -98,10 +98,13 @@ $(VIEW_DIR)/iqe_slow.lib: $(FLOW_DIR)/final.gds
 
 CHECK_TCL      := check_sinks check_slvt check_clock_trees check_utilization
 
-$(CHECK_DIR)/%.log: scripts/%.tcl $(FLOW_DIR)/final.odb
+# A check leaves its log in any case and a stamp only when it passes.
+$(CHECK_DIR)/%.ok: scripts/%.tcl $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
 	mkdir -p $(CHECK_DIR)
-	$(ROUTER_RUN) -log $@ scripts/$*.tcl > /dev/null || { grep -E "^(Fault|FAIL|Sinks|SLVT|Utilization)" $@; exit 1; }
-	grep -E "^(PASS|Sinks:|SLVT:|Utilization:|Trees at|Macro )" $@
+	$(ROUTER_RUN) -log $(CHECK_DIR)/$*.log scripts/$*.tcl > /dev/null \
+	    || { grep -E "^(Fault|FAIL|Sinks|SLVT|Utilization|Trees at|Macro )" $(CHECK_DIR)/$*.log; exit 1; }
+	grep -E "^(PASS|Sinks:|SLVT:|Utilization:|Trees at|Macro )" $(CHECK_DIR)/$*.log
+	touch $@
 
 # Scan flush on the final netlist, with the kit's cell models under the
 # names of the flavours in use.
@@ -144,7 +147,7 @@ route:          $(FLOW_DIR)/5_2_detail_route.odb
 eco:            $(FLOW_DIR)/final.odb
 gds:            $(FLOW_DIR)/final.gds
 views:          $(VIEW_DIR)/iqe_slow.lib
-layout-checks:  $(foreach check,$(CHECK_TCL),$(CHECK_DIR)/$(check).log) \
+layout-checks:  $(foreach check,$(CHECK_TCL),$(CHECK_DIR)/$(check).ok) \
                 $(CHECK_DIR)/scan/scan.log $(CHECK_DIR)/reset/reset.log
 backend:        views layout-checks
 
