@@ -310,20 +310,31 @@ estimate_parasitics -placement
 # The root delay keeps 20 ps in hand, so that each column chain has a few
 # stages that the ECO stage can take out again once the wires are
 # extracted, where the long trunks come out up to 15 ps off the estimate.
-set latest 0.0
-dict for {column pins} $macro_branches {
-    set names [lmap iterm $pins {pin_name $iterm}]
-    set latest [expr {max($latest, [mean_arrival $names fast])}]
+proc least_advance {} {
+    set least ""
+    dict for {column pins} $::macro_branches {
+        set names [lmap iterm $pins {pin_name $iterm}]
+        set advance [expr {[mean_clock_arrival clk fast] - [mean_arrival $names fast]}]
+        if {$least eq "" || $advance < $least} {
+            set least $advance
+        }
+    }
+    return $least
 }
-set gap [delay_until [tree_root clk] $port_x $port_y [list mean_clock_arrival clk fast] \
-    [expr {$latest + $macro_advance + $chain_reserve}] BUFx2_ASAP7_75t_L clk_root_delay]
+set gap [delay_until [tree_root clk] $port_x $port_y least_advance \
+    [expr {$macro_advance + $chain_reserve}] BUFx2_ASAP7_75t_L clk_root_delay]
 report_trees "with the root delay"
 
-set target [expr {[mean_clock_arrival clk fast] - $macro_advance}]
+# The lag of a column behind the registers, measured afresh each time, as
+# the chains load the port net and move the register tree too.
+proc column_lag {names} {
+    return [expr {[mean_arrival $names fast] - [mean_clock_arrival clk fast]}]
+}
+
 dict for {column pins} $macro_branches {
     set names [lmap iterm $pins {pin_name $iterm}]
     set root  [[$block findInst macro_clock_$column] findITerm A]
-    set gap [delay_until $root $port_x $port_y [list mean_arrival $names fast] $target \
+    set gap [delay_until $root $port_x $port_y [list column_lag $names] [expr {-$macro_advance}] \
         BUFx2_ASAP7_75t_L macro_clock_${column}_delay]
     foreach name $names {
         puts [format "Macro clocks: %s at %.1f ps, %.1f ps ahead of the registers at fast" \
