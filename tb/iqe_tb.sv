@@ -285,18 +285,21 @@ module iqe_tb;
     return int'(case_data[PROFILE_BASE + 16 * profile + word]);
   endfunction
 
-  function automatic logic [127:0] make_beat(inout logic [31:0] state, input int profile);
+  // Beat from the four generator states that follow the given one
+  function automatic logic [127:0] make_beat(input logic [31:0] state, input int profile);
     logic [127:0] beat;
+    logic [31:0]  step;
     int           constellation;
     int           symbol_i;
     int           symbol_q;
     int           base;
     constellation = profile_word(profile, 0);
+    step          = state;
     for (int slot = 0; slot < 4; slot++) begin
-      state = xorshift(state);
+      step = xorshift(step);
       for (int pol = 0; pol < 2; pol++) begin
-        symbol_i = level(constellation, int'((state >> (8 * pol)) & 32'd3));
-        symbol_q = level(constellation, int'((state >> (8 * pol + 2)) & 32'd3));
+        symbol_i = level(constellation, int'((step >> (8 * pol)) & 32'd3));
+        symbol_q = level(constellation, int'((step >> (8 * pol + 2)) & 32'd3));
         base     = 1 + 4 * pol;
         beat[32 * slot + 16 * pol + 8 +: 8] = mix_component(profile_word(profile, base),
                                                             profile_word(profile, base + 1),
@@ -307,6 +310,15 @@ module iqe_tb;
       end
     end
     return beat;
+  endfunction
+
+  function automatic logic [31:0] advance_beat(input logic [31:0] state);
+    logic [31:0] step;
+    step = state;
+    for (int slot = 0; slot < 4; slot++) begin
+      step = xorshift(step);
+    end
+    return step;
   endfunction
 
   // ==========================================================================
@@ -334,9 +346,11 @@ module iqe_tb;
       sym_valid = 1'b1;
       sym_first = first && (beat == 0);
       if (junk) begin
-        sym_data = make_beat(junk_state, profile);
+        sym_data   = make_beat(junk_state, profile);
+        junk_state = advance_beat(junk_state);
       end else begin
-        sym_data = make_beat(main_state, profile);
+        sym_data   = make_beat(main_state, profile);
+        main_state = advance_beat(main_state);
       end
       @(negedge clk);
     end
@@ -345,6 +359,9 @@ module iqe_tb;
 
   // A full block from the main stream, sampled from edge start_edge on
   task automatic send_block(input longint start_edge, input int profile);
+    if (cycle >= start_edge) begin
+      fail($sformatf("block for edge %0d sent late", start_edge));
+    end
     wait_drive_edge(start_edge);
     block_edge.push_back(cycle + 1);
     drive_beats(profile, BURST_BEATS, 1'b0, 1'b1);
@@ -636,11 +653,12 @@ module iqe_tb;
 
   localparam logic [127:0] IDENTITY = {IDENTITY_WORD, 32'h0, 32'h0, IDENTITY_WORD};
 
-  always @(negedge clk) begin
+  // Counted on the rising edge, because the tests assert rst_n at falling ones
+  always @(posedge clk) begin
     if (!rst_n) begin
-      core_reset_edges = core_reset_edges + 1;
+      core_reset_edges <= core_reset_edges + 1;
     end else begin
-      core_reset_edges = 0;
+      core_reset_edges <= 0;
     end
   end
 
@@ -1159,13 +1177,19 @@ module iqe_tb;
 
     // Fresh window after the reset
     start = cycle + 200;
-    for (int index = 0; index < 9; index++) begin
-      send_block(start + longint'(index) * BLOCK_SPACING, 0);
-      block++;
-      if (index == 0) begin
-        wait_drive_edge(block_edge[block - 1] + CHANGE_OFFSET);
+    send_block(start, 0);
+    block++;
+    fork
+      begin
+        wait_drive_edge(start + CHANGE_OFFSET);
         check_wsum(0);
       end
+      send_block(start + BLOCK_SPACING, 0);
+    join
+    block++;
+    for (int index = 2; index < 9; index++) begin
+      send_block(start + longint'(index) * BLOCK_SPACING, 0);
+      block++;
     end
     wait_strobes(3, 2 * BLOCK_SPACING);
     repeat (BLOCK_SPACING) @(negedge clk);
@@ -1264,7 +1288,7 @@ module iqe_tb;
     dropped++;
     write_expect(ADDR_CTRL, CTRL_RESET, OKAY);
     check_counters(accepted, dropped, aborted);
-    start = start + 1030;
+    start = start + 2048;
     fork
       send_block(start, 0);
       begin
@@ -1391,7 +1415,7 @@ module iqe_tb;
     int          older;
     logic [11:0] unmapped [8];
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
 
     // Reset values and unmapped addresses
     check_config_reset();
@@ -1528,13 +1552,14 @@ module iqe_tb;
     wait_drive_edge(block_edge[block - 1] + CHANGE_OFFSET);
     check_wsum(0);
 
-    // Update hold written around the release
+    // Update hold written around the release, blocks two spacings apart
+    start = cycle + 40;
     for (int trial = 0; trial < 7; trial++) begin
       int offset;
       offset = 2 * trial - 6;
-      send_block(start + longint'(trial + 1) * BLOCK_SPACING, 0);
+      send_block(start + longint'(trial) * 2 * BLOCK_SPACING, 0);
       block++;
-      predicted = block_edge[block - 2] + latency;
+      predicted = block_edge[block - 1] + latency;
       seen      = strobe_count;
       wait_drive_edge(predicted + offset - 2);
       write_expect(ADDR_CTRL, 32'h0000_0007, OKAY);
@@ -1556,16 +1581,18 @@ module iqe_tb;
       write_expect(ADDR_ERRORS, 32'h1 << ERR_UPDATE_DROP, OKAY);
       write_expect(ADDR_CTRL, CTRL_RESET, OKAY);
     end
-    newer = 0;
-    older = 0;
 
     // REC_SEQ read around a release takes one whole record
-    for (int trial = 0; trial < 9; trial++) begin
+    newer = 0;
+    older = 0;
+    start = start + 7 * 2 * BLOCK_SPACING;
+    for (int trial = 0; trial < 12; trial++) begin
       int offset;
-      offset = 2 * trial - 8;
-      send_block(start + longint'(trial + 8) * BLOCK_SPACING, 0);
+      offset = 2 * trial - 16;
+      send_block(start + longint'(trial) * 2 * BLOCK_SPACING, 0);
       block++;
-      predicted = block_edge[block - 2] + latency;
+      predicted = block_edge[block - 1] + latency;
+      seen      = strobe_count;
       wait_drive_edge(predicted + offset - 2);
       read_word(ADDR_REC_SEQ, seq);
       index = -1;
@@ -1578,7 +1605,7 @@ module iqe_tb;
         fail($sformatf("REC_SEQ %0d names no solver run", seq));
         continue;
       end
-      if (index == strobe_update[strobe_update.size() - 1]) begin
+      if (strobe_count > seen && index == strobe_update[seen]) begin
         newer++;
       end else begin
         older++;
@@ -1638,6 +1665,9 @@ module iqe_tb;
       write_expect(ADDR_SCALE4, case_data[base + 5], OKAY);
       write_expect(ADDR_KAPPA, case_data[base + 6], OKAY);
       for (int index = 0; index < count; index++) begin
+        if (start < cycle + 20) begin
+          start = cycle + 20;
+        end
         send_block(start, profile);
         busy_first = 0;
         busy_last  = 0;
