@@ -49,6 +49,11 @@ Snapped, 0.48 um between      0               +33.5         +7.8
 ============================  ==============  ============  =============
 
 Setup is the worst slack at the slow corner and hold at the fast corner, on
-extracted parasitics after the ECO stage. The trial placement had no
+extracted parasitics after the ECO stage.
+
+The team's placed database, built with the committed floorplan, went
+through the clock tree and global routing stages (setup +27.1 ps, hold
++8.2 ps on global route estimates, no overflow, 620,541 um of wire), and its
+detailed routing stopped on the same fault. The trial placement had no
 cloning and its own chain order, so its sink counts and chains say nothing
 about the real design. DRC of the trial GDS was not run to the end.
