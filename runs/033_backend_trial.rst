@@ -69,11 +69,24 @@ the resets never asserted (400 of 400 cycles unknown). The utilization
 check failed on the placed database (69,822 unrouted nets), and the SLVT
 check with its limit set to 2 %.
 
+Sign-off
+--------
+
+The sign-off command's timing groups were run on this trial layout. Slack,
+clocks, electrical, constrained and exceptions passed, with figures close
+to the ECO stage's own::
+
+    PASS  slack        42 of 42 items passed, 383 s
+    PASS  clocks       16 of 16 items passed, 754 s
+    figures: period_ns=0.941 setup_slack_ns=0.037224 hold_slack_ns=0.006908 timed_endpoints=53418
+
+The sdc group failed on the constraints alone: the scan ports have no
+budget in the functional mode, nor the functional ports in the shift mode.
+DRC of this GDS was not run. An earlier GDS of the same flow passed the
+sign-off routing, DRC and LVS checks.
+
 Not checked
 -----------
-
-The timing sign-off of this trial, and DRC of its final GDS, were not run
-to the end here. An earlier GDS of the same flow passed the sign-off
-routing, DRC and LVS checks. Hold buffers number about 5,200 for 12,762
+ Hold buffers number about 5,200 for 12,762
 flops, most of them on chain links, since the tree and global route stages
 repair hold with 10 and 8 ps of margin.
