@@ -87,6 +87,9 @@ sign-off routing, DRC and LVS checks.
 
 Not checked
 -----------
- Hold buffers number about 5,200 for 12,762
-flops, most of them on chain links, since the tree and global route stages
-repair hold with 10 and 8 ps of margin.
+
+The hold buffers number about 5,200 for 12,762 flops, most of them on chain
+links, because the tree and global route stages repair hold with 10 and
+8 ps of margin, and sign-off still found 6.9 ps in hand. Smaller margins
+were not tried. The trial placement comes from the team's stages with the
+floorplan change, not from the committed floorplan.
