@@ -45,7 +45,7 @@ synth: $(SYNTH_DIR)/iqe_synth.v
 # folder, so it runs in the resolved build folder with its inputs in work/.
 # The chains are compared in functional mode, with scan_en low and the
 # scan outputs taken off both designs.
-EQUIV_NETLIST  ?= $(FLOW_DIR)/3_4_detail.v
+EQUIV_NETLIST  ?= $(FLOW_DIR)/3_1_place.v
 EQUIV_REAL      = $(abspath $(realpath build))/$(notdir $(EQUIV_DIR))
 LIB_NLDM        = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIB_FILES = $(LIB_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
