@@ -15,8 +15,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # ----------------------------------------------------------------------------
 
 # The database swaps only masters with the same pins, so each flop is made
-# anew under its own name. DFFHQN and SDFH share D, CLK and QN. The shift
-# enable goes on now and the chain inputs at stitching.
+# anew under its own name. DFFHQN and SDFH share D, CLK and QN.
 proc replace_flop {inst master} {
     set name  [$inst getName]
     set nets  {}
@@ -51,6 +50,14 @@ foreach inst [$block getInsts] {
     }
     set inst [replace_flop $inst [$db findMaster $scan_name]]
     [$inst findITerm SE] connect $scan_enable
+
+    # Until stitching each chain input loops back from its own flop, so no
+    # input is left open for the equivalence check of the placed netlist.
+    set loop_net [[$inst findITerm QN] getNet]
+    if {$loop_net eq "NULL"} {
+        set loop_net $scan_enable
+    }
+    [$inst findITerm SI] connect $loop_net
     incr swapped
 }
 

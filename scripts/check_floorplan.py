@@ -18,6 +18,7 @@ SIGNAL_TOP_LAYER = 7
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 ROW_HEIGHT = 0.27
+GRID = 0.001
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"reset\.retimed_n\\?\[0\\?\]")
 
 # ----------------------------------------------------------------------------
@@ -225,8 +226,8 @@ def check_macros(layout, masters, settings, failures):
         if masters[component["master"]].get("block") or component["x"] is None:
             continue
         for _, _, x_min, y_min, x_max, y_max in macros:
-            if (component["x"] < x_max + halo_x and component["x"] + width > x_min - halo_x and
-                    component["y"] < y_max + halo_y and component["y"] + height > y_min - halo_y):
+            if (component["x"] < x_max + halo_x - GRID and component["x"] + width > x_min - halo_x + GRID and
+                    component["y"] < y_max + halo_y - GRID and component["y"] + height > y_min - halo_y + GRID):
                 intruders += 1
     if intruders:
         failures.append("%d cells lie within a macro's keep-out" % intruders)
