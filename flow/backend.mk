@@ -92,6 +92,12 @@ $(VIEW_DIR)/iqe_slow.lib: $(STAMP_DIR)/7_2_views $(VIEW_DIR)/iqe_views.sdc
 
 $(VIEW_DIR)/iqe_slow.lib: $(FLOW_DIR)/final.gds
 
+# Picture of the routed block, as for the placed one.
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/final_picture.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------------
@@ -145,7 +151,7 @@ $(CHECK_DIR)/reset/reset.log: $(CHECK_DIR)/reset/reset.f $(RTL_SOURCES)
 cts:            $(FLOW_DIR)/4_1_cts.odb
 route:          $(FLOW_DIR)/5_2_detail_route.odb
 eco:            $(FLOW_DIR)/final.odb
-gds:            $(FLOW_DIR)/final.gds
+gds:            $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 views:          $(VIEW_DIR)/iqe_slow.lib
 layout-checks:  $(foreach check,$(CHECK_TCL),$(CHECK_DIR)/$(check).ok) \
                 $(CHECK_DIR)/scan/scan.log $(CHECK_DIR)/reset/reset.log
