@@ -42,6 +42,35 @@ name = "shift"
 sdc  = ["constraints/iqe_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets outside the specification's modes
+# ----------------------------------------------------------------------------
+
+# The scan ports carry no functional data: the constraints give them a zero
+# delay in func mode so that every port is constrained in every mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# In shift mode the functional ports keep their func budgets.
+[[timing.port]]
+name     = "sym_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "corr_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,41 @@
+# ============================================================================
+# Makefile : build, test and sign-off of the iqe block
+# ============================================================================
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -eu -o pipefail -c
+
+SIGNOFF_CONFIG := signoff/iqe.toml
+
+include tools/tools.mk
+include flow/flow.mk
+-include flow/backend.mk
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+model-test:
+	python3 model/test_model.py
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+
+# Testbench, mutants and the lock on the RTL alone.
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	    --out build/signoff/function -j $(THREADS)
+
+# Constraints and taps on the placed design, before any tree or route.
+signoff-early: $(FLOW_DIR)/3_4_detail.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_4_detail.def \
+	    --out build/signoff/early -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: model-test signoff-function detail flow-check equiv signoff-early
+
+.PHONY: model-test signoff-function signoff-early ci
