@@ -318,72 +318,68 @@ module iqe_regs_core (
   // Read multiplexer
   // ==========================================================================
 
-  logic [7:0][23:0] live_estimate;
-  logic [2:0]       estimate_index;
-  logic [4:0]       wsum_index;
-  logic [37:0]      wsum_value;
-  logic [31:0]      read_value;
-  logic             read_hit;
+  logic [7:0][23:0]   live_estimate;
+  logic [127:0][31:0] word_value;
+  logic [127:0]       word_mapped;
+  logic [31:0]        read_value;
+  logic               read_hit;
 
-  assign live_estimate  = {estimate_y, estimate_x};
-  assign estimate_index = 3'(read_word - WORD_EST);
-  assign wsum_index     = read_word[5:1];
+  assign live_estimate = {estimate_y, estimate_x};
 
-  // Window sum select, kept inside the 24 sums
+  // Word table
   always_comb begin
-    wsum_value = '0;
-    for (int i = 0; i < 24; i++) begin
-      if (wsum_index == 5'(i)) begin
-        wsum_value = window_sum[i];
-      end
+    word_value                        = '0;
+    word_value[WORD_STATUS]           = {25'd0, running_k, 1'b0, release_pending, solver_busy, window_full_held};
+    word_value[WORD_ERRORS]           = {25'd0, errors};
+    word_value[WORD_ACCEPTED]         = accepted_count;
+    word_value[WORD_DROPPED]          = dropped_count;
+    word_value[WORD_ABORTED]          = aborted_count;
+    word_value[WORD_CYCLE]            = cycle_count;
+    word_value[WORD_REC_SEQ]          = shadow_sequence;
+    word_value[WORD_REC_FIRST_BEAT]   = snapshot.stamps.first_beat;
+    word_value[WORD_REC_FIRST_READ]   = snapshot.stamps.first_read;
+    word_value[WORD_REC_LAST_READ]    = snapshot.stamps.last_read;
+    word_value[WORD_REC_ACC_CLOSE]    = snapshot.stamps.acc_close;
+    word_value[WORD_REC_WINDOW_CLOSE] = snapshot.stamps.window_close;
+    word_value[WORD_REC_UPDATE]       = snapshot.update;
+    for (int i = 0; i < 8; i++) begin
+      word_value[WORD_REC_EST + 7'(i)] = 32'(signed'(snapshot.results.estimate[i]));
+      word_value[WORD_EST + 7'(i)]     = 32'(signed'(live_estimate[i]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      word_value[WORD_REC_MATRIX + 7'(i)] = snapshot.results.matrix[32 * i +: 32];
+      word_value[WORD_MATRIX + 7'(i)]     = corr_data_reg[32 * i +: 32];
+    end
+    for (int i = 0; i < WSUM_WORDS / 2; i++) begin
+      word_value[WORD_WSUM + 7'(2 * i)]     = window_sum[i][31:0];
+      word_value[WORD_WSUM + 7'(2 * i + 1)] = 32'(signed'(window_sum[i][37:32]));
     end
   end
 
+  // Mapped words
+  always_comb begin
+    word_mapped = '0;
+    for (int word = int'(WORD_STATUS); word <= int'(WORD_CYCLE); word++) begin
+      word_mapped[word] = 1'b1;
+    end
+    for (int word = int'(WORD_REC_SEQ); word <= int'(WORD_REC_UPDATE); word++) begin
+      word_mapped[word] = 1'b1;
+    end
+    for (int word = int'(WORD_REC_EST); word < int'(WORD_MATRIX) + 4; word++) begin
+      word_mapped[word] = 1'b1;
+    end
+    for (int word = int'(WORD_WSUM); word < int'(WORD_WSUM) + WSUM_WORDS; word++) begin
+      word_mapped[word] = 1'b1;
+    end
+  end
+
+  // The word address indexes one flat table rather than a chain of range
+  // compares, so that it passes through as few gates as a 128-way select
+  // allows on its way across from axi_clk.
   // REC_SEQ returns the shadow's number. The snapshot is copied on the same
   // edge, so that number is the one its other words belong to.
-  always_comb begin
-    read_value = '0;
-    read_hit   = 1'b1;
-    if (read_word == WORD_STATUS) begin
-      read_value = {25'd0, running_k, 1'b0, release_pending, solver_busy, window_full_held};
-    end else if (read_word == WORD_ERRORS) begin
-      read_value = {25'd0, errors};
-    end else if (read_word == WORD_ACCEPTED) begin
-      read_value = accepted_count;
-    end else if (read_word == WORD_DROPPED) begin
-      read_value = dropped_count;
-    end else if (read_word == WORD_ABORTED) begin
-      read_value = aborted_count;
-    end else if (read_word == WORD_CYCLE) begin
-      read_value = cycle_count;
-    end else if (read_word == WORD_REC_SEQ) begin
-      read_value = shadow_sequence;
-    end else if (read_word == WORD_REC_FIRST_BEAT) begin
-      read_value = snapshot.stamps.first_beat;
-    end else if (read_word == WORD_REC_FIRST_READ) begin
-      read_value = snapshot.stamps.first_read;
-    end else if (read_word == WORD_REC_LAST_READ) begin
-      read_value = snapshot.stamps.last_read;
-    end else if (read_word == WORD_REC_ACC_CLOSE) begin
-      read_value = snapshot.stamps.acc_close;
-    end else if (read_word == WORD_REC_WINDOW_CLOSE) begin
-      read_value = snapshot.stamps.window_close;
-    end else if (read_word == WORD_REC_UPDATE) begin
-      read_value = snapshot.update;
-    end else if (read_word >= WORD_REC_EST && read_word < WORD_REC_MATRIX) begin
-      read_value = 32'(signed'(snapshot.results.estimate[read_word[2:0]]));
-    end else if (read_word >= WORD_REC_MATRIX && read_word < WORD_EST) begin
-      read_value = snapshot.results.matrix[32 * read_word[1:0] +: 32];
-    end else if (read_word >= WORD_EST && read_word < WORD_MATRIX) begin
-      read_value = 32'(signed'(live_estimate[estimate_index]));
-    end else if (read_word >= WORD_MATRIX && read_word < WORD_MATRIX + 7'd4) begin
-      read_value = corr_data_reg[32 * read_word[1:0] +: 32];
-    end else if (read_word >= WORD_WSUM && read_word < WORD_WSUM + 7'(WSUM_WORDS)) begin
-      read_value = read_word[0] ? 32'(signed'(wsum_value[37:32])) : wsum_value[31:0];
-    end else begin
-      read_hit = 1'b0;
-    end
-  end
+  assign read_value = word_value[read_word];
+  assign read_hit   = word_mapped[read_word];
 
   // Read data register, sampled by the AXI side one clk cycle later
   always_ff @(posedge clk) begin
