@@ -63,7 +63,7 @@ DEFAULT_CONFIG = {
     "scale2":       0x100000,
     "scale4":       0x100000,
     "kappa":        0x1A3D71,
-    "lanes":        2,
+    "lanes":        1,
 }
 
 

@@ -716,6 +716,12 @@ module iqe_tb;
     end
   endtask
 
+  // Blocks of a trial around a release start whole spacings apart, enough
+  // for the release and the checks after it to end before the next block.
+  function automatic longint trial_spacing(input longint latency);
+    return longint'(BLOCK_SPACING) * ((latency + 200) / BLOCK_SPACING + 1);
+  endfunction
+
   // ==========================================================================
   // Records and figures
   // ==========================================================================
@@ -732,6 +738,9 @@ module iqe_tb;
   longint update_latency_max;
   longint update_interval_max;
   int     records_seen    = 0;
+  int     previous_block  = -2;
+  logic [31:0] previous_last_read;
+  int     back_to_back    = 0;
 
   task automatic check_record(input int strobe_number);
     logic [31:0] seq;
@@ -813,6 +822,21 @@ module iqe_tb;
     end else begin
       fail($sformatf("update %0d names block %0d, which was not sent", index, block));
     end
+
+    // Reads of successive blocks never overlap, and abut when a block takes
+    // the whole spacing, as one lane needs
+    if (block == previous_block + 1) begin
+      if (difference(first_read, previous_last_read) < 1) begin
+        fail($sformatf("block %0d read before block %0d ended", block, previous_block));
+      end else if (difference(first_read, previous_last_read) == 1) begin
+        back_to_back++;
+      end else if (block_cycles == BLOCK_SPACING) begin
+        fail($sformatf("block %0d read %0d cycles after block %0d", block,
+                       difference(first_read, previous_last_read), previous_block));
+      end
+    end
+    previous_block     = block;
+    previous_last_read = last_read;
   endtask
 
   initial begin
@@ -971,6 +995,7 @@ module iqe_tb;
     check_errors(32'h0);
     check_counters(blocks, 0, 0);
 
+    $display("blocks read back to back: %0d", back_to_back);
     $display("FIGURE block_cycles %0d", block_cycles_max);
     $display("FIGURE moment_latency_cycles %0d", moment_latency_max);
     $display("FIGURE update_latency_min_cycles %0d", update_latency_min);
@@ -982,9 +1007,24 @@ module iqe_tb;
   // Window length
   // ==========================================================================
 
-  // A window change is written after the last close and before the solver
-  // finishes, so the restart falls between two closes whatever the latency.
-  localparam int CHANGE_OFFSET = 950;
+  // The window closes at most 1,291 cycles after a block's first beat (one
+  // lane) and the next block, a spacing later, closes at least 1,631 cycles
+  // after it (three lanes). Window checks and changes wait this long, so
+  // they fall between two closes at every lane count.
+  localparam int SETTLE = 1300;
+
+  // The first block of the new window goes out while k is written
+  task automatic send_block_after_change(input longint start_edge, input int k);
+    longint change_edge;
+    change_edge = block_edge[block_edge.size() - 1] + SETTLE;
+    fork
+      send_block(start_edge, 0);
+      begin
+        wait_drive_edge(change_edge);
+        set_window(k);
+      end
+    join
+  endtask
 
   task automatic run_window();
     int     prologue;
@@ -1008,35 +1048,39 @@ module iqe_tb;
       send_block(start + longint'(block) * BLOCK_SPACING, 0);
       block++;
     end
-    wait_drive_edge(block_edge[block - 1] + CHANGE_OFFSET);
-    set_window(k);
 
     // Window under test
-    for (int index = 0; index < blocks; index++) begin
+    send_block_after_change(start + longint'(block) * BLOCK_SPACING, k);
+    block++;
+    for (int index = 1; index < blocks; index++) begin
       send_block(start + longint'(block) * BLOCK_SPACING, 0);
       block++;
     end
 
     if (tail_blocks > 0) begin
       // Change in mid-stream while the solver runs
-      wait_drive_edge(block_edge[block - 1] + CHANGE_OFFSET);
-      set_window(0);
-      for (int index = 0; index < tail_blocks; index++) begin
+      send_block_after_change(start + longint'(block) * BLOCK_SPACING, 0);
+      block++;
+      for (int index = 1; index < tail_blocks; index++) begin
         send_block(start + longint'(block) * BLOCK_SPACING, 0);
         block++;
       end
 
       // Two changes, then an AXI reset alone returns the window to 64 blocks
-      wait_drive_edge(block_edge[block - 1] + CHANGE_OFFSET);
-      set_window(3);
-      set_window(4);
-      pulse_resets(1'b0, 1'b1);
-      read_expect(ADDR_WINDOW, WINDOW_RESET);
-      for (int index = 0; index < 2; index++) begin
+      fork
         send_block(start + longint'(block) * BLOCK_SPACING, 0);
-        block++;
-      end
-      wait_drive_edge(block_edge[block - 1] + CHANGE_OFFSET);
+        begin
+          wait_drive_edge(block_edge[block - 1] + SETTLE);
+          set_window(3);
+          set_window(4);
+          pulse_resets(1'b0, 1'b1);
+          read_expect(ADDR_WINDOW, WINDOW_RESET);
+        end
+      join
+      block++;
+      send_block(start + longint'(block) * BLOCK_SPACING, 0);
+      block++;
+      wait_drive_edge(block_edge[block - 1] + SETTLE);
       check_wsum(0);
       read_word(ADDR_STATUS, status);
       expect_word("STATUS after the AXI reset", status & 32'h71, 32'h60);
@@ -1120,6 +1164,7 @@ module iqe_tb;
     longint      start;
     longint      predicted;
     longint      latency;
+    longint      spacing;
     int          block;
     int          seen;
     int          offsets [4];
@@ -1160,11 +1205,18 @@ module iqe_tb;
       send_block(start + longint'(index) * BLOCK_SPACING, 0);
       block++;
     end
-    wait_drive_edge(start + 9 * BLOCK_SPACING);
+
+    // The reset comes after the update of the eighth block, while the
+    // solver runs on the ninth
+    wait_strobes(1, 3 * BLOCK_SPACING);
+    start = start + 9 * BLOCK_SPACING;
+    if (start < cycle + 20) begin
+      start = cycle + 20;
+    end
     fork
-      send_junk(start + 9 * BLOCK_SPACING, BURST_BEATS, 1'b1);
+      send_junk(start, BURST_BEATS, 1'b1);
       begin
-        repeat (100) @(negedge clk);
+        wait_drive_edge(start + 100);
         pulse_resets(1'b1, 1'b0);
       end
     join
@@ -1175,23 +1227,17 @@ module iqe_tb;
     read_expect(ADDR_WINDOW, 32'h3);
     wait_core_ready();
 
-    // Fresh window after the reset
+    // Fresh window after the reset, checked before a second block arrives
     start = cycle + 200;
     send_block(start, 0);
     block++;
-    fork
-      begin
-        wait_drive_edge(start + CHANGE_OFFSET);
-        check_wsum(0);
-      end
-      send_block(start + BLOCK_SPACING, 0);
-    join
-    block++;
-    for (int index = 2; index < 9; index++) begin
-      send_block(start + longint'(index) * BLOCK_SPACING, 0);
+    wait_drive_edge(start + SETTLE);
+    check_wsum(0);
+    for (int index = 1; index < 9; index++) begin
+      send_block(start + longint'(index + 1) * BLOCK_SPACING, 0);
       block++;
     end
-    wait_strobes(3, 2 * BLOCK_SPACING);
+    wait_strobes(3, 3 * BLOCK_SPACING);
     repeat (BLOCK_SPACING) @(negedge clk);
 
     // Resets around the release, one block each, two blocks apart
@@ -1201,6 +1247,7 @@ module iqe_tb;
     block++;
     wait_strobes(4, 3 * BLOCK_SPACING);
     latency = strobe_edges[3] - block_edge[block - 1];
+    spacing = trial_spacing(latency);
     offsets = '{-2, -1, 0, 1};
     for (int trial = 0; trial < 7; trial++) begin
       bit core;
@@ -1209,7 +1256,7 @@ module iqe_tb;
       core   = (trial < 4) || (trial == 6);
       axi    = (trial >= 4);
       offset = (trial < 4) ? offsets[trial] : ((trial == 4) ? -1 : 0);
-      send_block(start + longint'(trial + 1) * 2 * BLOCK_SPACING, 0);
+      send_block(start + longint'(trial + 1) * spacing, 0);
       block++;
       predicted = block_edge[block - 1] + latency;
       seen      = strobe_count;
@@ -1235,7 +1282,7 @@ module iqe_tb;
         set_window(0);
       end
     end
-    send_block(start + 8 * 2 * BLOCK_SPACING, 0);
+    send_block(start + 8 * spacing, 0);
     block++;
     repeat (3 * BLOCK_SPACING) @(negedge clk);
     if (expected_index != update_count()) begin
@@ -1346,7 +1393,7 @@ module iqe_tb;
     start = start + 1024;
     send_block(start, 0);
     accepted++;
-    wait_drive_edge(start + CHANGE_OFFSET);
+    wait_drive_edge(start + SETTLE);
     check_wsum(0);
     check_counters(accepted, dropped, aborted);
   endtask
@@ -1406,6 +1453,7 @@ module iqe_tb;
     longint      start;
     longint      predicted;
     longint      latency;
+    longint      spacing;
     int          block;
     int          seen;
     int          pattern;
@@ -1414,8 +1462,9 @@ module iqe_tb;
     int          newer;
     int          older;
     logic [11:0] unmapped [8];
+    logic [11:0] unaligned [6];
 
-    watchdog_cycles = 80000;
+    watchdog_cycles = 120000;
 
     // Reset values and unmapped addresses
     check_config_reset();
@@ -1425,6 +1474,15 @@ module iqe_tb;
       read_error(unmapped[entry], 1'b1);
       write_expect(unmapped[entry], 32'h0000_0001, SLVERR);
     end
+
+    // Unaligned addresses, on both clock domains
+    unaligned = '{12'h001, 12'h006, 12'h00B, 12'h012, 12'h023, 12'h107};
+    foreach (unaligned[entry]) begin
+      read_error(unaligned[entry], 1'b1);
+      write_expect(unaligned[entry], 32'h0000_0001, SLVERR);
+    end
+    check_config_reset();
+    read_expect(ADDR_ERRORS, 32'h0);
 
     // Legal and illegal values
     check_accepted(ADDR_CTRL, 32'h0000_0007);
@@ -1549,15 +1607,15 @@ module iqe_tb;
     set_window(0);
     wait_strobes(1, 3 * BLOCK_SPACING);
     latency = strobe_edges[0] - block_edge[block - 1];
-    wait_drive_edge(block_edge[block - 1] + CHANGE_OFFSET);
+    spacing = trial_spacing(latency);
     check_wsum(0);
 
-    // Update hold written around the release, blocks two spacings apart
+    // Update hold written around the release
     start = cycle + 40;
     for (int trial = 0; trial < 7; trial++) begin
       int offset;
       offset = 2 * trial - 6;
-      send_block(start + longint'(trial) * 2 * BLOCK_SPACING, 0);
+      send_block(start + longint'(trial) * spacing, 0);
       block++;
       predicted = block_edge[block - 1] + latency;
       seen      = strobe_count;
@@ -1585,11 +1643,11 @@ module iqe_tb;
     // REC_SEQ read around a release takes one whole record
     newer = 0;
     older = 0;
-    start = start + 7 * 2 * BLOCK_SPACING;
+    start = start + 7 * spacing;
     for (int trial = 0; trial < 12; trial++) begin
       int offset;
       offset = 2 * trial - 16;
-      send_block(start + longint'(trial) * 2 * BLOCK_SPACING, 0);
+      send_block(start + longint'(trial) * spacing, 0);
       block++;
       predicted = block_edge[block - 1] + latency;
       seen      = strobe_count;
@@ -1672,28 +1730,28 @@ module iqe_tb;
         busy_first = 0;
         busy_last  = 0;
 
-        // Solver busy span, polled until the release
-        while (cycle < block_edge[block_edge.size() - 1] + 1850) begin
+        // Solver busy span, polled until it ends
+        while (cycle < block_edge[block_edge.size() - 1] + SETTLE + 1000) begin
           read_word(ADDR_STATUS, data);
           if (data[1]) begin
             if (busy_first == 0) begin
               busy_first = cycle;
             end
             busy_last = cycle;
+          end else if (busy_first != 0) begin
+            break;
           end
         end
+
         if (case_data[base + 2][1]) begin
           if (busy_first == 0) begin
             fail("solver never busy");
           end else if (busy_last - busy_first > 900) begin
             fail($sformatf("solver busy for %0d cycles", busy_last - busy_first));
           end
-        end
-
-        wait_drive_edge(start + 2 * BLOCK_SPACING - 100);
-        if (case_data[base + 2][1]) begin
           flags = 32'(update_word(update, 12));
           update++;
+          wait_strobes(update, 2 * BLOCK_SPACING);
           read_word(ADDR_ERRORS, data);
           expect_word($sformatf("ERRORS after update %0d", update - 1), data & 32'h4F, flags);
           write_expect(ADDR_ERRORS, 32'h7F, OKAY);

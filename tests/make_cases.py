@@ -206,16 +206,15 @@ def write_case(name, scenario, title):
 
 def workload():
     scenario = Scenario(0x2545F491, [NOMINAL])
-    blocks = 80
+    blocks = 132
     scenario.parameters[4] = blocks
     for _ in range(blocks):
         scenario.block(0)
     return scenario
 
 
-def window(k, blocks, tail_blocks, seed):
+def window(k, prologue, blocks, tail_blocks, seed):
     scenario = Scenario(seed, [NOMINAL])
-    prologue = 4
     scenario.parameters.update({4: prologue, 5: k, 6: blocks, 7: tail_blocks})
     for _ in range(prologue):
         scenario.block(0)
@@ -315,8 +314,8 @@ def solver():
 def main():
     os.makedirs(os.path.join(ROOT, "tests", "cases"), exist_ok=True)
     write_case("workload", workload(), "sustained bursts through a 64-block window")
-    write_case("window_k3", window(3, 73, 4, 0x510E527F), "8-block window and mid-stream changes")
-    write_case("window_k0", window(0, 66, 0, 0x9B05688C), "1-block window")
+    write_case("window_k3", window(3, 4, 73, 4, 0x510E527F), "8-block window and mid-stream changes")
+    write_case("window_k0", window(0, 64, 66, 0, 0x9B05688C), "1-block window over a full stale history")
     write_case("resets", resets(), "core and AXI resets around traffic")
     write_case("bursts", bursts(), "dropped and aborted bursts")
     write_case("axi", axi(), "register access cases")
