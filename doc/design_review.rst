@@ -11,10 +11,16 @@ Bebhionn-IQE design review
 
 The plan was reviewed twice by working concrete cases through it. The first
 review gave findings R1 to R14 and the review of the revised plan gave cases
-S1 to S6. Every finding came with a failing case, and the specification was
-changed where a fix is given. The bench runs named below are runs of the
-top-level testbench (workload, window, resets, bursts, axi, solver). The
-findings are listed below.
+S1 to S6. Finding I1 is a conflict between two of the specification's limits
+that appeared when the constraints were written. Every finding comes with a
+failing case, and the specification was changed where a fix is given.
+
+The covering tests are the runs of the top-level testbench (workload,
+window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
+reference model, and the run records named by title. The testbench runs at
+``LANES`` = 1. The layout records named for R8 to R10 come from trial
+layouts at ``LANES`` = 2, and the first full layout at ``LANES`` = 1 has not
+been recorded yet. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +38,9 @@ findings are listed below.
      - high
      - The leaving block n - 2^k is read from index (n - 2^k) mod 64 in the
        cycle before block n is written at n mod 64.
-     - Bench run window, at k = 0, 3 and 6 over more than 2^k + 64 blocks
-       from a random history state.
+     - Bench runs window_k3 (k = 3, 73 blocks after 4 at k = 6), window_k0
+       (k = 0, 66 blocks after a full 64-block history) and workload (k = 6,
+       132 blocks), each against the model.
    * - R2
      - k is written to 3 and then to 4, so a toggle crossing ends at 0. An
        AXI reset alone then returns k to 6 without a restart, and the window
@@ -41,8 +48,8 @@ findings are listed below.
      - high
      - The core keeps the running k and restarts whenever the configured k,
        crossed as a level, differs from it.
-     - Bench run resets, with an AXI reset alone in mid-stream after a k
-       change.
+     - Bench run window_k3, which writes k = 3 and then 4 and resets the AXI
+       domain alone in mid-stream.
    * - R3
      - A flop behind a closed clock gate never sees its synchronous reset.
        After a core reset alone the window sums keep the old total and the
@@ -50,8 +57,9 @@ findings are listed below.
      - high
      - Every gate enable is ORed with its domain's inverted synchronized
        reset, and the minimum reset length counts the gate's latch.
-     - Bench run resets, with a core reset alone on a full window and from
-       a random start state.
+     - Bench run resets, with a core reset alone in mid-burst on a full
+       8-block window and the window sums checked against the model after
+       it.
    * - R4
      - A Q3.20 product is Q6.40 and fills 48 bits, so two products near 64
        wrap the accumulator to a negative pivot.
@@ -59,8 +67,9 @@ findings are listed below.
      - Products are rounded to Q9.37 before a saturating 48-bit accumulate
        with a sticky overflow bit. Normal-system entries are means over 8
        rows, and the pivot threshold is at least 1/8.
-     - Bench run solver at the format extremes with the overflow bit
-       observed, and the model self-test.
+     - Bench run solver at the format extremes (largest tap level, scales
+       and threshold) against the model, and the model self-test. No input
+       tried has raised the overflow bit, so its setting is untested.
    * - R5
      - ``arready`` is high as ``axi_rst_n`` falls and, reset synchronously,
        stays high to the next edge, so the bridge completes a read that is
@@ -70,8 +79,9 @@ findings are listed below.
      - The AXI ready and valid outputs and ``corr_strobe`` are gated by the
        asynchronously asserted synchronizer output, and those arcs are
        constrained as asynchronous paths.
-     - Bench run resets, with each reset in every phase of an AXI transfer
-       and of an update, and an access in the first cycle after each reset.
+     - Bench run resets, with each reset alone and both together in every
+       cycle of an AXI access and around a release, and an access in the
+       first cycle after each reset.
    * - R6
      - One-cycle core events counted on ``axi_clk`` are lost when they fall
        between its edges, which is half of them.
@@ -96,15 +106,17 @@ findings are listed below.
      - medium
      - The macro clock pins are clocked about 40 ps ahead of the register
        tree.
-     - Layout run record, with hold at FF after the clock tree and the
-       count of hold buffers on macro inputs.
+     - Run records "Macro clock advance and tree balance" and "Back end to
+       GDS on a trial floorplan", with hold at FF after the clock tree and
+       139 of 1,088 macro inputs behind hold buffers.
    * - R9
      - Cloning after chain stitching leaves 200 or more cloned flops on no
        chain.
      - medium
      - Chains are stitched by location after cloning.
-     - Layout run record, with the scan shift simulation through every chain
-       on the routed netlist, and the chain check in CI.
+     - Run record "Back end to GDS on a trial floorplan", with the scan
+       shift simulation through all 16 chains of the final database, and
+       the chain check in CI.
    * - R10
      - Taps and layout growth were left out of the 54% sum, and 50,000 x
        0.13 µm² was miscounted.
@@ -112,8 +124,9 @@ findings are listed below.
      - Utilization is defined at the floorplan on the scan netlist with taps
        and macros, the routed figure is reported beside it, and the outline
        is fixed at RTL freeze.
-     - Layout run record, with the utilization script on the placed and
-       routed databases.
+     - Run record "Back end to GDS on a trial floorplan", with the
+       utilization script on the floorplan and routed databases, and the
+       first placement run at ``LANES`` = 1 (specification, section 4.2).
    * - R11
      - The locked ceiling of 100,000 cells would pass a netlist far above the
        50,000-cell size.
@@ -122,29 +135,32 @@ findings are listed below.
        estimate, because synthesis settings alone move the count by half.
        The size is held by the choice of ``LANES`` and reported against
        50,000.
-     - Trial synthesis record, with the count per unit and the ``LANES``
-       decision.
+     - Run record "Run 001: trial synthesis and LANES", with the count per
+       unit and the ``LANES`` decision.
    * - R12
      - A 32-word solver register file cannot hold the Jacobian (32 words)
        together with the features, parameters and normal system.
      - medium
      - 64 words per datapath.
-     - Schedule in the solver chapter, and the bench run solver, which
-       checks that every run ends within 900 cycles.
+     - Schedule in the solver chapter, the model self-test, and the bench
+       run solver, which checks that no run is busy for more than 900
+       cycles.
    * - R13
      - An AXI input captured at the next ``clk`` edge has
        941 - 940 - 30 = -29 ps, and a combinational AXI input-to-output
        path has -28 ps.
      - medium
      - Every AXI port is registered on ``axi_clk``.
-     - Port budget timing in ``func`` at SS in the sign-off run.
+     - Port timing in ``func`` at SS, in the early sign-off run on the
+       placed design and in the later full sign-off runs.
    * - R14
      - With ``LANES`` = 1 blocks run back to back, and the accumulators
        reload in the cycle after they close.
      - medium
-     - A 768-bit holding register, for ``LANES`` = 1 only.
-     - Not applicable at ``LANES`` = 2. A ``LANES`` = 1 bench build if 1 is
-       chosen.
+     - A 768-bit holding register, for ``LANES`` = 1 only. ``LANES`` = 1 is
+       the built size, so it applies.
+     - Bench run workload, with bursts offered every 1,024 cycles and blocks
+       read back to back.
    * - S1
      - The plan did not say whether the tap is taken before or after the
        receive correction. With a corrected tap the estimate oscillates at
@@ -159,7 +175,8 @@ findings are listed below.
      - high
      - A failed iteration makes no step and returns that polarization's
        estimates to zero.
-     - Bench run solver, with loss and return of signal.
+     - Bench run solver and the model self-test, with loss and return of
+       signal.
    * - S3
      - No full-rank Jacobian exists for a circular constellation, so the
        estimates could never leave zero.
@@ -170,14 +187,15 @@ findings are listed below.
        differs from 3. A near-circular constellation fails the pivot check
        and sets the sticky bit.
      - Model self-test, which shows every pivot above the threshold at zero
-       and the sticky bit for a near-circular case.
+       and the sticky bit for ``KAPPA`` = 3, and the bench run solver with
+       ``KAPPA`` = 3.
    * - S4
      - A window restart during a solver run changes the sums under it, and
        the released matrix is wrong.
      - high
      - The restart waits until no window update is in progress and the
        solver is idle.
-     - Bench run window, with k written during a run.
+     - Bench run window_k3, with k written while the solver runs.
    * - S5
      - The asynchronous assertion of one domain's reset reaches flops of the
        other, running domain without a synchronizing flop, through the
@@ -186,15 +204,23 @@ findings are listed below.
      - Two plain flops after each synchronizer drive the synchronous resets,
        the gate enables and the reset status. The direct output only gates
        ports.
-     - Bench run resets, from a random start state and in every cycle of a
-       transfer between the clocks.
+     - Bench run resets, with each reset alone and both together in every
+       cycle of an AXI access.
    * - S6
      - AXI reads of one record can return words of two blocks when an update
        falls between them.
      - medium
      - Reading ``REC_SEQ`` copies the whole shadow into a snapshot in one
        cycle, and the other record words are read from the snapshot.
-     - Bench run axi, with a ``REC_SEQ`` read against an update.
+     - Bench run axi, with ``REC_SEQ`` reads swept across a release.
+   * - I1
+     - The AXI ready and valid outputs fall through the asynchronous clear
+       of the AXI synchronizer. That arc is bounded at 941 ps, the
+       specification's longest asynchronous bound, but the 940 ps output
+       budget leaves 1 ps for the clear and the gates inside the block.
+     - medium
+     - None in the design. The arc is left unbounded in the constraints.
+     - None. It stays an open sign-off item.
 
 2 Lesser points
 ===============
@@ -203,7 +229,8 @@ Several smaller points were folded into the specification without a failing
 case of their own. A new ``sym_first`` in mid-burst aborts the burst, k
 above 6 gets SLVERR, a held update is dropped and never issued late, and the
 release counter restarts in the cycle in which it fires. ``LANES`` = 3 would
-need the moment arithmetic in 7 stages. The solver schedule is counted from
+need the moment arithmetic in 7 stages, and it is not implemented in the
+moment array. The solver schedule is counted from
 the reference model before the RTL. The 3% drop limit is the block's own
 share of the chip's budget, and the grid is fed at points at a 50 µm pitch
 per rail, as a bump array would feed it, rather than along whole straps.

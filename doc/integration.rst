@@ -12,8 +12,8 @@ Bebhionn-IQE integration notes
 The DSP carries one instance of ``iqe``, a flat hard block on ASAP7 placed
 against the equalizer partition. The symbol tap and the correction bus sit on
 the west edge, and clocks, resets, AXI4-Lite and scan on the south edge. Its
-main figures are listed below. Figures marked as estimates are replaced by
-measured values as the layout runs are recorded.
+main figures are listed below. They come from the flow's first synthesis
+and placement at the built size and may still change before RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +21,15 @@ measured values as the layout runs are recorded.
 
    * - Item
      - Value
-   * - Core outline
-     - About 127.9 by 204.6 µm (north by west), estimate. Fixed from the
-       synthesized area at RTL freeze.
+   * - Outline
+     - 138.672 by 221.940 µm (north by west), from the first placement run
+       at ``LANES`` = 1. The outline is fixed at RTL freeze, which has not
+       been declared.
    * - Macros
      - Four ``fakeram_256x64`` and three ``fakeram7_64x256``
    * - Standard cells
-     - About 50,000, estimate
+     - 51,954 after synthesis at ``LANES`` = 1, before scan, repair and
+       clock tree buffers
    * - Signal routing
      - M1 to M7
    * - Supply
@@ -118,10 +120,16 @@ at 5.0 ns.
 released through synchronizers inside the block. They may be asserted at any
 time, in any order, alone or together. Each must stay low for at least 8
 cycles of its own clock (8 ``clk`` cycles, 8 ``axi_clk`` cycles). The path
-from each reset pin to its synchronizer is bounded at 0.941 ns. What a reset
-of one domain alone does is given in the specification, section 3.3. While
-the core is in reset, AXI accesses to core registers end with SLVERR and
-``corr_strobe`` stays low, so the equalizer needs no reset ordering.
+from each reset pin to its synchronizer is bounded at 0.941 ns. The AXI
+ready and valid outputs also fall through the synchronizer's clear, but that
+arc is left unbounded, because the 940 ps output budget leaves it 1 ps of the
+0.941 ns bound. Its delay is therefore not signed off, and it is listed as an
+open sign-off item.
+
+What a reset of one domain alone does is given in the specification, section
+3.3. While the core is in reset, AXI accesses to core registers end with
+SLVERR and ``corr_strobe`` stays low, so the equalizer needs no reset
+ordering.
 
 6 Port timing budgets
 =====================

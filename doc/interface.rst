@@ -9,9 +9,9 @@ Bebhionn-IQE interface
 1 Ports
 =======
 
-The block ``iqe`` has one parameter, ``LANES`` (default 2), and the ports
-below. The AXI4-Lite slave has no protection inputs, which the protocol
-allows.
+The block ``iqe`` has one parameter, ``LANES`` (default 1, the built size),
+and the ports below. The AXI4-Lite slave has no protection inputs, which the
+protocol allows.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +166,10 @@ settles at half the imbalance at k = 6.
 
 A beat holds symbol slot s (0 to 3, slot 0 earliest) of polarization p
 (X = 0, Y = 1) at ``sym_data[32s+16p +: 16]``, with I in bits [15:8] and Q in
-bits [7:0] of the field, both 8-bit two's complement. The fields are placed
-as follows.
+bits [7:0] of the field, both 8-bit two's complement. The tap level has an
+upper limit, given in the solver chapter of the specification (section 2.2),
+which ``SCALE2`` and ``SCALE4`` cannot raise. The fields are placed as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -349,10 +351,10 @@ Group 3 holds slot 3 and entry 3.
 ==============
 
 The slave decodes a 12-bit byte address into 32-bit words. An address whose
-bits [1:0] are not 00 is unmapped. Registers from 0x000 to 0x01C are kept on ``axi_clk`` and are
-always reachable. Registers from 0x020 up are kept on ``clk`` and read over
-the timed crossing. Q3.20 values are read sign-extended to 32 bits. The map is
-listed below, and every address not listed is unmapped.
+bits [1:0] are not 00 is unmapped. Registers from 0x000 to 0x01C are kept on
+``axi_clk`` and are always reachable. Registers from 0x020 up are kept on
+``clk`` and read over the timed crossing. Q3.20 values are read sign-extended
+to 32 bits. The map is listed below, and every address not listed is unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -610,12 +612,52 @@ constellations are listed below.
 4.1 Transfers
 -------------
 
-The slave follows the AXI4-Lite handshake rules. Write address and write data
-may arrive in either order or together, and each accepted write gets one
-response after both. Each accepted read gets one response. Responses on each
-channel come in the order of the requests. The read latency, from the address
-handshake to ``s_axi_rvalid``, is fixed (value to be confirmed). A read of
-``REC_SEQ`` returns after the snapshot copy has been made.
+The slave follows the AXI4-Lite handshake rules. Reads and writes run
+independently, and each serves one request at a time. The slave raises
+``s_axi_awready`` and ``s_axi_wready`` together once both ``s_axi_awvalid``
+and ``s_axi_wvalid`` are high, so address and data may arrive in either order
+or together. Each accepted request gets one response. The timing of a transfer
+is fixed and the same for every address, ``REC_SEQ`` included. It is listed
+below in ``axi_clk`` edges, where edge 0 is the first edge at which the valid
+of the request is high, and each entry names the edge that samples or launches
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Read
+     - Write
+   * - 0
+     - ``s_axi_arvalid`` sampled high.
+     - ``s_axi_awvalid`` and ``s_axi_wvalid`` both sampled high.
+   * - 1
+     - ``s_axi_arready`` rises.
+     - ``s_axi_awready`` and ``s_axi_wready`` rise.
+   * - 2
+     - Address handshake, ``s_axi_arready`` falls.
+     - Address and data handshake, both ready outputs fall.
+   * - 3
+     - Address decoded. A ``REC_SEQ`` read requests the snapshot.
+     - The register takes the new value. An ``ERRORS`` clear is sent to
+       the core.
+   * - 4
+     - ``s_axi_rvalid``, ``s_axi_rdata`` and ``s_axi_rresp`` are set.
+     - ``s_axi_bvalid`` and ``s_axi_bresp`` are set.
+   * - 5 or later
+     - Response handshake at the first edge with ``s_axi_rready`` high.
+     - Response handshake at the first edge with ``s_axi_bready`` high.
+
+The read data and the response therefore come exactly 2 ``axi_clk`` cycles
+after the address handshake, and the write response 2 cycles after the
+write handshake. The core-side word is sampled at the ``clk`` edge midway
+between edges 3 and 4, and a ``REC_SEQ`` snapshot is copied at that same
+edge. The valid output falls at the edge of the response handshake, because
+``s_axi_rready`` and ``s_axi_bready`` reach their valid registers through one
+gate. The next ready output of the channel rises 2 edges after the response
+handshake at the earliest, so with the ready inputs held high a channel
+serves one request every 6 cycles.
 
 Every request ends with one of the responses below. A request that gets
 SLVERR has no effect, and a read that gets SLVERR returns 0.
@@ -626,7 +668,7 @@ SLVERR has no effect, and a read that gets SLVERR returns 0.
 
    * - Request
      - Response
-   * - Read or write of an unmapped address
+   * - Read or write of an unmapped address, unaligned ones included
      - SLVERR
    * - Write with ``s_axi_wstrb`` other than 0xF
      - SLVERR
@@ -640,7 +682,7 @@ SLVERR has no effect, and a read that gets SLVERR returns 0.
        not copies of bit 23
      - SLVERR
    * - Read or write of a register at 0x020 or above while ``CORE_STATE``
-       [0] is 1
+       [0] is sampled as 1 at edge 3 of the transfer, or at edge 4 of a read
      - SLVERR
    * - Any other read or write
      - OKAY
@@ -648,12 +690,12 @@ SLVERR has no effect, and a read that gets SLVERR returns 0.
 4.2 Taking effect
 -----------------
 
-A write to an AXI-side register takes effect at one ``axi_clk`` edge, and the
-core uses the new value from the first ``clk`` edge after it. A clear of
-``ERRORS`` takes effect in the core before the write response handshake can
-complete. A read
-whose address handshake comes after the response handshake of a write
-returns a value that includes that write.
+A write to an AXI-side register takes effect at edge 3 of the transfer, and
+the core uses the new value from the ``clk`` edge midway between edges 3 and
+4. A clear of ``ERRORS`` is applied in the core at that same ``clk`` edge,
+before the write response handshake can complete. A read whose address
+handshake comes after the response handshake of a write returns a value that
+includes that write.
 
 5 Operation as seen at the ports and registers
 ==============================================
@@ -663,7 +705,8 @@ returns a value that includes that write.
 
 The rules that decide acceptance, drop and abort are given in the
 specification, section 2.1. Their visible effects are listed below. Counters
-are 32 bits and wrap.
+are 32 bits and wrap. A counter and its sticky bit change at the ``clk`` edge
+after the one that samples the beat or the gap of the table.
 
 .. list-table::
    :header-rows: 1
@@ -699,17 +742,17 @@ as defined in the specification, section 2.7.
    * - Relation
      - Value
    * - ``REC_LAST_READ`` - ``REC_FIRST_READ`` + 1
-     - ceil(1,024 / ``LANES``), 512 at ``LANES`` = 2
+     - ceil(1,024 / ``LANES``), 1,024 at ``LANES`` = 1
    * - ``REC_ACC_CLOSE`` - ``REC_LAST_READ``
      - 8
    * - ``REC_FIRST_READ`` - ``REC_FIRST_BEAT``
-     - Fixed by the design, the same for every block
+     - 258
    * - ``REC_WINDOW_CLOSE`` - ``REC_ACC_CLOSE``
-     - Fixed by the design, the same for every block
+     - 2
    * - ``REC_UPDATE`` - ``REC_WINDOW_CLOSE``
      - 1,024
-   * - Solver run, window close to end of run
-     - At most 900 cycles
+   * - Solver run, window close to ``solver_done``
+     - 691 cycles
 
 The registers change at the window close as follows. ``WSUM`` takes the new
 window sums. ``STATUS.window_full`` is set at the close of block 2^k - 1. When
@@ -717,7 +760,7 @@ the solver starts, ``STATUS.solver_busy`` and ``STATUS.release_pending`` rise.
 During the run ``EST`` changes as iterations commit, and at its end ``EST``
 holds the run's final estimates and ``solver_busy`` falls. A failed pivot sets
 its ``pivot_fail`` bit, and that polarization's ``EST`` words return to zero
-when the iteration commits.
+when the iteration commits. A failure does not carry into the next run.
 
 5.3 Update
 ----------
@@ -735,8 +778,9 @@ edge, as listed below.
    * - 0
      - ``corr_data`` takes the run's matrices and ``corr_strobe`` is high for
        the following cycle. ``MATRIX`` follows ``corr_data``. The record moves
-       to the shadow with ``REC_UPDATE`` set, so the next ``REC_SEQ`` read
-       returns its sequence number. ``release_pending`` falls unless another
+       to the shadow with ``REC_UPDATE`` set and takes the run's estimates
+       and matrices, so the next ``REC_SEQ`` read returns its sequence
+       number. ``release_pending`` falls unless another
        release starts at the same edge.
    * - 1
      - ``corr_strobe`` stays low, ``corr_data`` and the shadow keep their
@@ -771,8 +815,9 @@ Configuration takes effect in the core as listed below.
 5.5 Records
 -----------
 
-Reading ``REC_SEQ`` copies the whole shadow into the snapshot in one ``clk``
-cycle and returns the snapshot's sequence number. The other ``REC_*``
+Reading ``REC_SEQ`` copies the whole shadow into the snapshot at the ``clk``
+edge midway between edges 3 and 4 of the read (section 4.1) and returns the
+snapshot's sequence number. The other ``REC_*``
 registers read the snapshot and do not change until the next ``REC_SEQ`` read.
 A snapshot taken before the first update since a core reset holds zero.
 Software reads ``REC_SEQ`` first and then the words it needs.

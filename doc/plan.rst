@@ -12,7 +12,8 @@ Bebhionn-IQE specification
 Bebhionn-IQE estimates the transmit and receive IQ imbalance of both
 polarizations from equalized symbols and returns a receive correction matrix
 to the equalizer. It is one flat block on ASAP7 (level and top module ``iqe``)
-with seven SRAM macros and about 50,000 standard cells. The core clock
+with seven SRAM macros and about 52,000 standard cells, built with one moment
+lane per polarization (``LANES`` = 1). The core clock
 ``clk`` has a period of 941 ps. Configuration, status and estimates are
 reached over AXI4-Lite on ``axi_clk``, which has twice that period and comes
 from the same source. Every result at the ports and registers matches the
@@ -40,7 +41,8 @@ Data flows one way through the units below, and the floorplan follows it.
        forms the 24 moments in an 8-stage pipeline.
    * - Block accumulators
      - ``iqe_accum``
-     - Sum the 24 moments of a block to 32 bits, one accumulate per cycle.
+     - Sum the 24 moments of a block to 32 bits, one accumulate per cycle,
+       and hold the closed sums for the window.
    * - Window
      - ``iqe_window``
      - Keeps the last 64 block sums in three 64x256 macros
@@ -117,27 +119,29 @@ buffers are X ping (index 0), X pong (1), Y ping and Y pong, and X and Y of
 one burst use the same index. Word w of a buffer holds beat w, with slot s at
 bits [16s +: 16] and I in the upper byte.
 
-A first beat is accepted when all of the following hold in its cycle:
+A first beat is accepted when ``capture_en`` is 1 and the beat is either the
+first accepted one since the core reset or comes at least 1,024 cycles after
+the first beat of the last accepted burst. Bursts that were later aborted
+count as accepted here. Otherwise the whole burst is dropped and counted
+once, at its first beat. An aborted burst's buffer index is used again.
 
-* ``capture_en`` is 1.
-* It is the first accepted burst since the core reset, or it comes at least
-  1,024 cycles after the first beat of the last accepted burst. Bursts that
-  were later aborted count as accepted here.
-* The next buffer index is free, that is, not holding a block that is
-  still to be read or being read. The indices alternate, and an aborted
-  burst's index is used again.
+Acceptance needs no test of a free buffer. A block is read out within 1,282
+cycles of its first beat. The indices alternate, so the next burst that
+writes the same index is at least the second accepted one after it and
+starts no earlier than 2,048 cycles after that beat. Under the 1,024-cycle
+rule the next index is therefore always free.
 
-Otherwise the whole burst is dropped and counted once, at its first beat.
 ``sym_first`` is only seen together with ``sym_valid``. A beat without
 ``sym_first`` while no burst is in progress is ignored and not counted.
 
 An accepted burst is aborted by a cycle without ``sym_valid``, or by a beat
 with ``sym_first``, before its 256th beat. The abort is counted and the index
 becomes free again. A ``sym_first`` that aborts a burst is itself the first
-beat of a new burst and is judged in the same cycle. A burst that reaches its
-256th beat is counted as accepted and queued, and its read starts only after
-that beat has been written. Clearing ``capture_en`` drops later bursts but
-lets a burst in progress complete.
+beat of a new burst and is judged in the same cycle. It comes less than 256
+cycles after the aborted burst's first beat, so it is always dropped. A burst
+that reaches its 256th beat is counted as accepted and queued, and its read
+starts only after that beat has been written. Clearing ``capture_en`` drops
+later bursts but lets a burst in progress complete.
 
 2.2 Moment array
 ----------------
@@ -208,9 +212,15 @@ solver alike.
      - bX·cY
 
 Each lane takes one X and one Y symbol per cycle, so a block takes
-ceil(1,024 / ``LANES``) read cycles. With ``LANES`` = 2 every buffer word is
-read in two consecutive cycles (slots 0 and 1, then 2 and 3), which gives 512
-read cycles, and the X and Y buffers are read with the same address.
+ceil(1,024 / ``LANES``) read cycles. The X and Y buffers are read with the
+same address. At ``LANES`` = 1, the built size, every buffer word is read in
+four consecutive cycles (slots 0 to 3), which gives 1,024 read cycles, and
+blocks are read back to back. With ``LANES`` = 2 every word is read in two
+consecutive cycles (slots 0 and 1, then 2 and 3), which gives 512.
+
+``LANES`` = 3 is not implemented in the moment array. Its lane groups would
+span two buffer words, which the gearbox does not handle, and the arithmetic
+would have to fit in 7 stages.
 
 The pipeline has exactly 8 stages. A word whose address the buffer samples at
 edge E has its contribution in the accumulator register at edge E + 8. The
@@ -246,10 +256,11 @@ stages are balanced as follows.
 
 The 24 block sums accumulate in one cycle each and are cleared as a block
 starts. The accumulator close is the edge that loads the last contribution
-of a block. With ``LANES`` of 2 or 3 the accumulators are idle between blocks
-and the window takes the sums from them directly. With ``LANES`` = 1 blocks
-run back to back, so the sums are copied into a 768-bit holding register at
-the close.
+of a block. At ``LANES`` = 1 blocks run back to back and the accumulators
+take the next block's first contribution in the cycle after the close, so
+the closed sums are copied into a 768-bit holding register at the close and
+the window takes them from there. With ``LANES`` = 2 the accumulators are
+idle between blocks and the window takes the sums from them directly.
 
 2.4 Window
 ----------
@@ -284,14 +295,16 @@ lockstep under one sequencer. Each estimates the transmit gain and phase
 (gt, pt) and the receive gain and phase (gr, pr) of its polarization with two
 Gauss-Newton iterations, starting from the previous estimates (zero after a
 core reset). The receive correction C = R^-1 of each polarization goes to the
-staging register when the run ends. The run must end within 900 cycles of
-the window close.
+staging register when the run ends. The program has 367 words and a fixed
+length, and ``solver_done`` comes 691 cycles after the window close, within
+the specification's 900.
 
 A pivot whose magnitude is below ``THRESHOLD`` sets the sticky pivot bit of
 its polarization, and that iteration makes no step and returns the
 polarization's estimates to zero. This keeps a failed run from leaving the
-solver at a low-rank point until reset. A saturating accumulate sets the
-sticky overflow bit of its polarization.
+solver at a low-rank point until reset. The fail flags behind this rule are
+cleared at every solver start and again at the start of each pass. A
+saturating accumulate sets the sticky overflow bit of its polarization.
 
 The constellations are square QAM (QPSK, 16-QAM and 64-QAM). With a
 symmetric transmit form and the receive imbalance on the Q branch, the four
@@ -322,7 +335,7 @@ Accepted bursts are at least 1,024 cycles apart and every step from burst to
 window close has a fixed length, so window closes are also at least 1,024
 cycles apart. In steady state the release of block n falls on the close of
 block n + 1. The run for block n + 1 writes the staging register only at its
-end, at most 900 cycles later, so a release never sees a half-written matrix.
+end, 691 cycles later, so a release never sees a half-written matrix.
 
 2.7 Records and timestamps
 --------------------------
@@ -352,19 +365,29 @@ are listed below.
      - Its end edge loads ``corr_data`` and raises ``corr_strobe``.
 
 The block figures follow from these. The block length is last read minus
-first read plus one (512 at ``LANES`` = 2), the moment latency is
+first read plus one (1,024 at ``LANES`` = 1), the moment latency is
 accumulator close minus last read (8), and the update latency is update
 minus window close (1,024).
+
+The capture events are decoded from the tap ports and registered once before
+they reach the counters, sticky bits and stamps, so ``ACCEPTED``,
+``DROPPED``, ``ABORTED`` and their sticky bits change one cycle after the
+event. The first-beat stamp is corrected for that register and still names
+the cycle of the beat.
 
 Updates of one block and the timestamps of the next overlap in steady state,
 so each record moves through three copies. At every window close at which the
 solver starts, a sequence number (1 for the first) and the block's
-timestamps move from the live record to the pending copy. The run writes its
-estimates and matrices into the pending copy when it ends. At the update the
-pending copy moves to the shadow with the update timestamp. A held update
-does not move it. Reading ``REC_SEQ`` copies the whole shadow into a snapshot
-in one ``clk`` cycle, and the other record registers are read from the
-snapshot, so the words of one read sequence always belong to one block.
+timestamps move from the live record to the pending copy. At the update the
+pending copy moves to the shadow with the update timestamp, and the shadow
+takes the estimates and the staged matrix from the solver at the same edge.
+The solver holds them from the end of the run until the next run, which
+cannot start before this release, so they are the run's own results. A held
+update does not move the record.
+
+Reading ``REC_SEQ`` copies the whole shadow into a snapshot in one ``clk``
+cycle, and the other record registers are read from the snapshot, so the
+words of one read sequence always belong to one block.
 
 3 Clocks, resets and modes
 ==========================
@@ -390,8 +413,11 @@ its hold check is at the shared edge. A signal crosses as a level or a
 toggle, never as a one-cycle pulse, because the core would see an AXI pulse
 twice and the AXI side would miss half of the core's pulses. Every AXI port
 is registered on ``axi_clk``, since the 940 ps port budget leaves no room for
-logic or for a capture at the next ``clk`` edge. The crossings are listed
-below.
+logic or for a capture at the next ``clk`` edge. Two inputs are the exception.
+``s_axi_bready`` and ``s_axi_rready`` each pass through one gate into their
+valid register, because AXI requires the valid to fall at the edge that
+completes the handshake. The ready and valid outputs pass through the reset
+gate of section 3.3. The crossings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +533,9 @@ other steps.
      - 8
      - 8
 
-After a reset port rises, ``rst_sync_n`` rises at the fourth edge of its
-clock (one more if the rise falls inside the first stage's setup and hold window). The first cycle
-after the reset ends is the one that ends with the next edge.
+After a reset port rises, ``rst_sync_n`` rises at the fourth edge of its clock
+(one more if the rise falls inside the first stage's setup and hold window).
+The first cycle after the reset ends is the one that ends with the next edge.
 
 3.4 Modes and clock gates
 -------------------------
@@ -534,94 +560,127 @@ that resets them, and its SE pin is ``scan_en``.
 4.1 Cell budget and lanes
 -------------------------
 
-The unit budget below is checked against the first synthesis.
+The planning budget at ``LANES`` = 1 is set against trial synthesis below.
+Trial synthesis kept the unit hierarchy so that cells could be counted per
+unit, which gives more cells than the flat synthesis of the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 20 20 20
 
    * - Unit
-     - Cells, ``LANES`` = 2
-     - Cells, ``LANES`` = 1
+     - Budget, ``LANES`` = 1
+     - Trial, ``LANES`` = 1
+     - Trial, ``LANES`` = 2
    * - Capture
      - 1,000
-     - 1,000
-   * - Moment array (10,500 per lane)
-     - 21,000
+     - 908
+     - 896
+   * - Moment array
      - 10,500
+     - 7,662
+     - 15,213
    * - Accumulators and lane sums
      - 6,000
-     - 6,000
+     - 7,159
+     - 6,777
    * - Window
      - 6,000
-     - 6,000
-   * - Solver
-     - 15,000
-     - 15,000
+     - 7,964
+     - 7,939
+   * - Solver and correction output
+     - 16,000
+     - 27,040
+     - 27,224
    * - Register file
      - 2,500
-     - 2,500
-   * - Correction output, resets, clock gates
-     - 1,000
-     - 1,000
-   * - Total
-     - 52,500
+     - 6,079
+     - 6,051
+   * - Resets and top level
+     - in correction output
+     - 47
+     - 48
+   * - Total, unit hierarchy kept
      - 42,000
+     - 56,859
+     - 64,148
+   * - Total, flat synthesis of the flow
+     -
+     - 51,954
+     - 58,479
 
-``LANES`` is planned at 2. A block then takes 512 cycles, half of the
-1,024-cycle cadence, and the count is near the 50,000-cell target. With 1 the
-blocks run back to back and need the holding register of section 2.3. With 3
-a block takes 342 cycles, but a lane group can span two buffer words, so the
-arithmetic would have to fit in 7 stages. The choice is made from trial
-synthesis and recorded in its run record.
+A lane is smaller than planned, at about 7,600 cells. The solver is 1.7
+times its budget, because each datapath's 64-word register file with its
+read multiplexers takes about 9,900 cells. The register file is 2.4 times its
+budget, with about 1,700 record, counter and snapshot flops behind an 85-word
+read multiplexer. At ``LANES`` = 1 the holding register of section 2.3 adds
+768 flops to the accumulators.
+
+``LANES`` = 1 is chosen, because its flat count comes nearest the
+50,000-cell target. A block then takes 1,024 read cycles, which exactly fills
+the cadence of one block every 1,024 cycles. The count and the reasons are
+recorded in the run record "Run 001: trial synthesis and LANES".
 
 4.2 Outline
 -----------
 
-Utilization is counted at the floorplan as the synthesized, scan-inserted
-cells plus taps plus macros over the core area, and it is 54% there. The core
-is a rectangle whose west edge is 1.6 times its north edge, so with area A
-the north edge is sqrt(A / 1.6). The planning estimate at the 50,000-cell
-target is derived below.
+Utilization is counted at the floorplan as the scan-inserted cells plus taps
+plus macros over the core area, and it is 54% there. The outline is a
+rectangle whose west edge is 1.6 times its north edge, and the core lies
+1.08 µm inside it on every side. The table below sets the planning estimate
+at the 50,000-cell target beside the first placement run at ``LANES`` = 1.
+Synthesis gave 51,954 cells and 15,099.5 µm² including the macros, that is
+7,622.2 µm² of cells. The floorplan counts every flop at the area of the
+scan flop that replaces it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - Term
-     - Area
-   * - Cells, 50,000 at 0.13 µm²
-     - 6,500.0 µm²
-   * - Taps (about 760 rows of 6 to 7 taps at 0.029 µm²)
+     - Planning estimate
+     - First placement, ``LANES`` = 1
+   * - Cells
+     - 6,500.0 µm² (50,000 at 0.13 µm²)
+     - 8,626.0 µm² (51,954 cells)
+   * - Taps and end caps at 0.029 µm²
      - 150 µm²
-   * - ``fakeram_256x64``, 4 x 702.2 µm²
-     - 2,808.8 µm²
+     - 90.3 µm² (3,098 cells)
+   * - ``fakeram_256x64``, 4 x 702.24 µm²
+     - 2,809.0 µm²
+     - 2,809.0 µm²
    * - ``fakeram7_64x256``, 3 x 1,556.1 µm²
      - 4,668.3 µm²
+     - 4,668.3 µm²
    * - Placed total
-     - 14,127.1 µm²
-   * - Core at 54%
-     - 26,161 µm²
-   * - North edge, sqrt(26,161 / 1.6)
-     - 127.9 µm
-   * - West edge, 1.6 x 127.9
-     - 204.6 µm
+     - 14,127.3 µm²
+     - 16,193.6 µm²
+   * - Core
+     - 26,162 µm² at 54%
+     - 30,002.6 µm² at 53.97%
+   * - Core, north by west edge
+     - 127.9 by 204.6 µm
+     - 136.512 by 219.780 µm
+   * - Outline, north by west edge
+     -
+     - 138.672 by 221.940 µm
 
-The unit budget of 52,500 cells would give 129.3 by 206.9 µm. Repair
-buffers and the clock tree add several points of utilization after the
+The core edges are whole sites and rows, so the utilization lands just below
+54%. Repair buffers and the clock tree add several points after the
 floorplan, and the routed figure is reported beside the floorplan figure.
-The outline is fixed from the synthesized area at RTL freeze by the same
-arithmetic.
+The outline is fixed from the synthesized area at RTL freeze, which has not
+been declared, so the figures of the first placement run may still move.
 
-Both macro columns fit the planning outline. The four buffers stack to
-168.0 µm of the 204.6 µm west edge and are 16.7 µm wide. The three history
-macros stack to 140.4 µm and are 33.3 µm wide, which leaves a standard-cell
-span of about 78 µm between the columns.
+Both macro columns fit the outline. The four buffers stack to 168.0 µm of
+the 219.8 µm core height and are 16.7 µm wide. The three history macros
+stack to 140.4 µm and are 33.3 µm wide, which leaves a standard-cell span of
+86.5 µm between the columns.
 
 4.3 Pins
 --------
 
-The pin counts per edge are set against the planning outline below.
+The pin counts per edge are set against the outline of the first placement
+run below.
 
 .. list-table::
    :header-rows: 1
@@ -634,18 +693,19 @@ The pin counts per edge are set against the planning outline below.
      - Pitch
    * - West
      - 259
-     - 204.6 µm
+     - 221.9 µm
      - M6
-     - 0.79 µm per pin, about 12 M6 tracks
+     - 0.86 µm per pin, about 13 M6 tracks
    * - South
      - 144
-     - 127.9 µm
+     - 138.7 µm
      - M5
-     - 0.89 µm per pin, about 18 M5 tracks
+     - 0.96 µm per pin, about 20 M5 tracks
 
 The west edge carries the symbol tap and the correction bus in the
 equalizer's order, which the interface agreement records (Bebhionn-IQE
-interface, section 2.3). Clocks, resets, AXI4-Lite and scan are on the south edge.
+interface, section 2.3). Clocks, resets, AXI4-Lite and scan are on the south
+edge.
 
 5 Floorplan
 ===========
@@ -686,7 +746,7 @@ Signals use M1 to M7. The rails run on M1 and M2 along the rows, and the
 grid's straps run on M8 and M9. Via stacks join the straps to the rails and
 to the macros' M4 supply pins. The block is fed at points on its M9 straps,
 at a 50 µm pitch for each rail, as a bump array above it would feed it
-(about 3 by 4 points per rail on the planning outline). The static drop
+(about 3 by 4 points per rail on the outline). The static drop
 limit is 3% of the supply on each rail, counting 1.2 mW for each
 ``fakeram_256x64`` and 2.0 mW for each ``fakeram7_64x256`` (10.8 mW for the
 seven macros) with the standard cells at the power of the sustained workload.
@@ -766,6 +826,14 @@ the mean clock arrival at the registers, before OCV.
    * - Crossing between the domains
      - 941 - 30
      - 911 ps
+
+The asynchronous arcs from the reset ports are bounded at 941 ps, the
+specification's longest asynchronous bound. The arc from ``rst_n`` through
+the synchronizer's clear to ``corr_strobe`` is counted to the equalizer's
+flops, which leaves it 611 ps inside the block. The same arc from
+``axi_rst_n`` to the AXI ready and valid outputs would have 941 - 940 = 1 ps
+after the output budget, so it cannot meet the bound. It is left unbounded
+and stays an open sign-off item (Bebhionn-IQE design review, finding I1).
 
 8 Implementation flow
 =====================
