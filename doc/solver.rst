@@ -106,8 +106,8 @@ written for the constellation in use, as the table below gives it.
      - 1.64
      - 0x1A3D71 (reset value)
    * - 64-QAM
-     - 1.762
-     - 0x1C3127
+     - 37/21 (1.7619)
+     - 0x1C30C3
 
 2.2 Features
 ------------
