@@ -91,9 +91,11 @@ set_max_delay 941 -ignore_clock_latency -from $reset_ports -to [all_registers]
 # counts to the equalizer's flops, so the arc itself has 611 ps.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports corr_strobe]
 
-# The AXI ready and valid outputs drop with axi_rst_n in the same way, but
-# their 940 ps budget would leave 1 ps of a one-core-period bound. Their arc
-# is a clear, a selector and the gate, and is left unbounded here.
+# The AXI ready and valid outputs drop with axi_rst_n in the same way and
+# take the same bound. Their 940 ps output budget leaves the arc 1 ps, so it
+# is reported as a failing path rather than left unconstrained.
+set axi_handshake_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+set_max_delay 941 -ignore_clock_latency -from [get_ports axi_rst_n] -to $axi_handshake_outputs
 
 # Reset assertion has no hold requirement, and its release is resampled by
 # the synchronizer stages.
@@ -104,13 +106,19 @@ set_false_path -hold -from $reset_ports
 # ----------------------------------------------------------------------------
 
 # The tester reads the chains in shift mode only. Here the chain ports are
-# timed without a budget, each against the clock of its chain (chain 15 is
-# the axi_clk chain), so that no endpoint is left open.
+# quiet and get a nominal 100 ps against the clock of their chain (chain 15
+# is the axi_clk chain), because a zero delay from the mean clock arrival
+# would count as no budget at all.
+set scan_port_delay 100
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set core_scan_inputs  [get_ports [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]
 set core_scan_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
 
-set_input_delay  {*}$core_edge 0 $core_scan_inputs
-set_output_delay {*}$core_edge 0 $core_scan_outputs
-set_input_delay  {*}$axi_edge  0 [get_ports {scan_in[15]}]
-set_output_delay {*}$axi_edge  0 [get_ports {scan_out[15]}]
+set_input_delay  {*}$core_edge -max $scan_port_delay $core_scan_inputs
+set_input_delay  {*}$core_edge -min 0                $core_scan_inputs
+set_output_delay {*}$core_edge -max $scan_port_delay $core_scan_outputs
+set_output_delay {*}$core_edge -min 0                $core_scan_outputs
+set_input_delay  {*}$axi_edge  -max $scan_port_delay [get_ports {scan_in[15]}]
+set_input_delay  {*}$axi_edge  -min 0                [get_ports {scan_in[15]}]
+set_output_delay {*}$axi_edge  -max $scan_port_delay [get_ports {scan_out[15]}]
+set_output_delay {*}$axi_edge  -min 0                [get_ports {scan_out[15]}]

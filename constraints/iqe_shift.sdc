@@ -113,9 +113,11 @@ set_max_delay 941 -ignore_clock_latency -from $reset_ports -to [all_registers]
 # equalizer's flops, so the arc itself has 611 ps.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports corr_strobe]
 
-# The AXI ready and valid outputs drop with axi_rst_n in the same way, but
-# their 940 ps budget would leave 1 ps of a one-core-period bound. Their arc
-# is a selector and the gate, and is left unbounded here.
+# The AXI ready and valid outputs drop with axi_rst_n in the same way and
+# take the same bound. Their 940 ps output budget leaves the arc 1 ps, so it
+# is reported as a failing path rather than left unconstrained.
+set axi_handshake_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+set_max_delay 941 -ignore_clock_latency -from [get_ports axi_rst_n] -to $axi_handshake_outputs
 
 # Reset assertion has no hold requirement, and its release is resampled by
 # the retiming flops.
