@@ -73,9 +73,8 @@ proc sink_location {sink} {
 # Candidates
 # ----------------------------------------------------------------------------
 
-# A register is cloned if it drives more sinks than the limit, or if it is
-# one of the registers that the data flow marks as wide fan-out on a
-# critical path and its paths fail.
+# A register is cloned if it drives more sinks than the limit, or if its
+# paths fail and it drives more than a small group.
 proc slack_of {inst} {
     set pin [get_pins -quiet [$inst getName]/QN]
     if {$pin eq ""} {
@@ -84,27 +83,33 @@ proc slack_of {inst} {
     return [get_property $pin slack_max]
 }
 
-proc is_critical_register {name} {
-    foreach pattern $::clone_critical {
-        if {[string match $pattern $name]} {
-            return 1
+proc sink_count {inst} {
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set ::passed {}
+    return [llength [sinks_of $net 0]]
+}
+
+proc registers {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend found $inst
         }
     }
-    return 0
+    return $found
 }
 
 set candidates {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set net [output_net $inst]
-    if {$net eq "NULL"} continue
-    set ::passed {}
-    set sinks [sinks_of $net 0]
-    set count [llength $sinks]
-    set slack [slack_of $inst]
+foreach inst [registers] {
+    set count [sink_count $inst]
     if {$count > $clone_fanout} {
         lappend candidates [list $inst $clone_fanout]
-    } elseif {$count > $clone_critical_group && $slack < 0 && [is_critical_register [$inst getName]]} {
+        continue
+    }
+    if {$count > $clone_critical_group && [slack_of $inst] < 0} {
         lappend candidates [list $inst $clone_critical_group]
     }
 }
@@ -153,6 +158,27 @@ proc centroid {sinks} {
 
 set inverter_master [$db findMaster INVx2_ASAP7_75t_L]
 
+# A register split again after repair keeps counting its clones on from
+# the highest number used.
+proc next_clone_name {name} {
+    regsub {_clone[0-9]+$} $name "" base
+    set index 1
+    while {[$::block findInst ${base}_clone$index] ne "NULL"} {
+        incr index
+    }
+    return ${base}_clone$index
+}
+
+proc free_name {name} {
+    set candidate $name
+    set index 1
+    while {[$::block findInst $candidate] ne "NULL" || [$::block findNet ${candidate}_q] ne "NULL"} {
+        set candidate ${name}$index
+        incr index
+    }
+    return $candidate
+}
+
 proc place_at {inst location} {
     lassign $location x y
     $inst setLocation $x $y
@@ -177,7 +203,18 @@ proc clone_register {inst limit} {
         }
     }
 
-    set groups [split_by_location $sinks $limit]
+    # The chain input of each register loops back from its own output until
+    # stitching, which moves it to the next register of the chain. It stays
+    # where it is, and every group keeps one input free for that link.
+    set data_sinks {}
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        if {[[$iterm getMTerm] getName] ne "SI"} {
+            lappend data_sinks $sink
+        }
+    }
+
+    set groups [split_by_location $data_sinks [expr {$limit - 1}]]
     set made {}
     set index 0
     foreach group $groups {
@@ -185,12 +222,14 @@ proc clone_register {inst limit} {
             set register $inst
             set net      $qn_net
         } else {
-            set register [odb::dbInst_create $::block $master ${name}_clone$index]
+            set clone_name [next_clone_name $name]
+            set register [odb::dbInst_create $::block $master $clone_name]
             foreach pin {D CLK SE} {
                 [$register findITerm $pin] connect [[$inst findITerm $pin] getNet]
             }
-            set net [odb::dbNet_create $::block ${name}_clone${index}_qn]
+            set net [odb::dbNet_create $::block ${clone_name}_qn]
             [$register findITerm QN] connect $net
+            [$register findITerm SI] connect $net
             place_at $register [centroid $group]
             lappend made $register
         }
@@ -199,8 +238,9 @@ proc clone_register {inst limit} {
         foreach sink $group {
             lassign $sink iterm parity
             if {$parity && $inverted_net eq ""} {
-                set inverter [odb::dbInst_create $::block $::inverter_master ${name}_clone${index}_inv]
-                set inverted_net [odb::dbNet_create $::block ${name}_clone${index}_q]
+                set inverter_name [free_name [$register getName]_inv]
+                set inverter [odb::dbInst_create $::block $::inverter_master $inverter_name]
+                set inverted_net [odb::dbNet_create $::block ${inverter_name}_q]
                 [$inverter findITerm A] connect $net
                 [$inverter findITerm Y] connect $inverted_net
                 place_at $inverter [centroid $group]
@@ -222,15 +262,26 @@ proc clone_register {inst limit} {
     return [list [llength $sinks] [llength $groups] $made]
 }
 
-set table {}
-foreach candidate $candidates {
-    lassign $candidate inst limit
+set rows {}
+proc clone_and_record {inst limit} {
     set name   [$inst getName]
     set before [slack_of $inst]
     set result [clone_register $inst $limit]
-    if {![llength $result]} continue
+    if {![llength $result]} {
+        return
+    }
     lassign $result sinks copies made
-    lappend table [list $name $sinks $copies $before $made]
+    if {[dict exists $::rows $name]} {
+        lassign [dict get $::rows $name] first_sinks first_copies first_before first_made
+        dict set ::rows $name [list $first_sinks [expr {$first_copies + $copies - 1}] \
+            $first_before [concat $first_made $made]]
+    } else {
+        dict set ::rows $name [list $sinks $copies $before $made]
+    }
+}
+
+foreach candidate $candidates {
+    clone_and_record {*}$candidate
 }
 
 # Each clone loads the net of its register's data input from its own
@@ -243,13 +294,46 @@ global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Limit after repair
+# ----------------------------------------------------------------------------
+
+# Repair may copy a gate that a register drives, and each clone adds a data
+# input to the register in front of it. The counts are taken again and any
+# register over the limit is split once more, with buffer repair only.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set over [lmap inst [registers] {expr {[sink_count $inst] > $clone_fanout ? $inst : [continue]}}]
+    puts "Cloning: pass $pass after repair, [llength $over] registers over $clone_fanout sinks"
+    if {![llength $over]} break
+    foreach inst $over {
+        clone_and_record $inst $clone_fanout
+    }
+    global_connect
+    estimate_parasitics -placement
+    repair_design
+    global_connect
+    estimate_parasitics -placement
+}
+
+set over {}
+foreach inst [registers] {
+    set name [$inst getName]
+    if {[sink_count $inst] > $clone_fanout && [lsearch -glob $sink_limited_units [lindex [split $name .] 0]] >= 0} {
+        lappend over $name
+    }
+}
+puts "Cloning: [llength $over] registers of the limited units over $clone_fanout sinks"
+if {[llength $over]} {
+    error "over $clone_fanout sinks after cloning: [lrange $over 0 9]"
+}
+
+# ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
 
 set file [open $flow_dir/3_2_clone.tsv w]
 puts $file [join {register sinks copies slack_before_ps slack_after_ps} "\t"]
-foreach row $table {
-    lassign $row name sinks copies before made
+dict for {name row} $rows {
+    lassign $row sinks copies before made
     set after [slack_of [$block findInst $name]]
     foreach clone $made {
         set after [expr {min($after, [slack_of $clone])}]
@@ -258,7 +342,7 @@ foreach row $table {
 }
 close $file
 
-puts "Cloning: [llength $table] registers cloned, table in $flow_dir/3_2_clone.tsv"
+puts "Cloning: [dict size $rows] registers cloned, table in $flow_dir/3_2_clone.tsv"
 puts "Cloning: worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 
 save_stage 3_2_clone

@@ -7,26 +7,49 @@
 
 FLOW_STAGES    := 2_1_floorplan 2_2_scan_swap 2_3_power_grid \
                   3_1_place 3_2_clone 3_3_stitch 3_4_detail
+FLOW_STAMPS    := $(FLOW_DIR)/stamps
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of its target's inputs and is rewritten only when
+# they change, so a step reruns on new content and never on a new date.
+define input_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out always,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+always:
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
 # Each stage reads the database of the one before and saves its own.
-$(FLOW_DIR)/2_1_floorplan.odb:  $(SYNTH_DIR)/iqe_synth.v doc/pin_order.txt constraints/iqe_func.sdc
-$(FLOW_DIR)/2_2_scan_swap.odb:  $(FLOW_DIR)/2_1_floorplan.odb
-$(FLOW_DIR)/2_3_power_grid.odb: $(FLOW_DIR)/2_2_scan_swap.odb
-$(FLOW_DIR)/3_1_place.odb:      $(FLOW_DIR)/2_3_power_grid.odb
-$(FLOW_DIR)/3_2_clone.odb:      $(FLOW_DIR)/3_1_place.odb
-$(FLOW_DIR)/3_3_stitch.odb:     $(FLOW_DIR)/3_2_clone.odb
-$(FLOW_DIR)/3_4_detail.odb:     $(FLOW_DIR)/3_3_stitch.odb
+$(FLOW_STAMPS)/2_1_floorplan.in:  $(SYNTH_DIR)/iqe_synth.v doc/pin_order.txt constraints/iqe_func.sdc
+$(FLOW_STAMPS)/2_2_scan_swap.in:  $(FLOW_DIR)/2_1_floorplan.odb
+$(FLOW_STAMPS)/2_3_power_grid.in: $(FLOW_DIR)/2_2_scan_swap.odb
+$(FLOW_STAMPS)/3_1_place.in:      $(FLOW_DIR)/2_3_power_grid.odb
+$(FLOW_STAMPS)/3_2_clone.in:      $(FLOW_DIR)/3_1_place.odb
+$(FLOW_STAMPS)/3_3_stitch.in:     $(FLOW_DIR)/3_2_clone.odb
+$(FLOW_STAMPS)/3_4_detail.in:     $(FLOW_DIR)/3_3_stitch.odb
 
-$(FLOW_DIR)/%.odb: flow/%.tcl flow/platform.tcl
+$(FLOW_STAMPS)/%.in: flow/%.tcl flow/platform.tcl always
+	$(input_stamp)
+
+# A failed stage leaves no database behind, so the next call runs it again.
+$(FLOW_DIR)/%.odb: $(FLOW_STAMPS)/%.in
 	mkdir -p $(FLOW_DIR)
+	rm -f $@
 	$(ROUTER_RUN) -log $(FLOW_DIR)/$*.log flow/$*.tcl > /dev/null \
 	    || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
+	test -s $@ -a -s $(FLOW_DIR)/$*.v -a -s $(FLOW_DIR)/$*.def \
+	    || { echo "Stage $* saved no database"; exit 1; }
 	grep -E "^(Outline|Utilization|Scan|Cloning|Placement|Placed):" $(FLOW_DIR)/$*.log || true
 
+$(FLOW_DIR)/3_1_place.v:  $(FLOW_DIR)/3_1_place.odb
 $(FLOW_DIR)/3_3_stitch.v: $(FLOW_DIR)/3_3_stitch.odb
 $(FLOW_DIR)/3_4_detail.def: $(FLOW_DIR)/3_4_detail.odb
 
@@ -38,8 +61,12 @@ $(FLOW_DIR)/3_4_detail.def: $(FLOW_DIR)/3_4_detail.odb
 # constrained, every name found, macros legal, supplies connected.
 CHECK_LAYOUT   ?= $(FLOW_DIR)/3_4_detail.odb
 
-$(FLOW_DIR)/constraints.ok: $(CHECK_LAYOUT) scripts/check_constraints.tcl \
-                            constraints/iqe_func.sdc constraints/iqe_shift.sdc
+$(FLOW_STAMPS)/constraints.in: $(CHECK_LAYOUT) scripts/check_constraints.tcl \
+                               constraints/iqe_func.sdc constraints/iqe_shift.sdc always
+	$(input_stamp)
+
+$(FLOW_DIR)/constraints.ok: $(FLOW_STAMPS)/constraints.in
+	rm -f $@
 	for mode in func shift; do \
 	    CHECK_MODE=$$mode CHECK_LAYOUT=$(CHECK_LAYOUT) $(ROUTER_RUN) \
 	        -log $(FLOW_DIR)/check_$$mode.log scripts/check_constraints.tcl > /dev/null \
@@ -57,10 +84,15 @@ check-floorplan: $(FLOW_DIR)/3_4_detail.def
 # Picture
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/3_4_detail.png: $(FLOW_DIR)/3_4_detail.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+$(FLOW_STAMPS)/3_4_detail_picture.in: $(FLOW_DIR)/3_4_detail.def flow/picture.tcl always
+	$(input_stamp)
+
+$(FLOW_DIR)/3_4_detail.png: $(FLOW_STAMPS)/3_4_detail_picture.in
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/3_4_detail.def LAYOUT_IMAGE=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+	test -s $@ || { echo "No picture written"; tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -72,5 +104,5 @@ stitch:        $(FLOW_DIR)/3_3_stitch.odb
 detail:        $(FLOW_DIR)/3_4_detail.odb $(FLOW_DIR)/3_4_detail.png
 flow-check:    $(FLOW_DIR)/constraints.ok check-floorplan
 
-.PHONY: floorplan place stitch detail flow-check check-floorplan
+.PHONY: floorplan place stitch detail flow-check check-floorplan always
 .SECONDARY:

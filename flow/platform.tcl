@@ -64,12 +64,10 @@ set place_density      0.62
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 
-# Cloning: any register over the sink limit, and the stage-4 rounding
-# registers of the moment lanes and the solver's operand registers where
-# their paths fail
+# Cloning
 set clone_fanout         32
-set clone_critical       {*u_lane.rounded* *u_datapath_?.operand_?*}
 set clone_critical_group 16
+set sink_limited_units   {u_moment_array u_solver}
 
 # Scan
 set scan_chains        16
