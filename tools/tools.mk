@@ -26,11 +26,16 @@ ROUTER_RUN      = $(ROUTER) -exit -no_splash -threads $(THREADS)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(SYNTH_DIR)/iqe_synth.v: $(RTL_SOURCES) constraints/iqe_func.sdc tools/synth.tcl
+# The stamp macro (input_stamp) comes from the flow include.
+$(SYNTH_DIR)/inputs.in: $(RTL_SOURCES) constraints/iqe_func.sdc tools/synth.tcl always
+	$(input_stamp)
+
+$(SYNTH_DIR)/iqe_synth.v: $(SYNTH_DIR)/inputs.in
 	mkdir -p $(SYNTH_DIR)
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $@
 	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	test -s $@ || { echo "Synthesis wrote no netlist"; exit 1; }
 	grep -E "FLOW-040" $(SYNTH_DIR)/synth.log || true
 	awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } \
 	    END { printf "SLVT share %.1f %% of %d cells\n", 100 * slvt / cells, cells }' $(SYNTH_DIR)/cells.rpt
@@ -72,7 +77,10 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/iqe_synth.v
 	python3 scripts/remove_output_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_REAL)/work/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_REAL)/work/stages
 	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" tools/equiv.yaml > $(EQUIV_REAL)/job.yaml
-	cd $(EQUIV_REAL) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; \
-	    status=$$?; tail -5 equiv.log; exit $$status
+	status=0; \
+	cd $(EQUIV_REAL) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+	tail -5 $(EQUIV_REAL)/equiv.log; \
+	grep -q "Verdict: EQUIVALENT (exit 0)" $(EQUIV_REAL)/equiv.log || [ $$status -ne 0 ] || status=1; \
+	exit $$status
 
 .PHONY: synth equiv
