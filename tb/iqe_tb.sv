@@ -443,6 +443,15 @@ module iqe_tb;
       end
       axi_drive_point();
       waited++;
+
+      // A master may change the payload once its handshake is done
+      if (aw_done) begin
+        s_axi_awaddr = 12'hFFC;
+      end
+      if (w_done) begin
+        s_axi_wdata = ~data;
+        s_axi_wstrb = 4'h0;
+      end
       s_axi_awvalid = !aw_done && (waited >= aw_delay);
       s_axi_wvalid  = !w_done && (waited >= w_delay);
       s_axi_bready  = !b_done && (waited >= bready_delay);
@@ -500,6 +509,9 @@ module iqe_tb;
       end
       axi_drive_point();
       waited++;
+      if (ar_done) begin
+        s_axi_araddr = 12'hFFC;
+      end
       s_axi_arvalid = !ar_done;
       s_axi_rready  = !r_done && (waited >= rready_delay);
       if (!axi_rst_n) begin
@@ -569,8 +581,9 @@ module iqe_tb;
   // Resets
   // ==========================================================================
 
-  bit core_in_reset = 1'b1;
-  int core_reset_edges;
+  bit     core_in_reset = 1'b1;
+  int     core_reset_edges;
+  longint core_release;
 
   task automatic drop_master_valids();
     s_axi_awvalid = 1'b0;
@@ -607,6 +620,7 @@ module iqe_tb;
   task automatic release_core_reset();
     rst_n         = 1'b1;
     core_in_reset = 1'b0;
+    core_release  = cycle;
   endtask
 
   task automatic release_axi_reset();
@@ -739,7 +753,7 @@ module iqe_tb;
   longint update_interval_max;
   int     records_seen    = 0;
   int     previous_block  = -2;
-  logic [31:0] previous_last_read;
+  int     previous_read   = 0;
   int     back_to_back    = 0;
 
   task automatic check_record(input int strobe_number);
@@ -812,9 +826,15 @@ module iqe_tb;
                      difference(window_close, acc_close)));
     end
 
-    // The record and the ports must place the update equally far from the first beat
+    // The record and the ports must place the update equally far from the
+    // first beat. CYCLE reads 0 in the cycle that ends with the fifth edge
+    // after rst_n rises, so the first beat's stamp is known exactly.
     block = update_word(index, 14);
     if (block < block_edge.size()) begin
+      if (longint'(first_beat) != block_edge[block] - core_release - 5) begin
+        fail($sformatf("update %0d first beat stamped %0d, %0d cycles after rst_n rose", index, first_beat,
+                       block_edge[block] - core_release));
+      end
       if (difference(update, first_beat) != strobe_edges[strobe_number] - block_edge[block]) begin
         fail($sformatf("update %0d recorded %0d cycles after its first beat, %0d seen at the ports", index,
                        difference(update, first_beat), strobe_edges[strobe_number] - block_edge[block]));
@@ -826,17 +846,17 @@ module iqe_tb;
     // Reads of successive blocks never overlap, and abut when a block takes
     // the whole spacing, as one lane needs
     if (block == previous_block + 1) begin
-      if (difference(first_read, previous_last_read) < 1) begin
+      if (difference(first_read, previous_read) < 1) begin
         fail($sformatf("block %0d read before block %0d ended", block, previous_block));
-      end else if (difference(first_read, previous_last_read) == 1) begin
+      end else if (difference(first_read, previous_read) == 1) begin
         back_to_back++;
       end else if (block_cycles == BLOCK_SPACING) begin
         fail($sformatf("block %0d read %0d cycles after block %0d", block,
-                       difference(first_read, previous_last_read), previous_block));
+                       difference(first_read, previous_read), previous_block));
       end
     end
     previous_block     = block;
-    previous_last_read = last_read;
+    previous_read      = last_read;
   endtask
 
   initial begin
@@ -873,9 +893,14 @@ module iqe_tb;
     read_expect(ADDR_KAPPA, KAPPA_RESET);
   endtask
 
-  task automatic check_core_reset_values();
+  task automatic check_core_reset_values(input logic [31:0] status);
+    logic [31:0] data;
     read_expect(ADDR_CORE_STATE, 32'h0);
-    read_expect(ADDR_STATUS, 32'h0000_0060);
+    read_expect(ADDR_STATUS, status);
+    read_word(ADDR_CYCLE, data);
+    if (longint'(data) > cycle - core_release) begin
+      fail($sformatf("CYCLE read %0d, %0d cycles after the core reset", data, cycle - core_release));
+    end
     read_expect(ADDR_ERRORS, 32'h0);
     read_expect(ADDR_ACCEPTED, 32'h0);
     read_expect(ADDR_DROPPED, 32'h0);
@@ -1173,7 +1198,7 @@ module iqe_tb;
 
     // Reset values
     check_config_reset();
-    check_core_reset_values();
+    check_core_reset_values(32'h0000_0060);
     if (corr_data !== IDENTITY) begin
       fail("corr_data is not the identity after reset");
     end
@@ -1226,6 +1251,7 @@ module iqe_tb;
     skip_update();
     read_expect(ADDR_WINDOW, 32'h3);
     wait_core_ready();
+    check_core_reset_values(32'h0000_0030);
 
     // Fresh window after the reset, checked before a second block arrives
     start = cycle + 200;
@@ -1468,7 +1494,7 @@ module iqe_tb;
 
     // Reset values and unmapped addresses
     check_config_reset();
-    check_core_reset_values();
+    check_core_reset_values(32'h0000_0060);
     unmapped = '{12'h038, 12'h03C, 12'h05C, 12'h0C0, 12'h0FC, 12'h1C0, 12'h800, 12'hFFC};
     foreach (unmapped[entry]) begin
       read_error(unmapped[entry], 1'b1);
