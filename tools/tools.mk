@@ -83,4 +83,33 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/iqe_synth.v
 	grep -q "Verdict: EQUIVALENT (exit 0)" $(EQUIV_REAL)/equiv.log || [ $$status -ne 0 ] || status=1; \
 	exit $$status
 
-.PHONY: synth equiv
+# ----------------------------------------------------------------------------
+# Equivalence of the cloned netlist with the global placement netlist
+# ----------------------------------------------------------------------------
+
+# The checker pairs registers by name, so a clone has no partner of its own.
+# Hints map every clone onto its source, and the cloned netlist is then the
+# golden, which proves it equal to the placement netlist as long as each
+# clone powers up like its source. With the equiv target this covers the
+# chain from the RTL to the stitched netlist.
+CLONED_NETLIST ?= $(FLOW_DIR)/3_3_stitch.v
+SINGLE_NETLIST ?= $(FLOW_DIR)/3_1_place.v
+CLONES_REAL     = $(abspath $(realpath build))/$(notdir $(EQUIV_DIR))_clones
+
+equiv-clones: $(CLONED_NETLIST) $(SINGLE_NETLIST)
+	rm -rf $(CLONES_REAL) && mkdir -p $(CLONES_REAL)/work/clones
+	$(SYNTHESIS) ref --top iqe --remove-port scan_out \
+	    $(foreach lib,$(EQUIV_LIB_FILES),--lib $(lib)) \
+	    -o $(CLONES_REAL)/work/ref.v $(RTL_ORDERED) > $(CLONES_REAL)/ref.log 2>&1 \
+	    || { tail -20 $(CLONES_REAL)/ref.log; exit 1; }
+	python3 scripts/remove_output_port.py scan_out $(CLONED_NETLIST) $(CLONES_REAL)/work/cloned.v
+	python3 scripts/remove_output_port.py scan_out $(SINGLE_NETLIST) $(CLONES_REAL)/work/single.v
+	python3 tools/clone_hints.py $(CLONES_REAL)/work/cloned.v $(CLONES_REAL)/work/clones/hints.lec
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" tools/equiv_clones.yaml > $(CLONES_REAL)/job.yaml
+	status=0; \
+	cd $(CLONES_REAL) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+	tail -5 $(CLONES_REAL)/equiv.log; \
+	grep -q "Verdict: EQUIVALENT (exit 0)" $(CLONES_REAL)/equiv.log || [ $$status -ne 0 ] || status=1; \
+	exit $$status
+
+.PHONY: synth equiv equiv-clones
