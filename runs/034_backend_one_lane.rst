@@ -55,5 +55,15 @@ Reset outputs, RTL          400 cycles known              pass
 
 About 4,700 hold buffers were added over the three repairing stages. The
 views (LEF, Liberty at both corners, netlist, SPEF, constraints, GDS and
-pin order) were written. Sign-off was not run on this layout, and the
-committed floorplan still stops detailed routing.
+pin order) were written.
+
+The sign-off command's slack, clocks and electrical groups were run on this
+layout. Clocks and electrical passed, and slack failed on the same five
+reset arcs alone, with hold met::
+
+    fail output_setup/func/SS: -0.13867 ns (at least 0), axi_rst_n to s_axi_arready; 5 of 186 endpoints miss, by 0.6501 ns in all
+    PASS  clocks       16 of 16 items passed, 875 s
+    figures: period_ns=0.941 setup_slack_ns=-0.13867 hold_slack_ns=0.008325
+
+DRC and LVS were not run on this GDS, and the committed floorplan still
+stops detailed routing.
