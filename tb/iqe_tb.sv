@@ -1183,6 +1183,51 @@ module iqe_tb;
     end
   endtask
 
+  task automatic check_axi_release();
+    logic [31:0] data;
+    int          ready_edge;
+    while (read_busy) begin
+      @(negedge clk);
+    end
+    read_busy = 1'b1;
+    assert_axi_reset();
+    repeat (8) @(posedge axi_clk);
+    s_axi_araddr  = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    @(negedge clk);
+    release_axi_reset();
+    ready_edge = 0;
+    for (int edge_number = 1; edge_number <= 8 && ready_edge == 0; edge_number++) begin
+      @(posedge axi_clk);
+      @(negedge clk);
+      if (s_axi_arready === 1'b1) begin
+        ready_edge = edge_number;
+      end
+    end
+    if (ready_edge != 5) begin
+      fail($sformatf("read held through the AXI reset taken at edge %0d after its release", ready_edge));
+    end
+
+    // Finish the read and check its data
+    @(posedge axi_clk);
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr  = 12'hFFC;
+    s_axi_rready  = 1'b1;
+    for (int wait_edge = 0; wait_edge < 8 && s_axi_rvalid !== 1'b1; wait_edge++) begin
+      @(posedge axi_clk);
+      @(negedge clk);
+    end
+    data = s_axi_rdata;
+    @(posedge axi_clk);
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+    read_busy    = 1'b0;
+    if (data !== ID_VALUE) begin
+      fail($sformatf("read held through the AXI reset returned %08h", data));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [1:0]  response;
@@ -1207,6 +1252,10 @@ module iqe_tb;
     reset_sweep(1'b1, 1'b0);
     reset_sweep(1'b0, 1'b1);
     reset_sweep(1'b1, 1'b1);
+
+    // A read held through an AXI reset is taken at the fifth edge after
+    // axi_rst_n rises, the first after rst_sync_n does
+    check_axi_release();
 
     // Core registers refuse access during a core reset
     assert_core_reset();
@@ -1395,6 +1444,14 @@ module iqe_tb;
     start = start + 1025;
     send_junk(start, 255, 1'b1);
     aborted++;
+    check_counters(accepted, dropped, aborted);
+
+    // Abort by a new first beat in place of the last beat
+    start = start + 1024;
+    send_junk(start, 255, 1'b1);
+    send_junk(start + 255, 1, 1'b1);
+    aborted++;
+    dropped++;
     check_counters(accepted, dropped, aborted);
 
     // Abort at the second beat
@@ -1727,6 +1784,7 @@ module iqe_tb;
     int          profile;
     int          count;
     int          update;
+    int          wsum_check;
     longint      start;
     longint      busy_first;
     longint      busy_last;
@@ -1736,6 +1794,7 @@ module iqe_tb;
     steps           = int'(case_data['h004]);
     watchdog_cycles = 200000;
     update          = 0;
+    wsum_check      = 0;
     set_window(0);
     start           = cycle + 40;
 
@@ -1787,6 +1846,12 @@ module iqe_tb;
         end else begin
           read_word(ADDR_ERRORS, data);
           expect_word("ERRORS with the solver off", data & 32'h4F, 32'h0);
+        end
+
+        // Full-scale taps reach the top bits of every moment product
+        if (case_data[base + 7] != 0) begin
+          check_wsum(wsum_check);
+          wsum_check++;
         end
         start = start + 2 * BLOCK_SPACING;
       end
