@@ -107,15 +107,20 @@ proc macros_of {master_name} {
     return [lsort -dictionary $found]
 }
 
+# The macro pins are M4 bars that lie on the M4 tracks only when the lower
+# edge is a multiple of the 0.048 um pitch, so each macro is snapped down to
+# that grid. The clock pin sits at the top edge of both SRAM types and has no
+# way in under an abutted macro, so the next one starts ten M4 pitches below.
 proc place_column {names x orientation} {
     set top $::core_uy
     foreach name $names {
         set inst   [$::block findInst $name]
         set height [microns [[$inst getMaster] getHeight]]
-        place_macro -macro_name $name -location [list $x [expr {$top - $height}]] \
+        set y      [expr {floor(($top - $height) / $::m4_pitch) * $::m4_pitch}]
+        place_macro -macro_name $name -location [list $x $y] \
             -orientation $orientation -exact
         $inst setPlacementStatus FIRM
-        set top [expr {$top - $height}]
+        set top [expr {$y - $::macro_gap}]
     }
 }
 

@@ -43,6 +43,8 @@ set die_aspect         1.6
 set core_margin        1.08
 set macro_halo_x       1.944
 set macro_halo_y       0.54
+set m4_pitch           0.048
+set macro_gap          0.48
 set narrow_row_width   14.0
 set tap_distance       25
 set tap_master         TAPCELL_ASAP7_75t_L

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -193,7 +194,7 @@ def macro_boxes(layout, masters, master_name):
     return sorted(boxes, key=lambda box: -box[3])
 
 
-def check_column(boxes, count, orient, edge_x, side, core, failures, label):
+def check_column(boxes, count, orient, edge_x, side, core, pitch, gap, failures, label):
     if len(boxes) != count:
         failures.append("%s: %d macros, expected %d" % (label, len(boxes), count))
         return
@@ -202,20 +203,29 @@ def check_column(boxes, count, orient, edge_x, side, core, failures, label):
         if found_orient != orient:
             failures.append("%s: %s has orientation %s, expected %s" % (label, name, found_orient, orient))
         x = x_min if side == "west" else x_max
-        if abs(x - edge_x) > 0.001:
+        if abs(x - edge_x) > GRID:
             failures.append("%s: %s is not flush with the core's %s edge" % (label, name, side))
-        if abs(y_max - top) > 0.001:
-            failures.append("%s: %s does not abut the macro or core edge above it" % (label, name))
-        top = y_min
-    print("%s: %d macros, orientation %s, flush %s" % (label, count, orient, side))
+        if abs(y_min / pitch - round(y_min / pitch)) * pitch > GRID:
+            failures.append("%s: %s has its lower edge at %.3f um, off the %.3f um M4 grid"
+                            % (label, name, y_min, pitch))
+        highest = math.floor((top - (y_max - y_min)) / pitch + GRID) * pitch
+        if abs(y_min - highest) > GRID:
+            failures.append("%s: %s is at %.3f um, expected %.3f um, the highest grid point %s"
+                            % (label, name, y_min, highest,
+                               "under the core edge" if top == core[3] else "%.2f um below the macro above" % gap))
+        top = y_min - gap
+    print("%s: %d macros, orientation %s, flush %s, lower edges at %s um"
+          % (label, count, orient, side, " ".join("%.3f" % box[3] for box in boxes)))
 
 
 def check_macros(layout, masters, settings, failures):
     core = core_box(layout)
+    pitch = float(settings["m4_pitch"])
+    gap = float(settings["macro_gap"])
     check_column(macro_boxes(layout, masters, "fakeram_256x64"), 4, "FN", core[0], "west",
-                 core, failures, "capture buffers")
+                 core, pitch, gap, failures, "capture buffers")
     check_column(macro_boxes(layout, masters, "fakeram7_64x256"), 3, "N", core[2], "east",
-                 core, failures, "history macros")
+                 core, pitch, gap, failures, "history macros")
 
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
