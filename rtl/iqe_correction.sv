@@ -32,9 +32,14 @@ module iqe_correction (
     if (!rst_sync_n) begin
       staged_matrix <= IDENTITY;
     end else begin
+      // Each entry compares its own index, so that no slice position depends
+      // on a signal. A variable slice written back as Verilog was read as
+      // zero by the mutation flow's simulator, although synthesis got it right.
       for (int polarization = 0; polarization < 2; polarization++) begin
-        if (out_valid[polarization]) begin
-          staged_matrix[32*out_entry[polarization] + 16*polarization +: 16] <= out_value[polarization];
+        for (int entry = 0; entry < 4; entry++) begin
+          if (out_valid[polarization] && out_entry[polarization] == 2'(entry)) begin
+            staged_matrix[32*entry + 16*polarization +: 16] <= out_value[polarization];
+          end
         end
       end
     end
