@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=window_k3",
       "+test=window_k0",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=bursts",
       "+test=axi",
       "+test=solver"
