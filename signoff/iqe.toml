@@ -2,8 +2,12 @@
 # iqe.toml : sign-off configuration of the estimator block
 # ============================================================================
 
-include = "signoff/iqe.limits.toml"
-design  = "design.json"
+include  = "signoff/iqe.limits.toml"
+design   = "design.json"
+
+# Every tool gets twice its default time, because the full block's checks
+# run long while other jobs share the machine.
+patience = 2
 
 # axi_clk is divided by two from the core clock's source, so their phase is fixed
 related_clocks = [["clk", "axi_clk"]]
@@ -16,6 +20,29 @@ related_clocks = [["clk", "axi_clk"]]
 synth = "build/synth/iqe_synth.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The block is fed as a bump array above it would feed it, each rail at a
+# 50 um pitch and the two rails interleaved. Each bump lands on the nearest
+# M9 strap of its own rail. The list is the output of
+# scripts/feed_points.py on the final DEF.
+[power]
+sources.VDD = [
+    ["M9", 9.180, 10.970], ["M9", 52.380, 10.970], ["M9", 106.380, 10.970],
+    ["M9", 9.180, 60.970], ["M9", 52.380, 60.970], ["M9", 106.380, 60.970],
+    ["M9", 9.180, 110.970], ["M9", 52.380, 110.970], ["M9", 106.380, 110.970],
+    ["M9", 9.180, 160.970], ["M9", 52.380, 160.970], ["M9", 106.380, 160.970],
+    ["M9", 9.180, 210.970], ["M9", 52.380, 210.970], ["M9", 106.380, 210.970],
+]
+sources.VSS = [
+    ["M9", 36.180, 35.970], ["M9", 79.380, 35.970], ["M9", 133.380, 35.970],
+    ["M9", 36.180, 85.970], ["M9", 79.380, 85.970], ["M9", 133.380, 85.970],
+    ["M9", 36.180, 135.970], ["M9", 79.380, 135.970], ["M9", 133.380, 135.970],
+    ["M9", 36.180, 185.970], ["M9", 79.380, 185.970], ["M9", 133.380, 185.970],
+]
 
 # ----------------------------------------------------------------------------
 # Macros
