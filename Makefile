@@ -32,10 +32,14 @@ signoff-early: $(FLOW_DIR)/3_4_detail.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_4_detail.def \
 	    --out build/signoff/early -j $(THREADS)
 
+# Every check on the finished layout, after the project's own layout checks.
+signoff: backend
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/iqe -j 8
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test signoff-function detail flow-check equiv signoff-early
+ci: model-test signoff-function detail flow-check equiv equiv-clones signoff-early
 
-.PHONY: model-test signoff-function signoff-early ci
+.PHONY: model-test signoff-function signoff-early signoff ci
