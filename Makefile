@@ -22,15 +22,15 @@ model-test:
 # Sign-off command
 # ----------------------------------------------------------------------------
 
-# Testbench, mutants and the lock on the RTL alone.
+# Testbench, coverage, mutants and the lock on the RTL alone.
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
-	    --out build/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/function -j 8
 
 # Constraints and taps on the placed design, before any tree or route.
 signoff-early: $(FLOW_DIR)/3_4_detail.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_4_detail.def \
-	    --out build/signoff/early -j $(THREADS)
+	    --out build/signoff/early -j 8
 
 # Every check on the finished layout, after the project's own layout checks.
 signoff: backend

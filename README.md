@@ -76,7 +76,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model self-test, the sign-off command's lock, design, bench and
+It runs the model self-test, the sign-off command's lock, design, bench, coverage and
 mutant checks on the RTL, synthesis and the layout flow through detailed
 placement with the constraint and floorplan checks, the equivalence proofs
 (RTL to the global placement netlist, and that netlist to the stitched one
