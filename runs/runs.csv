@@ -4,3 +4,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 002,bbf8c74,3_1_place,-25.3,,,,,,global placement before cloning; clk worst u_solver.u_datapath_y.fail_flag
 002,bbf8c74,3_2_clone,64.4,0.0,,,,,407 registers cloned (28 for timing); 0 array and solver registers over 32 sinks
 002,bbf8c74,3_4_detail,58.4,0.0,,,,9230.2,axi_clk +386.0 ps; largest sink count 32; reset arcs to AXI handshake outputs -164.3 ps (TNS -735.0) against a 1 ps budget
+003,31d4730,3_4_detail,-163.3,-734.2,,,,9237.2,macros on the M4 grid 0.48 um apart; register paths +41.8 ps; misses are the five AXI reset arcs
+003,31d4730,4_1_cts,-159.4,-738.2,10.0,,,,3071 hold buffers; macro clocks 35 to 41 ps ahead at fast
+003,31d4730,5_1_global_route,-146.1,-683.5,8.9,0,,,568742 um; 1285 hold buffers
+003,31d4730,5_2_detail_route,-142.3,-664.7,-2.5,,0,,extracted; 438968 um
+003,31d4730,6_1_eco,-142.3,-664.7,8.3,0,0,9763.5,439438 um; 61791 cells; 57.76 % routed; SLVT 7.1 %; 32 sinks at most
+003,31d4730,signoff,-138.7,-650.1,8.3,,0,9763.5,sign-off fails on slack (five AXI reset arcs only); ir VSS 102.12 %; rtl; record; VDD drop 2.76 %; 48.99 mW; DRC and LVS clean
