@@ -123,16 +123,3 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the synchronizer stages so that the tester drives the resets directly"
 
-# ----------------------------------------------------------------------------
-# Register-level comparison with the RTL
-# ----------------------------------------------------------------------------
-
-# Synthesis folds the constant program store into the solver datapaths'
-# write selection and operand paths, and the configuration registers'
-# write checks into their enables, so their next states differ from the
-# RTL's in states that the program and the bus never reach. The equivalence
-# checker proves the RTL equal to the placement netlist from reset, and the
-# final netlist is proved equal to the synthesized one.
-[[retimed]]
-registers = ["u_solver.u_datapath_x.*", "u_solver.u_datapath_y.*", "threshold", "scale2", "scale4"]
-reason    = "the constant program store is folded into the datapaths; proved from reset by the equivalence checker (make equiv, make equiv-clones)"
