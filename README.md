@@ -9,66 +9,93 @@ solver that returns a receive correction matrix to the equalizer exactly
 configuration are reached over AXI4-Lite. The block is hardened on ASAP7 as
 one flat block with seven SRAM macros at 941 ps (SS, 0.63 V, 100 C).
 
-<img src="doc/layout_placed.png" alt="Placed block" width="240">
+<img src="doc/layout_routed.png" alt="Routed block" width="240">
 
-The picture shows the placed block (run 002): capture buffers in the west
+The picture shows the routed block (run 003): capture buffers in the west
 column, history macros in the east column, solver and register file in the
 south band.
 
 ## Targets and results
 
-Each figure names the run record under `runs/` and the commit it comes from.
-Timing before the clock tree is setup at SS with ideal clocks and estimated
-wires.
+Each figure names the run record under `runs/` and the commit of the design
+it comes from. Sign-off figures are from the sign-off command's whole run on
+the routed block.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 941 ps | placed WNS +58.4 ps | 002, bbf8c74 |
-| AXI clock `axi_clk` | 1,882 ps | placed WNS +386.0 ps | 002, bbf8c74 |
-| Size | about 50,000 cells | 51,954 cells synthesized, `LANES` = 1 | 001, 002 |
-| Utilization at the floorplan | 54 % | 53.97 % | 002, bbf8c74 |
-| Outline, west edge 1.6 times north | | 138.672 x 221.940 um | 002, bbf8c74 |
-| Block read (`block_cycles`) | at most 1,024 | 1,024 | bench workload, f8dd265 |
-| Moment latency | at most 8 cycles | 8 | bench workload, f8dd265 |
-| Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | bench workload, f8dd265 |
-| Update interval | at most 1,024 | 1,024 | bench workload, f8dd265 |
-| Registers of moment array and solver | at most 32 sinks | 32 (placed) | 002, bbf8c74 |
-| SLVT share | at most 32 % | 8.9 % (synthesized) | 002 |
-| Solver run | at most 900 cycles | 691 | model, bench solver |
+| Core clock `clk`, setup at SS with OCV | 941 ps | register paths +76.3 ps | 003, 31d4730 |
+| AXI clock `axi_clk` | 1,882 ps | met (register paths) | 003, 31d4730 |
+| Hold at FF | 0 ps or more | +8.3 ps | 003, 31d4730 |
+| Asynchronous reset arcs, longest bound | 0.941 ns | AXI ready and valid arcs -138.7 ps (open, see below) | 003, 31d4730 |
+| Size | about 50,000 cells | 51,947 synthesized, 61,791 routed, `LANES` = 1 | 001, 003 |
+| Utilization | 54 % at the floorplan | 53.97 % (57.76 % routed) | 003, 31d4730 |
+| Outline, west edge 1.6 times north | | 138.672 x 221.940 um | 003, 31d4730 |
+| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS clean | 003, 31d4730 |
+| Static IR drop per rail | 3 % | VDD 2.76 %, VSS 102 % (open, see below) | 003, 31d4730 |
+| SLVT share | at most 32 % | 7.1 % | 003, 31d4730 |
+| Registers of moment array and solver | at most 32 sinks | 32 (routed) | 003, 31d4730 |
+| Clock trees apart at the registers | within 20 ps | 1.2 ps slow, 6.0 ps fast | 003, 31d4730 |
+| Macro clock advance | about 40 ps | 36.7 to 40.5 ps at FF | 003, 31d4730 |
+| Block read (`block_cycles`) | at most 1,024 | 1,024 | bench workload, 31d4730 |
+| Moment latency | at most 8 cycles | 8 | bench workload, 31d4730 |
+| Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | bench workload, 31d4730 |
+| Update interval | at most 1,024 | 1,024 | bench workload, 31d4730 |
+| Solver run | within 900 cycles of the window close | 691 | bench solver, model self-test |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off, 31d4730 |
-| Coverage | 90 % lines and branches | 99.6 % lines, 98.2 % branches | sign-off, cd92972 |
+| Coverage | 90 % of lines and branches | 99.6 % lines, 98.2 % branches | sign-off, 31d4730 |
+| Power, typical corner, workload | | 48.99 mW | 003, 31d4730 |
 
-Routing, hold at FF, static IR drop, DRC, LVS and the whole sign-off run are
-not in this table yet.
+The block is flat, so there is no timing across levels to run.
 
 ## Status
 
-The design is **not signed off**. Closed so far:
+The design is **not signed off**: the whole sign-off run ends in SIGNOFF
+FAIL, and every miss stands in `signoff/pending` with its figure. RTL
+freeze is declared at commit 31d4730 (section below).
+
+Closed:
 
 - Specification (`doc/plan.rst`, `doc/solver.rst`), interface agreement
   (`doc/interface.rst`), integration notes and the design review table.
 - Bit-exact reference model with its self-test, the RTL at `LANES` = 1, and
-  the self-checking testbench (seven runs, all passing on the RTL).
-- Constraints for `func` and `shift`, synthesis, and the layout flow through
-  floorplan, scan swap, power grid, placement, cloning, chain stitching and
-  detailed placement, with placed timing met.
+  the self-checking testbench (seven runs).
+- Constraints for `func` and `shift`, synthesis, and the layout flow from
+  floorplan to GDS and hand-off views, with every register path meeting
+  setup and hold.
 
 Open:
 
-- The whole sign-off run on the routed block. Its misses stand in
-  `signoff/pending` once it has run.
 - The asynchronous reset arcs into the AXI ready and valid outputs cannot meet
   the specification's longest asynchronous bound of 0.941 ns, because the AXI
   output budget of 0.940 ns leaves 1 ps (finding I1 of the design review).
+- Static drop on VSS over the capture buffers (grid fix in progress, run 004).
+- The sign-off command's register-level comparison with the RTL (`rtl`)
+  reports next states that differ, mostly in the solver datapaths, with
+  thousands of registers unpaired by name. The equivalence checker proves the
+  RTL equal to the global placement netlist and that netlist equal to the
+  stitched one with its clones, the sign-off command proves the final netlist
+  equal to the synthesized one, and the testbench passes on both netlists.
+  The cause is not found.
 - Mutant survivors that no test reaches: a clock-gate enable stuck at one in
   the X solver datapath, a divider write redirected to a register-file word that
   the program never divides into, the accumulators' `sum_valid` stuck at one,
-  and a lost reset of the solver's output stage.
-- The equivalence checker pairs registers by name, so the stitched netlist
-  with its clones is proved against the global placement netlist with hints
-  that map each clone onto its source, and only that placement netlist is
-  proved against the RTL directly.
-- RTL freeze has not been declared.
+  and a lost reset of the solver's output stage. No input tried raises the
+  solver's accumulator overflow flag.
+- `runs/signoff.csv` is recorded only once the other misses are closed.
+
+## RTL freeze
+
+RTL freeze is declared at commit 31d4730. Later RTL changes need a reason
+from a report, a review or a failing test. The outline at freeze comes from
+the synthesized and scan-inserted netlist at 54 % utilization:
+
+| Quantity | Value |
+|---|---|
+| Cells, synthesized and scan-inserted | 8,626.0 um2 (51,947 cells) |
+| Taps | 90.2 um2 (3,094 cells) |
+| Macros | 7,477.3 um2 (4 x 702.2 and 3 x 1,556.1) |
+| Core | 136.512 x 219.780 um, 30,002.6 um2 |
+| Die | 138.672 x 221.940 um, 30,776.9 um2 |
 
 ## Building and testing
 
