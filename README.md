@@ -27,7 +27,7 @@ the routed block.
 | AXI clock `axi_clk` | 1,882 ps | met (register paths) | 003, 31d4730 |
 | Hold at FF | 0 ps or more | +8.3 ps | 003, 31d4730 |
 | Asynchronous reset arcs, longest bound | 0.941 ns | AXI ready and valid arcs -138.7 ps (open, see below) | 003, 31d4730 |
-| Size | about 50,000 cells | 51,947 synthesized, 61,791 routed, `LANES` = 1 | 001, 003 |
+| Size | about 50,000 cells | 51,947 synthesized (sign-off count), 61,791 routed, `LANES` = 1 | 001, 003 |
 | Utilization | 54 % at the floorplan | 53.97 % (57.76 % routed) | 003, 31d4730 |
 | Outline, west edge 1.6 times north | | 138.672 x 221.940 um | 003, 31d4730 |
 | Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS clean | 003, 31d4730 |
@@ -91,7 +91,7 @@ the synthesized and scan-inserted netlist at 54 % utilization:
 
 | Quantity | Value |
 |---|---|
-| Cells, synthesized and scan-inserted | 8,626.0 um2 (51,947 cells) |
+| Cells, synthesized and scan-inserted | 8,626.0 um2 (51,954 cells in the synthesis report) |
 | Taps | 90.2 um2 (3,094 cells) |
 | Macros | 7,477.3 um2 (4 x 702.2 and 3 x 1,556.1) |
 | Core | 136.512 x 219.780 um, 30,002.6 um2 |
