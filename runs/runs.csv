@@ -10,3 +10,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003,31d4730,5_2_detail_route,-142.3,-664.7,-2.5,,0,,extracted; 438968 um
 003,31d4730,6_1_eco,-142.3,-664.7,8.3,0,0,9763.5,439438 um; 61791 cells; 57.76 % routed; SLVT 7.1 %; 32 sinks at most
 003,31d4730,signoff,-138.7,-650.1,8.3,,0,9763.5,sign-off fails on slack (five AXI reset arcs only); ir VSS 102.12 %; rtl; record; VDD drop 2.76 %; 48.99 mW; DRC and LVS clean
+004,50f6bbe,2_3_power_grid,,,,,,,544 M8 extensions across the macro columns; V8 arrays +417 on VDD and +529 on VSS; macro stacks unchanged
+004,50f6bbe,4_1_cts,-159.4,-738.2,10.0,,,,3071 hold buffers; same as 003
+004,50f6bbe,5_1_global_route,-146.1,-683.5,8.9,0,,,1230 hold buffers
+004,50f6bbe,5_2_detail_route,-142.3,-664.7,-3.0,,0,,extracted; 438968 um
+004,50f6bbe,6_1_eco,-142.3,-664.7,8.3,0,0,9763.7,439455 um; 61792 cells; 57.77 % routed; SLVT 7.1 %; 32 sinks at most
+004,50f6bbe,signoff_ir,,,,,,,grid and ir only; VDD 1.81 %; VSS 2.61 % at the top capture buffer (102.12 % in 003)
+004,50f6bbe,signoff,-138.7,-650.1,8.3,,0,9763.7,recorded; open on slack (five AXI reset arcs) and rtl only; 26 groups pass; IR VDD 1.81 % VSS 2.61 %; 48.99 mW; DRC and LVS clean
