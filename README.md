@@ -23,17 +23,17 @@ the routed block.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 941 ps | register paths +76.3 ps | 003, 31d4730 |
-| AXI clock `axi_clk` | 1,882 ps | met (register paths) | 003, 31d4730 |
-| Hold at FF | 0 ps or more | +8.3 ps | 003, 31d4730 |
-| Asynchronous reset arcs, longest bound | 0.941 ns | AXI ready and valid arcs -138.7 ps (open, see below) | 003, 31d4730 |
-| Size | about 50,000 cells | 51,947 synthesized (sign-off count), 61,791 routed, `LANES` = 1 | 001, 003 |
-| Utilization | 54 % at the floorplan | 53.97 % (57.76 % routed) | 003, 31d4730 |
-| Outline, west edge 1.6 times north | | 138.672 x 221.940 um | 003, 31d4730 |
-| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS clean | 003, 31d4730 |
-| Static IR drop per rail | 3 % | VDD 2.76 %, VSS 102 % (open, see below) | 003, 31d4730 |
-| SLVT share | at most 32 % | 7.1 % | 003, 31d4730 |
-| Registers of moment array and solver | at most 32 sinks | 32 (routed) | 003, 31d4730 |
+| Core clock `clk`, setup at SS with OCV | 941 ps | register paths +76.3 ps | 004, 50f6bbe |
+| AXI clock `axi_clk` | 1,882 ps | met (register paths) | 004, 50f6bbe |
+| Hold at FF | 0 ps or more | +8.3 ps | 004, 50f6bbe |
+| Asynchronous reset arcs, longest bound | 0.941 ns | AXI ready and valid arcs -138.7 ps (open, see below) | 004, 50f6bbe |
+| Size | about 50,000 cells | 51,947 synthesized (sign-off count), 61,792 routed, `LANES` = 1 | 001, 004 |
+| Utilization | 54 % at the floorplan | 53.97 % (57.77 % routed) | 004, 50f6bbe |
+| Outline, west edge 1.6 times north | | 138.672 x 221.940 um | 004, 50f6bbe |
+| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS clean | 004, 50f6bbe |
+| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.81 %, VSS 2.61 % | 004, 50f6bbe |
+| SLVT share | at most 32 % | 7.1 % | 004, 50f6bbe |
+| Registers of moment array and solver | at most 32 sinks | 32 (routed) | 004, 50f6bbe |
 | Clock trees apart at the registers | within 20 ps | 1.2 ps slow, 6.0 ps fast | 003, 31d4730 |
 | Macro clock advance | about 40 ps | 36.7 to 40.5 ps at FF | 003, 31d4730 |
 | Block read (`block_cycles`) | at most 1,024 | 1,024 | bench workload, 31d4730 |
@@ -43,15 +43,18 @@ the routed block.
 | Solver run | within 900 cycles of the window close | 691 | bench solver, model self-test |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off, 31d4730 |
 | Coverage | 90 % of lines and branches | 99.6 % lines, 98.2 % branches | sign-off, 31d4730 |
-| Power, typical corner, workload | | 48.99 mW | 003, 31d4730 |
+| Power, typical corner, workload | | 48.99 mW | 004, 50f6bbe |
 
 The block is flat, so there is no timing across levels to run.
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run ends in SIGNOFF
-FAIL, and every miss stands in `signoff/pending` with its figure. RTL
-freeze is declared at commit 31d4730 (section below).
+The design is **not signed off**. The whole sign-off run on the routed block
+of commit 50f6bbe (run 004) ends in SIGNOFF OPEN: 26 checks pass, and the
+two that fail (slack on the AXI reset arcs, and the register-level
+comparison with the RTL) stand in `signoff/pending` with their figures. RTL
+freeze is declared at commit 31d4730 (section below). The clock tree and
+layout figures of runs 003 and 004 are the same except for the grid.
 
 Closed:
 
@@ -61,14 +64,14 @@ Closed:
   the self-checking testbench (seven runs).
 - Constraints for `func` and `shift`, synthesis, and the layout flow from
   floorplan to GDS and hand-off views, with every register path meeting
-  setup and hold.
+  setup and hold, clean routing, DRC and LVS, and the static drop within
+  3 % on both rails.
 
 Open:
 
 - The asynchronous reset arcs into the AXI ready and valid outputs cannot meet
   the specification's longest asynchronous bound of 0.941 ns, because the AXI
   output budget of 0.940 ns leaves 1 ps (finding I1 of the design review).
-- Static drop on VSS over the capture buffers (grid fix in progress, run 004).
 - The sign-off command's register-level comparison with the RTL (`rtl`)
   reports next states that differ, mostly in the solver datapaths, with
   thousands of registers unpaired by name. The equivalence checker proves the
@@ -81,7 +84,7 @@ Open:
   the program never divides into, the accumulators' `sum_valid` stuck at one,
   and a lost reset of the solver's output stage. No input tried raises the
   solver's accumulator overflow flag.
-- `runs/signoff.csv` is recorded only once the other misses are closed.
+- The figures of run 004 are recorded in `runs/signoff.csv`.
 
 ## RTL freeze
 
