@@ -18,9 +18,9 @@ failing case, and the specification was changed where a fix is given.
 The covering tests are the runs of the top-level testbench (workload,
 window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
 reference model, and the run records named by title. The testbench runs at
-``LANES`` = 1. The layout records named for R8 to R10 come from trial
-layouts at ``LANES`` = 2, and the first full layout at ``LANES`` = 1 has not
-been recorded yet. The findings are listed below.
+``LANES`` = 1, and so do the layout records "First full layout and sign-off
+run" and "M8 straps across the macro columns", which follows it. The findings
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -106,17 +106,17 @@ been recorded yet. The findings are listed below.
      - medium
      - The macro clock pins are clocked about 40 ps ahead of the register
        tree.
-     - Run records "Macro clock advance and tree balance" and "Back end to
-       GDS on a trial floorplan", with hold at FF after the clock tree and
-       139 of 1,088 macro inputs behind hold buffers.
+     - Run record "First full layout and sign-off run", with hold at FF of
+       +8.3 ps at sign-off, a macro clock advance of 36.7 to 40.5 ps and 74 of
+       1,088 macro inputs behind 109 hold buffers.
    * - R9
      - Cloning after chain stitching leaves 200 or more cloned flops on no
        chain.
      - medium
      - Chains are stitched by location after cloning.
-     - Run record "Back end to GDS on a trial floorplan", with the scan
-       shift simulation through all 16 chains of the final database, and
-       the chain check in CI.
+     - Run record "First full layout and sign-off run", with the scan shift
+       simulation through all 16 chains of the routed netlist (12,332 flops,
+       clones included), and the chain check in CI.
    * - R10
      - Taps and layout growth were left out of the 54% sum, and 50,000 x
        0.13 µm² was miscounted.
@@ -124,9 +124,8 @@ been recorded yet. The findings are listed below.
      - Utilization is defined at the floorplan on the scan netlist with taps
        and macros, the routed figure is reported beside it, and the outline
        is fixed at RTL freeze.
-     - Run record "Back end to GDS on a trial floorplan", with the
-       utilization script on the floorplan and routed databases, and the
-       first placement run at ``LANES`` = 1 (specification, section 4.2).
+     - Run record "First full layout and sign-off run", with the utilization
+       script on the floorplan and routed databases (53.97 % and 57.76 %).
    * - R11
      - The locked ceiling of 100,000 cells would pass a netlist far above the
        50,000-cell size.
