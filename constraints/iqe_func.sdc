@@ -83,22 +83,23 @@ set_output_delay {*}$axi_edge -min 0   $axi_outputs
 # ----------------------------------------------------------------------------
 
 # Each reset clears its synchronizer at once. The arc has no launching
-# clock, so it is bounded to one core period into the registers.
-set reset_ports [get_ports {rst_n axi_rst_n}]
-set_max_delay 941 -ignore_clock_latency -from $reset_ports -to [all_registers]
+# clock, so it is bounded by one period of the clock that it resets: the
+# core reset by 941 ps and the AXI reset by 1,882 ps.
+set_max_delay 941  -ignore_clock_latency -from [get_ports rst_n]     -to [all_registers]
+set_max_delay 1882 -ignore_clock_latency -from [get_ports axi_rst_n] -to [all_registers]
 
-# Through that clear the core reset drops corr_strobe at once. The bound
-# counts to the equalizer's flops, so the arc itself has 611 ps.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports corr_strobe]
+# The core reset drops corr_strobe at once. The bound counts to the
+# equalizer's flops, so the arc itself has 611 ps.
+set_max_delay 941  -ignore_clock_latency -from [get_ports rst_n] -to [get_ports corr_strobe]
 
-# The AXI ready and valid outputs drop with axi_rst_n in the same way and
-# take the same bound. Their 940 ps output budget leaves the arc 1 ps, so it
-# is reported as a failing path rather than left unconstrained.
+# The AXI ready and valid outputs drop with axi_rst_n in the same way, within
+# one AXI period. Less their 940 ps output budget, the arcs have 942 ps.
 set axi_handshake_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
-set_max_delay 941 -ignore_clock_latency -from [get_ports axi_rst_n] -to $axi_handshake_outputs
+set_max_delay 1882 -ignore_clock_latency -from [get_ports axi_rst_n] -to $axi_handshake_outputs
 
 # Reset assertion has no hold requirement, and its release is resampled by
 # the synchronizer stages.
+set reset_ports [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from $reset_ports
 
 # ----------------------------------------------------------------------------

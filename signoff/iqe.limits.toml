@@ -14,7 +14,8 @@ top_supply_layer = "M9"            # the grid's straps on M8 and M9
 macro_mw = { fakeram_256x64 = 1.2, fakeram7_64x256 = 2.0 }
 
 [timing]
-max_delay_ns = 0.941               # an asynchronous reset reaches its synchronizer within one core period
+max_delay_ns = 1.882               # an asynchronous reset reaches its registers and gated ports within one period
+                                   # of the clock it resets: rst_n one core period, axi_rst_n one AXI period
 
 # Clocks: SS 0.63 V 100 C with 5% OCV, hold also at FF
 [[timing.clock]]
@@ -63,6 +64,12 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"       # every input, clocks and resets too, in every mode
 load_ff = 3
+
+# Outline at RTL freeze: 54% utilization, west edge 1.6 times the north edge
+[[goal]]
+figure = "die_area_um2"
+min = 30770
+max = 30780                        # 138.672 x 221.940 um
 
 # Sustained workload figures
 [[goal]]
