@@ -41,6 +41,17 @@ module iqe #(
 );
 
   // ==========================================================================
+  // Built sizes
+  // ==========================================================================
+
+  // The moment array's lane groups split a buffer word into halves or
+  // quarters, so three lanes have no layout. Any value but 1 or 2 stops
+  // elaboration rather than building a wrong gearbox.
+  if (LANES != 1 && LANES != 2) begin : g_lanes_unbuilt
+    $error("iqe: LANES = %0d is not built, only 1 and 2", LANES);
+  end
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 

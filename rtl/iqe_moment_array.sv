@@ -22,6 +22,10 @@ module iqe_moment_array #(
   output logic                           moment_last
 );
 
+  if (LANES != 1 && LANES != 2) begin : g_lanes_unbuilt
+    $error("iqe_moment_array: LANES = %0d is not built, only 1 and 2", LANES);
+  end
+
   // ==========================================================================
   // Stage flags, stages 2 to 6
   // ==========================================================================
