@@ -92,6 +92,33 @@ $(VIEW_DIR)/iqe_slow.lib: $(STAMP_DIR)/7_2_views $(VIEW_DIR)/iqe_views.sdc
 
 $(VIEW_DIR)/iqe_slow.lib: $(FLOW_DIR)/final.gds
 
+# ----------------------------------------------------------------------------
+# Cloning table
+# ----------------------------------------------------------------------------
+
+# The table names the run and commit that built the layout, which must be
+# given, for example make cloning-table RUN=004 COMMIT=50f6bbe. LAYOUT_DIR
+# may name a copy of a routed run in place of the flow's folder.
+LAYOUT_DIR     ?= $(FLOW_DIR)
+CLONING_DIR    ?= build/cloning
+CLONE_INPUTS   := $(LAYOUT_DIR)/3_1_place.odb $(LAYOUT_DIR)/3_2_clone.tsv \
+                  $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+
+cloning-table: $(CLONE_INPUTS) scripts/clone_figures.tcl scripts/cloning_table.py
+	test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "cloning-table needs RUN=NNN and COMMIT=HASH"; exit 1; }
+	mkdir -p $(CLONING_DIR)
+	for database in placed routed; do \
+	    FIGURES_DATABASE=$$database FIGURES_OUT=$(CLONING_DIR)/$$database.tsv LAYOUT_DIR=$(LAYOUT_DIR) \
+	        $(ROUTER_RUN) -log $(CLONING_DIR)/$$database.log scripts/clone_figures.tcl > /dev/null \
+	        || { tail -5 $(CLONING_DIR)/$$database.log; exit 1; }; \
+	    grep "^Clone figures" $(CLONING_DIR)/$$database.log; \
+	done
+	python3 scripts/cloning_table.py --clone-table $(LAYOUT_DIR)/3_2_clone.tsv \
+	    --placed $(CLONING_DIR)/placed.tsv --routed $(CLONING_DIR)/routed.tsv \
+	    --run $(RUN) --commit $(COMMIT) --output doc/cloning.rst
+
+$(FLOW_DIR)/3_2_clone.tsv: $(FLOW_DIR)/3_2_clone.odb
+
 # Picture of the routed block, as for the placed one.
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
@@ -159,5 +186,5 @@ backend:        views layout-checks
 
 FORCE:
 
-.PHONY: cts route eco gds views layout-checks backend FORCE
+.PHONY: cts route eco gds views cloning-table layout-checks backend FORCE
 .DELETE_ON_ERROR:
