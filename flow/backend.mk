@@ -1,5 +1,5 @@
 # ============================================================================
-# backend.mk : clock tree, routing, ECO, GDS, views and layout checks
+# backend.mk : clock tree, routing, ECO, GDS, hand-off and layout checks
 # ============================================================================
 
 # The router's command line (ROUTER_RUN) and the simulator's come from the
@@ -9,7 +9,6 @@
 PLACED_ODB     ?= $(FLOW_DIR)/3_4_detail.odb
 export PLACED_ODB
 STAMP_DIR      := $(FLOW_DIR)/stamps
-VIEW_DIR       := $(FLOW_DIR)/views
 CHECK_DIR      ?= build/checks
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 KIT_VERILOG    := $(FLOW_HOME)/platforms/asap7/verilog
@@ -44,8 +43,6 @@ $(STAMP_DIR)/6_1_eco: $(FLOW_DIR)/5_2_detail_route.odb flow/6_1_eco.tcl $(BACKEN
 	$(content_stamp)
 $(STAMP_DIR)/7_1_gds: $(FLOW_DIR)/final.def flow/7_1_gds.py FORCE
 	$(content_stamp)
-$(STAMP_DIR)/7_2_views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/7_2_views.tcl $(BACKEND_COMMON) FORCE
-	$(content_stamp)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -73,33 +70,65 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/7_1_gds
 	    || { tail -20 $(FLOW_DIR)/7_1_gds.log; exit 1; }
 	tail -1 $(FLOW_DIR)/7_1_gds.log
 
-# The views' constraints are the functional ones without driving cells,
-# which a timing view would count into every arc.
-$(VIEW_DIR)/iqe_views.sdc: constraints/iqe_func.sdc
-	mkdir -p $(VIEW_DIR)
-	grep -v "^set_driving_cell" $< > $@
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-$(VIEW_DIR)/iqe_slow.lib: $(STAMP_DIR)/7_2_views $(VIEW_DIR)/iqe_views.sdc
+# The views are taken from the final database in LAYOUT_DIR, which is the
+# flow's own folder unless a copy of a routed run is named.
+LAYOUT_DIR     ?= $(FLOW_DIR)
+HANDOFF_DIR    ?= build/handoff
+HANDOFF_VIEWS  := iqe.gds iqe.v iqe.lef iqe_slow.lib iqe_fast.lib iqe.spef \
+                  iqe_func.sdc iqe_shift.sdc pin_order.txt
+
+$(HANDOFF_DIR)/stamps/views.in: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef \
+                                $(HANDOFF_DIR)/iqe_func.sdc flow/7_2_views.tcl $(BACKEND_COMMON) always
+	$(input_stamp)
+
+# Each mode's constraints as the top level applies them: the block's own
+# without driving cells, which the top replaces by its real drivers.
+$(HANDOFF_DIR)/iqe_%.sdc: constraints/iqe_%.sdc
+	mkdir -p $(@D)
+	echo "# Hand-off: $< without set_driving_cell" > $@
+	grep -v "^set_driving_cell" $< >> $@
+
+# One router session for each corner, so that neither view takes the other
+# corner's delays.
+$(HANDOFF_DIR)/iqe_slow.lib $(HANDOFF_DIR)/iqe_fast.lib $(HANDOFF_DIR)/iqe_blocked.lef &: \
+        $(HANDOFF_DIR)/stamps/views.in
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(ROUTER_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/7_2_views.tcl > /dev/null \
-	        || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	    VIEW_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(HANDOFF_DIR) $(ROUTER_RUN) \
+	        -log $(HANDOFF_DIR)/views_$$corner.log flow/7_2_views.tcl > /dev/null \
+	        || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/iqe.v
-	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/iqe.gds
-	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/iqe.spef
-	cp $(VIEW_DIR)/iqe_views.sdc $(VIEW_DIR)/iqe.sdc
-	cp doc/pin_order.txt $(VIEW_DIR)/pin_order.txt
 
-$(VIEW_DIR)/iqe_slow.lib: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/iqe.lef: $(HANDOFF_DIR)/iqe_blocked.lef scripts/open_supply_pins.py
+	python3 scripts/open_supply_pins.py M9 $< $@
+
+$(HANDOFF_DIR)/iqe.gds: $(LAYOUT_DIR)/final.gds
+$(HANDOFF_DIR)/iqe.v: $(LAYOUT_DIR)/final.v
+$(HANDOFF_DIR)/iqe.spef: $(LAYOUT_DIR)/final.spef
+$(HANDOFF_DIR)/pin_order.txt: doc/pin_order.txt
+$(addprefix $(HANDOFF_DIR)/,iqe.gds iqe.v iqe.spef pin_order.txt):
+	mkdir -p $(@D)
+	cp $< $@
+
+# The views are held to the layout, the pin order and each other, and the
+# fast view must carry the fast corner's clock-to-output.
+$(HANDOFF_DIR)/handoff.ok: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(LAYOUT_DIR)/final.def \
+                           scripts/check_handoff.py
+	rm -f $@
+	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(LAYOUT_DIR)/final.def \
+	    --pin-order doc/pin_order.txt | tee $(HANDOFF_DIR)/check.log
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > checksums.sha256
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Cloning table
 # ----------------------------------------------------------------------------
 
 # The table names the run and commit that built the layout, which must be
-# given, for example make cloning-table RUN=004 COMMIT=50f6bbe. LAYOUT_DIR
-# may name a copy of a routed run in place of the flow's folder.
-LAYOUT_DIR     ?= $(FLOW_DIR)
+# given, for example make cloning-table RUN=004 COMMIT=50f6bbe.
 CLONING_DIR    ?= build/cloning
 CLONE_INPUTS   := $(LAYOUT_DIR)/3_1_place.odb $(LAYOUT_DIR)/3_2_clone.tsv \
                   $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
@@ -179,12 +208,13 @@ cts:            $(FLOW_DIR)/4_1_cts.odb
 route:          $(FLOW_DIR)/5_2_detail_route.odb
 eco:            $(FLOW_DIR)/final.odb
 gds:            $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
-views:          $(VIEW_DIR)/iqe_slow.lib
+handoff:        $(HANDOFF_DIR)/handoff.ok
+views:          handoff
 layout-checks:  $(foreach check,$(CHECK_TCL),$(CHECK_DIR)/$(check).ok) \
                 $(CHECK_DIR)/scan/scan.log $(CHECK_DIR)/reset/reset.log
-backend:        views layout-checks
+backend:        handoff layout-checks
 
 FORCE:
 
-.PHONY: cts route eco gds views cloning-table layout-checks backend FORCE
+.PHONY: cts route eco gds handoff views cloning-table layout-checks backend FORCE
 .DELETE_ON_ERROR:
