@@ -9,75 +9,93 @@ Bebhionn-IQE integration notes
 1 Block
 =======
 
-The DSP carries one instance of ``iqe``, a flat hard block on ASAP7 placed
-against the equalizer partition. The symbol tap and the correction bus sit on
-the west edge, and clocks, resets, AXI4-Lite and scan on the south edge. Its
-main figures are listed below. They come from the flow's first synthesis
-and placement at the built size and may still change before RTL freeze.
+The DSP carries one instance of ``iqe``, a flat hard block on ASAP7 with
+seven SRAM macros, placed against the equalizer partition. The symbol tap
+and the correction bus leave on the west edge, and clocks, resets,
+AXI4-Lite and scan on the south edge. The main figures are listed below.
+Where a figure is measured, it names its run record and the commit that
+built the run. Figures of the final run are marked **[run 005]** and are
+filled in when that run is recorded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 66
 
    * - Item
      - Value
    * - Outline
-     - 138.672 by 221.940 µm (north by west), from the first placement run
-       at ``LANES`` = 1. The outline is fixed at RTL freeze, which has not
-       been declared.
+     - 138.672 by 221.940 µm (north edge by west edge), 30,776.9 µm².
+       Fixed at RTL freeze (commit 31d4730).
+   * - Core
+     - 136.512 by 219.780 µm, 1.08 µm inside the outline on every side
    * - Macros
-     - Four ``fakeram_256x64`` and three ``fakeram7_64x256``
+     - Four ``fakeram_256x64`` in the west column, three ``fakeram7_64x256``
+       in the east column
    * - Standard cells
-     - 51,954 after synthesis at ``LANES`` = 1, before scan, repair and
-       clock tree buffers
-   * - Signal routing
-     - M1 to M7
-   * - Supply
-     - VDD and VSS on M8 and M9, pins on M9
+     - 61,792 in the routed database, 57.77 % utilization (run 004, commit
+       50f6bbe)
+   * - Layers kept by the block
+     - Signals on M1 to M7, power grid on M8 and M9
+   * - Supplies
+     - ``VDD`` and ``VSS``, pins on M9
+   * - Clocks
+     - ``clk`` at 941 ps, ``axi_clk`` at 1,882 ps from the same source
 
-2 Views handed off
-==================
+2 Placement
+===========
 
-The Makefile builds the views below from the routed database.
+The block is placed unrotated and unmirrored (orientation R0), with its
+west edge facing the equalizer partition. A mirror or a rotation would take
+the pins off the edges and out of the order that the equalizer expects.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - View
-     - Content
-   * - GDS
-     - Merged layout of the block. The PDK provides the SRAM macros as
-       abstracts only, and the GDS carries them as such.
-   * - LEF
-     - Abstract with the outline, pins, routing obstructions on M1 to M7
-       and supply pins on M9.
-   * - Liberty
-     - Timing model of the block at SS and FF.
-   * - Netlist
-     - Verilog gate netlist with the scan chains stitched.
-   * - SPEF
-     - Parasitics of the routed database.
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes.
-   * - Pin order
-     - The pin-order file ``doc/pin_order.txt``, one range per line in edge
-       order.
-
-The timing of paths through the SRAM macros rests on the PDK's typical-only
-macro views, so every timing figure that includes them is an estimate.
+The block keeps every routing layer over its outline. Its abstract blocks
+M1 to M8 over the whole die and M9 everywhere except its supply straps, so
+no top-level wire may cross the block. The signal pins sit on the west and
+south edges and are reached from outside the outline on their own layer.
 
 3 Pins
 ======
 
-The west edge follows the equalizer's order, which interleaves both buses and
-both polarizations. It is recorded as the interface agreement in the
-interface document, section 2.3, and its pins are on M6. The south edge is on
-M5 and runs from west to east in the order below.
+3.1 Edges
+---------
+
+The signal pins are listed below by edge, as the abstract of run 004
+(commit 50f6bbe) places them. Positions count from the lower left corner
+of the outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 12 10 10 38 30
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+     - Pitch and shape
+   * - West
+     - 259
+     - M6
+     - y = 220.496 µm (first pin) down to 51.728 µm
+     - 0.64 to 0.70 µm, 0.070 by 0.032 µm
+   * - South
+     - 144
+     - M5
+     - x = 1.548 µm (first pin) to 137.100 µm
+     - 0.91 to 0.96 µm, 0.024 by 0.084 µm
+
+3.2 Order
+---------
+
+The order on both edges is given by the pin-order file of the interface
+agreement, which is handed off with the views. The west edge runs from
+north to south in the equalizer's order, which interleaves both buses and
+both polarizations (Bebhionn-IQE interface, section 2.3). Every range is
+placed most significant bit first. The south edge runs from west to east in
+the groups below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 42
 
    * - Pins
      - Count
@@ -101,128 +119,333 @@ M5 and runs from west to east in the order below.
 4 Clocks
 ========
 
-``clk`` (941 ps) and ``axi_clk`` (1,882 ps) must come from the same source,
-with every rising edge of ``axi_clk`` on a rising edge of ``clk``. The block
-times every crossing between them as a single core period and has no
-synchronizer on data, so ``axi_clk`` must reach its pin as the divided clock
-itself, not as ``clk`` with a multicycle constraint. Skew between the two
-pins adds to the crossing paths, which the block signs off with the pins
-aligned, and must be held within the crossing slack that the sign-off run
-reports. Inside the block both trees are built to one insertion delay within
-20 ps, and the macro clock pins run about 40 ps early. The insertion delays
-at the pins are given in the Liberty view. In ``shift`` both pins are driven
-at 5.0 ns.
+``clk`` (941 ps) and ``axi_clk`` (1,882 ps) must come from the same source.
+``axi_clk`` is ``clk``'s source divided by two in the chip's clock
+controller, and its phase is fixed so that every rising edge of
+``axi_clk`` falls on a rising edge of ``clk``. The constraints define both
+clocks at their pins with a rising edge at time 0, and ``axi_clk`` high for
+941 ps. The block has no synchronizer on data between the domains and times
+every crossing as one core period, with its hold check at the shared edge.
+``axi_clk`` must therefore reach its pin as the divided clock with that
+phase, not as ``clk`` under a multicycle constraint.
 
-5 Resets
-========
-
-``rst_n`` and ``axi_rst_n`` are active low, asserted asynchronously and
-released through synchronizers inside the block. They may be asserted at any
-time, in any order, alone or together. Each must stay low for at least 8
-cycles of its own clock (8 ``clk`` cycles, 8 ``axi_clk`` cycles). The path
-from each reset pin to its synchronizer is bounded at 0.941 ns. The AXI
-ready and valid outputs also fall through the synchronizer's clear, but that
-arc is left unbounded, because the 940 ps output budget leaves it 1 ps of the
-0.941 ns bound. Its delay is therefore not signed off, and it is listed as an
-open sign-off item.
-
-What a reset of one domain alone does is given in the specification, section
-3.3. While the core is in reset, AXI accesses to core registers end with
-SLVERR and ``corr_strobe`` stays low, so the equalizer needs no reset
-ordering.
-
-6 Port timing budgets
-=====================
-
-The block is signed off against the port budgets below, counted from the
-clock at the block's registers. The chip's paths to and from these ports must
-fit in the remainder of the period. Every input, clocks and resets included,
-is driven by ``BUFx2_ASAP7_75t_L`` in every mode, and every output carries
-3 fF except the AXI outputs, which carry 5 fF.
+Inside the block both trees are built to one insertion delay at the
+registers, 1.2 ps apart at SS and 6.0 ps apart at FF, and the macro clock
+pins run 57 to 81 ps early at SS and 32 to 39 ps early at FF (run 004,
+commit 50f6bbe). The Liberty views give the insertion delay of each clock
+pin as clock tree paths. At zero input transition they are listed below
+(run 004, commit 50f6bbe). The shortest ``clk`` paths end at the clock pins
+of the SRAM macros.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
+   * - Clock pin
+     - SS, shortest
+     - SS, longest
+     - FF, shortest
+     - FF, longest
+   * - ``clk``
+     - 244.6 ps
+     - 346.4 ps
+     - 152.3 ps
+     - 205.5 ps
+   * - ``axi_clk``
+     - 322.4 ps
+     - 342.1 ps
+     - 183.7 ps
+     - 193.7 ps
+
+Skew between the two clock pins adds to the crossing paths, which the block
+signs off with the pins aligned. On the final database of run 004 (commit
+50f6bbe, extraction of the routed database) the worst crossing hold slack
+at FF is 29.2 ps from ``clk`` to ``axi_clk`` and 26.3 ps from ``axi_clk`` to
+``clk``. ``axi_clk`` may therefore arrive at most 29 ps after ``clk`` and at
+most 26 ps before it. The setup slack of the crossings at SS (464.4 ps and
+139.3 ps) is wider. The sign-off figures of the final run are **[run 005]**.
+
+In ``shift`` the tester drives both clock pins at 5.0 ns with aligned edges.
+
+5 Resets
+========
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk``
+domain. Both are active low, asserted asynchronously and released through
+synchronizers inside the block. They may be asserted at any time, in any
+order, alone or together, and need no ordering against the clocks. Each
+must stay low for at least 8 cycles of its own clock, as the table below
+gives. What a reset of one domain alone does is given in the specification
+(Bebhionn-IQE specification, section 3.3) and at the ports and registers in
+the interface document (Bebhionn-IQE interface, section 5.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Reset
+     - Minimum length
+     - Bound from the pin
+     - Arcs bounded
+   * - ``rst_n``
+     - 8 ``clk`` cycles (7.528 ns)
+     - 0.941 ns
+     - Every register, and ``corr_strobe``
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles (15.056 ns)
+     - 1.882 ns
+     - Every register, and ``s_axi_awready``, ``s_axi_wready``,
+       ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+
+The bound to an output counts to the partner's flops, so the port's output
+budget is part of it. The arc from ``rst_n`` to ``corr_strobe`` has 611 ps
+inside the block, and the arcs from ``axi_rst_n`` to the AXI ready and valid
+outputs have 942 ps. The chip's path from the output pin to its flop must
+fit the output budget of section 6, as for the functional paths. The slack
+of these arcs against these bounds is **[run 005]**. Run 004 was timed
+against the former bound of 0.941 ns for both resets, under which the AXI
+arcs missed by 138.7 ps (Bebhionn-IQE design review, finding I1).
+
+While the core is in reset, AXI accesses to core registers end with SLVERR
+and ``corr_strobe`` stays low, so the equalizer needs no reset ordering.
+In ``shift`` ``scan_mode`` bypasses both synchronizers, and the tester
+drives the resets directly.
+
+6 Port budgets
+==============
+
+The block is signed off against the port budgets of its constraints,
+listed below. Each budget is the delay outside the block, counted from the
+mean clock arrival at the block's registers. The chip's clock should reach
+the partner flops at the insertion delay of section 4, and the chip's paths
+to and from these ports must fit the budget. Every input, clocks and
+resets included, is driven by ``BUFx2_ASAP7_75t_L`` in the block's
+sign-off. Every output carries 3 fF except the AXI outputs, which carry
+5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 22 22
+
    * - Ports
      - Mode
      - Clock
-     - Input delay
-     - Output delay
-   * - ``sym_*``
-     - ``func``
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``sym_valid``, ``sym_first``, ``sym_data``
+     - both
      - ``clk``
-     - 400 ps
+     - 400 ps, 0 ps
      -
-   * - ``corr_*``
-     - ``func``
+   * - ``corr_strobe``, ``corr_data``
+     - both
      - ``clk``
      -
-     - 330 ps
+     - 330 ps, 0 ps
    * - ``s_axi_*``
+     - both
+     - ``axi_clk``
+     - 940 ps, 0 ps
+     - 940 ps, 0 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``func``
+     - ``clk``
+     - 100 ps, 0 ps
+     - 100 ps, 0 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
      - ``func``
      - ``axi_clk``
-     - 940 ps
-     - 940 ps
-   * - ``scan_*``
+     - 100 ps, 0 ps
+     - 100 ps, 0 ps
+   * - ``scan_en``, ``scan_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``shift``
-     - both
-     - 2.0 ns
-     - 2.0 ns
+     - ``clk``
+     - 2.0 ns, 0 ps
+     - 2.0 ns, 0 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``shift``
+     - ``axi_clk``
+     - 2.0 ns, 0 ps
+     - 2.0 ns, 0 ps
 
-Setup is signed off at SS, 0.63 V, 100 °C with 5% OCV and 30 ps
-uncertainty, and hold at SS and FF with 10 ps.
+In ``func`` the scan ports are quiet and carry a nominal budget only.
+Setup is signed off at SS, 0.63 V, 100 °C with 5 % OCV (10 % on the SRAM
+macros) and 30 ps uncertainty, and hold at SS and FF with 10 ps.
 
 7 Power
 =======
 
-The power figures are listed below. The macro figures are the specification's
-planning values, and the rest is to be measured on the routed database with
-the activity of the sustained workload run.
+The block is fed at points on its M9 straps, as a bump array above it
+would feed it. Each rail has its points 50 µm apart, the two rails are
+interleaved, and each point lands on the nearest M9 strap of its own rail.
+The points of the block's sign-off are listed below, in µm from the lower
+left corner of the outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 12 12 38 38
 
-   * - Part
-     - Power
-   * - ``fakeram_256x64``, 4 x 1.2 mW
-     - 4.8 mW, estimate
-   * - ``fakeram7_64x256``, 3 x 2.0 mW
-     - 6.0 mW, estimate
-   * - Standard cells and clock trees
-     - To be measured
-   * - Total
-     - To be measured
+   * - Rail
+     - Points
+     - x
+     - y
+   * - ``VDD``
+     - 15
+     - 9.180, 52.380, 106.380
+     - 10.970, 60.970, 110.970, 160.970, 210.970
+   * - ``VSS``
+     - 12
+     - 36.180, 79.380, 133.380
+     - 35.970, 85.970, 135.970, 185.970
 
-The block is fed at points on its M9 straps at a 50 µm pitch for each rail,
-and its static drop is held to 3% of the supply per rail from those points.
-That 3% is the block's own share. The drop of the chip's grid down to the
-feed points adds to it and must fit the chip's budget.
+The supply pins are the M9 straps, 1.6 µm wide, each rail every 10.8 µm
+and the rails 5.4 µm apart (12 ``VDD`` and 13 ``VSS`` straps over the full
+height). The supply pins also hold the ends of the M8 straps on the east
+and west edges, which are not connection points. The chip must connect at
+the M9 points above.
 
-8 Scan
+The specification's static drop limit is 3 % of the supply on each rail,
+and that 3 % is the block's share, counted from the feed points into the
+block. The drop of the chip's grid from its supply down to the feed points
+adds to it and must fit the rest of the chip's limit. The block's own
+figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run, commit
+   * - Static drop, ``VDD``
+     - 1.81 % (12.7 mV), estimate
+     - 004, 50f6bbe
+   * - Static drop, ``VSS``
+     - 2.61 % (18.3 mV), estimate
+     - 004, 50f6bbe
+   * - Power, typical corner, sustained workload
+     - 48.99 mW, estimate
+     - 004, 50f6bbe
+   * - SRAM macros, planning values
+     - 4 x 1.2 mW and 3 x 2.0 mW, 10.8 mW
+     - specification
+
+8 Hand-off views
+================
+
+``make handoff`` builds the views below into ``build/handoff`` from the
+final database, and ``make signoff`` builds them as part of the back end.
+The netlist, GDS and SPEF are copies of the final database's own. The
+Liberty views are written from the functional constraints without driving
+cells, each corner in a router session of its own, because a driving cell
+on the clock port is counted into every arc and a session with both
+corners loaded can give the fast view the slow clock-to-output. The views
+carry no OCV derate, so the chip applies its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Content
+   * - ``iqe.gds``
+     - Merged layout of the block, with the kit's cell layouts in place.
+       The PDK gives no layout for the SRAM macros, which stay empty cells
+       under their own names.
+   * - ``iqe.v``
+     - Final gate netlist with the scan chains stitched, without fill and
+       tap cells.
+   * - ``iqe.lef``
+     - Abstract with the outline, the signal pins on their edges and
+       layers, the supply straps as pins on M9, M1 to M8 blocked over the
+       whole die and M9 blocked outside the supply straps.
+   * - ``iqe_slow.lib``
+     - Timing model at SS, 0.63 V, 100 °C, in the ``func`` mode.
+   * - ``iqe_fast.lib``
+     - Timing model at FF, 0.77 V, in the ``func`` mode.
+   * - ``iqe.spef``
+     - Parasitics of the final database.
+   * - ``iqe_func.sdc``, ``iqe_shift.sdc``
+     - Constraints of each mode as the chip applies them: the block's own,
+       without ``set_driving_cell``, because the chip drives the pins with
+       its own cells. The port budgets refer to the mean clock arrival at
+       the block's registers through the sign-off command's helper.
+   * - ``pin_order.txt``
+     - Pin-order file of the interface agreement, one range per line in
+       edge order.
+   * - ``checksums.sha256``
+     - SHA-256 sum of each view.
+
+The target ends with a check of the views, whose report is
+``build/handoff/check.log``. It holds the abstract to the die of the final
+DEF, to the pin-order file (edge, layer and order of every pin) and to the
+blocking rules above. It requires every clock-to-output arc of the fast
+view to be well below the slow one (0.55 to 0.58 of it on run 004), and
+the arcs of six outputs in each view to equal, within 3 ps or 2 %, the
+arrivals that the writing session itself reports without derates. It
+checks that both constraint files equal the block's own less their driving
+cells. A fast view that holds the slow delays fails both Liberty checks.
+
+9 Scan
 ======
 
-The scan interface is listed below. Functional use holds ``scan_en`` and
-``scan_mode`` at 0.
+Functional use holds ``scan_en`` and ``scan_mode`` at 0. In test,
+``scan_en`` is 1 during shift and also drives the SE pin of every clock
+gate, and ``scan_mode`` is 1 throughout and bypasses both reset
+synchronizers. The 16 chains are stitched by location after register
+cloning, and each holds flops of one clock domain. Every flop is on a chain
+except the four asynchronously cleared synchronizer stages. The chains of
+the routed netlist are listed below (run 004, commit 50f6bbe). The scan
+flops have inverting outputs, so a chain of an odd number of flops returns
+the complement of what was shifted in.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 25 15 25 35
 
-   * - Port
-     - Use in test
-   * - ``scan_en``
-     - 1 during shift. Also drives the SE pin of every clock gate.
-   * - ``scan_mode``
-     - 1 throughout test. Bypasses both reset synchronizers, so the reset
-       pins act directly.
-   * - ``scan_in[15:0]``
-     - Chain inputs, shifted at 5.0 ns.
-   * - ``scan_out[15:0]``
-     - Chain outputs.
+   * - Chains
+     - Clock
+     - Flops each
+     - Output
+   * - 0 to 13
+     - ``clk``
+     - 807
+     - Inverted
+   * - 14
+     - ``clk``
+     - 796
+     - True
+   * - 15
+     - ``axi_clk``
+     - 238
+     - True
 
-Each of the 16 chains holds flops of one clock domain only. Every flop is on
-a chain except the four asynchronously cleared synchronizer stages. The
-chains are stitched by location after register cloning, and their lengths
-are to be reported from the routed netlist.
+10 Estimates
+============
+
+The SRAM macros are timed with typical-only Liberty, the 64x256 macros are
+simulated with the project's own model because the PDK gives none, and the
+macro powers are the specification's planning values. The figures below
+rest on them and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Basis
+   * - Slack of every path that starts or ends at an SRAM macro, at SS and
+       FF
+     - Typical-only Liberty of both macros, with a doubled derate
+   * - Macro clock advance and the shortest ``clk`` insertion delay of the
+       Liberty views
+     - Hold requirement of the typical-only macro Liberty
+   * - Static drop on both rails
+     - Planning powers of the macros
+   * - Power at the typical corner
+     - Planning powers of the macros, and the workload's activity through
+       the project's model of the 64x256 macros
+
+The register figures of the cloning table (Bebhionn-IQE register cloning,
+section 1) do not rest on the macros, because no worst path through a
+cloned register starts or ends at one.
