@@ -70,6 +70,17 @@ def read_figures(path):
     return registers, largest, cells
 
 
+def constraints_commit():
+    """Commit of the functional constraints that timed the databases."""
+    head = subprocess.run(["git", "log", "-1", "--format=%h", "--", "constraints/iqe_func.sdc"],
+                          capture_output=True, text=True)
+    changed = subprocess.run(["git", "status", "--porcelain", "--", "constraints/iqe_func.sdc"],
+                             capture_output=True, text=True)
+    if head.returncode != 0 or not head.stdout.strip():
+        fail("the functional constraints have no commit")
+    return head.stdout.strip() + (" with local changes" if changed.stdout.strip() else "")
+
+
 def check_source(run, commit):
     if not re.fullmatch(r"\d{3}", run):
         fail(f"run must be three digits (runs/NNN), not '{run}'")
@@ -117,7 +128,8 @@ def write_document(out, args, table, placed, routed, largest, cells):
         "into and out of a register and its copies, in the functional mode at SS "
         "(0.63 V, 100 C) with 5 % OCV. Before cloning it is taken on the global "
         "placement database with ideal clocks and estimated wires, and after "
-        "routing on the final database with its trees and extracted SPEF. The "
+        "routing on the final database with its trees and extracted SPEF. Both "
+        f"are timed with the functional constraints of commit {args.constraints}. The "
         "stage's own slack columns are taken while it runs, after earlier clones "
         "have loaded the nets, and are not used here.")
     paragraph(out, f"The main figures are listed below. Every figure comes from {source}.")
@@ -228,6 +240,7 @@ def main():
     args = parser.parse_args()
 
     check_source(args.run, args.commit)
+    args.constraints = constraints_commit()
     table = read_clone_table(args.clone_table)
     placed, _, _ = read_figures(args.placed)
     routed, largest, cells = read_figures(args.routed)
