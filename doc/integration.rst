@@ -377,7 +377,7 @@ carry no OCV derate, so the chip applies its own.
      - SHA-256 sum of each view.
 
 The target ends with a check of the views, whose report is
-``build/handoff/check.log``. It holds the abstract to the die of the final
+``build/handoff/work/check.log``, beside the logs of the router sessions. It holds the abstract to the die of the final
 DEF, to the pin-order file (edge, layer and order of every pin) and to the
 blocking rules above. It requires every clock-to-output arc of the fast
 view to be well below the slow one (0.55 to 0.58 of it on run 004), and

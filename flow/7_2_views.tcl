@@ -8,7 +8,8 @@ source flow/corners.tcl
 set corner     $::env(VIEW_CORNER)
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : $flow_dir}]
 set view_dir   [expr {[info exists ::env(VIEW_DIR)]   ? $::env(VIEW_DIR)   : "build/handoff"}]
-file mkdir $view_dir
+set work_dir   [expr {[info exists ::env(VIEW_WORK)]  ? $::env(VIEW_WORK)  : "$view_dir/work"}]
+file mkdir $view_dir $work_dir
 
 # One corner per session: with both loaded, the fast view would take the
 # slow clock-to-output and hide hold misses at the top.
@@ -61,5 +62,5 @@ foreach port {corr_strobe corr_data[0] corr_data[127] s_axi_rvalid s_axi_rdata[0
 # Every layer in use is blocked over the whole die. The supply straps on M9
 # are opened again when the hand-off is assembled.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/iqe_blocked.lef
+    write_abstract_lef -bloat_occupied_layers $work_dir/iqe_blocked.lef
 }

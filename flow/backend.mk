@@ -80,9 +80,10 @@ LAYOUT_DIR     ?= $(FLOW_DIR)
 HANDOFF_DIR    ?= build/handoff
 HANDOFF_VIEWS  := iqe.gds iqe.v iqe.lef iqe_slow.lib iqe_fast.lib iqe.spef \
                   iqe_func.sdc iqe_shift.sdc pin_order.txt
+HANDOFF_WORK   := $(HANDOFF_DIR)/work
 
-$(HANDOFF_DIR)/stamps/views.in: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef \
-                                $(HANDOFF_DIR)/iqe_func.sdc flow/7_2_views.tcl $(BACKEND_COMMON) always
+$(HANDOFF_WORK)/views.in: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef \
+                          $(HANDOFF_DIR)/iqe_func.sdc flow/7_2_views.tcl $(BACKEND_COMMON) always
 	$(input_stamp)
 
 # Each mode's constraints as the top level applies them: the block's own
@@ -94,15 +95,15 @@ $(HANDOFF_DIR)/iqe_%.sdc: constraints/iqe_%.sdc
 
 # One router session for each corner, so that neither view takes the other
 # corner's delays.
-$(HANDOFF_DIR)/iqe_slow.lib $(HANDOFF_DIR)/iqe_fast.lib $(HANDOFF_DIR)/iqe_blocked.lef &: \
-        $(HANDOFF_DIR)/stamps/views.in
+$(HANDOFF_DIR)/iqe_slow.lib $(HANDOFF_DIR)/iqe_fast.lib $(HANDOFF_WORK)/iqe_blocked.lef &: \
+        $(HANDOFF_WORK)/views.in
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(HANDOFF_DIR) $(ROUTER_RUN) \
-	        -log $(HANDOFF_DIR)/views_$$corner.log flow/7_2_views.tcl > /dev/null \
-	        || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	    VIEW_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) $(ROUTER_RUN) \
+	        -log $(HANDOFF_WORK)/views_$$corner.log flow/7_2_views.tcl > /dev/null \
+	        || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
 
-$(HANDOFF_DIR)/iqe.lef: $(HANDOFF_DIR)/iqe_blocked.lef scripts/open_supply_pins.py
+$(HANDOFF_DIR)/iqe.lef: $(HANDOFF_WORK)/iqe_blocked.lef scripts/open_supply_pins.py
 	python3 scripts/open_supply_pins.py M9 $< $@
 
 $(HANDOFF_DIR)/iqe.gds: $(LAYOUT_DIR)/final.gds
@@ -115,11 +116,11 @@ $(addprefix $(HANDOFF_DIR)/,iqe.gds iqe.v iqe.spef pin_order.txt):
 
 # The views are held to the layout, the pin order and each other, and the
 # fast view must carry the fast corner's clock-to-output.
-$(HANDOFF_DIR)/handoff.ok: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(LAYOUT_DIR)/final.def \
-                           scripts/check_handoff.py
+$(HANDOFF_WORK)/handoff.ok: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(LAYOUT_DIR)/final.def \
+                            scripts/check_handoff.py
 	rm -f $@
 	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(LAYOUT_DIR)/final.def \
-	    --pin-order doc/pin_order.txt | tee $(HANDOFF_DIR)/check.log
+	    --pin-order doc/pin_order.txt | tee $(HANDOFF_WORK)/check.log
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > checksums.sha256
 	touch $@
 
@@ -208,7 +209,7 @@ cts:            $(FLOW_DIR)/4_1_cts.odb
 route:          $(FLOW_DIR)/5_2_detail_route.odb
 eco:            $(FLOW_DIR)/final.odb
 gds:            $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
-handoff:        $(HANDOFF_DIR)/handoff.ok
+handoff:        $(HANDOFF_WORK)/handoff.ok
 views:          handoff
 layout-checks:  $(foreach check,$(CHECK_TCL),$(CHECK_DIR)/$(check).ok) \
                 $(CHECK_DIR)/scan/scan.log $(CHECK_DIR)/reset/reset.log

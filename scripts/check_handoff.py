@@ -272,7 +272,7 @@ def check_liberty(directory):
 
     # Each view against the arrivals of the session that wrote it.
     for corner in VOLTAGE:
-        log = os.path.join(directory, f"views_{corner}.log")
+        log = os.path.join(directory, "work", f"views_{corner}.log")
         lines = re.findall(r"^Views: (\w+) (\S+) (\w+) (late|early) arrival ([-\d.]+) ps load ([\d.]+) fF$",
                            read(log), re.MULTILINE)
         if not lines:
