@@ -112,4 +112,31 @@ equiv-clones: $(CLONED_NETLIST) $(SINGLE_NETLIST)
 	grep -q "Verdict: EQUIVALENT (exit 0)" $(CLONES_REAL)/equiv.log || [ $$status -ne 0 ] || status=1; \
 	exit $$status
 
-.PHONY: synth equiv equiv-clones
+# ----------------------------------------------------------------------------
+# Congestion of the first global routes
+# ----------------------------------------------------------------------------
+
+# The hook ends global_route after its first routes through laypnr's deadline,
+# which leaves the exit code at 5 (LPN-0188). The run passes only with that
+# code and with global_route ended by the deadline (LPN-0187), because a route
+# that ran on to its rip-up stage would map the wrong overflow.
+CONGESTION_DIR    ?= build/congestion
+CONGESTION_LAYOUT ?= $(FLOW_DIR)/4_1_cts.odb
+MACRO_LEFS         = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                     $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+
+congestion-map: $(CONGESTION_LAYOUT)
+	mkdir -p $(CONGESTION_DIR)
+	status=0; \
+	CONGESTION_LAYOUT=$(CONGESTION_LAYOUT) CONGESTION_DIR=$(CONGESTION_DIR) \
+	FIRST_ROUTES_HOOK=tools/first_routes.tcl \
+	    $(ROUTER_RUN) -log $(CONGESTION_DIR)/congestion_map.log scripts/congestion_map.tcl \
+	    > /dev/null || status=$$?; \
+	[ $$status -eq 5 ] && grep -q "LPN-0187" $(CONGESTION_DIR)/congestion_map.log \
+	    || { tail -20 $(CONGESTION_DIR)/congestion_map.log; exit 1; }
+	grep -E "first routes|^(M[2-7]|Total) " $(CONGESTION_DIR)/congestion_map.log
+	python3 scripts/congestion_map.py --report $(CONGESTION_DIR)/first_routes.rpt \
+	    --def $(CONGESTION_DIR)/layout.def $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+	    --image $(CONGESTION_DIR)/first_routes.png
+
+.PHONY: synth equiv equiv-clones congestion-map
