@@ -36,7 +36,8 @@ $(FLOW_STAMPS)/3_2_clone.in:      $(FLOW_DIR)/3_1_place.odb
 $(FLOW_STAMPS)/3_3_stitch.in:     $(FLOW_DIR)/3_2_clone.odb
 $(FLOW_STAMPS)/3_4_detail.in:     $(FLOW_DIR)/3_3_stitch.odb
 
-$(FLOW_STAMPS)/%.in: flow/%.tcl flow/platform.tcl always
+# Every stage opens its database with the functional constraints.
+$(FLOW_STAMPS)/%.in: flow/%.tcl flow/platform.tcl constraints/iqe_func.sdc always
 	$(input_stamp)
 
 # A failed stage leaves no database behind, so the next call runs it again.
