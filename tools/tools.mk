@@ -2,7 +2,7 @@
 # tools.mk : tool commands behind the synthesis, layout and proof steps
 # ============================================================================
 
-THREADS        ?= 4
+THREADS        ?= 8
 
 SYNTH_DIR      ?= build/synth
 FLOW_DIR       ?= build/flow
