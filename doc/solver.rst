@@ -68,7 +68,7 @@ saturates. The steps of the datapath are listed below.
      - round(P / 8), a Q9.37 value.
    * - Accumulator
      - 48-bit signed, saturating. Saturation sets the polarization's
-       sticky overflow bit.
+       sticky overflow bit. The program cannot reach it (section 6.3).
    * - Write-back
      - sat24(round(acc / 2^17)), or sat24(round(acc / 2^20)) with ``mean``
        set, which divides a sum of eight rows by 8.
@@ -579,6 +579,27 @@ RF[0..3] hold the estimates. The scratch words RF[4..63] are assigned by the
 generator from the lifetime of each value, and at most 59 of the 60 are live
 at once. Every scratch word is written in a run before it is read, so the
 scratch words need no reset.
+
+6.3 Accumulator range
+---------------------
+
+The accumulator cannot saturate with this program, so no input sets the
+overflow bits. Both operands of a product are 24-bit Q3.20 words, from -8
+to just below 8, whatever the estimates, window sums and configuration are,
+because the register file and the constant table hold nothing wider. A
+product is therefore at most 2^46 in magnitude (-8 times -8), and its
+rounded term at most 2^43, which is 64.0 in Q9.37.
+
+Every sum of the program opens with LOAD or LOADNEG and writes back only at
+its last term, so no sum carries into the next one, across the LOOP
+included. The program has 92 sums, and the longest have eight terms. A sum
+is thus at most 8 · 2^43 = 2^46 in magnitude, which is 512.0 against the
+accumulator's range of ±1024.0 (±2^47). Saturation needs a sum of at least
+16 terms, each at its extreme.
+
+The saturation and the overflow bits guard against a future program with
+longer sums. The model's self-test counts the terms of every sum of the
+generated program and fails when a sum could reach the limit.
 
 7 Cycle schedule
 ================

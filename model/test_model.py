@@ -175,6 +175,43 @@ def test_program():
         check("committed program package matches the generator", handle.read() == fresh)
 
 
+def accumulate_sums(built):
+    """Term counts of the program's sums, and whether each one is closed.
+
+    A sum opens with LOAD or LOADNEG and ends with the only term that writes
+    back, so no sum carries into the next one, across the LOOP included.
+    """
+    sums = []
+    closed = True
+    for word in built.words:
+        fields = solver_program.decode(word)
+        if fields["op"] != solver_program.OP_MAC:
+            continue
+        if fields["acc"] in (solver_program.ACC_LOAD, solver_program.ACC_LOADNEG):
+            closed = closed and (not sums or sums[-1][1])
+            sums.append([0, False])
+        elif not sums or sums[-1][1]:
+            closed = False
+            sums.append([0, False])
+        sums[-1][0] += 1
+        sums[-1][1] = bool(fields["wb"])
+    closed = closed and all(ended for _, ended in sums)
+    return [terms for terms, _ in sums], closed
+
+
+def test_accumulator_range(built=None):
+    # A rounded term is at most 2^46 / 8 = 2^43 in magnitude, so the 48-bit
+    # accumulator holds any sum of up to 15 terms.
+    built = built or solver_program.program()
+    terms, closed = accumulate_sums(built)
+    largest = max(terms)
+    bound = largest << (2 * solver_program.WORD_BITS - 2 - 3)
+    limit = (1 << (solver_program.ACCUMULATOR_BITS - 1)) - 1
+    check("every sum opens with a load and writes back only at its last term", closed)
+    check("no sum can saturate the accumulator", bound <= limit,
+          f"{len(terms)} sums, largest {largest} terms, bound 2^{bound.bit_length() - 1} of 2^47")
+
+
 def test_pivots_at_zero():
     for name, kappa in CONSTELLATIONS:
         normal, jacobian = normal_at([Fraction(0)] * 4, kappa)
@@ -302,6 +339,7 @@ def test_capture_rules():
 
 def main():
     test_program()
+    test_accumulator_range()
     test_pivots_at_zero()
     test_circular_fails()
     test_convergence()
