@@ -90,9 +90,10 @@ each hold buffer (``hold<N>``) to the pins that it ends at::
          470  same clock net
 
 The tree stage inserted 3,071 of them (23 in the setup repair, 3,048 in the
-hold repair after 2,258 endpoints missed hold at FF), global routing
-1,285 and the ECO stage 340. The flow repairs hold in ``func`` mode with ``scan_en`` left free, so
-its shift paths are repaired there as well, at the margin of 10 ps.
+hold repair after 2,258 endpoints missed hold at FF), global routing 1,285
+and the ECO stage 340. The flow repairs hold in ``func`` mode with
+``scan_en`` left free, so its shift paths are repaired there as well, at the
+margin of 10 ps.
 
 Seven of ten hold buffers sit on the scan inputs. The chains are stitched by
 location, so neighbouring registers on different clock gates follow each
