@@ -68,16 +68,22 @@ Netlist                                Clones    ``rtl``
 3_1 global placement, scan flops       0         pass, 7 of 7 items, 383 s
 3_2 clone stage                        941       fail, as in run 004 (901 clones unpaired)
 3_2 with clones renamed                941       fail, the same counts
+3_2, clones named ``NAME_cloneN``       941       fail, the same counts
+3_2, clones named ``NAME_copyN``        941       fail, the same counts
 3_2 with clones folded back            0         pass, 7 of 7 items
 =====================================  ========  ==========================================
 
 Each row is ``signoff run`` with ``--only rtl`` on a copy of
 ``signoff/iqe.toml`` whose ``files.def`` names that netlist's DEF. The last
 two DEFs were written from the clone stage's DEF by
-``scripts/clone_variants.py`` (``rename`` and ``fold``).
+``scripts/clone_variants.py`` (modes ``rename``, ``suffix:clone``,
+``suffix:copy`` and ``fold``).
 
 The renamed netlist gives each clone a name unrelated to its source
-(``clone_reg_N``), so the names of the clones do not matter. The folded
+(``clone_reg_N``). The next two drop the cell-type suffix and append
+``_cloneN`` or, as synthesis names its own register copies, ``_copyN`` to
+the RTL name (``u_solver.u_datapath_x.select_a[5]_copy1``). The names of
+the clones do not matter. The folded
 netlist removes each clone and joins its output net to its source's, so
 it differs from the failing one only by the clones. Each clone shares its
 source's data, clock and scan enable nets, for example::
@@ -89,7 +95,14 @@ The registers that were never cloned, such as
 ``u_regs.u_axi.threshold_q[0]`` and ``u_window.block_index[0]``, have the
 same instance name, cell, clock and data net in the passing 3_1 netlist and
 in the failing 3_2 netlist. They lose their partner only because clones of
-other registers are present. The check's documentation says that cloned
+other registers are present. The check's list of points names the same
+register on both sides as having no partner::
+
+    only in the final netlist: u_window.block_index[0]
+    only in the RTL: u_window.block_index[0]
+
+The 901 netlist registers without a partner are 525 clones and 376
+registers that were never cloned, and the other 416 clones were paired. The check's documentation says that cloned
 registers are handled without any setting.
 
 3. Outcome

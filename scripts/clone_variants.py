@@ -28,12 +28,18 @@ def register_clones(components):
     return clones
 
 
-# Clone, its inverter and their nets get names unrelated to the source
-def rename(components, nets, clones):
+# Clone, its inverter and their nets get names unrelated to the source,
+# or the RTL name of the source with WORD and the clone's number appended
+def rename(components, nets, clones, word=None):
     names = {}
     for index, clone in enumerate(clones):
-        names[clone] = f"clone_reg_{index}"
-        names[clone + "_inv"] = f"clone_reg_{index}_inv"
+        if word:
+            base, number = CLONE.match(clone).groups()
+            new = re.sub(r"\$_[A-Z0-9_]*_$", "", base) + f"_{word}{number}"
+        else:
+            new = f"clone_reg_{index}"
+        names[clone] = new
+        names[clone + "_inv"] = new + "_inv"
     lines = []
     for line in components.split("\n"):
         fields = line.split()
@@ -99,8 +105,9 @@ def fold(components, nets, clones):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[3] not in ("rename", "fold"):
-        print("usage: clone_variants.py CLONE_DEF OUT_DEF rename|fold")
+    modes = ("rename", "fold", "suffix:clone", "suffix:copy")
+    if len(sys.argv) != 4 or sys.argv[3] not in modes:
+        print("usage: clone_variants.py CLONE_DEF OUT_DEF rename|fold|suffix:clone|suffix:copy")
         return 2
     source, target, mode = sys.argv[1:]
     head, components, middle, nets, tail = split_def(open(source).read())
@@ -108,7 +115,9 @@ def main():
     if not clones:
         print(f"clone_variants.py: no register clones in {source}")
         return 1
-    if mode == "rename":
+    if mode.startswith("suffix:"):
+        components, nets = rename(components, nets, clones, mode.split(":")[1])
+    elif mode == "rename":
         components, nets = rename(components, nets, clones)
     else:
         components, nets = fold(components, nets, clones)
