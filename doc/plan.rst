@@ -848,3 +848,122 @@ location. A sink is a cell input reached from the register through buffers
 and inverters only. The stage writes a table of each cloned register with
 its sinks and its slack before and after. The stage-4 registers of the
 moment array and the solver's operand registers are expected there.
+
+9 Verification
+==============
+
+9.1 Testbench
+-------------
+
+The self-checking testbench drives the block at its ports only, at
+``LANES`` = 1 and with the clock periods of section 3.1. Symbols come from
+the generator of the interface agreement (Bebhionn-IQE interface, appendix
+A). Every expected matrix, estimate, flag and window sum comes from the
+reference model, through one expected-result file per run that its
+generator writes. A run ends with ``BENCH PASS`` or lists its failures. The
+sign-off command runs every run of the design description on the RTL and on
+the netlists, within the limit of twelve runs and 40 s of simulation
+together. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - Bursts every 1,024 cycles through a full 64-block window, 132 blocks,
+       every record checked, and the latency and cadence figures printed.
+   * - window_k3
+     - k = 3 after four blocks at k = 6, then k = 0 while the solver runs,
+       two writes of k and an AXI reset alone.
+   * - window_k0
+     - k = 0 over a full 64-block history.
+   * - resets
+     - Each reset alone and both in every cycle of an AXI access, a read
+       held through an AXI reset, the synchronizer bypass in test mode, a
+       core reset in mid-burst on a full window, and resets around a
+       release with the results, record and flags read back after each
+       core reset.
+   * - bursts
+     - Drops, aborts and stray beats on both phases of ``axi_clk``.
+   * - axi
+     - Reset values, illegal values and strobes, read-only and unmapped
+       addresses, back-pressure, meeting accesses, and ``update_hold`` and
+       ``REC_SEQ`` swept across a release.
+   * - solver
+     - Format extremes (largest tap level, scales and threshold), silent
+       input, ``KAPPA`` = 3, QPSK, and the solver switched off.
+
+The test-mode check repeats one core reset with ``scan_mode`` at 0 and at 1,
+and ``scan_en`` at 0. With the synchronizer stages bypassed only the two
+plain stages remain, so ``CYCLE`` reads two counts more at the same time
+after the reset, and a read held through an AXI reset is taken at the third
+edge after ``axi_rst_n`` rises instead of the fifth.
+
+9.2 Faults that no port shows
+-----------------------------
+
+The mutation check of the sign-off command leaves four mutants that no run
+catches. None of them changes a value at the ports or in the registers
+under stimulus that meets this specification, so each stays a listed miss
+and has no test. They are listed below with the place that the sign-off
+command names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Place
+     - Change
+     - Reason no port shows it
+   * - ``rtl/iqe_clock_gate.sv:14``, gate of ``u_datapath_x``
+     - Enable stuck at 1.
+     - Between runs the sequencer fetches nothing, so the datapath issues
+       NOPs and every valid flag of its pipeline stays 0. The register file,
+       accumulator, fail flag and divider hold. The data flops that do load
+       are reloaded at the first edge of the next run, before any valid
+       flag uses them. Only the clock power between runs differs.
+   * - Register file of ``u_datapath_y``
+     - Bit 2 of the address of the divider's write into RF[58] inverted, so
+       that write goes to RF[62].
+     - The five DIV instructions of the program write RF[5], RF[14],
+       RF[23], RF[37] and RF[49], so the divider never writes RF[58].
+   * - ``rtl/iqe_accum.sv:29``
+     - ``sum_valid`` stuck at 1.
+     - At ``LANES`` = 1 the 1,024 contributions of a block come in
+       consecutive cycles, the first one loads the accumulators, and the
+       holding register copies them at the edge after the close. Adds
+       between blocks change only accumulators that the next block
+       reloads. The close then rests on the last-contribution flag alone,
+       which is 1 only with a valid contribution, and a core reset of the
+       minimum length flushes its eight stages before it ends. The fault
+       would show at ``LANES`` = 2, where the window takes the sums from the
+       accumulators directly, but that size is not built.
+   * - ``rtl/iqe_solver_datapath.sv:215``, ``out_stage`` of
+       ``u_datapath_x``
+     - Reset of the OUT stage flags lost.
+     - During a core reset the datapath's clock gate is open and its
+       instruction register is held at NOP, so zeros fill the four flags
+       by the fifth edge of the reset. A reset of the minimum length keeps
+       ``rst_sync_n`` low for at least ten edges.
+
+9.3 Coverage points no input reaches
+------------------------------------
+
+Two places in the RTL cannot be reached by any input, and they stay
+uncovered. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Place
+     - Reason
+   * - ``rtl/iqe_solver.sv:118``, ``THRESHOLD`` as a constant operand
+     - No instruction of the program names constant entry 63 (solver
+       chapter, section 5.3).
+   * - ``rtl/iqe_solver_datapath.sv:347`` and ``348``, accumulator
+       saturation
+     - No sum of the program can reach the accumulator's range (solver
+       chapter, section 6.3).

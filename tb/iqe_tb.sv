@@ -1183,7 +1183,7 @@ module iqe_tb;
     end
   endtask
 
-  task automatic check_axi_release();
+  task automatic check_axi_release(input int expected_edge);
     logic [31:0] data;
     int          ready_edge;
     while (read_busy) begin
@@ -1204,8 +1204,9 @@ module iqe_tb;
         ready_edge = edge_number;
       end
     end
-    if (ready_edge != 5) begin
-      fail($sformatf("read held through the AXI reset taken at edge %0d after its release", ready_edge));
+    if (ready_edge != expected_edge) begin
+      fail($sformatf("read held through the AXI reset taken at edge %0d after its release, expected %0d",
+                     ready_edge, expected_edge));
     end
 
     // Finish the read and check its data
@@ -1226,6 +1227,47 @@ module iqe_tb;
     if (data !== ID_VALUE) begin
       fail($sformatf("read held through the AXI reset returned %08h", data));
     end
+  endtask
+
+  // CYCLE read a fixed time after a core reset, from the same clock phase
+  task automatic cycle_after_core_reset(output logic [31:0] count);
+    axi_drive_point();
+    pulse_resets(1'b1, 1'b0);
+    repeat (40) @(negedge clk);
+    read_word(ADDR_CYCLE, count);
+  endtask
+
+  // Results, record and flags after a core reset that met a release, read
+  // before the next update can land
+  task automatic check_results_cleared();
+    read_expect(ADDR_REC_SEQ, 32'h0);
+    read_expect(ADDR_REC_UPDATE, 32'h0);
+    for (int entry = 0; entry < 4; entry++) begin
+      read_expect(ADDR_REC_MATRIX + 12'(4 * entry), 32'h0);
+      read_expect(ADDR_MATRIX + 12'(4 * entry), IDENTITY[32 * entry +: 32]);
+    end
+    for (int entry = 0; entry < 8; entry++) begin
+      read_expect(ADDR_EST + 12'(4 * entry), 32'h0);
+    end
+    read_expect(ADDR_ERRORS, 32'h0);
+  endtask
+
+  // scan_mode takes both synchronizers out of the reset paths, which leaves
+  // the two plain stages, so each domain leaves its reset two edges sooner.
+  task automatic check_scan_bypass();
+    logic [31:0] func_count;
+    logic [31:0] scan_count;
+    cycle_after_core_reset(func_count);
+    scan_mode = 1'b1;
+    check_axi_release(3);
+    cycle_after_core_reset(scan_count);
+    scan_mode = 1'b0;
+    if (difference(scan_count, func_count) != 2) begin
+      fail($sformatf("CYCLE read %0d after a core reset in test mode and %0d in functional mode", scan_count,
+                     func_count));
+    end
+    read_expect(ADDR_CORE_STATE, 32'h0);
+    check_config_reset();
   endtask
 
   task automatic run_resets();
@@ -1255,7 +1297,10 @@ module iqe_tb;
 
     // A read held through an AXI reset is taken at the fifth edge after
     // axi_rst_n rises, the first after rst_sync_n does
-    check_axi_release();
+    check_axi_release(5);
+
+    // Synchronizer bypass in test mode
+    check_scan_bypass();
 
     // Core registers refuse access during a core reset
     assert_core_reset();
@@ -1352,6 +1397,7 @@ module iqe_tb;
       end
       if (core) begin
         wait_core_ready();
+        check_results_cleared();
       end
       if (axi) begin
         set_window(0);
