@@ -59,7 +59,8 @@ are listed below.
        reset, and the minimum reset length counts the gate's latch.
      - Bench run resets, with a core reset alone in mid-burst on a full
        8-block window and the window sums checked against the model after
-       it.
+       it, and the record, estimates and flags read back after each core
+       reset around a release.
    * - R4
      - A Q3.20 product is Q6.40 and fills 48 bits, so two products near 64
        wrap the accumulator to a negative pivot.
@@ -68,8 +69,10 @@ are listed below.
        with a sticky overflow bit. Normal-system entries are means over 8
        rows, and the pivot threshold is at least 1/8.
      - Bench run solver at the format extremes (largest tap level, scales
-       and threshold) against the model, and the model self-test. No input
-       tried has raised the overflow bit, so its setting is untested.
+       and threshold) against the model, and the model self-test, which
+       bounds every sum of the program at half the accumulator's range
+       (solver chapter, section 6.3). No input can raise the overflow bit,
+       so its setting is not simulated.
    * - R5
      - ``arready`` is high as ``axi_rst_n`` falls and, reset synchronously,
        stays high to the next edge, so the bridge completes a read that is
