@@ -11,9 +11,10 @@ Bebhionn-IQE design review
 
 The plan was reviewed twice by working concrete cases through it. The first
 review gave findings R1 to R14 and the review of the revised plan gave cases
-S1 to S6. Finding I1 is a conflict between two of the specification's limits
-that appeared when the constraints were written. Every finding comes with a
-failing case, and the specification was changed where a fix is given.
+S1 to S6. Finding I1 was a conflict between two of the specification's limits
+that appeared when the constraints were written, and closed when the limits
+changed. Every finding comes with a failing case, and the specification was
+changed where a fix is given.
 
 The covering tests are the runs of the top-level testbench (workload,
 window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
@@ -221,8 +222,12 @@ are listed below.
        specification's longest asynchronous bound, but the 940 ps output
        budget leaves 1 ps for the clear and the gates inside the block.
      - medium
-     - None in the design. The arc is left unbounded in the constraints.
-     - None. It stays an open sign-off item.
+     - The specification now bounds each asynchronous reset by one period
+       of the clock that it resets. ``axi_rst_n`` is bounded at 1,882 ps to
+       its registers and the five outputs, which leaves the arc 942 ps
+       beside the output budget, and ``rst_n`` stays at 941 ps.
+     - Sign-off slack in both modes at every corner, run record "Closure
+       run from a clean checkout".
 
 2 Lesser points
 ===============
@@ -232,7 +237,7 @@ case of their own. A new ``sym_first`` in mid-burst aborts the burst, k
 above 6 gets SLVERR, a held update is dropped and never issued late, and the
 release counter restarts in the cycle in which it fires. ``LANES`` = 3 would
 need the moment arithmetic in 7 stages, and it is not implemented in the
-moment array. The solver schedule is counted from
-the reference model before the RTL. The 3% drop limit is the block's own
+moment array, so elaboration stops for any ``LANES`` other than 1 or 2.
+The solver schedule is counted from the reference model before the RTL. The 3% drop limit is the block's own
 share of the chip's budget, and the grid is fed at points at a 50 µm pitch
 per rail, as a bump array would feed it, rather than along whole straps.
