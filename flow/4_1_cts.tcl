@@ -393,12 +393,15 @@ report_clock_latency
 
 # Hold is repaired with a margin because the estimates here run a few ps
 # short of the extracted wires, and the block loses a few ps more inside a
-# flat top.
-set setup_margin 10
+# flat top. Setup is repaired to 80 ps, so that the block keeps about 76 ps
+# at SS for the top level's clock and for the typical-only macro views.
+# From here on no cone of logic is rebuilt, since a rebuilt cone can read a
+# register from more gates and take it past the 32 sinks that cloning left.
+set setup_margin 80
 set hold_margin  10
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 check_placement

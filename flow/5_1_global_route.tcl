@@ -46,12 +46,12 @@ report_stage 5_1_routed
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
-set setup_margin 5
+set setup_margin 80
 set hold_margin  8
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 global_route -end_incremental \

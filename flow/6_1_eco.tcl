@@ -134,11 +134,11 @@ foreach {column master} {west fakeram_256x64 east fakeram7_64x256} {
 # Repair
 # ----------------------------------------------------------------------------
 
-set setup_margin 0
+set setup_margin 80
 set hold_margin  3
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 
