@@ -17,3 +17,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 004,50f6bbe,6_1_eco,-142.3,-664.7,8.3,0,0,9763.7,439455 um; 61792 cells; 57.77 % routed; SLVT 7.1 %; 32 sinks at most
 004,50f6bbe,signoff_ir,,,,,,,grid and ir only; VDD 1.81 %; VSS 2.61 % at the top capture buffer (102.12 % in 003)
 004,50f6bbe,signoff,-138.7,-650.1,8.3,,0,9763.7,recorded; open on slack (five AXI reset arcs) and rtl only; 26 groups pass; IR VDD 1.81 % VSS 2.61 %; 48.99 mW; DRC and LVS clean
+007,873322c,6_1_eco,43.9,0.0,8.6,0,0,9741.8,clean checkout; new reset bounds; 61492 cells; 57.69 % routed; SLVT 1.2 %; 32 sinks at most
+007,9caa7f1,signoff,44.4,0.0,8.4,,0,9741.8,whole run; slack rows empty; open rtl (tool); record moved; IR VDD 1.81 % VSS 2.61 %; 49.07 mW
+007,0b61a1f,signoff_slack,82.5,0.0,9.1,,,9748.3,setup repair to 80 ps without rebuilt cones; SLVT 7.5 %; 32 sinks at most
