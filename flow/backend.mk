@@ -155,9 +155,9 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/final_picture.log; exit 1; }
 
-# Small picture of the routed block for the README, about 560 pixels wide.
+# Small picture of the routed block for the README, about 380 pixels wide.
 doc-picture: $(FLOW_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(CURDIR)/doc/layout_routed.png LAYOUT_RESOLUTION=0.27 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(CURDIR)/doc/layout_routed.png LAYOUT_RESOLUTION=0.4 \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/doc_picture.log; exit 1; }
 	test -s doc/layout_routed.png || { echo "No picture written"; exit 1; }
