@@ -14,8 +14,8 @@ seven SRAM macros, placed against the equalizer partition. The symbol tap
 and the correction bus leave on the west edge, and clocks, resets,
 AXI4-Lite and scan on the south edge. The main figures are listed below.
 Where a figure is measured, it names its run record and the commit that
-built the run. Figures of the final run are marked **[run 005]** and are
-filled in when that run is recorded.
+built the run. Figures that only the sign-off of run 008 gives are marked
+**[run 008]** and are filled in when that run is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,8 @@ filled in when that run is recorded.
      - Four ``fakeram_256x64`` in the west column, three ``fakeram7_64x256``
        in the east column
    * - Standard cells
-     - 61,792 in the routed database, 57.77 % utilization (run 004, commit
-       50f6bbe)
+     - 61,580 in the routed database without fill and taps, 57.71 %
+       utilization (run 008, commit 0b61a1f)
    * - Layers kept by the block
      - Signals on M1 to M7, power grid on M8 and M9
    * - Supplies
@@ -59,8 +59,8 @@ south edges and are reached from outside the outline on their own layer.
 3.1 Edges
 ---------
 
-The signal pins are listed below by edge, as the abstract of run 004
-(commit 50f6bbe) places them. Positions count from the lower left corner
+The signal pins are listed below by edge, as the abstract of run 008
+(commit 0b61a1f) places them. Positions count from the lower left corner
 of the outline.
 
 .. list-table::
@@ -130,12 +130,13 @@ every crossing as one core period, with its hold check at the shared edge.
 phase, not as ``clk`` under a multicycle constraint.
 
 Inside the block both trees are built to one insertion delay at the
-registers, 1.2 ps apart at SS and 6.0 ps apart at FF, and the macro clock
-pins run 57 to 81 ps early at SS and 32 to 39 ps early at FF (run 004,
-commit 50f6bbe). The Liberty views give the insertion delay of each clock
-pin as clock tree paths. At zero input transition they are listed below
-(run 004, commit 50f6bbe). The shortest ``clk`` paths end at the clock pins
-of the SRAM macros.
+registers, 2.1 ps apart at SS and 6.6 ps apart at FF, and the macro clock
+pins run 68 to 88 ps early at SS and 41 to 44 ps early at FF (run 008,
+commit 0b61a1f, clock tree check of the final database). The Liberty views
+give the insertion delay of each clock pin as clock tree paths. For a
+rising edge at zero input transition they are listed below (run 008, commit
+0b61a1f). The shortest ``clk`` paths end at the clock pins of the SRAM
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -147,23 +148,23 @@ of the SRAM macros.
      - FF, shortest
      - FF, longest
    * - ``clk``
-     - 244.6 ps
-     - 346.4 ps
-     - 152.3 ps
-     - 205.5 ps
+     - 224.9 ps
+     - 328.5 ps
+     - 141.1 ps
+     - 195.4 ps
    * - ``axi_clk``
-     - 322.4 ps
-     - 342.1 ps
-     - 183.7 ps
-     - 193.7 ps
+     - 307.2 ps
+     - 325.8 ps
+     - 177.0 ps
+     - 186.6 ps
 
 Skew between the two clock pins adds to the crossing paths, which the block
-signs off with the pins aligned. On the final database of run 004 (commit
-50f6bbe, extraction of the routed database) the worst crossing hold slack
-at FF is 29.2 ps from ``clk`` to ``axi_clk`` and 26.3 ps from ``axi_clk`` to
-``clk``. ``axi_clk`` may therefore arrive at most 29 ps after ``clk`` and at
-most 26 ps before it. The setup slack of the crossings at SS (464.4 ps and
-139.3 ps) is wider. The sign-off figures of the final run are **[run 005]**.
+signs off with the pins aligned. On the final database of run 008 (commit
+0b61a1f, extraction of the routed database) the worst crossing hold slack
+at FF is 24.1 ps from ``clk`` to ``axi_clk`` and 28.0 ps from ``axi_clk`` to
+``clk``. ``axi_clk`` may therefore arrive at most 24 ps after ``clk`` and at
+most 28 ps before it. The setup slack of the crossings at SS (462.3 ps and
+147.0 ps) is wider. The sign-off figures of the final run are **[run 008]**.
 
 In ``shift`` the tester drives both clock pins at 5.0 ns with aligned edges.
 
@@ -202,7 +203,7 @@ budget is part of it. The arc from ``rst_n`` to ``corr_strobe`` has 611 ps
 inside the block, and the arcs from ``axi_rst_n`` to the AXI ready and valid
 outputs have 942 ps. The chip's path from the output pin to its flop must
 fit the output budget of section 6, as for the functional paths. The slack
-of these arcs against these bounds is **[run 005]**. Run 004 was timed
+of these arcs against these bounds is **[run 008]**. Run 004 was timed
 against the former bound of 0.941 ns for both resets, under which the AXI
 arcs missed by 138.7 ps (Bebhionn-IQE design review, finding I1).
 
@@ -318,14 +319,14 @@ figures are listed below.
      - Value
      - Run, commit
    * - Static drop, ``VDD``
-     - 1.81 % (12.7 mV), estimate
-     - 004, 50f6bbe
+     - **[run 008]**, estimate
+     - 008, 0b61a1f
    * - Static drop, ``VSS``
-     - 2.61 % (18.3 mV), estimate
-     - 004, 50f6bbe
+     - **[run 008]**, estimate
+     - 008, 0b61a1f
    * - Power, typical corner, sustained workload
-     - 48.99 mW, estimate
-     - 004, 50f6bbe
+     - **[run 008]**, estimate
+     - 008, 0b61a1f
    * - SRAM macros, planning values
      - 4 x 1.2 mW and 3 x 2.0 mW, 10.8 mW
      - specification
@@ -377,14 +378,15 @@ carry no OCV derate, so the chip applies its own.
      - SHA-256 sum of each view.
 
 The target ends with a check of the views, whose report is
-``build/handoff/work/check.log``, beside the logs of the router sessions. It holds the abstract to the die of the final
-DEF, to the pin-order file (edge, layer and order of every pin) and to the
-blocking rules above. It requires every clock-to-output arc of the fast
-view to be well below the slow one (0.55 to 0.58 of it on run 004), and
-the arcs of six outputs in each view to equal, within 3 ps or 2 %, the
-arrivals that the writing session itself reports without derates. It
-checks that both constraint files equal the block's own less their driving
-cells. A fast view that holds the slow delays fails both Liberty checks.
+``build/handoff/work/check.log``, beside the logs of the router sessions.
+It holds the abstract to the die of the final DEF, to the pin-order file
+(edge, layer and order of every pin) and to the blocking rules above. It
+requires every clock-to-output arc of the fast view to be well below the
+slow one (0.55 to 0.59 of it on run 008, commit 0b61a1f), and the arcs of
+six outputs in each view to equal, within 3 ps or 2 %, the arrivals that
+the writing session itself reports without derates. It checks that both
+constraint files equal the block's own less their driving cells. A fast
+view that holds the slow delays fails both Liberty checks.
 
 9 Scan
 ======
@@ -395,7 +397,7 @@ gate, and ``scan_mode`` is 1 throughout and bypasses both reset
 synchronizers. The 16 chains are stitched by location after register
 cloning, and each holds flops of one clock domain. Every flop is on a chain
 except the four asynchronously cleared synchronizer stages. The chains of
-the routed netlist are listed below (run 004, commit 50f6bbe). The scan
+the routed netlist are listed below (run 008, commit 0b61a1f). The scan
 flops have inverting outputs, so a chain of an odd number of flops returns
 the complement of what was shifted in.
 
@@ -409,11 +411,11 @@ the complement of what was shifted in.
      - Output
    * - 0 to 13
      - ``clk``
-     - 807
-     - Inverted
+     - 806
+     - True
    * - 14
      - ``clk``
-     - 796
+     - 804
      - True
    * - 15
      - ``axi_clk``
