@@ -14,8 +14,7 @@ seven SRAM macros, placed against the equalizer partition. The symbol tap
 and the correction bus leave on the west edge, and clocks, resets,
 AXI4-Lite and scan on the south edge. The main figures are listed below.
 Where a figure is measured, it names its run record and the commit that
-built the run. Figures that only the sign-off of run 008 gives are marked
-**[run 008]** and are filled in when that run is recorded.
+built the run.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +163,8 @@ signs off with the pins aligned. On the final database of run 008 (commit
 at FF is 24.1 ps from ``clk`` to ``axi_clk`` and 28.0 ps from ``axi_clk`` to
 ``clk``. ``axi_clk`` may therefore arrive at most 24 ps after ``clk`` and at
 most 28 ps before it. The setup slack of the crossings at SS (462.3 ps and
-147.0 ps) is wider. The sign-off figures of the final run are **[run 008]**.
+147.0 ps) is wider. In the whole sign-off of run 008 every crossing path meets
+setup and hold in both modes at every corner.
 
 In ``shift`` the tester drives both clock pins at 5.0 ns with aligned edges.
 
@@ -203,7 +203,8 @@ budget is part of it. The arc from ``rst_n`` to ``corr_strobe`` has 611 ps
 inside the block, and the arcs from ``axi_rst_n`` to the AXI ready and valid
 outputs have 942 ps. The chip's path from the output pin to its flop must
 fit the output budget of section 6, as for the functional paths. The slack
-of these arcs against these bounds is **[run 008]**. Run 004 was timed
+at SS in run 008 is 372.5 ps from ``rst_n`` to ``corr_strobe``, and every
+path into the five AXI outputs has 727.3 ps or more. Run 004 was timed
 against the former bound of 0.941 ns for both resets, under which the AXI
 arcs missed by 138.7 ps (Bebhionn-IQE design review, finding I1).
 
@@ -319,13 +320,13 @@ figures are listed below.
      - Value
      - Run, commit
    * - Static drop, ``VDD``
-     - **[run 008]**, estimate
+     - 1.81 % (12.7 mV), estimate
      - 008, 0b61a1f
    * - Static drop, ``VSS``
-     - **[run 008]**, estimate
+     - 2.61 % (18.3 mV), estimate
      - 008, 0b61a1f
    * - Power, typical corner, sustained workload
-     - **[run 008]**, estimate
+     - 49.19 mW, estimate
      - 008, 0b61a1f
    * - SRAM macros, planning values
      - 4 x 1.2 mW and 3 x 2.0 mW, 10.8 mW
