@@ -20,3 +20,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007,873322c,6_1_eco,43.9,0.0,8.6,0,0,9741.8,clean checkout; new reset bounds; 61492 cells; 57.69 % routed; SLVT 1.2 %; 32 sinks at most
 007,9caa7f1,signoff,44.4,0.0,8.4,,0,9741.8,whole run; slack rows empty; open rtl (tool); record moved; IR VDD 1.81 % VSS 2.61 %; 49.07 mW
 007,0b61a1f,signoff_slack,82.5,0.0,9.1,,,9748.3,setup repair to 80 ps without rebuilt cones; SLVT 7.5 %; 32 sinks at most
+008,0b61a1f,6_1_eco,84.3,0.0,9.4,0,0,9748.3,release 1.0; two clean builds give the same DEF; 61580 cells; 57.71 % routed; SLVT 7.5 %; 32 sinks at most
+008,6827c79,signoff,82.5,0.0,9.1,,0,9748.3,make signoff from a clean checkout: SIGNOFF OPEN; 28 pass; open rtl (tool); IR VDD 1.81 % VSS 2.61 %; 49.19 mW; --release SIGNOFF FAIL on rtl
