@@ -220,7 +220,10 @@ consecutive cycles (slots 0 and 1, then 2 and 3), which gives 512.
 
 ``LANES`` = 3 is not implemented in the moment array. Its lane groups would
 span two buffer words, which the gearbox does not handle, and the arithmetic
-would have to fit in 7 stages.
+would have to fit in 7 stages. The RTL therefore accepts ``LANES`` = 1, which
+is built and signed off, and ``LANES`` = 2, which was synthesized in the
+trial but is not simulated. Any other value stops elaboration with an error
+in ``iqe`` and in ``iqe_moment_array``.
 
 The pipeline has exactly 8 stages. A word whose address the buffer samples at
 edge E has its contribution in the accumulator register at edge E + 8. The
