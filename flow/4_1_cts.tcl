@@ -1,9 +1,10 @@
 # ============================================================================
-# 4_1_cts.tcl : clock trees, macro clock advance and scan enable tree
+# 4_1_cts.tcl : clock trees, scan order and macro clock advance
 # ============================================================================
 
 source flow/platform.tcl
 source flow/corners.tcl
+source scripts/hold_census.tcl
 
 set placed_odb $flow_dir/3_4_detail.odb
 if {[info exists ::env(PLACED_ODB)]} {
@@ -169,6 +170,7 @@ proc report_trees {when} {
 }
 report_trees built
 
+
 # ----------------------------------------------------------------------------
 # Delay chains
 # ----------------------------------------------------------------------------
@@ -253,6 +255,59 @@ proc tree_root {port} {
     }
     return [lindex $found 0]
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates that feed each other
+# ----------------------------------------------------------------------------
+
+# Where one gated branch captures straight from another's registers, the
+# two trees part near the root, and the derates on both long halves cost
+# about 10 ps of hold at the fast corner. The capturing gate is moved onto
+# the clock net of the launching gate, so that the two branches share their
+# path down to the gates. Their subtrees are of about the same depth, so
+# the capturing branch then arrives with the launching one.
+hold_census "with the built tree" 10
+set gate_pairs {}
+dict for {pair count} $::census_pairs {
+    lassign $pair launch capture
+    if {$count < 20 || $launch eq $capture} continue
+    set launch_gate  [$block findInst $launch.u_icg]
+    set capture_gate [$block findInst $capture.u_icg]
+    if {$launch_gate eq "NULL" || $capture_gate eq "NULL"} continue
+    lappend gate_pairs [list $count $launch_gate $capture_gate]
+}
+proc branch_arrival {gate corner} {
+    set sinks [register_sinks [[$gate findITerm GCLK] getNet]]
+    return [mean_arrival $sinks $corner]
+}
+proc register_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend found "[$inst getName]/CLK"
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend found {*}[register_sinks [$output getNet]]
+        }
+    }
+    return $found
+}
+foreach entry [lsort -integer -decreasing -index 0 $gate_pairs] {
+    lassign $entry count launch_gate capture_gate
+    set before [list [branch_arrival $launch_gate fast] [branch_arrival $capture_gate fast]]
+    set clock_pin [$capture_gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$launch_gate findITerm CLK] getNet]
+    estimate_parasitics -placement
+    set after [list [branch_arrival $launch_gate fast] [branch_arrival $capture_gate fast]]
+    puts [format "Gate pairs: %s captures from %s at %d ends, now on its clock net; branches at fast %.1f and %.1f ps, were %.1f and %.1f ps" \
+        [$capture_gate getName] [$launch_gate getName] $count {*}$after {*}$before]
+}
+hold_census "with the gates paired" 10
 
 # ----------------------------------------------------------------------------
 # Macro clock advance
@@ -376,6 +431,198 @@ foreach inst [$block getInsts] {
     }
 }
 
+hold_census "with the placed scan order" 10
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+# A scan link has only a clock-to-output ahead of the next flop, so its hold
+# depends on how much clock path the two flops share. Each domain's flops
+# are walked depth first through its tree, with the loads of every clock net
+# taken nearest first, and the walk is cut into chains of equal length.
+# Consecutive flops then hang on one leaf net wherever a leaf allows, and a
+# link between branches comes only where a branch ends.
+proc load_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+proc tree_walk {net from_x from_y} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        lappend loads [list $iterm {*}[load_location $iterm]]
+    }
+    set order {}
+    set x $from_x
+    set y $from_y
+    while {[llength $loads]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach load $loads {
+            set distance [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $loads $best] iterm x y
+        set loads [lreplace $loads $best $best]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend order $inst
+            }
+            continue
+        }
+        set output ""
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                set output [$other getNet]
+            }
+        }
+        if {$output ne ""} {
+            set below [tree_walk $output $x $y]
+            if {[llength $below]} {
+                lappend order {*}$below
+                lassign [location [lindex $below end]] x y
+            }
+        }
+    }
+    return $order
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_net {name} {
+    set net [[$::block findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            foreach other [$inst getITerms] {
+                if {[$other getNet] ne $net && [$other getNet] ne "NULL" && [$other isOutputSignal]} {
+                    return [$other getNet]
+                }
+            }
+        }
+    }
+    return $net
+}
+
+# Buffers that placement or design repair put on the old links are left
+# without loads once the links move, and are removed.
+proc remove_unloaded_buffers {} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$::block getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            if {[$inst isDoNotTouch]} continue
+            set output [[$inst getFirstOutput] getNet]
+            if {$output eq "NULL"} continue
+            if {[llength [$output getBTerms]] || [llength [$output getITerms]] > 1} continue
+            if {[$output getSigType] eq "CLOCK"} continue
+            set input [$inst findITerm A]
+            $input disconnect
+            [$inst getFirstOutput] disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+set chain_count [dict create clk {} axi_clk {}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    dict lappend chain_count [expr {$chain in $axi_chains ? "axi_clk" : "clk"}] $chain
+}
+
+set assignment {}
+foreach domain {clk axi_clk} {
+    lassign [[$block findBTerm $domain] getFirstPinLocation] found x y
+    set sequence [tree_walk [[$block findBTerm $domain] getNet] $x $y]
+    set numbers [dict get $chain_count $domain]
+    set size [expr {int(ceil(double([llength $sequence]) / [llength $numbers]))}]
+    set index 0
+    foreach number $numbers {
+        dict set assignment $number [lrange $sequence [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        incr index
+    }
+    puts "Scan order: $domain tree walked, [llength $sequence] flops"
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set walked [tcl::mathop::+ {*}[lmap {number chain} $assignment {llength $chain}]]
+if {$walked != $scan_flops} {
+    error "the clock trees reach $walked scan flops of $scan_flops"
+}
+
+# The first retiming flop behind a reset synchronizer takes the reset as
+# its data, so no chain may end on it.
+proc keep_off_end {chain} {
+    set last [lindex $chain end]
+    if {[llength $chain] > 1 && [regexp {reset\.retimed_n\\?\[0\\?\]} [$last getName]]} {
+        set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+    }
+    return $chain
+}
+
+set first_nets {}
+dict for {number chain} $assignment {
+    dict set first_nets $number [port_net "scan_in\[$number\]"]
+}
+dict for {number chain} $assignment {
+    foreach inst $chain {
+        [$inst findITerm SI] disconnect
+    }
+}
+set listing [open $flow_dir/4_1_chains.tsv w]
+puts $listing [join {chain position flop clock_net x_um y_um} "\t"]
+dict for {number chain} $assignment {
+    set chain [keep_off_end $chain]
+    set in_net [dict get $first_nets $number]
+    set position 0
+    foreach inst $chain {
+        [$inst findITerm SI] connect $in_net
+        set in_net [[$inst findITerm QN] getNet]
+        lassign [location $inst] x y
+        puts $listing [join [list $number $position [$inst getName] [[[$inst findITerm CLK] getNet] getName] \
+            [format %.3f [microns $x]] [format %.3f [microns $y]]] "\t"]
+        incr position
+    }
+    set driver [$block findInst scan_out_driver_$number]
+    if {$driver eq "NULL"} {
+        error "chain $number has no scan output driver"
+    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $in_net
+    lassign [location [lindex $chain end]] x y
+    $driver setLocation $x $y
+    puts "Scan order: chain $number, [llength $chain] flops"
+}
+close $listing
+puts "Scan order: [remove_unloaded_buffers] buffers on the old links removed"
+detailed_placement
+estimate_parasitics -placement
+hold_census "with the tree scan order" 10
+
 # ----------------------------------------------------------------------------
 # Tree report
 # ----------------------------------------------------------------------------
@@ -393,7 +640,9 @@ report_clock_latency
 
 # Hold is repaired with a margin because the estimates here run a few ps
 # short of the extracted wires, and the block loses a few ps more inside a
-# flat top. Setup is repaired to 80 ps, so that the block keeps about 76 ps
+# flat top. Only the ends that miss the margin are padded. By default the
+# repair also pads ends that meet it narrowly, which spends buffers on
+# paths that already have the margin. Setup is repaired to 80 ps, so that the block keeps about 76 ps
 # at SS for the top level's clock and for the typical-only macro views.
 # From here on no cone of logic is rebuilt, since a rebuilt cone can read a
 # register from more gates and take it past the 32 sinks that cloning left.
@@ -402,10 +651,12 @@ set hold_margin  10
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_remap
-repair_timing -hold  -hold_margin  $hold_margin
+hold_census "before hold repair" $hold_margin $flow_dir/reports/4_1_hold_before.tsv
+repair_timing -hold  -hold_margin  $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
+report_window_path "after the tree"
 report_stage 4_1_cts
 save_stage 4_1_cts

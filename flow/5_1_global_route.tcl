@@ -46,18 +46,25 @@ report_stage 5_1_routed
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
+# Only the ends that miss the hold margin are padded. With the default,
+# the repair padded every end that met it narrowly, some 1,300 buffers for
+# fewer than 30 ends that missed.
 set setup_margin 80
 set hold_margin  8
+
+source scripts/hold_census.tcl
+hold_census "on the global routes" $hold_margin $flow_dir/reports/5_1_hold_before.tsv
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_remap
-repair_timing -hold  -hold_margin  $hold_margin
+repair_timing -hold  -hold_margin  $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $flow_dir/reports/5_1_congestion_repaired.rpt
 
 check_placement
 estimate_parasitics -global_routing
+report_window_path "on the global routes"
 report_stage 5_1_global_route
 save_stage 5_1_global_route

@@ -46,9 +46,11 @@ global_route -start_incremental
 
 # The clock tree stage set each column's delay chain on estimated wires.
 # On extracted wires the chain is made longer or shorter by whole stages,
-# each measured here, to bring the column back to 40 ps ahead of the mean
-# register arrival at the fast corner.
-set macro_advance 40.0
+# each measured here, to bring the column 50 ps ahead of the mean register
+# arrival at the fast corner. That is 10 ps more than the tree stage aims
+# at, because sign-off's extraction puts the long column spines up to 8 ps
+# later than this one, which the hold of the macro inputs must absorb.
+set macro_advance 50.0
 
 proc arrival {pin corner} {
     with_output_to_variable text {
@@ -134,12 +136,17 @@ foreach {column master} {west fakeram_256x64 east fakeram7_64x256} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# The hold margin is that of the clock tree stage, and only the ends that
+# miss it are padded, since the earlier stages no longer pad the rest.
 set setup_margin 80
-set hold_margin  3
+set hold_margin  10
+
+source scripts/hold_census.tcl
+hold_census "on the extracted routes" $hold_margin $flow_dir/reports/6_1_hold_before.tsv
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_remap
-repair_timing -hold  -hold_margin  $hold_margin
+repair_timing -hold  -hold_margin  $hold_margin -hold_missed_only
 detailed_placement
 
 set after [instance_record]
@@ -212,6 +219,7 @@ write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $flow_dir/fin
 extract_parasitics -ext_model_file $rc_rules
 write_spef $flow_dir/final.spef
 read_spef  $flow_dir/final.spef
+report_window_path "on the final routes"
 report_stage 6_1_eco
 report_clock_skew
 report_clock_latency

@@ -13,7 +13,7 @@ CHECK_DIR      ?= build/checks
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 KIT_VERILOG    := $(FLOW_HOME)/platforms/asap7/verilog
 
-BACKEND_COMMON := flow/platform.tcl flow/corners.tcl constraints/iqe_func.sdc
+BACKEND_COMMON := flow/platform.tcl flow/corners.tcl constraints/iqe_func.sdc scripts/hold_census.tcl
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -226,3 +226,18 @@ FORCE:
 
 .PHONY: doc-picture cts route eco gds handoff views cloning-table layout-checks backend FORCE
 .DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Clock window at the top level
+# ----------------------------------------------------------------------------
+
+# Worst crossing hold at FF and setup at SS in each direction, with the
+# block's own constraints, on the final database in LAYOUT_DIR.
+crossing-window: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef scripts/crossing_window.tcl
+	mkdir -p $(CHECK_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) $(ROUTER_RUN) -log $(CHECK_DIR)/crossing_window.log \
+	    scripts/crossing_window.tcl > /dev/null \
+	    || { tail -20 $(CHECK_DIR)/crossing_window.log; exit 1; }
+	grep "^Crossing:" $(CHECK_DIR)/crossing_window.log
+
+.PHONY: crossing-window

@@ -29,6 +29,15 @@ proc read_corner_libraries {} {
     }
 }
 
+# The top level may bring the two clock pins up to 24 ps apart one way and
+# 28 ps the other. The crossings are repaired against a hold uncertainty of
+# 28 and 32 ps in place of the common 10 ps, which leaves them that much
+# hold slack in sign-off, a few ps over the window.
+proc set_crossing_window {} {
+    set_clock_uncertainty -hold 28 -from [get_clocks clk]     -to [get_clocks axi_clk]
+    set_clock_uncertainty -hold 32 -from [get_clocks axi_clk] -to [get_clocks clk]
+}
+
 # Clock wires are estimated on M5, where the tree is routed, rather than at
 # the platform's blend of layers, which is nearly three times as resistive.
 proc open_corners {odb {built 0}} {
@@ -36,6 +45,7 @@ proc open_corners {odb {built 0}} {
     read_db $odb
     set ::clock_tree_built $built
     read_flow_constraints
+    set_crossing_window
     set_wire_rc -clock -layer M5
 }
 
@@ -44,6 +54,7 @@ proc open_corners {odb {built 0}} {
 proc read_built_constraints {} {
     set ::clock_tree_built 1
     read_flow_constraints
+    set_crossing_window
     set_wire_rc -clock -layer M5
 }
 
@@ -98,4 +109,17 @@ proc report_violations {path} {
     }
     puts "Route: $count violations left"
     return $count
+}
+
+# The slowest path of the block runs from the history macros' read data
+# into the window sums, and its clock comes through the window's gate.
+proc report_window_path {label} {
+    set macros [get_cells {u_window.g_history*.u_history.u_macro}]
+    set sums   [get_pins -hierarchical {u_window.window_sum*/D}]
+    set path [lindex [find_timing_paths -from $macros -to $sums -path_delay max -scenes slow] 0]
+    if {$path eq ""} {
+        error "no path from the history macros to the window sums"
+    }
+    puts [format "Window path %s: setup slack at slow %.1f ps to %s" $label \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
