@@ -218,9 +218,11 @@ drives the resets directly.
 
 The block is signed off against the port budgets of its constraints,
 listed below. Each budget is the delay outside the block, counted from the
-mean clock arrival at the block's registers. The chip's clock should reach
-the partner flops at the insertion delay of section 4, and the chip's paths
-to and from these ports must fit the budget. Every input, clocks and
+mean clock arrival at the block's registers. In the hand-off constraints it
+counts from the clock pin of one register at that mean (section 8.2). The
+chip's clock should reach the partner flops at the insertion delay of
+section 4, and the chip's paths to and from these ports must fit the
+budget. Every input, clocks and
 resets included, is driven by ``BUFx2_ASAP7_75t_L`` in the block's
 sign-off. Every output carries 3 fF except the AXI outputs, which carry
 5 fF.
@@ -335,6 +337,9 @@ figures are listed below.
 8 Hand-off views
 ================
 
+8.1 Files
+---------
+
 ``make handoff`` builds the views below into ``build/handoff`` from the
 final database, and ``make signoff`` builds them as part of the back end.
 The netlist, GDS and SPEF are copies of the final database's own. The
@@ -368,26 +373,142 @@ carry no OCV derate, so the chip applies its own.
    * - ``iqe.spef``
      - Parasitics of the final database.
    * - ``iqe_func.sdc``, ``iqe_shift.sdc``
-     - Constraints of each mode as the chip applies them: the block's own,
-       without ``set_driving_cell``, because the chip drives the pins with
-       its own cells. The port budgets refer to the mean clock arrival at
-       the block's registers through the sign-off command's helper.
+     - Constraints of each mode as the chip applies them, in plain SDC that
+       stands alone (section 8.2). They set no driving cell, because the
+       chip drives the pins with its own cells.
    * - ``pin_order.txt``
      - Pin-order file of the interface agreement, one range per line in
        edge order.
    * - ``checksums.sha256``
      - SHA-256 sum of each view.
 
-The target ends with a check of the views, whose report is
-``build/handoff/work/check.log``, beside the logs of the router sessions.
-It holds the abstract to the die of the final DEF, to the pin-order file
-(edge, layer and order of every pin) and to the blocking rules above. It
-requires every clock-to-output arc of the fast view to be well below the
-slow one (0.55 to 0.59 of it on run 008, commit 0b61a1f), and the arcs of
-six outputs in each view to equal, within 3 ps or 2 %, the arrivals that
-the writing session itself reports without derates. It checks that both
-constraint files equal the block's own less their driving cells. A fast
-view that holds the slow delays fails both Liberty checks.
+The target ends with two checks. The first, whose report is
+``build/handoff/work/check.log``, holds the abstract to the die of the final
+DEF, to the pin-order file (edge, layer and order of every pin) and to the
+blocking rules above. It requires every clock-to-output arc of the fast
+view to be well below the slow one (0.55 to 0.59 of it on run 008, commit
+0b61a1f), and the arcs of six outputs in each view to equal, within 3 ps or
+2 %, the arrivals that the writing session itself reports without derates.
+A fast view that holds the slow delays fails both Liberty checks. It also
+requires the constraint files to be plain SDC, with the clocks propagated
+and a reference pin in every port budget. The second check times the
+constraints (section 8.3).
+
+8.2 Constraints
+---------------
+
+The hand-off constraints are written from the block's own by ``make
+handoff``, on the final database and its SPEF. They keep the block's
+clocks, uncertainty, case analysis, loads, derates and exceptions with
+their comments, and they are plain SDC: no file is sourced and no Tcl
+variable or procedure is used. The clocks are propagated in any case.
+
+The port budgets of section 6 count from the mean register arrival of
+their clock, which moves by about 133 ps between SS and FF, so a budget
+written as one number would be wrong at one corner at least. Each budget
+is therefore written with ``-reference_pin`` at the clock pin of one
+register, and the timer adds that pin's arrival at whichever corner it
+times. For each clock the pin is the register whose arrival (midway between
+early and late) is nearest the mean at SS and FF together, with the larger
+of its two gaps as small as possible, by the rule that the block's own
+constraints apply at one corner. Both corners are timed in one router session for the choice, so
+both arrivals come from the same registers and parasitics. The pins are
+chosen again for each layout, and
+``build/handoff/work/reference_pins_func.tsv`` and ``_shift.tsv`` list them.
+The pins of run 008 (layout of commit 0b61a1f) are listed below. They are
+the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 12 12
+
+   * - Clock
+     - Reference pin
+     - SS arrival
+     - SS mean
+     - FF arrival
+     - FF mean
+   * - ``clk``
+     - ``u_accum.g_hold.held_sum[389]$_SDFF_PP0_/CLK``
+     - 324.77 ps
+     - 324.82 ps
+     - 191.17 ps
+     - 191.21 ps
+   * - ``axi_clk``
+     - ``u_regs.u_axi.rdata_q[18]$_DFFE_PP_/CLK``
+     - 323.19 ps
+     - 322.80 ps
+     - 185.04 ps
+     - 184.64 ps
+
+``axi_clk`` reaches 240 registers only, so its nearest register is 0.4 ps
+from the mean, where the some 12,000 ``clk`` registers give one within
+0.05 ps.
+
+8.3 Timing of the constraints
+-----------------------------
+
+``make handoff`` (or ``make handoff-check`` alone) times the final database
+with its SPEF twice for each mode at SS and at FF, each time in a router
+session of its own: once with the block's own constraints, and once with
+the hand-off constraints and the block's driving cells
+(``BUFx2_ASAP7_75t_L`` at every input, as in sign-off). Each session
+reports the worst setup and hold slack of every port except the clock
+ports, over the paths that start at an input and over those that end at an
+output, the reset arcs included. Every slack must agree within 1 ps. A port
+timed in one session only, a missing or unreadable report or a failed
+session fails the check as well. ``make handoff-check-mutant`` raises the
+``sym_data`` input budget of a copy of ``iqe_func.sdc`` by 10 ps and passes
+only if the check then fails on the setup slack of every ``sym_data`` port
+and nothing else.
+
+The slacks are compared without clock reconvergence pessimism removal
+(CRPR). A reference pin shares part of its clock path with the registers
+at the ports, and the credit for that shared part depends on where the pin
+sits in the tree, not on its arrival. The block's own constraints choose
+their register for each corner apart, and sign-off, which times each
+corner in a session of its own, chooses on its own extraction, so that
+credit is no property of the constraints. With CRPR the output slacks
+differ by up to the amounts in the last column, at the scan outputs and
+the AXI outputs, whose registers share clock buffers with one reference
+pin or the other. A timer that reads the hand-off constraints with the
+block's netlist and SPEF grants the same credit. The results of run 008
+(layout of commit 0b61a1f) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 30 30
+
+   * - Mode
+     - Corner
+     - Ports compared
+     - Largest difference
+     - Largest difference with CRPR
+   * - ``func``
+     - SS
+     - 399
+     - 0.15 ps (``scan_out[1]``, setup)
+     - 14.5 ps (``scan_out[12]``, hold)
+   * - ``func``
+     - FF
+     - 399
+     - 0.84 ps (``s_axi_arready``, setup)
+     - 10.6 ps (``scan_out[6]``, setup)
+   * - ``shift``
+     - SS
+     - 399
+     - 0.15 ps (``corr_data[14]``, setup)
+     - 14.5 ps (``scan_out[12]``, hold)
+   * - ``shift``
+     - FF
+     - 399
+     - 0.84 ps (``s_axi_bresp[0]``, setup)
+     - 10.6 ps (``scan_out[6]``, setup)
+
+``scan_en`` and ``scan_mode`` are constant in both modes and have no timed
+path. The largest differences at FF come from ``axi_clk``'s reference pin,
+0.4 ps from the mean, against the register that the block's own
+constraints choose at FF.
 
 9 Scan
 ======

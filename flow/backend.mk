@@ -82,16 +82,43 @@ HANDOFF_VIEWS  := iqe.gds iqe.v iqe.lef iqe_slow.lib iqe_fast.lib iqe.spef \
                   iqe_func.sdc iqe_shift.sdc pin_order.txt
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
 
+HANDOFF_MODES  := func shift
+HANDOFF_JOBS   ?= 2
+
 $(HANDOFF_WORK)/views.in: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef \
                           $(HANDOFF_DIR)/iqe_func.sdc flow/7_2_views.tcl $(BACKEND_COMMON) always
 	$(input_stamp)
 
-# Each mode's constraints as the top level applies them: the block's own
-# without driving cells, which the top replaces by its real drivers.
-$(HANDOFF_DIR)/iqe_%.sdc: constraints/iqe_%.sdc
-	mkdir -p $(@D)
-	echo "# Hand-off: $< without set_driving_cell" > $@
-	grep -v "^set_driving_cell" $< >> $@
+# Each mode's constraints as the top level applies them. They stand alone:
+# no driving cells, which the top replaces by its real drivers, clocks
+# propagated, and every port budget counted from a register clock pin that
+# the final layout places at the mean register arrival at SS and FF.
+$(HANDOFF_DIR)/iqe_%.sdc $(HANDOFF_WORK)/reference_pins_%.tsv &: constraints/iqe_%.sdc \
+        $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef scripts/handoff_sdc.tcl flow/platform.tcl flow/corners.tcl
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_MODE=$* LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	    $(ROUTER_RUN) -log $(HANDOFF_WORK)/handoff_sdc_$*.log scripts/handoff_sdc.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_WORK)/handoff_sdc_$*.log; exit 1; }
+	grep "^Reference:" $(HANDOFF_WORK)/handoff_sdc_$*.log
+
+# Every port's worst setup and hold slack with the hand-off constraints and
+# sign-off's driving cells, against the block's own constraints, one router
+# session for each mode, corner and set of constraints.
+HANDOFF_TIMING := python3 scripts/check_handoff_timing.py --router "$(ROUTER_RUN)" \
+                  --layout $(LAYOUT_DIR) --handoff $(HANDOFF_DIR) --jobs $(HANDOFF_JOBS)
+
+$(HANDOFF_WORK)/timing.ok: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/iqe_$(mode).sdc constraints/iqe_$(mode).sdc) \
+                           $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef scripts/handoff_timing.tcl \
+                           scripts/check_handoff_timing.py flow/platform.tcl flow/corners.tcl
+	rm -f $@
+	$(HANDOFF_TIMING) --work $(HANDOFF_WORK)/timing | tee $(HANDOFF_WORK)/timing.log
+	touch $@
+
+# The same check on a copy of the functional constraints with one budget
+# raised, which it must fail on that budget's ports alone.
+handoff-check-mutant: $(HANDOFF_DIR)/iqe_func.sdc constraints/iqe_func.sdc \
+                      $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+	$(HANDOFF_TIMING) --work $(HANDOFF_WORK)/mutant --mutant | tee $(HANDOFF_WORK)/mutant.log
 
 # One router session for each corner, so that neither view takes the other
 # corner's delays.
@@ -216,7 +243,8 @@ cts:            $(FLOW_DIR)/4_1_cts.odb
 route:          $(FLOW_DIR)/5_2_detail_route.odb
 eco:            $(FLOW_DIR)/final.odb
 gds:            $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
-handoff:        $(HANDOFF_WORK)/handoff.ok
+handoff:        $(HANDOFF_WORK)/handoff.ok $(HANDOFF_WORK)/timing.ok
+handoff-check:  $(HANDOFF_WORK)/timing.ok
 views:          handoff
 layout-checks:  $(foreach check,$(CHECK_TCL),$(CHECK_DIR)/$(check).ok) \
                 $(CHECK_DIR)/scan/scan.log $(CHECK_DIR)/reset/reset.log
@@ -224,7 +252,8 @@ backend:        handoff layout-checks
 
 FORCE:
 
-.PHONY: doc-picture cts route eco gds handoff views cloning-table layout-checks backend FORCE
+.PHONY: doc-picture cts route eco gds handoff handoff-check handoff-check-mutant views cloning-table \
+        layout-checks backend FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------

@@ -300,16 +300,32 @@ def check_liberty(directory):
 # Constraints, netlist, parasitics and layout
 # ----------------------------------------------------------------------------
 
-def check_constraints(directory, constraints):
+# The hand-off constraints stand alone: plain SDC commands without driving
+# cells or Tcl, clocks propagated in any case and every port budget counted
+# from a reference pin. Their timing is compared with the block's own
+# constraints port by port in a check of its own.
+SDC_TCL = re.compile(r"^\s*(source|set|if|proc|foreach|lmap|eval|namespace)\b")
+
+
+def check_constraints(directory):
     for mode in ("func", "shift"):
-        source = [line for line in read(os.path.join(constraints, f"iqe_{mode}.sdc")).splitlines()
-                  if not line.startswith("set_driving_cell")]
-        handed = read(os.path.join(directory, f"iqe_{mode}.sdc")).splitlines()
-        body = [line for line in handed if not line.startswith("# Hand-off:")]
-        if any("set_driving_cell" in line and not line.startswith("#") for line in handed):
-            fault(f"iqe_{mode}.sdc keeps a driving cell")
-        if body != source:
-            fault(f"iqe_{mode}.sdc differs from the {mode} constraints beyond their driving cells")
+        name = f"iqe_{mode}.sdc"
+        commands = [line for line in read(os.path.join(directory, name)).splitlines()
+                    if line.strip() and not line.lstrip().startswith("#")]
+        for line in commands:
+            # Braces hold names only, and an instance name may carry a $.
+            bare = re.sub(r"\{[^{}]*\}", "{}", line)
+            if line.startswith("set_driving_cell"):
+                fault(f"{name} keeps a driving cell")
+            elif SDC_TCL.match(line) or "$" in bare or "{*}" in line:
+                fault(f"{name} is not plain SDC: {line}")
+            elif re.match(r"set_(input|output)_delay\b", line) and "-reference_pin [get_pins {" not in line:
+                fault(f"{name} has a port budget without a reference pin: {line}")
+        if "set_propagated_clock [all_clocks]" not in commands:
+            fault(f"{name} does not propagate its clocks")
+        references = set(re.findall(r"-clock (\S+) -reference_pin \[get_pins \{([^}]*)\}\]", "\n".join(commands)))
+        print(f"Constraints: {name}, {len(commands)} commands, reference pins "
+              + ", ".join(f"{pin} ({clock})" for clock, pin in sorted(references)))
 
 
 def check_files(directory, pin_order_path):
@@ -337,7 +353,6 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--pin-order", required=True)
-    parser.add_argument("--constraints", default="constraints")
     args = parser.parse_args()
 
     try:
@@ -345,7 +360,7 @@ def main():
             check_abstract(os.path.join(args.views, "iqe.lef"), pin_order(args.pin_order),
                            def_die(args.def_path))
             check_liberty(args.views)
-            check_constraints(args.views, args.constraints)
+            check_constraints(args.views)
     except (OSError, ValueError, KeyError, AttributeError, ZeroDivisionError) as error:
         fault(f"check could not run: {error!r}")
 
