@@ -43,6 +43,7 @@ proc hold_census {label margin {detail ""}} {
     set pairs {}
     set out ""
     if {$detail ne ""} {
+        file mkdir [file dirname $detail]
         set out [open $detail w]
         puts $out [join {endpoint pin slack_ps launch_branch capture_branch} "\t"]
     }
