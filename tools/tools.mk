@@ -22,6 +22,9 @@ EQUIVALENCE    := eqcheck
 # A layout stage: the router runs one script of flow/ and exits.
 ROUTER_RUN      = $(ROUTER) -exit -no_splash -threads $(THREADS)
 
+# Options of the router's repair steps beyond OpenROAD's, read by the stages
+export ROUTER_OPTIONS := tools/repair_options.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
