@@ -640,19 +640,19 @@ report_clock_latency
 
 # Hold is repaired with a margin because the estimates here run a few ps
 # short of the extracted wires, and the block loses a few ps more inside a
-# flat top. Only the ends that miss the margin are padded. By default the
-# repair also pads ends that meet it narrowly, which spends buffers on
-# paths that already have the margin. Setup is repaired to 80 ps, so that the block keeps about 76 ps
-# at SS for the top level's clock and for the typical-only macro views.
-# From here on no cone of logic is rebuilt, since a rebuilt cone can read a
-# register from more gates and take it past the 32 sinks that cloning left.
+# flat top. Only the ends that miss the margin are padded, and no hold cell
+# may take a path below the setup margin. Setup is repaired to 80 ps, so
+# that the block keeps about 76 ps at SS for the top level's clock and for
+# the typical-only macro views. From here on no cone of logic is rebuilt,
+# since a rebuilt cone can read a register from more gates and take it past
+# the 32 sinks that cloning left.
 set setup_margin 80
 set hold_margin  10
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_remap
+repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
 hold_census "before hold repair" $hold_margin $flow_dir/reports/4_1_hold_before.tsv
-repair_timing -hold  -hold_margin  $hold_margin -hold_missed_only
+repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin {*}$repair_hold_options
 detailed_placement
 check_placement
 

@@ -46,9 +46,10 @@ report_stage 5_1_routed
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
-# Only the ends that miss the hold margin are padded. With the default,
-# the repair padded every end that met it narrowly, some 1,300 buffers for
-# fewer than 30 ends that missed.
+# Setup is repaired only where a path is under the margin, since a repair
+# with nothing to mend still resizes cells and costs slack. Only the hold
+# ends that miss the margin are padded. Padding the ends that met it
+# narrowly as well cost some 1,300 buffers for fewer than 30 that missed.
 set setup_margin 80
 set hold_margin  8
 
@@ -57,8 +58,10 @@ hold_census "on the global routes" $hold_margin $flow_dir/reports/5_1_hold_befor
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_remap
-repair_timing -hold  -hold_margin  $hold_margin -hold_missed_only
+if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
+}
+repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin {*}$repair_hold_options
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $flow_dir/reports/5_1_congestion_repaired.rpt

@@ -138,6 +138,7 @@ foreach {column master} {west fakeram_256x64 east fakeram7_64x256} {
 
 # The hold margin is that of the clock tree stage, and only the ends that
 # miss it are padded, since the earlier stages no longer pad the rest.
+# Setup is repaired only where a path is under the margin.
 set setup_margin 80
 set hold_margin  10
 
@@ -145,8 +146,10 @@ source scripts/hold_census.tcl
 hold_census "on the extracted routes" $hold_margin $flow_dir/reports/6_1_hold_before.tsv
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_remap
-repair_timing -hold  -hold_margin  $hold_margin -hold_missed_only
+if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
+}
+repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin {*}$repair_hold_options
 detailed_placement
 
 set after [instance_record]

@@ -105,6 +105,14 @@ proc read_flow_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Options of the repair steps that only the router in use has come from
+# the tool folder; without them the steps run on OpenROAD's own options.
+set repair_setup_options {}
+set repair_hold_options  {}
+if {[info exists ::env(ROUTER_OPTIONS)]} {
+    source $::env(ROUTER_OPTIONS)
+}
+
 proc open_stage {odb} {
     read_db $odb
     read_slow_corner
