@@ -13,7 +13,8 @@ CHECK_DIR      ?= build/checks
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 KIT_VERILOG    := $(FLOW_HOME)/platforms/asap7/verilog
 
-BACKEND_COMMON := flow/platform.tcl flow/corners.tcl constraints/iqe_func.sdc scripts/hold_census.tcl
+BACKEND_COMMON := flow/platform.tcl flow/corners.tcl constraints/iqe_func.sdc scripts/hold_census.tcl \
+                  $(ROUTER_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -270,3 +271,17 @@ crossing-window: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef scripts/crossi
 	grep "^Crossing:" $(CHECK_DIR)/crossing_window.log
 
 .PHONY: crossing-window
+
+# ----------------------------------------------------------------------------
+# Cells by stage
+# ----------------------------------------------------------------------------
+
+# Instances that each stage of LAYOUT_DIR added and removed, by kind.
+STAGE_CELLS_DIR ?= build/stage_cells
+
+stage-cells: scripts/stage_cells.py
+	mkdir -p $(STAGE_CELLS_DIR)
+	python3 scripts/stage_cells.py $(LAYOUT_DIR) --tsv $(STAGE_CELLS_DIR)/stage_cells.tsv \
+	    | tee $(STAGE_CELLS_DIR)/stage_cells.txt
+
+.PHONY: stage-cells
