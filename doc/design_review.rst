@@ -14,7 +14,8 @@ review gave findings R1 to R14 and the review of the revised plan gave cases
 S1 to S6. Finding I1 was a conflict between two of the specification's limits
 that appeared when the constraints were written, and closed when the limits
 changed. Every finding comes with a failing case, and the specification was
-changed where a fix is given.
+changed where a fix is given. The plan of release 1.1 was reviewed in
+the same way and gave findings H1 to H5.
 
 The covering tests are the runs of the top-level testbench (workload,
 window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
@@ -228,6 +229,52 @@ are listed below.
        beside the output budget, and ``rst_n`` stays at 941 ps.
      - Sign-off slack in both modes at every corner, run record "Closure
        run from a clean checkout".
+   * - H1
+     - Port budgets count from the mean register clock arrival, about
+       328 ps at SS and 195 ps at FF, so one number per port in the
+       hand-off SDC is about 133 ps wrong at one corner.
+     - high
+     - The hand-off SDC gives every budget against a named register clock
+       pin whose arrival is the mean at SS and FF. The integration notes
+       name the pins and their arrivals.
+     - The hand-off timing check (``make handoff-check``) in both modes at
+       SS and FF, run record "Release 1.1".
+   * - H2
+     - Timing the hand-off SDC alone drops the driving cells and leaves
+       clocks ideal, and a check that compares the SDC's text with the
+       block's fails a correct stand-alone SDC.
+     - high
+     - The check applies the block's driving cells, the hand-off SDC
+       propagates its clocks, and every port's worst setup and hold slack
+       is compared with the block's own SDC within 1 ps.
+     - The check on the release build, and ``make handoff-check-mutant``
+       with one budget raised by 10 ps, run record "Release 1.1".
+   * - H3
+     - Removing some 4,000 hold buffers saves under 1 mW, and a balanced
+       tree can add clock buffers that take it back, while the total still
+       passes the bound of 1.0.
+     - medium
+     - Clock power is held at 4.03 mW and the cells other than the macros
+       below 17.44 mW, each reported apart.
+     - Sign-off power at TT on the workload, run records "Causes of the
+       hold buffers" and "Release 1.1".
+   * - H4
+     - Rebalancing the gated branches moves the clock window between
+       ``clk`` and ``axi_clk`` and the insertion delays given to the top
+       level.
+     - medium
+     - The crossings are repaired against the window of 1.0, and the
+       insertion delays of the Liberty views are compared with 1.0.
+     - ``make crossing-window`` and the Liberty views, run record
+       "Release 1.1".
+   * - H5
+     - The worst path of 1.0, the history macro read into ``window_sum``
+       at +82.5 ps, is clocked through a gated branch that the changes
+       move.
+     - medium
+     - Each stage from the tree on reports that path's setup slack, and
+       each trial's record gives it.
+     - Run records "Causes of the hold buffers" and "Release 1.1".
 
 2 Lesser points
 ===============
