@@ -123,7 +123,24 @@ crossings against a hold uncertainty of 28 ps from ``clk`` to ``axi_clk``
 and 32 ps back, in place of the common 10 ps. On trial 4 that concerned 29
 ends. The release build (run 010) carries this change.
 
-4. Not done
+4. Clean build
+==============
+
+A clean checkout of commit 0124809, which carries trial 4 and the crossing
+window, was built and signed off with ``make signoff``. Every check passed
+but ``record``, whose recorded area and wire length are those of 1.0, and
+``rtl``, which stays open as in 1.0. It routed 57,359 cells with 827 hold
+buffers, setup at SS was +91.2 ps and hold at FF +9.3 ps, and power was
+48.88 mW. At global route two hold buffers had taken
+``u_solver.u_datapath_y.fail_flag`` from 100.2 to 38.4 ps of setup at SS,
+which the ECO stage won back to 91 ps by resizing. A replay of that stage
+kept 85.1 ps with the setup margin given to the hold repair as well. A
+replay of run 008's global route showed that its setup repair, which had
+no path under the margin, still resized 511 cells, and that final setup was
+104.6 ps without that call against 84.3 ps with it. Commit 75536f9 takes
+both changes, and the release build (run 010) starts from it.
+
+5. Not done
 ===========
 
 The input ports' hold buffers (about 550 of the 755, on the capture write
