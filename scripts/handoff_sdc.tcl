@@ -12,9 +12,10 @@ set work_dir   $::env(HANDOFF_WORK)
 set block_sdc  [require_file constraints/iqe_$mode.sdc]
 file mkdir $out_dir $work_dir
 
-# Both corners are loaded in one session, so that the mean arrival rule of
-# the block's constraints picks the register whose arrival is nearest the
-# mean at SS and at FF together (the worse of the two gaps is minimized).
+# Both corners are loaded in one session. The block's constraints take, at
+# each corner on its own, the register whose arrival midway between early
+# and late is nearest the mean. The hand-off pin is the register whose early
+# and late arrivals come nearest those of both corners' choices.
 read_corner_libraries
 read_db [require_file $layout_dir/final.odb]
 read_spef [require_file $layout_dir/final.spef]
@@ -28,34 +29,75 @@ set references {}
 # Reference pins
 # ----------------------------------------------------------------------------
 
-# Rising clock arrival at a pin, midway between early and late, as the mean
-# is counted.
-proc arrival {pin corner} {
+# Rising clock arrival at a pin, early and late
+proc edges {pin corner} {
     with_output_to_variable text {
         report_arrival -scene $corner -digits 6 $pin
     }
     if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising clock arrival at [get_full_name $pin] at $corner"
     }
-    return [expr {($early + $late) / 2.0}]
+    return [list $early $late]
 }
 
 proc reference_pin {clock} {
-    set words [at_mean_arrival $clock]
-    if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
-        error "$clock has no register at its mean arrival: $words"
+    set sinks [::clock_arrival::sinks $clock]
+    if {[lsort [dict keys $sinks]] ne [lsort [dict keys $::corners]]} {
+        error "$clock has no register arrivals at [dict keys $::corners]"
     }
-    set pin  [lindex $words 3]
-    set name [get_full_name $pin]
+
+    # Each corner's own choice, as the block's constraints make it
+    set chosen {}
+    foreach {corner label} $::corners {
+        set times [dict get $sinks $corner]
+        set mean  [::clock_arrival::mean $times]
+        set ranked [lmap {pin time} $times {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+        set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+        dict set chosen $corner [edges $best $corner]
+        dict set ::references $clock $label mean $mean
+    }
+
+    # Candidates near the mean at both corners, ranked by the largest gap of
+    # their early and late arrivals to those of the corners' choices
+    set best ""
+    set best_gap ""
+    dict for {pin time} [dict get $sinks slow] {
+        set near 1
+        foreach {corner label} $::corners {
+            set mean [dict get $::references $clock $label mean]
+            if {abs([dict get $sinks $corner $pin] - $mean) > 2.0} {
+                set near 0
+            }
+        }
+        if {!$near} continue
+        set gap 0.0
+        foreach {corner label} $::corners {
+            foreach own [edges $pin $corner] target [dict get $chosen $corner] {
+                set gap [expr {max($gap, abs($own - $target))}]
+            }
+        }
+        if {$best_gap eq "" || $gap < $best_gap
+            || ($gap == $best_gap && [get_full_name $pin] < [get_full_name $best])} {
+            set best $pin
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        error "$clock has no register within 2 ps of its mean arrival at both corners"
+    }
+
+    set name [get_full_name $best]
     set found [get_pins $name]
     if {[llength $found] != 1 || [get_full_name [lindex $found 0]] ne $name} {
         error "the pin name $name does not find that pin alone"
     }
     dict set ::references $clock pin $name
     foreach {corner label} $::corners {
-        dict set ::references $clock $label arrival [arrival $pin $corner]
-        dict set ::references $clock $label mean [mean_clock_arrival $clock $corner]
+        lassign [edges $best $corner] early late
+        dict set ::references $clock $label arrival [expr {($early + $late) / 2.0}]
     }
+    puts [format "Reference: %s %s, early and late arrivals within %.3f ps of each corner's own choice" \
+        $clock $name $best_gap]
     return "-clock $clock -reference_pin \[get_pins [list $name]\]"
 }
 
