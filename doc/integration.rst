@@ -31,8 +31,8 @@ built the run.
      - Four ``fakeram_256x64`` in the west column, three ``fakeram7_64x256``
        in the east column
    * - Standard cells
-     - 61,580 in the routed database without fill and taps, 57.71 %
-       utilization (run 008, commit 0b61a1f)
+     - 57,385 in the routed database without fill and taps, 56.64 %
+       utilization (run 010, layout of commit c7f9b4a)
    * - Layers kept by the block
      - Signals on M1 to M7, power grid on M8 and M9
    * - Supplies
@@ -58,9 +58,10 @@ south edges and are reached from outside the outline on their own layer.
 3.1 Edges
 ---------
 
-The signal pins are listed below by edge, as the abstract of run 008
-(commit 0b61a1f) places them. Positions count from the lower left corner
-of the outline.
+The signal pins are listed below by edge, as the abstract of run 010
+(layout of commit c7f9b4a) places them. The positions are those of run 008
+(commit 0b61a1f), unchanged. Positions count from the lower left corner of
+the outline.
 
 .. list-table::
    :header-rows: 1
@@ -129,13 +130,15 @@ every crossing as one core period, with its hold check at the shared edge.
 phase, not as ``clk`` under a multicycle constraint.
 
 Inside the block both trees are built to one insertion delay at the
-registers, 2.1 ps apart at SS and 6.6 ps apart at FF, and the macro clock
-pins run 68 to 88 ps early at SS and 41 to 44 ps early at FF (run 008,
-commit 0b61a1f, clock tree check of the final database). The Liberty views
-give the insertion delay of each clock pin as clock tree paths. For a
-rising edge at zero input transition they are listed below (run 008, commit
-0b61a1f). The shortest ``clk`` paths end at the clock pins of the SRAM
-macros.
+registers, 2.1 ps apart at SS and 6.5 ps apart at FF. The SRAM macros need
+their clock ahead of the registers, and the ECO stage aims each macro column
+50 ps ahead of the mean register arrival at FF (40 ps in run 008). The
+macro clock pins run 84 to 106 ps early at SS and 50 to 55 ps early at FF
+(run 010, layout of commit c7f9b4a, clock tree check of the final
+database). The Liberty views give the insertion delay of each clock pin as
+clock tree paths. For a rising edge at zero input transition they are
+listed below (run 010, layout of commit c7f9b4a). The shortest ``clk``
+paths end at the clock pins of the SRAM macros.
 
 .. list-table::
    :header-rows: 1
@@ -147,24 +150,56 @@ macros.
      - FF, shortest
      - FF, longest
    * - ``clk``
-     - 224.9 ps
-     - 328.5 ps
-     - 141.1 ps
-     - 195.4 ps
+     - 206.2 ps
+     - 329.2 ps
+     - 130.3 ps
+     - 196.5 ps
    * - ``axi_clk``
      - 307.2 ps
-     - 325.8 ps
-     - 177.0 ps
-     - 186.6 ps
+     - 325.6 ps
+     - 176.8 ps
+     - 186.7 ps
+
+Against release 1.0 (run 008, commit 0b61a1f) the shortest ``clk`` path
+is 18.6 ps shorter at SS and 10.8 ps shorter at FF, because the macro
+clocks are now aimed further ahead. This is an interface change: a top
+level that balances its clock to the block's shortest insertion delay must
+be updated. The longest ``clk`` path and both ``axi_clk`` paths moved by
+about 1 ps or less. The changes from run 008 to run 010 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock pin
+     - SS, shortest
+     - SS, longest
+     - FF, shortest
+     - FF, longest
+   * - ``clk``
+     - -18.6 ps
+     - +0.7 ps
+     - -10.8 ps
+     - +1.0 ps
+   * - ``axi_clk``
+     - +0.0 ps
+     - -0.2 ps
+     - -0.3 ps
+     - +0.1 ps
 
 Skew between the two clock pins adds to the crossing paths, which the block
-signs off with the pins aligned. On the final database of run 008 (commit
-0b61a1f, extraction of the routed database) the worst crossing hold slack
-at FF is 24.1 ps from ``clk`` to ``axi_clk`` and 28.0 ps from ``axi_clk`` to
-``clk``. ``axi_clk`` may therefore arrive at most 24 ps after ``clk`` and at
-most 28 ps before it. The setup slack of the crossings at SS (462.3 ps and
-147.0 ps) is wider. In the whole sign-off of run 008 every crossing path meets
-setup and hold in both modes at every corner.
+signs off with the pins aligned. The clock tree and later stages repair the
+crossing paths against a hold uncertainty of 28 ps from ``clk`` to
+``axi_clk`` and 32 ps from ``axi_clk`` to ``clk``, in place of the common
+10 ps, so that the window is kept at least as wide as in release 1.0. On
+the final database of run 010 (layout of commit c7f9b4a, extraction of the
+routed database) the worst crossing hold slack at FF is 28.1 ps from
+``clk`` to ``axi_clk`` and 44.6 ps from ``axi_clk`` to ``clk`` (24.1 ps and
+28.0 ps in run 008). ``axi_clk`` may therefore arrive at most 28 ps after
+``clk`` and at most 44 ps before it. The setup slack of the crossings at SS
+(484.7 ps and 151.0 ps, against 462.3 ps and 147.0 ps in run 008) is wider.
+In the whole sign-off of run 010 every crossing path meets setup and hold in
+both modes at every corner.
 
 In ``shift`` the tester drives both clock pins at 5.0 ns with aligned edges.
 
@@ -203,10 +238,11 @@ budget is part of it. The arc from ``rst_n`` to ``corr_strobe`` has 611 ps
 inside the block, and the arcs from ``axi_rst_n`` to the AXI ready and valid
 outputs have 942 ps. The chip's path from the output pin to its flop must
 fit the output budget of section 6, as for the functional paths. The slack
-at SS in run 008 is 372.5 ps from ``rst_n`` to ``corr_strobe``, and every
-path into the five AXI outputs has 727.3 ps or more. Run 004 was timed
-against the former bound of 0.941 ns for both resets, under which the AXI
-arcs missed by 138.7 ps (Bebhionn-IQE design review, finding I1).
+at SS in run 010 (layout of commit c7f9b4a) is 373.3 ps from ``rst_n`` to
+``corr_strobe``, and every path into the five AXI outputs has 725.2 ps or
+more. Run 004 was timed against the former bound of 0.941 ns for both
+resets, under which the AXI arcs missed by 138.7 ps (Bebhionn-IQE design
+review, finding I1).
 
 While the core is in reset, AXI accesses to core registers end with SLVERR
 and ``corr_strobe`` stays low, so the equalizer needs no reset ordering.
@@ -312,7 +348,7 @@ The specification's static drop limit is 3 % of the supply on each rail,
 and that 3 % is the block's share, counted from the feed points into the
 block. The drop of the chip's grid from its supply down to the feed points
 adds to it and must fit the rest of the chip's limit. The block's own
-figures are listed below.
+figures are listed below, with the layout commit of each run.
 
 .. list-table::
    :header-rows: 1
@@ -323,13 +359,22 @@ figures are listed below.
      - Run, commit
    * - Static drop, ``VDD``
      - 1.81 % (12.7 mV), estimate
-     - 008, 0b61a1f
+     - 010, c7f9b4a
    * - Static drop, ``VSS``
-     - 2.61 % (18.3 mV), estimate
-     - 008, 0b61a1f
+     - 2.61 % (18.2 mV), estimate
+     - 010, c7f9b4a
    * - Power, typical corner, sustained workload
-     - 49.19 mW, estimate
-     - 008, 0b61a1f
+     - 48.82 mW, estimate
+     - 010, c7f9b4a
+   * - SRAM macros, same workload
+     - 31.75 mW, estimate
+     - 010, c7f9b4a
+   * - Cells other than the SRAM macros, same workload
+     - 17.07 mW, estimate
+     - 010, c7f9b4a
+   * - Clock network, part of the line above
+     - 4.02 mW, estimate
+     - 010, c7f9b4a
    * - SRAM macros, planning values
      - 4 x 1.2 mW and 3 x 2.0 mW, 10.8 mW
      - specification
@@ -386,9 +431,10 @@ The target ends with two checks. The first, whose report is
 ``build/handoff/work/check.log``, holds the abstract to the die of the final
 DEF, to the pin-order file (edge, layer and order of every pin) and to the
 blocking rules above. It requires every clock-to-output arc of the fast
-view to be well below the slow one (0.55 to 0.59 of it on run 008, commit
-0b61a1f), and the arcs of six outputs in each view to equal, within 3 ps or
-2 %, the arrivals that the writing session itself reports without derates.
+view to be well below the slow one (0.55 to 0.60 of it on run 010, layout
+of commit c7f9b4a), and the arcs of six outputs in each view to equal,
+within 3 ps or 2 %, the arrivals that the writing session itself reports
+without derates.
 A fast view that holds the slow delays fails both Liberty checks. It also
 requires the constraint files to be plain SDC, with the clocks propagated
 and a reference pin in every port budget. The second check times the
@@ -404,19 +450,25 @@ their comments, and they are plain SDC: no file is sourced and no Tcl
 variable or procedure is used. The clocks are propagated in any case.
 
 The port budgets of section 6 count from the mean register arrival of
-their clock, which moves by about 133 ps between SS and FF, so a budget
-written as one number would be wrong at one corner at least. Each budget
-is therefore written with ``-reference_pin`` at the clock pin of one
-register, and the timer adds that pin's arrival at whichever corner it
-times. For each clock the pin is the register whose arrival (midway between
-early and late) is nearest the mean at SS and FF together, with the larger
-of its two gaps as small as possible, by the rule that the block's own
-constraints apply at one corner. Both corners are timed in one router session for the choice, so
-both arrivals come from the same registers and parasitics. The pins are
-chosen again for each layout, and
-``build/handoff/work/reference_pins_func.tsv`` and ``_shift.tsv`` list them.
-The pins of run 008 (layout of commit 0b61a1f) are listed below. They are
-the same in both modes.
+their clock, which moves by about 134 ps between SS and FF (run 010), so a
+budget written as one number would be wrong at one corner at least. Each
+budget is therefore written with ``-reference_pin`` at the clock pin of
+one register, and the timer adds that pin's arrival at whichever corner it
+times.
+
+The block's own constraints take, at each corner on its own, the register
+whose arrival midway between early and late is nearest the mean. A
+register at the mean whose early and late arrivals spread wider than those
+of that choice still times the ports differently, by up to 1.14 ps on the
+layout of run 010. For each clock the hand-off pin is therefore taken among
+the registers within 2 ps of the mean at both SS and FF, as the one whose
+early and late arrivals come nearest those of both corners' choices. Both
+corners are timed in one router session for the choice, so both arrivals
+come from the same registers and parasitics. The pins are chosen again for
+each layout, and ``build/handoff/work/reference_pins_func.tsv`` and
+``_shift.tsv`` list them. The pins of run 010 (layout of commit c7f9b4a,
+views of commit 4f4cc4b) are listed below, with their arrivals midway
+between early and late. They are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -429,21 +481,21 @@ the same in both modes.
      - FF arrival
      - FF mean
    * - ``clk``
-     - ``u_accum.g_hold.held_sum[389]$_SDFF_PP0_/CLK``
-     - 324.77 ps
-     - 324.82 ps
-     - 191.17 ps
-     - 191.21 ps
+     - ``u_solver.u_datapath_x.write_select[8]$_SDFF_PP0__clone3/CLK``
+     - 324.80 ps
+     - 324.65 ps
+     - 190.98 ps
+     - 191.02 ps
    * - ``axi_clk``
-     - ``u_regs.u_axi.rdata_q[18]$_DFFE_PP_/CLK``
-     - 323.19 ps
-     - 322.80 ps
-     - 185.04 ps
-     - 184.64 ps
+     - ``u_axi_reset.retimed_n[1]$_DFF_P__clone2/CLK``
+     - 322.56 ps
+     - 322.62 ps
+     - 184.70 ps
+     - 184.53 ps
 
-``axi_clk`` reaches 240 registers only, so its nearest register is 0.4 ps
-from the mean, where the some 12,000 ``clk`` registers give one within
-0.05 ps.
+The early and late arrivals of the ``clk`` pin lie within 0.24 ps of those
+of each corner's own choice, and those of the ``axi_clk`` pin within
+0.17 ps (run 010).
 
 8.3 Timing of the constraints
 -----------------------------
@@ -469,11 +521,12 @@ sits in the tree, not on its arrival. The block's own constraints choose
 their register for each corner apart, and sign-off, which times each
 corner in a session of its own, chooses on its own extraction, so that
 credit is no property of the constraints. With CRPR the output slacks
-differ by up to the amounts in the last column, at the scan outputs and
-the AXI outputs, whose registers share clock buffers with one reference
-pin or the other. A timer that reads the hand-off constraints with the
-block's netlist and SPEF grants the same credit. The results of run 008
-(layout of commit 0b61a1f) are listed below.
+differ by up to the amounts in the last column, at the correction outputs
+(``corr_data`` and ``corr_strobe``) and the scan outputs, whose registers
+share clock buffers with the reference pin of ``clk``. A timer that reads
+the hand-off constraints with the block's netlist and SPEF grants the same
+credit. The results of run 010 (layout of commit c7f9b4a, views of commit
+4f4cc4b) are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -487,28 +540,28 @@ block's netlist and SPEF grants the same credit. The results of run 008
    * - ``func``
      - SS
      - 399
-     - 0.15 ps (``scan_out[1]``, setup)
-     - 14.5 ps (``scan_out[12]``, hold)
+     - 0.21 ps (``scan_out[9]``, setup)
+     - 20.3 ps (``corr_data[23]``, hold)
    * - ``func``
      - FF
      - 399
-     - 0.84 ps (``s_axi_arready``, setup)
-     - 10.6 ps (``scan_out[6]``, setup)
+     - 0.24 ps (``scan_in[2]``, setup)
+     - 8.6 ps (``scan_out[7]``, setup)
    * - ``shift``
      - SS
      - 399
-     - 0.15 ps (``corr_data[14]``, setup)
-     - 14.5 ps (``scan_out[12]``, hold)
+     - 0.21 ps (``corr_data[0]``, setup)
+     - 20.3 ps (``corr_data[23]``, hold)
    * - ``shift``
      - FF
      - 399
-     - 0.84 ps (``s_axi_bresp[0]``, setup)
-     - 10.6 ps (``scan_out[6]``, setup)
+     - 0.24 ps (``sym_data[2]``, setup)
+     - 8.6 ps (``scan_out[7]``, setup)
 
 ``scan_en`` and ``scan_mode`` are constant in both modes and have no timed
-path. The largest differences at FF come from ``axi_clk``'s reference pin,
-0.4 ps from the mean, against the register that the block's own
-constraints choose at FF.
+path. The differences without CRPR are the gaps between the early and late
+arrivals of the reference pin of ``clk`` and those of the registers that
+the block's own constraints choose (section 8.2).
 
 9 Scan
 ======
@@ -516,12 +569,21 @@ constraints choose at FF.
 Functional use holds ``scan_en`` and ``scan_mode`` at 0. In test,
 ``scan_en`` is 1 during shift and also drives the SE pin of every clock
 gate, and ``scan_mode`` is 1 throughout and bypasses both reset
-synchronizers. The 16 chains are stitched by location after register
-cloning, and each holds flops of one clock domain. Every flop is on a chain
-except the four asynchronously cleared synchronizer stages. The chains of
-the routed netlist are listed below (run 008, commit 0b61a1f). The scan
-flops have inverting outputs, so a chain of an odd number of flops returns
-the complement of what was shifted in.
+synchronizers. Each of the 16 chains holds flops of one clock domain.
+Every flop is on a chain except the four asynchronously cleared
+synchronizer stages. The chains are first stitched by location after
+register cloning, and are ordered again once the clock trees are built.
+Each domain's flops are then taken depth first through its tree, the loads
+of every clock net nearest first, and cut into chains of equal length, so
+consecutive flops hang on one leaf clock net wherever a leaf allows. In run
+010 (layout of commit c7f9b4a, chain list of the clock tree stage) 11,628
+of the 12,310 links join two flops on one leaf clock net. The order of the
+flops on each chain therefore differs from that of release 1.0, with the
+same lengths, and test patterns must be generated from the hand-off
+netlist of this release. The chains of the routed netlist are listed below
+(run 010, layout of commit c7f9b4a). The scan flops have inverting
+outputs, so a chain of an odd number of flops returns the complement of
+what was shifted in.
 
 .. list-table::
    :header-rows: 1
