@@ -402,9 +402,13 @@ words of one read sequence always belong to one block.
 same source by the chip's clock controller. Every other rising edge of
 ``clk`` coincides with a rising edge of ``axi_clk``. The two trees are built
 to the same insertion delay at the registers, within 20 ps. The seven macro
-clock pins are clocked about 40 ps ahead of the register tree. This meets the
-macros' 50 ps hold requirement without hold buffers on their 1,088 inputs,
-at a small cost in read and write slack.
+clock pins are clocked about 50 ps ahead of the register tree at FF. This
+meets the macros' 50 ps hold requirement without hold buffers on their
+1,088 inputs, with room for the long column spines, which sign-off's
+extraction puts up to 8 ps later than the flow's, at a small cost in write
+slack. Where the registers of one clock gate capture straight from those of
+another, the capturing gate takes its clock from the launching gate's clock
+net, so that the two branches share their path down to the gates.
 
 3.2 Crossings
 -------------
@@ -548,8 +552,10 @@ In ``shift`` the tester drives both clock pins at 5.0 ns, holds ``scan_en``
 and ``scan_mode`` at 1 and shifts 16 chains from ``scan_in[15:0]`` to
 ``scan_out[15:0]``. A chain holds flops of one domain only. Every flop is on a
 chain except the four async-clear synchronizer stages. The chains are
-stitched by location in layout, after cloning, so the RTL leaves
-``scan_in`` unconnected and ties ``scan_out`` to 0.
+stitched by location in layout, after cloning, and ordered again along the
+clock tree once it is built, so that neighbours on a chain share a leaf
+clock net. The RTL therefore leaves ``scan_in`` unconnected and ties
+``scan_out`` to 0.
 
 Clock gates sit on each lane, the accumulators, the window sums, each solver
 datapath and the AXI configuration registers. ``iqe_clock_gate`` instantiates
@@ -844,7 +850,8 @@ and stays an open sign-off item (Bebhionn-IQE design review, finding I1).
 Synthesis maps to LVT and moves critical paths to SLVT within the 32% share.
 The layout runs as the project's own stages in order: floorplan, scan flop
 swap, power grid, global placement, register cloning, chain stitching by
-location, detailed placement, clock tree, routing and ECO. Each stage saves
+location, detailed placement, clock tree with the chain order along it,
+routing and ECO. Hold is repaired only at the ends that miss the margin. Each stage saves
 its database. The cloning stage reads the placed database and splits the
 sinks of every register whose fanout limits timing or exceeds 32, by
 location. A sink is a cell input reached from the register through buffers
