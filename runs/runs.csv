@@ -22,3 +22,12 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007,0b61a1f,signoff_slack,82.5,0.0,9.1,,,9748.3,setup repair to 80 ps without rebuilt cones; SLVT 7.5 %; 32 sinks at most
 008,0b61a1f,6_1_eco,84.3,0.0,9.4,0,0,9748.3,release 1.0; two clean builds give the same DEF; 61580 cells; 57.71 % routed; SLVT 7.5 %; 32 sinks at most
 008,6827c79,signoff,82.5,0.0,9.1,,0,9748.3,make signoff from a clean checkout: SIGNOFF OPEN; 28 pass; open rtl (tool); IR VDD 1.81 % VSS 2.61 %; 49.19 mW; --release SIGNOFF FAIL on rtl
+009,f264676,4_1_cts,,,,,,,trial 4 from run 008's placement: hold ends under 10 ps at FF before repair 278 (2509 in run 008); scan inputs 7
+009,f264676,signoff_slack,118.2,0.0,9.3,,,,trial 4: 755 hold buffers; 57376 cells; 48.89 mW; clock 4.026 mW; crossing hold at FF 12.3 and 20.2 ps
+009,0124809,signoff,91.2,0.0,9.3,,0,9431.3,clean build: 57359 cells; 827 hold buffers; record and rtl open; 48.88 mW
+010,c7f9b4a,4_1_cts,82.0,0.0,10.0,,,,764 hold buffers; chains along the tree; total gate onto the lane gate's net; 305 hold ends before repair (4 on scan inputs)
+010,c7f9b4a,5_1_global_route,84.9,0.0,8.1,4,,,40 hold buffers; setup repair skipped at 82.0 ps
+010,c7f9b4a,6_1_eco,97.9,0.0,10.1,,0,9427.3,release 1.1; 57385 cells; 826 hold buffers; 56.66 % routed; SLVT 9.0 %; 32 sinks at most
+010,4f4cc4b,signoff,109.6,0.0,9.2,,0,9427.3,make signoff: SIGNOFF FAIL on record only (figures moved) and rtl open (tool); IR VDD 1.81 % VSS 2.61 %; 48.82 mW; clock 4.023 mW
+010,c949a5d,signoff,109.6,0.0,9.2,,0,9427.3,--record: SIGNOFF OPEN; 27 pass; open rtl (tool)
+010,c949a5d,signoff_release,109.6,0.0,9.2,,0,9427.3,--release: SIGNOFF FAIL on rtl only (tool); 28 pass

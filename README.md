@@ -11,61 +11,113 @@ one flat block with seven SRAM macros at 941 ps (SS, 0.63 V, 100 C).
 
 <img src="doc/layout_routed.png" alt="Routed block" width="190">
 
-The picture shows the routed block of release 1.0 (run 008): capture buffers
-in the west column, history macros in the east column, solver and register
-file in the south band, signal pins on the west and south edges.
+The picture shows the routed block of release 1.1 (run 010): capture
+buffers in the west column, history macros in the east column, solver and
+register file in the south band, signal pins on the west and south edges.
 
 ## Targets and results
 
 Each figure names its run record under `runs/` and the commit that built it.
 Sign-off figures come from the sign-off command's whole run on the routed
-block of release 1.0 (run 008, layout built at commit 0b61a1f, sign-off at
-commit 6827c79). Timing through the SRAMs rests on their typical-only views
+block of release 1.1 (run 010, layout built at commit c7f9b4a, sign-off at
+commit 4f4cc4b). Timing through the SRAMs rests on their typical-only views
 and is an estimate, and so are power and IR drop, which count the macros'
 stated power only.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 941 ps | +82.5 ps (history read into `window_sum`, estimate), +113.9 ps between registers | 008, 0b61a1f |
-| AXI clock `axi_clk` | 1,882 ps | met in `func` and `shift` | 008, 0b61a1f |
-| Scan shift (`shift` mode) | 200 MHz | setup +372.0 ps at SS, hold as in `func` | 008, 0b61a1f |
-| Hold at FF | 0 ps or more | +9.1 ps | 008, 0b61a1f |
-| Asynchronous resets | `rst_n` 0.941 ns, `axi_rst_n` 1.882 ns | met; 372.5 ps to spare at `corr_strobe`, 727.3 ps or more at the AXI ready and valid outputs | 008, 0b61a1f |
-| Size | about 50,000 cells | 51,947 synthesized, 61,580 routed, `LANES` = 1 | 001, 008 |
-| Utilization | 54 % at the floorplan | 53.97 % (57.71 % routed) | 008, 0b61a1f |
-| Outline, west edge 1.6 times north | 30,770 to 30,780 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 008, 0b61a1f |
-| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 008, 0b61a1f |
-| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.81 %, VSS 2.61 % (estimate) | 008, 0b61a1f |
-| SLVT share | at most 32 % | 7.5 % (4,622 of 61,580 cells) | 008, 0b61a1f |
-| Registers of moment array and solver | at most 32 sinks | 32 (routed) | 008, 0b61a1f |
-| Cloning table | from the placed database | `doc/cloning.rst` | 008, 0b61a1f |
-| Clock skew, latency at SS | | 12.6 ps, 327.5 ps | 008, 0b61a1f |
-| Block read (`block_cycles`) | at most 1,024 | 1,024 | 008 bench workload |
-| Moment latency | at most 8 cycles | 8 | 008 bench workload |
-| Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 008 bench workload |
-| Update interval | at most 1,024 | 1,024 | 008 bench workload |
+| Core clock `clk`, setup at SS with OCV | 941 ps | +109.6 ps (solver pivot flag), +119.8 ps on the history read into `window_sum` (estimate) | 010, c7f9b4a |
+| AXI clock `axi_clk` | 1,882 ps | met in `func` and `shift` | 010, c7f9b4a |
+| Scan shift (`shift` mode) | 200 MHz | setup +372.9 ps at SS, hold as in `func` | 010, c7f9b4a |
+| Hold at FF | 0 ps or more | +9.2 ps | 010, c7f9b4a |
+| Asynchronous resets | `rst_n` 0.941 ns, `axi_rst_n` 1.882 ns | met; 372.9 ps to spare at `corr_strobe` | 010, c7f9b4a |
+| Size | about 50,000 cells | 51,947 synthesized, 57,385 routed, `LANES` = 1 | 001, 010 |
+| Utilization | 54 % at the floorplan | 53.97 % (56.64 % routed) | 010, c7f9b4a |
+| Outline, west edge 1.6 times north | 30,770 to 30,780 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 010, c7f9b4a |
+| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 010, c7f9b4a |
+| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.81 %, VSS 2.61 % (estimate) | 010, c7f9b4a |
+| SLVT share | at most 32 % | 9.0 % (5,167 of 57,385 cells) | 010, c7f9b4a |
+| Registers of moment array and solver | at most 32 sinks | 32 (routed) | 010, c7f9b4a |
+| Cloning table | from the placed database | `doc/cloning.rst` | 010, c7f9b4a |
+| Clock skew, latency at SS | | 15.1 ps, 326.7 ps | 010, c7f9b4a |
+| Block read (`block_cycles`) | at most 1,024 | 1,024 | 010 bench workload |
+| Moment latency | at most 8 cycles | 8 | 010 bench workload |
+| Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 010 bench workload |
+| Update interval | at most 1,024 | 1,024 | 010 bench workload |
 | Solver run | within 900 cycles of the window close | 691 | bench solver, model self-test |
-| Mutants caught | 85 % of all, 70 % of control | 93.3 %, 90.0 % | 008 |
-| Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 008 |
-| Power, typical corner, workload | | 49.19 mW (estimate) | 008, 0b61a1f |
+| Mutants caught | 85 % of all, 70 % of control | 93.3 %, 90.0 % | 010 |
+| Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 010 |
+| Power, typical corner, workload | | 48.82 mW (estimate): macros 31.75, clock 4.02, other cells 13.05 | 010, c7f9b4a |
 
 The block is flat, so there is no timing across levels to run.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout built from a clean checkout of commit 0b61a1f with
-an empty build folder, and signed off at commit 6827c79, whose changes since
-0b61a1f touch no input of the build. Two clean builds of it gave the same
-final DEF, byte for byte. `make signoff` from a clean checkout of 6827c79,
-with `build/` empty, ended in **SIGNOFF OPEN (28 checks pass, `rtl` open)**, and `signoff run
-signoff/iqe.toml --release` on that build in **SIGNOFF FAIL (28 checks pass; `rtl` fails, since the release bars admit no open item)** (run record 008).
+Release 1.1 removes the hold buffers of 1.0 at their cause and gives the
+top level a hand-off SDC that stands alone. Its targets, measured on the
+routed database of run 010 by the project's scripts and by sign-off, are
+listed below against 1.0 (run 008).
 
-CI (`.ci/run`) passed on a clean checkout with an empty `HOME` in under
-eight minutes (run record 008).
+| Target of 1.1 | 1.0 | 1.1 | Limit |
+|---|---|---|---|
+| Hold buffers (`scripts/hold_buffers.py`) | 5,029 | 826 | at most 1,500 |
+| Routed cells, without fill and taps | 61,580 | 57,385 | at most 58,500 |
+| Clock power at TT on the workload | 4.033 mW | 4.023 mW | no higher than 4.03 mW |
+| Cells other than the macros at TT | 17.44 mW | 17.07 mW (0.37 mW saved) | below 17.44 mW |
+| Crossing hold at FF, `clk` to `axi_clk` and back | 24.1, 28.0 ps | 28.1, 44.6 ps | kept or widened |
+| Clock insertion of the Liberty views, `clk` shortest at SS and FF (SRAM clock pins) | 224.9, 141.1 ps | 206.2, 130.3 ps, an interface change stated in the integration notes | within 10 ps of 1.0 |
+| Clock insertion of the Liberty views, `clk` longest and `axi_clk` | | within 1.1 ps of 1.0 | within 10 ps of 1.0 |
+| Setup at SS, hold at FF | +82.5, +9.1 ps | +109.6, +9.2 ps | +80, +9 ps or more |
+| Sinks per register, SLVT share | 32, 7.5 % | 32, 9.0 % | 32, 32 % |
+| IR drop VDD, VSS | 1.81, 2.61 % | 1.81, 2.61 % | no worse |
+| Router markers, DRC, LVS, outline, pin order | clean, same | clean, same | unchanged |
+
+What changed since 1.0 (run records 009 and 010):
+
+- The clock tree stage reorders every scan chain depth first through the
+  built clock tree, so that neighbours share a leaf clock net. Hold ends
+  on scan inputs under the 10 ps margin at FF fell from 2,019 to 4 at that
+  stage, and the chain lengths (806, 804, 238) stay.
+- Where 20 or more register ends miss hold between two clock gates, the
+  capturing gate hangs on the clock net of the launching gate. On this
+  tree that moved the accumulator totals' gate onto the moment lane's net
+  (170 ends).
+- Hold repair pads only the ends that miss its margin, and never takes a
+  path below the setup margin. The default had padded ends that met the
+  margin narrowly, some 1,900 of 1.0's buffers. Setup repair at global
+  route and ECO runs only where a path is under its margin.
+- The ECO stage aims the macro clocks 50 ps ahead of the registers at FF
+  (40 ps in 1.0), because sign-off puts the column spines up to 8 ps later
+  than the flow's extraction. The crossings are repaired against the top
+  level's clock window.
+- The hand-off SDC of each mode is plain SDC with every port budget on a
+  named reference pin (H1, H2 of the design review), and `make handoff`
+  compares every port's slack with the block's own SDC at SS and FF.
+- `make stage-cells` counts what each stage adds, `make crossing-window`
+  gives the crossing slack, and each stage from the tree on logs a hold
+  census and the slack of 1.0's worst path.
+
+Release 1.0 still builds from commit 0b61a1f (its sign-off at 6827c79).
+
+Sign-off of release 1.1, from a clean checkout with `build/` empty (run
+record 010):
+
+- `make signoff` at c7f9b4a stopped at the project's hand-off timing check,
+  which found 1,155 port slacks up to 1.14 ps apart from the block's own
+  SDC. Commit 4f4cc4b picks the reference pin by its early and late
+  arrivals, which touches no layout input, and brings every port within
+  0.25 ps.
+- `make signoff` at 4f4cc4b on that build: **SIGNOFF FAIL (27 checks pass; `record` fails, since area, wire length and setup slack moved from 1.0's record; `rtl` open)**.
+- `signoff run signoff/iqe.toml --record`: **SIGNOFF OPEN (27 checks pass, `rtl` open)**, which wrote
+  `runs/signoff.csv` (commit c949a5d).
+- `signoff run signoff/iqe.toml --release`: **SIGNOFF FAIL (28 checks pass; `rtl` fails, since the release bars admit no open item)**, as for 1.0.
+- `.ci/run` on a clean checkout with an empty `HOME`: see below.
 
 The block is **not signed off**, since only SIGNOFF PASS is. Every check of
 the sign-off command passes except the register-level comparison with the
-RTL (`rtl`), which stands in `signoff/pending` as a fault of the command:
+RTL (`rtl`), which stands in `signoff/pending` as a fault of the command.
+It was tried again with sign-off 1.6d on the release build and failed in
+the same way:
 
 | Pending row | Figure | Cause |
 |---|---|---|
@@ -93,7 +145,10 @@ Closed:
   path meeting setup and hold in both modes at every corner, clean routing,
   DRC and LVS, and the static drop within 3 % on both rails.
 - Hand-off views (`make handoff`): merged GDS, final netlist, LEF abstract,
-  Liberty at SS and FF, SPEF, both modes' SDC and the pin-order file.
+  Liberty at SS and FF, SPEF, both modes' stand-alone SDC, checked port by
+  port against the block's own timing, and the pin-order file.
+- Release 1.1 targets: hold buffers, routed cells, clock and cell power,
+  crossing window and the margins of 1.0 (table above).
 
 Open:
 
@@ -111,12 +166,20 @@ Known weaknesses:
   the current program (section 6.3 of the solver chapter), so the
   saturation branch is never simulated.
 - `LANES` = 2 was synthesized in the trial but is never simulated.
-- 4,696 hold buffers in run 004 sat mostly on scan links and register copies
-  between gated and free clock branches, and the first global routing pass
-  overflows at the capture buffers' pin edge before rip-up clears it
-  (run 005). Neither needs a layout change for sign-off.
-- The hand-off SDC sources the sign-off command's helper, so the top level
-  needs the same installation to read it.
+- About 550 of the 826 hold buffers delay the input paths of the symbol
+  tap and the AXI port, whose hold budget of 0 ps from the mean clock
+  arrival needs some 25 ps on each short path. Clocking those capture
+  registers early would remove them, but moves the pin timing of the views
+  (run 009).
+- The hand-off timing check holds the port slacks to 1 ps without clock
+  reconvergence pessimism removal. With it, output slacks differ by up to
+  20.3 ps, because the credit for the clock path that a reference pin
+  shares with a port's register depends on where the pin sits in the tree,
+  and the block's own SDC picks another register at each corner. One SDC
+  per mode cannot name both (integration notes, section 8.3).
+- The first global routing pass overflows at the capture buffers' pin edge
+  before rip-up clears it (run 005), which needs no layout change for
+  sign-off.
 
 ## RTL freeze
 
@@ -147,6 +210,9 @@ proofs (RTL to the global placement netlist, and that netlist to the
 stitched one with its clones), and the sign-off command's early checks on
 the placed design.
 
+`make stage-cells` counts the instances that each layout stage adds and
+removes, and `make crossing-window` gives the crossing slack in both
+directions, both on `LAYOUT_DIR` (the flow's folder by default).
 `make signoff` rebuilds the block to GDS and hand-off views, runs the
 project's own layout checks (sinks, SLVT share, clock trees, utilization,
 scan flush, four-state reset outputs) and then the whole sign-off.
