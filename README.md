@@ -111,7 +111,8 @@ record 010):
 - `signoff run signoff/iqe.toml --record`: **SIGNOFF OPEN (27 checks pass, `rtl` open)**, which wrote
   `runs/signoff.csv` (commit c949a5d).
 - `signoff run signoff/iqe.toml --release`: **SIGNOFF FAIL (28 checks pass; `rtl` fails, since the release bars admit no open item)**, as for 1.0.
-- `.ci/run` on a clean checkout with an empty `HOME`: see below.
+- `.ci/run` on a clean checkout of bbfbba7 with an empty `HOME`: passed in
+  8 minutes 8 seconds.
 
 The block is **not signed off**, since only SIGNOFF PASS is. Every check of
 the sign-off command passes except the register-level comparison with the
