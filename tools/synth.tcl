@@ -3,6 +3,8 @@
 # ============================================================================
 
 set out_dir [lindex $argv 0]
+# Lanes of the moment array, as the project define IQE_LANES: 1 unless given
+set lanes   [expr {[llength $argv] > 1 ? [lindex $argv 1] : 1}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
@@ -72,7 +74,7 @@ set sources [concat \
     [lsort [glob -nocomplain rtl/*_pkg.sv]] \
     [lsort [lsearch -all -inline -not [glob rtl/*.sv] *_pkg.sv]]]
 
-read_rtl -top iqe {*}$sources
+read_rtl -top iqe -define IQE_LANES=$lanes {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/iqe_func.sdc
 

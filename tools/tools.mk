@@ -4,9 +4,16 @@
 
 THREADS        ?= 8
 
-SYNTH_DIR      ?= build/synth
-FLOW_DIR       ?= build/flow
-EQUIV_DIR      ?= build/equiv
+# Build folders by the lane count, which the Makefile sets (BUILD_ROOT).
+BUILD_ROOT     ?= build
+SYNTH_DIR      ?= $(BUILD_ROOT)/synth
+FLOW_DIR       ?= $(BUILD_ROOT)/flow
+EQUIV_DIR      ?= $(BUILD_ROOT)/equiv
+export SYNTH_DIR FLOW_DIR
+
+# The project define that sets the lane count in the RTL
+LANES          ?= 1
+RTL_DEFINES    := IQE_LANES=$(LANES)
 
 RTL_SOURCES    := $(wildcard rtl/*.sv)
 
@@ -29,14 +36,17 @@ export ROUTER_OPTIONS := tools/repair_options.tcl
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The stamp macro (input_stamp) comes from the flow include.
+# The lane count is an input too, so that a folder never holds another
+# size's netlist.
 $(SYNTH_DIR)/inputs.in: $(RTL_SOURCES) constraints/iqe_func.sdc tools/synth.tcl always
-	$(input_stamp)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out always,$^); echo "LANES $(LANES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/iqe_synth.v: $(SYNTH_DIR)/inputs.in
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages $@
-	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(LANES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	test -s $@ || { echo "Synthesis wrote no netlist"; exit 1; }
 	grep -E "FLOW-040" $(SYNTH_DIR)/synth.log || true
@@ -54,7 +64,7 @@ synth: $(SYNTH_DIR)/iqe_synth.v
 # The chains are compared in functional mode, with scan_en low and the
 # scan outputs taken off both designs.
 EQUIV_NETLIST  ?= $(FLOW_DIR)/3_1_place.v
-EQUIV_REAL      = $(abspath $(realpath build))/$(notdir $(EQUIV_DIR))
+EQUIV_REAL      = $(abspath $(realpath build))/$(patsubst build/%,%,$(EQUIV_DIR))
 LIB_NLDM        = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIB_FILES = $(LIB_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                   $(LIB_NLDM)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
@@ -73,7 +83,7 @@ RTL_ORDERED     = $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/iqe_synth.v
 	rm -rf $(EQUIV_REAL) && mkdir -p $(EQUIV_REAL)/work
-	$(SYNTHESIS) ref --top iqe --remove-port scan_out \
+	$(SYNTHESIS) ref --top iqe --remove-port scan_out -D $(RTL_DEFINES) \
 	    $(foreach lib,$(EQUIV_LIB_FILES),--lib $(lib)) \
 	    -o $(EQUIV_REAL)/work/ref.v $(RTL_ORDERED) > $(EQUIV_REAL)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_REAL)/ref.log; exit 1; }
@@ -97,11 +107,11 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/iqe_synth.v
 # chain from the RTL to the stitched netlist.
 CLONED_NETLIST ?= $(FLOW_DIR)/3_3_stitch.v
 SINGLE_NETLIST ?= $(FLOW_DIR)/3_1_place.v
-CLONES_REAL     = $(abspath $(realpath build))/$(notdir $(EQUIV_DIR))_clones
+CLONES_REAL     = $(abspath $(realpath build))/$(patsubst build/%,%,$(EQUIV_DIR))_clones
 
 equiv-clones: $(CLONED_NETLIST) $(SINGLE_NETLIST)
 	rm -rf $(CLONES_REAL) && mkdir -p $(CLONES_REAL)/work/clones
-	$(SYNTHESIS) ref --top iqe --remove-port scan_out \
+	$(SYNTHESIS) ref --top iqe --remove-port scan_out -D $(RTL_DEFINES) \
 	    $(foreach lib,$(EQUIV_LIB_FILES),--lib $(lib)) \
 	    -o $(CLONES_REAL)/work/ref.v $(RTL_ORDERED) > $(CLONES_REAL)/ref.log 2>&1 \
 	    || { tail -20 $(CLONES_REAL)/ref.log; exit 1; }
@@ -123,7 +133,7 @@ equiv-clones: $(CLONED_NETLIST) $(SINGLE_NETLIST)
 # which leaves the exit code at 5 (LPN-0188). The run passes only with that
 # code and with global_route ended by the deadline (LPN-0187), because a route
 # that ran on to its rip-up stage would map the wrong overflow.
-CONGESTION_DIR    ?= build/congestion
+CONGESTION_DIR    ?= $(BUILD_ROOT)/congestion
 CONGESTION_LAYOUT ?= $(FLOW_DIR)/4_1_cts.odb
 MACRO_LEFS         = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
                      $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
