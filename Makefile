@@ -5,7 +5,27 @@
 SHELL          := /bin/bash
 .SHELLFLAGS    := -eu -o pipefail -c
 
-SIGNOFF_CONFIG := signoff/iqe.toml
+# Lanes of the moment array. The one build variable that names the block:
+# 1 builds iqe in build/, 2 the two-lane derivative iqe_l2 in build/iqe_l2/.
+# It reaches synthesis, the equivalence reference, the simulator and the
+# hand-off through the project define IQE_LANES.
+LANES          ?= 1
+ifeq ($(LANES),1)
+BLOCK_NAME     := iqe
+BUILD_ROOT     := build
+else ifeq ($(LANES),2)
+BLOCK_NAME     := iqe_l2
+BUILD_ROOT     := build/iqe_l2
+else
+$(error LANES = $(LANES) is not built, only 1 and 2)
+endif
+export LANES
+
+# Committed documents of the derivative end in _l2.
+DOC_SUFFIX     := $(if $(filter 1,$(LANES)),,_l$(LANES))
+
+SIGNOFF_CONFIG := signoff/$(BLOCK_NAME).toml
+SIGNOFF_DIR    := $(BUILD_ROOT)/signoff
 
 include tools/tools.mk
 include flow/flow.mk
@@ -25,16 +45,16 @@ model-test:
 # Testbench, coverage, mutants and the lock on the RTL alone.
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/function -j 8
+	    --out $(SIGNOFF_DIR)/function -j 8
 
 # Constraints and taps on the placed design, before any tree or route.
 signoff-early: $(FLOW_DIR)/3_4_detail.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_4_detail.def \
-	    --out build/signoff/early -j 8
+	    --out $(SIGNOFF_DIR)/early -j 8
 
 # Every check on the finished layout, after the project's own layout checks.
 signoff: backend
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/iqe -j 8
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(BLOCK_NAME) -j 8
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -9,7 +9,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_slow_corner
-read_verilog build/synth/iqe_synth.v
+read_verilog $synth_dir/iqe_synth.v
 link_design iqe
 read_flow_constraints
 

@@ -9,7 +9,8 @@
 PLACED_ODB     ?= $(FLOW_DIR)/3_4_detail.odb
 export PLACED_ODB
 STAMP_DIR      := $(FLOW_DIR)/stamps
-CHECK_DIR      ?= build/checks
+CHECK_DIR      ?= $(BUILD_ROOT)/checks
+export CHECK_DIR
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 KIT_VERILOG    := $(FLOW_HOME)/platforms/asap7/verilog
 
@@ -78,7 +79,7 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/7_1_gds
 # The views are taken from the final database in LAYOUT_DIR, which is the
 # flow's own folder unless a copy of a routed run is named.
 LAYOUT_DIR     ?= $(FLOW_DIR)
-HANDOFF_DIR    ?= build/handoff
+HANDOFF_DIR    ?= $(BUILD_ROOT)/handoff
 HANDOFF_VIEWS  := iqe.gds iqe.v iqe.lef iqe_slow.lib iqe_fast.lib iqe.spef \
                   iqe_func.sdc iqe_shift.sdc pin_order.txt
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
@@ -158,7 +159,7 @@ $(HANDOFF_WORK)/handoff.ok: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(LAYO
 
 # The table names the run and commit that built the layout, which must be
 # given, for example make cloning-table RUN=004 COMMIT=50f6bbe.
-CLONING_DIR    ?= build/cloning
+CLONING_DIR    ?= $(BUILD_ROOT)/cloning
 CLONE_INPUTS   := $(LAYOUT_DIR)/3_1_place.odb $(LAYOUT_DIR)/3_2_clone.tsv \
                   $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
 
@@ -173,7 +174,7 @@ cloning-table: $(CLONE_INPUTS) scripts/clone_figures.tcl scripts/cloning_table.p
 	done
 	python3 scripts/cloning_table.py --clone-table $(LAYOUT_DIR)/3_2_clone.tsv \
 	    --placed $(CLONING_DIR)/placed.tsv --routed $(CLONING_DIR)/routed.tsv \
-	    --run $(RUN) --commit $(COMMIT) --output doc/cloning.rst
+	    --run $(RUN) --commit $(COMMIT) --output doc/cloning$(DOC_SUFFIX).rst
 
 $(FLOW_DIR)/3_2_clone.tsv: $(FLOW_DIR)/3_2_clone.odb
 
@@ -185,10 +186,10 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 
 # Small picture of the routed block for the README, about 380 pixels wide.
 doc-picture: $(FLOW_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(CURDIR)/doc/layout_routed.png LAYOUT_RESOLUTION=0.4 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(CURDIR)/doc/layout_routed$(DOC_SUFFIX).png LAYOUT_RESOLUTION=0.4 \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/doc_picture.log; exit 1; }
-	test -s doc/layout_routed.png || { echo "No picture written"; exit 1; }
+	test -s doc/layout_routed$(DOC_SUFFIX).png || { echo "No picture written"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -277,7 +278,7 @@ crossing-window: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef scripts/crossi
 # ----------------------------------------------------------------------------
 
 # Instances that each stage of LAYOUT_DIR added and removed, by kind.
-STAGE_CELLS_DIR ?= build/stage_cells
+STAGE_CELLS_DIR ?= $(BUILD_ROOT)/stage_cells
 
 stage-cells: scripts/stage_cells.py
 	mkdir -p $(STAGE_CELLS_DIR)

@@ -5,7 +5,10 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
-set flow_dir     build/flow
+# The build folders come from make, which names them by the lane count.
+set flow_dir     [expr {[info exists ::env(FLOW_DIR)]  ? $::env(FLOW_DIR)  : "build/flow"}]
+set synth_dir    [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/synth"}]
+set check_dir    [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
 
 # ----------------------------------------------------------------------------
 # Views

@@ -2,8 +2,16 @@
 // iqe.sv : IQ-imbalance estimator top level
 // ============================================================================
 
+// The lane count comes from the project define IQE_LANES, which every tool
+// that reads the RTL gets from the build's LANES setting: 1 for the block,
+// 2 for the two-lane derivative iqe_l2. Without the define the block is
+// built at one lane.
+`ifndef IQE_LANES
+`define IQE_LANES 1
+`endif
+
 module iqe #(
-  parameter int LANES = 1
+  parameter int LANES = `IQE_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

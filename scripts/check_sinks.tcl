@@ -8,7 +8,7 @@ source flow/corners.tcl
 set odb         [expr {[info exists ::env(CHECK_ODB)]   ? $::env(CHECK_ODB)   : "$flow_dir/final.odb"}]
 set spef        [expr {[info exists ::env(CHECK_SPEF)]  ? $::env(CHECK_SPEF)  : "$flow_dir/final.spef"}]
 set clone_table [expr {[info exists ::env(CLONE_TABLE)] ? $::env(CLONE_TABLE) : "$flow_dir/3_2_clone.tsv"}]
-set out_dir     build/checks
+set out_dir     $check_dir
 set sink_limit  [expr {[info exists ::env(SINK_LIMIT)]  ? $::env(SINK_LIMIT)  : 32}]
 
 open_corners [require_file $odb] 1

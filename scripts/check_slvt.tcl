@@ -2,7 +2,8 @@
 # check_slvt.tcl : share of SLVT cells in the routed design
 # ============================================================================
 
-set odb   [expr {[info exists ::env(CHECK_ODB)]  ? $::env(CHECK_ODB)  : "build/flow/final.odb"}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set odb   [expr {[info exists ::env(CHECK_ODB)]  ? $::env(CHECK_ODB)  : "$flow_dir/final.odb"}]
 set limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 32.0}]
 
 if {![file exists $odb]} {

@@ -2,7 +2,8 @@
 # check_utilization.tcl : utilization of the routed design
 # ============================================================================
 
-set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/flow/final.odb"}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow_dir/final.odb"}]
 
 if {![file exists $odb]} {
     puts "FAIL: utilization, missing $odb"
