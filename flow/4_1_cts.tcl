@@ -266,15 +266,22 @@ proc tree_root {port} {
 # the clock net of the launching gate, so that the two branches share their
 # path down to the gates. Their subtrees are of about the same depth, so
 # the capturing branch then arrives with the launching one.
+#
+# Pairs are grouped by capturing gate. A gate that captures from several
+# gates (the accumulators' gate from both lanes' gates at two lanes) takes
+# the clock net of the one it captures most from, and the other launching
+# gates move onto that net too, so that all of them share one branch. One
+# move per pair would undo the one before. A group of one pair is moved
+# as a single pair.
 hold_census "with the built tree" 10
-set gate_pairs {}
+set gate_groups {}
 dict for {pair count} $::census_pairs {
     lassign $pair launch capture
     if {$count < 20 || $launch eq $capture} continue
     set launch_gate  [$block findInst $launch.u_icg]
     set capture_gate [$block findInst $capture.u_icg]
     if {$launch_gate eq "NULL" || $capture_gate eq "NULL"} continue
-    lappend gate_pairs [list $count $launch_gate $capture_gate]
+    dict lappend gate_groups $capture_gate [list $count $launch_gate]
 }
 proc branch_arrival {gate corner} {
     set sinks [register_sinks [[$gate findITerm GCLK] getNet]]
@@ -296,12 +303,28 @@ proc register_sinks {net} {
     }
     return $found
 }
+set gate_pairs {}
+dict for {capture_gate launchers} $gate_groups {
+    set launchers [lsort -integer -decreasing -index 0 $launchers]
+    lassign [lindex $launchers 0] count launch_gate
+    lappend gate_pairs [list $count $launch_gate $capture_gate [lrange $launchers 1 end]]
+}
 foreach entry [lsort -integer -decreasing -index 0 $gate_pairs] {
-    lassign $entry count launch_gate capture_gate
+    lassign $entry count launch_gate capture_gate others
     set before [list [branch_arrival $launch_gate fast] [branch_arrival $capture_gate fast]]
+    set shared_net [[$launch_gate findITerm CLK] getNet]
     set clock_pin [$capture_gate findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect [[$launch_gate findITerm CLK] getNet]
+    $clock_pin connect $shared_net
+    foreach other $others {
+        lassign $other other_count other_gate
+        set other_pin [$other_gate findITerm CLK]
+        if {[$other_pin getNet] eq $shared_net} continue
+        $other_pin disconnect
+        $other_pin connect $shared_net
+        puts [format "Gate pairs: %s, from which %s also captures at %d ends, now on the same clock net" \
+            [$other_gate getName] [$capture_gate getName] $other_count]
+    }
     estimate_parasitics -placement
     set after [list [branch_arrival $launch_gate fast] [branch_arrival $capture_gate fast]]
     puts [format "Gate pairs: %s captures from %s at %d ends, now on its clock net; branches at fast %.1f and %.1f ps, were %.1f and %.1f ps" \
