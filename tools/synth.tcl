@@ -74,6 +74,12 @@ set sources [concat \
     [lsort [glob -nocomplain rtl/*_pkg.sv]] \
     [lsort [lsearch -all -inline -not [glob rtl/*.sv] *_pkg.sv]]]
 
+# A count by unit keeps the units apart. The layout's netlist is flat.
+if {[llength $argv] > 2 && [lindex $argv 2] eq "units"} {
+    set_keep_hierarchy iqe_capture iqe_moment_lane iqe_moment_array iqe_accum iqe_window \
+        iqe_solver iqe_correction iqe_regs
+}
+
 read_rtl -top iqe -define IQE_LANES=$lanes {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/iqe_func.sdc

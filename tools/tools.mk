@@ -55,6 +55,16 @@ $(SYNTH_DIR)/iqe_synth.v: $(SYNTH_DIR)/inputs.in
 
 synth: $(SYNTH_DIR)/iqe_synth.v
 
+# Cells by unit, from a synthesis that keeps the units apart. The count
+# serves run records only; the layout takes the flat netlist.
+UNITS_DIR      ?= $(BUILD_ROOT)/synth_units
+
+synth-units: $(SYNTH_DIR)/inputs.in
+	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
+	$(SYNTHESIS) tools/synth.tcl $(UNITS_DIR) $(LANES) units > $(UNITS_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(UNITS_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040" $(UNITS_DIR)/synth.log
+
 # ----------------------------------------------------------------------------
 # Equivalence of a layout netlist with the RTL
 # ----------------------------------------------------------------------------
@@ -95,6 +105,8 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/iqe_synth.v
 	tail -5 $(EQUIV_REAL)/equiv.log; \
 	grep -q "Verdict: EQUIVALENT (exit 0)" $(EQUIV_REAL)/equiv.log || [ $$status -ne 0 ] || status=1; \
 	exit $$status
+	python3 scripts/lane_names.py --lanes $(LANES) $(EQUIV_REAL)/work/ref.v $(EQUIV_REAL)/work/net.v \
+	    | tee -a $(EQUIV_REAL)/equiv.log
 
 # ----------------------------------------------------------------------------
 # Equivalence of the cloned netlist with the global placement netlist
@@ -124,6 +136,8 @@ equiv-clones: $(CLONED_NETLIST) $(SINGLE_NETLIST)
 	tail -5 $(CLONES_REAL)/equiv.log; \
 	grep -q "Verdict: EQUIVALENT (exit 0)" $(CLONES_REAL)/equiv.log || [ $$status -ne 0 ] || status=1; \
 	exit $$status
+	python3 scripts/lane_names.py --lanes $(LANES) $(CLONES_REAL)/work/ref.v $(CLONES_REAL)/work/cloned.v \
+	    $(CLONES_REAL)/work/single.v | tee -a $(CLONES_REAL)/equiv.log
 
 # ----------------------------------------------------------------------------
 # Congestion of the first global routes
@@ -152,4 +166,4 @@ congestion-map: $(CONGESTION_LAYOUT)
 	    --def $(CONGESTION_DIR)/layout.def $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
 	    --image $(CONGESTION_DIR)/first_routes.png
 
-.PHONY: synth equiv equiv-clones congestion-map
+.PHONY: synth synth-units equiv equiv-clones congestion-map
