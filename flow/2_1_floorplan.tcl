@@ -130,9 +130,46 @@ set capture_buffers [macros_of fakeram_256x64]
 place_column $capture_buffers $core_lx MY
 
 # The history macros form the east column at the north end, pins facing west.
+# Where an M9 strap crosses the column's west edge or its halo edge, the
+# macro grid's via stacks on that strap come out narrow, with M8 pads beside
+# the ends of the core's M8 straps and closer than the M8 end-of-line
+# spacing. The column therefore moves west until the strip from its halo
+# edge to its own edge lies 0.5 um clear of every M9 strap. The straps of
+# both nets are centred a quarter pitch from the core edge, half a pitch
+# apart.
 set history_macros [macros_of fakeram7_64x256]
 set history_width  [microns [[[$block findInst [lindex $history_macros 0]] getMaster] getWidth]]
-place_column $history_macros [expr {$core_ux - $history_width}] R0
+set history_x      [expr {$core_ux - $history_width}]
+set strap_clearance 0.5
+set strap_step     [expr {$mesh_pitch_m9 / 2}]
+set strap_first    [expr {$core_lx + $mesh_pitch_m9 / 4 - $mesh_width_m9 / 2}]
+proc strap_in_strip {low high} {
+    set index [expr {int(floor(($high - $::strap_first) / $::strap_step))}]
+    for {} {$index >= 0} {incr index -1} {
+        set left  [expr {$::strap_first + $index * $::strap_step}]
+        set right [expr {$left + $::mesh_width_m9}]
+        if {$right <= $low} {
+            return ""
+        }
+        if {$left < $high} {
+            return $left
+        }
+    }
+    return ""
+}
+set strap_left [strap_in_strip [expr {$history_x - $macro_halo_x - $strap_clearance}] \
+    [expr {$history_x + $strap_clearance}]]
+if {$strap_left ne ""} {
+    set moved_x [expr {floor(($strap_left - $strap_clearance) / $site_width) * $site_width}]
+    puts [format "Macros: east column moved %.3f um west, clear of the M9 strap at %.3f um" \
+        [expr {$history_x - $moved_x}] $strap_left]
+    set history_x $moved_x
+    if {[strap_in_strip [expr {$history_x - $macro_halo_x - $strap_clearance}] \
+            [expr {$history_x + $strap_clearance}]] ne ""} {
+        error "no place for the east column clear of the M9 straps"
+    }
+}
+place_column $history_macros $history_x R0
 
 if {[llength $capture_buffers] != 4 || [llength $history_macros] != 3} {
     error "expected four capture buffers and three history macros"
