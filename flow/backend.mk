@@ -81,7 +81,7 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/7_1_gds
 LAYOUT_DIR     ?= $(FLOW_DIR)
 HANDOFF_DIR    ?= $(BUILD_ROOT)/handoff
 HANDOFF_VIEWS  := iqe.gds iqe.v iqe.lef iqe_slow.lib iqe_fast.lib iqe.spef \
-                  iqe_func.sdc iqe_shift.sdc pin_order.txt
+                  iqe_func.sdc iqe_shift.sdc pin_order.txt views.txt
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
 
 HANDOFF_MODES  := func shift
@@ -143,13 +143,23 @@ $(addprefix $(HANDOFF_DIR)/,iqe.gds iqe.v iqe.spef pin_order.txt):
 	mkdir -p $(@D)
 	cp $< $@
 
+# Both sizes' views carry the module name iqe, so each set names its lane
+# count and outline, taken from the layout.
+$(HANDOFF_DIR)/views.txt: $(LAYOUT_DIR)/final.def
+	mkdir -p $(@D)
+	awk -v lanes=$(LANES) -v block=$(BLOCK_NAME) \
+	    '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	     /^DIEAREA/ { printf "# Hand-off views of %s, written by make handoff\nmodule iqe\nblock %s\nlanes %d\noutline %.3f x %.3f um\n", \
+	                  block, block, lanes, ($$7 - $$3) / units, ($$8 - $$4) / units; exit }' $< > $@
+	grep -q "^outline" $@ || { echo "No outline in $<"; rm -f $@; exit 1; }
+
 # The views are held to the layout, the pin order and each other, and the
 # fast view must carry the fast corner's clock-to-output.
 $(HANDOFF_WORK)/handoff.ok: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(LAYOUT_DIR)/final.def \
                             scripts/check_handoff.py
 	rm -f $@
 	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(LAYOUT_DIR)/final.def \
-	    --pin-order doc/pin_order.txt | tee $(HANDOFF_WORK)/check.log
+	    --pin-order doc/pin_order.txt --lanes $(LANES) | tee $(HANDOFF_WORK)/check.log
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > checksums.sha256
 	touch $@
 

@@ -9,7 +9,7 @@ import re
 import sys
 
 VIEWS = ["iqe.gds", "iqe.v", "iqe.lef", "iqe_slow.lib", "iqe_fast.lib", "iqe.spef",
-         "iqe_func.sdc", "iqe_shift.sdc", "pin_order.txt"]
+         "iqe_func.sdc", "iqe_shift.sdc", "pin_order.txt", "views.txt"]
 EDGES = {"west": "M6", "south": "M5"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"]
 SUPPLY_LAYER = "M9"
@@ -348,15 +348,36 @@ def check_files(directory, pin_order_path):
     return True
 
 
+# Both sizes carry the module name iqe, so the set must name its own lane
+# count and outline, and these must be the layout's.
+def check_manifest(directory, lanes, die):
+    fields = {}
+    for line in read(os.path.join(directory, "views.txt")).splitlines():
+        if line.strip() and not line.startswith("#"):
+            key, _, value = line.partition(" ")
+            fields[key] = value.strip()
+    if fields.get("module") != "iqe":
+        fault(f"views.txt names module {fields.get('module')}, not iqe")
+    if fields.get("lanes") != str(lanes):
+        fault(f"views.txt states LANES = {fields.get('lanes')}, the build has {lanes}")
+    outline = re.fullmatch(r"([0-9.]+) x ([0-9.]+) um", fields.get("outline", ""))
+    if not outline:
+        fault("views.txt states no outline")
+    elif abs(float(outline.group(1)) - die[0]) > 0.0005 or abs(float(outline.group(2)) - die[1]) > 0.0005:
+        fault(f"views.txt states an outline of {outline.group(0)}, the layout's is {die[0]:.3f} x {die[1]:.3f} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--lanes", type=int, required=True)
     args = parser.parse_args()
 
     try:
         if check_files(args.views, args.pin_order):
+            check_manifest(args.views, args.lanes, def_die(args.def_path))
             check_abstract(os.path.join(args.views, "iqe.lef"), pin_order(args.pin_order),
                            def_die(args.def_path))
             check_liberty(args.views)

@@ -28,20 +28,21 @@ gds   = "build/iqe_l2/flow/final.gds"
 # The block is fed as a bump array above it would feed it, each rail at a
 # 50 um pitch and the two rails interleaved. Each bump lands on the nearest
 # M9 strap of its own rail. The list is the output of
-# scripts/feed_points.py on the final DEF.
+# scripts/feed_points.py on the derivative's final DEF.
 [power]
 sources.VDD = [
-    ["M9", 9.180, 10.970], ["M9", 52.380, 10.970], ["M9", 106.380, 10.970],
-    ["M9", 9.180, 60.970], ["M9", 52.380, 60.970], ["M9", 106.380, 60.970],
-    ["M9", 9.180, 110.970], ["M9", 52.380, 110.970], ["M9", 106.380, 110.970],
-    ["M9", 9.180, 160.970], ["M9", 52.380, 160.970], ["M9", 106.380, 160.970],
-    ["M9", 9.180, 210.970], ["M9", 52.380, 210.970], ["M9", 106.380, 210.970],
+    ["M9", 9.180, 1.170], ["M9", 63.180, 1.170], ["M9", 106.380, 1.170],
+    ["M9", 9.180, 51.170], ["M9", 63.180, 51.170], ["M9", 106.380, 51.170],
+    ["M9", 9.180, 101.170], ["M9", 63.180, 101.170], ["M9", 106.380, 101.170],
+    ["M9", 9.180, 151.170], ["M9", 63.180, 151.170], ["M9", 106.380, 151.170],
+    ["M9", 9.180, 201.170], ["M9", 63.180, 201.170], ["M9", 106.380, 201.170],
 ]
 sources.VSS = [
-    ["M9", 36.180, 35.970], ["M9", 79.380, 35.970], ["M9", 133.380, 35.970],
-    ["M9", 36.180, 85.970], ["M9", 79.380, 85.970], ["M9", 133.380, 85.970],
-    ["M9", 36.180, 135.970], ["M9", 79.380, 135.970], ["M9", 133.380, 135.970],
-    ["M9", 36.180, 185.970], ["M9", 79.380, 185.970], ["M9", 133.380, 185.970],
+    ["M9", 36.180, 26.170], ["M9", 79.380, 26.170], ["M9", 133.380, 26.170],
+    ["M9", 36.180, 76.170], ["M9", 79.380, 76.170], ["M9", 133.380, 76.170],
+    ["M9", 36.180, 126.170], ["M9", 79.380, 126.170], ["M9", 133.380, 126.170],
+    ["M9", 36.180, 176.170], ["M9", 79.380, 176.170], ["M9", 133.380, 176.170],
+    ["M9", 36.180, 226.170], ["M9", 79.380, 226.170], ["M9", 133.380, 226.170],
 ]
 
 # ----------------------------------------------------------------------------
@@ -123,3 +124,20 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the synchronizer stages so that the tester drives the resets directly"
 
+
+# ----------------------------------------------------------------------------
+# Faults of the lane count
+# ----------------------------------------------------------------------------
+
+# A design file without the define runs every RTL check on the one-lane
+# block, whose block read of 1,024 cycles breaks the derivative's goal.
+[[fault]]
+patch = "tests/faults/l2_design_without_define.patch"
+fails = "goals"
+
+# Synthesis without the define leaves a one-lane netlist in the derivative's
+# folder, which the layout's netlist is then compared against.
+[[fault]]
+name  = "synthesis_without_define"
+build = "make synth LANES=1 SYNTH_DIR=build/iqe_l2/synth"
+fails = "equiv"
