@@ -182,17 +182,17 @@ if {[llength $capture_buffers] != 4 || [llength $history_macros] != 3} {
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # A row piece beside a macro that is narrower than the tap spacing allows
-# would get no tap, so no cell may be placed there.
+# would get no tap, and one east of the moved macro column crosses no M9
+# strap, so its rails would stay unconnected. Such pieces are removed.
 set narrow_rows 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[microns [expr {[$box xMax] - [$box xMin]}]] < $narrow_row_width} {
-        set blockage [odb::dbBlockage_create $block \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbRow_destroy $row
         incr narrow_rows
     }
 }
-puts "Rows: $narrow_rows narrow row pieces blocked"
+puts "Rows: $narrow_rows narrow row pieces removed"
 
 tapcell \
     -distance       $tap_distance \

@@ -20,6 +20,7 @@ SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 ROW_HEIGHT = 0.27
 GRID = 0.001
+STRAP_CLEARANCE = 0.5
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"reset\.retimed_n\\?\[0\\?\]")
 
 # ----------------------------------------------------------------------------
@@ -111,13 +112,21 @@ def read_def(path):
     # Straps, rings and rails are paths of two points. Vias and the small
     # fill patches of their stacks are left out.
     supply_layers = set()
+    m9_straps = []
     for statement in statements(text, "SPECIALNETS"):
         for layer, shape in re.findall(r"(?:ROUTED|NEW) (M\d+) \d+ \+ SHAPE (\w+) \( \S+ \S+ \) \(", statement):
             if shape != "DRCFILL":
                 supply_layers.add(layer)
+        for width, x1, x2 in re.findall(
+                r"(?:ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (\S+) \S+ \) \( (\S+) \S+ \)", statement):
+            if x2 == "*" or x2 == x1:
+                centre = float(x1) / units
+                half = float(width) / units / 2
+                m9_straps.append((centre - half, centre + half))
 
     return {"die": die, "rows": rows, "components": components, "pins": pins,
-            "blockages": blockages, "nets": nets, "supply_layers": supply_layers}
+            "blockages": blockages, "nets": nets, "supply_layers": supply_layers,
+            "m9_straps": sorted(set(m9_straps))}
 
 
 def read_settings(path):
@@ -194,7 +203,7 @@ def macro_boxes(layout, masters, master_name):
     return sorted(boxes, key=lambda box: -box[3])
 
 
-def check_column(boxes, count, orient, edge_x, side, core, pitch, gap, failures, label):
+def check_column(boxes, count, orient, edge_x, side, core, pitch, gap, failures, label, inset=0.0):
     if len(boxes) != count:
         failures.append("%s: %d macros, expected %d" % (label, len(boxes), count))
         return
@@ -203,8 +212,9 @@ def check_column(boxes, count, orient, edge_x, side, core, pitch, gap, failures,
         if found_orient != orient:
             failures.append("%s: %s has orientation %s, expected %s" % (label, name, found_orient, orient))
         x = x_min if side == "west" else x_max
-        if abs(x - edge_x) > GRID:
-            failures.append("%s: %s is not flush with the core's %s edge" % (label, name, side))
+        if abs(x - edge_x) > GRID + inset or (x - edge_x) * (1 if side == "east" else -1) > GRID:
+            failures.append("%s: %s is not flush with the core's %s edge%s"
+                            % (label, name, side, " or within %.1f um of it" % inset if inset else ""))
         if abs(y_min / pitch - round(y_min / pitch)) * pitch > GRID:
             failures.append("%s: %s has its lower edge at %.3f um, off the %.3f um M4 grid"
                             % (label, name, y_min, pitch))
@@ -224,11 +234,23 @@ def check_macros(layout, masters, settings, failures):
     gap = float(settings["macro_gap"])
     check_column(macro_boxes(layout, masters, "fakeram_256x64"), 4, "FN", core[0], "west",
                  core, pitch, gap, failures, "capture buffers")
-    check_column(macro_boxes(layout, masters, "fakeram7_64x256"), 3, "N", core[2], "east",
-                 core, pitch, gap, failures, "history macros")
-
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
+
+    # The history column may stand up to half an M9 pitch west of the core
+    # edge, so that no M9 strap crosses the strip from its halo edge to its
+    # own edge, 0.5 um wide on each side.
+    history = macro_boxes(layout, masters, "fakeram7_64x256")
+    check_column(history, 3, "N", core[2], "east", core, pitch, gap, failures, "history macros",
+                 inset=float(settings["mesh_pitch_m9"]) / 2)
+    if not layout["m9_straps"]:
+        failures.append("history macros: no M9 strap found in the layout")
+    for name, _, x_min, _, _, _ in history:
+        low, high = x_min - halo_x - STRAP_CLEARANCE, x_min + STRAP_CLEARANCE
+        crossing = [strap for strap in layout["m9_straps"] if strap[0] < high and strap[1] > low]
+        if crossing:
+            failures.append("history macros: the M9 strap at %.3f um crosses %s's west edge strip (%.3f to %.3f um)"
+                            % (crossing[0][0], name, low, high))
     macros = macro_boxes(layout, masters, "fakeram_256x64") + macro_boxes(layout, masters, "fakeram7_64x256")
     intruders = 0
     for component in layout["components"].values():
