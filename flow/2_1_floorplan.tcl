@@ -116,7 +116,7 @@ proc place_column {names x orientation} {
     foreach name $names {
         set inst   [$::block findInst $name]
         set height [microns [[$inst getMaster] getHeight]]
-        set y      [expr {floor(($top - $height) / $::m4_pitch) * $::m4_pitch}]
+        set y      [expr {floor(($top - $height) / $::m4_pitch + 1e-6) * $::m4_pitch}]
         place_macro -macro_name $name -location [list $x $y] \
             -orientation $orientation -exact
         $inst setPlacementStatus FIRM
@@ -130,17 +130,18 @@ set capture_buffers [macros_of fakeram_256x64]
 place_column $capture_buffers $core_lx MY
 
 # The history macros form the east column at the north end, pins facing west.
-# Where an M9 strap crosses the column's west edge or its halo edge, the
-# macro grid's via stacks on that strap come out narrow, with M8 pads beside
-# the ends of the core's M8 straps and closer than the M8 end-of-line
-# spacing. The column therefore moves west until the strip from its halo
-# edge to its own edge lies 0.5 um clear of every M9 strap. The straps of
-# both nets are centred a quarter pitch from the core edge, half a pitch
-# apart.
+# An M9 strap across the column's west halo edge leaves the ends of the
+# core's M8 straps beside the via stacks on that strap, closer than the M8
+# end-of-line spacing. A strap across either macro edge gets via stacks
+# narrower than the strap, whose generated via takes the name that the rail
+# drops then reuse, with pads that break the M4 width rule. The column
+# therefore moves west, one site at a time, until the strip from its halo
+# edge to its west edge lies 0.5 um clear of every M9 strap and its east
+# edge 0.25 um clear. The straps of both nets are centred a quarter pitch
+# from the core edge, half a pitch apart.
 set history_macros [macros_of fakeram7_64x256]
 set history_width  [microns [[[$block findInst [lindex $history_macros 0]] getMaster] getWidth]]
-set history_x      [expr {$core_ux - $history_width}]
-set strap_clearance 0.5
+set flush_x        [expr {$core_ux - $history_width}]
 set strap_step     [expr {$mesh_pitch_m9 / 2}]
 set strap_first    [expr {$core_lx + $mesh_pitch_m9 / 4 - $mesh_width_m9 / 2}]
 proc strap_in_strip {low high} {
@@ -149,25 +150,30 @@ proc strap_in_strip {low high} {
         set left  [expr {$::strap_first + $index * $::strap_step}]
         set right [expr {$left + $::mesh_width_m9}]
         if {$right <= $low} {
-            return ""
+            return 0
         }
         if {$left < $high} {
-            return $left
+            return 1
         }
     }
-    return ""
+    return 0
 }
-set strap_left [strap_in_strip [expr {$history_x - $macro_halo_x - $strap_clearance}] \
-    [expr {$history_x + $strap_clearance}]]
-if {$strap_left ne ""} {
-    set moved_x [expr {floor(($strap_left - $strap_clearance) / $site_width) * $site_width}]
-    puts [format "Macros: east column moved %.3f um west, clear of the M9 strap at %.3f um" \
-        [expr {$history_x - $moved_x}] $strap_left]
-    set history_x $moved_x
-    if {[strap_in_strip [expr {$history_x - $macro_halo_x - $strap_clearance}] \
-            [expr {$history_x + $strap_clearance}]] ne ""} {
+proc column_clear {x} {
+    expr {![strap_in_strip [expr {$x - $::macro_halo_x - 0.5}] [expr {$x + 0.5}]] &&
+          ![strap_in_strip [expr {$x + $::history_width - 0.25}] [expr {$x + $::history_width + 0.25}]]}
+}
+set history_x $flush_x
+set step      0
+while {![column_clear $history_x]} {
+    incr step
+    set history_x [expr {(floor($flush_x / $site_width) - $step) * $site_width}]
+    if {$flush_x - $history_x > $mesh_pitch_m9} {
         error "no place for the east column clear of the M9 straps"
     }
+}
+if {$step > 0} {
+    puts [format "Macros: east column moved %.3f um west, its edges clear of the M9 straps" \
+        [expr {$flush_x - $history_x}]]
 }
 place_column $history_macros $history_x R0
 

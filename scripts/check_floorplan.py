@@ -20,7 +20,8 @@ SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 ROW_HEIGHT = 0.27
 GRID = 0.001
-STRAP_CLEARANCE = 0.5
+WEST_CLEARANCE = 0.5
+EAST_CLEARANCE = 0.25
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"reset\.retimed_n\\?\[0\\?\]")
 
 # ----------------------------------------------------------------------------
@@ -237,20 +238,21 @@ def check_macros(layout, masters, settings, failures):
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
 
-    # The history column may stand up to half an M9 pitch west of the core
-    # edge, so that no M9 strap crosses the strip from its halo edge to its
-    # own edge, 0.5 um wide on each side.
+    # The history column may stand up to one M9 pitch west of the core edge,
+    # so that no M9 strap crosses the strip from its halo edge to its west
+    # edge, with 0.5 um to spare, or its east edge, with 0.25 um.
     history = macro_boxes(layout, masters, "fakeram7_64x256")
     check_column(history, 3, "N", core[2], "east", core, pitch, gap, failures, "history macros",
-                 inset=float(settings["mesh_pitch_m9"]) / 2)
+                 inset=float(settings["mesh_pitch_m9"]))
     if not layout["m9_straps"]:
         failures.append("history macros: no M9 strap found in the layout")
-    for name, _, x_min, _, _, _ in history:
-        low, high = x_min - halo_x - STRAP_CLEARANCE, x_min + STRAP_CLEARANCE
-        crossing = [strap for strap in layout["m9_straps"] if strap[0] < high and strap[1] > low]
-        if crossing:
-            failures.append("history macros: the M9 strap at %.3f um crosses %s's west edge strip (%.3f to %.3f um)"
-                            % (crossing[0][0], name, low, high))
+    for name, _, x_min, _, x_max, _ in history:
+        for edge, low, high in (("west edge strip", x_min - halo_x - WEST_CLEARANCE, x_min + WEST_CLEARANCE),
+                                ("east edge", x_max - EAST_CLEARANCE, x_max + EAST_CLEARANCE)):
+            crossing = [strap for strap in layout["m9_straps"] if strap[0] < high and strap[1] > low]
+            if crossing:
+                failures.append("history macros: the M9 strap at %.3f um crosses %s's %s (%.3f to %.3f um)"
+                                % (crossing[0][0], name, edge, low, high))
     macros = macro_boxes(layout, masters, "fakeram_256x64") + macro_boxes(layout, masters, "fakeram7_64x256")
     intruders = 0
     for component in layout["components"].values():
