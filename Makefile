@@ -25,6 +25,7 @@ export LANES
 DOC_SUFFIX     := $(if $(filter 1,$(LANES)),,_l$(LANES))
 
 SIGNOFF_CONFIG := signoff/$(BLOCK_NAME).toml
+DESIGN_FILE    := $(if $(filter 1,$(LANES)),design.json,design_l2.json)
 SIGNOFF_DIR    := $(BUILD_ROOT)/signoff
 
 include tools/tools.mk
@@ -37,6 +38,10 @@ include flow/flow.mk
 
 model-test:
 	python3 model/test_model.py
+
+# The sign-off design description must build the same lane count.
+design-lanes:
+	python3 scripts/check_design_lanes.py $(DESIGN_FILE) --lanes $(LANES)
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -60,6 +65,11 @@ signoff: backend
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test signoff-function detail flow-check equiv equiv-clones signoff-early
+ci: model-test design-lanes signoff-function detail flow-check equiv equiv-clones signoff-early
 
-.PHONY: model-test signoff-function signoff-early signoff ci
+# The test command: both sizes, the block and the two-lane derivative
+test:
+	$(MAKE) ci LANES=1
+	$(MAKE) ci LANES=2
+
+.PHONY: model-test design-lanes signoff-function signoff-early signoff ci test

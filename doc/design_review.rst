@@ -15,14 +15,16 @@ S1 to S6. Finding I1 was a conflict between two of the specification's limits
 that appeared when the constraints were written, and closed when the limits
 changed. Every finding comes with a failing case, and the specification was
 changed where a fix is given. The plan of release 1.1 was reviewed in
-the same way and gave findings H1 to H5.
+the same way and gave findings H1 to H5, and the plan of the two-lane
+derivative ``iqe_l2`` gave findings D1 to D4.
 
 The covering tests are the runs of the top-level testbench (workload,
 window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
 reference model, and the run records named by title. The testbench runs at
 ``LANES`` = 1, and so do the layout records "First full layout and sign-off
-run" and "M8 straps across the macro columns", which follows it. The findings
-are listed below.
+run" and "M8 straps across the macro columns", which follows it. Findings D1
+to D4 are covered at ``LANES`` = 2 by the run records "The two-lane
+derivative" and "Release 1.2". The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +277,56 @@ are listed below.
      - Each stage from the tree on reports that path's setup slack, and
        each trial's record gives it.
      - Run records "Causes of the hold buffers" and "Release 1.1".
+   * - D1
+     - The define that selects ``LANES`` reached only the sign-off design
+       description. Synthesis, the equivalence reference and the build
+       folders read the RTL without it, so the flow builds a one-lane
+       netlist, sizes its outline from it, and every check passes on a
+       one-lane GDS handed over as the two-lane block.
+     - high
+     - One make variable, ``LANES``, carries the define ``IQE_LANES`` into
+       synthesis, the equivalence reference, the simulations and the
+       hand-off, and names the build folder. The equivalence logs must
+       name as many lanes as ``LANES``, each hand-off set states its lane
+       count and outline in ``views.txt``, and the specification's guard
+       band on the outline excludes the one-lane outline.
+     - Two planted faults of ``signoff/iqe_l2.toml``: a design description
+       without the define (caught by ``goals``, 1,024-cycle block read) and
+       synthesis without it (caught by ``equiv``). ``make equiv LANES=2``
+       names both lanes, and gatesim's workload run prints
+       ``block_cycles`` 512. Run records "The two-lane derivative" and
+       "Release 1.2".
+   * - D2
+     - The locked ``cells`` setting of 117,000 admits 175,500 synthesized
+       cells, three times the trial.
+     - medium
+     - None in the limits. The derivative's own synthesis count is
+       reported against the 58,479 cells of the trial, and the outline
+       holds the size.
+     - 57,230 cells by flat synthesis and 60,924 with the units kept,
+       against 58,479 and 64,148 in the trial, run record "The two-lane
+       derivative".
+   * - D3
+     - Lanes stacked north to south would each reach across 85 to 125 µm
+       of the capture column, since both lanes read all four buffers.
+     - medium
+     - Both lanes sit side by side between the buffer read registers and
+       the lane sum, by free placement.
+     - ``make lane-paths LANES=2`` on the placed database (slack and wire
+       length into and out of each lane), ``make congestion-map LANES=2``
+       at the capture buffers' pin edge, run record "The two-lane
+       derivative".
+   * - D4
+     - The tree stage moves one capturing clock gate per pair. At two
+       lanes a gate that captures from both lanes' gates would be moved
+       twice, the second move undoing the first.
+     - medium
+     - Gates are paired by capturing gate, and all launching gates of one
+       capturing gate join one clock net.
+     - The derivative's tree-stage hold census (no lane-to-accumulator end
+       under 10 ps) and its hold buffer count, run record "The two-lane
+       derivative". In that layout no gate captures from another at 20
+       ends or more, so no gate is moved.
 
 2 Lesser points
 ===============

@@ -220,10 +220,10 @@ consecutive cycles (slots 0 and 1, then 2 and 3), which gives 512.
 
 ``LANES`` = 3 is not implemented in the moment array. Its lane groups would
 span two buffer words, which the gearbox does not handle, and the arithmetic
-would have to fit in 7 stages. The RTL therefore accepts ``LANES`` = 1, which
-is built and signed off, and ``LANES`` = 2, which was synthesized in the
-trial but is not simulated. Any other value stops elaboration with an error
-in ``iqe`` and in ``iqe_moment_array``.
+would have to fit in 7 stages. The RTL therefore accepts ``LANES`` = 1, the
+block ``iqe``, and ``LANES`` = 2, the derivative ``iqe_l2`` of section 10.
+Any other value stops elaboration with an error in ``iqe`` and in
+``iqe_moment_array``.
 
 The pipeline has exactly 8 stages. A word whose address the buffer samples at
 edge E has its contribution in the accumulator register at edge E + 8. The
@@ -866,8 +866,9 @@ moment array and the solver's operand registers are expected there.
 9.1 Testbench
 -------------
 
-The self-checking testbench drives the block at its ports only, at
-``LANES`` = 1 and with the clock periods of section 3.1. Symbols come from
+The self-checking testbench drives the block at its ports only, with the
+clock periods of section 3.1. It runs unchanged at both lane counts, and
+section 10 gives its outcome at ``LANES`` = 2. Symbols come from
 the generator of the interface agreement (Bebhionn-IQE interface, appendix
 A). Every expected matrix, estimate, flag and window sum comes from the
 reference model, through one expected-result file per run that its
@@ -948,9 +949,9 @@ command names.
        between blocks change only accumulators that the next block
        reloads. The close then rests on the last-contribution flag alone,
        which is 1 only with a valid contribution, and a core reset of the
-       minimum length flushes its eight stages before it ends. The fault
-       would show at ``LANES`` = 2, where the window takes the sums from the
-       accumulators directly, but that size is not built.
+       minimum length flushes its eight stages before it ends. At
+       ``LANES`` = 2 the window takes the sums from the accumulators
+       directly, and the fault shows there (section 10).
    * - ``rtl/iqe_solver_datapath.sv:215``, ``out_stage`` of
        ``u_datapath_x``
      - Reset of the OUT stage flags lost.
@@ -978,3 +979,86 @@ uncovered. They are listed below.
        saturation
      - No sum of the program can reach the accumulator's range (solver
        chapter, section 6.3).
+
+10 Two-lane derivative
+======================
+
+10.1 Configuration
+------------------
+
+The derivative ``iqe_l2`` is the same RTL at ``LANES`` = 2. It keeps the
+ports, pin order, clocks, modes, port budgets, macros, layers and drop
+limit of ``iqe``, reads a block in 512 cycles and has an outline of its own.
+The block ``iqe`` stays as released.
+
+The lane count is the project define ``IQE_LANES``, whose default is 1. The
+make variable ``LANES`` sets it for synthesis, the equivalence reference,
+the simulations and the hand-off, and names the build folder
+(``build/iqe_l2``) and the sign-off configuration (``signoff/iqe_l2.toml``,
+with its design description ``design_l2.json``). At ``LANES`` = 1 the
+synthesized netlist and the final layout are the same, byte for byte, as
+before the define was introduced. The derivative's equivalence proof names
+the registers of both lanes in its log, and the sign-off configuration
+plants two faults that drop the define, one in the design description and
+one in synthesis.
+
+Per lane, stages 3 to 6 are those of section 2.2. Stage 7 adds the two
+lanes' moments and stage 8 keeps the one-cycle accumulate. The accumulators
+are idle for about 500 cycles between blocks, so the window takes the block
+sums from them directly and the holding register is not built. Lane L
+takes slot 2g + L of each buffer word, so both lanes read all four buffers.
+
+10.2 Outline and floorplan
+--------------------------
+
+The outline comes from the derivative's own synthesized and scan-inserted
+area at 54 % utilization with the west edge 1.6 times the north edge, by
+the floorplan stage of the block. The specification bounds its area to a
+guard band of 31,500 to 36,000 µm², which the one-lane outline misses.
+
+The topology is that of section 5. Both lanes sit side by side between the
+buffer read registers and the lane sum by free placement. The history
+column stands up to half an M9 strap pitch inside the east core edge, so
+that no M9 strap crosses the strip from its west halo edge to its own west
+edge with 0.5 µm to spare on each side. A strap across that strip would
+leave the macro grid's via stacks on it narrow and their M8 pads closer to
+the ends of the core's M8 straps than the M8 end-of-line spacing. Row
+pieces narrower than the tap spacing are removed, since east of the column
+they cross no M9 strap. At ``LANES`` = 1 the column is flush with the core
+edge and there are no such pieces.
+
+10.3 Clock tree
+---------------
+
+The tree stage pairs clock gates by capturing gate. A gate that captures
+from several gates at 20 or more endpoints each takes the clock net of the
+gate that it captures most from, and the others join that net (section 3.1).
+At one lane each capturing gate has one launching gate and the tree is
+unchanged. At two lanes no gate captures from another at 20 endpoints or
+more, because the lanes feed the lane sum, whose registers are not gated,
+and the tree stage moves no gate (run 011).
+
+10.4 Verification
+-----------------
+
+The locked testbench runs unchanged at ``LANES`` = 2. Six of its seven runs
+pass on the RTL and on both netlists, with ``block_cycles`` 512, a moment
+latency of 8 and an update latency of exactly 1,024. The run resets fails.
+Its trials around a release space their blocks by
+1,024 x ((latency + 200) / 1,024 + 1) cycles, which allows 200 cycles after
+the predicted release, while its own checks after a core reset take 253
+cycles (275 with a window write). At one lane the latency of 2,315 cycles
+from the first beat to the strobe rounds up to 3,072 and leaves 757 cycles.
+At two lanes 1,803 rounds up to 2,048 and leaves 245, so the next block is
+sent late. Every step of a trial takes the same number of cycles at both
+lane counts. The fault lies in the testbench, which stays as locked, and the
+run is a listed miss of the derivative.
+
+The sign-off command's coverage and mutant checks need every run to pass
+with no fault planted, so neither runs at two lanes. In a diagnostic run on
+a copy of the testbench outside the project, with the allowance raised to
+300 cycles, every run passed at both lane counts, coverage reached 99.59 %
+of lines and 98.55 % of branches, and 28 of 30 mutants and 19 of 20 in
+control logic were caught. The ``sum_valid`` mutant of section 9.2 was
+caught there by the run bursts, and the other three survivors of section
+9.2 remained.

@@ -130,10 +130,12 @@ reason = "scan_mode bypasses the synchronizer stages so that the tester drives t
 # ----------------------------------------------------------------------------
 
 # A design file without the define runs every RTL check on the one-lane
-# block, whose block read of 1,024 cycles breaks the derivative's goal.
+# block, which passes them. The project's own check of the design file
+# must catch it.
 [[fault]]
-patch = "tests/faults/l2_design_without_define.patch"
-fails = "goals"
+patch   = "tests/faults/l2_design_without_define.patch"
+command = "make design-lanes LANES=2"
+says    = "sets no IQE_LANES=2"
 
 # Synthesis without the define leaves a one-lane netlist in the derivative's
 # folder, which the layout's netlist is then compared against.
