@@ -188,6 +188,35 @@ cloning-table: $(CLONE_INPUTS) scripts/clone_figures.tcl scripts/cloning_table.p
 
 $(FLOW_DIR)/3_2_clone.tsv: $(FLOW_DIR)/3_2_clone.odb
 
+# ----------------------------------------------------------------------------
+# Integration notes
+# ----------------------------------------------------------------------------
+
+# The derivative's notes name the run and commit that built the layout, for
+# example make integration-notes LANES=2 RUN=011 COMMIT=4ceacab
+# SIGNOFF_REPORT=build/signoff/iqe_l2/report.json. The block's notes are
+# written by hand, so LANES=1 is refused.
+#
+# The target lists no layout or view as a prerequisite, so that it never
+# rebuilds a stage or the views of a released database. A missing input
+# stops the script instead.
+NOTES_LEFS     := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
+
+integration-notes: scripts/integration_notes.py scripts/feed_points.py
+	test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "integration-notes needs RUN=NNN and COMMIT=HASH"; exit 1; }
+	test "$(LANES)" != 1 || { echo "integration-notes writes the derivative's notes, not doc/integration.rst"; exit 1; }
+	python3 scripts/integration_notes.py --layout $(LAYOUT_DIR) --handoff $(HANDOFF_DIR) \
+	    --crossing $(CHECK_DIR)/crossing_window.log --scan-chains $(CHECK_DIR)/scan/chains.log \
+	    $(foreach lef,$(NOTES_LEFS),--lef $(lef)) --lanes $(LANES) --pin-order doc/pin_order.txt \
+	    $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT)) \
+	    $(if $(BLOCK_HANDOFF),--block-handoff $(BLOCK_HANDOFF)) \
+	    $(if $(BLOCK_CROSSING),--block-crossing $(BLOCK_CROSSING)) \
+	    $(if $(BLOCK_RUN),--block-run $(BLOCK_RUN)) $(if $(BLOCK_COMMIT),--block-commit $(BLOCK_COMMIT)) \
+	    --run $(RUN) --commit $(COMMIT) --output doc/integration$(DOC_SUFFIX).rst
+
+.PHONY: integration-notes
+
 # Picture of the routed block, as for the placed one.
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
@@ -296,3 +325,19 @@ stage-cells: scripts/stage_cells.py
 	    | tee $(STAGE_CELLS_DIR)/stage_cells.txt
 
 .PHONY: stage-cells
+
+# ----------------------------------------------------------------------------
+# Lane paths
+# ----------------------------------------------------------------------------
+
+# Setup slack and wire length from the buffer read word into each lane and
+# from each lane into the lane sum, on the placed database at SS with the
+# flow's constraints (scan pins free, clock gates, derates, uncertainty).
+lane-paths: $(FLOW_DIR)/3_4_detail.odb scripts/lane_paths.tcl
+	mkdir -p $(CHECK_DIR)
+	LANE_REPORT=$(CHECK_DIR)/lane_paths.rpt $(ROUTER_RUN) -log $(CHECK_DIR)/lane_paths.log \
+	    scripts/lane_paths.tcl > /dev/null || { tail -20 $(CHECK_DIR)/lane_paths.log; exit 1; }
+	cat $(CHECK_DIR)/lane_paths.rpt
+
+.PHONY: lane-paths
+
