@@ -184,7 +184,7 @@ cloning-table: $(CLONE_INPUTS) scripts/clone_figures.tcl scripts/cloning_table.p
 	done
 	python3 scripts/cloning_table.py --clone-table $(LAYOUT_DIR)/3_2_clone.tsv \
 	    --placed $(CLONING_DIR)/placed.tsv --routed $(CLONING_DIR)/routed.tsv \
-	    --run $(RUN) --commit $(COMMIT) --output doc/cloning$(DOC_SUFFIX).rst
+	    --run $(RUN) --commit $(COMMIT) --block $(BLOCK_NAME) --output doc/cloning$(DOC_SUFFIX).rst
 
 $(FLOW_DIR)/3_2_clone.tsv: $(FLOW_DIR)/3_2_clone.odb
 
