@@ -324,9 +324,10 @@ derivative" and "Release 1.2". The findings are listed below.
      - Gates are paired by capturing gate, and all launching gates of one
        capturing gate join one clock net.
      - The derivative's tree-stage hold census (no lane-to-accumulator end
-       under 10 ps) and its hold buffer count, run record "The two-lane
-       derivative". In that layout no gate captures from another at 20
-       ends or more, so no gate is moved.
+       under 10 ps) and its 1,009 hold buffers, run record "The two-lane
+       derivative". In that layout no gate captures from two gates at 20
+       ends or more, since the lanes feed the ungated lane sum, so the
+       grouping of several launching gates was not exercised.
 
 2 Lesser points
 ===============

@@ -424,13 +424,24 @@ carry no OCV derate, so the chip applies its own.
    * - ``pin_order.txt``
      - Pin-order file of the interface agreement, one range per line in
        edge order.
+   * - ``views.txt``
+     - Module name, block name, ``LANES`` and outline of the set.
    * - ``checksums.sha256``
      - SHA-256 sum of each view.
+
+The two-lane derivative ``iqe_l2`` has a set of the same files in
+``build/iqe_l2/handoff`` (``make handoff LANES=2``), with its own notes in
+the Bebhionn-IQE integration notes of ``iqe_l2``. Both sets carry the module
+name ``iqe``, so only one of them can sit in a library unless the other is
+renamed. ``views.txt`` states which block a set is (``lanes 1`` and the
+outline 138.672 x 221.940 um for ``iqe``), and the chip's flow should check
+it before it takes the views.
 
 The target ends with two checks. The first, whose report is
 ``build/handoff/work/check.log``, holds the abstract to the die of the final
 DEF, to the pin-order file (edge, layer and order of every pin) and to the
-blocking rules above. It requires every clock-to-output arc of the fast
+blocking rules above, and ``views.txt`` to the build's ``LANES`` and to the
+outline of the final DEF. It requires every clock-to-output arc of the fast
 view to be well below the slow one (0.55 to 0.60 of it on run 010, layout
 of commit c7f9b4a), and the arcs of six outputs in each view to equal,
 within 3 ps or 2 %, the arrivals that the writing session itself reports

@@ -1018,14 +1018,17 @@ guard band of 31,500 to 36,000 µm², which the one-lane outline misses.
 
 The topology is that of section 5. Both lanes sit side by side between the
 buffer read registers and the lane sum by free placement. The history
-column stands up to half an M9 strap pitch inside the east core edge, so
-that no M9 strap crosses the strip from its west halo edge to its own west
-edge with 0.5 µm to spare on each side. A strap across that strip would
-leave the macro grid's via stacks on it narrow and their M8 pads closer to
-the ends of the core's M8 straps than the M8 end-of-line spacing. Row
-pieces narrower than the tap spacing are removed, since east of the column
-they cross no M9 strap. At ``LANES`` = 1 the column is flush with the core
-edge and there are no such pieces.
+column stands up to one M9 strap pitch inside the east core edge, stepped
+west one site at a time until no M9 strap crosses the strip from its west
+halo edge to its west edge, with 0.5 µm to spare, or its east edge, with
+0.25 µm. A strap across the halo edge would leave the ends of the core's M8
+straps closer to the rail drops' M8 pads than the M8 end-of-line spacing,
+and a strap across a macro edge gets via stacks narrower than itself, whose
+via the rail drops would then reuse with the wrong M4 pad. Row pieces
+narrower than the tap spacing are removed, since east of the column they
+cross no M9 strap. At ``LANES`` = 1 the column is flush with the core edge
+and there are no such pieces. At ``LANES`` = 2 it stands 3.308 µm inside
+(run 011), and the outline is 142.074 by 227.340 µm (32,299.1 µm²).
 
 10.3 Clock tree
 ---------------
@@ -1034,9 +1037,10 @@ The tree stage pairs clock gates by capturing gate. A gate that captures
 from several gates at 20 or more endpoints each takes the clock net of the
 gate that it captures most from, and the others join that net (section 3.1).
 At one lane each capturing gate has one launching gate and the tree is
-unchanged. At two lanes no gate captures from another at 20 endpoints or
+unchanged. At two lanes no gate captures from two gates at 20 endpoints or
 more, because the lanes feed the lane sum, whose registers are not gated,
-and the tree stage moves no gate (run 011).
+and the tree stage moves only the record snapshot gate onto the shadow
+gate's net (run 011).
 
 10.4 Verification
 -----------------
