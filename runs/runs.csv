@@ -31,3 +31,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 010,4f4cc4b,signoff,109.6,0.0,9.2,,0,9427.3,make signoff: SIGNOFF FAIL on record only (figures moved) and rtl open (tool); IR VDD 1.81 % VSS 2.61 %; 48.82 mW; clock 4.023 mW
 010,c949a5d,signoff,109.6,0.0,9.2,,0,9427.3,--record: SIGNOFF OPEN; 27 pass; open rtl (tool)
 010,c949a5d,signoff_release,109.6,0.0,9.2,,0,9427.3,--release: SIGNOFF FAIL on rtl only (tool); 28 pass
+011,dab0ebd,signoff,96.1,0.0,6.1,,24,10320.6,iqe_l2 first build: east column flush; SIGNOFF FAIL on M8.S.5 (24) and VDD drop 3.36 %; bench resets miss (testbench); rtl open (tool)
+011,4ceacab,signoff,102.7,0.0,4.7,,4292,10331.6,iqe_l2 second build: column 2.714 um in, narrow rows removed; drop VDD 1.78 % VSS 2.58 %; SIGNOFF FAIL on M4.W.3 (4292) from a reused via name
+011,a1bcbf3,signoff,107.9,0.0,9.9,,0,10334.2,iqe_l2 third build: column 3.308 um in; SIGNOFF FAIL on record only (no row); open bench coverage mutants gatesim (testbench) and rtl (tool)
+012,2b1c6a5,signoff,109.6,0.0,9.2,,0,9427.3,iqe make signoff: SIGNOFF OPEN; 28 pass; rtl open (tool); final DEF that of release 1.1 byte for byte
+012,2b1c6a5,signoff,107.9,0.0,9.9,,0,10334.2,iqe_l2 make signoff: SIGNOFF FAIL on record only (no row); open bench coverage mutants gatesim (testbench) and rtl (tool); IR VDD 1.75 % VSS 2.58 %; 47.98 mW
+012,d53f4f4,signoff,107.9,0.0,9.9,,0,10334.2,iqe_l2 --record: SIGNOFF OPEN; 24 pass
+012,d53f4f4,signoff_release,107.9,0.0,9.9,,0,10334.2,iqe_l2 --release: SIGNOFF FAIL on bench coverage mutants gatesim (testbench) and rtl (tool); 25 pass

@@ -9,47 +9,133 @@ solver that returns a receive correction matrix to the equalizer exactly
 configuration are reached over AXI4-Lite. The block is hardened on ASAP7 as
 one flat block with seven SRAM macros at 941 ps (SS, 0.63 V, 100 C).
 
-<img src="doc/layout_routed.png" alt="Routed block" width="190">
+The same RTL is built at two sizes. The block `iqe` (`LANES` = 1, release
+1.1) reads a block of symbols in 1,024 cycles. The derivative `iqe_l2`
+(`LANES` = 2, release 1.2) reads it in 512 cycles over two moment lanes,
+with the same ports, pin order, clocks, modes, budgets and macros and an
+outline of its own. Both hand-off sets carry the module name `iqe`, so only
+one can sit in a library unless renamed.
 
-The picture shows the routed block of release 1.1 (run 010): capture
-buffers in the west column, history macros in the east column, solver and
-register file in the south band, signal pins on the west and south edges.
+<img src="doc/layout_routed.png" alt="Routed block iqe" width="190"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="195">
+
+The pictures show the routed `iqe` of release 1.1 (run 010, left) and the
+routed `iqe_l2` of release 1.2 (run 012, right): capture buffers in the west
+column, history macros in the east column, solver and register file in the
+south band, signal pins on the west and south edges.
 
 ## Targets and results
 
 Each figure names its run record under `runs/` and the commit that built it.
-Sign-off figures come from the sign-off command's whole run on the routed
-block of release 1.1 (run 010, layout built at commit c7f9b4a, sign-off at
-commit 4f4cc4b). Timing through the SRAMs rests on their typical-only views
-and is an estimate, and so are power and IR drop, which count the macros'
-stated power only.
+The figures of `iqe` come from the sign-off command's whole run on release
+1.1 (run 010, layout built at commit c7f9b4a, sign-off at 4f4cc4b); a clean
+build at 2b1c6a5 gives the same final DEF, byte for byte (run 012). The
+figures of `iqe_l2` come from the whole run on release 1.2 (run 012, layout
+and sign-off at commit 2b1c6a5). Timing through the SRAMs rests on their
+typical-only views and is an estimate, and so are power and IR drop, which
+count the macros' stated power only.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | `iqe` (run 010) | `iqe_l2` (run 012) |
 |---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 941 ps | +109.6 ps (solver pivot flag), +119.8 ps on the history read into `window_sum` (estimate) | 010, c7f9b4a |
-| AXI clock `axi_clk` | 1,882 ps | met in `func` and `shift` | 010, c7f9b4a |
-| Scan shift (`shift` mode) | 200 MHz | setup +372.9 ps at SS, hold as in `func` | 010, c7f9b4a |
-| Hold at FF | 0 ps or more | +9.2 ps | 010, c7f9b4a |
-| Asynchronous resets | `rst_n` 0.941 ns, `axi_rst_n` 1.882 ns | met; 372.9 ps to spare at `corr_strobe` | 010, c7f9b4a |
-| Size | about 50,000 cells | 51,947 synthesized, 57,385 routed, `LANES` = 1 | 001, 010 |
-| Utilization | 54 % at the floorplan | 53.97 % (56.64 % routed) | 010, c7f9b4a |
-| Outline, west edge 1.6 times north | 30,770 to 30,780 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 010, c7f9b4a |
-| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 010, c7f9b4a |
-| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.81 %, VSS 2.61 % (estimate) | 010, c7f9b4a |
-| SLVT share | at most 32 % | 9.0 % (5,167 of 57,385 cells) | 010, c7f9b4a |
-| Registers of moment array and solver | at most 32 sinks | 32 (routed) | 010, c7f9b4a |
-| Cloning table | from the placed database | `doc/cloning.rst` | 010, c7f9b4a |
-| Clock skew, latency at SS | | 15.1 ps, 326.7 ps | 010, c7f9b4a |
-| Block read (`block_cycles`) | at most 1,024 | 1,024 | 010 bench workload |
-| Moment latency | at most 8 cycles | 8 | 010 bench workload |
-| Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 010 bench workload |
-| Update interval | at most 1,024 | 1,024 | 010 bench workload |
-| Solver run | within 900 cycles of the window close | 691 | bench solver, model self-test |
-| Mutants caught | 85 % of all, 70 % of control | 93.3 %, 90.0 % | 010 |
-| Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 010 |
-| Power, typical corner, workload | | 48.82 mW (estimate): macros 31.75, clock 4.02, other cells 13.05 | 010, c7f9b4a |
+| Core clock `clk`, setup at SS with OCV | 941 ps, repair aims at +80 ps | +109.6 ps (solver pivot flag) | +107.9 ps (lane sum, `lane_total` of lane 1) |
+| AXI clock `axi_clk` | 1,882 ps | met in `func` and `shift` | met in `func` and `shift` |
+| Scan shift (`shift` mode) | 200 MHz | setup +372.9 ps at SS | setup +413.7 ps at SS |
+| Hold at FF | 0 ps or more | +9.2 ps | +9.9 ps |
+| Asynchronous resets | `rst_n` 0.941 ns, `axi_rst_n` 1.882 ns | met | met |
+| Size | about 50,000 cells; `iqe_l2` at most 117,000 set | 51,954 synthesized, 57,385 routed | 57,230 synthesized, 63,498 routed |
+| Outline, west edge 1.6 times north | `iqe` 30,770 to 30,780 um2; `iqe_l2` 31,500 to 36,000 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 142.074 x 227.340 um, 32,299.1 um2 |
+| Utilization | 54 % at the floorplan | 53.97 % (56.64 % routed) | 53.99 % (56.83 % routed) |
+| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
+| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.81 %, VSS 2.61 % | VDD 1.75 %, VSS 2.58 % |
+| SLVT share | at most 32 % | 9.0 % | 7.9 % (5,047 of 63,498 cells) |
+| Registers of moment array and solver | at most 32 sinks | 32 | 32 |
+| Hold buffers (`scripts/hold_buffers.py`) | | 826 | 1,009 |
+| Clock skew, latency at SS | | 15.1 ps, 326.7 ps | 24.6 ps, 346.2 ps |
+| Block read (`block_cycles`) | `iqe` 1,024, `iqe_l2` 512 at most | 1,024 | 512 |
+| Moment latency | at most 8 cycles | 8 | 8 |
+| Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 1,024 and 1,024 |
+| Update interval | at most 1,024 | 1,024 | 1,024 |
+| Solver run | within 900 cycles of the window close | 691 | same program, bench run solver passes |
+| Mutants caught | 85 % of all, 70 % of control | 93.3 %, 90.0 % | not run (testbench miss below) |
+| Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | not run (testbench miss below) |
+| Power, typical corner, workload | | 48.82 mW (estimate) | 47.98 mW (estimate) |
+| of which macros, clock, other cells | | 31.75, 4.02, 13.05 mW | 31.75, 3.67, 12.57 mW |
+| Cells other than the macros, clock included | | 17.07 mW | 16.23 mW |
+| Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` |
 
-The block is flat, so there is no timing across levels to run.
+Both blocks are flat, so there is no timing across levels to run.
+
+## Release 1.2
+
+Release 1.2 adds the derivative `iqe_l2` and leaves `iqe` as released.
+
+- One make variable, `LANES` (1 by default), carries the project define
+  `IQE_LANES` into synthesis, the equivalence reference, the simulations and
+  the hand-off, and names the build folder (`build/iqe_l2`) and the sign-off
+  configuration (`signoff/iqe_l2.toml`, design description
+  `design_l2.json`). The one-lane netlist and final DEF are unchanged, byte
+  for byte (runs 011 and 012).
+- The derivative's outline comes from its own synthesis by the block's
+  floorplan stage. Its east macro column steps west until no M9 strap
+  crosses its west halo strip or its east edge (3.308 um at two lanes), and
+  row pieces narrower than the tap spacing are removed. Without this the
+  first layouts broke M8.S.5, the VDD drop limit and M4.W.3 (run 011).
+- The tree stage pairs clock gates by capturing gate (design review D4).
+- The derivative's equivalence logs name both lanes, each hand-off set
+  states its `LANES` and outline in `views.txt`, and two planted faults drop
+  the define: in synthesis (caught by sign-off's `equiv`) and in the design
+  description (caught by `make design-lanes`).
+- `make lane-paths`, `make synth-units` and `make integration-notes` report
+  the lane paths at placement, the cells by unit and the derivative's
+  integration notes. CI tests both sizes (`make test`).
+- The specification gains section 10 on the derivative and the design
+  review D1 to D4. Its reset bounds now follow the constraints (finding I1).
+
+Release 1.1 still builds from commit bbfbba7, and a build of 2b1c6a5 at
+`LANES` = 1 gives the same final DEF.
+
+Sign-off of release 1.2, from a clean checkout of 2b1c6a5 with `build/`
+empty and an empty `HOME` (run record 012):
+
+- `make signoff` (`iqe`): **SIGNOFF OPEN (28 checks pass, `rtl` open)**, the
+  verdict of release 1.1 once recorded; the final DEF is release 1.1's, byte
+  for byte, and its figures match `runs/signoff.csv`.
+- `make signoff LANES=2` (`iqe_l2`): **SIGNOFF FAIL (24 checks pass; `record`
+  fails, since `runs/signoff.csv` had no row for `iqe_l2`; `bench`,
+  `coverage`, `mutants`, `gatesim` and `rtl` open)**.
+- `signoff run signoff/iqe_l2.toml --record`: **SIGNOFF OPEN (24 checks pass;
+  `bench`, `coverage`, `mutants`, `gatesim` and `rtl` open)**, which wrote the
+  derivative's rows of `runs/signoff.csv`.
+- `make handoff LANES=2` (inside `make signoff LANES=2`): **PASS**, every
+  port within 0.49 ps of the derivative's own SDC at SS and FF in both
+  modes, and `make handoff-check-mutant LANES=2` fails as it must.
+- `signoff run signoff/iqe_l2.toml --release`, once: **SIGNOFF FAIL (25 checks pass, `record` included; `bench`, `coverage`,
+  `mutants`, `gatesim` and `rtl` fail, since the release bars admit no open
+  item)**
+- `.ci/run` on a clean checkout of 1db5996 with an empty `HOME`: passed in
+  15 minutes 56 seconds, beside a running sign-off.
+
+Neither block is **signed off**, since only SIGNOFF PASS is. Open items
+(`signoff/pending`):
+
+| Pending row | Cause |
+|---|---|
+| `iqe:rtl:registers`, `iqe_l2:rtl:registers` | tool: the register-level comparison loses register pairs as soon as the clone stage's register clones are present, also for registers never cloned; it passes on the netlist before cloning and with the clones folded back (runs 006 and 011) |
+| `iqe:rtl:macros`, `iqe_l2:rtl:macros` | tool: the history macros' addresses, driven by `u_window.block_index`, one of the registers unpaired above |
+| `iqe_l2:bench:run/test=resets,...` | the locked testbench spaces its reset trials by a rounding that leaves 245 cycles after the release at two lanes, while its own checks take 253; the block meets its specification (run 011) |
+| `iqe_l2:coverage:run`, `iqe_l2:mutants:run` | these checks need every run to pass, so they do not run at two lanes |
+| `iqe_l2:gatesim:*/test=resets,...` | the same testbench fault on both netlists |
+
+Standing in for `rtl`: the equivalence checker proves the RTL equal to the
+global placement netlist and that netlist equal to the stitched netlist with
+each clone mapped onto its source (`make equiv`, `make equiv-clones`, at each
+size, in CI), the sign-off command's `equiv` proves the final netlist equal
+to the synthesized one, and `gatesim` passes every run that passes on the
+RTL, on both netlists. No project check stands in for the derivative's
+coverage and mutants. A diagnostic run on a copy of the testbench outside
+the project, with the trial allowance raised from 200 to 300 cycles, passed
+every run at both sizes and gave 99.59 % of lines, 98.55 % of branches and
+28 of 30 mutants (19 of 20 in control), with `sum_valid` caught (run 011);
+these are not project results.
 
 ## Release 1.1
 
@@ -98,129 +184,118 @@ What changed since 1.0 (run records 009 and 010):
   census and the slack of 1.0's worst path.
 
 Release 1.0 still builds from commit 0b61a1f (its sign-off at 6827c79).
-
-Sign-off of release 1.1, from a clean checkout with `build/` empty (run
-record 010):
-
-- `make signoff` at c7f9b4a stopped at the project's hand-off timing check,
-  which found 1,155 port slacks up to 1.14 ps apart from the block's own
-  SDC. Commit 4f4cc4b picks the reference pin by its early and late
-  arrivals, which touches no layout input, and brings every port within
-  0.25 ps.
-- `make signoff` at 4f4cc4b on that build: **SIGNOFF FAIL (27 checks pass; `record` fails, since area, wire length and setup slack moved from 1.0's record; `rtl` open)**.
-- `signoff run signoff/iqe.toml --record`: **SIGNOFF OPEN (27 checks pass, `rtl` open)**, which wrote
-  `runs/signoff.csv` (commit c949a5d).
-- `signoff run signoff/iqe.toml --release`: **SIGNOFF FAIL (28 checks pass; `rtl` fails, since the release bars admit no open item)**, as for 1.0.
-- `.ci/run` on a clean checkout of bbfbba7 with an empty `HOME`: passed in
-  8 minutes 8 seconds.
-
-The block is **not signed off**, since only SIGNOFF PASS is. Every check of
-the sign-off command passes except the register-level comparison with the
-RTL (`rtl`), which stands in `signoff/pending` as a fault of the command.
-It was tried again with sign-off 1.6d on the release build and failed in
-the same way:
-
-| Pending row | Figure | Cause |
-|---|---|---|
-| `iqe:rtl:registers` | 10,705 of 11,755 next states differ; 376 RTL registers unpaired | tool: the check loses register pairs as soon as the clone stage's register clones are present, also for registers never cloned, and names `u_window.block_index[0]` unpaired on both sides; it passes on the netlist before cloning and with the clones folded back (run 006) |
-| `iqe:rtl:macros` | 18 of 1,095 macro inputs differ | tool: the history macros' addresses, driven by `u_window.block_index`, one of the registers unpaired above |
-
-Standing in for `rtl`: the equivalence checker proves the RTL equal to the
-global placement netlist and that netlist equal to the stitched netlist with
-each clone mapped onto its source (`make equiv`, `make equiv-clones`, both in
-CI), the sign-off command's `equiv` proves the final netlist equal to the
-synthesized one, and `gatesim` passes every bench run on both netlists.
+Release 1.1 was signed off at commit 4f4cc4b on a clean build of c7f9b4a
+(run 010): `make signoff` ended SIGNOFF FAIL on `record` alone (figures
+moved from 1.0), `--record` SIGNOFF OPEN with 27 checks passing and `rtl`
+open, and `--release` SIGNOFF FAIL on `rtl` alone, since the release bars
+admit no open item.
 
 ## Status
 
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/solver.rst`), interface agreement
-  (`doc/interface.rst`), integration notes (`doc/integration.rst`), cloning
-  table (`doc/cloning.rst`) and the design review table.
-- Bit-exact reference model with its self-test, the RTL at `LANES` = 1 (any
-  value but 1 or 2 stops elaboration), and the self-checking testbench
-  (seven runs, 2.0 s of simulation in sign-off).
+  (`doc/interface.rst`), integration notes and cloning tables of both sizes
+  and the design review table (R1 to R14, S1 to S6, I1, H1 to H5, D1 to D4).
+- Bit-exact reference model with its self-test, the RTL at `LANES` = 1 and 2
+  (any other value stops elaboration), and the self-checking testbench
+  (seven runs).
 - Constraints for `func` and `shift` under the specification's one-period
-  reset bounds, synthesis, and the layout from floorplan to GDS, with every
-  path meeting setup and hold in both modes at every corner, clean routing,
-  DRC and LVS, and the static drop within 3 % on both rails.
-- Hand-off views (`make handoff`): merged GDS, final netlist, LEF abstract,
-  Liberty at SS and FF, SPEF, both modes' stand-alone SDC, checked port by
-  port against the block's own timing, and the pin-order file.
-- Release 1.1 targets: hold buffers, routed cells, clock and cell power,
-  crossing window and the margins of 1.0 (table above).
+  reset bounds, synthesis, and the layout of both sizes from floorplan to
+  GDS, with every path meeting setup and hold in both modes at every corner,
+  clean routing, DRC and LVS, and the static drop within 3 % on both rails.
+- Hand-off views of both sizes (`make handoff`, `make handoff LANES=2`):
+  merged GDS, final netlist, LEF abstract, Liberty at SS and FF, SPEF, both
+  modes' stand-alone SDC, checked port by port against the block's own
+  timing, the pin-order file and `views.txt`.
+- Release 1.2 targets (table above); release 1.1 targets (its section).
 
 Open:
 
-- The two `rtl` rows above (fault of the sign-off command).
+- The `rtl` rows of both sizes (fault of the sign-off command).
+- The derivative's testbench run resets and, with it, its coverage and
+  mutant checks (fault of the locked testbench, which needs a wider trial
+  spacing at two lanes).
 
 Known weaknesses:
 
-- Four mutants survive that no port can show (section 9.2 of the
+- Four mutants survive at one lane that no port can show (section 9.2 of the
   specification): the X solver datapath's clock-gate enable stuck at one, a
   divider write redirected to a register-file word that the program never
-  writes, `sum_valid` stuck at one, which shows only with two lanes, and a
+  writes, `sum_valid` stuck at one, which shows only at two lanes, and a
   lost reset of the X datapath's output-stage flags, which the idle gate
   refills with zeros.
 - The solver accumulator's overflow bits cannot be raised by any input of
   the current program (section 6.3 of the solver chapter), so the
   saturation branch is never simulated.
-- `LANES` = 2 was synthesized in the trial but is never simulated.
-- About 550 of the 826 hold buffers delay the input paths of the symbol
-  tap and the AXI port, whose hold budget of 0 ps from the mean clock
-  arrival needs some 25 ps on each short path. Clocking those capture
-  registers early would remove them, but moves the pin timing of the views
-  (run 009).
+- About 550 of `iqe`'s 826 hold buffers, and 649 of `iqe_l2`'s 1,009, delay
+  the input paths of the symbol tap and the AXI port, whose hold budget of
+  0 ps from the mean clock arrival needs some 25 ps on each short path
+  (runs 009 and 011).
 - The hand-off timing check holds the port slacks to 1 ps without clock
-  reconvergence pessimism removal. With it, output slacks differ by up to
-  20.3 ps, because the credit for the clock path that a reference pin
-  shares with a port's register depends on where the pin sits in the tree,
-  and the block's own SDC picks another register at each corner. One SDC
-  per mode cannot name both (integration notes, section 8.3).
+  reconvergence pessimism removal. With it, output slacks of `iqe` differ by
+  up to 20.3 ps, because the block's own SDC picks another register at each
+  corner (integration notes, section 8.3).
 - The first global routing pass overflows at the capture buffers' pin edge
-  before rip-up clears it (run 005), which needs no layout change for
-  sign-off.
+  before rip-up clears it, at both sizes (runs 005 and 011).
+- Sign-off's DRC reads 69 of the derivative's 345 windows. Four draws
+  (seeds default, 2, 3 and 4) passed, whose overlap was not counted; the
+  windows none of them drew were not checked (run 012).
+- The derivative's abstract carries M8 supply pin shapes on the east edge,
+  where the core's M8 straps east of the moved macro column reach the die
+  edge; the block's has supply pins on M9 only.
+- The tree stage's grouping of several launching gates onto one clock net
+  (design review D4) has not run on any layout: neither size has a gate
+  that captures from two gates at 20 ends or more (run 011).
+- `LANES` = 3 is not implemented in the moment array.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 31d4730. The only RTL change since is the
-elaboration check on `LANES`, which leaves the synthesized netlist the same,
-byte for byte (run 007), and which `make equiv` proves equal to the RTL. The
-outline at freeze comes from the synthesized and scan-inserted netlist at
+RTL freeze is declared at commit 31d4730. The RTL changes since are the
+elaboration check on `LANES` and the define `IQE_LANES` that sets it, with a
+default of 1. Both leave the one-lane synthesized netlist the same, byte for
+byte (runs 007 and 011), and `make equiv` proves it equal to the RTL at each
+size. The outlines come from the synthesized and scan-inserted netlists at
 54 % utilization:
 
-| Quantity | Value |
-|---|---|
-| Cells, synthesized and scan-inserted | 8,626.0 um2 (51,954 cells in the synthesis report) |
-| Taps | 90.2 um2 (3,094 cells) |
-| Macros | 7,477.3 um2 (4 x 702.2 and 3 x 1,556.1) |
-| Core | 136.512 x 219.780 um, 30,002.6 um2 |
-| Die | 138.672 x 221.940 um, 30,776.9 um2 |
+| Quantity | `iqe` | `iqe_l2` |
+|---|---|---|
+| Cells, synthesized and scan-inserted | 8,626.0 um2 (51,954 cells) | 9,441.3 um2 (57,230 cells) |
+| Taps | 90.2 um2 (3,094 cells) | 3,184 cells |
+| Macros | 7,477.3 um2 | 7,477.3 um2 |
+| Core | 136.512 x 219.780 um, 30,002.6 um2 | 139.914 x 225.180 um, 31,505.8 um2 |
+| Die | 138.672 x 221.940 um, 30,776.9 um2 | 142.074 x 227.340 um, 32,299.1 um2 (run 011) |
 
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
 
-    make ci
+    make test
 
-It runs the model self-test, the sign-off command's lock, design, bench,
-coverage and mutant checks on the RTL, synthesis and the layout flow through
-detailed placement with the constraint and floorplan checks, the equivalence
-proofs (RTL to the global placement netlist, and that netlist to the
-stitched one with its clones), and the sign-off command's early checks on
-the placed design.
+It runs `make ci` for each size (`LANES=1`, then `LANES=2`): the model
+self-test, the check of the design description's lane define, the sign-off
+command's lock, design, bench, coverage and mutant checks on the RTL,
+synthesis and the layout flow through detailed placement with the constraint
+and floorplan checks, the equivalence proofs (RTL to the global placement
+netlist, and that netlist to the stitched one with its clones, each log
+naming the lanes), and the sign-off command's early checks on the placed
+design. At two lanes the bench, coverage and mutant checks end open for the
+testbench fault above.
 
-`make stage-cells` counts the instances that each layout stage adds and
-removes, and `make crossing-window` gives the crossing slack in both
-directions, both on `LAYOUT_DIR` (the flow's folder by default).
-`make signoff` rebuilds the block to GDS and hand-off views, runs the
-project's own layout checks (sinks, SLVT share, clock trees, utilization,
-scan flush, four-state reset outputs) and then the whole sign-off.
-`make handoff` builds the views into `build/handoff/`, and
-`make cloning-table RUN=NNN COMMIT=HASH` writes `doc/cloning.rst` from the
-placed and routed databases. The build folder is `build/`; it can be a link
-to a cache folder.
+Every target takes `LANES=2` for the derivative, which builds in
+`build/iqe_l2/`. `make signoff` rebuilds a block to GDS and hand-off views,
+runs the project's own layout checks (sinks, SLVT share, clock trees,
+utilization, scan flush, four-state reset outputs) and then the whole
+sign-off. `make handoff` builds the views into `build/handoff/` or
+`build/iqe_l2/handoff/`. `make cloning-table RUN=NNN COMMIT=HASH` writes
+`doc/cloning.rst` (or `doc/cloning_l2.rst`), and
+`make integration-notes LANES=2 RUN=NNN COMMIT=HASH SIGNOFF_REPORT=...`
+writes `doc/integration_l2.rst`, both from the placed and routed databases.
+`make stage-cells`, `make crossing-window`, `make lane-paths`,
+`make congestion-map` and `make synth-units` report cells by stage, the
+crossing slack, the lane paths at placement, the first global routes and
+cells by unit. The build folder is `build/`; it can be a link to a cache
+folder.
 
 ## Tools
 
@@ -236,11 +311,12 @@ tool-specific command and script.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/sim/` simulation models of macros and the clock gate cell |
 | `model/` | reference model, solver program generator and its self-test |
-| `tb/`, `tests/` | testbench and its expected-result files with their generator |
+| `tb/`, `tests/` | testbench and its expected-result files with their generator, planted faults |
 | `constraints/` | `func` and `shift` mode constraints |
 | `flow/` | layout stages, from floorplan to GDS and views |
 | `scripts/` | the project's own checks and layout reports |
-| `signoff/` | sign-off configuration, the specification's locked limits, pending items |
-| `doc/` | specification, interface, integration notes, cloning table, design review |
+| `signoff/` | sign-off configurations of both sizes, the specification's locked limits, pending items |
+| `doc/` | specification, interface, integration notes and cloning tables of both sizes, design review |
 | `runs/` | run table, records and recorded sign-off figures |
 | `tools/` | tool commands, synthesis script, tool notes |
+| `design.json`, `design_l2.json` | sign-off design descriptions of `iqe` and `iqe_l2` |
