@@ -92,7 +92,7 @@ The floorplan stage sized the derivative from its scan-inserted cell area
 
 The die area of 32,299.1 µm² lies in the guard band of 31,500 to
 36,000 µm². The first build placed the history column flush with the east
-core edge, as at one lane. Its sign-off (commit ce13394) failed two checks
+core edge, as at one lane. Its sign-off (layout of commit dab0ebd) failed two checks
 that pass at one lane::
 
     fail rule/M8.S.5: 24 of 'Min. spacing between two M8' edges, ... : 80nm' at (105.67, 136.41) ...
@@ -100,17 +100,22 @@ that pass at one lane::
 
 The column's west halo edge (105.80 µm) fell under the M9 strap at 105.58
 to 107.18 µm. The core's M8 straps ended at the halo edge, 75 nm from the M8
-pads of the rail drops on that strap, and the M8 straps across the column
-could not join those ends, which left the macro fed mostly from its own M9
-straps. At one lane the halo edge lies 0.62 µm clear of a strap.
+pads of the rail drops on that strap. The drop at the history macro was not
+traced further; it fell to 1.78 % once the column stood clear of the strap.
+At one lane the halo edge lies 0.62 µm clear of a strap.
 
-The first fix moved the column 0.77 µm west, until the strip from the halo
-edge to the macro edge was 0.5 µm clear. The power grid stage then stopped
-with VDD and VSS rails cut off, first in rows between the columns and then
-in the 0.76 µm of rows left east of the column. The second came from rows
-that cross no M9 strap, which are now removed with the other row pieces
-narrower than the tap spacing (none exist at one lane). The second build
-(commit c6d4683 and the row change) passed the drop, VDD 1.78 % and
+The first fix moved the column 0.77 µm west, until its halo edge was
+0.5 µm clear of that strap. The power grid stage then stopped with rails
+cut off in rows between the columns. The strap now crossed the macro's own
+west edge, the macro grid made narrow via stacks there with small M8 fill
+pads, and the grid stage's M8 extension took those pads for strap pieces
+and ran them west over the rails, which kept the rail drops out of those
+rows. The second fix asks the whole strip from the halo edge to the macro
+edge to lie 0.5 µm clear, which moved the column 2.714 µm. The rows left
+east of the column, 0.77 µm wide, cross no M9 strap and were cut off too;
+they are now removed with the other row pieces narrower than the tap
+spacing (none exist at one lane). The second build
+(commit 4ceacab) passed the drop, VDD 1.78 % and
 VSS 2.58 %, but its DRC windows found::
 
     fail rule/M4.W.3: 4292 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (52.48, 54.81) ...
