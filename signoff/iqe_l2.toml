@@ -143,3 +143,13 @@ says    = "sets no IQE_LANES=2"
 name  = "synthesis_without_define"
 build = "make synth LANES=1 SYNTH_DIR=build/iqe_l2/synth"
 fails = "equiv"
+
+# ----------------------------------------------------------------------------
+# Fault of the reset trials
+# ----------------------------------------------------------------------------
+
+# A fixed spacing with 200 cycles after the release is too short for the
+# checks after a core reset at two lanes, so a trial block is sent late.
+[[fault]]
+patch = "tests/faults/reset_spacing_allowance.patch"
+fails = "bench"

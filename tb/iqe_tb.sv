@@ -730,10 +730,17 @@ module iqe_tb;
     end
   endtask
 
-  // Blocks of a trial around a release start whole spacings apart, enough
-  // for the release and the checks after it to end before the next block.
+  // Blocks of the update hold and REC_SEQ trials start whole spacings
+  // apart, enough for the release and the short checks after it.
   function automatic longint trial_spacing(input longint latency);
     return longint'(BLOCK_SPACING) * ((latency + 200) / BLOCK_SPACING + 1);
+  endfunction
+
+  // The next block of a reset trial: the first whole block spacing from
+  // origin that lies after the checks that have just ended, so that the
+  // spacing follows from the length of those checks.
+  function automatic longint next_trial_edge(input longint origin);
+    return origin + longint'(BLOCK_SPACING) * ((cycle + 1 - origin) / BLOCK_SPACING + 1);
   endfunction
 
   // ==========================================================================
@@ -1277,6 +1284,11 @@ module iqe_tb;
     longint      predicted;
     longint      latency;
     longint      spacing;
+    longint      spacing_min;
+    longint      spacing_max;
+    longint      next_edge;
+    longint      check_span;
+    longint      check_span_max;
     int          block;
     int          seen;
     int          offsets [4];
@@ -1367,8 +1379,11 @@ module iqe_tb;
     block++;
     wait_strobes(4, 3 * BLOCK_SPACING);
     latency = strobe_edges[3] - block_edge[block - 1];
-    spacing = trial_spacing(latency);
     offsets = '{-2, -1, 0, 1};
+    spacing_min = 0;
+    spacing_max = 0;
+    check_span_max = 0;
+    next_edge   = next_trial_edge(start);
     for (int trial = 0; trial < 7; trial++) begin
       bit core;
       bit axi;
@@ -1376,7 +1391,14 @@ module iqe_tb;
       core   = (trial < 4) || (trial == 6);
       axi    = (trial >= 4);
       offset = (trial < 4) ? offsets[trial] : ((trial == 4) ? -1 : 0);
-      send_block(start + longint'(trial + 1) * spacing, 0);
+      spacing = next_edge - block_edge[block - 1];
+      if (trial == 1 || (trial > 1 && spacing < spacing_min)) begin
+        spacing_min = spacing;
+      end
+      if (trial > 0 && spacing > spacing_max) begin
+        spacing_max = spacing;
+      end
+      send_block(next_edge, 0);
       block++;
       predicted = block_edge[block - 1] + latency;
       seen      = strobe_count;
@@ -1402,8 +1424,15 @@ module iqe_tb;
       if (axi) begin
         set_window(0);
       end
+      check_span = cycle - predicted - offset;
+      if (check_span > check_span_max) begin
+        check_span_max = check_span;
+      end
+      next_edge = next_trial_edge(next_edge);
     end
-    send_block(start + 8 * spacing, 0);
+    $display("resets: trial blocks %0d to %0d cycles apart, checks after a reset up to %0d cycles",
+             spacing_min, spacing_max, check_span_max);
+    send_block(next_edge, 0);
     block++;
     repeat (3 * BLOCK_SPACING) @(negedge clk);
     if (expected_index != update_count()) begin
