@@ -20,6 +20,7 @@
     "rtl/iqe_correction.sv",
     "rtl/iqe_regs_axi.sv",
     "rtl/iqe_regs_core.sv",
+    "rtl/iqe_revision.sv",
     "rtl/iqe_regs.sv",
     "rtl/iqe.sv"
   ],
@@ -47,6 +48,9 @@
       "active": "low",
       "sync": false
     }
+  ],
+  "defines": [
+    "IQE_REVISION=1"
   ],
   "bench": {
     "top": "iqe_tb",

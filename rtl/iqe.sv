@@ -10,8 +10,15 @@
 `define IQE_LANES 1
 `endif
 
+// The metal revision that ID[7:0] reads, from the project define
+// IQE_REVISION, which the build's REVISION setting gives. It is 1 at release.
+`ifndef IQE_REVISION
+`define IQE_REVISION 1
+`endif
+
 module iqe #(
-  parameter int LANES = `IQE_LANES
+  parameter int LANES    = `IQE_LANES,
+  parameter int REVISION = `IQE_REVISION
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -57,6 +64,10 @@ module iqe #(
   // elaboration rather than building a wrong gearbox.
   if (LANES != 1 && LANES != 2) begin : g_lanes_unbuilt
     $error("iqe: LANES = %0d is not built, only 1 and 2", LANES);
+  end
+
+  if (REVISION < 0 || REVISION > 255) begin : g_revision_unbuilt
+    $error("iqe: REVISION = %0d does not fit the eight revision cells", REVISION);
   end
 
   // ==========================================================================
@@ -252,7 +263,9 @@ module iqe #(
   // Register file
   // ==========================================================================
 
-  iqe_regs u_regs (
+  iqe_regs #(
+    .REVISION        (8'(REVISION))
+  ) u_regs (
     .axi_clk         (axi_clk),
     .axi_rst_async_n (axi_rst_async_n),
     .axi_rst_sync_n  (axi_rst_sync_n),

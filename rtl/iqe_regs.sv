@@ -2,7 +2,9 @@
 // iqe_regs.sv : register file across the AXI and core clocks
 // ============================================================================
 
-module iqe_regs (
+module iqe_regs #(
+  parameter logic [7:0]     REVISION = 8'd1
+) (
   input  logic              axi_clk,
   input  logic              axi_rst_async_n,
   input  logic              axi_rst_sync_n,
@@ -69,6 +71,17 @@ module iqe_regs (
   logic [6:0]  clear_mask;
   logic [31:0] core_read_data;
   logic        core_read_mapped;
+  logic [7:0]  revision;
+
+  // ==========================================================================
+  // Revision cells
+  // ==========================================================================
+
+  iqe_revision #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // ==========================================================================
   // AXI clock side
@@ -110,7 +123,8 @@ module iqe_regs (
     .clear_toggle     (clear_toggle),
     .clear_mask       (clear_mask),
     .core_read_data   (core_read_data),
-    .core_read_mapped (core_read_mapped)
+    .core_read_mapped (core_read_mapped),
+    .revision         (revision)
   );
 
   // ==========================================================================

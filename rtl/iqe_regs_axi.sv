@@ -41,7 +41,8 @@ module iqe_regs_axi (
   output logic        clear_toggle,
   output logic [6:0]  clear_mask,
   input  logic [31:0] core_read_data,
-  input  logic        core_read_mapped
+  input  logic        core_read_mapped,
+  input  logic [7:0]  revision
 );
 
   // ==========================================================================
@@ -59,7 +60,7 @@ module iqe_regs_axi (
   localparam logic [9:0]  WORD_ERRORS     = 10'h009;
   localparam logic [9:0]  WORD_REC_SEQ    = 10'h010;
 
-  localparam logic [31:0] ID_VALUE        = 32'h4951_4501;
+  localparam logic [23:0] ID_PREFIX       = 24'h49_5145;
   localparam logic [2:0]  CTRL_RESET      = 3'b011;
   localparam logic [2:0]  WINDOW_RESET    = 3'd6;
   localparam logic [23:0] THRESHOLD_RESET = 24'h02_0000;
@@ -290,7 +291,7 @@ module iqe_regs_axi (
   // Local words
   always_comb begin
     unique case (read_word_q)
-      WORD_ID[6:0]:         local_data = ID_VALUE;
+      WORD_ID[6:0]:         local_data = {ID_PREFIX, revision};
       WORD_CTRL[6:0]:       local_data = {29'd0, control_q};
       WORD_WINDOW[6:0]:     local_data = {29'd0, window_q};
       WORD_THRESHOLD[6:0]:  local_data = {8'd0, threshold_q};

@@ -1,0 +1,11 @@
+// ============================================================================
+// TIEHIx1_ASAP7_75t_L.sv : simulation model of the kit tie-high cell
+// ============================================================================
+
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
