@@ -4,7 +4,9 @@
 
 set out_dir [lindex $argv 0]
 # Lanes of the moment array, as the project define IQE_LANES: 1 unless given
-set lanes   [expr {[llength $argv] > 1 ? [lindex $argv 1] : 1}]
+set lanes    [expr {[llength $argv] > 1 ? [lindex $argv 1] : 1}]
+# Metal revision, as the project define IQE_REVISION: 1 unless given
+set revision [expr {[llength $argv] > 2 ? [lindex $argv 2] : 1}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
@@ -75,12 +77,12 @@ set sources [concat \
     [lsort [lsearch -all -inline -not [glob rtl/*.sv] *_pkg.sv]]]
 
 # A count by unit keeps the units apart. The layout's netlist is flat.
-if {[llength $argv] > 2 && [lindex $argv 2] eq "units"} {
+if {[llength $argv] > 3 && [lindex $argv 3] eq "units"} {
     set_keep_hierarchy iqe_capture iqe_moment_lane iqe_moment_array iqe_accum iqe_window \
         iqe_solver iqe_correction iqe_regs
 }
 
-read_rtl -top iqe -define IQE_LANES=$lanes {*}$sources
+read_rtl -top iqe -define IQE_LANES=$lanes -define IQE_REVISION=$revision {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/iqe_func.sdc
 

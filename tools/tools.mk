@@ -11,9 +11,11 @@ FLOW_DIR       ?= $(BUILD_ROOT)/flow
 EQUIV_DIR      ?= $(BUILD_ROOT)/equiv
 export SYNTH_DIR FLOW_DIR
 
-# The project define that sets the lane count in the RTL
+# The project defines that set the lane count and the revision in the RTL
 LANES          ?= 1
-RTL_DEFINES    := IQE_LANES=$(LANES)
+REVISION       ?= 1
+RTL_DEFINES    := IQE_LANES=$(LANES) IQE_REVISION=$(REVISION)
+RTL_DEFINE_OPTIONS := $(foreach define,$(RTL_DEFINES),-D $(define))
 
 RTL_SOURCES    := $(wildcard rtl/*.sv)
 
@@ -36,17 +38,17 @@ export ROUTER_OPTIONS := tools/repair_options.tcl
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The lane count is an input too, so that a folder never holds another
-# size's netlist.
+# The lane count and revision are inputs too, so that a folder never holds
+# another size's or revision's netlist.
 $(SYNTH_DIR)/inputs.in: $(RTL_SOURCES) constraints/iqe_func.sdc tools/synth.tcl always
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out always,$^); echo "LANES $(LANES)"; } > $@.new
+	@{ sha256sum $(filter-out always,$^); echo "LANES $(LANES)"; echo "REVISION $(REVISION)"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/iqe_synth.v: $(SYNTH_DIR)/inputs.in
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages $@
-	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(LANES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(REVISION) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	test -s $@ || { echo "Synthesis wrote no netlist"; exit 1; }
 	grep -E "FLOW-040" $(SYNTH_DIR)/synth.log || true
@@ -61,7 +63,7 @@ UNITS_DIR      ?= $(BUILD_ROOT)/synth_units
 
 synth-units: $(SYNTH_DIR)/inputs.in
 	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
-	$(SYNTHESIS) tools/synth.tcl $(UNITS_DIR) $(LANES) units > $(UNITS_DIR)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(UNITS_DIR) $(LANES) $(REVISION) units > $(UNITS_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(UNITS_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040" $(UNITS_DIR)/synth.log
 
@@ -93,7 +95,7 @@ RTL_ORDERED     = $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/iqe_synth.v
 	rm -rf $(EQUIV_REAL) && mkdir -p $(EQUIV_REAL)/work
-	$(SYNTHESIS) ref --top iqe --remove-port scan_out -D $(RTL_DEFINES) \
+	$(SYNTHESIS) ref --top iqe --remove-port scan_out $(RTL_DEFINE_OPTIONS) \
 	    $(foreach lib,$(EQUIV_LIB_FILES),--lib $(lib)) \
 	    -o $(EQUIV_REAL)/work/ref.v $(RTL_ORDERED) > $(EQUIV_REAL)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_REAL)/ref.log; exit 1; }
@@ -123,7 +125,7 @@ CLONES_REAL     = $(abspath $(realpath build))/$(patsubst build/%,%,$(EQUIV_DIR)
 
 equiv-clones: $(CLONED_NETLIST) $(SINGLE_NETLIST)
 	rm -rf $(CLONES_REAL) && mkdir -p $(CLONES_REAL)/work/clones
-	$(SYNTHESIS) ref --top iqe --remove-port scan_out -D $(RTL_DEFINES) \
+	$(SYNTHESIS) ref --top iqe --remove-port scan_out $(RTL_DEFINE_OPTIONS) \
 	    $(foreach lib,$(EQUIV_LIB_FILES),--lib $(lib)) \
 	    -o $(CLONES_REAL)/work/ref.v $(RTL_ORDERED) > $(CLONES_REAL)/ref.log 2>&1 \
 	    || { tail -20 $(CLONES_REAL)/ref.log; exit 1; }
