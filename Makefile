@@ -21,6 +21,12 @@ $(error LANES = $(LANES) is not built, only 1 and 2)
 endif
 export LANES
 
+# Metal revision that ID[7:0] reads, 1 at release. Like LANES it reaches
+# synthesis, the equivalence reference, the simulator and the testbench,
+# through the project define IQE_REVISION.
+REVISION       ?= 1
+export REVISION
+
 # Committed documents of the derivative end in _l2.
 DOC_SUFFIX     := $(if $(filter 1,$(LANES)),,_l$(LANES))
 
@@ -39,9 +45,10 @@ include flow/flow.mk
 model-test:
 	python3 model/test_model.py
 
-# The sign-off design description must build the same lane count.
+# The sign-off design description must build the same lane count and
+# revision.
 design-lanes:
-	python3 scripts/check_design_lanes.py $(DESIGN_FILE) --lanes $(LANES)
+	python3 scripts/check_design_lanes.py $(DESIGN_FILE) --lanes $(LANES) --revision $(REVISION)
 
 # ----------------------------------------------------------------------------
 # Sign-off command

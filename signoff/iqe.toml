@@ -123,3 +123,15 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the synchronizer stages so that the tester drives the resets directly"
 
+
+# ----------------------------------------------------------------------------
+# Fault of the revision define
+# ----------------------------------------------------------------------------
+
+# A design file without the define runs the bench and the RTL checks at the
+# default revision of each source, which hides a revised netlist. The
+# project's own check of the design file must catch it.
+[[fault]]
+patch   = "tests/faults/design_without_revision.patch"
+command = "make design-lanes"
+says    = "sets no IQE_REVISION=1"

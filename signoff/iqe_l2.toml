@@ -145,6 +145,18 @@ build = "make synth LANES=1 SYNTH_DIR=build/iqe_l2/synth"
 fails = "equiv"
 
 # ----------------------------------------------------------------------------
+# Fault of the revision define
+# ----------------------------------------------------------------------------
+
+# A design file without the define runs the bench and the RTL checks at the
+# default revision of each source, which hides a revised netlist. The
+# project's own check of the design file must catch it.
+[[fault]]
+patch   = "tests/faults/l2_design_without_revision.patch"
+command = "make design-lanes LANES=2"
+says    = "sets no IQE_REVISION=1"
+
+# ----------------------------------------------------------------------------
 # Fault of the reset trials
 # ----------------------------------------------------------------------------
 
