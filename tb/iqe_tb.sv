@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// The metal revision in ID[7:0] follows the same define as the RTL
+`ifndef IQE_REVISION
+`define IQE_REVISION 1
+`endif
+
 module iqe_tb;
 
   // ==========================================================================
@@ -37,7 +42,7 @@ module iqe_tb;
   localparam logic [11:0] ADDR_MATRIX       = 12'h0B0;
   localparam logic [11:0] ADDR_WSUM         = 12'h100;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4951_4501;
+  localparam logic [31:0] ID_VALUE          = {24'h49_5145, 8'(`IQE_REVISION)};
   localparam logic [31:0] CTRL_RESET        = 32'h0000_0003;
   localparam logic [31:0] WINDOW_RESET      = 32'h0000_0006;
   localparam logic [31:0] THRESHOLD_RESET   = 32'h0002_0000;
