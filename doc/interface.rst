@@ -9,8 +9,9 @@ Bebhionn-IQE interface
 1 Ports
 =======
 
-The block ``iqe`` has one parameter, ``LANES`` (default 1, the built size),
-and the ports below. The AXI4-Lite slave has no protection inputs, which the
+The block ``iqe`` has two parameters, ``LANES`` (default 1, the built size)
+and ``REVISION`` (default 1, the metal revision that ``ID`` reads), and the
+ports below. The AXI4-Lite slave has no protection inputs, which the
 protocol allows.
 
 .. list-table::
@@ -369,7 +370,8 @@ to 32 bits. The map is listed below, and every address not listed is unmapped.
      - ``ID``
      - RO
      - 0x49514501
-     - Block identifier and version.
+     - [31:8] block identifier 0x495145. [7:0] metal revision, 1 at
+       release.
    * - 0x004
      - ``CTRL``
      - RW

@@ -56,9 +56,9 @@ Data flows one way through the units below, and the floorplan follows it.
      - Stages the matrices and releases them on ``corr_data`` 1,024 cycles
        after the window close.
    * - Register file
-     - ``iqe_regs*``
+     - ``iqe_regs*``, ``iqe_revision``
      - AXI4-Lite slave with configuration, status, counters, records and
-       estimates.
+       estimates, and the revision cells of ``ID``.
    * - Resets and clock gates
      - ``iqe_reset_sync``, ``iqe_clock_gate``
      - One reset synchronizer per domain and the wrapper of the kit's
@@ -391,6 +391,21 @@ update does not move the record.
 Reading ``REC_SEQ`` copies the whole shadow into a snapshot in one ``clk``
 cycle, and the other record registers are read from the snapshot, so the
 words of one read sequence always belong to one block.
+
+2.8 Revision field
+------------------
+
+``ID`` [7:0] is the metal revision, 1 at release. Each bit comes from a pair
+of kit cells in ``iqe_revision`` (instance ``u_regs.u_revision``), a
+``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L`` named ``g_bit[i].u_high``
+and ``g_bit[i].u_low``, and the bit's net is taken from one of them. The
+project define ``IQE_REVISION`` (default 1, set by the build's ``REVISION``)
+chooses the cell for the RTL, and the testbench expects the same value. Both
+cells of every pair and both of their nets are kept through synthesis, so the
+netlist holds 16 revision cells of which 8 are loaded, and the read
+multiplexer takes the bits from cell outputs rather than from constants. A
+later revision then moves a bit's net to the other cell of its pair in metal
+alone.
 
 3 Clocks, resets and modes
 ==========================

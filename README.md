@@ -309,7 +309,7 @@ tool-specific command and script.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `rtl/sim/` simulation models of macros and the clock gate cell |
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/sim/` simulation models of macros, the clock gate cell and the tie cells |
 | `model/` | reference model, solver program generator and its self-test |
 | `tb/`, `tests/` | testbench and its expected-result files with their generator, planted faults |
 | `constraints/` | `func` and `shift` mode constraints |
