@@ -40,9 +40,11 @@ proc clock_port {inst} {
     return ""
 }
 
+# Spare flops have their clock tied off and stay off the chains.
 set domains {clk {} axi_clk {}}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set port [clock_port $inst]
     if {![dict exists $domains $port]} {
         error "scan flop [$inst getName] has no clock from clk or axi_clk"

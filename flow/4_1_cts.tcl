@@ -588,7 +588,7 @@ foreach domain {clk axi_clk} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

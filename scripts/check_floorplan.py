@@ -352,7 +352,11 @@ def check_chains(layout, masters, settings, failures):
                 found += next_scan_inputs(net_of.get((instance, "Y")), seen)
         return found
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flops have their clock tied off and stay off the chains.
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = sum(1 for name, component in components.items()
+                      if component["master"].startswith("SDFH") and name.startswith("spare_"))
     plain_flops = sorted(name for name, component in components.items()
                          if component["master"].startswith(("DFF", "ASYNC")))
     on_chain = set()
@@ -391,13 +395,16 @@ def check_chains(layout, masters, settings, failures):
         if flops and SYNCHRONIZER_FIRST_STAGE.search(flops[-1]):
             failures.append("chain %d ends on synchronizer stage %s" % (chain, flops[-1]))
         print("chain %2d: %5d flops on %s" % (chain, len(flops), expected))
+    spares_on_chain = sorted(name for name in on_chain if name.startswith("spare_"))
+    if spares_on_chain:
+        failures.append("%d spare flops are on a chain, such as %s" % (len(spares_on_chain), spares_on_chain[0]))
     off_chain = scan_flops - on_chain
     if off_chain:
         failures.append("%d scan flops are on no chain, such as %s" % (len(off_chain), sorted(off_chain)[0]))
     if len(plain_flops) != 4 or any(not components[name]["master"].startswith("DFFASRHQN") for name in plain_flops):
         failures.append("flops off the chains must be the four synchronizer stages, found %s" % plain_flops[:8])
-    print("scan: %d flops on %d chains, %d synchronizer stages off the chains"
-          % (len(on_chain), SCAN_CHAINS, len(plain_flops)))
+    print("scan: %d flops on %d chains, %d synchronizer stages and %d spare flops off the chains"
+          % (len(on_chain), SCAN_CHAINS, len(plain_flops), spare_flops))
 
 
 def layer_number(name):

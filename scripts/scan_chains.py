@@ -98,9 +98,11 @@ for chain in range(chains):
     inverts.append(parity)
     print(f"chain {chain:2d}: {length:5d} flops, {'inverted' if parity else 'true'}")
 
-flops = [name for name, (cell, pins) in cells.items() if scan_cell.match(cell)]
+# Spare flops have their clock tied off and stay off the chains.
+flops = [name for name, (cell, pins) in cells.items() if scan_cell.match(cell) and not name.startswith("spare_")]
+spares = sum(1 for name, (cell, pins) in cells.items() if scan_cell.match(cell) and name.startswith("spare_"))
 off_chain = [name for name in flops if name not in on_chain]
-print(f"scan flops: {len(flops)}, on chains: {len(on_chain)}")
+print(f"scan flops: {len(flops)}, on chains: {len(on_chain)}, spare flops apart: {spares}")
 if off_chain:
     errors.append(f"{len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
 
