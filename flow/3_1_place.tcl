@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/platform.tcl
-open_stage $flow_dir/2_3_power_grid.odb
+open_stage $flow_dir/2_4_power_grid.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -5,7 +5,7 @@
 # The router's command line (ROUTER_RUN) comes from the tool include, which
 # must be read first.
 
-FLOW_STAGES    := 2_1_floorplan 2_2_scan_swap 2_3_power_grid \
+FLOW_STAGES    := 2_1_floorplan 2_2_scan_swap 2_3_spares 2_4_power_grid \
                   3_1_place 3_2_clone 3_3_stitch 3_4_detail
 FLOW_STAMPS    := $(FLOW_DIR)/stamps
 
@@ -30,8 +30,9 @@ always:
 # Each stage reads the database of the one before and saves its own.
 $(FLOW_STAMPS)/2_1_floorplan.in:  $(SYNTH_DIR)/iqe_synth.v doc/pin_order.txt constraints/iqe_func.sdc
 $(FLOW_STAMPS)/2_2_scan_swap.in:  $(FLOW_DIR)/2_1_floorplan.odb
-$(FLOW_STAMPS)/2_3_power_grid.in: $(FLOW_DIR)/2_2_scan_swap.odb
-$(FLOW_STAMPS)/3_1_place.in:      $(FLOW_DIR)/2_3_power_grid.odb
+$(FLOW_STAMPS)/2_3_spares.in:     $(FLOW_DIR)/2_2_scan_swap.odb
+$(FLOW_STAMPS)/2_4_power_grid.in: $(FLOW_DIR)/2_3_spares.odb
+$(FLOW_STAMPS)/3_1_place.in:      $(FLOW_DIR)/2_4_power_grid.odb
 $(FLOW_STAMPS)/3_2_clone.in:      $(FLOW_DIR)/3_1_place.odb
 $(FLOW_STAMPS)/3_3_stitch.in:     $(FLOW_DIR)/3_2_clone.odb
 $(FLOW_STAMPS)/3_4_detail.in:     $(FLOW_DIR)/3_3_stitch.odb
@@ -48,7 +49,7 @@ $(FLOW_DIR)/%.odb: $(FLOW_STAMPS)/%.in
 	    || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
 	test -s $@ -a -s $(FLOW_DIR)/$*.v -a -s $(FLOW_DIR)/$*.def \
 	    || { echo "Stage $* saved no database"; exit 1; }
-	grep -E "^(Outline|Utilization|Scan|Cloning|Placement|Placed):" $(FLOW_DIR)/$*.log || true
+	grep -E "^(Outline|Utilization|Revision|Scan|Spares|Cloning|Placement|Placed):" $(FLOW_DIR)/$*.log || true
 
 $(FLOW_DIR)/3_1_place.v:  $(FLOW_DIR)/3_1_place.odb
 $(FLOW_DIR)/3_3_stitch.v: $(FLOW_DIR)/3_3_stitch.odb

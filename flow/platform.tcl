@@ -79,6 +79,18 @@ set scan_chains        16
 set axi_chains         {15}
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Spare groups on a lattice centred on the core. Each group takes three
+# rows, listed south to north by kind and count, with its ties in the middle.
+set spare_pitch        25.0
+set spare_port_band    5.0
+set spare_suffix       _ASAP7_75t_L
+set spare_high_kinds   {NAND2x1 AOI22x1}
+set spare_mix {
+    {SDFHx1 2 ICGx4 1}
+    {NAND2x1 3 NOR2x1 2 TIEHIx1 1 TIELOx1 1 BUFx4 2 BUFx2 2 INVx4 2}
+    {INVx2 2 AOI22x1 2 OAI22x1 2 XOR2x2 1 XNOR2x2 1}
+}
+
 # Cells that repair may not use: no flop without a scan twin, and none of
 # the tiny cells that crowd pin access.
 set barred_cells [list DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*]
@@ -120,6 +132,86 @@ proc open_stage {odb} {
     read_db $odb
     read_slow_corner
     read_flow_constraints
+}
+
+# ----------------------------------------------------------------------------
+# Fixed cells on free row sites
+# ----------------------------------------------------------------------------
+
+# The rows by height, each with its pieces and the spans that placed cells
+# take, in database units. The floorplan and spare stages place their fixed
+# cells on sites that these leave free.
+proc read_row_sites {block} {
+    set ::row_heights {}
+    array unset ::row_pieces
+    array unset ::row_taken
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        if {![info exists ::row_pieces($y)]} {
+            lappend ::row_heights $y
+            set ::row_taken($y) {}
+        }
+        lappend ::row_pieces($y) [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    set ::row_heights [lsort -integer $::row_heights]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        foreach y $::row_heights {
+            if {$y >= [$box yMin] && $y < [$box yMax]} {
+                lappend ::row_taken($y) [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+
+proc nearest_row {y} {
+    set best 0
+    set index 0
+    foreach height $::row_heights {
+        if {abs($height - $y) < abs([lindex $::row_heights $best] - $y)} {
+            set best $index
+        }
+        incr index
+    }
+    return $best
+}
+
+# First free place at or east of x on a row for a cell of the given width,
+# on a site of its piece, or an empty list where none is found before limit.
+proc free_site {row x width limit} {
+    set y [lindex $::row_heights $row]
+    foreach piece [lsort -integer -index 0 $::row_pieces($y)] {
+        lassign $piece low high orient site
+        if {$high < $x + $width} continue
+        set start [expr {max($x, $low)}]
+        set start [expr {$low + (($start - $low + $site - 1) / $site) * $site}]
+        while {$start + $width <= $high && $start <= $limit} {
+            set blocked ""
+            foreach span $::row_taken($y) {
+                lassign $span taken_low taken_high
+                if {$taken_low < $start + $width && $taken_high > $start} {
+                    set blocked $taken_high
+                    break
+                }
+            }
+            if {$blocked eq ""} {
+                return [list $start $orient]
+            }
+            set start [expr {$low + (($blocked - $low + $site - 1) / $site) * $site}]
+        }
+    }
+    return {}
+}
+
+proc place_fixed {inst row x orient} {
+    set y [lindex $::row_heights $row]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    lappend ::row_taken($y) [list [$box xMin] [$box xMax]]
 }
 
 proc save_stage {name} {

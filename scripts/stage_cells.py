@@ -12,7 +12,8 @@ from pathlib import Path
 STAGES = [
     ("2_1", "2_1_floorplan"),
     ("2_2", "2_2_scan_swap"),
-    ("2_3", "2_3_power_grid"),
+    ("2_3", "2_3_spares"),
+    ("2_4", "2_4_power_grid"),
     ("3_1", "3_1_place"),
     ("3_2", "3_2_clone"),
     ("3_3", "3_3_stitch"),
@@ -42,6 +43,7 @@ REBUFFER_CLASS = {
 
 CLASSES = [
     "synthesized",
+    "spare cell",
     "port buffer",
     "tie cell",
     "design repair buffer",
@@ -136,6 +138,8 @@ def base_is(instances, base, pattern):
 
 def classify(name, master, stage, instances):
     """Class of an instance that a stage added, or None."""
+    if re.fullmatch(r"spare_\d+_[A-Za-z0-9]+_\d+", name):
+        return "spare cell"
     if re.fullmatch(r"(input|output)\d+|scan_out_driver_\d+", name):
         return "port buffer"
     if re.fullmatch(r"load_slew\d+", name):

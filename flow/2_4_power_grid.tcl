@@ -1,9 +1,9 @@
 # ============================================================================
-# 2_3_power_grid.tcl : rails, M8 and M9 mesh, macro connections
+# 2_4_power_grid.tcl : rails, M8 and M9 mesh, macro connections
 # ============================================================================
 
 source flow/platform.tcl
-open_stage $flow_dir/2_2_scan_swap.odb
+open_stage $flow_dir/2_3_spares.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -187,4 +187,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-save_stage 2_3_power_grid
+save_stage 2_4_power_grid
