@@ -266,6 +266,86 @@ foreach pin $south_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Revision cells
+# ----------------------------------------------------------------------------
+
+# Each bit of the revision field is a tie-high and a tie-low cell, and a
+# metal change moves the bit's net from one to the other. The pairs are
+# fixed side by side in one row near the south edge, centred on the AXI
+# pins, below the register file that reads them. The cells and their nets
+# are dont_touch, since design repair would otherwise give the bit's load a
+# new tie cell of its own and leave both revision cells without a load.
+set revision_pairs [dict create]
+foreach inst [$block getInsts] {
+    if {[string first u_revision [$inst getName]] < 0} continue
+    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} continue
+    regsub -nocase {(high|low|hi|lo)$} [$inst getName] "" key
+    dict lappend revision_pairs $key $inst
+}
+dict for {key cells} $revision_pairs {
+    set masters [lsort [lmap inst $cells {string range [[$inst getMaster] getName] 0 5}]]
+    if {$masters ne {TIEHIx TIELOx}} {
+        error "revision cells $key are not one tie-high and one tie-low: [lmap inst $cells {$inst getName}]"
+    }
+}
+
+read_row_sites $block
+set site_step  [expr {round($site_width * $dbu)}]
+set pin_sum    0
+set axi_pins   0
+foreach bterm [$block getBTerms] {
+    if {![string match s_axi_* [$bterm getName]]} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    incr pin_sum $pin_x
+    incr axi_pins
+}
+set pair_width 0
+dict for {key cells} $revision_pairs {
+    foreach inst $cells {
+        incr pair_width [[$inst getMaster] getWidth]
+    }
+    incr pair_width [expr {$revision_gap * $site_step}]
+}
+set cursor [expr {$pin_sum / $axi_pins - $pair_width / 2}]
+
+# Bit 7 comes first from the west, as in the pin order, and the tie-high
+# cell is west of its tie-low cell.
+set placed_pairs 0
+set first_x      $cursor
+foreach key [lsort -dictionary -decreasing [dict keys $revision_pairs]] {
+    set cells [dict get $revision_pairs $key]
+    if {[string match TIELO* [[[lindex $cells 0] getMaster] getName]]} {
+        set cells [lreverse $cells]
+    }
+    set width [tcl::mathop::+ {*}[lmap inst $cells {[$inst getMaster] getWidth}]]
+    set site  [free_site $revision_row $cursor $width [expr {$cursor + round(10 * $dbu)}]]
+    if {![llength $site]} {
+        error "no free sites for revision cells $key"
+    }
+    lassign $site x orient
+    if {!$placed_pairs} {
+        set first_x $x
+    }
+    foreach inst $cells {
+        place_fixed $inst $revision_row $x $orient
+        incr x [[$inst getMaster] getWidth]
+        set net [[$inst getFirstOutput] getNet]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 1
+        }
+        $inst setDoNotTouch 1
+    }
+    set cursor [expr {$x + $revision_gap * $site_step}]
+    incr placed_pairs
+}
+if {$placed_pairs} {
+    puts [format "Revision: %d pairs, %d cells, fixed on row %d from x %.3f to %.3f um, centred on the AXI pins" \
+        $placed_pairs [expr {2 * $placed_pairs}] $revision_row [microns $first_x] [microns $x]]
+} else {
+    puts "Revision: 0 pairs, no revision cells in the netlist"
+}
+
+# ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
 

@@ -79,6 +79,10 @@ set scan_chains        16
 set axi_chains         {15}
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Revision cells, one row of tie pairs centred on the AXI pins
+set revision_row       4
+set revision_gap       2
+
 # Spare groups on a lattice centred on the core. Each group takes three
 # rows, listed south to north by kind and count, with its ties in the middle.
 set spare_pitch        25.0
