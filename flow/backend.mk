@@ -244,6 +244,15 @@ $(CHECK_DIR)/%.ok: scripts/%.tcl $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
 	grep -E "^(PASS|Sinks:|SLVT:|Utilization:|Trees at|Macro )" $(CHECK_DIR)/$*.log
 	touch $@
 
+# Spare groups and revision cells on the final layout, where no stage
+# after placement may have moved or rewired them.
+$(CHECK_DIR)/spares.ok: $(FLOW_DIR)/final.def $(FLOW_DIR)/2_3_spares.def scripts/check_spares.py flow/platform.tcl
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_spares.py --placed $(FLOW_DIR)/final.def --spares $(FLOW_DIR)/2_3_spares.def \
+	    --settings flow/platform.tcl > $(CHECK_DIR)/spares.log || { cat $(CHECK_DIR)/spares.log; exit 1; }
+	cat $(CHECK_DIR)/spares.log
+	touch $@
+
 # Scan flush on the final netlist, with the kit's cell models under the
 # names of the flavours in use.
 $(CHECK_DIR)/cells.v: scripts/cell_models.py
@@ -287,7 +296,7 @@ gds:            $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 handoff:        $(HANDOFF_WORK)/handoff.ok $(HANDOFF_WORK)/timing.ok
 handoff-check:  $(HANDOFF_WORK)/timing.ok
 views:          handoff
-layout-checks:  $(foreach check,$(CHECK_TCL),$(CHECK_DIR)/$(check).ok) \
+layout-checks:  $(foreach check,$(CHECK_TCL),$(CHECK_DIR)/$(check).ok) $(CHECK_DIR)/spares.ok \
                 $(CHECK_DIR)/scan/scan.log $(CHECK_DIR)/reset/reset.log
 backend:        handoff layout-checks
 

@@ -82,6 +82,30 @@ check-floorplan: $(FLOW_DIR)/3_4_detail.def
 	    --placed $(FLOW_DIR)/3_4_detail.def --settings flow/platform.tcl \
 	    --pin-order doc/pin_order.txt
 
+# Spare groups and revision cells on the placed design: the groups and
+# their mix, fixed where the spare stage put them, inputs on their own ties,
+# outputs open, near live registers; 16 revision cells, 8 loaded, in pairs.
+SPARES_CHECK   := python3 scripts/check_spares.py --placed $(FLOW_DIR)/3_4_detail.def \
+                  --spares $(FLOW_DIR)/2_3_spares.def --settings flow/platform.tcl
+
+check-spares: $(FLOW_DIR)/3_4_detail.def
+	$(SPARES_CHECK)
+
+# The same check on the placed DEF with a spare flop moved, then with a
+# revision pair split, must fail on that fault.
+check-spares-fault: $(FLOW_DIR)/3_4_detail.def
+	for fault in moved-flop split-pair; do \
+	    status=0; \
+	    $(SPARES_CHECK) --plant $$fault > $(FLOW_DIR)/check_spares_$$fault.log || status=$$?; \
+	    grep -E "^(planted|FAIL)" $(FLOW_DIR)/check_spares_$$fault.log; \
+	    case $$fault in \
+	        moved-flop) expected="FAIL groups: spare_0_SDFHx1_0 moved" ;; \
+	        split-pair) expected="FAIL revision: revision pair .* is split" ;; \
+	    esac; \
+	    [ $$status -eq 1 ] && grep -q "$$expected" $(FLOW_DIR)/check_spares_$$fault.log \
+	        || { echo "The check did not fail on the planted fault $$fault"; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
@@ -104,7 +128,7 @@ floorplan:     $(FLOW_DIR)/2_1_floorplan.odb
 place:         $(FLOW_DIR)/3_1_place.odb
 stitch:        $(FLOW_DIR)/3_3_stitch.odb
 detail:        $(FLOW_DIR)/3_4_detail.odb $(FLOW_DIR)/3_4_detail.png
-flow-check:    $(FLOW_DIR)/constraints.ok check-floorplan
+flow-check:    $(FLOW_DIR)/constraints.ok check-floorplan check-spares
 
-.PHONY: floorplan place stitch detail flow-check check-floorplan always
+.PHONY: floorplan place stitch detail flow-check check-floorplan check-spares check-spares-fault always
 .SECONDARY:
