@@ -18,8 +18,9 @@ proc area {box} {
 }
 
 # Utilization counts cells, taps and macros over the core, as at the
-# floorplan. Fill is left out.
+# floorplan. Fill is left out, and the spare cells are counted apart.
 set cells    0.0
+set spares   0.0
 set taps     0.0
 set macros   0.0
 set unplaced 0
@@ -29,7 +30,9 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         incr unplaced
     }
-    if {[$master isBlock]} {
+    if {[string match spare_* [$inst getName]]} {
+        set spares [expr {$spares + $size}]
+    } elseif {[$master isBlock]} {
         set macros [expr {$macros + $size}]
     } elseif {[string match TAPCELL* [$master getName]]} {
         set taps [expr {$taps + $size}]
@@ -49,9 +52,10 @@ foreach net [$block getNets] {
 }
 
 set core [area [$block getCoreArea]]
-set utilization [expr {100.0 * ($cells + $taps + $macros) / $core}]
-puts [format "Utilization: %.2f %% (cells %.1f, taps %.1f, macros %.1f, core %.1f um2)" \
-    $utilization $cells $taps $macros $core]
+set utilization [expr {100.0 * ($cells + $spares + $taps + $macros) / $core}]
+set without     [expr {100.0 * ($cells + $taps + $macros) / $core}]
+puts [format "Utilization: %.2f %%, %.2f %% without the spares (cells %.1f, spares %.1f, taps %.1f, macros %.1f, core %.1f um2)" \
+    $utilization $without $cells $spares $taps $macros $core]
 puts [format "FIGURE utilization_routed_pct %.2f" $utilization]
 
 if {$unplaced || $unrouted} {
