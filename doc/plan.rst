@@ -551,7 +551,8 @@ The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0.
 In ``shift`` the tester drives both clock pins at 5.0 ns, holds ``scan_en``
 and ``scan_mode`` at 1 and shifts 16 chains from ``scan_in[15:0]`` to
 ``scan_out[15:0]``. A chain holds flops of one domain only. Every flop is on a
-chain except the four async-clear synchronizer stages. The chains are
+chain except the four async-clear synchronizer stages and the spare flops of
+section 5.1, whose clocks are tied off. The chains are
 stitched by location in layout, after cloning, and ordered again along the
 clock tree once it is built, so that neighbours on a chain share a leaf
 clock net. The RTL therefore leaves ``scan_in`` unconnected and ties
@@ -748,6 +749,98 @@ The west pins are on M6 and pass over the buffers, which block M1 to M4. The
 south pins are on M5. Rows narrower than 14 µm beside a macro get a
 placement blockage, because they would hold no tap.
 
+5.1 Spare cells
+---------------
+
+The block carries groups of spare cells so that a later functional change
+can be made in metal alone. The groups sit on a lattice of 25 µm in both
+directions, centred on the core. A lattice point gets a group only where
+the group's three rows have free sites around it, which keeps every group
+out of the macro halos, and where the group stays out of the 5 µm band east
+of the capture buffers' halo, which the tap and correction port registers
+fill. Each row of a group may step over a tap within 1 µm. The layouts
+carry the groups below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Block
+     - Groups
+     - Cells
+     - Area
+     - Utilization at the floorplan, with and without
+   * - ``iqe``
+     - 35
+     - 840
+     - 108.7 µm²
+     - 54.34 %, 53.97 %
+   * - ``iqe_l2``
+     - 32
+     - 768
+     - 99.4 µm²
+     - 54.31 %, 53.99 %
+
+Every group holds the same 24 cells in three rows, listed below from south
+to north. All are LVT, none is a size that synthesis bars, and the flop and
+the clock gate are the kinds that the design itself uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Row
+     - Cells
+   * - 1
+     - 2 ``SDFHx1``, 1 ``ICGx4``
+   * - 2
+     - 3 ``NAND2x1``, 2 ``NOR2x1``, 1 ``TIEHIx1``, 1 ``TIELOx1``, 2 ``BUFx4``,
+       2 ``BUFx2``, 2 ``INVx4``
+   * - 3
+     - 2 ``INVx2``, 2 ``AOI22x1``, 2 ``OAI22x1``, 1 ``XOR2x2``, 1 ``XNOR2x2``
+
+A spare is named ``spare_G_KIND_N``, where G is the group, KIND the cell
+without its library suffix and N its number in the group. The group's
+tie-high cell drives every input of its NAND2 and AOI22 cells on the net
+``spare_G_tie_high``, and its tie-low cell every other input on
+``spare_G_tie_low``, the flops' D, SI, SE and CLK and the clock gate's ENA,
+SE and CLK included. No other output has a net. No spare is therefore on a
+clock tree or a scan chain, and the chain stitching, the tree stage and the
+floorplan check pass over exactly the names ``spare_*``.
+
+The spares are added after the scan flop swap, which would rebuild them,
+and before the power grid, so that the grid stage connects and checks
+their supplies with every other cell. The grid does not depend on the
+cells, and that of ``iqe`` is the same, shape for shape, as in release 1.2.
+The cells are fixed on row sites and, with their tie nets, marked
+dont_touch, so that no repair, buffer removal, resizing, cloning or tree
+step changes them. Design repair reports each tie output as holding more
+pins than it gives a tie cell and leaves it, and neither the Liberty views
+nor the constraints set a limit on these nets.
+
+The spare check (``make check-spares``, in ``make flow-check``, and on the
+final layout in ``make layout-checks``) reads the DEF and counts the groups
+and their cells by kind, and requires every spare to be fixed where the
+spare stage placed it, its inputs on its own group's ties and its outputs
+open, and no spare farther than one lattice diagonal (35.4 µm) from a live
+register.
+``make check-spares-fault`` plants a moved spare flop and then a split
+revision pair, and the check must fail on each.
+
+5.2 Revision cells
+------------------
+
+The metal revision ``ID`` [7:0] comes from eight pairs of revision cells,
+each a tie-high and a tie-low cell with the bit's net on one of them. The
+floorplan stage finds them by name (``u_revision``) and master and fixes
+them in one row, the fifth above the south core edge, centred on the AXI
+pins, below the register file that reads them. Bit 7 is westmost, the
+tie-high cell of each pair is west of its tie-low cell, and two sites
+separate the pairs. The cells and their nets are dont_touch, because design
+repair would otherwise give each bit's load a tie cell of its own and leave
+both cells of the pair without a load. The spare check requires 16
+revision cells, 8 of them loaded, in abutted and fixed pairs.
+
 6 Power grid
 ============
 
@@ -850,7 +943,7 @@ Bebhionn-IQE design review, finding I1.
 
 Synthesis maps to LVT and moves critical paths to SLVT within the 32% share.
 The layout runs as the project's own stages in order: floorplan, scan flop
-swap, power grid, global placement, register cloning, chain stitching by
+swap, spare cells, power grid, global placement, register cloning, chain stitching by
 location, detailed placement, clock tree with the chain order along it,
 routing and ECO. Hold is repaired only at the ends that miss the margin. Each stage saves
 its database. The cloning stage reads the placed database and splits the
