@@ -681,6 +681,14 @@ floorplan, and the routed figure is reported beside the floorplan figure.
 The outline is fixed from the synthesized area at RTL freeze, which has not
 been declared, so the figures of the first placement run may still move.
 
+Once a block is released, the top level places its outline, so the
+floorplan stage keeps the released core (136.512 by 219.780 µm for
+``iqe``, 139.914 by 225.180 µm for ``iqe_l2``) and only reports the core
+that the netlist's area would give. The revision cells of section 5.2 and
+their read path add 13.1 µm² at one lane and 14.3 µm² at two, which would
+widen both outlines by one site (54 nm) and take ``iqe`` to 30,788.8 µm²,
+outside its goal of 30,770 to 30,780 µm².
+
 Both macro columns fit the outline. The four buffers stack to 168.0 µm of
 the 219.8 µm core height and are 16.7 µm wide. The three history macros
 stack to 140.4 µm and are 33.3 µm wide, which leaves a standard-cell span of

@@ -75,6 +75,16 @@ for {set pass 0} {$pass < 6} {incr pass} {
     set core_area   [expr {($cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
 }
 
+# A released outline stays as it is, since the top level has placed it,
+# even where later cells such as the revision cells add area. The area
+# above then only shows how far the netlist has moved from it.
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 1}]
+if {[dict exists $released_core $lanes]} {
+    puts [format "Outline: the netlist's area gives a core of %.3f x %.3f um, the released core is kept" \
+        $core_width $core_height]
+    lassign [dict get $released_core $lanes] core_width core_height
+}
+
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_lx    $core_margin

@@ -40,10 +40,12 @@ set slow_libs [list \
 # Settings by stage
 # ----------------------------------------------------------------------------
 
-# Floorplan
+# Floorplan. The cores of the released outlines, by lane count, are the
+# ones that the top level has placed (iqe 1.1, iqe_l2 1.2).
 set target_utilization 0.54
 set die_aspect         1.6
 set core_margin        1.08
+set released_core      {1 {136.512 219.780} 2 {139.914 225.180}}
 set macro_halo_x       1.944
 set macro_halo_y       0.54
 set m4_pitch           0.048
