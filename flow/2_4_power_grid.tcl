@@ -33,12 +33,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 # M8 runs parallel to the rails, and a strap over a rail would cut off the
 # via stacks that drop that rail to M9. Each M8 strap is therefore narrow
 # and runs midway between two rails, clear of the stacks' M8 pads (0.096 um
-# tall), with VSS and VDD straps taking turns.
+# tall), with VSS and VDD straps taking turns. The straps end at the core
+# edge, so that the block's supply pins are on M9 only.
 set first_row   [lindex [$block getRows] 0]
 set row_height  [expr {double([[$first_row getSite] getHeight]) / $dbu}]
 set m8_spacing  [expr {$row_height - $mesh_width_m8}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width_m8 -spacing $m8_spacing \
-    -pitch $mesh_pitch_m8 -offset [expr {$row_height / 2}] -extend_to_boundary
+    -pitch $mesh_pitch_m8 -offset [expr {$row_height / 2}]
 
 set m9_spacing  [expr {$mesh_pitch_m9 / 2 - $mesh_width_m9}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width_m9 -spacing $m9_spacing \
@@ -71,7 +72,7 @@ pdngen
 # The second pass drops V8 arrays onto these extensions.
 set m8        [[ord::get_db_tech] findLayer M8]
 set clearance [expr {round(0.06 * $dbu)}]
-set die       [$block getDieArea]
+set core      [$block getCoreArea]
 
 set pads   {}
 set pieces [dict create]
@@ -130,7 +131,7 @@ dict for {strap spans} $pieces {
     set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     set spans [lsort -integer -index 0 $spans]
     set gaps {}
-    set left [$die xMin]
+    set left [$core xMin]
     foreach span $spans {
         lassign $span start end
         if {$start > $left} {
@@ -138,14 +139,14 @@ dict for {strap spans} $pieces {
         }
         set left [expr {max($left, $end)}]
     }
-    if {$left < [$die xMax]} {
-        lappend gaps [list $left [$die xMax]]
+    if {$left < [$core xMax]} {
+        lappend gaps [list $left [$core xMax]]
     }
 
     foreach gap $gaps {
         lassign $gap gap_left gap_right
-        set from_right [expr {$gap_right < [$die xMax]}]
-        set from_left  [expr {$gap_left > [$die xMin]}]
+        set from_right [expr {$gap_right < [$core xMax]}]
+        set from_left  [expr {$gap_left > [$core xMin]}]
         set covered {}
         if {$from_right} {
             lappend covered [free_span $net_name $y_low $y_high $gap_right $gap_left]
