@@ -21,10 +21,11 @@ derivative ``iqe_l2`` gave findings D1 to D4.
 The covering tests are the runs of the top-level testbench (workload,
 window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
 reference model, and the run records named by title. The testbench runs at
-``LANES`` = 1, and so do the layout records "First full layout and sign-off
-run" and "M8 straps across the macro columns", which follows it. Findings D1
-to D4 are covered at ``LANES`` = 2 by the run records "The two-lane
-derivative" and "Release 1.2". The findings are listed below.
+both lane counts. The layout records "First full layout and sign-off run"
+and "M8 straps across the macro columns", which follows it, are of
+``LANES`` = 1. Findings D1 to D4 are covered at ``LANES`` = 2 by the run
+records "The two-lane derivative", "Release 1.2" and "Release 1.2.1". The
+findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +342,13 @@ moment array, so elaboration stops for any ``LANES`` other than 1 or 2.
 The solver schedule is counted from the reference model before the RTL. The 3% drop limit is the block's own
 share of the chip's budget, and the grid is fed at points at a 50 µm pitch
 per rail, as a bump array would feed it, rather than along whole straps.
+
+The review of the derivative's plan read the testbench as sound at two
+lanes, and it was not. Its reset trials allowed 200 cycles after a
+predicted release for checks that take up to 275, which only the one-lane
+latency's rounding had left room for, so at two lanes a trial block was
+sent late (run record "The two-lane derivative"). The trials now start each
+block at the first whole block spacing after the checks of the trial
+before. The covering tests are the run resets at both lane counts, which
+passes, and the sign-off fault of ``iqe_l2`` that puts back the fixed
+allowance, which the bench fails (run record "Release 1.2.1").

@@ -38,3 +38,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,2b1c6a5,signoff,107.9,0.0,9.9,,0,10334.2,iqe_l2 make signoff: SIGNOFF FAIL on record only (no row); open bench coverage mutants gatesim (testbench) and rtl (tool); IR VDD 1.75 % VSS 2.58 %; 47.98 mW
 012,d53f4f4,signoff,107.9,0.0,9.9,,0,10334.2,iqe_l2 --record: SIGNOFF OPEN; 24 pass
 012,d53f4f4,signoff_release,107.9,0.0,9.9,,0,10334.2,iqe_l2 --release: SIGNOFF FAIL on bench coverage mutants gatesim (testbench) and rtl (tool); 25 pass
+013,236d797,signoff,109.6,0.0,9.2,,0,9427.3,iqe make signoff: SIGNOFF OPEN; 28 pass; rtl open (tool); final DEF that of release 1.1 byte for byte; reset trials spaced from their checks
+013,236d797,signoff,107.9,0.0,9.9,,0,10334.2,iqe_l2 make signoff: SIGNOFF OPEN; 29 pass; rtl open (tool); final DEF that of release 1.2 byte for byte; coverage 99.59/98.545 %; mutants 28/30 and 19/20
+013,236d797,signoff_release,107.9,0.0,9.9,,0,10334.2,iqe_l2 --release: SIGNOFF FAIL on rtl (tool) alone; 29 pass

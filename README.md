@@ -13,7 +13,8 @@ The same RTL is built at two sizes. The block `iqe` (`LANES` = 1, release
 1.1) reads a block of symbols in 1,024 cycles. The derivative `iqe_l2`
 (`LANES` = 2, release 1.2) reads it in 512 cycles over two moment lanes,
 with the same ports, pin order, clocks, modes, budgets and macros and an
-outline of its own. Both hand-off sets carry the module name `iqe`, so only
+outline of its own. Release 1.2.1 mends the testbench's reset trials at two
+lanes and leaves both layouts as released. Both hand-off sets carry the module name `iqe`, so only
 one can sit in a library unless renamed.
 
 <img src="doc/layout_routed.png" alt="Routed block iqe" width="190"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="195">
@@ -30,7 +31,9 @@ The figures of `iqe` come from the sign-off command's whole run on release
 1.1 (run 010, layout built at commit c7f9b4a, sign-off at 4f4cc4b); a clean
 build at 2b1c6a5 gives the same final DEF, byte for byte (run 012). The
 figures of `iqe_l2` come from the whole run on release 1.2 (run 012, layout
-and sign-off at commit 2b1c6a5). Timing through the SRAMs rests on their
+and sign-off at commit 2b1c6a5). A clean build at 236d797 (release 1.2.1,
+run 013) gives both final DEFs byte for byte and the same figures; the
+coverage and mutant figures of both sizes come from that run. Timing through the SRAMs rests on their
 typical-only views and is an estimate, and so are power and IR drop, which
 count the macros' stated power only.
 
@@ -55,14 +58,47 @@ count the macros' stated power only.
 | Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 1,024 and 1,024 |
 | Update interval | at most 1,024 | 1,024 | 1,024 |
 | Solver run | within 900 cycles of the window close | 691 | same program, bench run solver passes |
-| Mutants caught | 85 % of all, 70 % of control | 93.3 %, 90.0 % | not run (testbench miss below) |
-| Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | not run (testbench miss below) |
+| Mutants caught (run 013) | 85 % of all, 70 % of control | 93.3 %, 90.0 % | 93.3 %, 95.0 % |
+| Coverage (run 013) | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 99.6 % lines, 98.5 % branches |
 | Power, typical corner, workload | | 48.82 mW (estimate) | 47.98 mW (estimate) |
 | of which macros, clock, other cells | | 31.75, 4.02, 13.05 mW | 31.75, 3.67, 12.57 mW |
 | Cells other than the macros, clock included | | 17.07 mW | 16.23 mW |
 | Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` |
 
 Both blocks are flat, so there is no timing across levels to run.
+
+## Release 1.2.1
+
+Release 1.2.1 mends the testbench's reset trials, which failed at two
+lanes, and changes no RTL, constraint or layout.
+
+- The resets run started each trial block a fixed 1,024 x ((latency + 200) /
+  1,024 + 1) cycles after the one before. Its checks after a core reset
+  take up to 275 cycles, so at two lanes, where that rounds to 2,048, the
+  next block was sent late (run 011). Each trial block now starts at the
+  first whole 1,024-cycle spacing after the checks of the trial before
+  have ended: 3,072 cycles at one lane, as before, and 3,072 or 2,048 at
+  two, after a core reset or an AXI reset alone. At one lane the run is the
+  same cycle for cycle, and every figure stays as in release 1.1.
+- `signoff/iqe_l2.toml` plants the old spacing as a fault, which the bench
+  fails ("block for edge 31813 sent late").
+- The four pending rows of the testbench fault are removed, and the
+  derivative's coverage and mutant checks run, in CI too.
+
+Sign-off of release 1.2.1, from a clean checkout of 236d797 with `build/`
+empty and an empty `HOME` (run record 013):
+
+- `make signoff` (`iqe`): **SIGNOFF OPEN (28 checks pass, `rtl` open)**.
+  Final DEF sha256 52bda5bb..., release 1.1's and 1.2's byte for byte.
+- `make signoff LANES=2` (`iqe_l2`): **SIGNOFF OPEN (29 checks pass, `rtl`
+  open)**. Final DEF sha256 26a0ca44..., release 1.2's byte for byte. The
+  record matched, so no `--record` was run.
+- `signoff run signoff/iqe_l2.toml --release`, once: **SIGNOFF FAIL (29
+  checks pass, `record` included; `rtl` fails alone, since the release bars
+  admit no open item)**.
+- Both sizes' hand-off views, checks and notes are as in release 1.2.
+
+Release 1.2 still builds from commit 2b1c6a5.
 
 ## Release 1.2
 
@@ -115,27 +151,19 @@ empty and an empty `HOME` (run record 012):
   15 minutes 56 seconds, beside a running sign-off.
 
 Neither block is **signed off**, since only SIGNOFF PASS is. Open items
-(`signoff/pending`):
+(`signoff/pending`, release 1.2.1):
 
 | Pending row | Cause |
 |---|---|
 | `iqe:rtl:registers`, `iqe_l2:rtl:registers` | tool: the register-level comparison loses register pairs as soon as the clone stage's register clones are present, also for registers never cloned; it passes on the netlist before cloning and with the clones folded back (runs 006 and 011) |
 | `iqe:rtl:macros`, `iqe_l2:rtl:macros` | tool: the history macros' addresses, driven by `u_window.block_index`, one of the registers unpaired above |
-| `iqe_l2:bench:run/test=resets,...` | the locked testbench spaces its reset trials by a rounding that leaves 245 cycles after the release at two lanes, while its own checks take 253; the block meets its specification (run 011) |
-| `iqe_l2:coverage:run`, `iqe_l2:mutants:run` | these checks need every run to pass, so they do not run at two lanes |
-| `iqe_l2:gatesim:*/test=resets,...` | the same testbench fault on both netlists |
 
 Standing in for `rtl`: the equivalence checker proves the RTL equal to the
 global placement netlist and that netlist equal to the stitched netlist with
 each clone mapped onto its source (`make equiv`, `make equiv-clones`, at each
 size, in CI), the sign-off command's `equiv` proves the final netlist equal
 to the synthesized one, and `gatesim` passes every run that passes on the
-RTL, on both netlists. No project check stands in for the derivative's
-coverage and mutants. A diagnostic run on a copy of the testbench outside
-the project, with the trial allowance raised from 200 to 300 cycles, passed
-every run at both sizes and gave 99.59 % of lines, 98.55 % of branches and
-28 of 30 mutants (19 of 20 in control), with `sum_valid` caught (run 011);
-these are not project results.
+RTL, on both netlists.
 
 ## Release 1.1
 
@@ -208,23 +236,22 @@ Closed:
   merged GDS, final netlist, LEF abstract, Liberty at SS and FF, SPEF, both
   modes' stand-alone SDC, checked port by port against the block's own
   timing, the pin-order file and `views.txt`.
+- The testbench's reset trials at both sizes, with the derivative's
+  coverage and mutant checks (release 1.2.1).
 - Release 1.2 targets (table above); release 1.1 targets (its section).
 
 Open:
 
 - The `rtl` rows of both sizes (fault of the sign-off command).
-- The derivative's testbench run resets and, with it, its coverage and
-  mutant checks (fault of the locked testbench, which needs a wider trial
-  spacing at two lanes).
 
 Known weaknesses:
 
 - Four mutants survive at one lane that no port can show (section 9.2 of the
   specification): the X solver datapath's clock-gate enable stuck at one, a
   divider write redirected to a register-file word that the program never
-  writes, `sum_valid` stuck at one, which shows only at two lanes, and a
-  lost reset of the X datapath's output-stage flags, which the idle gate
-  refills with zeros.
+  writes, `sum_valid` stuck at one, and a lost reset of the X datapath's
+  output-stage flags, which the idle gate refills with zeros. At two lanes
+  the run bursts catches `sum_valid`, and the other three survive (run 013).
 - The solver accumulator's overflow bits cannot be raised by any input of
   the current program (section 6.3 of the solver chapter), so the
   saturation branch is never simulated.
@@ -241,9 +268,9 @@ Known weaknesses:
 - Sign-off's DRC reads 69 of the derivative's 345 windows. Four draws
   (seeds default, 2, 3 and 4) passed, whose overlap was not counted; the
   windows none of them drew were not checked (run 012).
-- The derivative's abstract carries M8 supply pin shapes on the east edge,
-  where the core's M8 straps east of the moved macro column reach the die
-  edge; the block's has supply pins on M9 only.
+- Both abstracts carry M8 supply pin shapes at the west and east die edges,
+  where the core's M8 straps reach the die edge, besides the M9 supply
+  pins. Release 1.2 stated this for the derivative alone.
 - The tree stage's grouping of several launching gates onto one clock net
   (design review D4) has not run on any layout: neither size has a gate
   that captures from two gates at 20 ends or more (run 011).
@@ -279,8 +306,7 @@ synthesis and the layout flow through detailed placement with the constraint
 and floorplan checks, the equivalence proofs (RTL to the global placement
 netlist, and that netlist to the stitched one with its clones, each log
 naming the lanes), and the sign-off command's early checks on the placed
-design. At two lanes the bench, coverage and mutant checks end open for the
-testbench fault above.
+design.
 
 Every target takes `LANES=2` for the derivative, which builds in
 `build/iqe_l2/`. `make signoff` rebuilds a block to GDS and hand-off views,
