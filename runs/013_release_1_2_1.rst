@@ -164,6 +164,7 @@ two of section 9.3 at both sizes.
 ==============
 
 The spacing at two lanes was read from the bench's own line and the
-trial logic, not traced trial by trial in a waveform. The make test
-command's time with the derivative's coverage and mutant checks added is
-given in the README.
+trial logic, not traced trial by trial in a waveform. ``.ci/run`` on a clean
+checkout of 8be66a7, which adds the derivative's coverage and mutant checks
+to ``make test``, passed in 18 minutes 35 seconds with two sign-off runs
+beside it (15 minutes 56 seconds without those checks in release 1.2).

@@ -97,6 +97,9 @@ empty and an empty `HOME` (run record 013):
   checks pass, `record` included; `rtl` fails alone, since the release bars
   admit no open item)**.
 - Both sizes' hand-off views, checks and notes are as in release 1.2.
+- `.ci/run` on a clean checkout of 8be66a7 with an empty `HOME`: passed in
+  18 minutes 35 seconds, with the derivative's coverage and mutant checks
+  now in it, beside two running sign-offs.
 
 Release 1.2 still builds from commit 2b1c6a5.
 
