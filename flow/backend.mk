@@ -192,30 +192,53 @@ $(FLOW_DIR)/3_2_clone.tsv: $(FLOW_DIR)/3_2_clone.odb
 # Integration notes
 # ----------------------------------------------------------------------------
 
-# The derivative's notes name the run and commit that built the layout, for
-# example make integration-notes LANES=2 RUN=011 COMMIT=4ceacab
-# SIGNOFF_REPORT=build/signoff/iqe_l2/report.json. The block's notes are
-# written by hand, so LANES=1 is refused.
+# Both sizes' notes are written from the release build and name the run
+# and commit that built the layout, for example make integration-notes
+# RUN=014 COMMIT=e42d8fb, or LANES=2 for the derivative, which is compared
+# with the block of the same build unless BLOCK_HANDOFF and the rest name
+# another. PREVIOUS_HANDOFF, PREVIOUS_RUN and PREVIOUS_COMMIT add the change
+# of the clock insertion delays since an earlier release of the same size.
 #
 # The target lists no layout or view as a prerequisite, so that it never
 # rebuilds a stage or the views of a released database. A missing input
 # stops the script instead.
 NOTES_LEFS     := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
                   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
+SIGNOFF_REPORT ?= build/signoff/$(BLOCK_NAME)/report.json
+CROSSING_LOG   ?= $(CHECK_DIR)/crossing_window.log
+BLOCK_HANDOFF  ?= build/handoff
+BLOCK_CROSSING ?= build/checks/crossing_window.log
+BLOCK_RUN      ?= $(RUN)
+BLOCK_COMMIT   ?= $(COMMIT)
+
+NOTES           = python3 scripts/integration_notes.py --layout $(LAYOUT_DIR) --handoff $(HANDOFF_DIR) \
+                  --crossing $(CROSSING_LOG) --scan-chains $(CHECK_DIR)/scan/chains.log \
+                  --spares-log $(CHECK_DIR)/spares.log --clock-trees $(CHECK_DIR)/check_clock_trees.log \
+                  $(foreach lef,$(NOTES_LEFS),--lef $(lef)) --lanes $(LANES) --pin-order doc/pin_order.txt \
+                  --signoff-report $(SIGNOFF_REPORT) \
+                  $(if $(filter-out 1,$(LANES)),--block-handoff $(BLOCK_HANDOFF) --block-crossing $(BLOCK_CROSSING) \
+                      --block-run $(BLOCK_RUN) --block-commit $(BLOCK_COMMIT)) \
+                  $(if $(PREVIOUS_HANDOFF),--previous-handoff $(PREVIOUS_HANDOFF) \
+                      --previous-run $(PREVIOUS_RUN) --previous-commit $(PREVIOUS_COMMIT)) \
+                  --run $(RUN) --commit $(COMMIT)
 
 integration-notes: scripts/integration_notes.py scripts/feed_points.py
 	test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "integration-notes needs RUN=NNN and COMMIT=HASH"; exit 1; }
-	test "$(LANES)" != 1 || { echo "integration-notes writes the derivative's notes, not doc/integration.rst"; exit 1; }
-	python3 scripts/integration_notes.py --layout $(LAYOUT_DIR) --handoff $(HANDOFF_DIR) \
-	    --crossing $(CHECK_DIR)/crossing_window.log --scan-chains $(CHECK_DIR)/scan/chains.log \
-	    $(foreach lef,$(NOTES_LEFS),--lef $(lef)) --lanes $(LANES) --pin-order doc/pin_order.txt \
-	    $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT)) \
-	    $(if $(BLOCK_HANDOFF),--block-handoff $(BLOCK_HANDOFF)) \
-	    $(if $(BLOCK_CROSSING),--block-crossing $(BLOCK_CROSSING)) \
-	    $(if $(BLOCK_RUN),--block-run $(BLOCK_RUN)) $(if $(BLOCK_COMMIT),--block-commit $(BLOCK_COMMIT)) \
-	    --run $(RUN) --commit $(COMMIT) --output doc/integration$(DOC_SUFFIX).rst
+	$(NOTES) --output doc/integration$(DOC_SUFFIX).rst
 
-.PHONY: integration-notes
+# The same inputs with the spare cells left out of the final DEF as it is
+# read, which the script must refuse with a message naming the spares.
+integration-notes-fault: scripts/integration_notes.py scripts/feed_points.py
+	test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "integration-notes-fault needs RUN=NNN and COMMIT=HASH"; exit 1; }
+	work=$$(mktemp -d) && trap 'rm -rf $$work' EXIT; \
+	if $(NOTES) --plant no-spares --output $$work/notes.rst > $$work/notes.log 2>&1; then \
+	    echo "FAIL: notes written from a final DEF without spare cells"; exit 1; \
+	fi; \
+	cat $$work/notes.log; \
+	grep -q "no spare cells" $$work/notes.log || { echo "FAIL: the script stopped for another reason"; exit 1; }; \
+	echo "PASS: the notes refuse a final DEF without spare cells"
+
+.PHONY: integration-notes integration-notes-fault
 
 # Picture of the routed block, as for the placed one.
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl

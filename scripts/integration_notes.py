@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# integration_notes.py : derivative integration notes from its release build
+# integration_notes.py : integration notes of both sizes from a release build
 # ============================================================================
 
 import argparse
@@ -17,30 +17,27 @@ import textwrap
 import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_handoff  # noqa: E402
+import check_handoff_timing  # noqa: E402
 import feed_points  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NOTES_TITLE = "Bebhionn-IQE integration notes"
 
-# The block's release 1.1 as its integration notes give it in section 4.
-# Its hand-off is not kept in a build folder, so these figures stand in
-# unless --block-handoff or --block-crossing name another source.
-BLOCK_RUN = "010"
-BLOCK_COMMIT = "c7f9b4a"
-BLOCK_INSERTION = {
-    "clk":     (206.2, 329.2, 130.3, 196.5),
-    "axi_clk": (307.2, 325.6, 176.8, 186.7),
-}
-BLOCK_CROSSING = {
-    ("clk", "axi_clk"): (28.1, 484.7),
-    ("axi_clk", "clk"): (44.6, 151.0),
-}
-
-CORNER_VOLTAGE = {"slow": 0.63, "fast": 0.77}
 CLOCKS = ("clk", "axi_clk")
 MODES = ("func", "shift")
+CORNERS = {"slow": "SS", "fast": "FF"}
 HANDOFF_READ = ("views.txt", "iqe.lef", "iqe_slow.lib", "iqe_fast.lib", "iqe_func.sdc",
                 "iqe_shift.sdc", "pin_order.txt", "iqe.v")
+CROSSINGS = (("clk", "axi_clk"), ("axi_clk", "clk"))
+
+SPARE_NAME = re.compile(r"spare_(\d+)_([A-Za-z0-9]+)_(\d+)$")
+REVISION_NAME = re.compile(r"(\S*u_revision)\.g_bit\[(\d+)\]\.u_(high|low)$")
+REVISION_BITS = 8
+TIE_PINS = {"TIEHI": "H", "TIELO": "L"}
+
+# A planted fault, which the notes must refuse to be written from
+PLANTS = ("no-spares",)
 
 
 def fail(message):
@@ -68,14 +65,16 @@ def number(text, where):
         fail(f"{where}: '{text}' is not a number")
 
 
+
 # ----------------------------------------------------------------------------
 # Kit and hand-off abstracts
 # ----------------------------------------------------------------------------
 
 def read_lef(path, library):
-    """Sites and macros with their class, size and pins."""
+    """Sites and macros with their class, size, pins and obstructions."""
     need(path)
     site = macro = pin = None
+    obstruction = None
     properties = False
     with open(path) as handle:
         for line in handle:
@@ -90,7 +89,8 @@ def read_lef(path, library):
                 if key == "SITE" and len(words) == 2:
                     site = library["sites"].setdefault(words[1], {})
                 elif key == "MACRO":
-                    macro = library["macros"].setdefault(words[1], {"name": words[1], "pins": {}})
+                    macro = library["macros"].setdefault(words[1], {"name": words[1], "pins": {},
+                                                                    "obstructions": {}})
                 continue
             if site is not None:
                 if key == "SIZE":
@@ -101,10 +101,19 @@ def read_lef(path, library):
             if pin is not None:
                 if key in ("DIRECTION", "USE"):
                     pin[key.lower()] = words[1]
-                elif key == "LAYER" and "layer" not in pin:
-                    pin["layer"] = words[1]
+                elif key == "LAYER":
+                    pin.setdefault("layer", words[1])
+                    pin.setdefault("layers", set()).add(words[1])
                 elif key == "END" and words[1:] == [pin["name"]]:
                     pin = None
+                continue
+            if obstruction is not None:
+                if key == "LAYER":
+                    obstruction = macro["obstructions"].setdefault(words[1], [])
+                elif key == "RECT" and isinstance(obstruction, list):
+                    obstruction.append(tuple(number(word, path) for word in words[1:5]))
+                elif words == ["END"]:
+                    obstruction = None
                 continue
             if key == "CLASS":
                 macro["class"] = " ".join(words[1:])
@@ -112,9 +121,17 @@ def read_lef(path, library):
                 macro["size"] = (float(words[1]), float(words[3]))
             elif key == "PIN":
                 pin = macro["pins"].setdefault(words[1], {"name": words[1]})
+            elif key == "OBS":
+                obstruction = True
             elif key == "END" and words[1:] == [macro["name"]]:
                 macro = None
     return library
+
+
+def is_flop(master):
+    """A register of the kit: a clock pin and no clock-gate output."""
+    return "CLK" in master["pins"] and "GCLK" not in master["pins"] \
+        and not master.get("class", "").startswith("BLOCK")
 
 
 # ----------------------------------------------------------------------------
@@ -122,21 +139,30 @@ def read_lef(path, library):
 # ----------------------------------------------------------------------------
 
 ROW = re.compile(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+)")
-COMPONENT = re.compile(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
+COMPONENT = re.compile(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
 PIN = re.compile(r"- (\S+) .*?\+ DIRECTION (\S+) \+ USE (\S+)")
 PIN_SHAPE = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 PIN_PLACE = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
 SUPPLY_WIRE = re.compile(r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) \( \S+ \S+ \) \( \S+ \S+ \)(?! via)")
 ROUTE = re.compile(r"(?:ROUTED|NEW) (\S+)")
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 
 
-def read_def(path, library):
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path, library, plant=None):
+    """Outline, rows, cells, pins, supply shapes and the nets of the spare
+    and revision cells of a routed DEF."""
     need(path)
     layout = {"design": None, "units": None, "die": None, "rows": [], "masters": {},
               "macros": [], "pins": [], "supply_pins": {}, "supply_layers": {},
-              "signal_layers": set()}
+              "strap_widths": {}, "signal_layers": set(), "spares": {}, "revision": {},
+              "flops": {}, "nets": {}}
     section = None
     statement = []
+    header = None
     with open(path) as handle:
         for line in handle:
             if section is None:
@@ -162,6 +188,14 @@ def read_def(path, library):
                 continue
             if section == "NETS":
                 layout["signal_layers"].update(ROUTE.findall(line))
+                stripped = line.strip()
+                if stripped.startswith("- "):
+                    header = [stripped]
+                elif header is not None:
+                    header.append(stripped)
+                if header is not None and (" + " in stripped or stripped.endswith(";")):
+                    read_net(" ".join(header), layout)
+                    header = None
                 continue
             statement.append(line.strip())
             if not line.rstrip().endswith(";"):
@@ -169,7 +203,7 @@ def read_def(path, library):
             text = " ".join(statement)
             statement = []
             if section == "COMPONENTS":
-                read_component(path, text, layout, library)
+                read_component(path, text, layout, library, plant)
             elif section == "PINS":
                 read_pin(path, text, layout)
             else:
@@ -178,6 +212,8 @@ def read_def(path, library):
                 for layer, width, shape in SUPPLY_WIRE.findall(text):
                     if int(width) > 0:
                         layers.setdefault(shape, set()).add(layer)
+                        if shape == "STRIPE":
+                            layout["strap_widths"].setdefault((name, layer), set()).add(int(width))
 
     if None in (layout["design"], layout["units"], layout["die"]) or not layout["rows"]:
         fail(f"{path}: no design name, units, die area or rows")
@@ -186,15 +222,33 @@ def read_def(path, library):
     return layout
 
 
-def read_component(path, text, layout, library):
+def read_component(path, text, layout, library, plant):
     match = COMPONENT.match(text)
     if not match:
         fail(f"{path}: unplaced or unreadable component: {text[:80]}")
-    name, master, x, y, orient = match.groups()
+    name, master, status, x, y, orient = match.groups()
+    if plant == "no-spares" and name.startswith("spare_"):
+        return
     layout["masters"][master] = layout["masters"].get(master, 0) + 1
     cell = library["macros"].get(master)
     if cell is not None and cell.get("class", "").startswith("BLOCK"):
         layout["macros"].append((name, master, int(x), int(y), orient))
+    place = {"master": master, "status": status, "x": int(x), "y": int(y), "orient": orient}
+    if name.startswith("spare_"):
+        layout["spares"][name] = place
+    elif "u_revision" in name:
+        layout["revision"][unescape(name)] = place
+    elif cell is not None and is_flop(cell):
+        layout["flops"][name] = master
+
+
+def read_net(text, layout):
+    """Connections of the nets that reach a spare or revision cell."""
+    if "spare_" not in text and "u_revision" not in text:
+        return
+    name = text.split()[1]
+    layout["nets"][unescape(name)] = [(unescape(cell), pin) for cell, pin in
+                                      CONNECTION.findall(text.split(" + ")[0])]
 
 
 def read_pin(path, text, layout):
@@ -229,12 +283,14 @@ def layout_figures(layout, library, path):
     bottom = min(int(row[2]) for row in layout["rows"])
     right = max(int(row[1]) + int(row[3]) * round(site_width * units) for row in layout["rows"])
     top = max(int(row[2]) + int(row[4]) * round(site_height * units) for row in layout["rows"])
+    figures["core_box"] = (left, bottom, right, top)
+    figures["row_height"] = site_height
     figures["core"] = ((right - left) / units, (top - bottom) / units)
     figures["margins"] = [(left - x0) / units, (bottom - y0) / units, (x1 - right) / units,
                           (y1 - top) / units]
     core_area = figures["core"][0] * figures["core"][1]
 
-    # Cells and utilization
+    # Cells and utilization, the spares apart
     missing = sorted(master for master in layout["masters"]
                      if "size" not in library["macros"].get(master, {}))
     if missing:
@@ -254,8 +310,12 @@ def layout_figures(layout, library, path):
         width, height = cell["size"]
         area[kind] += instances * width * height
         count[kind] += instances
-    figures["cells"] = count["cells"]
+    spare_area = sum(library["macros"][spare["master"]]["size"][0] *
+                     library["macros"][spare["master"]]["size"][1] for spare in layout["spares"].values())
+    figures["cells"] = count["cells"] - len(layout["spares"])
+    figures["spare_area"] = spare_area
     figures["utilization"] = 100.0 * (area["cells"] + area["taps"] + area["macros"]) / core_area
+    figures["utilization_live"] = 100.0 * (area["cells"] - spare_area + area["taps"] + area["macros"]) / core_area
 
     # Macro columns
     columns = {}
@@ -327,12 +387,232 @@ def pin_edges(layout, path):
                          for _, pin in pins})
         steps = [abs(second[0] - first[0]) for first, second in zip(pins, pins[1:])]
         result.append({"edge": edge, "count": len(pins), "layers": layers, "shapes": shapes,
-                       "first": pins[0], "last": pins[-1],
+                       "first": pins[0], "last": pins[-1], "pins": [pin["name"] for _, pin in pins],
                        "pitch": (min(steps), max(steps)) if steps else None,
                        "axis": "y" if edge in ("west", "east") else "x"})
     return result
 
 
+SOUTH_GROUPS = (
+    ("Scan inputs", lambda name: name.startswith("scan_in") or name in ("scan_en", "scan_mode")),
+    ("Clocks and resets", lambda name: name in ("rst_n", "clk", "axi_clk", "axi_rst_n")),
+    ("AXI write channels", lambda name: re.match(r"s_axi_(aw|w|b)", name) is not None),
+    ("AXI read channels", lambda name: re.match(r"s_axi_(ar|r)", name) is not None),
+    ("Scan outputs", lambda name: name.startswith("scan_out")),
+)
+
+
+def south_groups(edges, path):
+    """The south pins from west to east in runs of one group each."""
+    south = [edge for edge in edges if edge["edge"] == "south"]
+    if not south:
+        fail(f"{path}: no pins on the south edge")
+    runs = []
+    for name in south[0]["pins"]:
+        labels = [label for label, test in SOUTH_GROUPS if test(name)]
+        if len(labels) != 1:
+            fail(f"{path}: south pin {name} belongs to no pin group")
+        if not runs or runs[-1][0] != labels[0]:
+            runs.append((labels[0], []))
+        runs[-1][1].append(name)
+    if len({label for label, _ in runs}) != len(runs):
+        fail(f"{path}: a south pin group is split along the edge")
+    return [(label, names_text(names), len(names)) for label, names in runs]
+
+
+def names_text(names):
+    """Port names with each bus as one range and the AXI channels by prefix."""
+    parts, seen = [], {}
+    for name in names:
+        channel = re.match(r"(s_axi_(?:aw|ar|w|b|r))", name)
+        base = f"{channel.group(1)}*" if channel else re.sub(r"\[\d+\]$", "", name)
+        if base not in seen:
+            seen[base] = []
+            parts.append(base)
+        bit = re.search(r"\[(\d+)\]$", name)
+        if bit and not channel:
+            seen[base].append(int(bit.group(1)))
+    text = []
+    for base in parts:
+        bits = sorted(seen[base])
+        text.append(f"``{base}[{bits[-1]}:{bits[0]}]``" if len(bits) > 1 else f"``{base}``")
+    return ", ".join(text)
+
+
+# ----------------------------------------------------------------------------
+# Spare and revision cells
+# ----------------------------------------------------------------------------
+
+def read_spare_pitch():
+    path = need(os.path.join(ROOT, "flow", "platform.tcl"))
+    with open(path) as handle:
+        match = re.search(r"^set spare_pitch\s+(\S+)", handle.read(), re.M)
+    if not match:
+        fail(f"{path}: no spare_pitch setting")
+    return number(match.group(1), path)
+
+
+def spare_figures(layout, library, figures, path):
+    """Groups, kinds, lattice and wiring of the spare cells in the DEF."""
+    spares = layout["spares"]
+    if not spares:
+        fail(f"{path}: no spare cells (spare_G_KIND_N) in the final DEF")
+    units = layout["units"]
+    groups = {}
+    for name, spare in spares.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            fail(f"{path}: spare cell {name} is not named spare_G_KIND_N")
+        group, kind = int(match.group(1)), match.group(2)
+        if not spare["master"].startswith(kind + "_"):
+            fail(f"{path}: spare cell {name} is a {spare['master']}")
+        if spare["status"] != "FIXED":
+            fail(f"{path}: spare cell {name} is {spare['status']}, not FIXED")
+        groups.setdefault(group, []).append((name, kind))
+
+    # The same mix in every group
+    mixes = {}
+    for group, cells in groups.items():
+        mix = {}
+        for name, _ in cells:
+            master = spares[name]["master"]
+            mix[master] = mix.get(master, 0) + 1
+        mixes[group] = mix
+    first = mixes[min(mixes)]
+    for group, mix in sorted(mixes.items()):
+        if mix != first:
+            fail(f"{path}: spare group {group} holds {mix}, unlike group {min(mixes)}")
+
+    # Inputs on the group's own ties, outputs open
+    pin_nets = {}
+    for net, connections in layout["nets"].items():
+        for cell, pin in connections:
+            pin_nets[(cell, pin)] = net
+    inputs = 0
+    for group, cells in sorted(groups.items()):
+        ties = {}
+        for name, kind in cells:
+            if kind[:5] in TIE_PINS:
+                net = pin_nets.get((name, TIE_PINS[kind[:5]]))
+                if net is None:
+                    fail(f"{path}: spare tie {name} drives no net")
+                ties[kind[:5]] = net
+                strangers = [cell for cell, _ in layout["nets"][net] if not cell.startswith(f"spare_{group}_")]
+                if strangers:
+                    fail(f"{path}: tie net {net} of spare group {group} reaches {strangers[0]}")
+        if sorted(ties) != sorted(TIE_PINS):
+            fail(f"{path}: spare group {group} lacks a tie-high or tie-low cell")
+        for name, kind in cells:
+            if kind[:5] in TIE_PINS:
+                continue
+            for pin, entry in library["macros"][spares[name]["master"]]["pins"].items():
+                if entry.get("use") in ("POWER", "GROUND"):
+                    continue
+                net = pin_nets.get((name, pin))
+                if entry.get("direction") == "OUTPUT" and net is not None:
+                    fail(f"{path}: spare output {name}/{pin} drives {net}")
+                if entry.get("direction") == "INPUT":
+                    if net not in ties.values():
+                        fail(f"{path}: spare input {name}/{pin} is on {net}, not its group's ties")
+                    inputs += 1
+
+    # Lattice points of the spare stage, centred on the core
+    pitch = read_spare_pitch()
+    step = round(pitch * units)
+    left, bottom, right, top = figures["core_box"]
+    columns = list(range(left + ((right - left) % step) // 2, right, step))
+    rows = list(range(bottom + ((top - bottom) % step) // 2, top, step))
+    placed, worst = {}, 0.0
+    for group, cells in groups.items():
+        boxes = []
+        for name, _ in cells:
+            width, height = library["macros"][spares[name]["master"]]["size"]
+            x, y = spares[name]["x"] / units, spares[name]["y"] / units
+            boxes.append((x, y, x + width, y + height))
+        centre = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                  (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+        point = (min(columns, key=lambda value: abs(value / units - centre[0])),
+                 min(rows, key=lambda value: abs(value / units - centre[1])))
+        offset = max(abs(point[0] / units - centre[0]), abs(point[1] / units - centre[1]))
+        if offset > pitch / 4 or point in placed:
+            fail(f"{path}: spare group {group} is not centred on a lattice point of {pitch:g} um")
+        placed[point] = group
+        worst = max(worst, offset)
+    return {"groups": len(groups), "cells": len(spares), "mix": first, "inputs": inputs,
+            "pitch": pitch, "columns": [value / units for value in columns],
+            "rows": [value / units for value in rows], "points": sorted(placed), "offset": worst,
+            "area": figures["spare_area"], "flops": sum(count for master, count in first.items()
+                                                       if is_flop(library["macros"][master])) * len(groups)}
+
+
+def revision_figures(layout, library, figures, path):
+    """Pairs of revision cells in the DEF and the value that they give."""
+    units = layout["units"]
+    pairs = {}
+    for name, cell in layout["revision"].items():
+        match = REVISION_NAME.match(name)
+        if not match:
+            continue
+        pairs.setdefault(int(match.group(2)), {})[match.group(3)] = (name, cell)
+    if sorted(pairs) != list(range(REVISION_BITS)):
+        fail(f"{path}: revision cells of bits {sorted(pairs)}, not 0 to {REVISION_BITS - 1}")
+    pin_load = {}
+    for net, connections in layout["nets"].items():
+        for cell, pin in connections:
+            pin_load[(cell, pin)] = len(connections) - 1
+
+    value, bits, rows = 0, [], set()
+    for bit, pair in sorted(pairs.items()):
+        if sorted(pair) != ["high", "low"]:
+            fail(f"{path}: revision bit {bit} lacks its tie-high or tie-low cell")
+        loaded = []
+        for level, kind in (("high", "TIEHI"), ("low", "TIELO")):
+            name, cell = pair[level]
+            if not cell["master"].startswith(kind):
+                fail(f"{path}: revision cell {name} is a {cell['master']}")
+            if cell["status"] != "FIXED":
+                fail(f"{path}: revision cell {name} is {cell['status']}, not FIXED")
+            if pin_load.get((name, TIE_PINS[kind]), 0) > 0:
+                loaded.append(level)
+        if len(loaded) != 1:
+            fail(f"{path}: revision bit {bit} has {len(loaded)} loaded cells, not one")
+        high, low = pair["high"][1], pair["low"][1]
+        width = library["macros"][high["master"]]["size"][0]
+        if high["y"] != low["y"] or high["x"] + round(width * units) != low["x"]:
+            fail(f"{path}: revision pair of bit {bit} is not abutted with its tie-high cell west")
+        value |= (loaded[0] == "high") << bit
+        rows.add(high["y"])
+        low_width = library["macros"][low["master"]]["size"][0]
+        bits.append((bit, high["x"] / units, low["x"] / units + low_width))
+    if len(rows) != 1:
+        fail(f"{path}: the revision pairs sit in {len(rows)} rows, not one")
+    order = [bit for bit, _, _ in sorted(bits, key=lambda item: item[1])]
+    row = rows.pop()
+    return {"value": value, "cells": 2 * len(pairs), "loaded": len(pairs), "order": order,
+            "y": row / units, "row": round((row - figures["core_box"][1]) / units / figures["row_height"]) + 1,
+            "west": min(item[1] for item in bits), "east": max(item[2] for item in bits),
+            "masters": sorted({cell["master"] for pair in pairs.values() for _, cell in pair.values()})}
+
+
+SPARES_LOG = (re.compile(r"^groups: (\d+), (\d+) cells", re.M),
+              re.compile(r"^revision: (\d+) cells, (\d+) loaded", re.M),
+              re.compile(r"^(\d+) passed, (\d+) failed$", re.M))
+
+
+def check_spares_log(path, spares, revision):
+    """The spare check of the same final DEF must agree and have passed."""
+    with open(need(path)) as handle:
+        text = handle.read()
+    found = [pattern.search(text) for pattern in SPARES_LOG]
+    if not all(found):
+        fail(f"{path}: no groups, revision or result line")
+    groups, revision_line, result = found
+    if int(result.group(2)) != 0:
+        fail(f"{path}: the spare check failed")
+    if (int(groups.group(1)), int(groups.group(2))) != (spares["groups"], spares["cells"]) or \
+            (int(revision_line.group(1)), int(revision_line.group(2))) != (revision["cells"], revision["loaded"]):
+        fail(f"{path}: the spare check counted other groups or revision cells than the final DEF holds")
+    return result.group(0)
 # ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
@@ -418,14 +698,13 @@ def table_at_zero(path, library, table, where):
     return values[index.index(0.0)]
 
 
-def read_insertion(path, corner):
-    """Shortest and longest clock tree path of each clock pin."""
+def read_view(path):
+    """Corner and the shortest and longest clock tree path of each clock pin."""
     library = parse_liberty(path)
     if library["attributes"].get("time_unit") != "1ps":
         fail(f"{path}: time unit {library['attributes'].get('time_unit')}, not 1ps")
     voltage = number(library["attributes"].get("nom_voltage", ""), f"{path} nom_voltage")
-    if abs(voltage - CORNER_VOLTAGE[corner]) > 1e-6:
-        fail(f"{path}: nominal voltage {voltage} V, not the {corner} corner's {CORNER_VOLTAGE[corner]} V")
+    temperature = number(library["attributes"].get("nom_temperature", ""), f"{path} nom_temperature")
     cells = children(library, "cell")
     if [cell["args"] for cell in cells] != [["iqe"]]:
         fail(f"{path}: cells {[cell['args'] for cell in cells]}, not the one cell iqe")
@@ -447,13 +726,18 @@ def read_insertion(path, corner):
         insertion[name] = (paths["min_clock_tree_path"], paths["max_clock_tree_path"])
     if sorted(insertion) != sorted(CLOCKS):
         fail(f"{path}: clock pins {sorted(insertion)}, not {sorted(CLOCKS)}")
-    return insertion
+    return {"insertion": insertion, "voltage": voltage, "temperature": temperature}
 
 
-def handoff_insertion(folder):
-    slow = read_insertion(os.path.join(folder, "iqe_slow.lib"), "slow")
-    fast = read_insertion(os.path.join(folder, "iqe_fast.lib"), "fast")
-    return {clock: slow[clock] + fast[clock] for clock in CLOCKS}
+def handoff_views(folder):
+    """Both Liberty views: insertion delays in the order SS shortest, SS
+    longest, FF shortest, FF longest, and the corner of each."""
+    slow = read_view(os.path.join(folder, "iqe_slow.lib"))
+    fast = read_view(os.path.join(folder, "iqe_fast.lib"))
+    if slow["voltage"] >= fast["voltage"]:
+        fail(f"{folder}: the slow view is at {slow['voltage']} V, the fast one at {fast['voltage']} V")
+    return {"insertion": {clock: slow["insertion"][clock] + fast["insertion"][clock] for clock in CLOCKS},
+            "slow": (slow["voltage"], slow["temperature"]), "fast": (fast["voltage"], fast["temperature"])}
 
 
 # ----------------------------------------------------------------------------
@@ -564,7 +848,8 @@ BUDGET = re.compile(r"^(set_input_delay|set_output_delay)\s+-clock (\S+) -refere
 
 
 def read_budgets(folder, reference):
-    budgets, periods = {}, {}
+    """Port budgets by port list, and each budget line with its port patterns."""
+    budgets, raw = {}, []
     for mode in MODES:
         path = need(os.path.join(folder, f"iqe_{mode}.sdc"))
         with open(path) as handle:
@@ -572,9 +857,6 @@ def read_budgets(folder, reference):
         if not any("times in ps" in line for line in lines[:3]):
             fail(f"{path}: the title does not give times in ps")
         for line in lines:
-            clock = re.match(r"create_clock -name (\S+)\s+-period (\S+)", line)
-            if clock and mode == "func":
-                periods[clock.group(1)] = number(clock.group(2), path)
             if not line.startswith(("set_input_delay", "set_output_delay")):
                 continue
             match = BUDGET.match(line)
@@ -586,13 +868,22 @@ def read_budgets(folder, reference):
             direction = "input" if command == "set_input_delay" else "output"
             key = (port_text(ports, path), direction, clock_name)
             budgets.setdefault(key, {}).setdefault(mode, {})[bound] = number(value, path)
-    if sorted(periods) != sorted(CLOCKS) or not budgets:
-        fail(f"{folder}: no clock periods or port budgets in the hand-off constraints")
+            for pattern in port_patterns(ports):
+                raw.append((mode, direction, clock_name, bound, number(value, path), pattern))
+    if not budgets:
+        fail(f"{folder}: no port budgets in the hand-off constraints")
     for key, modes in budgets.items():
         for mode, bounds in modes.items():
             if set(bounds) != {"max", "min"}:
                 fail(f"iqe_{mode}.sdc: {key[0]} lacks a max or min budget")
-    return budgets, periods
+    return budgets, raw
+
+
+def port_patterns(ports):
+    """Each port name or pattern of a port list, as a regular expression."""
+    braces = re.fullmatch(r"\{([^}]*)\}", ports.strip())
+    names = braces.group(1).split() if braces else [ports.split()[0]]
+    return [re.compile(re.escape(name).replace("\\*", ".*")) for name in names]
 
 
 def port_text(ports, path):
@@ -653,6 +944,93 @@ def read_timing_log(folder):
     return rows, result[0]
 
 
+def abstract_blockage(abstract, figures, folder):
+    """Metal layers that the abstract blocks over the whole die, and those
+    that it blocks only in part, with the supply pins' layers."""
+    whole, part = [], []
+    for layer, rects in abstract["obstructions"].items():
+        if not re.fullmatch(r"M\d+", layer):
+            continue
+        full = any(abs(rect[0]) < 5e-4 and abs(rect[1]) < 5e-4 and abs(rect[2] - figures["width"]) < 5e-4
+                   and abs(rect[3] - figures["height"]) < 5e-4 for rect in rects)
+        (whole if full else part).append(layer)
+    supply = sorted({layer for pin in abstract["pins"].values() if pin.get("use") in ("POWER", "GROUND")
+                     for layer in pin.get("layers", ())}, key=layer_index)
+    if not whole or not supply:
+        fail(f"{folder}/iqe.lef: no layer blocked over the whole die, or no supply pins")
+    return sorted(whole, key=layer_index), sorted(part, key=layer_index), supply
+
+
+SDC_WAVEFORM = re.compile(r"^create_clock -name (\S+)\s+-period (\S+)\s+-waveform \{(\S+) (\S+)\}")
+SDC_UNCERTAINTY = re.compile(r"^set_clock_uncertainty -(setup|hold)\s+(\S+) \[all_clocks\]")
+SDC_DERATE = re.compile(r"^set_timing_derate -(early|late)\s+-cell_delay\s+(\S+)( \[get_lib_cells .*\])?$")
+SDC_LOAD = re.compile(r"^set_load (\S+) \[(all_outputs|get_ports .*)\]$")
+SDC_MAX_DELAY = re.compile(r"^set_max_delay (\S+)\s+-ignore_clock_latency -from \[get_ports (\w+)\]\s+"
+                           r"-to \[(all_registers|get_ports .*)\]$")
+
+
+def read_handoff_sdc(folder):
+    """Clocks, uncertainty, derates, loads and reset bounds of each mode's
+    hand-off constraints."""
+    modes = {}
+    for mode in MODES:
+        path = need(os.path.join(folder, f"iqe_{mode}.sdc"))
+        entry = {"clocks": {}, "uncertainty": {}, "derate": {}, "loads": [], "resets": {}}
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                match = SDC_WAVEFORM.match(line)
+                if match:
+                    entry["clocks"][match.group(1)] = tuple(number(value, path) for value in match.groups()[1:])
+                match = SDC_UNCERTAINTY.match(line)
+                if match:
+                    entry["uncertainty"][match.group(1)] = number(match.group(2), path)
+                match = SDC_DERATE.match(line)
+                if match:
+                    key = ("macros" if match.group(3) else "cells", match.group(1))
+                    entry["derate"][key] = number(match.group(2), path)
+                match = SDC_LOAD.match(line)
+                if match:
+                    entry["loads"].append((number(match.group(1), path), match.group(2)))
+                match = SDC_MAX_DELAY.match(line)
+                if match:
+                    bound, port, ends = match.groups()
+                    targets = "registers" if ends == "all_registers" else \
+                        re.findall(r"[\w\[\]]+", ends.replace("get_ports", ""))
+                    entry["resets"].setdefault(port, []).append((number(bound, path), targets))
+        if sorted(entry["clocks"]) != sorted(CLOCKS) or sorted(entry["uncertainty"]) != ["hold", "setup"] \
+                or len(entry["derate"]) != 4 or not entry["loads"]:
+            fail(f"{path}: no clocks, uncertainty, four cell derates or loads")
+        modes[mode] = entry
+    resets = modes["func"]["resets"]
+    if sorted(resets) != ["axi_rst_n", "rst_n"] or any(len(arcs) != 2 for arcs in resets.values()):
+        fail(f"{folder}/iqe_func.sdc: not two reset bounds for each of rst_n and axi_rst_n")
+    return modes
+
+
+def read_reset_slacks(folder, resets):
+    """Setup slack at SS of each reset's output arcs, with the block's own
+    constraints, from the hand-off timing check."""
+    path = need(os.path.join(folder, "work", "timing", "func_slow_block.tsv"))
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            match = check_handoff_timing.LINE.match(line.rstrip("\n"))
+            if match and match.group(4) != "none":
+                rows[(match.group(1), match.group(3))] = (float(match.group(4)), match.group(6))
+    slacks = {}
+    for port, arcs in resets.items():
+        outputs = [targets for _, targets in arcs if targets != "registers"][0]
+        found = [rows.get((output, "setup")) for output in outputs]
+        if None in found:
+            fail(f"{path}: no setup slack of the outputs {', '.join(outputs)} that {port} bounds")
+        start = rows.get((port, "setup"))
+        if start is None or start[1] not in outputs:
+            fail(f"{path}: the worst path from {port} does not end at {' or '.join(outputs)}")
+        slacks[port] = {"from_pin": start, "outputs": min(slack for slack, _ in found)}
+    return slacks
+
+
 # ----------------------------------------------------------------------------
 # Checks folder and chain lists
 # ----------------------------------------------------------------------------
@@ -664,12 +1042,12 @@ def read_crossing(path):
     with open(need(path)) as handle:
         found = CROSSING.findall(handle.read())
     crossing = {(launch, capture): (float(hold), float(setup)) for launch, capture, hold, setup in found}
-    if sorted(crossing) != sorted(BLOCK_CROSSING) or len(found) != 2:
+    if sorted(crossing) != sorted(CROSSINGS) or len(found) != 2:
         fail(f"{path}: not one crossing line in each direction between clk and axi_clk")
     return crossing
 
 
-def read_chains(layout_folder, scan_log):
+def read_chains(layout_folder, scan_log, placed_flops):
     tree = os.path.join(layout_folder, "4_1_chains.tsv")
     stitch = os.path.join(layout_folder, "3_3_chains.tsv")
     domains = {}
@@ -711,7 +1089,11 @@ def read_chains(layout_folder, scan_log):
         chain["inverted"] = routed[chain["chain"]][1] == "inverted"
     if len(routed) != len(result):
         fail(f"{scan_log}: {len(routed)} chains, {len(result)} in {tree}")
-    return result, same_leaf, links
+    on_chains = {row["flop"] for row in rows}
+    off_chains = sorted(placed_flops - on_chains)
+    if on_chains - placed_flops:
+        fail(f"{tree}: {len(on_chains - placed_flops)} chained flops are not in the final DEF")
+    return result, same_leaf, links, off_chains
 
 
 def read_stage_report(layout_folder):
@@ -748,10 +1130,28 @@ def check_feed_points(path, block):
         listed = [(round(point[1], 3), round(point[2], 3)) for point in sources.get(net, [])]
         if sorted(listed) != sorted(found):
             fail(f"{config}: the {net} feed points differ from those of the M9 straps in {path}")
-    lines = {net: len({round((box[0] + box[2]) / 2, 3) for box in straps[net]}) for net in points}
+    centres = {net: sorted({round((box[0] + box[2]) / 2, 3) for box in straps[net]}) for net in points}
+    lines = {net: len(found) for net, found in centres.items()}
     full = all(min(box[1], box[3]) <= die[1] + 1e-3 and max(box[1], box[3]) >= die[3] - 1e-3
                for net in points for box in straps[net])
-    return points, (lines, full)
+    pitch = {round(second - first, 3) for found in centres.values() for first, second in zip(found, found[1:])}
+    apart = {round(abs(vdd - min(centres["VSS"], key=lambda vss: abs(vss - vdd))), 3) for vdd in centres["VDD"]}
+    return points, (lines, full, pitch, apart)
+
+
+def read_clock_trees(path):
+    """Gap between the two trees and the macro clock advance, from the
+    clock tree check of the final database."""
+    with open(need(path)) as handle:
+        text = handle.read()
+    gaps = dict(re.findall(r"^Trees at (slow|fast): clk minus axi_clk (-?[\d.]+) ps", text, re.M))
+    macros = re.findall(r"^Macro \S+\s+slow\s+(-?[\d.]+) ps ahead\s+fast\s+(-?[\d.]+) ps ahead$", text, re.M)
+    if sorted(gaps) != ["fast", "slow"] or not macros or "PASS: clock trees" not in text:
+        fail(f"{path}: no tree gap at slow and fast, no macro line or no PASS line")
+    slow = [float(entry[0]) for entry in macros]
+    fast = [float(entry[1]) for entry in macros]
+    return {"gap": {corner: float(value) for corner, value in gaps.items()}, "macros": len(macros),
+            "slow": (min(slow), max(slow)), "fast": (min(fast), max(fast))}
 
 
 # ----------------------------------------------------------------------------
@@ -775,7 +1175,8 @@ def read_signoff(path, def_path, block):
              f"not on {def_path} ({layout_digest[:12]})")
 
     figures = report.get("figures", {})
-    wanted = ("power_mw", "macro_power_mw", "clock_power_mw", "clock_skew_ns", "clock_latency_ns")
+    wanted = ("power_mw", "macro_power_mw", "clock_power_mw", "clock_skew_ns", "clock_latency_ns",
+              "setup_slack_ns", "hold_slack_ns")
     missing = [name for name in wanted if not isinstance(figures.get(name), (int, float))]
     if missing:
         fail(f"{path}: no figure {missing[0]}")
@@ -794,7 +1195,61 @@ def read_signoff(path, def_path, block):
             fail(f"{path}: no static drop of {rail}")
         result[rail] = tuple(float(value) for value in drop.groups()) + (items[0].get("status"),)
     result["digest"] = layout_digest
+
+    # Every setup, hold and recovery item of the timing check, and the goal on the outline
+    slack = [item for item in checks.get("slack", {}).get("items", [])
+             if item.get("name", "").split("/")[0] in ("setup", "hold", "recovery", "output_setup", "output_hold")]
+    if not slack:
+        fail(f"{path}: no setup or hold items in the slack check")
+    result["slack_met"] = all(item.get("status") == "pass" for item in slack)
+    result["slack_scenes"] = sorted({tuple(item["name"].split("/")[1:]) for item in slack})
+    goals = {item.get("name"): item.get("text", "") for item in checks.get("goals", {}).get("items", [])}
+    area = [re.search(r"\(at (?:least|most) ([\d.]+)\)", goals.get(f"die_area_um2/{bound}", ""))
+            for bound in ("min", "max")]
+    result["area_goal"] = tuple(float(match.group(1)) for match in area) if all(area) else None
     return result
+
+
+# ----------------------------------------------------------------------------
+# Flow settings and specification
+# ----------------------------------------------------------------------------
+
+def read_flow_settings():
+    """The macro clock advance of the ECO stage and the crossing window that
+    the stages from the tree on repair to."""
+    path = need(os.path.join(ROOT, "flow", "6_1_eco.tcl"))
+    with open(path) as handle:
+        advance = re.search(r"^set macro_advance\s+(\S+)", handle.read(), re.M)
+    if not advance:
+        fail(f"{path}: no macro_advance setting")
+    corners = need(os.path.join(ROOT, "flow", "corners.tcl"))
+    with open(corners) as handle:
+        window = re.findall(r"set_clock_uncertainty -hold (\S+) -from \[get_clocks (\w+)\]\s+"
+                            r"-to \[get_clocks (\w+)\]", handle.read())
+    window = {(launch, capture): number(value, corners) for value, launch, capture in window}
+    if sorted(window) != sorted(CROSSINGS):
+        fail(f"{corners}: no crossing hold uncertainty in each direction")
+    return {"macro_advance": number(advance.group(1), path), "window": window}
+
+
+def read_reset_lengths():
+    """Minimum reset lengths in cycles of each reset's own clock."""
+    path = need(os.path.join(ROOT, "doc", "plan.rst"))
+    with open(path) as handle:
+        match = re.search(r"^   \* - Minimum length\n     - (\d+)\n     - (\d+)$", handle.read(), re.M)
+    if not match:
+        fail(f"{path}: no row of minimum reset lengths")
+    return {"rst_n": int(match.group(1)), "axi_rst_n": int(match.group(2))}
+
+
+def read_driving_cell():
+    """The cell that drives every input in the block's own constraints."""
+    path = need(os.path.join(ROOT, "constraints", "iqe_func.sdc"))
+    with open(path) as handle:
+        match = re.search(r"^set_driving_cell -lib_cell (\S+) .*\[all_inputs\]$", handle.read(), re.M)
+    if not match:
+        fail(f"{path}: no driving cell of all inputs")
+    return match.group(1)
 
 
 # ----------------------------------------------------------------------------
@@ -844,79 +1299,82 @@ def chain_groups(chains):
     return groups
 
 
+def spans(numbers):
+    result, start = [], numbers[0]
+    for previous, current in zip(numbers, numbers[1:] + [None]):
+        if current != previous + 1:
+            result.append(f"{start}" if start == previous else f"{start} to {previous}")
+            start = current
+    return ", ".join(result)
+
+
 def arrival_limit(slack):
     return f"at most {math.floor(slack)} ps" if slack >= 0 else f"not at all (hold misses by {-slack:.1f} ps)"
 
 
-def write_document(out, notes):
-    args, figures, source = notes["args"], notes["figures"], notes["source"]
+def words(items):
+    items = list(items)
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def corner_text(condition):
+    voltage, temperature = condition
+    return f"{voltage:g} V, {temperature:g} °C"
+
+
+def banner(out, notes, description):
     rule = "=" * 76
-    out.write(f".. {rule}\n.. {os.path.basename(args.output)} : integration notes of the derivative "
-              f"{notes['views']['block']}\n.. {rule}\n")
+    out.write(f".. {rule}\n.. {os.path.basename(notes['args'].output)} : {description}\n.. {rule}\n")
     out.write(".. Generated by scripts/integration_notes.py through 'make integration-notes'.\n")
     out.write(".. Do not edit by hand.\n\n")
-    title = f"{NOTES_TITLE}, {notes['views']['block']}"
-    out.write(f"{'=' * len(title)}\n{title}\n{'=' * len(title)}\n\n")
 
-    paragraph(out,
-        f"``{notes['views']['block']}`` is the derivative of the block ``iqe`` built from the same RTL "
-        f"with ``LANES`` = {notes['views']['lanes']} and hardened with its own outline. These notes are "
-        "generated by ``scripts/integration_notes.py`` through ``make integration-notes`` from the "
-        f"release database ({source}). The text of the {NOTES_TITLE} holds for the derivative except "
-        "for what is listed below, under the same section numbers. A figure of those notes that is not "
-        "restated here, such as the macro clock advance of section 4 or the reset slacks of section 5, "
-        f"was measured on ``iqe`` alone and does not describe ``{notes['views']['block']}``. Every "
-        f"figure below comes from that database ({source}) unless it names another source.")
 
-    # 1 Block
-    heading(out, "1 Block", "=")
-    paragraph(out, f"The main figures of the derivative are listed below ({source}).")
+def title(out, text):
+    out.write(f"{'=' * len(text)}\n{text}\n{'=' * len(text)}\n\n")
+
+
+def block_rows(notes):
+    figures, stage = notes["figures"], notes["stage"]
     width, height = figures["width"], figures["height"]
     margins = figures["margins"]
     margin_text = (f"{margins[0]:.2f} µm inside the outline on every side"
                    if max(margins) - min(margins) < 5e-4 else
                    "inside the outline by " + ", ".join(f"{edge} {value:.3f} µm" for edge, value in
                                                         zip(("west", "south", "east", "north"), margins)))
-    macro_text = ", ".join(f"{count} ``{master}`` in the {side} column (west edge at x = {x:.3f} µm)"
-                           for (side, master), (count, x) in sorted(figures["macro_columns"].items(),
-                                                                    key=lambda item: (item[0][0] != "west",
-                                                                                      item[0][1])))
-    stage, markers = notes["stage"], notes["markers"]
-    rows = [
+    columns = sorted(figures["macro_columns"].items(), key=lambda item: (item[0][0] != "west", item[0][1]))
+    macro_text = ", ".join(f"{count(number).capitalize() if index == 0 else count(number)} ``{master}`` in the "
+                           f"{side} column (west edge at x = {x:.3f} µm)"
+                           for index, ((side, master), (number, x)) in enumerate(columns))
+    goal = notes["signoff"]["area_goal"]
+    signoff = notes["signoff"]
+    return [
         ("Module", f"``iqe`` with ``LANES`` = {notes['views']['lanes']}, built and signed off as "
                    f"``{notes['views']['block']}``"),
         ("Outline", f"{width:.3f} by {height:.3f} µm (north edge by west edge), "
-                    f"{width * height:,.1f} µm², west edge {height / width:.2f} times the north edge"),
+                    f"{width * height:,.1f} µm², west edge {height / width:.2f} times the north edge"
+                    + (f", within the sign-off goal of {goal[0]:,.0f} to {goal[1]:,.0f} µm²" if goal else "")),
         ("Core", f"{figures['core'][0]:.3f} by {figures['core'][1]:.3f} µm, {margin_text}"),
         ("Macros", macro_text),
-        ("Standard cells", f"{figures['cells']:,} in the routed database without fill and taps, "
-                           f"{figures['utilization']:.2f} % utilization (cells, taps and macros over the core)"),
+        ("Standard cells", f"{figures['cells']:,} in the routed database without fill, taps and spare cells, "
+                           f"and {notes['spares']['cells']:,} spare cells (section 10). Utilization "
+                           f"{figures['utilization']:.2f} % with the spares and "
+                           f"{figures['utilization_live']:.2f} % without (cells, taps and macros over the core)"),
         ("Layers kept by the block", f"Signals on {layer_span(figures['signal_layers'])}, supply straps on "
                                      f"{layer_span(figures['strap_layers'])}"
                                      + (f", rails on {layer_span(figures['rail_layers'])}"
                                         if figures["rail_layers"] else "")),
         ("Supplies", supply_text(notes["supply_pins"])),
-        ("Clocks", ", ".join(f"``{clock}`` at {notes['periods'][clock]:,.0f} ps" for clock in CLOCKS)),
+        ("Clocks", ", ".join(f"``{clock}`` at {notes['sdc']['func']['clocks'][clock][0]:,.0f} ps"
+                             for clock in CLOCKS)),
         ("Worst slack of the final database in the flow", f"setup {signed(stage[('slow', 'setup')])} at SS, "
                                                           f"hold {signed(stage[('fast', 'hold')])} at FF"),
-        ("Router markers after the ECO stage", f"{markers}"),
+        ("Worst slack in sign-off, both modes, every corner",
+         f"setup {signed(signoff['setup_slack_ns'] * 1000)}, hold {signed(signoff['hold_slack_ns'] * 1000)}"),
+        ("Router markers after the ECO stage", f"{notes['markers']}"),
     ]
-    table(out, ["Item", "Value"], [list(row) for row in rows], [34, 66])
 
-    paragraph(out,
-        "The hand-off views of the block and of the derivative both carry the module name ``iqe``: "
-        "the design of the DEF, the macro of the abstract, the cell of both Liberty views and the top "
-        "module of the netlist. Only one of the two sets can therefore sit in a library unless the other "
-        "is renamed. The file ``views.txt`` of each set states its ``LANES`` and outline (section 8.1), "
-        "and the chip's flow should check it before it takes the views.")
 
-    # 3 Pins
-    heading(out, "3 Pins", "=")
-    heading(out, "3.1 Edges", "-")
-    paragraph(out,
-        f"The signal pins of the final DEF ({source}) are listed below by edge. Positions are pin "
-        "centres, counted from the lower left corner of the outline. The west edge runs from north to "
-        "south and the south edge from west to east, as for the block.")
+def edges_table(out, notes):
     rows = []
     for edge in notes["edges"]:
         axis = edge["axis"]
@@ -931,77 +1389,34 @@ def write_document(out, notes):
     table(out, ["Edge", "Pins", "Layer", "First pin", "Last pin", "Pitch and shape"], rows,
           [10, 8, 8, 26, 26, 22])
 
-    heading(out, "3.2 Order", "-")
-    paragraph(out,
-        "The pin-order file handed off with the views is the block's own, byte for byte (SHA-256 "
-        f"{notes['pin_order_digest'][:12]}), so the order of section 3.2 of the block's notes holds. "
-        f"The hand-off check found the abstract's pins in that order ({source}):")
-    out.write(f"::\n\n    {notes['abstract_line']}\n\n")
 
-    # 4 Clocks
-    heading(out, "4 Clocks", "=")
-    paragraph(out,
-        "The Liberty views give the insertion delay of each clock pin as clock tree paths, listed below "
-        f"for a rising edge at zero input transition ({source}).")
-    header = ["Clock pin", "SS, shortest", "SS, longest", "FF, shortest", "FF, longest"]
-    table(out, header, [[f"``{clock}``"] + [ps(value) for value in notes["insertion"][clock]]
-                        for clock in CLOCKS], [28, 18, 18, 18, 18])
-    block_insertion, insertion_source = notes["block_insertion"]
-    paragraph(out,
-        f"Against the block's views ({insertion_source}) the insertion delays change as listed below, "
-        f"the derivative's figure less the block's. A top level that balances its clock to the block's "
-        f"insertion delay must use the derivative's own figures for ``{notes['views']['block']}``.")
-    table(out, header, [[f"``{clock}``"] + [signed(mine - theirs) for mine, theirs in
-                                             zip(notes["insertion"][clock], block_insertion[clock])]
-                        for clock in CLOCKS], [28, 18, 18, 18, 18])
+INSERTION_HEADER = ["Clock pin", "SS, shortest", "SS, longest", "FF, shortest", "FF, longest"]
 
-    crossing = notes["crossing"]
-    block_crossing, crossing_source = notes["block_crossing"]
-    paragraph(out,
-        "The crossing-window check times the final database with the block's own constraints and the "
-        "extraction of the routed database. Its worst crossing slacks are listed below, for the "
-        f"derivative ({source}) and for the block ({crossing_source}).")
-    rows = []
-    for direction in BLOCK_CROSSING:
-        launch, capture = direction
-        rows.append([f"``{launch}`` to ``{capture}``", ps(crossing[direction][0]), ps(crossing[direction][1]),
-                     ps(block_crossing[direction][0]), ps(block_crossing[direction][1])])
-    table(out, ["Crossing", "Hold at FF", "Setup at SS", "Block, hold at FF", "Block, setup at SS"], rows,
-          [28, 18, 18, 18, 18])
-    paragraph(out,
-        f"``axi_clk`` may therefore arrive {arrival_limit(crossing[('clk', 'axi_clk')][0])} after ``clk`` "
-        f"and {arrival_limit(crossing[('axi_clk', 'clk')][0])} before it (for the block, "
-        f"{math.floor(block_crossing[('clk', 'axi_clk')][0])} ps and "
-        f"{math.floor(block_crossing[('axi_clk', 'clk')][0])} ps).")
-    signoff = notes["signoff"]
-    if signoff:
-        paragraph(out,
-            f"Sign-off of the same final DEF measures a clock skew of "
-            f"{signoff['clock_skew_ns'] * 1000:.1f} ps and a clock latency of "
-            f"{signoff['clock_latency_ns'] * 1000:.1f} ps at SS ({source}).")
 
-    # 6 Port budgets
-    heading(out, "6 Port budgets", "=")
-    paragraph(out,
-        f"The hand-off constraints set the port budgets below ({source}), each counted from the "
-        "reference pin of its clock (section 8.2).")
-    rows = []
-    for (ports, direction, clock), modes in notes["budgets"].items():
-        cells = []
-        for mode in MODES:
-            bounds = modes.get(mode)
-            cells.append(f"{bounds['max']:,.0f} ps, {bounds['min']:,.0f} ps" if bounds else "")
-        rows.append([ports, direction, f"``{clock}``"] + cells)
-    table(out, ["Ports", "Direction", "Clock", "``func``, max and min", "``shift``, max and min"], rows,
-          [36, 12, 12, 20, 20])
+def insertion_table(out, insertion):
+    table(out, INSERTION_HEADER, [[f"``{clock}``"] + [ps(value) for value in insertion[clock]]
+                                  for clock in CLOCKS], [28, 18, 18, 18, 18])
 
-    # 7 Power
-    heading(out, "7 Power", "=")
+
+def change_table(out, mine, theirs):
+    table(out, INSERTION_HEADER, [[f"``{clock}``"] + [signed(first - second) for first, second in
+                                                      zip(mine[clock], theirs[clock])]
+                                  for clock in CLOCKS], [28, 18, 18, 18, 18])
+
+
+def previous_insertion(out, notes, who):
+    previous = notes["previous"]
+    if previous is None:
+        return
+    insertion, source = previous
     paragraph(out,
-        "The feed points of the derivative lie on its own M9 straps, 50 µm apart on each rail with the "
-        f"rails interleaved, as for the block. The points of the final DEF ({source}) are listed below "
-        "in µm from the lower left corner of the outline, and the sign-off configuration of "
-        f"``{notes['views']['block']}`` feeds the same points.")
+        f"Against the views of the previous release ({source}) the insertion delays change as listed "
+        f"below, this release's figure less the previous one. A top level that balances its clock to "
+        f"{who} insertion delay must use the figures of this release.")
+    change_table(out, notes["insertion"], insertion)
+
+
+def feed_points_table(out, notes):
     rows = []
     for net in ("VDD", "VSS"):
         points = notes["feed_points"][net]
@@ -1012,41 +1427,641 @@ def write_document(out, notes):
         rows.append([f"``{net}``", f"{len(points)}", ", ".join(f"{x:.3f}" for x in xs),
                      ", ".join(f"{y:.3f}" for y in ys)])
     table(out, ["Rail", "Points", "x", "y"], rows, [12, 12, 38, 38])
-    straps, full = notes["straps"]
-    paragraph(out,
-        f"The M9 straps hold {straps['VDD']} ``VDD`` and {straps['VSS']} ``VSS`` lines"
-        f"{' over the full height' if full else ''} ({source}).")
-    if signoff:
-        corner = signoff["power_corner"]
-        other = signoff["power_mw"] - signoff["macro_power_mw"]
+
+
+def power_table(out, notes):
+    signoff = notes["signoff"]
+    corner = signoff["power_corner"]
+    other = signoff["power_mw"] - signoff["macro_power_mw"]
+    rows = [
+        (f"Power at {corner}, workload", f"{signoff['power_mw']:.2f} mW"),
+        ("SRAM macros, same workload", f"{signoff['macro_power_mw']:.2f} mW"),
+        ("Cells other than the SRAM macros, same workload", f"{other:.2f} mW"),
+        ("Clock network, part of the line above", f"{signoff['clock_power_mw']:.2f} mW"),
+    ]
+    for rail in ("VDD", "VSS"):
+        percent, limit, millivolt, status = signoff[rail]
+        verdict = "within" if status == "pass" else "over"
+        rows.append((f"Static drop, ``{rail}``",
+                     f"{percent:.2f} % ({millivolt:.1f} mV), {verdict} the limit of {limit:g} %"))
+    macros = sorted(notes["macro_power"], key=lambda entry: entry[2])
+    if macros:
+        rows.append(("SRAM macros, planning powers of the sign-off limits",
+                     " and ".join(f"{number} x {power:.1f} mW (``{master}``)" for master, number, power in macros)
+                     + f", {sum(number * power for _, number, power in macros):.1f} mW in all"))
+    table(out, ["Figure", "Value"], [list(row) for row in rows], [50, 50])
+
+
+def reference_table(out, reference, same):
+    rows = []
+    for mode in (("func",) if same else MODES):
+        for clock in CLOCKS:
+            entry = reference[(mode, clock)]
+            rows.append(([] if same else [f"``{mode}``"]) +
+                        [f"``{clock}``", f"``{entry['pin']}``"] +
+                        [f"{entry[corner][index]:.2f} ps" for corner in ("SS", "FF") for index in (0, 1)])
+    header = ["Clock", "Reference pin", "SS arrival", "SS mean", "FF arrival", "FF mean"]
+    table(out, header if same else ["Mode"] + header, rows,
+          [12, 40, 12, 12, 12, 12] if same else [10, 10, 36, 11, 11, 11, 11])
+
+
+def timing_table(out, notes):
+    rows = []
+    for row in notes["timing"]:
+        cells = []
+        for value, port, check in (row["plain"], row["crpr"]):
+            cells.append(f"{abs(value):.2f} ps" + (f" (``{port}``, {check})" if port else ""))
+        rows.append([f"``{row['mode']}``", row["corner"], f"{row['ports']}"] + cells)
+    table(out, ["Mode", "Corner", "Ports compared", "Largest difference", "Largest difference with CRPR"],
+          rows, [12, 12, 16, 30, 30])
+
+
+def chain_table(out, chains):
+    rows = []
+    for (clock, length, inverted), first, last in chain_groups(chains):
+        rows.append([f"{first}" if first == last else f"{first} to {last}", f"``{clock}``", f"{length:,}",
+                     "Complement" if inverted else "True"])
+    table(out, ["Chains", "Clock", "Flops each", "Output"], rows, [25, 15, 25, 35])
+
+
+def inverted_chains(out, chains, netlist):
+    inverted = [chain["chain"] for chain in chains if chain["inverted"]]
+    if inverted:
         paragraph(out,
-            f"Sign-off of the same final DEF (SHA-256 {signoff['digest'][:12]}) gives the figures below "
-            f"({source}). They rest on the macros' planning powers and are estimates.")
-        rows = [
-            (f"Power at {corner}, workload", f"{signoff['power_mw']:.2f} mW"),
-            ("SRAM macros, same workload", f"{signoff['macro_power_mw']:.2f} mW"),
-            ("Cells other than the SRAM macros, same workload", f"{other:.2f} mW"),
-            ("Clock network, part of the line above", f"{signoff['clock_power_mw']:.2f} mW"),
-        ]
-        for rail in ("VDD", "VSS"):
-            percent, limit, millivolt, status = signoff[rail]
-            verdict = "within" if status == "pass" else "over"
-            rows.append((f"Static drop, ``{rail}``",
-                         f"{percent:.2f} % ({millivolt:.1f} mV), {verdict} the limit of {limit:g} %"))
-        table(out, ["Figure", "Value"], [list(row) for row in rows], [50, 50])
+            f"Chain{'s' if len(inverted) > 1 else ''} {spans(inverted)} return the complement of what is "
+            f"shifted in. Test patterns must be generated from {netlist}.")
     else:
-        paragraph(out,
-            "No sign-off report of this final DEF was given, so the derivative's power, static drop and "
-            "clock skew are not stated here, and the block's figures in section 7 do not apply to it.")
+        paragraph(out, f"Test patterns must be generated from {netlist}.")
+
+
+def spare_section(out, notes, who):
+    spares, revision, source = notes["spares"], notes["revision"], notes["source"]
+    die_x, die_y = notes["die_origin"]
+    heading(out, "10 Spare and revision cells", "=")
+    heading(out, "10.1 Spare cells", "-")
+    per_group = sum(spares["mix"].values())
+    paragraph(out,
+        f"{who} carries {spares['groups']} groups of spare cells, {spares['cells']:,} cells and "
+        f"{spares['area']:.1f} µm² in all, so that a later functional change can be made in metal alone "
+        f"({source}, final DEF). Every group holds the same {per_group} cells, listed below by kind. Every "
+        "spare is fixed. Each input is tied to the tie-high or tie-low cell of its own group "
+        f"({spares['inputs']:,} inputs), and no spare output drives a net. The {spares['flops']} spare flops "
+        "therefore have their clocks tied off and are on no clock tree and no scan chain. A metal-only ECO "
+        "can use any spare by moving its inputs from the tie nets to live nets and wiring its output, "
+        "with no change to the base layers.")
+    rows = [[f"``{master}``", f"{count}", f"{count * spares['groups']:,}"]
+            for master, count in sorted(spares["mix"].items())]
+    table(out, ["Cell", "Each group", "In all"], rows, [50, 25, 25])
+
+    points = len(spares["columns"]) * len(spares["rows"])
+    paragraph(out,
+        f"The groups sit on a lattice of {spares['pitch']:g} µm in both directions, centred on the core, "
+        f"with {count(len(spares['columns']))} columns and {count(len(spares['rows']))} rows. A lattice point "
+        "carries a group only where the group's rows have free sites clear of the macro halos and of the port "
+        "band east of the capture buffers (Bebhionn-IQE specification, section 5.1), so "
+        f"{points - spares['groups']} of the {points} points carry none. Each group is centred within "
+        f"{spares['offset']:.2f} µm of its point. The points that carry a group are listed below by row, "
+        "in µm from the lower left corner of the outline.")
+    units = notes["units"]
+    by_row = {}
+    for x, y in spares["points"]:
+        by_row.setdefault(y, []).append(x)
+    rows = [[f"{y / units - die_y:.3f}", f"{len(xs)}", ", ".join(f"{x / units - die_x:.3f}" for x in sorted(xs))]
+            for y, xs in sorted(by_row.items())]
+    table(out, ["Row, y", "Groups", "Group columns, x"], rows, [20, 15, 65])
+
+    heading(out, "10.2 Revision cells", "-")
+    masters = [master for master in revision["masters"]]
+    paragraph(out,
+        "``ID`` [7:0] is the metal revision of the block, 1 at release, and ``ID`` [31:8] is the block "
+        "identifier (Bebhionn-IQE interface, section 3). Each revision bit comes from a pair of cells, "
+        f"a {' and a '.join(f'``{master}``' for master in masters)}, abutted with the tie-high cell west, "
+        "and the bit's net is on one of them. A metal-only revision moves a bit's net to the other cell "
+        "of its pair, so ``ID`` [7:0] follows the metal layers that are built. A top level must "
+        "therefore not compare ``ID`` against a constant beyond bits 31:8.")
+    paragraph(out,
+        f"The {revision['cells']} revision cells are fixed in one row, the {ordinal(revision['row'])} above "
+        f"the south core edge (y = {revision['y'] - die_y:.3f} µm), from x = {revision['west'] - die_x:.3f} "
+        f"to {revision['east'] - die_x:.3f} µm with bit {revision['order'][0]} westmost, below the register "
+        f"file that reads them. In the final DEF ({source}) {count(revision['loaded'])} of them carry a load, and "
+        f"their nets give ``ID`` [7:0] = 0x{revision['value']:02X}.")
+    paragraph(out,
+        "The spare check of the same final DEF agrees with these counts and ends as below.")
+    out.write(f"::\n\n    {notes['spares_result']}\n\n")
+
+
+NUMBER_WORDS = ("zero", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine", "ten")
+ORDINAL_WORDS = ("", "first", "second", "third", "fourth", "fifth", "sixth", "seventh", "eighth", "ninth")
+
+
+def count(value):
+    return NUMBER_WORDS[value] if 0 <= value < len(NUMBER_WORDS) else f"{value:,}"
+
+
+def ordinal(value):
+    if 0 < value < len(ORDINAL_WORDS):
+        return ORDINAL_WORDS[value]
+    suffix = "th" if 10 <= value % 100 <= 20 else {1: "st", 2: "nd", 3: "rd"}.get(value % 10, "th")
+    return f"{value}{suffix}"
+
+
+# ----------------------------------------------------------------------------
+# The block's notes
+# ----------------------------------------------------------------------------
+
+def write_block(out, notes):
+    figures, source = notes["figures"], notes["source"]
+    sdc, signoff, views = notes["sdc"], notes["signoff"], notes["views"]
+    func = sdc["func"]
+    banner(out, notes, "Bebhionn-IQE notes for chip integration")
+    title(out, NOTES_TITLE)
+
+    # 1 Block
+    heading(out, "1 Block", "=")
+    macros = sum(count for count, _ in figures["macro_columns"].values())
+    paragraph(out,
+        f"The DSP carries one instance of ``iqe``, a flat hard block on ASAP7 with {count(macros)} SRAM macros, "
+        "placed against the equalizer partition. The symbol tap and the correction bus leave on the west "
+        "edge, and clocks, resets, AXI4-Lite and scan on the south edge. These notes are generated by "
+        "``make integration-notes`` from the release database, its hand-off views, the layout checks and "
+        f"the sign-off report of the same final DEF ({source}). Every figure comes from them unless it "
+        "names another source. The main figures are listed below.")
+    table(out, ["Item", "Value"], [list(row) for row in block_rows(notes)], [34, 66])
+
+    # 2 Placement
+    heading(out, "2 Placement", "=")
+    whole, part, supply = notes["blockage"]
+    paragraph(out,
+        "The block is placed unrotated and unmirrored (orientation R0), with its west edge facing the "
+        "equalizer partition. A mirror or a rotation would take the pins off the edges and out of the "
+        "order that the equalizer expects.")
+    paragraph(out,
+        f"The block keeps every routing layer over its outline. Its abstract blocks {layer_span(whole)} "
+        f"over the whole die" + (f" and {layer_span(part)} everywhere except its supply straps" if part else "")
+        + ", so no top-level wire may cross the block. The signal pins sit on the "
+        f"{words(edge['edge'] for edge in notes['edges'])} edges and are reached from outside the outline "
+        "on their own layer.")
+
+    # 3 Pins
+    heading(out, "3 Pins", "=")
+    heading(out, "3.1 Edges", "-")
+    paragraph(out,
+        f"The signal pins of the final DEF ({source}) are listed below by edge. Positions are pin centres, "
+        "counted from the lower left corner of the outline. The west edge runs from north to south and the "
+        "south edge from west to east. The hand-off check found the abstract's pins in the same places and "
+        "in the order of the pin-order file:")
+    out.write(f"::\n\n    {notes['abstract_line']}\n\n")
+    edges_table(out, notes)
+
+    heading(out, "3.2 Order", "-")
+    paragraph(out,
+        "The order on both edges is given by the pin-order file of the interface agreement, which is "
+        f"handed off with the views (SHA-256 {notes['pin_order_digest'][:12]}). The west edge runs from "
+        "north to south in the equalizer's order, which interleaves both buses and both polarizations "
+        "(Bebhionn-IQE interface, section 2.3). Every range is placed most significant bit first. The "
+        "south edge runs from west to east in the groups below.")
+    table(out, ["Pins", "Count", "Group"], [[pins, f"{count}", label] for label, pins, count in notes["south"]],
+          [46, 12, 42])
+
+    # 4 Clocks
+    heading(out, "4 Clocks", "=")
+    clk, axi = func["clocks"]["clk"], func["clocks"]["axi_clk"]
+    if abs(axi[0] - 2 * clk[0]) > 1e-6 or clk[1] != 0 or axi[1] != 0:
+        fail("the hand-off constraints do not define axi_clk as clk divided by two, both rising at 0")
+    paragraph(out,
+        f"``clk`` ({clk[0]:,.0f} ps) and ``axi_clk`` ({axi[0]:,.0f} ps) must come from the same source. "
+        "``axi_clk`` is ``clk``'s source divided by two in the chip's clock controller, and its phase is "
+        "fixed so that every rising edge of ``axi_clk`` falls on a rising edge of ``clk``. The constraints "
+        f"define both clocks at their pins with a rising edge at time 0, and ``axi_clk`` high for "
+        f"{axi[2] - axi[1]:,.0f} ps. The block has no synchronizer on data between the domains and times "
+        "every crossing as one core period, with its hold check at the shared edge. ``axi_clk`` must "
+        "therefore reach its pin as the divided clock with that phase, not as ``clk`` under a multicycle "
+        "constraint.")
+    trees, settings = notes["trees"], notes["settings"]
+    paragraph(out,
+        "Inside the block both trees are built to one insertion delay at the registers, "
+        f"{abs(trees['gap']['slow']):.1f} ps apart at SS and {abs(trees['gap']['fast']):.1f} ps apart at FF. "
+        "The SRAM macros need their clock ahead of the registers, and the ECO stage aims each macro column "
+        f"{settings['macro_advance']:g} ps ahead of the mean register arrival at FF. The {count(trees['macros'])} "
+        f"macro clock pins run {trees['slow'][0]:.1f} to {trees['slow'][1]:.1f} ps early at SS and "
+        f"{trees['fast'][0]:.1f} to {trees['fast'][1]:.1f} ps early at FF (clock tree check of the final "
+        "database). The Liberty views give the insertion delay of each clock pin as clock tree paths, "
+        "listed below for a rising edge at zero input transition. The shortest ``clk`` paths end at the "
+        "clock pins of the SRAM macros.")
+    insertion_table(out, notes["insertion"])
+    previous_insertion(out, notes, "the block's")
+
+    crossing = notes["crossing"]
+    window = settings["window"]
+    paragraph(out,
+        "Skew between the two clock pins adds to the crossing paths, which the block signs off with the "
+        "pins aligned. The clock tree and later stages repair the crossing paths against a hold "
+        f"uncertainty of {window[('clk', 'axi_clk')]:g} ps from ``clk`` to ``axi_clk`` and "
+        f"{window[('axi_clk', 'clk')]:g} ps from ``axi_clk`` to ``clk``, in place of the common "
+        f"{func['uncertainty']['hold']:g} ps. The crossing-window check times the final database with the "
+        "block's own constraints and the extraction of the routed database. Its worst crossing hold slack "
+        f"at FF is {ps(crossing[('clk', 'axi_clk')][0])} from ``clk`` to ``axi_clk`` and "
+        f"{ps(crossing[('axi_clk', 'clk')][0])} from ``axi_clk`` to ``clk``, and the setup slack at SS is "
+        f"{ps(crossing[('clk', 'axi_clk')][1])} and {ps(crossing[('axi_clk', 'clk')][1])}. ``axi_clk`` may "
+        f"therefore arrive {arrival_limit(crossing[('clk', 'axi_clk')][0])} after ``clk`` and "
+        f"{arrival_limit(crossing[('axi_clk', 'clk')][0])} before it.")
+    modes = [mode for mode in MODES if mode in {scene[0] for scene in signoff["slack_scenes"]}]
+    corners = [corner for corner in ("SS", "TT", "FF")
+               if corner in {scene[1] for scene in signoff["slack_scenes"]}]
+    scenes = ("in both modes" if len(modes) == 2 else f"in ``{modes[0]}``") + f" at {words(corners)}"
+    paragraph(out,
+        f"Sign-off of the same final DEF, {scenes}, "
+        + ("finds every path meeting setup, hold and recovery" if signoff["slack_met"]
+           else "reports paths that miss setup, hold or recovery")
+        + f". It measures a clock skew of {signoff['clock_skew_ns'] * 1000:.1f} ps and a clock latency "
+        f"of {signoff['clock_latency_ns'] * 1000:.1f} ps at SS.")
+    shift = sdc["shift"]["clocks"]
+    if shift["clk"] != shift["axi_clk"]:
+        fail("the shift constraints give the two clock pins different waveforms")
+    paragraph(out,
+        f"In ``shift`` the tester drives both clock pins at {shift['clk'][0] / 1000:.1f} ns with aligned edges.")
+
+    # 5 Resets
+    heading(out, "5 Resets", "=")
+    lengths = notes["reset_lengths"]
+    paragraph(out,
+        "``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain. Both are active "
+        "low, asserted asynchronously and released through synchronizers inside the block. They may be "
+        "asserted at any time, in any order, alone or together, and need no ordering against the clocks. "
+        "Each must stay low for at least the length that the table below gives (Bebhionn-IQE "
+        "specification, section 3.3). What a reset of one domain alone does is given in the "
+        "specification and at the ports and registers in the interface document (Bebhionn-IQE "
+        "interface, section 5.6).")
+    rows = []
+    for port, clock in (("rst_n", "clk"), ("axi_rst_n", "axi_clk")):
+        arcs = func["resets"][port]
+        bound = [value for value, targets in arcs if targets == "registers"]
+        outputs = [targets for _, targets in arcs if targets != "registers"][0]
+        period = func["clocks"][clock][0]
+        rows.append([f"``{port}``", f"{lengths[port]} ``{clock}`` cycles ({lengths[port] * period / 1000:.3f} ns)",
+                     f"{bound[0] / 1000:.3f} ns",
+                     "Every register, and " + words(f"``{output}``" for output in outputs)])
+    table(out, ["Reset", "Minimum length", "Bound from the pin", "Arcs bounded"], rows, [18, 22, 30, 30])
+    reset_slacks = notes["reset_slacks"]
+    inside = {}
+    for port in ("rst_n", "axi_rst_n"):
+        (value, targets), = [(value, targets) for value, targets in func["resets"][port] if targets != "registers"]
+        budgets = {notes["budget_of"].get(output) for output in targets}
+        if len(budgets) != 1 or None in budgets:
+            fail(f"the outputs that {port} bounds have no single output budget")
+        inside[port] = value - budgets.pop()
+    paragraph(out,
+        "The bound to an output counts to the partner's flops, so the port's output budget is part of it. "
+        f"The arc from ``rst_n`` to ``corr_strobe`` has {inside['rst_n']:,.0f} ps inside the block, and the "
+        f"arcs from ``axi_rst_n`` to the AXI ready and valid outputs have {inside['axi_rst_n']:,.0f} ps. "
+        "The chip's path from the output pin to its flop must fit the output budget of section 6, as for "
+        "the functional paths. With the block's own constraints at SS (hand-off timing check, section 8.3) "
+        f"the worst path from ``rst_n`` ends at ``corr_strobe`` with {ps(reset_slacks['rst_n']['from_pin'][0])} "
+        f"of slack, and every path into the AXI ready and valid outputs has "
+        f"{ps(reset_slacks['axi_rst_n']['outputs'])} or more. The AXI arcs are bounded by one AXI period, "
+        "not one core period (Bebhionn-IQE design review, finding I1).")
+    paragraph(out,
+        "While the core is in reset, AXI accesses to core registers end with SLVERR and ``corr_strobe`` "
+        "stays low, so the equalizer needs no reset ordering. In ``shift`` ``scan_mode`` bypasses both "
+        "synchronizers, and the tester drives the resets directly.")
+
+    # 6 Port budgets
+    heading(out, "6 Port budgets", "=")
+    loads = func["loads"]
+    general = [value for value, ports in loads if ports == "all_outputs"]
+    special = [(value, ports) for value, ports in loads if ports != "all_outputs"]
+    load_text = f"Every output carries {general[0]:g} fF" if general else ""
+    if special:
+        load_text += " except the " + words(f"{'AXI outputs' if 's_axi_' in ports else ports}, which carry "
+                                            f"{value:g} fF" for value, ports in special)
+    paragraph(out,
+        "The block is signed off against the port budgets of its constraints, listed below as the "
+        "hand-off constraints set them. Each budget is the delay outside the block, counted from the mean "
+        "clock arrival at the block's registers. In the hand-off constraints it counts from the clock pin "
+        "of one register at that mean (section 8.2). The chip's clock should reach the partner flops at "
+        "the insertion delay of section 4, and the chip's paths to and from these ports must fit the "
+        f"budget. Every input, clocks and resets included, is driven by ``{notes['driving_cell']}`` in the "
+        f"block's sign-off. {load_text}.")
+    budget_table(out, notes)
+    derate = func["derate"]
+    paragraph(out,
+        f"In ``func`` the scan ports are quiet and carry a nominal budget only. Setup is signed off at SS, "
+        f"{corner_text(notes['corners']['slow'])} with {100 * (derate[('cells', 'late')] - 1):.0f} % OCV "
+        f"({100 * (derate[('macros', 'late')] - 1):.0f} % on the SRAM macros) and "
+        f"{func['uncertainty']['setup']:g} ps uncertainty, and hold at SS and FF with "
+        f"{func['uncertainty']['hold']:g} ps.")
+
+    # 7 Power
+    heading(out, "7 Power", "=")
+    paragraph(out,
+        "The block is fed at points on its M9 straps, as a bump array above it would feed it. Each rail "
+        "has its points 50 µm apart, the two rails are interleaved, and each point lands on the nearest M9 "
+        "strap of its own rail. The points of the final DEF, which the block's sign-off configuration "
+        "feeds, are listed below in µm from the lower left corner of the outline.")
+    feed_points_table(out, notes)
+    straps, full, pitch, apart = notes["straps"]
+    widths = notes["strap_widths"]
+    paragraph(out,
+        f"The supply pins are the {layer_span(supply)} straps, {widths} wide, each rail every "
+        f"{words(f'{value:g} µm' for value in sorted(pitch))} and the rails "
+        f"{words(f'{value:g} µm' for value in sorted(apart))} apart ({straps['VDD']} ``VDD`` and "
+        f"{straps['VSS']} ``VSS`` straps{' over the full height' if full else ''}). The chip must connect at "
+        "the points above.")
+    percent, limit, _, _ = signoff["VDD"]
+    paragraph(out,
+        f"The specification's static drop limit is {limit:g} % of the supply on each rail, and that "
+        f"{limit:g} % is the block's share, counted from the feed points into the block. The drop of the "
+        "chip's grid from its supply down to the feed points adds to it and must fit the rest of the "
+        f"chip's limit. Sign-off of the same final DEF (SHA-256 {signoff['digest'][:12]}) gives the figures "
+        "below. They rest on the macros' planning powers and are estimates.")
+    power_table(out, notes)
 
     # 8 Hand-off views
     heading(out, "8 Hand-off views", "=")
     heading(out, "8.1 Files", "-")
-    views = notes["views"]
     paragraph(out,
-        f"The derivative's views have the block's file names and are built into its own hand-off folder. "
+        "``make handoff`` builds the views below into ``build/handoff`` from the final database, and "
+        "``make signoff`` builds them as part of the back end. The netlist, GDS and SPEF are copies of the "
+        "final database's own. The Liberty views are written from the functional constraints without "
+        "driving cells, each corner in a router session of its own, because a driving cell on the clock "
+        "port is counted into every arc and a session with both corners loaded can give the fast view the "
+        "slow clock-to-output. The views carry no OCV derate, so the chip applies its own.")
+    rows = [
+        ("``iqe.gds``", "Merged layout of the block, with the kit's cell layouts in place. The PDK gives no "
+                        "layout for the SRAM macros, which stay empty cells under their own names."),
+        ("``iqe.v``", "Final gate netlist with the scan chains stitched, without fill and tap cells."),
+        ("``iqe.lef``", f"Abstract with the outline, the signal pins on their edges and layers, the supply "
+                        f"straps as pins on {layer_span(supply)}, {layer_span(whole)} blocked over the whole die"
+                        + (f" and {layer_span(part)} blocked outside the supply straps" if part else "") + "."),
+        ("``iqe_slow.lib``", f"Timing model at SS, {corner_text(notes['corners']['slow'])}, in the ``func`` "
+                             "mode."),
+        ("``iqe_fast.lib``", f"Timing model at FF, {corner_text(notes['corners']['fast'])}, in the ``func`` "
+                             "mode."),
+        ("``iqe.spef``", "Parasitics of the final database."),
+        ("``iqe_func.sdc``, ``iqe_shift.sdc``", "Constraints of each mode as the chip applies them, in plain "
+                                                "SDC that stands alone (section 8.2). They set no driving cell, "
+                                                "because the chip drives the pins with its own cells."),
+        ("``pin_order.txt``", "Pin-order file of the interface agreement, one range per line in edge order."),
+        ("``views.txt``", "Module name, block name, ``LANES`` and outline of the set."),
+        ("``checksums.sha256``", "SHA-256 sum of each view."),
+    ]
+    table(out, ["File", "Content"], [list(row) for row in rows], [20, 80])
+    paragraph(out,
+        "The two-lane derivative ``iqe_l2`` has a set of the same files in ``build/iqe_l2/handoff`` "
+        f"(``make handoff LANES=2``), with its own notes in the {NOTES_TITLE} of ``iqe_l2``. Both sets "
+        "carry the module name ``iqe``, so only one of them can sit in a library unless the other is "
+        f"renamed. ``views.txt`` states which block a set is (``lanes {views['lanes']}`` and the outline "
+        f"{views['outline']} for ``{views['block']}``), and the chip's flow should check it before it "
+        "takes the views.")
+    arcs, low, high = notes["arc_ratio"]
+    paragraph(out,
+        "The target ends with two checks. The first, whose report is ``build/handoff/work/check.log``, "
+        "holds the abstract to the die of the final DEF, to the pin-order file (edge, layer and order of "
+        "every pin) and to the blocking rules above, and ``views.txt`` to the build's ``LANES`` and to the "
+        "outline of the final DEF. It requires every clock-to-output arc of the fast view to be well below "
+        f"the slow one ({int(arcs):,} arcs at {low} to {high} of it), and the arcs of "
+        f"{count(notes['arc_outputs'])} outputs in each view to equal, within "
+        f"{check_handoff.ARRIVAL_TOLERANCE_PS:g} ps or {100 * check_handoff.ARRIVAL_TOLERANCE:g} %, the "
+        "arrivals that the writing session itself reports without derates. A fast view that holds the slow "
+        "delays fails both Liberty checks. It also requires the constraint files to be plain SDC, with the "
+        "clocks propagated and a reference pin in every port budget. The second check times the "
+        "constraints (section 8.3).")
+
+    heading(out, "8.2 Constraints", "-")
+    paragraph(out,
+        "The hand-off constraints are written from the block's own by ``make handoff``, on the final "
+        "database and its SPEF. They keep the block's clocks, uncertainty, case analysis, loads, derates "
+        "and exceptions with their comments, and they are plain SDC: no file is sourced and no Tcl "
+        "variable or procedure is used. The clocks are propagated in any case.")
+    reference = notes["reference"]
+    move = reference[("func", "clk")]["SS"][1] - reference[("func", "clk")]["FF"][1]
+    paragraph(out,
+        "The port budgets of section 6 count from the mean register arrival of their clock, which moves "
+        f"by {move:.0f} ps between SS and FF for ``clk``, so a budget written as one number would be wrong "
+        "at one corner at least. Each budget is therefore written with ``-reference_pin`` at the clock pin "
+        "of one register, and the timer adds that pin's arrival at whichever corner it times.")
+    same = all(reference[("func", clock)]["pin"] == reference[("shift", clock)]["pin"] for clock in CLOCKS)
+    paragraph(out,
+        "The block's own constraints take, at each corner on its own, the register whose arrival midway "
+        "between early and late is nearest the mean. A register at the mean whose early and late arrivals "
+        "spread wider than those of that choice still times the ports differently. For each clock the "
+        "hand-off pin is therefore taken among the registers near the mean at both SS and FF, as the one "
+        "whose early and late arrivals come nearest those of both corners' choices. Both corners are timed "
+        "in one router session for the choice, so both arrivals come from the same registers and "
+        "parasitics. The pins are chosen again for each layout, and "
+        "``build/handoff/work/reference_pins_func.tsv`` and ``_shift.tsv`` list them. The pins of this "
+        "layout are listed below, with their arrivals midway between early and late and the mean register "
+        "arrival of their clock." + (" They are the same in both modes." if same else ""))
+    reference_table(out, reference, same)
+    spread = {clock: max(reference[(mode, clock)]["spread"] for mode in MODES) for clock in CLOCKS}
+    paragraph(out,
+        f"The early and late arrivals of the ``clk`` pin lie within {spread['clk']:.3f} ps of those of each "
+        f"corner's own choice, and those of the ``axi_clk`` pin within {spread['axi_clk']:.3f} ps.")
+
+    heading(out, "8.3 Timing of the constraints", "-")
+    paragraph(out,
+        "``make handoff`` (or ``make handoff-check`` alone) times the final database with its SPEF twice for "
+        "each mode at SS and at FF, each time in a router session of its own: once with the block's own "
+        "constraints, and once with the hand-off constraints and the block's driving cells "
+        f"(``{notes['driving_cell']}`` at every input, as in sign-off). Each session reports the worst setup "
+        "and hold slack of every port except the clock ports, over the paths that start at an input and "
+        "over those that end at an output, the reset arcs included. Every slack must agree within "
+        f"{check_handoff_timing.TOLERANCE_PS:g} ps. A port timed in one session only, a missing or "
+        "unreadable report or a failed session fails the check as well. ``make handoff-check-mutant`` "
+        f"raises the ``{check_handoff_timing.MUTANT_PORTS.split('[')[0]}`` input budget of a copy of "
+        f"``iqe_func.sdc`` by {check_handoff_timing.MUTANT_CHANGE_PS:g} ps and passes only if the check "
+        f"then fails on the setup slack of every ``{check_handoff_timing.MUTANT_PORTS.split('[')[0]}`` port "
+        "and nothing else.")
+    paragraph(out,
+        "The slacks are compared without clock reconvergence pessimism removal (CRPR). A reference pin "
+        "shares part of its clock path with the registers at the ports, and the credit for that shared "
+        "part depends on where the pin sits in the tree, not on its arrival. The block's own constraints "
+        "choose their register for each corner apart, and sign-off, which times each corner in a session "
+        "of its own, chooses on its own extraction, so that credit is no property of the constraints. With "
+        "CRPR the slacks differ by up to the amounts in the last column. A timer that reads the hand-off "
+        "constraints with the block's netlist and SPEF grants the same credit. The results of the check "
+        "are listed below.")
+    timing_table(out, notes)
+    untimed = sorted({row["untimed"] for row in notes["timing"]})
+    paragraph(out,
+        f"In each mode and corner {' or '.join(map(count, untimed))} ports have no timed path and are not "
+        f"compared ({words(f'``{port}``' for port in notes['untimed_ports'])}, constant in both modes). "
+        "The differences without CRPR are the gaps between the early and late arrivals of the reference "
+        "pins and those of the registers that the block's own constraints choose (section 8.2). The "
+        "check's result line reads:")
+    out.write(f"::\n\n    {notes['timing_result']}\n\n")
+
+    # 9 Scan
+    heading(out, "9 Scan", "=")
+    chains = notes["chains"]
+    off = notes["off_chains"]
+    owners = sorted({name.split(".")[0] for name in off})
+    paragraph(out,
+        "Functional use holds ``scan_en`` and ``scan_mode`` at 0. In test, ``scan_en`` is 1 during shift "
+        "and also drives the SE pin of every clock gate, and ``scan_mode`` is 1 throughout and bypasses "
+        f"both reset synchronizers. Each of the {len(chains)} chains holds flops of one clock domain. Every "
+        f"flop is on a chain except the {count(len(off))} synchronizer stages of "
+        f"{words(f'``{owner}``' for owner in owners)}"
+        + (", which are cleared asynchronously," if notes["off_chain_async"] else "") + " and the "
+        f"{notes['spares']['flops']} spare flops (section 10). The chains are first stitched by location "
+        "after register cloning, and are ordered again once the clock trees are built. Each domain's flops "
+        "are then taken depth first through its tree, the loads of every clock net nearest first, and cut "
+        "into chains of equal length, so consecutive flops hang on one leaf clock net wherever a leaf "
+        f"allows. {notes['same_leaf']:,} of the {notes['links']:,} links join two flops on one leaf clock "
+        "net (chain list of the clock tree stage). The chains of the routed netlist are listed below, "
+        "with their output polarity from the "
+        "scan check of the routed netlist. The scan flops have inverting outputs, so a chain of an odd "
+        "number of flops returns the complement of what was shifted in.")
+    chain_table(out, chains)
+    inverted_chains(out, chains, "the hand-off netlist of this release")
+
+    # 10 Spare and revision cells
+    spare_section(out, notes, "The block")
+
+    # 11 Estimates
+    heading(out, "11 Estimates", "=")
+    paragraph(out,
+        "The SRAM macros are timed with typical-only Liberty, the 64x256 macros are simulated with the "
+        "project's own model because the PDK gives none, and the macro powers are the specification's "
+        "planning values. The figures below rest on them and are estimates.")
+    rows = [
+        ("Slack of every path that starts or ends at an SRAM macro, at SS and FF",
+         "Typical-only Liberty of both macros, with a doubled derate"),
+        ("Macro clock advance and the shortest ``clk`` insertion delay of the Liberty views",
+         "Hold requirement of the typical-only macro Liberty"),
+        ("Static drop on both rails", "Planning powers of the macros"),
+        ("Power at the typical corner", "Planning powers of the macros, and the workload's activity through "
+                                        "the project's model of the 64x256 macros"),
+    ]
+    table(out, ["Figure", "Basis"], [list(row) for row in rows], [40, 60])
+
+
+def budget_table(out, notes):
+    rows = []
+    for (ports, direction, clock), modes in notes["budgets"].items():
+        cells = []
+        for mode in MODES:
+            bounds = modes.get(mode)
+            cells.append(f"{bounds['max']:,.0f} ps, {bounds['min']:,.0f} ps" if bounds else "")
+        rows.append([ports, direction, f"``{clock}``"] + cells)
+    table(out, ["Ports", "Direction", "Clock", "``func``, max and min", "``shift``, max and min"], rows,
+          [36, 12, 12, 20, 20])
+
+
+# ----------------------------------------------------------------------------
+# The derivative's notes
+# ----------------------------------------------------------------------------
+
+def write_derivative(out, notes):
+    figures, source, views = notes["figures"], notes["source"], notes["views"]
+    block = views["block"]
+    banner(out, notes, f"integration notes of the derivative {block}")
+    title(out, f"{NOTES_TITLE}, {block}")
+
+    paragraph(out,
+        f"``{block}`` is the derivative of the block ``iqe`` built from the same RTL with ``LANES`` = "
+        f"{views['lanes']} and hardened with its own outline. These notes are generated by "
+        "``scripts/integration_notes.py`` through ``make integration-notes`` from the release database "
+        f"({source}). The text of the {NOTES_TITLE} holds for the derivative except for what is listed "
+        "below, under the same section numbers. A figure of those notes that is not restated here, such "
+        "as the macro clock advance of section 4 or the reset slacks of section 5, was measured on ``iqe`` "
+        f"alone and does not describe ``{block}``. Every figure below comes from that database ({source}) "
+        "unless it names another source.")
+
+    # 1 Block
+    heading(out, "1 Block", "=")
+    paragraph(out, f"The main figures of the derivative are listed below ({source}).")
+    table(out, ["Item", "Value"], [list(row) for row in block_rows(notes)], [34, 66])
+    paragraph(out,
+        "The hand-off views of the block and of the derivative both carry the module name ``iqe``: the "
+        "design of the DEF, the macro of the abstract, the cell of both Liberty views and the top module "
+        "of the netlist. Only one of the two sets can therefore sit in a library unless the other is "
+        "renamed. The file ``views.txt`` of each set states its ``LANES`` and outline (section 8.1), and "
+        "the chip's flow should check it before it takes the views.")
+
+    # 3 Pins
+    heading(out, "3 Pins", "=")
+    heading(out, "3.1 Edges", "-")
+    paragraph(out,
+        f"The signal pins of the final DEF ({source}) are listed below by edge. Positions are pin centres, "
+        "counted from the lower left corner of the outline. The west edge runs from north to south and the "
+        "south edge from west to east, as for the block.")
+    edges_table(out, notes)
+    heading(out, "3.2 Order", "-")
+    paragraph(out,
+        "The pin-order file handed off with the views is the block's own, byte for byte (SHA-256 "
+        f"{notes['pin_order_digest'][:12]}), so the order of section 3.2 of the block's notes holds. The "
+        f"hand-off check found the abstract's pins in that order ({source}):")
+    out.write(f"::\n\n    {notes['abstract_line']}\n\n")
+
+    # 4 Clocks
+    heading(out, "4 Clocks", "=")
+    paragraph(out,
+        "The Liberty views give the insertion delay of each clock pin as clock tree paths, listed below for "
+        f"a rising edge at zero input transition ({source}).")
+    insertion_table(out, notes["insertion"])
+    block_insertion, insertion_source = notes["block_insertion"]
+    paragraph(out,
+        f"Against the block's views ({insertion_source}) the insertion delays change as listed below, the "
+        "derivative's figure less the block's. A top level that balances its clock to the block's "
+        f"insertion delay must use the derivative's own figures for ``{block}``.")
+    change_table(out, notes["insertion"], block_insertion)
+    previous_insertion(out, notes, "the derivative's")
+
+    crossing = notes["crossing"]
+    block_crossing, crossing_source = notes["block_crossing"]
+    paragraph(out,
+        "The crossing-window check times the final database with the block's own constraints and the "
+        "extraction of the routed database. Its worst crossing slacks are listed below, for the derivative "
+        f"({source}) and for the block ({crossing_source}).")
+    rows = []
+    for direction in CROSSINGS:
+        launch, capture = direction
+        rows.append([f"``{launch}`` to ``{capture}``", ps(crossing[direction][0]), ps(crossing[direction][1]),
+                     ps(block_crossing[direction][0]), ps(block_crossing[direction][1])])
+    table(out, ["Crossing", "Hold at FF", "Setup at SS", "Block, hold at FF", "Block, setup at SS"], rows,
+          [28, 18, 18, 18, 18])
+    paragraph(out,
+        f"``axi_clk`` may therefore arrive {arrival_limit(crossing[('clk', 'axi_clk')][0])} after ``clk`` and "
+        f"{arrival_limit(crossing[('axi_clk', 'clk')][0])} before it (for the block, "
+        f"{math.floor(block_crossing[('clk', 'axi_clk')][0])} ps and "
+        f"{math.floor(block_crossing[('axi_clk', 'clk')][0])} ps).")
+    signoff = notes["signoff"]
+    paragraph(out,
+        f"Sign-off of the same final DEF measures a clock skew of {signoff['clock_skew_ns'] * 1000:.1f} ps "
+        f"and a clock latency of {signoff['clock_latency_ns'] * 1000:.1f} ps at SS ({source}).")
+
+    # 6 Port budgets
+    heading(out, "6 Port budgets", "=")
+    paragraph(out,
+        f"The hand-off constraints set the port budgets below ({source}), each counted from the reference "
+        "pin of its clock (section 8.2).")
+    budget_table(out, notes)
+
+    # 7 Power
+    heading(out, "7 Power", "=")
+    paragraph(out,
+        "The feed points of the derivative lie on its own M9 straps, 50 µm apart on each rail with the "
+        f"rails interleaved, as for the block. The points of the final DEF ({source}) are listed below in "
+        f"µm from the lower left corner of the outline, and the sign-off configuration of ``{block}`` feeds "
+        "the same points.")
+    feed_points_table(out, notes)
+    straps, full, _, _ = notes["straps"]
+    paragraph(out,
+        f"The M9 straps hold {straps['VDD']} ``VDD`` and {straps['VSS']} ``VSS`` lines"
+        f"{' over the full height' if full else ''} ({source}).")
+    paragraph(out,
+        f"Sign-off of the same final DEF (SHA-256 {signoff['digest'][:12]}) gives the figures below "
+        f"({source}). They rest on the macros' planning powers and are estimates.")
+    power_table(out, notes)
+
+    # 8 Hand-off views
+    heading(out, "8 Hand-off views", "=")
+    heading(out, "8.1 Files", "-")
+    paragraph(out,
+        "The derivative's views have the block's file names and are built into its own hand-off folder. "
         f"Its ``views.txt`` reads as below ({source}).")
-    table(out, ["Entry", "Value"], [["``module``", f"``{views['module']}``"], ["``block``", f"``{views['block']}``"],
+    table(out, ["Entry", "Value"], [["``module``", f"``{views['module']}``"], ["``block``", f"``{block}``"],
                                     ["``lanes``", views["lanes"]], ["``outline``", views["outline"]]], [30, 70])
     arcs, low, high = notes["arc_ratio"]
     paragraph(out,
@@ -1058,65 +2073,40 @@ def write_document(out, notes):
     reference = notes["reference"]
     same = all(reference[("func", clock)]["pin"] == reference[("shift", clock)]["pin"] for clock in CLOCKS)
     paragraph(out,
-        f"The reference pins of the hand-off constraints ({source}) are listed below, with their "
-        "arrivals midway between early and late and the mean register arrival of their clock."
+        f"The reference pins of the hand-off constraints ({source}) are listed below, with their arrivals "
+        "midway between early and late and the mean register arrival of their clock."
         + (" They are the same in both modes." if same else ""))
-    rows = []
-    for mode in (("func",) if same else MODES):
-        for clock in CLOCKS:
-            entry = reference[(mode, clock)]
-            rows.append(([] if same else [f"``{mode}``"]) +
-                        [f"``{clock}``", f"``{entry['pin']}``", f"{entry['SS'][0]:.2f} ps", f"{entry['SS'][1]:.2f} ps",
-                         f"{entry['FF'][0]:.2f} ps", f"{entry['FF'][1]:.2f} ps"])
-    header = ["Clock", "Reference pin", "SS arrival", "SS mean", "FF arrival", "FF mean"]
-    table(out, header if same else ["Mode"] + header, rows,
-          [12, 40, 12, 12, 12, 12] if same else [10, 10, 36, 11, 11, 11, 11])
+    reference_table(out, reference, same)
     spread = {clock: max(reference[(mode, clock)]["spread"] for mode in MODES) for clock in CLOCKS}
     paragraph(out,
-        f"The early and late arrivals of the ``clk`` pin lie within {spread['clk']:.3f} ps of those of "
-        f"each corner's own choice, and those of the ``axi_clk`` pin within {spread['axi_clk']:.3f} ps.")
+        f"The early and late arrivals of the ``clk`` pin lie within {spread['clk']:.3f} ps of those of each "
+        f"corner's own choice, and those of the ``axi_clk`` pin within {spread['axi_clk']:.3f} ps.")
 
     heading(out, "8.3 Timing of the constraints", "-")
     paragraph(out,
-        "The hand-off timing check compared the port slacks of the hand-off constraints with those of "
-        f"the block's own, as listed below ({source}).")
-    rows = []
-    for row in notes["timing"]:
-        cells = []
-        for value, port, check in (row["plain"], row["crpr"]):
-            cells.append(f"{abs(value):.2f} ps" + (f" (``{port}``, {check})" if port else ""))
-        rows.append([f"``{row['mode']}``", row["corner"], f"{row['ports']}"] + cells)
-    table(out, ["Mode", "Corner", "Ports compared", "Largest difference", "Largest difference with CRPR"],
-          rows, [12, 12, 16, 30, 30])
+        "The hand-off timing check compared the port slacks of the hand-off constraints with those of the "
+        f"block's own, as listed below ({source}).")
+    timing_table(out, notes)
     untimed = sorted({row["untimed"] for row in notes["timing"]})
     paragraph(out,
-        f"In each mode and corner, {' or '.join(map(str, untimed))} ports have no timed path and are "
-        "not compared. The check's result line reads:")
+        f"In each mode and corner, {' or '.join(map(str, untimed))} ports have no timed path and are not "
+        "compared. The check's result line reads:")
     out.write(f"::\n\n    {notes['timing_result']}\n\n")
 
     # 9 Scan
     heading(out, "9 Scan", "=")
     chains = notes["chains"]
     paragraph(out,
-        f"The derivative has {len(chains)} scan chains. Their lengths and clocks come from the chain list "
-        "of the clock tree stage, and their output polarity from the scan check of the routed netlist "
+        f"The derivative has {len(chains)} scan chains. Their lengths and clocks come from the chain list of "
+        "the clock tree stage, and their output polarity from the scan check of the routed netlist "
         f"({source}). {notes['same_leaf']:,} of the {notes['links']:,} links join two flops on one leaf "
-        "clock net.")
-    rows = []
-    for (clock, length, inverted), first, last in chain_groups(chains):
-        rows.append([f"{first}" if first == last else f"{first} to {last}", f"``{clock}``", f"{length:,}",
-                     "Complement" if inverted else "True"])
-    table(out, ["Chains", "Clock", "Flops each", "Output"], rows, [25, 15, 25, 35])
-    inverted = [chain["chain"] for chain in chains if chain["inverted"]]
-    if inverted:
-        spans, start = [], inverted[0]
-        for previous, current in zip(inverted, inverted[1:] + [None]):
-            if current != previous + 1:
-                spans.append(f"{start}" if start == previous else f"{start} to {previous}")
-                start = current
-        paragraph(out,
-            f"Chain{'s' if len(inverted) > 1 else ''} {', '.join(spans)} return the complement of what "
-            "is shifted in. Test patterns must be generated from the derivative's hand-off netlist.")
+        f"clock net. As in the block, the {count(len(notes['off_chains']))} synchronizer stages and the "
+        f"{notes['spares']['flops']} spare flops are on no chain.")
+    chain_table(out, chains)
+    inverted_chains(out, chains, "the derivative's hand-off netlist")
+
+    # 10 Spare and revision cells
+    spare_section(out, notes, "The derivative")
 
 
 # ----------------------------------------------------------------------------
@@ -1126,9 +2116,71 @@ def write_document(out, notes):
 def check_source(run, commit, what):
     if not re.fullmatch(r"\d{3}", run):
         fail(f"{what} run must be three digits (runs/NNN), not '{run}'")
-    found = subprocess.run(["git", "cat-file", "-e", f"{commit}^{{commit}}"], capture_output=True)
+    found = subprocess.run(["git", "cat-file", "-e", f"{commit}^{{commit}}"], capture_output=True, cwd=ROOT)
     if found.returncode != 0:
         fail(f"{what} commit '{commit}' is not in the repository")
+    return f"run {run}, layout of commit {commit}"
+
+
+def other_views(folder, lanes, what):
+    """Insertion delays of another hand-off set of the given lane count."""
+    views = read_views(folder)
+    if views["module"] != "iqe" or views["lanes"] != lanes:
+        fail(f"{folder}/views.txt: module {views['module']} with lanes {views['lanes']}, "
+             f"not iqe with lanes {lanes} as {what} needs")
+    check_checksums(folder)
+    return handoff_views(folder)["insertion"]
+
+
+def output_budgets(raw):
+    """The largest functional output budget of each output pattern."""
+    budgets = {}
+    for mode, direction, _, bound, value, pattern in raw:
+        if mode == "func" and direction == "output" and bound == "max":
+            budgets[pattern] = value
+    return budgets
+
+
+def budget_of(budgets, port):
+    found = {value for pattern, value in budgets.items() if pattern.fullmatch(port)}
+    return found.pop() if len(found) == 1 else None
+
+
+def read_arc_outputs(folder):
+    path = os.path.join(folder, "work", "check.log")
+    with open(need(path)) as handle:
+        found = re.findall(r"^Liberty: (slow|fast) \S+ to (\S+) (?:late|early): view", handle.read(), re.M)
+    outputs = {corner: {port for view, port in found if view == corner} for corner in CORNERS}
+    if not outputs["slow"] or outputs["slow"] != outputs["fast"]:
+        fail(f"{path}: no arrival comparison of the same outputs in both views")
+    return len(outputs["slow"])
+
+
+def read_untimed_ports(folder):
+    path = need(os.path.join(folder, "work", "timing", "func_slow_block.tsv"))
+    checks = {}
+    with open(path) as handle:
+        for line in handle:
+            match = check_handoff_timing.LINE.match(line.rstrip("\n"))
+            if match:
+                checks.setdefault(match.group(1), set()).add(match.group(4) == "none")
+    untimed = sorted(port for port, empty in checks.items() if empty == {True})
+    if not checks:
+        fail(f"{path}: no port rows")
+    return untimed
+
+
+def macro_power(block, layout):
+    path = need(os.path.join(ROOT, "signoff", f"{block}.limits.toml"))
+    with open(path, "rb") as handle:
+        powers = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    result = []
+    for master, power in sorted(powers.items()):
+        count = layout["masters"].get(master, 0)
+        if count == 0:
+            fail(f"{path}: macro {master} has a planning power but no instance in the final DEF")
+        result.append((master, count, float(power)))
+    return result
 
 
 def main():
@@ -1137,26 +2189,31 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--crossing", required=True)
     parser.add_argument("--scan-chains", required=True)
+    parser.add_argument("--spares-log", required=True)
+    parser.add_argument("--clock-trees", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--lanes", required=True)
     parser.add_argument("--pin-order", required=True)
-    parser.add_argument("--signoff-report")
+    parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--block-handoff")
     parser.add_argument("--block-crossing")
     parser.add_argument("--block-run")
     parser.add_argument("--block-commit")
+    parser.add_argument("--previous-handoff")
+    parser.add_argument("--previous-run")
+    parser.add_argument("--previous-commit")
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--plant", choices=PLANTS, help="plant a fault in the final DEF as it is read")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    check_source(args.run, args.commit, "the")
-    source = f"run {args.run}, layout of commit {args.commit}"
-    block_source = f"run {BLOCK_RUN}, layout of commit {BLOCK_COMMIT}, {NOTES_TITLE}, section 4"
-    if args.block_handoff or args.block_crossing:
-        if not args.block_run or not args.block_commit:
-            fail("--block-handoff and --block-crossing need --block-run and --block-commit")
-        check_source(args.block_run, args.block_commit, "the block's")
+    source = check_source(args.run, args.commit, "the")
+    derivative = args.lanes != "1"
+    if derivative and not all((args.block_handoff, args.block_crossing, args.block_run, args.block_commit)):
+        fail("the derivative's notes need --block-handoff, --block-crossing, --block-run and --block-commit")
+    if args.previous_handoff and not (args.previous_run and args.previous_commit):
+        fail("--previous-handoff needs --previous-run and --previous-commit")
     if not args.lef:
         fail("no LEF of the kit's cells and macros was given")
 
@@ -1167,13 +2224,16 @@ def main():
              f"not iqe with lanes {args.lanes}")
     check_checksums(args.handoff)
 
-    # Layout
+    # Layout, spares and revision cells
     library = {"sites": {}, "macros": {}}
     for path in args.lef:
         read_lef(path, library)
     def_path = os.path.join(args.layout, "final.def")
-    layout = read_def(def_path, library)
+    layout = read_def(def_path, library, args.plant)
     figures = layout_figures(layout, library, def_path)
+    spares = spare_figures(layout, library, figures, def_path)
+    revision = revision_figures(layout, library, figures, def_path)
+    spares_result = check_spares_log(args.spares_log, spares, revision)
     if any(abs(first - second) > 5e-4 for first, second in
            zip(views["size"], (figures["width"], figures["height"]))):
         fail(f"{args.handoff}/views.txt: outline {views['outline']}, not that of {def_path}")
@@ -1185,40 +2245,66 @@ def main():
         if first.read() != second.read():
             fail(f"{args.handoff}/pin_order.txt differs from {args.pin_order}")
 
-    block_insertion = (BLOCK_INSERTION, block_source)
-    if args.block_handoff:
-        block_views = read_views(args.block_handoff)
-        if block_views["lanes"] != "1":
-            fail(f"{args.block_handoff}/views.txt: lanes {block_views['lanes']}, not the block's 1")
-        block_insertion = (handoff_insertion(args.block_handoff),
-                           f"run {args.block_run}, layout of commit {args.block_commit}")
-    block_crossing = (BLOCK_CROSSING, block_source)
-    if args.block_crossing:
-        block_crossing = (read_crossing(args.block_crossing),
-                          f"run {args.block_run}, layout of commit {args.block_commit}")
+    # Comparisons
+    block_insertion = block_crossing = previous = None
+    if derivative:
+        block_source = check_source(args.block_run, args.block_commit, "the block's")
+        block_insertion = (other_views(args.block_handoff, "1", "the block"), block_source)
+        block_crossing = (read_crossing(args.block_crossing), block_source)
+    if args.previous_handoff:
+        previous_source = check_source(args.previous_run, args.previous_commit, "the previous release's")
+        previous = (other_views(args.previous_handoff, args.lanes, "the previous release"), previous_source)
 
     reference = read_reference_pins(args.handoff)
-    budgets, periods = read_budgets(args.handoff, reference)
+    budgets, raw_budgets = read_budgets(args.handoff, reference)
+    sdc = read_handoff_sdc(args.handoff)
     abstract_line, arc_ratio = read_check_log(args.handoff)
     timing, timing_result = read_timing_log(args.handoff)
-    chains, same_leaf, links = read_chains(args.layout, args.scan_chains)
+    chains, same_leaf, links, off_chains = read_chains(args.layout, args.scan_chains, set(layout["flops"]))
     stage, markers = read_stage_report(args.layout)
     points, straps = check_feed_points(def_path, views["block"])
-    signoff = read_signoff(args.signoff_report, def_path, views["block"]) if args.signoff_report else None
+    signoff = read_signoff(args.signoff_report, def_path, views["block"])
+    handoff = handoff_views(args.handoff)
+    edges = pin_edges(layout, def_path)
+    widths = {width for (net, layer), found in layout["strap_widths"].items() if layer == "M9" for width in found}
+    if len(widths) != 1:
+        fail(f"{def_path}: M9 straps of widths {sorted(widths)}, not one width")
 
     notes = {
-        "args": args, "source": source, "views": views, "figures": figures,
-        "supply_pins": layout["supply_pins"], "periods": periods, "stage": stage, "markers": markers,
-        "edges": pin_edges(layout, def_path), "pin_order_digest": sha256(args.pin_order),
+        "args": args, "source": source, "views": views, "figures": figures, "units": layout["units"],
+        "die_origin": (layout["die"][0] / layout["units"], layout["die"][1] / layout["units"]),
+        "supply_pins": layout["supply_pins"], "sdc": sdc, "stage": stage, "markers": markers,
+        "edges": edges, "pin_order_digest": sha256(args.pin_order),
         "abstract_line": abstract_line, "arc_ratio": arc_ratio,
-        "insertion": handoff_insertion(args.handoff), "block_insertion": block_insertion,
+        "insertion": handoff["insertion"], "corners": {"slow": handoff["slow"], "fast": handoff["fast"]},
+        "block_insertion": block_insertion, "previous": previous,
         "crossing": read_crossing(args.crossing), "block_crossing": block_crossing,
-        "budgets": budgets, "feed_points": points, "straps": straps, "signoff": signoff,
+        "budgets": budgets, "feed_points": points, "straps": straps,
+        "strap_widths": f"{widths.pop() / layout['units']:g} µm", "signoff": signoff,
+        "macro_power": macro_power(views["block"], layout),
         "reference": reference, "timing": timing, "timing_result": timing_result,
-        "chains": chains, "same_leaf": same_leaf, "links": links,
+        "chains": chains, "same_leaf": same_leaf, "links": links, "off_chains": off_chains,
+        "spares": spares, "revision": revision, "spares_result": spares_result,
     }
+    if derivative:
+        write = write_derivative
+    else:
+        write = write_block
+        outputs = output_budgets(raw_budgets)
+        notes.update({
+            "south": south_groups(edges, def_path),
+            "blockage": abstract_blockage(abstract, figures, args.handoff),
+            "trees": read_clock_trees(args.clock_trees), "settings": read_flow_settings(),
+            "reset_lengths": read_reset_lengths(), "reset_slacks": read_reset_slacks(args.handoff,
+                                                                                    sdc["func"]["resets"]),
+            "budget_of": {port: budget_of(outputs, port) for arcs in sdc["func"]["resets"].values()
+                          for _, targets in arcs if targets != "registers" for port in targets},
+            "driving_cell": read_driving_cell(), "arc_outputs": read_arc_outputs(args.handoff),
+            "untimed_ports": read_untimed_ports(args.handoff),
+            "off_chain_async": all("ASR" in layout["flops"][name] for name in off_chains),
+        })
     text = io.StringIO()
-    write_document(text, notes)
+    write(text, notes)
     with open(args.output, "w") as out:
         out.write(text.getvalue())
     print(f"Integration notes: {views['block']} from run {args.run}, commit {args.commit}, in {args.output}")
