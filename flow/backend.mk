@@ -359,6 +359,20 @@ stage-cells: scripts/stage_cells.py
 .PHONY: stage-cells
 
 # ----------------------------------------------------------------------------
+# Figures without the spares
+# ----------------------------------------------------------------------------
+
+# Routed cells, SLVT share and power with and without the spare cells, from
+# the final DEF and the whole sign-off run of the block.
+SPARE_REPORT   ?= build/signoff/$(BLOCK_NAME)
+
+spare-figures: scripts/spare_figures.py
+	python3 scripts/spare_figures.py --def $(LAYOUT_DIR)/final.def \
+	    --report $(SPARE_REPORT)/report.json --instances $(SPARE_REPORT)/power/instances.tsv
+
+.PHONY: spare-figures
+
+# ----------------------------------------------------------------------------
 # Lane paths
 # ----------------------------------------------------------------------------
 
