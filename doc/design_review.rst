@@ -16,7 +16,8 @@ that appeared when the constraints were written, and closed when the limits
 changed. Every finding comes with a failing case, and the specification was
 changed where a fix is given. The plan of release 1.1 was reviewed in
 the same way and gave findings H1 to H5, and the plan of the two-lane
-derivative ``iqe_l2`` gave findings D1 to D4.
+derivative ``iqe_l2`` gave findings D1 to D4. The plan of release 1.3 (spare
+cells, revision cells and an ECO drill) gave findings E1 to E5.
 
 The covering tests are the runs of the top-level testbench (workload,
 window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
@@ -24,8 +25,9 @@ reference model, and the run records named by title. The testbench runs at
 both lane counts. The layout records "First full layout and sign-off run"
 and "M8 straps across the macro columns", which follows it, are of
 ``LANES`` = 1. Findings D1 to D4 are covered at ``LANES`` = 2 by the run
-records "The two-lane derivative", "Release 1.2" and "Release 1.2.1". The
-findings are listed below.
+records "The two-lane derivative", "Release 1.2" and "Release 1.2.1", and
+E1 to E5 at both lane counts by the run record "Release 1.3". The findings
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +331,64 @@ findings are listed below.
        derivative". In that layout no gate captures from two gates at 20
        ends or more, since the lanes feed the ungated lane sum, so the
        grouping of several launching gates was not exercised.
+   * - E1
+     - About 72 spare flops with their clocks tied off stop the stitch
+       stage, then the tree stage's count of scan flops reached, and fail
+       the floorplan check's rule that only the four synchronizer stages are
+       off the chains. Added before the scan flop swap, they would be
+       rebuilt, lose their fixed places and get ``scan_en``.
+     - high
+     - Spares are added after the scan flop swap, fixed and do-not-touch,
+       and named ``spare_*``. The stitch stage, the tree stage, the
+       floorplan check and the chain trace skip exactly those names, and
+       the specification's chain rule names the spare flops.
+     - ``make test`` (both sizes through detailed placement with the
+       floorplan and spare checks), both whole builds, and the scan shift
+       simulation on both routed netlists (every chain passed, 70 and 64
+       spare flops apart). Run record "Release 1.3".
+   * - E2
+     - Synthesis removes a cell whose output loads nothing, so the unloaded
+       tie of each revision pair would go and 8 lone ties remain. Flipping
+       a bit would then need an added cell, which ``[frozen]`` base layers
+       fails.
+     - high
+     - Both cells of each pair and both nets are kept through synthesis,
+       and made do-not-touch in the floorplan stage, since design repair
+       otherwise gives the bit's load a tie cell of its own.
+     - ``make check-spares`` on the placed and final DEFs (16 revision
+       cells, 8 loaded, each pair abutted and fixed) at both sizes, and the
+       first drill's ``[frozen]`` with no cell added. Run record
+       "Release 1.3".
+   * - E3
+     - The testbench held ``ID`` as the constant 0x49514501, so a netlist at
+       revision 2 would fail every run that reads it.
+     - medium
+     - The interface gives ``ID`` [7:0] as the metal revision, 1 at release,
+       and the testbench expects the value of the define ``IQE_REVISION``,
+       which the make variable ``REVISION`` gives to the RTL, synthesis,
+       the equivalence reference and the simulations.
+     - Planted faults at both sizes that drop the define from the design
+       description fail ``make design-lanes``; the first drill's gate-level
+       runs read 0x49514502. Run record "Release 1.3".
+   * - E4
+     - A drill that only moves bit nets between tie pairs maps no spare, so
+       it would pass without showing that a spare cell can be wired in
+       metal.
+     - medium
+     - A second drill wires one spare of each kind, a flop among them,
+       with its clock from a leaf net and its outputs reaching nothing
+       live.
+     - The second drill's ``[frozen]``, hold at FF, routing, DRC and LVS.
+       Run record "Release 1.3".
+   * - E5
+     - The structure check reports none of tie-driven inputs or open
+       outputs, so an allowance for ``spare_*`` would match nothing and
+       fail, as would a ``[frozen]`` exception that no change matches.
+     - medium
+     - Nothing is listed for the spares unless a check reports them.
+     - ``structure`` passes on the release 1.3 final netlists of both sizes
+       with no entry for the spares; the drills' ``[frozen]``. Run record
+       "Release 1.3".
 
 2 Lesser points
 ===============
@@ -352,3 +412,14 @@ block at the first whole block spacing after the checks of the trial
 before. The covering tests are the run resets at both lane counts, which
 passes, and the sign-off fault of ``iqe_l2`` that puts back the fixed
 allowance, which the bench fails (run record "Release 1.2.1").
+
+The review of release 1.3 folded several points into the plan. The spares
+take about 110 µm² at one lane, 0.4 points of utilization. The design's
+flops have no reset pin, so a resettable register made in an ECO needs a
+spare gate as well. The tree stage removes unloaded buffers and inverters,
+so spare outputs carry no net and the spares are do-not-touch. The spare
+mix avoids the cell sizes that synthesis bars for pin access. The
+constraint check of unconstrained endpoints runs on a placed database with
+spares (``make flow-check``, in CI at both sizes). The drill starts from the
+filled final database and runs no repair or filler step, and both sizes
+still read 0x49514501 at release 1.3.
