@@ -37,6 +37,7 @@ SIGNOFF_DIR    := $(BUILD_ROOT)/signoff
 include tools/tools.mk
 include flow/flow.mk
 -include flow/backend.mk
+include flow/eco_drill.mk
 
 # ----------------------------------------------------------------------------
 # Reference model
