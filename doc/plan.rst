@@ -976,6 +976,99 @@ and inverters only. The stage writes a table of each cloned register with
 its sinks and its slack before and after. The stage-4 registers of the
 moment array and the solver's operand registers are expected there.
 
+8.1 Metal-only changes
+----------------------
+
+A functional change after release is made in metal alone, on the spares and
+revision cells of sections 5.1 and 5.2. It is written as a gate-level patch
+and applied by the ECO stage (``flow/metal_eco.tcl``) to a copy of the
+filled final database. The stage runs no repair, resizing, buffering, fill
+or placement step, so every cell keeps its master and place, and it stops
+with an error if any cell was added, removed or moved. The patch is a text
+file with one command a line, listed below. Names are written without the
+database's escapes, and ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Effect
+   * - ``cell NAME KIND``
+     - Takes a free spare of the kind (``NAND2x1``, ``SDFHx1``) for the
+       patch cell. A spare is free while its inputs are on its own group's
+       tie nets and no output has a net. The spare nearest to the centroid
+       of the pins that the cell connects to is taken, and cells with more
+       known pins are mapped first.
+   * - ``net NAME``
+     - Creates a net, which must get exactly one driver and a load.
+   * - ``pin NAME/PIN NET``
+     - Connects a pin of a patch cell to a new net, an existing net, the
+       net on an existing pin (``INST/PIN``), or ``tie_high`` or
+       ``tie_low`` of the spare's own group. Every input must be given,
+       and an output may drive a new net only.
+   * - ``clock NAME/PIN DOMAIN``
+     - Connects a clock pin to the nearest leaf net of ``clk`` or
+       ``axi_clk``, a net driven by a clock tree buffer that already drives
+       register clock pins. The log names the clock gate above the leaf,
+       if there is one.
+   * - ``move NET FROM/PIN TO/PIN``
+     - Gives the net the driver ``TO`` in place of ``FROM``. The net that
+       ``TO`` drove, which must have no load, moves to ``FROM``, so both
+       cells of a revision pair keep a net.
+
+The stage lifts dont_touch from the cells and nets that it edits and sets
+it again, destroys the wires of every net whose pins changed, and routes
+them by an incremental global route and a detailed route on M2 to M7.
+Antenna faults are cured by metal bridges only, because a diode or
+repeater would add a cell. It writes ``final.odb``, ``final.def``,
+``final.v`` and ``final.spef`` as the release does, the GDS merge adds
+``final.gds``, and the log lists each spare taken with its distance from
+its pins, each clock and moved net, and the nets routed again.
+
+A change is made with the commands below. ``ECO_START`` names the start
+database and defaults to the flow's own ``final.odb``. Its views and the
+synthesized netlist are copied to ``build/eco_drill/start/``, and the
+result goes to ``build/eco_drill/NAME/`` for the patch
+``flow/eco/NAME.eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Command
+     - Result
+   * - ``make eco-drill DRILL=NAME``
+     - Patched database, views and GDS
+   * - ``make eco-drill-check DRILL=NAME``
+     - The patch read and mapped on the start database, without edits
+   * - ``make eco-drill-fault``
+     - The spare patch with one input left out, which the stage must
+       refuse
+   * - ``make eco-drill-signoff DRILL=NAME``
+     - Sign-off with ``signoff/iqe_drill_NAME.toml``, where ``ONLY``
+       selects checks
+
+Each patch has its own sign-off configuration with the specification's
+limits. Its ``[frozen]`` table compares the result with the start DEF,
+since sign-off's OpenROAD cannot read the router's database. It keeps the
+base layers (cells and fill in their places), pins and outline, and holds
+the grid layers V7 to M9. M1 cannot be held, because each via that reaches
+a cell pin draws an M1 enclosure. A patch that changes the revision is
+proved against the RTL synthesized at that revision (``REVISION``, in the
+patch's own folder), and its gate-level simulation uses a copy of the
+design description whose ``IQE_REVISION`` define gives the new value, so
+that the testbench expects the new ``ID``. The released design
+descriptions keep revision 1.
+
+Two patches exercise the stage on the release database and are not
+released. ``revision.eco`` moves the nets of bits 0 and 1 to the other cell
+of their pairs, which changes ``ID`` from 0x49514501 to 0x49514502 without
+taking a spare. ``spares.eco`` takes one spare of each kind but the ties,
+whose group nets it uses, and wires them into a circuit that reads two
+register outputs of the register file, holds a state in a spare flop
+clocked from a leaf net and drives no live net.
+
 9 Verification
 ==============
 

@@ -297,6 +297,15 @@ crossing slack, the lane paths at placement, the first global routes and
 cells by unit. The build folder is `build/`; it can be a link to a cache
 folder.
 
+A metal-only change is a patch in `flow/eco/` applied to a copy of the
+final database (section 8.1 of the specification):
+`make eco-drill DRILL=revision` or `DRILL=spares` writes
+`build/eco_drill/DRILL/`, `make eco-drill-check` reads and maps a patch
+without edits, `make eco-drill-fault` must see the stage refuse a patch
+with an input left out, and `make eco-drill-signoff DRILL=...` runs
+sign-off with `signoff/iqe_drill_DRILL.toml`. `ECO_START` names another
+start database. Neither drill is released.
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
