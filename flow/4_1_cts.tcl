@@ -273,6 +273,14 @@ proc tree_root {port} {
 # gates move onto that net too, so that all of them share one branch. One
 # move per pair would undo the one before. A group of one pair is moved
 # as a single pair.
+#
+# A move is kept only if it leaves no more register data ends under the
+# margin. A subtree that is deeper than the launching one makes the moved
+# branch arrive later than before, and then every path into it loses hold.
+proc register_data_ends {label} {
+    hold_census $label 10
+    return [expr {[dict exists $::census_kinds "register data"] ? [dict get $::census_kinds "register data"] : 0}]
+}
 hold_census "with the built tree" 10
 set gate_groups {}
 dict for {pair count} $::census_pairs {
@@ -309,24 +317,38 @@ dict for {capture_gate launchers} $gate_groups {
     lassign [lindex $launchers 0] count launch_gate
     lappend gate_pairs [list $count $launch_gate $capture_gate [lrange $launchers 1 end]]
 }
+set ends_before [expr {[dict exists $::census_kinds "register data"] ? [dict get $::census_kinds "register data"] : 0}]
 foreach entry [lsort -integer -decreasing -index 0 $gate_pairs] {
     lassign $entry count launch_gate capture_gate others
     set before [list [branch_arrival $launch_gate fast] [branch_arrival $capture_gate fast]]
     set shared_net [[$launch_gate findITerm CLK] getNet]
-    set clock_pin [$capture_gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $shared_net
+    set moved {}
+    foreach gate [concat [list $capture_gate] [lmap other $others {lindex $other 1}]] {
+        set pin [$gate findITerm CLK]
+        if {[$pin getNet] eq $shared_net} continue
+        lappend moved $pin [$pin getNet]
+        $pin disconnect
+        $pin connect $shared_net
+    }
     foreach other $others {
         lassign $other other_count other_gate
-        set other_pin [$other_gate findITerm CLK]
-        if {[$other_pin getNet] eq $shared_net} continue
-        $other_pin disconnect
-        $other_pin connect $shared_net
-        puts [format "Gate pairs: %s, from which %s also captures at %d ends, now on the same clock net" \
+        puts [format "Gate pairs: %s, from which %s also captures at %d ends, joins the same clock net" \
             [$other_gate getName] [$capture_gate getName] $other_count]
     }
     estimate_parasitics -placement
     set after [list [branch_arrival $launch_gate fast] [branch_arrival $capture_gate fast]]
+    set ends_after [register_data_ends "with [$capture_gate getName] moved"]
+    if {$ends_after > $ends_before} {
+        foreach {pin net} $moved {
+            $pin disconnect
+            $pin connect $net
+        }
+        estimate_parasitics -placement
+        puts [format "Gate pairs: %s captures from %s at %d ends, left on its own clock net; moved, branches at fast %.1f and %.1f ps, were %.1f and %.1f ps, and %d register data ends under 10 ps against %d" \
+            [$capture_gate getName] [$launch_gate getName] $count {*}$after {*}$before $ends_after $ends_before]
+        continue
+    }
+    set ends_before $ends_after
     puts [format "Gate pairs: %s captures from %s at %d ends, now on its clock net; branches at fast %.1f and %.1f ps, were %.1f and %.1f ps" \
         [$capture_gate getName] [$launch_gate getName] $count {*}$after {*}$before]
 }

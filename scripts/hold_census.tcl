@@ -90,6 +90,7 @@ proc hold_census {label margin {detail ""}} {
         close $out
     }
     set total [llength $ends]
+    set ::census_kinds $kinds
     set summary [lmap kind {"scan input" "register data" "macro input" "other"} {
         format "%s %d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
     }]
