@@ -120,11 +120,25 @@ set header [split [gets $table] "\t"]
 if {[lindex $header 0] ne "register"} {
     error "3_2_clone.tsv has no register column"
 }
-set out [open $out_path w]
-set rows 0
+set lines {}
+set listed {}
 while {[gets $table line] >= 0} {
     if {$line eq ""} continue
+    lappend lines $line
+    dict set listed [lindex [split $line "\t"] 0] 1
+}
+close $table
+
+# A clone that the stage split again after repair has a row of its own.
+# Its copies are counted with the register that it was cloned from.
+set out [open $out_path w]
+set rows 0
+foreach line $lines {
     set name [lindex [split $line "\t"] 0]
+    if {[regexp {^(.*)_clone[0-9]+$} $name -> base] && [dict exists $listed $base]} {
+        puts "Clone figures: $name, split again, counted with $base"
+        continue
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "$name of the clone table is not in the $database database"
@@ -150,7 +164,6 @@ while {[gets $table line] >= 0} {
     puts $out [join [list register $name [llength $copies] [join $counts ,] $worst $macro] "\t"]
     incr rows
 }
-close $table
 puts "Clone figures: $rows registers of the clone table on the $database database"
 
 # ----------------------------------------------------------------------------

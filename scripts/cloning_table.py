@@ -244,6 +244,14 @@ def main():
     check_source(args.run, args.commit)
     args.constraints = constraints_commit()
     table = read_clone_table(args.clone_table)
+
+    # A clone split again after repair is counted with its register, whose
+    # copies it adds to, less the clone itself.
+    for name in [name for name in table if re.match(r".*_clone\d+$", name)]:
+        base = re.sub(r"_clone\d+$", "", name)
+        if base in table:
+            table[base]["copies"] = str(int(table[base]["copies"]) + int(table[name]["copies"]) - 1)
+            del table[name]
     placed, _, _ = read_figures(args.placed)
     routed, largest, cells = read_figures(args.routed)
 
