@@ -41,3 +41,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 013,236d797,signoff,109.6,0.0,9.2,,0,9427.3,iqe make signoff: SIGNOFF OPEN; 28 pass; rtl open (tool); final DEF that of release 1.1 byte for byte; reset trials spaced from their checks
 013,236d797,signoff,107.9,0.0,9.9,,0,10334.2,iqe_l2 make signoff: SIGNOFF OPEN; 29 pass; rtl open (tool); final DEF that of release 1.2 byte for byte; coverage 99.59/98.545 %; mutants 28/30 and 19/20
 013,236d797,signoff_release,107.9,0.0,9.9,,0,10334.2,iqe_l2 --release: SIGNOFF FAIL on rtl (tool) alone; 29 pass
+014,18d4298,signoff,107.7,0.0,6.6,,0,9601.0,iqe make signoff: SIGNOFF OPEN; 29 pass; rtl open (tool); 35 spare groups (840 cells) and 16 revision cells; 1252 hold buffers; supply pins M9 only
+014,18d4298,signoff,101.3,0.0,4.5,,0,10445.7,iqe_l2 make signoff: SIGNOFF OPEN; 29 pass; rtl open (tool; outputs row added); 32 spare groups (768 cells); 1158 hold buffers; supply pins M9 only
+014,18d4298,signoff_record,107.7,0.0,6.6,,0,9601.0,iqe --record: SIGNOFF OPEN; 28 pass
+014,18d4298,signoff_record,101.3,0.0,4.5,,0,10445.7,iqe_l2 --record: SIGNOFF OPEN; 28 pass
+014,18d4298,eco_drill,107.7,0.0,6.6,,0,9601.0,iqe revision drill 0x01 to 0x02: frozen slack equiv gatesim pass; 0 cells added; 2 nets rerouted; not released
+014,18d4298,eco_drill,107.7,0.0,6.7,,0,9601.0,iqe spare drill (12 spares of group 21): structure frozen lvs slack equiv routing drc pass; 0 cells added; 16 nets rerouted; not released
+014,18d4298,signoff_release,107.7,0.0,6.6,,0,9601.0,iqe --release: SIGNOFF FAIL on rtl (tool) alone; 29 pass
+014,18d4298,signoff_release,101.3,0.0,4.5,,0,10445.7,iqe_l2 --release: SIGNOFF FAIL on rtl (tool) alone; 29 pass
