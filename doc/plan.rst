@@ -423,7 +423,10 @@ meets the macros' 50 ps hold requirement without hold buffers on their
 extraction puts up to 8 ps later than the flow's, at a small cost in write
 slack. Where the registers of one clock gate capture straight from those of
 another, the capturing gate takes its clock from the launching gate's clock
-net, so that the two branches share their path down to the gates.
+net, so that the two branches share their path down to the gates. The move
+is kept only if it leaves no more register data endpoints under 10 ps of
+hold at FF, since a capturing subtree deeper than the launching one
+arrives late after the move.
 
 3.2 Crossings
 -------------
@@ -695,6 +698,10 @@ The core edges are whole sites and rows, so the utilization lands just below
 floorplan, and the routed figure is reported beside the floorplan figure.
 The outline is fixed from the synthesized area at RTL freeze, which has not
 been declared, so the figures of the first placement run may still move.
+At release 1.3 the revision cells change synthesis to 52,113 cells at one
+lane and 57,425 at two. The outlines stay those of release 1.2, and the
+utilization at the floorplan is 54.02 % and 54.04 % without the spares and
+54.38 % and 54.36 % with them (run 014).
 
 Once a block is released, the top level places its outline, so the
 floorplan stage keeps the released core (136.512 by 219.780 µm for
@@ -1249,7 +1256,11 @@ At one lane each capturing gate has one launching gate and the tree is
 unchanged. At two lanes no gate captures from two gates at 20 endpoints or
 more, because the lanes feed the lane sum, whose registers are not gated,
 and the tree stage moves only the record snapshot gate onto the shadow
-gate's net (run 011).
+gate's net (run 011). At release 1.3 the one-lane tree also met two pairs
+in the register file, the shadow gate after the pending stamps gate and the
+snapshot gate after the shadow gate. Both moves raised the register data
+endpoints under 10 ps, from 333 to 666 and 470, and both were undone
+(run 014).
 
 10.4 Verification
 -----------------

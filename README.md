@@ -9,63 +9,162 @@ solver that returns a receive correction matrix to the equalizer exactly
 configuration are reached over AXI4-Lite. The block is hardened on ASAP7 as
 one flat block with seven SRAM macros at 941 ps (SS, 0.63 V, 100 C).
 
-The same RTL is built at two sizes. The block `iqe` (`LANES` = 1, release
-1.1) reads a block of symbols in 1,024 cycles. The derivative `iqe_l2`
-(`LANES` = 2, release 1.2) reads it in 512 cycles over two moment lanes,
-with the same ports, pin order, clocks, modes, budgets and macros and an
-outline of its own. Release 1.2.1 mends the testbench's reset trials at two
-lanes and leaves both layouts as released. Both hand-off sets carry the module name `iqe`, so only
-one can sit in a library unless renamed.
+The same RTL is built at two sizes. The block `iqe` (`LANES` = 1) reads a
+block of symbols in 1,024 cycles. The derivative `iqe_l2` (`LANES` = 2)
+reads it in 512 cycles over two moment lanes, with the same ports, pin
+order, clocks, modes, budgets and macros and an outline of its own. Release
+1.3 puts spare cells and a metal-programmable revision field into the base
+layers of both sizes, so that a later change can be made in metal alone.
+Both hand-off sets carry the module name `iqe`, so only one can sit in a
+library unless renamed.
 
 <img src="doc/layout_routed.png" alt="Routed block iqe" width="190"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="195">
 
-The pictures show the routed `iqe` of release 1.1 (run 010, left) and the
-routed `iqe_l2` of release 1.2 (run 012, right): capture buffers in the west
-column, history macros in the east column, solver and register file in the
-south band, signal pins on the west and south edges.
+The pictures show the routed `iqe` (left) and `iqe_l2` (right) of release
+1.3 (run 014): capture buffers in the west column, history macros in the
+east column, solver and register file in the south band, signal pins on the
+west and south edges.
 
 ## Targets and results
 
 Each figure names its run record under `runs/` and the commit that built it.
-The figures of `iqe` come from the sign-off command's whole run on release
-1.1 (run 010, layout built at commit c7f9b4a, sign-off at 4f4cc4b); a clean
-build at 2b1c6a5 gives the same final DEF, byte for byte (run 012). The
-figures of `iqe_l2` come from the whole run on release 1.2 (run 012, layout
-and sign-off at commit 2b1c6a5). A clean build at 236d797 (release 1.2.1,
-run 013) gives both final DEFs byte for byte and the same figures; the
-coverage and mutant figures of both sizes come from that run. Timing through the SRAMs rests on their
-typical-only views and is an estimate, and so are power and IR drop, which
-count the macros' stated power only.
+The figures of both sizes come from the sign-off command's whole run on
+release 1.3, from a clean checkout of commit 18d4298 (run 014). Timing
+through the SRAMs rests on their typical-only views and is an estimate, and
+so are power and IR drop, which count the macros' stated power only.
 
-| Target | Specification | `iqe` (run 010) | `iqe_l2` (run 012) |
+| Target | Specification | `iqe` (run 014) | `iqe_l2` (run 014) |
 |---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 941 ps, repair aims at +80 ps | +109.6 ps (solver pivot flag) | +107.9 ps (lane sum, `lane_total` of lane 1) |
+| Core clock `clk`, setup at SS with OCV | 941 ps, repair aims at +80 ps | +107.7 ps (solver fail flag) | +101.3 ps (lane 0 product) |
 | AXI clock `axi_clk` | 1,882 ps | met in `func` and `shift` | met in `func` and `shift` |
-| Scan shift (`shift` mode) | 200 MHz | setup +372.9 ps at SS | setup +413.7 ps at SS |
-| Hold at FF | 0 ps or more | +9.2 ps | +9.9 ps |
+| Scan shift (`shift` mode) | 200 MHz | setup +370.0 ps at SS | setup +373.5 ps at SS |
+| Hold at FF | 0 ps or more | +6.6 ps (tap input `sym_data[57]`) | +4.5 ps (capture buffer write data) |
 | Asynchronous resets | `rst_n` 0.941 ns, `axi_rst_n` 1.882 ns | met | met |
-| Size | about 50,000 cells; `iqe_l2` at most 117,000 set | 51,954 synthesized, 57,385 routed | 57,230 synthesized, 63,498 routed |
+| Size | about 50,000 cells; `iqe_l2` at most 117,000 set | 52,113 synthesized, 58,188 routed and 840 spares | 57,425 synthesized, 63,381 routed and 768 spares |
 | Outline, west edge 1.6 times north | `iqe` 30,770 to 30,780 um2; `iqe_l2` 31,500 to 36,000 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 142.074 x 227.340 um, 32,299.1 um2 |
-| Utilization | 54 % at the floorplan | 53.97 % (56.64 % routed) | 53.99 % (56.83 % routed) |
+| Utilization | 54 % at the floorplan | 54.38 % (57.22 % routed) | 54.36 % (57.18 % routed) |
 | Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
-| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.81 %, VSS 2.61 % | VDD 1.75 %, VSS 2.58 % |
-| SLVT share | at most 32 % | 9.0 % | 7.9 % (5,047 of 63,498 cells) |
+| Supply pins of the abstract | | M9 only | M9 only |
+| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.81 %, VSS 2.60 % | VDD 1.75 %, VSS 2.57 % |
+| SLVT share | at most 32 % | 11.8 % without spares | 9.7 % without spares |
 | Registers of moment array and solver | at most 32 sinks | 32 | 32 |
-| Hold buffers (`scripts/hold_buffers.py`) | | 826 | 1,009 |
-| Clock skew, latency at SS | | 15.1 ps, 326.7 ps | 24.6 ps, 346.2 ps |
+| Hold buffers (`scripts/hold_buffers.py`) | | 1,252 | 1,158 |
+| Clock skew, latency at SS | | 22.3 ps, 341.8 ps | 26.7 ps, 344.4 ps |
 | Block read (`block_cycles`) | `iqe` 1,024, `iqe_l2` 512 at most | 1,024 | 512 |
 | Moment latency | at most 8 cycles | 8 | 8 |
 | Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 1,024 and 1,024 |
 | Update interval | at most 1,024 | 1,024 | 1,024 |
 | Solver run | within 900 cycles of the window close | 691 | same program, bench run solver passes |
-| Mutants caught (run 013) | 85 % of all, 70 % of control | 93.3 %, 90.0 % | 93.3 %, 95.0 % |
-| Coverage (run 013) | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 99.6 % lines, 98.5 % branches |
-| Power, typical corner, workload | | 48.82 mW (estimate) | 47.98 mW (estimate) |
-| of which macros, clock, other cells | | 31.75, 4.02, 13.05 mW | 31.75, 3.67, 12.57 mW |
-| Cells other than the macros, clock included | | 17.07 mW | 16.23 mW |
+| Mutants caught | 85 % of all, 70 % of control | 93.3 %, 90.0 % | 93.3 %, 95.0 % |
+| Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 99.6 % lines, 98.5 % branches |
+| `ID` | 0x49514501, [7:0] the metal revision | 0x49514501 | 0x49514501 |
+| Spare groups, revision cells | about 25 um apart; 16 cells, 8 loaded | 35 groups, 16 and 8 | 32 groups, 16 and 8 |
+| Power, typical corner, workload | | 48.87 mW (estimate) | 47.71 mW (estimate) |
+| of which macros, clock, other cells | | 31.75, 4.00, 13.13 mW | 31.75, 3.38, 12.58 mW |
 | Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` |
 
 Both blocks are flat, so there is no timing across levels to run.
+
+## Release 1.3
+
+Release 1.3 adds spare cells and revision cells to the base layers of both
+sizes and shows on two drills that a change can then be made in metal
+alone. The outline, pins and their order, clocks, modes, budgets, macros and
+limits are those of release 1.2.
+
+- `ID` [7:0] is the metal revision, 1 at release (interface, `ID`). It comes
+  from eight pairs of a tie-high and a tie-low cell behind the wrapper
+  `iqe_revision`, with each bit's net on one cell of its pair. The project
+  define `IQE_REVISION` (make variable `REVISION`, 1 by default) gives the
+  value to synthesis, the equivalence reference, the simulations and the
+  testbench, which expects it. Both cells of each pair and their nets are
+  kept and do-not-touch, and the floorplan stage fixes the pairs in the
+  fifth row above the south edge, centred on the AXI pins. A design
+  description without the define fails `make design-lanes`, and sign-off
+  plants that fault at each size.
+- The stage `2_3_spares`, after the scan flop swap, fixes groups of 24 LVT
+  cells on a 25 um lattice over the standard-cell area, outside the macro
+  halos and the port band east of the capture buffers: two `SDFHx1`, an
+  `ICGx4`, 2-input NAND and NOR, AOI22, OAI22, XOR2, XNOR2, inverters and
+  buffers of two drives, a tie-high and a tie-low. Inputs sit on the
+  group's ties, outputs are open, the spare flops are on no chain and no
+  tree, and the stitch stage, the tree stage, the chain trace and the
+  floorplan check skip exactly the `spare_*` names. `make check-spares`
+  (in CI) counts groups, kinds, distances and the revision pairs, and
+  `make check-spares-fault` must see it fail on a moved spare flop and a
+  split revision pair.
+- The core M8 straps end at the core edge at both sizes, so both abstracts
+  carry supply pins on M9 only. In release 1.2 both had M8 pin shapes at
+  the west and east die edges.
+- The tree stage keeps a clock gate pair move only if it leaves no more
+  register data ends under 10 ps of hold. On the new netlist the one-lane
+  tree met two further pairs in the register file, whose moves doubled
+  those ends, raised the port skew of `clk` to 44.7 of 47.05 ps and the
+  hold buffers to 1,848; both are now undone (run 014).
+- `make integration-notes` writes the notes of both sizes from the release
+  databases, with a section on the spare and revision cells, and
+  `make spare-figures` gives the figures with and without the spares.
+- RTL change after freeze: the revision cells (section "RTL freeze").
+
+The figures that the spares move are listed below with and without them,
+beside release 1.2 (runs 010 and 012, whose layouts release 1.2.1 kept).
+Power is at TT on the workload, from sign-off; the spares draw 1.2 and
+1.1 uW of leakage.
+
+| Figure | `iqe` 1.2 | `iqe` 1.3 with | without | `iqe_l2` 1.2 | `iqe_l2` 1.3 with | without |
+|---|---|---|---|---|---|---|
+| Utilization at the floorplan | 53.97 % | 54.38 % | 54.02 % | 53.99 % | 54.36 % | 54.04 % |
+| Utilization routed | 56.64 % | 57.22 % | 56.86 % | 56.83 % | 57.18 % | 56.87 % |
+| Routed cells, no fill or taps | 57,385 | 59,028 | 58,188 | 63,498 | 64,149 | 63,381 |
+| Hold buffers | 826 | 1,252 | 1,252 | 1,009 | 1,158 | 1,158 |
+| SLVT share | 9.0 % | 11.7 % | 11.8 % | 7.9 % | 9.6 % | 9.7 % |
+| Power | 48.82 mW | 48.87 mW | 48.87 mW | 47.98 mW | 47.71 mW | 47.71 mW |
+| of which macros, clock, other | 31.75, 4.02, 13.05 | 31.75, 4.00, 13.13 | 31.75, 4.00, 13.12 | 31.75, 3.67, 12.57 | 31.75, 3.38, 12.58 | 31.75, 3.38, 12.58 |
+
+Setup repair aims at +80 ps, and every path of both sizes is above it.
+Hold at FF is met with less margin than in release 1.2 (+6.6 and +4.5 ps
+against +9.2 and +9.9 ps), and the one-lane block takes 426 more hold
+buffers, most of them in the register file and the accumulators' holding
+register. The revision cells changed synthesis across the whole design
+(52,113 cells against 51,947), and the cause of the rest was not traced.
+
+ECO drills on `iqe`, on a copy of the release database, each with its own
+sign-off configuration (`signoff/iqe_drill_revision.toml`,
+`signoff/iqe_drill_spares.toml`) whose `[frozen]` holds the base layers,
+pins, outline and the grid layers V7 to M9 to the release DEF. Neither is
+released.
+
+- Revision 0x01 to 0x02: bit 0's net moves to its tie-low cell and bit 1's
+  to its tie-high cell, and 2 nets are rerouted. `frozen`, `slack`, `equiv`
+  (against the synthesis at `REVISION` = 2) and `gatesim` (every run reads
+  0x49514502) pass, with 0 cells added, removed, resized or moved. Setup and
+  hold stay at +107.7 and +6.6 ps.
+- One spare of each kind, a flop among them, in group 21, reading two
+  register outputs and driving nothing live, with the flop and the clock gate
+  on leaf nets of `clk`, 0.26 to 1.54 um from the centroids of their pins:
+  `frozen` (0 cells added, removed, resized or moved, 16 nets rerouted),
+  `structure`, `equiv`, `slack`, `routing` (0 router markers), `drc` and
+  `lvs` pass. Setup stays at +107.7 ps and hold at FF is +6.7 ps.
+
+Sign-off of release 1.3, from a clean checkout of 18d4298 with `build/`
+empty and an empty `HOME` (run record 014):
+
+- `make signoff` (`iqe`): **SIGNOFF OPEN (29 checks pass, `rtl` open)**.
+- `make signoff LANES=2` (`iqe_l2`): **SIGNOFF OPEN (29 checks pass, `rtl`
+  open)**.
+- `signoff run ... --record` at each size, since the figures moved: **SIGNOFF
+  OPEN (28 checks pass, `rtl` open)** at both, which wrote the release 1.3
+  rows of `runs/signoff.csv`.
+- `signoff run ... --release`, once at each size: **SIGNOFF FAIL (29 checks
+  pass, `record` included; `rtl` fails alone, since the release bars admit
+  no open item)** at both.
+- `make handoff` at each size (inside `make signoff`): **PASS**, every port
+  within 1 ps, with views of both sizes.
+- `.ci/run` on a clean checkout of e8b2d47 with an empty `HOME`: passed in
+  22 minutes 19 seconds, beside three running sign-offs.
+
+Release 1.2.1 still builds from commit 236d797 (its records at fa45fdd),
+and release 1.1 from bbfbba7.
 
 ## Release 1.2.1
 
@@ -227,10 +326,12 @@ Closed:
 
 - Specification (`doc/plan.rst`, `doc/solver.rst`), interface agreement
   (`doc/interface.rst`), integration notes and cloning tables of both sizes
-  and the design review table (R1 to R14, S1 to S6, I1, H1 to H5, D1 to D4).
+  and the design review table (R1 to R14, S1 to S6, I1, H1 to H5, D1 to D4,
+  E1 to E5).
 - Bit-exact reference model with its self-test, the RTL at `LANES` = 1 and 2
-  (any other value stops elaboration), and the self-checking testbench
-  (seven runs).
+  (any other value stops elaboration) with its revision cells, and the
+  self-checking testbench (seven runs), which expects the revision that the
+  define gives.
 - Constraints for `func` and `shift` under the specification's one-period
   reset bounds, synthesis, and the layout of both sizes from floorplan to
   GDS, with every path meeting setup and hold in both modes at every corner,
@@ -241,11 +342,16 @@ Closed:
   timing, the pin-order file and `views.txt`.
 - The testbench's reset trials at both sizes, with the derivative's
   coverage and mutant checks (release 1.2.1).
-- Release 1.2 targets (table above); release 1.1 targets (its section).
+- Spare cells and revision cells in both layouts, with their check, and the
+  two ECO drills on `iqe` (release 1.3).
+- Release 1.3 targets (table above); release 1.1 targets (its section).
 
 Open:
 
-- The `rtl` rows of both sizes (fault of the sign-off command).
+- The `rtl` rows of both sizes (fault of the sign-off command). Since
+  release 1.3 the derivative's row also names the output `s_axi_rresp[1]`;
+  the check passes 7 of 7 on its netlist before cloning and with the clones
+  folded back (run 014).
 
 Known weaknesses:
 
@@ -258,10 +364,12 @@ Known weaknesses:
 - The solver accumulator's overflow bits cannot be raised by any input of
   the current program (section 6.3 of the solver chapter), so the
   saturation branch is never simulated.
-- About 550 of `iqe`'s 826 hold buffers, and 649 of `iqe_l2`'s 1,009, delay
-  the input paths of the symbol tap and the AXI port, whose hold budget of
-  0 ps from the mean clock arrival needs some 25 ps on each short path
-  (runs 009 and 011).
+- Many hold buffers delay the input paths of the symbol tap and the AXI
+  port, whose hold budget of 0 ps from the mean clock arrival needs some
+  25 ps on each short path (about 550 of 826 in runs 009 and 011). Release
+  1.3 has 1,252 and 1,158, with less hold margin at FF (+6.6 and +4.5 ps),
+  and the one-lane increase was not traced past the register file and the
+  accumulators' holding register (run 014).
 - The hand-off timing check holds the port slacks to 1 ps without clock
   reconvergence pessimism removal. With it, output slacks of `iqe` differ by
   up to 20.3 ps, because the block's own SDC picks another register at each
@@ -271,9 +379,10 @@ Known weaknesses:
 - Sign-off's DRC reads 69 of the derivative's 345 windows. Four draws
   (seeds default, 2, 3 and 4) passed, whose overlap was not counted; the
   windows none of them drew were not checked (run 012).
-- Both abstracts carry M8 supply pin shapes at the west and east die edges,
-  where the core's M8 straps reach the die edge, besides the M9 supply
-  pins. Release 1.2 stated this for the derivative alone.
+- The second ECO drill used spares of one group only, and sign-off's DRC
+  windows of that run were not checked for covering it. After a drill that
+  uses spares, `make check-spares` fails on the used spares by design, and
+  the net names of moved revision bits no longer give their value.
 - The tree stage's grouping of several launching gates onto one clock net
   (design review D4) has not run on any layout: neither size has a gate
   that captures from two gates at 20 ends or more (run 011).
@@ -283,9 +392,14 @@ Known weaknesses:
 
 RTL freeze is declared at commit 31d4730. The RTL changes since are the
 elaboration check on `LANES` and the define `IQE_LANES` that sets it, with a
-default of 1. Both leave the one-lane synthesized netlist the same, byte for
-byte (runs 007 and 011), and `make equiv` proves it equal to the RTL at each
-size. The outlines come from the synthesized and scan-inserted netlists at
+default of 1, which leave the one-lane synthesized netlist the same, byte
+for byte (runs 007 and 011), and the revision cells of release 1.3
+(`rtl/iqe_revision.sv`, `ID` [7:0] from them, the define `IQE_REVISION`),
+which change synthesis across the design (52,113 cells against 51,947 at
+one lane). `make equiv` proves the netlist equal to the RTL at each size.
+The outlines stay those of release 1.2; the floorplan stage reports the
+slightly larger core that the new netlists would give and keeps the
+released one. The outlines come from the synthesized and scan-inserted netlists at
 54 % utilization:
 
 | Quantity | `iqe` | `iqe_l2` |
@@ -303,23 +417,26 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs `make ci` for each size (`LANES=1`, then `LANES=2`): the model
-self-test, the check of the design description's lane define, the sign-off
+self-test, the check of the design description's lane and revision
+defines, the sign-off
 command's lock, design, bench, coverage and mutant checks on the RTL,
 synthesis and the layout flow through detailed placement with the constraint
-and floorplan checks, the equivalence proofs (RTL to the global placement
+floorplan and spare checks, the equivalence proofs (RTL to the global placement
 netlist, and that netlist to the stitched one with its clones, each log
 naming the lanes), and the sign-off command's early checks on the placed
 design.
 
 Every target takes `LANES=2` for the derivative, which builds in
-`build/iqe_l2/`. `make signoff` rebuilds a block to GDS and hand-off views,
+`build/iqe_l2/`, and `REVISION=N` for another metal revision. `make signoff` rebuilds a block to GDS and hand-off views,
 runs the project's own layout checks (sinks, SLVT share, clock trees,
 utilization, scan flush, four-state reset outputs) and then the whole
 sign-off. `make handoff` builds the views into `build/handoff/` or
 `build/iqe_l2/handoff/`. `make cloning-table RUN=NNN COMMIT=HASH` writes
 `doc/cloning.rst` (or `doc/cloning_l2.rst`), and
-`make integration-notes LANES=2 RUN=NNN COMMIT=HASH SIGNOFF_REPORT=...`
-writes `doc/integration_l2.rst`, both from the placed and routed databases.
+`make integration-notes RUN=NNN COMMIT=HASH` writes `doc/integration.rst`
+(or `doc/integration_l2.rst`), both from the placed and routed databases,
+after `make crossing-window`. `make spare-figures` gives routed cells, SLVT
+share and power with and without the spares.
 `make stage-cells`, `make crossing-window`, `make lane-paths`,
 `make congestion-map` and `make synth-units` report cells by stage, the
 crossing slack, the lane paths at placement, the first global routes and
