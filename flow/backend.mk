@@ -387,3 +387,42 @@ lane-paths: $(FLOW_DIR)/3_4_detail.odb scripts/lane_paths.tcl
 
 .PHONY: lane-paths
 
+
+# ----------------------------------------------------------------------------
+# Hold census from another netlist
+# ----------------------------------------------------------------------------
+
+# The flow from a given synthesized netlist (CENSUS_NETLIST, such as an
+# earlier release's) through the tree stage, in a folder of its own, and the
+# census of hold ends before repair by kind of end. It shows whether the
+# tree stage's balance holds on a netlist that it was not tuned on.
+CENSUS_ROOT    ?= $(BUILD_ROOT)/census_from
+
+census-from:
+	test -s "$(CENSUS_NETLIST)" || { echo "census-from: CENSUS_NETLIST names no netlist"; exit 1; }
+	mkdir -p $(CENSUS_ROOT)/synth
+	cmp -s $(CENSUS_NETLIST) $(CENSUS_ROOT)/synth/iqe_synth.v \
+	    || cp $(CENSUS_NETLIST) $(CENSUS_ROOT)/synth/iqe_synth.v
+	$(MAKE) cts SYNTH_DIR=$(CENSUS_ROOT)/synth FLOW_DIR=$(CENSUS_ROOT)/flow \
+	    PLACED_ODB=$(CENSUS_ROOT)/flow/3_4_detail.odb CHECK_DIR=$(CENSUS_ROOT)/checks \
+	    -o $(CENSUS_ROOT)/synth/iqe_synth.v
+	grep -E "^(Revision|Spares):|^Hold census (with the built tree|before hold repair)" \
+	    $(CENSUS_ROOT)/flow/2_1_floorplan.log $(CENSUS_ROOT)/flow/2_3_spares.log \
+	    $(CENSUS_ROOT)/flow/4_1_cts.log | sed 's|^.*/||'
+
+# ----------------------------------------------------------------------------
+# Clock trees gate by gate
+# ----------------------------------------------------------------------------
+
+# Each clock gate's place, depth, buffers, leaf nets and register arrivals
+# at FF and SS, from the final netlist and the sign-off run's timing tables.
+TRACE_REPORT   ?= build/signoff/$(BLOCK_NAME)
+
+tree-trace: scripts/tree_trace.py
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/tree_trace.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.def \
+	    $(TRACE_REPORT)/timing/func/FF/sta.tsv $(TRACE_REPORT)/timing/func/SS/sta.tsv \
+	    $(CHECK_DIR)/tree_trace.tsv
+	column -t -s "$$(printf '\t')" $(CHECK_DIR)/tree_trace.tsv
+
+.PHONY: census-from tree-trace

@@ -9,6 +9,7 @@ import sys
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN      = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^\s\)]+)\s*\)")
+BUS      = re.compile(r"\.(\w+)\(\s*\{(.*?)\}\s*\)", re.S)
 HOLD     = re.compile(r"hold\d+$")
 OUTPUTS  = {"Y", "QN", "Q", "GCLK", "rd_out"}
 
@@ -41,6 +42,14 @@ def main():
                 driven[name] = net
             else:
                 loads[net].append((name, pin))
+        # A macro's bus pins are written as concatenations of nets
+        for pin, nets in BUS.findall(body):
+            if pin in OUTPUTS or pin.startswith("rd_out"):
+                continue
+            for net in nets.split(","):
+                net = net.strip()
+                if net and not net.startswith("1'b"):
+                    loads[net].append((name, pin))
     if not cells:
         print(f"hold_buffers.py: no cells read from {sys.argv[1]}")
         return 1
@@ -71,16 +80,38 @@ def main():
             name = source
         return None
 
+    # The port behind a chain, through the port's own input buffer, or ""
+    def source_port(name):
+        source = launcher(name)
+        if source is None:
+            first = name
+            for _ in range(100):
+                net = pins_of[first].get("A", "")
+                if not HOLD.match(driver_of.get(net, "") or ""):
+                    return net
+                first = driver_of[net]
+            return ""
+        if cells.get(source, "").startswith("BUF") and source.startswith("input"):
+            net = pins_of[source].get("A", "")
+            if net not in driver_of:
+                return net
+        return ""
+
     kinds = collections.Counter()
     units = collections.Counter()
     roots = collections.Counter()
     for name in holds:
         ends = endpoints(driven.get(name, ""))
         labels = set()
+        port = source_port(name).lstrip("\\")
         for end, pin in ends:
             cell = cells.get(end, "")
             if pin == "SI":
                 labels.add("scan input (SI)")
+            elif cell.startswith("SDFH") and pin == "D" and port.startswith("sym_"):
+                labels.add("tap input (D)")
+            elif cell.startswith("SDFH") and pin == "D" and port.startswith("s_axi_"):
+                labels.add("AXI input (D)")
             elif cell.startswith("SDFH") and pin == "D":
                 labels.add("register data (D)")
             elif cell.startswith("fakeram"):
@@ -96,7 +127,7 @@ def main():
         kinds[" + ".join(sorted(labels)) or "no load"] += 1
 
     print(f"Hold buffers: {len(holds)}")
-    print("By endpoint pin:")
+    print("By kind of end:")
     for label, count in kinds.most_common():
         print(f"  {count:6d}  {label}")
     print("Register endpoints by unit:")

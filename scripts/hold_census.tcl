@@ -3,9 +3,11 @@
 # ============================================================================
 
 # Sourced by a stage, or run alone on CENSUS_ODB. Each endpoint below the
-# margin at the fast corner is counted by its pin (scan input, register
-# data, macro input, other) and, for register pins, by whether launch and
-# capture hang on the same clock branch.
+# margin at the fast corner is counted by its kind of end and, for register
+# pins, by whether launch and capture hang on the same clock branch. The
+# kinds: a scan input (SI), a tap input (register data launched from the
+# sym_* ports), an AXI input (from the s_axi_* ports), register data (from
+# a register or another port), a macro input, other.
 
 proc census_branch {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -45,7 +47,7 @@ proc hold_census {label margin {detail ""}} {
     if {$detail ne ""} {
         file mkdir [file dirname $detail]
         set out [open $detail w]
-        puts $out [join {endpoint pin slack_ps launch_branch capture_branch} "\t"]
+        puts $out [join {endpoint kind slack_ps launch_branch capture_branch} "\t"]
     }
     foreach end $ends {
         set pin   [get_property $end endpoint]
@@ -65,7 +67,6 @@ proc hold_census {label margin {detail ""}} {
                 set kind "macro input"
             }
         }
-        dict incr kinds $kind
         set launch ""
         set capture ""
         if {$kind in {"scan input" "register data"}} {
@@ -76,12 +77,18 @@ proc hold_census {label margin {detail ""}} {
                 set launch [census_branch $start_inst]
             } else {
                 set launch "port"
+                if {$kind eq "register data" && [string match sym_* $start_name]} {
+                    set kind "tap input"
+                } elseif {$kind eq "register data" && [string match s_axi_* $start_name]} {
+                    set kind "AXI input"
+                }
             }
             dict incr pairs [expr {$launch eq $capture ? "same branch" : "other branch"}]
             if {$kind eq "register data"} {
                 dict incr ::census_pairs [list $launch $capture]
             }
         }
+        dict incr kinds $kind
         if {$out ne ""} {
             puts $out [join [list $name $kind [format %.1f [get_property $end slack]] $launch $capture] "\t"]
         }
@@ -91,7 +98,7 @@ proc hold_census {label margin {detail ""}} {
     }
     set total [llength $ends]
     set ::census_kinds $kinds
-    set summary [lmap kind {"scan input" "register data" "macro input" "other"} {
+    set summary [lmap kind {"scan input" "tap input" "AXI input" "register data" "macro input" "other"} {
         format "%s %d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
     }]
     puts "Hold census $label: $total endpoints under $margin ps at fast ([join $summary {, }])"
