@@ -151,16 +151,32 @@ set clock_buffers [list \
     BUFx6f_ASAP7_75t_L \
     BUFx8_ASAP7_75t_L \
     BUFx12_ASAP7_75t_L]
+# The tree options from the tool folder bound the builder's skew at 10 ps,
+# its own figure for the tree of release 1.2. Left unbounded, the builder
+# kept whatever skew its clusters gave. With the release 1.3 netlist it
+# reported 15.9 ps against 9.7, sized four clock gates down to ICGx2 to
+# ICGx5, hung gates that pass data to each other on branches one level
+# apart and stretched leaf clusters over 34 um (run 015).
 set cts_args [list \
     -buf_list                     $clock_buffers \
     -root_buf                     BUFx12_ASAP7_75t_L \
     -sink_clustering_size         24 \
     -sink_clustering_max_diameter 40 \
-    -repair_clock_nets]
-clock_tree_synthesis {*}$cts_args
+    -repair_clock_nets \
+    {*}$tree_options]
 
-read_built_constraints
+# The builder may size a clock gate down from the ICGx4 that synthesis
+# gave it. On the release 1.4 netlist it sized the accumulators' gate down
+# to ICGx2 and hung four levels of buffers behind it, and that subtree came
+# 9 ps after the rest at SS at sign-off, which set the clock skew (run
+# 015). The smaller gates are barred while the tree is built.
+set small_gates [get_lib_cells {*/ICGx1_* */ICGx2_* */ICGx2p67DC_* */ICGx3_*}]
+set_dont_use $small_gates
+clock_tree_synthesis {*}$cts_args
+unset_dont_use $small_gates
+
 estimate_parasitics -placement
+read_built_constraints
 
 proc report_trees {when} {
     foreach corner {slow fast} {
@@ -257,40 +273,88 @@ proc tree_root {port} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock gates that feed each other
+# Clock gate groups on one net
 # ----------------------------------------------------------------------------
 
-# Where one gated branch captures straight from another's registers, the
-# two trees part near the root, and the derates on both long halves cost
-# about 10 ps of hold at the fast corner. The capturing gate is moved onto
-# the clock net of the launching gate, so that the two branches share their
-# path down to the gates. Their subtrees are of about the same depth, so
-# the capturing branch then arrives with the launching one.
+# Where one gated branch captures straight from another's registers and the
+# two trees part near the root, the derates on both long halves cost about
+# 10 ps of hold at the fast corner. Such gates are hung on one clock net.
 #
-# Pairs are grouped by capturing gate. A gate that captures from several
-# gates (the accumulators' gate from both lanes' gates at two lanes) takes
-# the clock net of the one it captures most from, and the other launching
-# gates move onto that net too, so that all of them share one branch. One
-# move per pair would undo the one before. A group of one pair is moved
-# as a single pair.
+# The pairs are taken from the register data ends within 20 ps of hold, by
+# launching and capturing gate. The register copies between gated branches
+# (shadow to snapshot, accumulators to the holding register, lane to lane
+# total, pending stamps to shadow) all lie within 20 ps, while which of
+# them miss 10 ps depends on where the builder happened to hang each gate
+# (run 015). Pairs that share a gate form one group, such as pending stamps,
+# shadow and snapshot, and the group moves onto the clock net of the gate
+# that launches the most ends. One move per pair would undo the one before.
 #
-# A move is kept only if it leaves no more register data ends under the
-# margin. A subtree that is deeper than the launching one makes the moved
-# branch arrive later than before, and then every path into it loses hold.
+# The move is kept only if it leaves no more register data ends under
+# 10 ps, since a subtree built for a later place in the tree then arrives
+# early and every path out of it loses hold.
+set pair_margin 20
+set pair_ends   20
+
+proc transfer_groups {margin} {
+    hold_census "within $margin ps" $margin
+    set group_of {}
+    set pairs {}
+    dict for {pair count} $::census_pairs {
+        lassign $pair launch capture
+        if {$count < $::pair_ends || $launch eq $capture} continue
+        set launch_gate  [$::block findInst $launch.u_icg]
+        set capture_gate [$::block findInst $capture.u_icg]
+        if {$launch_gate eq "NULL" || $capture_gate eq "NULL"} continue
+        lappend pairs [list $count $launch_gate $capture_gate]
+        foreach gate [list $launch_gate $capture_gate] {
+            if {![dict exists $group_of $gate]} {
+                dict set group_of $gate $gate
+            }
+        }
+        set first  [dict get $group_of $launch_gate]
+        set second [dict get $group_of $capture_gate]
+        if {$first ne $second} {
+            dict for {gate group} $group_of {
+                if {$group eq $second} {
+                    dict set group_of $gate $first
+                }
+            }
+        }
+    }
+    set groups   {}
+    set launched {}
+    foreach entry $pairs {
+        lassign $entry count launch_gate capture_gate
+        dict incr launched $launch_gate $count
+        dict lappend groups [dict get $group_of $launch_gate] $entry
+        puts [format "Gate pairs: %s captures from %s at %d ends within %d ps" \
+            [$capture_gate getName] [$launch_gate getName] $count $margin]
+    }
+    set ordered {}
+    dict for {group entries} $groups {
+        set gates {}
+        foreach entry $entries {
+            foreach gate [lrange $entry 1 2] {
+                if {$gate ni $gates} {
+                    lappend gates $gate
+                }
+            }
+        }
+        set anchor [lindex [lsort -integer -decreasing -index 1 [lmap gate $gates \
+            {list $gate [expr {[dict exists $launched $gate] ? [dict get $launched $gate] : 0}]}]] 0 0]
+        set total [tcl::mathop::+ 0 {*}[lmap entry $entries {lindex $entry 0}]]
+        lappend ordered [list $total $gates $anchor]
+    }
+    return [lmap item [lsort -integer -decreasing -index 0 $ordered] {lrange $item 1 2}]
+}
+
 proc register_data_ends {label} {
     hold_census $label 10
     return [expr {[dict exists $::census_kinds "register data"] ? [dict get $::census_kinds "register data"] : 0}]
 }
 hold_census "with the built tree" 10
-set gate_groups {}
-dict for {pair count} $::census_pairs {
-    lassign $pair launch capture
-    if {$count < 20 || $launch eq $capture} continue
-    set launch_gate  [$block findInst $launch.u_icg]
-    set capture_gate [$block findInst $capture.u_icg]
-    if {$launch_gate eq "NULL" || $capture_gate eq "NULL"} continue
-    dict lappend gate_groups $capture_gate [list $count $launch_gate]
-}
+set ends_before [expr {[dict exists $::census_kinds "register data"] ? [dict get $::census_kinds "register data"] : 0}]
+
 proc branch_arrival {gate corner} {
     set sinks [register_sinks [[$gate findITerm GCLK] getNet]]
     return [mean_arrival $sinks $corner]
@@ -311,46 +375,36 @@ proc register_sinks {net} {
     }
     return $found
 }
-set gate_pairs {}
-dict for {capture_gate launchers} $gate_groups {
-    set launchers [lsort -integer -decreasing -index 0 $launchers]
-    lassign [lindex $launchers 0] count launch_gate
-    lappend gate_pairs [list $count $launch_gate $capture_gate [lrange $launchers 1 end]]
-}
-set ends_before [expr {[dict exists $::census_kinds "register data"] ? [dict get $::census_kinds "register data"] : 0}]
-foreach entry [lsort -integer -decreasing -index 0 $gate_pairs] {
-    lassign $entry count launch_gate capture_gate others
-    set before [list [branch_arrival $launch_gate fast] [branch_arrival $capture_gate fast]]
-    set shared_net [[$launch_gate findITerm CLK] getNet]
+
+foreach group [transfer_groups $pair_margin] {
+    lassign $group gates anchor
+    set shared_net [[$anchor findITerm CLK] getNet]
+    set before [lmap gate $gates {format %.1f [branch_arrival $gate fast]}]
     set moved {}
-    foreach gate [concat [list $capture_gate] [lmap other $others {lindex $other 1}]] {
+    foreach gate $gates {
         set pin [$gate findITerm CLK]
         if {[$pin getNet] eq $shared_net} continue
         lappend moved $pin [$pin getNet]
         $pin disconnect
         $pin connect $shared_net
     }
-    foreach other $others {
-        lassign $other other_count other_gate
-        puts [format "Gate pairs: %s, from which %s also captures at %d ends, joins the same clock net" \
-            [$other_gate getName] [$capture_gate getName] $other_count]
-    }
     estimate_parasitics -placement
-    set after [list [branch_arrival $launch_gate fast] [branch_arrival $capture_gate fast]]
-    set ends_after [register_data_ends "with [$capture_gate getName] moved"]
+    set after [lmap gate $gates {format %.1f [branch_arrival $gate fast]}]
+    set names [join [lmap gate $gates {$gate getName}] ", "]
+    set ends_after [register_data_ends "with the group of [$anchor getName] joined"]
     if {$ends_after > $ends_before} {
         foreach {pin net} $moved {
             $pin disconnect
             $pin connect $net
         }
         estimate_parasitics -placement
-        puts [format "Gate pairs: %s captures from %s at %d ends, left on its own clock net; moved, branches at fast %.1f and %.1f ps, were %.1f and %.1f ps, and %d register data ends under 10 ps against %d" \
-            [$capture_gate getName] [$launch_gate getName] $count {*}$after {*}$before $ends_after $ends_before]
+        puts [format "Gate pairs: %s left on their own clock nets; joined on the net of %s, branches at fast %s ps, were %s ps, and %d register data ends under 10 ps against %d" \
+            $names [$anchor getName] [join $after ", "] [join $before ", "] $ends_after $ends_before]
         continue
     }
     set ends_before $ends_after
-    puts [format "Gate pairs: %s captures from %s at %d ends, now on its clock net; branches at fast %.1f and %.1f ps, were %.1f and %.1f ps" \
-        [$capture_gate getName] [$launch_gate getName] $count {*}$after {*}$before]
+    puts [format "Gate pairs: %s now on the clock net of %s; branches at fast %s ps, were %s ps" \
+        $names [$anchor getName] [join $after ", "] [join $before ", "]]
 }
 hold_census "with the gates paired" 10
 
@@ -358,11 +412,13 @@ hold_census "with the gates paired" 10
 # Macro clock advance
 # ----------------------------------------------------------------------------
 
-# The macro pins see the edge about 40 ps before the mean register arrival
-# at the fast corner. This gives the SRAM inputs their 50 ps hold without
-# delay cells on 1,088 pins.
-set macro_advance 40.0
-set chain_reserve 20.0
+# The macro pins see the edge about 50 ps before the mean register arrival
+# at the fast corner, the advance that the ECO stage trims them to. This
+# gives the SRAM inputs their 50 ps hold without delay cells on 1,088 pins.
+# At 40 ps the hold repair here padded 16 macro inputs that the trim later
+# covered (run 015).
+set macro_advance 50.0
+set chain_reserve 10.0
 
 # Each column gets a branch from the clock port: a buffer at the port, a
 # trunk to a buffer in the middle of the column and a buffer beside each
@@ -407,8 +463,8 @@ estimate_parasitics -placement
 # The far column's branch is longer than the core tree allows for, so the
 # core tree is delayed at its root until every column can be clocked the
 # full advance ahead of it. Each column is then delayed to that advance.
-# The root delay keeps 20 ps in hand, so that each column chain has a few
-# stages that the ECO stage can take out again once the wires are
+# The root delay keeps 10 ps in hand, so that each column chain has a
+# stage that the ECO stage can take out again once the wires are
 # extracted, where the long trunks come out up to 15 ps off the estimate.
 proc least_advance {} {
     set least ""

@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 source flow/corners.tcl
-open_corners [require_file $flow_dir/4_1_cts.odb] 1
+open_corners [require_file $flow_dir/4_1_cts.odb]
 
 file mkdir $flow_dir/reports
 
@@ -40,6 +40,7 @@ global_route \
     -verbose
 
 estimate_parasitics -global_routing
+read_built_constraints
 report_stage 5_1_routed
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 source flow/corners.tcl
-open_corners [require_file $flow_dir/5_2_detail_route.odb] 1
+open_corners [require_file $flow_dir/5_2_detail_route.odb]
 
 set block [ord::get_db_block]
 file mkdir $flow_dir/reports
@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -ext_model_file $rc_rules
 write_spef $flow_dir/5_2_detail_route.spef
 read_spef  $flow_dir/5_2_detail_route.spef
+read_built_constraints
 report_stage 6_1_routed
 
 # ----------------------------------------------------------------------------
@@ -46,11 +47,13 @@ global_route -start_incremental
 
 # The clock tree stage set each column's delay chain on estimated wires.
 # On extracted wires the chain is made longer or shorter by whole stages,
-# each measured here, to bring the column 50 ps ahead of the mean register
-# arrival at the fast corner. That is 10 ps more than the tree stage aims
-# at, because sign-off's extraction puts the long column spines up to 8 ps
-# later than this one, which the hold of the macro inputs must absorb.
-set macro_advance 50.0
+# each measured here, to bring the column at least 55 ps ahead of the mean
+# register arrival at the fast corner. The nearest stage count left the
+# derivative's history column 43.5 ps ahead and its inputs 8.8 ps of hold
+# at sign-off, and its capture column 50.3 ps ahead still gave 8.8 ps, so
+# the columns are aimed 55 ps ahead (run 015). Sign-off's extraction puts
+# the long column spines up to 8 ps later than this one.
+set macro_advance 55.0
 
 proc arrival {pin corner} {
     with_output_to_variable text {
@@ -86,7 +89,7 @@ foreach {column master} {west fakeram_256x64 east fakeram7_64x256} {
     }
     set last  [lindex $chain end]
     set stage [expr {[arrival "[$last getName]/Y" fast] - [arrival "[$last getName]/A" fast]}]
-    set steps [expr {int(round(($advance - $macro_advance) / $stage))}]
+    set steps [expr {int(floor(($advance - $macro_advance) / $stage))}]
     puts [format "Trim: %s column %.1f ps ahead, stage %.1f ps, %+d stages" $column $advance $stage $steps]
 
     # Stage N of the chain hangs on the clock port and drives stage N-1, so

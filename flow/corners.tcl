@@ -50,12 +50,36 @@ proc open_corners {odb {built 0}} {
 }
 
 # Once the tree is built the constraints are read again: clocks become
-# propagated and the port budgets move to the mean register arrival.
+# propagated and the port budgets move to the mean register arrival. The
+# budgets name the register nearest the mean as their reference pin, and
+# pick it when they are read, so a stage reads them only once its wires are
+# estimated or extracted. Read before any wire, they took a register that
+# was nearest the mean without wires (142 ps at fast, against 199 ps with
+# them) and the tap inputs were padded against another edge than sign-off's
+# (run 015).
 proc read_built_constraints {} {
     set ::clock_tree_built 1
     read_flow_constraints
     set_crossing_window
+    set_tap_hold_allowance
     set_wire_rc -clock -layer M5
+}
+
+# The tap and scan inputs meet hold against a 0 ps budget, and came out up
+# to 3 ps shorter at sign-off than on the flow's extracted wires (run 015).
+# The flow repairs them against a budget 2 ps earlier.
+proc set_tap_hold_allowance {} {
+    set core_inputs [get_ports {sym_valid sym_first sym_data[*]}]
+    set axi_inputs  {}
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        if {$chain in $::axi_chains} {
+            lappend axi_inputs [get_ports "scan_in\[$chain\]"]
+        } else {
+            lappend core_inputs [get_ports "scan_in\[$chain\]"]
+        }
+    }
+    set_input_delay {*}[at_mean_arrival clk]     -min -add_delay -2 $core_inputs
+    set_input_delay {*}[at_mean_arrival axi_clk] -min -add_delay -2 $axi_inputs
 }
 
 proc require_file {path} {

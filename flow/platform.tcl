@@ -126,10 +126,12 @@ proc read_flow_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# Options of the repair steps that only the router in use has come from
-# the tool folder; without them the steps run on OpenROAD's own options.
+# Options of the tree and repair steps that only the router in use has
+# come from the tool folder; without them the steps run on OpenROAD's own
+# options.
 set repair_setup_options {}
 set repair_hold_options  {}
+set tree_options         {}
 if {[info exists ::env(ROUTER_OPTIONS)]} {
     source $::env(ROUTER_OPTIONS)
 }
