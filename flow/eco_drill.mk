@@ -111,7 +111,54 @@ eco-drill-fault: $(ECO_START_DIR)/final.odb flow/eco/spares.eco flow/metal_eco.t
 	    || { echo "The ECO stage did not refuse the patch without stamp_oai/B2"; exit 1; }
 	grep -o "patch .* is not given" $(ECO_ROOT)/fault/metal_eco_check.log
 
+# A run with SEED draws other DRC windows and keeps its own folder, so
+# that the runs of several seeds stand side by side.
 eco-drill-signoff: $(ECO_DIR)/final.gds eco-drill-synth $(DRILL_DESIGN)
-	signoff run $(DRILL_SIGNOFF) --out $(ECO_DIR)/signoff -j 4 $(if $(ONLY),--only $(ONLY))
+	signoff run $(DRILL_SIGNOFF) --out $(ECO_DIR)/signoff$(if $(SEED),_seed$(SEED)) -j 4 \
+	    $(if $(ONLY),--only $(ONLY)) $(if $(SEED),--seed $(SEED))
 
-.PHONY: eco-drill eco-drill-synth eco-drill-check eco-drill-fault eco-drill-signoff
+# ----------------------------------------------------------------------------
+# DRC windows over the patch
+# ----------------------------------------------------------------------------
+
+# Sign-off's DRC reads a draw of 10 um windows, so a drill is DRC-clean
+# only where the windows of its passing runs hold every rerouted net. Each
+# seed's run is stopped as soon as its windows are cut, and the fewest
+# seeds that read the whole patch are written to seeds.txt.
+DRILL_WINDOWS   := $(ECO_DIR)/windows
+SEEDS           ?= $(shell seq 1 30)
+DRC_SEEDS       ?= $(shell cat $(DRILL_WINDOWS)/seeds.txt 2>/dev/null)
+DRILL_COVER     := $(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(ECO_DIR)/final.def \
+                   --start $(ECO_START_DIR)/final.def --frozen $(ECO_DIR)/signoff/report.json \
+                   --passed $(foreach seed,$(DRC_SEEDS),$(ECO_DIR)/signoff_seed$(seed)/drc)
+
+eco-drill-windows: $(ECO_DIR)/final.gds $(ECO_START_DIR)/final.odb
+	$(KLAYOUT_PYTHON) scripts/drc_seeds.py --config $(DRILL_SIGNOFF) --def $(ECO_DIR)/final.def \
+	    --start $(ECO_START_DIR)/final.def --out $(DRILL_WINDOWS) --seeds $(SEEDS)
+
+# After eco-drill-signoff ONLY=drc SEED=N for each seed in DRC_SEEDS, and
+# the drill's own run with its frozen check
+eco-drill-cover: $(ECO_DIR)/final.def $(ECO_START_DIR)/final.odb
+	test -n "$(DRC_SEEDS)" || { echo "No seeds in $(DRILL_WINDOWS)/seeds.txt or DRC_SEEDS"; exit 1; }
+	mkdir -p $(DRILL_WINDOWS)
+	$(DRILL_COVER) | tee $(DRILL_WINDOWS)/cover.txt
+
+# The same cover with a made-up net in the list, then with the cell that
+# holds the most of the patch left unread, must fail on that fault.
+eco-drill-cover-fault: $(ECO_DIR)/final.def $(ECO_START_DIR)/final.odb
+	test -n "$(DRC_SEEDS)" || { echo "No seeds in $(DRILL_WINDOWS)/seeds.txt or DRC_SEEDS"; exit 1; }
+	mkdir -p $(DRILL_WINDOWS)
+	for fault in unknown-net unread-window; do \
+	    status=0; \
+	    $(DRILL_COVER) --plant $$fault > $(DRILL_WINDOWS)/cover_$$fault.log || status=$$?; \
+	    grep -E "^(planted|FAIL|ERROR)" $(DRILL_WINDOWS)/cover_$$fault.log; \
+	    case $$fault in \
+	        unknown-net)   expected="2 ERROR drc windows: the drill DEF has no net planted_unknown_net" ;; \
+	        unread-window) expected="1 FAIL .* rerouted nets lie partly outside the windows read" ;; \
+	    esac; \
+	    echo "$$status $$(grep -E '^(FAIL|ERROR)' $(DRILL_WINDOWS)/cover_$$fault.log)" | grep -q "^$$expected" \
+	        || { echo "The cover check did not fail on the planted fault $$fault"; exit 1; }; \
+	done
+
+.PHONY: eco-drill eco-drill-synth eco-drill-check eco-drill-fault eco-drill-signoff \
+        eco-drill-windows eco-drill-cover eco-drill-cover-fault
