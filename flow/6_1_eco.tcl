@@ -47,13 +47,18 @@ global_route -start_incremental
 
 # The clock tree stage set each column's delay chain on estimated wires.
 # On extracted wires the chain is made longer or shorter by whole stages,
-# each measured here, to bring the column at least 55 ps ahead of the mean
-# register arrival at the fast corner. The nearest stage count left the
-# derivative's history column 43.5 ps ahead and its inputs 8.8 ps of hold
-# at sign-off, and its capture column 50.3 ps ahead still gave 8.8 ps, so
-# the columns are aimed 55 ps ahead (run 015). Sign-off's extraction puts
-# the long column spines up to 8 ps later than this one.
-set macro_advance 55.0
+# each measured here, to bring the column 50 to 60 ps ahead of the mean
+# register arrival at the fast corner, as near 55 ps as the stage allows.
+# The nearest count to 50 ps left the derivative's history column 43.5 ps
+# ahead and its inputs 8.8 ps of hold at sign-off, whose extraction puts
+# the long column spines up to 8 ps later than this one. A column that the
+# tree stage left without a chain and more than 60 ps ahead (the history
+# column at 64.6 ps, run 015) gets its first stage here.
+set advance_least 50.0
+set advance_most  60.0
+set advance_aim   55.0
+set stage_cells   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set trunk_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 proc arrival {pin corner} {
     with_output_to_variable text {
@@ -65,6 +70,50 @@ proc arrival {pin corner} {
     error "no rising clock arrival at $pin"
 }
 
+proc column_advance {names} {
+    set sum 0.0
+    foreach name $names {
+        set sum [expr {$sum + [arrival $name fast]}]
+    }
+    return [expr {$::register_arrival - $sum / [llength $names]}]
+}
+
+# Stage N of a chain hangs on the clock port and drives stage N-1, and
+# stage 0 drives the column's trunk buffer, so stages are added and taken
+# off at the port end.
+proc add_stage {column chain trunk} {
+    set last   [expr {[llength $chain] ? [lindex $chain end] : $trunk}]
+    set load   [$last findITerm A]
+    set input  [$load getNet]
+    set name   macro_clock_${column}_delay_[llength $chain]
+    set master [expr {[llength $chain] ? [$last getMaster] : [$::db findMaster BUFx2_ASAP7_75t_L]}]
+    set buffer [odb::dbInst_create $::block $master $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    lassign [$last getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $load disconnect
+    $load connect $output
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    return $buffer
+}
+
+proc remove_stage {buffer} {
+    set output [[$buffer findITerm Y] getNet]
+    set input  [[$buffer findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+set db [ord::get_db]
 set register_arrival [mean_clock_arrival clk fast]
 foreach {column master} {west fakeram_256x64 east fakeram7_64x256} {
     set names {}
@@ -73,62 +122,81 @@ foreach {column master} {west fakeram_256x64 east fakeram7_64x256} {
             lappend names "[$inst getName]/clk"
         }
     }
-    set sum 0.0
-    foreach name $names {
-        set sum [expr {$sum + [arrival $name fast]}]
-    }
-    set advance [expr {$register_arrival - $sum / [llength $names]}]
+    set advance [column_advance $names]
 
     set chain {}
     for {set index 0} {[$block findInst macro_clock_${column}_delay_$index] ne "NULL"} {incr index} {
         lappend chain [$block findInst macro_clock_${column}_delay_$index]
     }
-    if {![llength $chain]} {
-        puts [format "Trim: %s column %.1f ps ahead, no chain to trim" $column $advance]
-        continue
-    }
-    set last  [lindex $chain end]
-    set stage [expr {[arrival "[$last getName]/Y" fast] - [arrival "[$last getName]/A" fast]}]
-    set steps [expr {int(floor(($advance - $macro_advance) / $stage))}]
-    puts [format "Trim: %s column %.1f ps ahead, stage %.1f ps, %+d stages" $column $advance $stage $steps]
-
-    # Stage N of the chain hangs on the clock port and drives stage N-1, so
-    # stages are taken off or added at the port end. The chain and the
-    # trunk buffer are freed for the edit and held again after it.
     set trunk [$block findInst macro_clock_$column]
     foreach inst [concat $chain [list $trunk]] {
         $inst setDoNotTouch 0
     }
-    for {set step 0} {$step < -$steps && [llength $chain] > 0} {incr step} {
-        set buffer [lindex $chain end]
-        set chain  [lrange $chain 0 end-1]
-        set output [[$buffer findITerm Y] getNet]
-        set input  [[$buffer findITerm A] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] ne $buffer} {
-                $iterm disconnect
-                $iterm connect $input
+    if {![llength $chain]} {
+        if {$advance <= $advance_most} {
+            puts [format "Trim: %s column %.1f ps ahead, no chain, kept" $column $advance]
+            $trunk setDoNotTouch 1
+            continue
+        }
+        lappend chain [add_stage $column $chain $trunk]
+        set first $advance
+        set advance [column_advance $names]
+        puts [format "Trim: %s column %.1f ps ahead without a chain, %.1f ps with a first stage" $column $first $advance]
+    }
+    set last  [lindex $chain end]
+    set stage [expr {[arrival "[$last getName]/Y" fast] - [arrival "[$last getName]/A" fast]}]
+
+    # The stage count that puts the column in the band nearest the aim.
+    # Where a whole stage steps over the band, the column is first left
+    # over it with the cell at the port end (the trunk buffer once the
+    # chain is gone) taking a slower size, then, if that is still over,
+    # just short of it with a faster size.
+    set steps ""
+    set short ""
+    for {set count -[llength $chain]} {$count <= [llength $chain] + 4} {incr count} {
+        set ahead [expr {$advance - $count * $stage}]
+        if {$ahead >= $advance_least && $ahead <= $advance_most} {
+            if {$steps eq "" || abs($ahead - $advance_aim) < abs($advance - $steps * $stage - $advance_aim)} {
+                set steps $count
+            }
+        } elseif {$ahead < $advance_least && ($short eq "" || $count < $short)} {
+            set short $count
+        }
+    }
+    if {$short eq ""} {
+        set short [expr {[llength $chain] + 4}]
+    }
+    set tries [expr {$steps ne "" ? [list $steps] : [list [expr {$short - 1}] $short]}]
+    set base  [llength $chain]
+    set trunk_master [[$trunk getMaster] getName]
+    foreach steps $tries {
+        replace_cell [$trunk getName] $trunk_master
+        while {[llength $chain] > max(0, $base + $steps)} {
+            remove_stage [lindex $chain end]
+            set chain [lrange $chain 0 end-1]
+        }
+        while {[llength $chain] < $base + $steps} {
+            lappend chain [add_stage $column $chain $trunk]
+        }
+        set advance [column_advance $names]
+        puts [format "Trim: %s column %+d stages of %.1f ps, %.1f ps ahead" $column $steps $stage $advance]
+        if {$advance >= $advance_least && $advance <= $advance_most} break
+        set end [expr {[llength $chain] ? [lindex $chain end] : $trunk}]
+        set cells [expr {[llength $chain] ? $stage_cells : $trunk_cells}]
+        set best [list [[$end getMaster] getName] $advance]
+        foreach cell $cells {
+            replace_cell [$end getName] $cell
+            set ahead [column_advance $names]
+            if {$ahead >= $advance_least && $ahead <= $advance_most &&
+                ([lindex $best 1] < $advance_least || [lindex $best 1] > $advance_most ||
+                 abs($ahead - $advance_aim) < abs([lindex $best 1] - $advance_aim))} {
+                set best [list $cell $ahead]
             }
         }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-    }
-    for {set step 0} {$step < $steps} {incr step} {
-        set last   [lindex $chain end]
-        set load   [$last findITerm A]
-        set input  [$load getNet]
-        set name   macro_clock_${column}_delay_[llength $chain]
-        set buffer [odb::dbInst_create $block [$last getMaster] $name]
-        set output [odb::dbNet_create $block ${name}_net]
-        $output setSigType CLOCK
-        lassign [$last getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        $load disconnect
-        $load connect $output
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm Y] connect $output
-        lappend chain $buffer
+        replace_cell [$end getName] [lindex $best 0]
+        set advance [column_advance $names]
+        puts [format "Trim: %s column's port-end cell %s, %.1f ps ahead" $column [lindex $best 0] $advance]
+        if {$advance >= $advance_least && $advance <= $advance_most} break
     }
     foreach inst [concat $chain [list $trunk]] {
         $inst setDoNotTouch 1
