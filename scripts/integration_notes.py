@@ -1219,9 +1219,10 @@ def read_flow_settings():
     the stages from the tree on repair to."""
     path = need(os.path.join(ROOT, "flow", "6_1_eco.tcl"))
     with open(path) as handle:
-        advance = re.search(r"^set macro_advance\s+(\S+)", handle.read(), re.M)
-    if not advance:
-        fail(f"{path}: no macro_advance setting")
+        text = handle.read()
+    band = [re.search(rf"^set advance_{name}\s+(\S+)", text, re.M) for name in ("least", "most", "aim")]
+    if not all(band):
+        fail(f"{path}: no advance_least, advance_most and advance_aim settings")
     corners = need(os.path.join(ROOT, "flow", "corners.tcl"))
     with open(corners) as handle:
         window = re.findall(r"set_clock_uncertainty -hold (\S+) -from \[get_clocks (\w+)\]\s+"
@@ -1229,7 +1230,7 @@ def read_flow_settings():
     window = {(launch, capture): number(value, corners) for value, launch, capture in window}
     if sorted(window) != sorted(CROSSINGS):
         fail(f"{corners}: no crossing hold uncertainty in each direction")
-    return {"macro_advance": number(advance.group(1), path), "window": window}
+    return {"macro_advance": [number(match.group(1), path) for match in band], "window": window}
 
 
 def read_reset_lengths():
@@ -1641,8 +1642,10 @@ def write_block(out, notes):
     paragraph(out,
         "Inside the block both trees are built to one insertion delay at the registers, "
         f"{abs(trees['gap']['slow']):.1f} ps apart at SS and {abs(trees['gap']['fast']):.1f} ps apart at FF. "
-        "The SRAM macros need their clock ahead of the registers, and the ECO stage aims each macro column "
-        f"{settings['macro_advance']:g} ps ahead of the mean register arrival at FF. The {count(trees['macros'])} "
+        "The SRAM macros need their clock ahead of the registers, and the ECO stage brings each macro column "
+        f"{settings['macro_advance'][0]:g} to {settings['macro_advance'][1]:g} ps ahead of the mean register "
+        f"arrival at FF, as near {settings['macro_advance'][2]:g} ps as a whole delay stage allows. "
+        f"The {count(trees['macros'])} "
         f"macro clock pins run {trees['slow'][0]:.1f} to {trees['slow'][1]:.1f} ps early at SS and "
         f"{trees['fast'][0]:.1f} to {trees['fast'][1]:.1f} ps early at FF (clock tree check of the final "
         "database). The Liberty views give the insertion delay of each clock pin as clock tree paths, "
