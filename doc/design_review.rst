@@ -17,7 +17,9 @@ changed. Every finding comes with a failing case, and the specification was
 changed where a fix is given. The plan of release 1.1 was reviewed in
 the same way and gave findings H1 to H5, and the plan of the two-lane
 derivative ``iqe_l2`` gave findings D1 to D4. The plan of release 1.3 (spare
-cells, revision cells and an ECO drill) gave findings E1 to E5.
+cells, revision cells and an ECO drill) gave findings E1 to E5, and the plan
+of release 1.4 (tracing and recovering the hold cost of release 1.3) gave
+findings T1 to T5.
 
 The covering tests are the runs of the top-level testbench (workload,
 window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
@@ -26,8 +28,8 @@ both lane counts. The layout records "First full layout and sign-off run"
 and "M8 straps across the macro columns", which follows it, are of
 ``LANES`` = 1. Findings D1 to D4 are covered at ``LANES`` = 2 by the run
 records "The two-lane derivative", "Release 1.2" and "Release 1.2.1", and
-E1 to E5 at both lane counts by the run record "Release 1.3". The findings
-are listed below.
+E1 to E5 at both lane counts by the run record "Release 1.3", and T1 to T5
+by the run record "Release 1.4". The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +391,53 @@ are listed below.
      - ``structure`` passes on the release 1.3 final netlists of both sizes
        with no entry for the spares; the drills' ``[frozen]``. Run record
        "Release 1.3".
+   * - T1
+     - The worst hold at FF is a tap input at one lane and the capture
+       buffers' write data at two. The inputs are padded against a 0 ps
+       budget and the write data rests on the macro trim, so a balanced
+       tree alone moves neither.
+     - high
+     - Hold at FF is a target on every kind of end, and hold repair and the
+       macro trim are in scope where the trace puts the cause there.
+     - Sign-off's hold at FF by kind of end at both sizes, with
+       ``scripts/hold_buffers.py`` by unit and kind of end, beside releases
+       1.2 and 1.3. Run record "Release 1.4".
+   * - T2
+     - Holding the derivative to release 1.3's power while asking for
+       release 1.2's tree could fail on clock power alone.
+     - medium
+     - Power at each size is bounded by the higher of releases 1.2 and 1.3
+       (48.87 and 47.98 mW), with clock and other cells given apart.
+     - Sign-off's power at TT on the workload at both sizes. Run record
+       "Release 1.4".
+   * - T3
+     - A return to release 1.2's tree moves the ``clk`` insertion delay and
+       the crossing window that the top level was given with release 1.3.
+     - high
+     - Each clock pin's insertion delay in the hand-off Liberty stays within
+       10 ps of release 1.3 at SS and FF, or the integration notes give the
+       change; the crossing window at FF is no narrower than in 1.3.
+     - The hand-off check, ``make crossing-window`` and the regenerated
+       integration notes at both sizes. Run record "Release 1.4".
+   * - T4
+     - Sign-off's DRC reads a draw of windows, and nothing showed that the
+       draw of the release 1.3 spare drill covered the patched metal. It did
+       not: its 65 windows held none of the 16 rerouted nets.
+     - medium
+     - A drill counts as DRC-clean only where the windows read cover every
+       rerouted net of its patch, and further seeds are drawn until they do.
+     - ``make eco-drill-cover`` and its fault target on the drills of the
+       release 1.4 base, with the windows listed against the nets. Run
+       record "Release 1.4".
+   * - T5
+     - Most of the one-lane rise sat in the register file beside the
+       revision row, so a plan that allowed fixes in the tree stage alone
+       could leave a placement cause unfixed.
+     - medium
+     - A cause is fixed in whichever stage holds it, and a moved spare group
+       or revision row keeps its mix, counts and check.
+     - The trace and the trials in run record "Release 1.4";
+       ``make check-spares`` and the drills on the release 1.4 base.
 
 2 Lesser points
 ===============

@@ -416,17 +416,20 @@ alone.
 ``clk`` runs at 941 ps and ``axi_clk`` at 1,882 ps, divided by two from the
 same source by the chip's clock controller. Every other rising edge of
 ``clk`` coincides with a rising edge of ``axi_clk``. The two trees are built
-to the same insertion delay at the registers, within 20 ps. The seven macro
-clock pins are clocked about 50 ps ahead of the register tree at FF. This
-meets the macros' 50 ps hold requirement without hold buffers on their
-1,088 inputs, with room for the long column spines, which sign-off's
-extraction puts up to 8 ps later than the flow's, at a small cost in write
-slack. Where the registers of one clock gate capture straight from those of
-another, the capturing gate takes its clock from the launching gate's clock
-net, so that the two branches share their path down to the gates. The move
-is kept only if it leaves no more register data endpoints under 10 ps of
-hold at FF, since a capturing subtree deeper than the launching one
-arrives late after the move.
+to the same insertion delay at the registers, within 20 ps, and the tree
+builder's own skew is bounded at 10 ps. Clock gates are ICGx4 or larger,
+since a smaller gate lets the builder hang a deeper subtree that sign-off's
+extraction reads later than the flow's. The seven macro clock pins are
+clocked 50 to 60 ps ahead of the register tree at FF, as near 55 ps as a
+whole delay stage allows. This meets the macros' 50 ps hold requirement
+without hold buffers on their 1,088 inputs, with room for the long column
+spines, which sign-off's extraction puts up to 8 ps later than the flow's,
+at a small cost in write slack. Where the registers of one clock gate capture
+straight from those of another, the gates take their clock from one net, so
+that the branches share their path down to the gates. The move is kept only
+if it leaves no more register data endpoints under 10 ps of hold at FF,
+since a subtree built for another place in the tree arrives early or late
+after the move.
 
 3.2 Crossings
 -------------
@@ -1249,9 +1252,15 @@ and there are no such pieces. At ``LANES`` = 2 it stands 3.308 µm inside
 10.3 Clock tree
 ---------------
 
-The tree stage pairs clock gates by capturing gate. A gate that captures
-from several gates at 20 or more endpoints each takes the clock net of the
-gate that it captures most from, and the others join that net (section 3.1).
+The tree stage groups clock gates by the register data endpoints within
+20 ps of hold between them, 20 or more for a pair. Gates that share a pair
+form one group, which takes the clock net of the gate that launches the most
+of them (section 3.1). Release 1.4 finds the four register copies between
+gated branches this way (shadow to snapshot, accumulators to the holding
+register, lane to lane total, pending stamps to shadow). The guard keeps the
+accumulators' group and refuses the register file's, whose subtrees come 4
+to 12 ps apart after the move (run 015). Before release 1.4 the pairs were
+taken from the endpoints under 10 ps, by capturing gate.
 At one lane each capturing gate has one launching gate and the tree is
 unchanged. At two lanes no gate captures from two gates at 20 endpoints or
 more, because the lanes feed the lane sum, whose registers are not gated,

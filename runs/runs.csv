@@ -49,3 +49,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014,18d4298,eco_drill,107.7,0.0,6.7,,0,9601.0,iqe spare drill (12 spares of group 21): structure frozen lvs slack equiv routing drc pass; 0 cells added; 16 nets rerouted; not released
 014,18d4298,signoff_release,107.7,0.0,6.6,,0,9601.0,iqe --release: SIGNOFF FAIL on rtl (tool) alone; 29 pass
 014,18d4298,signoff_release,101.3,0.0,4.5,,0,10445.7,iqe_l2 --release: SIGNOFF FAIL on rtl (tool) alone; 29 pass
+015,4e5b6e0,signoff,87.9,0.0,7.8,,0,9640.0,iqe make signoff: SIGNOFF FAIL on record only (figures moved); 28 pass; rtl open (tool); 960 hold buffers; clk skew 17.2 ps; 49.44 mW
+015,4e5b6e0,signoff,80.5,0.0,7.7,,0,10459.1,iqe_l2 make signoff: SIGNOFF FAIL on record only (figures moved); 28 pass; rtl open (tool); 944 hold buffers; clk skew 15.0 ps; 48.13 mW
+015,4e5b6e0,signoff_record,87.9,0.0,7.8,,0,9640.0,iqe --record: SIGNOFF OPEN; 28 pass
+015,4e5b6e0,signoff_record,80.5,0.0,7.7,,0,10459.1,iqe_l2 --record: SIGNOFF OPEN; 28 pass
+015,4e5b6e0,eco_drill,87.9,0.0,7.8,,0,9640.0,iqe spare drill (12 spares of group 21): structure frozen drc (seed 1) pass; windows cover all 15 rerouted nets; 0 cells added; not released
+015,4e5b6e0,eco_drill,87.9,0.0,7.8,,0,9640.0,iqe revision drill 0x01 to 0x02: frozen pass; slack and equiv stopped for memory; not released
+015,4e5b6e0,signoff_release,87.9,0.0,7.8,,0,9640.0,iqe --release: SIGNOFF FAIL on rtl (tool) alone; 29 pass
+015,4e5b6e0,signoff_release,80.5,0.0,7.7,,0,10459.1,iqe_l2 --release: SIGNOFF FAIL on rtl (tool) alone; 29 pass

@@ -13,15 +13,17 @@ The same RTL is built at two sizes. The block `iqe` (`LANES` = 1) reads a
 block of symbols in 1,024 cycles. The derivative `iqe_l2` (`LANES` = 2)
 reads it in 512 cycles over two moment lanes, with the same ports, pin
 order, clocks, modes, budgets and macros and an outline of its own. Release
-1.3 puts spare cells and a metal-programmable revision field into the base
-layers of both sizes, so that a later change can be made in metal alone.
+1.3 put spare cells and a metal-programmable revision field into the base
+layers of both sizes, so that a later change can be made in metal alone,
+and release 1.4 traces and partly recovers the hold cost that came with
+them.
 Both hand-off sets carry the module name `iqe`, so only one can sit in a
 library unless renamed.
 
 <img src="doc/layout_routed.png" alt="Routed block iqe" width="190"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="195">
 
 The pictures show the routed `iqe` (left) and `iqe_l2` (right) of release
-1.3 (run 014): capture buffers in the west column, history macros in the
+1.4 (run 015): capture buffers in the west column, history macros in the
 east column, solver and register file in the south band, signal pins on the
 west and south edges.
 
@@ -29,27 +31,27 @@ west and south edges.
 
 Each figure names its run record under `runs/` and the commit that built it.
 The figures of both sizes come from the sign-off command's whole run on
-release 1.3, from a clean checkout of commit 18d4298 (run 014). Timing
+release 1.4, from a clean checkout of commit 4e5b6e0 (run 015). Timing
 through the SRAMs rests on their typical-only views and is an estimate, and
 so are power and IR drop, which count the macros' stated power only.
 
-| Target | Specification | `iqe` (run 014) | `iqe_l2` (run 014) |
+| Target | Specification | `iqe` (run 015) | `iqe_l2` (run 015) |
 |---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 941 ps, repair aims at +80 ps | +107.7 ps (solver fail flag) | +101.3 ps (lane 0 product) |
+| Core clock `clk`, setup at SS with OCV | 941 ps, repair aims at +80 ps | +87.9 ps (history read into window sum) | +80.5 ps (history read into window sum) |
 | AXI clock `axi_clk` | 1,882 ps | met in `func` and `shift` | met in `func` and `shift` |
-| Scan shift (`shift` mode) | 200 MHz | setup +370.0 ps at SS | setup +373.5 ps at SS |
-| Hold at FF | 0 ps or more | +6.6 ps (tap input `sym_data[57]`) | +4.5 ps (capture buffer write data) |
+| Scan shift (`shift` mode) | 200 MHz | setup +339.8 ps at SS | setup +372.1 ps at SS |
+| Hold at FF | 0 ps or more; release 1.4 aim +9.0 ps on every kind of end | +7.8 ps (history macro write data); other kinds +9.0 ps or more | +7.65 ps (history macro write data); other kinds +9.1 ps or more |
 | Asynchronous resets | `rst_n` 0.941 ns, `axi_rst_n` 1.882 ns | met | met |
-| Size | about 50,000 cells; `iqe_l2` at most 117,000 set | 52,113 synthesized, 58,188 routed and 840 spares | 57,425 synthesized, 63,381 routed and 768 spares |
+| Size | about 50,000 cells; `iqe_l2` at most 117,000 set | 52,113 synthesized, 57,960 routed and 840 spares | 57,425 synthesized, 63,397 routed and 768 spares |
 | Outline, west edge 1.6 times north | `iqe` 30,770 to 30,780 um2; `iqe_l2` 31,500 to 36,000 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 142.074 x 227.340 um, 32,299.1 um2 |
-| Utilization | 54 % at the floorplan | 54.38 % (57.22 % routed) | 54.36 % (57.18 % routed) |
+| Utilization | 54 % at the floorplan | 54.38 % (57.35 % routed) | 54.36 % (57.23 % routed) |
 | Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
 | Supply pins of the abstract | | M9 only | M9 only |
-| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.81 %, VSS 2.60 % | VDD 1.75 %, VSS 2.57 % |
-| SLVT share | at most 32 % | 11.8 % without spares | 9.7 % without spares |
+| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.82 %, VSS 2.61 % | VDD 1.75 %, VSS 2.58 % |
+| SLVT share | at most 32 % | 12.9 % without spares | 8.5 % without spares |
 | Registers of moment array and solver | at most 32 sinks | 32 | 32 |
-| Hold buffers (`scripts/hold_buffers.py`) | | 1,252 | 1,158 |
-| Clock skew, latency at SS | | 22.3 ps, 341.8 ps | 26.7 ps, 344.4 ps |
+| Hold buffers (`scripts/hold_buffers.py`) | release 1.4 aim 826 and 1,009 | 960 | 944 |
+| Clock skew, latency at SS | release 1.4 aim 15.1 and 24.6 ps skew | 17.2 ps, 327.7 ps | 15.0 ps, 332.8 ps |
 | Block read (`block_cycles`) | `iqe` 1,024, `iqe_l2` 512 at most | 1,024 | 512 |
 | Moment latency | at most 8 cycles | 8 | 8 |
 | Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 1,024 and 1,024 |
@@ -59,11 +61,144 @@ so are power and IR drop, which count the macros' stated power only.
 | Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 99.6 % lines, 98.5 % branches |
 | `ID` | 0x49514501, [7:0] the metal revision | 0x49514501 | 0x49514501 |
 | Spare groups, revision cells | about 25 um apart; 16 cells, 8 loaded | 35 groups, 16 and 8 | 32 groups, 16 and 8 |
-| Power, typical corner, workload | | 48.87 mW (estimate) | 47.71 mW (estimate) |
-| of which macros, clock, other cells | | 31.75, 4.00, 13.13 mW | 31.75, 3.38, 12.58 mW |
+| Power, typical corner, workload | release 1.4 bound 48.87 and 47.98 mW | 49.44 mW (estimate) | 48.13 mW (estimate) |
+| of which macros, clock, other cells | | 31.75, 4.36, 13.33 mW | 31.75, 3.90, 12.48 mW |
 | Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` |
 
 Both blocks are flat, so there is no timing across levels to run.
+
+## Release 1.4
+
+Release 1.4 traces the hold cost that release 1.3 brought and changes the
+tree stage, the ports' budgets in the flow and the macro trim where the trace
+put the causes (run record 015). It is a base-layer release: the RTL,
+testbench, outline, pins and their order, clocks, modes, budgets, macros,
+limits and spare and revision cells are those of release 1.3, and so is the
+synthesized netlist of each size.
+
+What the trace found:
+
+- The rise was in register data between gated branches: shadow to snapshot,
+  accumulators to their holding register, pending stamps to shadow and lane
+  to lane total (at one lane 260 buffers in the register file against 119,
+  115 in the holding register against 4).
+- The tree builder had no bound on skew and reported 15.9 ps on the release
+  1.3 netlist against 9.7 ps on release 1.2's. It sized four clock gates
+  down to ICGx2 to ICGx5, hung gates that pass data to each other on
+  branches one level apart and stretched one leaf cluster over 34 um. The
+  registers did not move, and the release 1.2 netlist shows the same
+  pattern through the fixed flow, so the cause is the builder's balance and
+  not the placement around the revision row. The spares' share was not
+  traced apart.
+- The flow picked the register that the port budgets reference before any
+  wire was estimated (mean `clk` arrival 142 ps against 199 ps with wires),
+  so it padded the tap inputs against another edge than sign-off's.
+
+What changed:
+
+- The builder's skew is bounded at 10 ps (`tools/repair_options.tcl`), and
+  clock gates below ICGx4 are barred while the tree is built.
+- The tree, global route and ECO stages read the constraints after the wires
+  are estimated or extracted. The flow repairs the tap and scan inputs
+  against a budget 2 ps earlier than the SDC's, since sign-off read them up
+  to 3 ps shorter.
+- The tree stage aims the macro columns 50 ps ahead. The ECO trim brings
+  each column 50 to 60 ps ahead, adds a first stage to a column left without
+  a chain and sizes the port-end cell where a whole stage steps over the
+  band.
+- Gate pairs come from the register data ends within 20 ps, and gates that
+  share a pair move as one group under the census guard.
+- `make tree-trace` lists each clock gate's cell, net, depth, buffers and
+  register arrivals at FF and SS from sign-off's tables, `make census-from`
+  runs the flow from another netlist through the tree stage, and the hold
+  census and `scripts/hold_buffers.py` count by kind of end.
+- The drills' DRC counts only where the windows read cover every rerouted
+  net (`make eco-drill-windows`, `make eco-drill-cover`), and the revision
+  drill has a two-lane configuration.
+
+Figures beside releases 1.2 and 1.3 (runs 012, 014 and 015). Hold at FF is
+sign-off's, by kind of end.
+
+| Figure | `iqe` 1.2 | 1.3 | 1.4 | `iqe_l2` 1.2 | 1.3 | 1.4 |
+|---|---|---|---|---|---|---|
+| Hold buffers | 826 | 1,252 | 960 | 1,009 | 1,158 | 944 |
+| of which tap, AXI, register data | 356, 184, 200 | 332, 209, 480 | 334, 205, 307 | 425, 201, 180 | 447, 199, 306 | 374, 190, 235 |
+| Hold at FF, tap input | +10.6 ps | +6.6 ps | +10.9 ps | +10.1 ps | +7.0 ps | +10.3 ps |
+| AXI input | +11.7 ps | +9.8 ps | +10.8 ps | +10.7 ps | +10.6 ps | +10.5 ps |
+| register data | +9.2 ps | +8.5 ps | +9.3 ps | +9.9 ps | +8.9 ps | +9.1 ps |
+| scan input | +9.9 ps | +8.9 ps | +9.0 ps | +10.0 ps | +9.3 ps | +10.2 ps |
+| macro input | +13.1 ps | +14.2 ps | +7.8 ps | +10.2 ps | +4.5 ps | +7.65 ps |
+| `clk` skew at SS | 15.1 ps | 22.3 ps | 17.2 ps | 24.6 ps | 26.7 ps | 15.0 ps |
+| Setup at SS | +109.6 ps | +107.7 ps | +87.9 ps | +107.9 ps | +101.3 ps | +80.5 ps |
+| Power (macros, clock, other) | 48.82 mW | 48.87 mW | 49.44 mW (31.75, 4.36, 13.33) | 47.98 mW | 47.71 mW | 48.13 mW (31.75, 3.90, 12.48) |
+
+Met: the derivative's hold buffers and skew; hold at FF of +9.0 ps or more
+on tap, AXI, register and scan ends at both sizes; every path above the
+setup repair's +80 ps aim (the derivative's history read into the window
+sum at +80.5 ps); the drop, SLVT and sink limits; 0 router markers, DRC and
+LVS; the outline, LEF signal pins, west port band, macro places, spares and
+revision cells of release 1.3. The `clk` to `axi_clk` crossing window at FF
+is 29.0 and 45.9 ps at one lane (release 1.3: 28.0 and 42.3 ps) and 28.5
+and 48.3 ps at two (27.9 and 42.2 ps). The one-lane `clk` insertion delay in
+the Liberty views is 14.0 to 23.1 ps shorter than in release 1.3, which the
+integration notes give as an interface change; the derivative's moved by at
+most 6.0 ps.
+
+Missed, each with its row in `signoff/pending`:
+
+- One-lane hold buffers, 960 against at most 826, and one-lane skew, 17.2
+  against at most 15.1 ps (best 15.9 ps in trial G of run 015). What is left
+  sits in the register file's gate group, whose joining the census guard
+  refuses, and in subtree depths that sign-off's extraction reads later than
+  the flow's estimates.
+- Hold at FF on macro inputs, +7.8 and +7.65 ps against +9.0 ps: the history
+  column's write data, with the column 54.7 and 53.8 ps ahead on the flow's
+  extraction. The clock tree check bounds the advance at 60 ps.
+- Power, 49.44 and 48.13 mW against 48.87 and 47.98 mW, from the bounded
+  tree's clock power. No attempt to recover it was made.
+- The robustness band on register data: from the release 1.2 netlist the
+  census before repair has 165 and 203 register data ends against 120 and
+  100 from the release 1.4 netlist (band 30), the excess in the register
+  file's pending stamps to shadow copies. Scan, tap, AXI and macro input
+  ends are within the band.
+- Setup at SS fell by about 20 ps at both sizes, on the history macros' read
+  into the window sum, as the history column came nearer the registers.
+
+ECO drills on the release 1.4 base (run 015). A drill counts as DRC-clean
+only where the windows that sign-off's DRC read cover every rerouted net of
+the patch (`make eco-drill-windows`, `make eco-drill-cover`); the release
+1.3 spare drill's 65 windows held none of its 16 rerouted nets, so its DRC
+pass had not read the patch.
+
+- Spare drill on `iqe`: `structure`, `frozen` (0 cells added, removed,
+  resized or moved, 15 nets rerouted) and `drc` with seed 1 pass, and seed
+  1's windows cover all 15 rerouted nets. `slack`, `equiv`, `lvs` and
+  `routing` were not run on this base.
+- Revision drill 0x01 to 0x02 on `iqe`: the ECO stage moved 2 bit nets with 0
+  router markers and `frozen` passed; `slack` and `equiv` were stopped for
+  memory, and no DRC windows were drawn.
+- Revision drill on `iqe_l2` (new `signoff/iqe_l2_drill_revision.toml`): the
+  ECO stage moved the same 2 nets with 0 router markers; no sign-off check
+  ran on this base. On the release 1.3 base its `frozen`, `slack` and
+  `equiv` pass.
+
+Sign-off of release 1.4, from a clean checkout of 4e5b6e0 with `build/`
+empty and an empty `HOME` (run record 015):
+
+- `make signoff` at each size: **SIGNOFF FAIL (28 checks pass, `record`
+  failed on the moved setup slack, `rtl` open)**; the hand-off check passed.
+- `signoff run ... --record` at each size: **SIGNOFF OPEN (28 checks pass,
+  `rtl` open)**, which wrote the release 1.4 rows of `runs/signoff.csv`.
+- `signoff run ... --release`, once at each size: **SIGNOFF FAIL (29 checks
+  pass, `record` included; `rtl` fails alone)**.
+- The `rtl` rows ran again with signoff 1.6d and fail as before.
+- `.ci/run` was not run on this release's commits; the last run passed on
+  e8b2d47 (release 1.3). The changes since touch the layout from the tree
+  stage on, scripts outside CI and documents, and CI runs the flow only to
+  detailed placement.
+
+Release 1.3 still builds from commit 18d4298 (its records at 9f26dd5),
+release 1.2.1 from 236d797 and release 1.1 from bbfbba7.
 
 ## Release 1.3
 
@@ -327,7 +462,7 @@ Closed:
 - Specification (`doc/plan.rst`, `doc/solver.rst`), interface agreement
   (`doc/interface.rst`), integration notes and cloning tables of both sizes
   and the design review table (R1 to R14, S1 to S6, I1, H1 to H5, D1 to D4,
-  E1 to E5).
+  E1 to E5, T1 to T5).
 - Bit-exact reference model with its self-test, the RTL at `LANES` = 1 and 2
   (any other value stops elaboration) with its revision cells, and the
   self-checking testbench (seven runs), which expects the revision that the
@@ -344,7 +479,11 @@ Closed:
   coverage and mutant checks (release 1.2.1).
 - Spare cells and revision cells in both layouts, with their check, and the
   two ECO drills on `iqe` (release 1.3).
-- Release 1.3 targets (table above); release 1.1 targets (its section).
+- The trace of release 1.3's hold cost and its fixes in the tree stage, the
+  ports' budgets and the macro trim, with the derivative's hold buffers and
+  skew back within release 1.2's, and the DRC window cover of the drills
+  (release 1.4).
+- Release 1.4 targets met (its section); release 1.1 targets (its section).
 
 Open:
 
@@ -352,6 +491,14 @@ Open:
   release 1.3 the derivative's row also names the output `s_axi_rresp[1]`;
   the check passes 7 of 7 on its netlist before cloning and with the clones
   folded back (run 014).
+- Release 1.4 targets missed, each a row in `signoff/pending`: one-lane hold
+  buffers (960 against 826) and skew (17.2 against 15.1 ps), hold at FF on
+  the macro inputs (+7.8 and +7.65 ps against +9.0 ps), power (49.44 and
+  48.13 mW against 48.87 and 47.98 mW) and the robustness band on register
+  data at both sizes (run 015).
+- The ECO drills on the release 1.4 base ran part of their checks: the
+  revision drills lack `slack`, `equiv`, `gatesim` and a covering DRC draw,
+  and the spare drill lacks `slack`, `equiv`, `lvs` and `routing` (run 015).
 
 Known weaknesses:
 
@@ -366,26 +513,27 @@ Known weaknesses:
   saturation branch is never simulated.
 - Many hold buffers delay the input paths of the symbol tap and the AXI
   port, whose hold budget of 0 ps from the mean clock arrival needs some
-  25 ps on each short path (about 550 of 826 in runs 009 and 011). Release
-  1.3 has 1,252 and 1,158, with less hold margin at FF (+6.6 and +4.5 ps),
-  and the one-lane increase was not traced past the register file and the
-  accumulators' holding register (run 014).
+  25 ps on each short path (539 of 960 and 564 of 944 in run 015). The flow
+  repairs the tap and scan inputs 2 ps beyond the budget, since sign-off
+  reads them up to 3 ps shorter than the flow's extraction.
+- Setup at SS is +87.9 and +80.5 ps, about 20 ps less than in release 1.3,
+  on the history macros' read into the window sum (run 015).
 - The hand-off timing check holds the port slacks to 1 ps without clock
   reconvergence pessimism removal. With it, output slacks of `iqe` differ by
   up to 20.3 ps, because the block's own SDC picks another register at each
   corner (integration notes, section 8.3).
 - The first global routing pass overflows at the capture buffers' pin edge
   before rip-up clears it, at both sizes (runs 005 and 011).
-- Sign-off's DRC reads 69 of the derivative's 345 windows. Four draws
-  (seeds default, 2, 3 and 4) passed, whose overlap was not counted; the
-  windows none of them drew were not checked (run 012).
-- The second ECO drill used spares of one group only, and sign-off's DRC
-  windows of that run were not checked for covering it. After a drill that
-  uses spares, `make check-spares` fails on the used spares by design, and
-  the net names of moved revision bits no longer give their value.
-- The tree stage's grouping of several launching gates onto one clock net
-  (design review D4) has not run on any layout: neither size has a gate
-  that captures from two gates at 20 ends or more (run 011).
+- Sign-off's DRC reads 65 of the block's 322 windows and 69 of the
+  derivative's 345 on each release run; the windows it did not draw were not
+  checked (runs 012 and 015).
+- The spare drill uses spares of one group only. After a drill that uses
+  spares, `make check-spares` fails on the used spares by design, and the
+  net names of moved revision bits no longer give their value.
+- The tree stage's gate groups move only where the census guard allows. On
+  both sizes it refuses the register file's group (pending stamps, shadow,
+  snapshot), whose subtrees the builder sized for other places in the tree
+  (run 015).
 - `LANES` = 3 is not implemented in the moment array.
 
 ## RTL freeze
@@ -440,7 +588,11 @@ share and power with and without the spares.
 `make stage-cells`, `make crossing-window`, `make lane-paths`,
 `make congestion-map` and `make synth-units` report cells by stage, the
 crossing slack, the lane paths at placement, the first global routes and
-cells by unit. The build folder is `build/`; it can be a link to a cache
+cells by unit. `make tree-trace` lists each clock gate's cell, net, depth,
+buffers and register arrivals from a whole sign-off run, and
+`make census-from CENSUS_NETLIST=FILE` runs the flow from another
+synthesized netlist through the tree stage in `build/census_from/` and gives
+its hold census by kind of end. The build folder is `build/`; it can be a link to a cache
 folder.
 
 A metal-only change is a patch in `flow/eco/` applied to a copy of the
@@ -449,8 +601,13 @@ final database (section 8.1 of the specification):
 `build/eco_drill/DRILL/`, `make eco-drill-check` reads and maps a patch
 without edits, `make eco-drill-fault` must see the stage refuse a patch
 with an input left out, and `make eco-drill-signoff DRILL=...` runs
-sign-off with `signoff/iqe_drill_DRILL.toml`. `ECO_START` names another
-start database. Neither drill is released.
+sign-off with `signoff/BLOCK_drill_DRILL.toml` (`SEED=N` draws other DRC
+windows into a folder of its own). `make eco-drill-windows` screens seeds
+from the windows that sign-off cuts, `make eco-drill-cover` checks that the
+windows of the passing DRC runs hold every rerouted net, and
+`make eco-drill-cover-fault` must see it fail on a made-up net and on an
+unread window. `ECO_START` names another start database. No drill is
+released.
 
 ## Tools
 
