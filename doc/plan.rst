@@ -420,11 +420,16 @@ to the same insertion delay at the registers, within 20 ps, and the tree
 builder's own skew is bounded at 10 ps. Clock gates are ICGx4 or larger,
 since a smaller gate lets the builder hang a deeper subtree that sign-off's
 extraction reads later than the flow's. The seven macro clock pins are
-clocked 50 to 60 ps ahead of the register tree at FF, as near 55 ps as a
-whole delay stage allows. This meets the macros' 50 ps hold requirement
+clocked ahead of the register tree at FF, the capture buffers 50 to 60 ps
+and the history macros 57 to 60 ps, as near 55 and 58.5 ps as the delay
+stages and cell sizes allow. This meets the macros' 50 ps hold requirement
 without hold buffers on their 1,088 inputs, with room for the long column
 spines, which sign-off's extraction puts up to 8 ps later than the flow's,
-at a small cost in write slack. Where the registers of one clock gate capture
+at a small cost in write slack. The history macros get the larger advance
+because their read sets setup and their write data the worst hold. Each
+macro branch starts at its own clock gate on the ``clk`` pin (section 3.4),
+which takes the place of the trunk buffer, so that the whole branch and its
+delay chain stop with the gate. Where the registers of one clock gate capture
 straight from those of another, the gates take their clock from one net, so
 that the branches share their path down to the gates. The move is kept only
 if it leaves no more register data endpoints under 10 ps of hold at FF,
@@ -580,10 +585,56 @@ clock net. The RTL therefore leaves ``scan_in`` unconnected and ties
 ``scan_out`` to 0.
 
 Clock gates sit on each lane, the accumulators, the window sums, each solver
-datapath and the AXI configuration registers. ``iqe_clock_gate`` instantiates
-the kit's ``ICGx4_ASAP7_75t_L``. Its enable is the functional enable ORed with
-the inverted ``rst_sync_n``, so flops behind a closed gate still see the edge
-that resets them, and its SE pin is ``scan_en``.
+datapath and its register file, the correction matrices, the AXI
+configuration registers and the SRAM macros. ``iqe_clock_gate``
+instantiates the kit's ``ICGx4_ASAP7_75t_L``, and its SE pin is
+``scan_en``, so every gate passes the clock in ``shift``. The enable of a
+register gate is the functional enable ORed with the inverted
+``rst_sync_n``, so flops behind a closed gate still see the edge that
+resets them. The gates added at release 1.5 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Gate
+     - Clocks
+     - Enable
+   * - ``u_capture.g_index[0].u_gate``
+     - Capture buffers 0 and 2
+     - ``macro_ce[0]``, the write or read of ping-pong index 0
+   * - ``u_capture.g_index[1].u_gate``
+     - Capture buffers 1 and 3
+     - ``macro_ce[1]``, the write or read of ping-pong index 1
+   * - ``u_window.u_history_gate``
+     - The three history macros
+     - ``history_ce``, the read of the leaving block and the write of the
+       new one
+   * - ``u_solver.u_datapath_x.u_file_gate``, ``u_datapath_y.u_file_gate``
+     - The datapath's 64-word register file
+     - ``busy`` with any bit of ``write_select`` or ``reciprocal_select``
+   * - ``u_solver.u_correction.u_gate``
+     - ``staged_matrix`` and ``corr_data_reg``
+     - ``out_valid`` or ``ev_update``
+
+A macro gate's enable is the macros' own ``ce_in``, and the macros keep
+``ce_in`` as before, so a macro sees a clock edge exactly in the cycles
+that it is accessed. The macro gates need no reset term, since the
+macros hold no reset state. The two buffers of one ping-pong index share
+their enable, write and address, so one gate serves both. Each capture
+buffer is read in every cycle of its block, as the moment latency is
+counted from each symbol's own read (section 2.1).
+
+The layout moves each macro gate to the ``clk`` pin, where it drives its
+branch's trunk, and the tree stage builds the branch from the gate's
+output. The gate's clock therefore arrives at the port's delay, while the
+registers that launch its enable are clocked at the full register
+insertion delay, which leads the macro pins by the branch and the advance.
+The enable path at SS has one period, less that lead, the launch and the
+gate's setup. With the register insertion at SS of about 345 ps, a gate
+clock at 26 ps and 30 ps of uncertainty, the enable must settle within
+about 540 ps of the launching edge. It is timed at SS with OCV like any
+other path and held to the repair's 80 ps aim.
 
 4 Size and outline
 ==================
@@ -719,7 +770,34 @@ the 219.8 µm core height and are 16.7 µm wide. The three history macros
 stack to 140.4 µm and are 33.3 µm wide, which leaves a standard-cell span of
 86.5 µm between the columns.
 
-4.3 Pins
+4.3 RTL freeze
+--------------
+
+The RTL was frozen at commit 31d4730. A later change keeps the ports, the
+pins and their order, the clocks, the modes, the budgets, the macros, the
+limits and the testbench as released, and each change and its reason are
+listed below. The define ``IQE_LANES`` and its elaboration check leave the
+one-lane netlist the same, byte for byte, and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.3
+     - Revision cells and the ``ID`` [7:0] read path (sections 2.8 and 5.2)
+     - A later metal revision moves a bit of ``ID`` in metal alone
+   * - 1.5
+     - Clock gates on the SRAM macros, the solver's register files and
+       the correction matrices (section 3.4)
+     - The power table of run 015: 20.0 mW of the 49.44 mW at one lane is
+       the macros' clock pins, charged on every ``clk`` edge whatever
+       ``ce_in`` says, and the register files and correction matrices are
+       clocked in cycles where all their flops hold
+
+4.4 Pins
 --------
 
 The pin counts per edge are set against the outline of the first placement

@@ -156,6 +156,7 @@ module iqe #(
   ) u_capture (
     .clk             (clk),
     .rst_sync_n      (core_rst_sync_n),
+    .scan_en         (scan_en),
     .sym_valid       (sym_valid),
     .sym_first       (sym_first),
     .sym_data        (sym_data),

@@ -7,6 +7,7 @@ module iqe_capture #(
 ) (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         scan_en,
 
   input  logic         sym_valid,
   input  logic         sym_first,
@@ -200,6 +201,22 @@ module iqe_capture #(
     end
   end
 
+  // One clock gate for each ping-pong index, enabled by that index's own
+  // access. The two buffers of an index share enable, write and address,
+  // so each edge that the gate passes is one that both macros use. The
+  // macros' own views charge their clock pin on every edge whatever ce_in
+  // says, and each index is idle 38% of the time at one lane and 62% at two.
+  logic [1:0] index_clk;
+
+  for (genvar index = 0; index < 2; index++) begin : g_index
+    iqe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (macro_ce[index]),
+      .scan_en   (scan_en),
+      .gated_clk (index_clk[index])
+    );
+  end
+
   for (genvar buffer = 0; buffer < 4; buffer++) begin : g_buffer
     logic [63:0] buffer_wdata;
 
@@ -208,7 +225,7 @@ module iqe_capture #(
     end
 
     iqe_sram_256x64 u_buffer (
-      .clk   (clk),
+      .clk   (index_clk[buffer % 2]),
       .ce    (macro_ce[buffer]),
       .we    (macro_we[buffer]),
       .addr  (macro_address[buffer]),

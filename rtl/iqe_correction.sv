@@ -5,6 +5,7 @@
 module iqe_correction (
   input  logic             clk,
   input  logic             rst_sync_n,
+  input  logic             scan_en,
   input  logic             start,
   input  logic             update_hold,
   input  logic [1:0]       out_valid,
@@ -25,10 +26,25 @@ module iqe_correction (
   localparam logic [9:0] RELEASE_LAST = 10'd1023;
 
   // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // The staged and released matrices change only when the solver writes an
+  // entry and at the update, once in each 1,024 cycles.
+  logic matrix_clk;
+
+  iqe_clock_gate u_gate (
+    .clk       (clk),
+    .enable    ((|out_valid) | ev_update | ~rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (matrix_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Staging
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge matrix_clk) begin
     if (!rst_sync_n) begin
       staged_matrix <= IDENTITY;
     end else begin
@@ -77,13 +93,17 @@ module iqe_correction (
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      corr_data_reg   <= IDENTITY;
       corr_strobe_reg <= 1'b0;
     end else begin
       corr_strobe_reg <= ev_update;
-      if (ev_update) begin
-        corr_data_reg <= staged_matrix;
-      end
+    end
+  end
+
+  always_ff @(posedge matrix_clk) begin
+    if (!rst_sync_n) begin
+      corr_data_reg <= IDENTITY;
+    end else if (ev_update) begin
+      corr_data_reg <= staged_matrix;
     end
   end
 

@@ -174,6 +174,7 @@ module iqe_solver
   iqe_correction u_correction (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
+    .scan_en         (scan_en),
     .start           (start),
     .update_hold     (update_hold),
     .out_valid       (out_valid),

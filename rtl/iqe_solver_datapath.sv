@@ -418,10 +418,22 @@ module iqe_solver_datapath (
   // Register file
   // --------------------------------------------------------------------------
 
+  // The file is clocked only in cycles that write one of its words, which
+  // are few even while the solver runs. Its gate hangs on clk beside the
+  // datapath's own, so its enable also carries busy.
+  logic file_clk;
+
+  iqe_clock_gate u_file_gate (
+    .clk       (clk),
+    .enable    ((busy & ((|write_select) | (|reciprocal_select))) | ~rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (file_clk)
+  );
+
   // Words 0 to 3 hold the estimates and keep them between runs, so only they
   // are reset. The program writes every scratch word before reading it.
   for (genvar word = 0; word < WORDS; word++) begin : g_word
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge file_clk) begin
       if (word < 4 && !rst_sync_n) begin
         registers[word] <= '0;
       end else if (write_select[word]) begin

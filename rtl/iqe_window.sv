@@ -87,9 +87,20 @@ module iqe_window (
   assign history_ce      = (read_phase && old_valid) || write_phase;
   assign history_address = write_phase ? block_index : block_index - window_length[5:0];
 
+  // The history column is clocked only in its two access cycles of each
+  // window close, the read of the leaving block and the write of the new one.
+  logic history_clk;
+
+  iqe_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (history_ce),
+    .scan_en   (scan_en),
+    .gated_clk (history_clk)
+  );
+
   for (genvar bank = 0; bank < 3; bank++) begin : g_history
     iqe_sram_64x256 u_history (
-      .clk   (clk),
+      .clk   (history_clk),
       .ce    (history_ce),
       .we    (write_phase),
       .addr  (history_address),
