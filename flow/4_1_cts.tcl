@@ -129,22 +129,52 @@ detailed_placement
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins are taken off before the tree is built, since the tree
-# builder would balance them with the registers. After the tree they get
-# two branches of their own from the clock port, one for each macro column,
-# each delayed so that its pins see the edge ahead of the registers.
+# The SRAM clock pins and their clock gates are taken off before the tree is
+# built, since the tree builder would balance them with the registers. Each
+# macro gate serves one branch: a ping-pong index of the capture buffers in
+# the west column, or the history column in the east. After the tree each
+# gate is hung on the clock port in place of a trunk buffer, and its branch
+# is delayed so that its pins see the edge ahead of the registers.
 set core_clock_net [[$block findBTerm clk] getNet]
 set macro_branches {}
+set macro_gates    {}
+set macro_columns  {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk]
-    if {[$iterm getNet] ne $core_clock_net} {
-        error "[$inst getName] is not clocked straight from the clk port"
+    set gate ""
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            set gate [$load getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] ||
+        [[$gate findITerm CLK] getNet] ne $core_clock_net} {
+        error "[$inst getName] is not clocked through a clock gate on the clk port"
     }
     set column [expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? "west" : "east"}]
-    dict lappend macro_branches $column $iterm
+    dict lappend macro_branches [$gate getName] $iterm
+    dict set macro_columns [$gate getName] $column
     $iterm disconnect
 }
+set names {}
+dict for {gate_name column} $macro_columns {
+    dict lappend names $column $gate_name
+}
+dict for {column gate_names} $names {
+    set index 0
+    foreach gate_name [lsort $gate_names] {
+        set branch [expr {[llength $gate_names] > 1 ? "${column}_$index" : $column}]
+        set gate [$block findInst $gate_name]
+        dict set macro_gates $branch $gate
+        dict set branch_columns $branch $column
+        dict set branch_pins $branch [dict get $macro_branches $gate_name]
+        [$gate findITerm CLK] disconnect
+        incr index
+    }
+}
+set macro_branches $branch_pins
+puts "Macro gates: [join [lmap {branch gate} $macro_gates {format "%s %s" $branch [$gate getName]}] {, }]"
 
 set clock_buffers [list \
     BUFx4_ASAP7_75t_L \
@@ -239,6 +269,7 @@ proc delay_until {iterm x y measure target cell prefix} {
         detailed_placement
         estimate_parasitics -placement
         set after [expr {$target - [{*}$measure]}]
+        puts [format "Delay: %s_%d, %.1f ps short of the target, was %.1f ps" $prefix $index $after $gap]
         if {abs($after) > abs($gap)} {
             remove_delay $buffer
             estimate_parasitics -placement
@@ -262,7 +293,8 @@ proc mean_arrival {pins corner} {
 proc tree_root {port} {
     set found {}
     foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
-        if {![string match macro_clock_* [[$iterm getInst] getName]]} {
+        set inst [$iterm getInst]
+        if {![string match macro_clock_* [$inst getName]] && $inst ni [dict values $::macro_gates]} {
             lappend found $iterm
         }
     }
@@ -295,6 +327,33 @@ proc tree_root {port} {
 set pair_margin 20
 set pair_ends   20
 
+# Crossings between clk and axi_clk are timed as one core period and can
+# show up as pairs, but a gate must never move to the other clock's tree.
+# At two lanes the window sums' gate came out paired with the AXI
+# configuration gate, which reads window_k (run 016).
+proc clock_port {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    error "[$gate getName] reaches no clock port"
+}
+
 proc transfer_groups {margin} {
     hold_census "within $margin ps" $margin
     set group_of {}
@@ -305,6 +364,7 @@ proc transfer_groups {margin} {
         set launch_gate  [$::block findInst $launch.u_icg]
         set capture_gate [$::block findInst $capture.u_icg]
         if {$launch_gate eq "NULL" || $capture_gate eq "NULL"} continue
+        if {[clock_port $launch_gate] ne [clock_port $capture_gate]} continue
         lappend pairs [list $count $launch_gate $capture_gate]
         foreach gate [list $launch_gate $capture_gate] {
             if {![dict exists $group_of $gate]} {
@@ -413,17 +473,38 @@ hold_census "with the gates paired" 10
 # ----------------------------------------------------------------------------
 
 # The macro pins see the edge about 50 ps before the mean register arrival
-# at the fast corner, the advance that the ECO stage trims them to. This
-# gives the SRAM inputs their 50 ps hold without delay cells on 1,088 pins.
-# At 40 ps the hold repair here padded 16 macro inputs that the trim later
-# covered (run 015).
+# at the fast corner. The ECO stage trims the capture buffers to 50 to 60
+# ps and the history macros to 57 to 60 ps, since their read sets setup
+# and their write data the worst hold. This gives the SRAM inputs their
+# 50 ps hold without delay cells on 1,088 pins. At 40 ps the hold repair
+# here padded 16 macro inputs that the trim later covered (run 015).
+#
+# Each capture branch keeps 10 ps in hand, so that its chain has a stage
+# that the ECO stage can take out again once the wires are extracted,
+# where the long trunks come out up to 15 ps off the estimate. The history
+# branch keeps none: its long trunk came out 9.7 ps further ahead on
+# extracted wires (run 015), which the ECO stage answers by adding stages,
+# and a reserve there would delay the whole register tree by another
+# stage.
 set macro_advance 50.0
-set chain_reserve 10.0
+set chain_reserve {west 10.0 east 0.0}
 
-# Each column gets a branch from the clock port: a buffer at the port, a
-# trunk to a buffer in the middle of the column and a buffer beside each
-# macro pin. A clock pin takes 25 fF, which would skew pins on a shared
-# column net by some 30 ps.
+# Each branch starts at its clock gate, which takes the place of a trunk
+# buffer at the clock port, so that the whole branch and its delay chain
+# stop with it. The gate drives the trunk to a buffer in the middle of its
+# macros, where the delay chain sits, and a buffer beside each macro pin.
+# A clock pin takes 25 fF, which would skew pins on a shared net by some
+# 30 ps. The history gate drives the longest trunk and is an ICGx8DC, as an
+# ICGx4 alone is slow on it at SS. The capture gates keep their ICGx4,
+# whose clock pin loads the port less than a third as much, with a BUFx12f
+# behind each to drive the trunk: driven by the gate alone, the trunk came
+# out about 20 ps later on extracted wires than on the estimate (run 016). Their
+# chains have stages to spare for the extra cell. The history pins get a
+# BUFx8 each, since a BUFx4 took 64 ps at SS to drive one (run 016), and
+# that branch sets how far the register tree must be delayed.
+set gate_cells  {west ICGx4_ASAP7_75t_L east ICGx8DC_ASAP7_75t_L}
+set trunk_cells {west BUFx12f_ASAP7_75t_L east {}}
+set leaf_cells  {west BUFx4_ASAP7_75t_L east BUFx8_ASAP7_75t_L}
 proc place_buffer {cell name x y input output} {
     set buffer [odb::dbInst_create $::block [$::db findMaster $cell] $name]
     set net    [odb::dbNet_create $::block ${name}_net]
@@ -440,7 +521,8 @@ proc place_buffer {cell name x y input output} {
 
 lassign [[$block findBTerm clk] getFirstPinLocation] ok port_x port_y
 set port_y [expr {$port_y + 2 * $dbu}]
-dict for {column pins} $macro_branches {
+set spines {}
+dict for {branch pins} $macro_branches {
     set sum_x 0
     set sum_y 0
     foreach iterm $pins {
@@ -449,52 +531,70 @@ dict for {column pins} $macro_branches {
         incr sum_y $y
     }
     set count [llength $pins]
-    set trunk [place_buffer BUFx12f_ASAP7_75t_L macro_clock_$column $port_x $port_y $core_clock_net ""]
-    set spine [place_buffer BUFx8_ASAP7_75t_L macro_clock_${column}_spine \
-        [expr {$sum_x / $count}] [expr {$sum_y / $count}] $trunk ""]
+    set spine_x [expr {$sum_x / $count}]
+    set spine_y [expr {$sum_y / $count}]
+
+    set gate [dict get $macro_gates $branch]
+    set cell [dict get $gate_cells [dict get $branch_columns $branch]]
+    if {[[$gate getMaster] getName] ne $cell && ![$gate swapMaster [$db findMaster $cell]]} {
+        error "[$gate getName] takes no $cell"
+    }
+    $gate setLocation $port_x $port_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $core_clock_net
+    set trunk [[$gate findITerm GCLK] getNet]
+    $trunk setSigType CLOCK
+    set cell [dict get $trunk_cells [dict get $branch_columns $branch]]
+    if {$cell ne ""} {
+        set trunk [place_buffer $cell macro_clock_${branch}_trunk $port_x $port_y $trunk ""]
+    }
+
+    set spine [place_buffer BUFx8_ASAP7_75t_L macro_clock_${branch}_spine $spine_x $spine_y $trunk ""]
+    dict set spines $branch [list [[$block findInst macro_clock_${branch}_spine] findITerm A] $spine_x $spine_y]
     foreach iterm $pins {
         lassign [$iterm getAvgXY] ok x y
-        place_buffer BUFx4_ASAP7_75t_L [[$iterm getInst] getName]_clock $x $y $spine $iterm
+        place_buffer [dict get $leaf_cells [dict get $branch_columns $branch]] [[$iterm getInst] getName]_clock \
+            $x $y $spine $iterm
     }
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The far column's branch is longer than the core tree allows for, so the
-# core tree is delayed at its root until every column can be clocked the
-# full advance ahead of it. Each column is then delayed to that advance.
-# The root delay keeps 10 ps in hand, so that each column chain has a
-# stage that the ECO stage can take out again once the wires are
-# extracted, where the long trunks come out up to 15 ps off the estimate.
-proc least_advance {} {
+# The far branch is longer than the core tree allows for, so the core tree
+# is delayed at its root until every branch can be clocked its advance and
+# reserve ahead of it. Each branch is then delayed to that advance.
+proc branch_advance {branch} {
+    set names [lmap iterm [dict get $::macro_branches $branch] {pin_name $iterm}]
+    return [expr {[mean_clock_arrival clk fast] - [mean_arrival $names fast]}]
+}
+proc least_spare_advance {} {
     set least ""
-    dict for {column pins} $::macro_branches {
-        set names [lmap iterm $pins {pin_name $iterm}]
-        set advance [expr {[mean_clock_arrival clk fast] - [mean_arrival $names fast]}]
-        if {$least eq "" || $advance < $least} {
-            set least $advance
+    dict for {branch column} $::branch_columns {
+        set spare [expr {[branch_advance $branch] - $::macro_advance - [dict get $::chain_reserve $column]}]
+        if {$least eq "" || $spare < $least} {
+            set least $spare
         }
     }
     return $least
 }
-set gap [delay_until [tree_root clk] $port_x $port_y least_advance \
-    [expr {$macro_advance + $chain_reserve}] BUFx2_ASAP7_75t_L clk_root_delay]
+set gap [delay_until [tree_root clk] $port_x $port_y least_spare_advance 0.0 \
+    BUFx2_ASAP7_75t_L clk_root_delay]
 report_trees "with the root delay"
 
-# The lag of a column behind the registers, measured afresh each time, as
+# The lag of a branch behind the registers, measured afresh each time, as
 # the chains load the port net and move the register tree too.
 proc column_lag {names} {
     return [expr {[mean_arrival $names fast] - [mean_clock_arrival clk fast]}]
 }
 
-dict for {column pins} $macro_branches {
+dict for {branch pins} $macro_branches {
     set names [lmap iterm $pins {pin_name $iterm}]
-    set root  [[$block findInst macro_clock_$column] findITerm A]
-    set gap [delay_until $root $port_x $port_y [list column_lag $names] [expr {-$macro_advance}] \
-        BUFx2_ASAP7_75t_L macro_clock_${column}_delay]
+    lassign [dict get $spines $branch] root spine_x spine_y
+    set gap [delay_until $root $spine_x $spine_y [list column_lag $names] [expr {-$macro_advance}] \
+        BUFx2_ASAP7_75t_L macro_clock_${branch}_delay]
     foreach name $names {
-        puts [format "Macro clocks: %s at %.1f ps, %.1f ps ahead of the registers at fast" \
-            $name [arrival $name fast] [expr {[mean_clock_arrival clk fast] - [arrival $name fast]}]]
+        puts [format "Macro clocks: %s branch %s at %.1f ps, %.1f ps ahead of the registers at fast" \
+            $name $branch [arrival $name fast] [expr {[mean_clock_arrival clk fast] - [arrival $name fast]}]]
     }
 }
 
@@ -530,6 +630,9 @@ foreach inst [$block getInsts] {
     if {[regexp {(_delay|_balance|_trim)_[0-9]+$|^macro_clock_|_macro_clock$} [$inst getName]]} {
         set_dont_touch [$inst getName]
     }
+}
+foreach gate [dict values $macro_gates] {
+    set_dont_touch [$gate getName]
 }
 
 hold_census "with the placed scan order" 10

@@ -45,20 +45,19 @@ global_route -start_incremental
 # Macro clock trim
 # ----------------------------------------------------------------------------
 
-# The clock tree stage set each column's delay chain on estimated wires.
+# The clock tree stage set each branch's delay chain on estimated wires.
 # On extracted wires the chain is made longer or shorter by whole stages,
-# each measured here, to bring the column 50 to 60 ps ahead of the mean
-# register arrival at the fast corner, as near 55 ps as the stage allows.
-# The nearest count to 50 ps left the derivative's history column 43.5 ps
-# ahead and its inputs 8.8 ps of hold at sign-off, whose extraction puts
-# the long column spines up to 8 ps later than this one. A column that the
-# tree stage left without a chain and more than 60 ps ahead (the history
-# column at 64.6 ps, run 015) gets its first stage here.
-set advance_least 50.0
-set advance_most  60.0
-set advance_aim   55.0
+# each measured here, to bring the capture buffers 50 to 60 ps ahead of the
+# mean register arrival at the fast corner, as near 55 ps as the stage
+# allows. The nearest count to 50 ps left the derivative's history column
+# 43.5 ps ahead and its inputs 8.8 ps of hold at sign-off, whose extraction
+# puts the long spines up to 8 ps later than this one. The history column
+# is held 57 to 60 ps ahead, since its read sets setup and its write data
+# the worst hold. A branch that the tree stage left without a chain and
+# over its band gets its first stage here.
+set advance_band {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
 set stage_cells   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-set trunk_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set spine_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 proc arrival {pin corner} {
     with_output_to_variable text {
@@ -70,6 +69,10 @@ proc arrival {pin corner} {
     error "no rising clock arrival at $pin"
 }
 
+proc band_distance {ahead} {
+    return [expr {max(0.0, $::advance_least - $ahead, $ahead - $::advance_most)}]
+}
+
 proc column_advance {names} {
     set sum 0.0
     foreach name $names {
@@ -78,14 +81,14 @@ proc column_advance {names} {
     return [expr {$::register_arrival - $sum / [llength $names]}]
 }
 
-# Stage N of a chain hangs on the clock port and drives stage N-1, and
-# stage 0 drives the column's trunk buffer, so stages are added and taken
-# off at the port end.
-proc add_stage {column chain trunk} {
-    set last   [expr {[llength $chain] ? [lindex $chain end] : $trunk}]
+# Stage N of a chain hangs on the gate's trunk and drives stage N-1, and
+# stage 0 drives the branch's spine buffer, so stages are added and taken
+# off at the trunk end.
+proc add_stage {branch chain spine} {
+    set last   [expr {[llength $chain] ? [lindex $chain end] : $spine}]
     set load   [$last findITerm A]
     set input  [$load getNet]
-    set name   macro_clock_${column}_delay_[llength $chain]
+    set name   macro_clock_${branch}_delay_[llength $chain]
     set master [expr {[llength $chain] ? [$last getMaster] : [$::db findMaster BUFx2_ASAP7_75t_L]}]
     set buffer [odb::dbInst_create $::block $master $name]
     set output [odb::dbNet_create $::block ${name}_net]
@@ -115,42 +118,67 @@ proc remove_stage {buffer} {
 
 set db [ord::get_db]
 set register_arrival [mean_clock_arrival clk fast]
-foreach {column master} {west fakeram_256x64 east fakeram7_64x256} {
+set branches {}
+foreach inst [$block getInsts] {
+    if {[regexp {^macro_clock_(\w+)_spine$} [$inst getName] -> branch]} {
+        lappend branches $branch
+    }
+}
+if {![llength $branches]} {
+    error "no macro clock branches"
+}
+foreach branch [lsort $branches] {
+    set spine [$block findInst macro_clock_${branch}_spine]
     set names {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $master} {
-            lappend names "[$inst getName]/clk"
+    set column ""
+    foreach leaf [[[$spine findITerm Y] getNet] getITerms] {
+        if {[$leaf isOutputSignal]} continue
+        foreach load [[[[$leaf getInst] findITerm Y] getNet] getITerms] {
+            set macro [$load getInst]
+            if {![[$macro getMaster] isBlock]} continue
+            lappend names "[$macro getName]/clk"
+            set column [expr {[[$macro getMaster] getName] eq "fakeram_256x64" ? "west" : "east"}]
         }
     }
+    if {![llength $names]} {
+        error "the $branch branch reaches no macro"
+    }
+    lassign [dict get $advance_band $column] advance_least advance_most advance_aim
     set advance [column_advance $names]
 
     set chain {}
-    for {set index 0} {[$block findInst macro_clock_${column}_delay_$index] ne "NULL"} {incr index} {
-        lappend chain [$block findInst macro_clock_${column}_delay_$index]
+    for {set index 0} {[$block findInst macro_clock_${branch}_delay_$index] ne "NULL"} {incr index} {
+        lappend chain [$block findInst macro_clock_${branch}_delay_$index]
     }
-    set trunk [$block findInst macro_clock_$column]
-    foreach inst [concat $chain [list $trunk]] {
+    foreach inst [concat $chain [list $spine]] {
         $inst setDoNotTouch 0
     }
-    if {![llength $chain]} {
-        if {$advance <= $advance_most} {
-            puts [format "Trim: %s column %.1f ps ahead, no chain, kept" $column $advance]
-            $trunk setDoNotTouch 1
-            continue
-        }
-        lappend chain [add_stage $column $chain $trunk]
+    if {![llength $chain] && $advance >= $advance_least && $advance <= $advance_most} {
+        puts [format "Trim: %s branch %.1f ps ahead, no chain, kept" $branch $advance]
+        $spine setDoNotTouch 1
+        continue
+    }
+    if {![llength $chain] && $advance > $advance_most} {
+        lappend chain [add_stage $branch $chain $spine]
         set first $advance
         set advance [column_advance $names]
-        puts [format "Trim: %s column %.1f ps ahead without a chain, %.1f ps with a first stage" $column $first $advance]
+        puts [format "Trim: %s branch %.1f ps ahead without a chain, %.1f ps with a first stage" $branch $first $advance]
     }
-    set last  [lindex $chain end]
-    set stage [expr {[arrival "[$last getName]/Y" fast] - [arrival "[$last getName]/A" fast]}]
 
-    # The stage count that puts the column in the band nearest the aim.
-    # Where a whole stage steps over the band, the column is first left
-    # over it with the cell at the port end (the trunk buffer once the
-    # chain is gone) taking a slower size, then, if that is still over,
-    # just short of it with a faster size.
+    # A branch short of its band with no chain can only take a faster
+    # spine buffer.
+    set stage 0.0
+    if {[llength $chain]} {
+        set last  [lindex $chain end]
+        set stage [expr {[arrival "[$last getName]/Y" fast] - [arrival "[$last getName]/A" fast]}]
+    }
+
+    # The stage count that puts the branch in the band nearest the aim.
+    # Where a whole stage steps over the band, the branch is first left
+    # over it and then just short of it, and each time the stage at the
+    # trunk end and the spine buffer take the pair of sizes that comes
+    # nearest the aim in the band, or nearest the band. One size alone
+    # moved a branch by a few ps against stages of 16 to 20 ps (run 016).
     set steps ""
     set short ""
     for {set count -[llength $chain]} {$count <= [llength $chain] + 4} {incr count} {
@@ -167,38 +195,71 @@ foreach {column master} {west fakeram_256x64 east fakeram7_64x256} {
         set short [expr {[llength $chain] + 4}]
     }
     set tries [expr {$steps ne "" ? [list $steps] : [list [expr {$short - 1}] $short]}]
+    if {![llength $chain]} {
+        set tries {0}
+    }
     set base  [llength $chain]
-    set trunk_master [[$trunk getMaster] getName]
+    set spine_master [[$spine getMaster] getName]
+    set outcomes {}
     foreach steps $tries {
-        replace_cell [$trunk getName] $trunk_master
+        replace_cell [$spine getName] $spine_master
         while {[llength $chain] > max(0, $base + $steps)} {
             remove_stage [lindex $chain end]
             set chain [lrange $chain 0 end-1]
         }
         while {[llength $chain] < $base + $steps} {
-            lappend chain [add_stage $column $chain $trunk]
+            lappend chain [add_stage $branch $chain $spine]
         }
         set advance [column_advance $names]
-        puts [format "Trim: %s column %+d stages of %.1f ps, %.1f ps ahead" $column $steps $stage $advance]
+        puts [format "Trim: %s branch %+d stages of %.1f ps, %.1f ps ahead" $branch $steps $stage $advance]
         if {$advance >= $advance_least && $advance <= $advance_most} break
-        set end [expr {[llength $chain] ? [lindex $chain end] : $trunk}]
-        set cells [expr {[llength $chain] ? $stage_cells : $trunk_cells}]
-        set best [list [[$end getMaster] getName] $advance]
-        foreach cell $cells {
-            replace_cell [$end getName] $cell
-            set ahead [column_advance $names]
-            if {$ahead >= $advance_least && $ahead <= $advance_most &&
-                ([lindex $best 1] < $advance_least || [lindex $best 1] > $advance_most ||
-                 abs($ahead - $advance_aim) < abs([lindex $best 1] - $advance_aim))} {
-                set best [list $cell $ahead]
+        set end   [expr {[llength $chain] ? [lindex $chain end] : ""}]
+        set sizes [expr {[llength $chain] ? $stage_cells : [list ""]}]
+        set best  [list [expr {$end ne "" ? [[$end getMaster] getName] : ""}] [[$spine getMaster] getName] $advance]
+        foreach cell $sizes {
+            if {$cell ne ""} {
+                replace_cell [$end getName] $cell
+            }
+            foreach spine_cell $spine_cells {
+                replace_cell [$spine getName] $spine_cell
+                set ahead [column_advance $names]
+                if {[band_distance $ahead] < [band_distance [lindex $best 2]] ||
+                    ([band_distance $ahead] == 0 &&
+                     abs($ahead - $advance_aim) < abs([lindex $best 2] - $advance_aim))} {
+                    set best [list $cell $spine_cell $ahead]
+                }
             }
         }
-        replace_cell [$end getName] [lindex $best 0]
+        lassign $best cell spine_cell
+        if {$cell ne ""} {
+            replace_cell [$end getName] $cell
+        }
+        replace_cell [$spine getName] $spine_cell
         set advance [column_advance $names]
-        puts [format "Trim: %s column's port-end cell %s, %.1f ps ahead" $column [lindex $best 0] $advance]
+        puts [format "Trim: %s branch's trunk-end cell %s and spine %s, %.1f ps ahead" \
+            $branch [expr {$cell ne "" ? $cell : "none"}] $spine_cell $advance]
         if {$advance >= $advance_least && $advance <= $advance_most} break
+        lappend outcomes [list $steps $cell $spine_cell $advance]
     }
-    foreach inst [concat $chain [list $trunk]] {
+
+    # Where neither try reaches the band, the nearer of the two is kept.
+    if {[llength $outcomes] == 2 && [band_distance [lindex $outcomes 0 3]] < [band_distance $advance]} {
+        lassign [lindex $outcomes 0] steps cell spine_cell
+        while {[llength $chain] > max(0, $base + $steps)} {
+            remove_stage [lindex $chain end]
+            set chain [lrange $chain 0 end-1]
+        }
+        while {[llength $chain] < $base + $steps} {
+            lappend chain [add_stage $branch $chain $spine]
+        }
+        if {$cell ne ""} {
+            replace_cell [[lindex $chain end] getName] $cell
+        }
+        replace_cell [$spine getName] $spine_cell
+        set advance [column_advance $names]
+        puts [format "Trim: %s branch back to %+d stages, %.1f ps ahead" $branch $steps $advance]
+    }
+    foreach inst [concat $chain [list $spine]] {
         $inst setDoNotTouch 1
     }
 }

@@ -1220,9 +1220,10 @@ def read_flow_settings():
     path = need(os.path.join(ROOT, "flow", "6_1_eco.tcl"))
     with open(path) as handle:
         text = handle.read()
-    band = [re.search(rf"^set advance_{name}\s+(\S+)", text, re.M) for name in ("least", "most", "aim")]
-    if not all(band):
-        fail(f"{path}: no advance_least, advance_most and advance_aim settings")
+    match = re.search(r"^set advance_band \{west \{(\S+) (\S+) (\S+)\} east \{(\S+) (\S+) (\S+)\}\}", text, re.M)
+    if not match:
+        fail(f"{path}: no advance band for the west and east columns")
+    values = [number(value, path) for value in match.groups()]
     corners = need(os.path.join(ROOT, "flow", "corners.tcl"))
     with open(corners) as handle:
         window = re.findall(r"set_clock_uncertainty -hold (\S+) -from \[get_clocks (\w+)\]\s+"
@@ -1230,7 +1231,7 @@ def read_flow_settings():
     window = {(launch, capture): number(value, corners) for value, launch, capture in window}
     if sorted(window) != sorted(CROSSINGS):
         fail(f"{corners}: no crossing hold uncertainty in each direction")
-    return {"macro_advance": [number(match.group(1), path) for match in band], "window": window}
+    return {"macro_advance": {"west": values[:3], "east": values[3:]}, "window": window}
 
 
 def read_reset_lengths():
@@ -1639,12 +1640,15 @@ def write_block(out, notes):
         "therefore reach its pin as the divided clock with that phase, not as ``clk`` under a multicycle "
         "constraint.")
     trees, settings = notes["trees"], notes["settings"]
+    west, east = settings["macro_advance"]["west"], settings["macro_advance"]["east"]
     paragraph(out,
         "Inside the block both trees are built to one insertion delay at the registers, "
         f"{abs(trees['gap']['slow']):.1f} ps apart at SS and {abs(trees['gap']['fast']):.1f} ps apart at FF. "
-        "The SRAM macros need their clock ahead of the registers, and the ECO stage brings each macro column "
-        f"{settings['macro_advance'][0]:g} to {settings['macro_advance'][1]:g} ps ahead of the mean register "
-        f"arrival at FF, as near {settings['macro_advance'][2]:g} ps as a whole delay stage allows. "
+        "The SRAM macros need their clock ahead of the registers. Each macro branch starts at its own clock "
+        "gate on the ``clk`` pin, and the ECO stage brings the capture buffers "
+        f"{west[0]:g} to {west[1]:g} ps ahead of the mean register arrival at FF, as near {west[2]:g} ps as a "
+        f"whole delay stage allows, and the history macros {east[0]:g} to {east[1]:g} ps ahead, as near "
+        f"{east[2]:g} ps. "
         f"The {count(trees['macros'])} "
         f"macro clock pins run {trees['slow'][0]:.1f} to {trees['slow'][1]:.1f} ps early at SS and "
         f"{trees['fast'][0]:.1f} to {trees['fast'][1]:.1f} ps early at FF (clock tree check of the final "

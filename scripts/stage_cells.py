@@ -154,9 +154,9 @@ def classify(name, master, stage, instances):
         return "clock tree buffer"
     if re.fullmatch(r"scan_enable_\d+_\d+_\d+", name):
         return "scan enable buffer"
-    if re.fullmatch(r"macro_clock_(west|east)(_spine)?", name):
+    if re.fullmatch(r"macro_clock_(west|east)(_\d)?_(spine|trunk)", name):
         return "macro clock branch"
-    if re.fullmatch(r"macro_clock_(west|east)_delay_\d+|clk_root_delay_\d+|(axi_clk|clk)_(balance|trim)_\d+",
+    if re.fullmatch(r"macro_clock_(west|east)(_\d)?_delay_\d+|clk_root_delay_\d+|(axi_clk|clk)_(balance|trim)_\d+",
                     name):
         return "clock delay chain"
 
