@@ -38,6 +38,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/backend.mk
 include flow/eco_drill.mk
+include flow/power_trace.mk
 
 # ----------------------------------------------------------------------------
 # Reference model
