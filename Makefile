@@ -70,15 +70,21 @@ signoff-early: $(FLOW_DIR)/3_4_detail.def
 signoff: backend
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(BLOCK_NAME) -j 8
 
+# Macro clock edges over the workload on the placed netlist, with the
+# check's two planted faults. The release runs it on the final netlist.
+macro-edges-placed: detail
+	$(MAKE) macro-edges macro-edges-fault MACRO_EDGES_NETLIST=$(FLOW_DIR)/3_4_detail.v
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test design-lanes signoff-function detail flow-check equiv equiv-clones signoff-early
+ci: model-test design-lanes signoff-function detail flow-check equiv equiv-clones signoff-early \
+    macro-edges-placed
 
 # The test command: both sizes, the block and the two-lane derivative
 test:
 	$(MAKE) ci LANES=1
 	$(MAKE) ci LANES=2
 
-.PHONY: model-test design-lanes signoff-function signoff-early signoff ci test
+.PHONY: model-test design-lanes signoff-function signoff-early signoff macro-edges-placed ci test

@@ -308,6 +308,60 @@ $(CHECK_DIR)/reset/reset.log: $(CHECK_DIR)/reset/reset.f $(RTL_SOURCES)
 	    || { grep -v "warning" reset.log | tail -20; exit 1; }
 	grep "^reset outputs" $@
 
+# Macro clock edges over the workload on the final netlist, or on the one
+# that MACRO_EDGES_NETLIST names (build/synth/iqe_synth.v, say). Every edge
+# on a macro's clk pin outside reset must come with its ce_in high.
+MACRO_EDGES_NETLIST ?= $(FLOW_DIR)/final.v
+MACRO_EDGES_DIR     := $(CHECK_DIR)/macro_edges
+MACRO_EDGES_VERDICT := python3 scripts/macro_edges.py verdict --netlist $(MACRO_EDGES_NETLIST)
+MACRO_EDGES_INPUTS  := scripts/macro_edges_tb.sv tb/iqe_tb.sv tests/cases/workload.hex $(wildcard rtl/sim/fakeram*.sv)
+
+# The stamp holds the netlist's path with its hash, so that naming another
+# netlist traces the pins again.
+$(MACRO_EDGES_DIR)/inputs.in: $(MACRO_EDGES_NETLIST) scripts/macro_edges.py FORCE
+	mkdir -p $(@D)
+	sha256sum $(filter-out FORCE,$^) > $@.new
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(MACRO_EDGES_DIR)/macro_pins.svh: $(MACRO_EDGES_DIR)/inputs.in
+	python3 scripts/macro_edges.py pins $(MACRO_EDGES_NETLIST) $@ | tee $(MACRO_EDGES_DIR)/pins.log
+
+# One file list for the clean run and one for each planted fault (open,
+# wide). The simulator runs in the top folder, where the testbench reads
+# its case files.
+$(MACRO_EDGES_DIR)/%.f: $(MACRO_EDGES_DIR)/macro_pins.svh $(CHECK_DIR)/cells.v $(MACRO_EDGES_INPUTS)
+	printf "%s\n" $(abspath $(CHECK_DIR)/cells.v $(wildcard rtl/sim/fakeram*.sv) $(MACRO_EDGES_NETLIST) \
+	    tb/iqe_tb.sv scripts/macro_edges_tb.sv) +incdir+$(abspath $(MACRO_EDGES_DIR)) +test=workload \
+	    $(if $(filter-out clean,$*),+macro_fault=$*) > $@
+
+$(MACRO_EDGES_DIR)/macro_edges.ok: $(MACRO_EDGES_DIR)/clean.f
+	rm -f $@
+	$(call SIMULATE,$<,macro_edges_tb,$(MACRO_EDGES_DIR)/clean.log,netlist) \
+	    || { grep -v "warning" $(MACRO_EDGES_DIR)/clean.log | tail -20; exit 1; }
+	$(MACRO_EDGES_VERDICT) $(MACRO_EDGES_DIR)/clean.log | tee $(MACRO_EDGES_DIR)/report.txt
+	touch $@
+
+# The run with a capture gate held open, then with the history gate's
+# enable one cycle too long, must fail on exactly the macros behind that
+# gate.
+macro-edges-fault: $(MACRO_EDGES_DIR)/open.f $(MACRO_EDGES_DIR)/wide.f
+	for fault in open wide; do \
+	    $(call SIMULATE,$(MACRO_EDGES_DIR)/$$fault.f,macro_edges_tb,$(MACRO_EDGES_DIR)/$$fault.log,netlist) \
+	        || { grep -v "warning" $(MACRO_EDGES_DIR)/$$fault.log | tail -20; exit 1; }; \
+	    status=0; \
+	    $(MACRO_EDGES_VERDICT) $(MACRO_EDGES_DIR)/$$fault.log > $(MACRO_EDGES_DIR)/report_$$fault.txt || status=$$?; \
+	    grep -E "^(planted|FAIL|ERROR)" $(MACRO_EDGES_DIR)/report_$$fault.txt; \
+	    case $$fault in \
+	        open) macros="u_capture\.g_buffer\[1\]\.u_buffer\.u_macro u_capture\.g_buffer\[3\]\.u_buffer\.u_macro" ;; \
+	        wide) macros="u_window\.g_history\[0\]\.u_history\.u_macro u_window\.g_history\[1\]\.u_history\.u_macro \
+	                      u_window\.g_history\[2\]\.u_history\.u_macro" ;; \
+	    esac; \
+	    expected="^1 FAIL macro edges: $$(for macro in $$macros; do printf '%s [0-9]+ edges with ce_in low; ' $$macro; done)"; \
+	    echo "$$status $$(grep '^FAIL' $(MACRO_EDGES_DIR)/report_$$fault.txt); " | grep -qE "$$expected$$" \
+	        || { echo "The check did not fail on the planted fault $$fault alone"; exit 1; }; \
+	done
+	echo "PASS: the check fails on a gate held open and on an enable one cycle too long"
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -320,13 +374,14 @@ handoff:        $(HANDOFF_WORK)/handoff.ok $(HANDOFF_WORK)/timing.ok
 handoff-check:  $(HANDOFF_WORK)/timing.ok
 views:          handoff
 layout-checks:  $(foreach check,$(CHECK_TCL),$(CHECK_DIR)/$(check).ok) $(CHECK_DIR)/spares.ok \
-                $(CHECK_DIR)/scan/scan.log $(CHECK_DIR)/reset/reset.log
+                $(CHECK_DIR)/scan/scan.log $(CHECK_DIR)/reset/reset.log $(MACRO_EDGES_DIR)/macro_edges.ok
+macro-edges:    $(MACRO_EDGES_DIR)/macro_edges.ok
 backend:        handoff layout-checks
 
 FORCE:
 
 .PHONY: doc-picture cts route eco gds handoff handoff-check handoff-check-mutant views cloning-table \
-        layout-checks backend FORCE
+        layout-checks macro-edges macro-edges-fault backend FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
