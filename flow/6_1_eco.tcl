@@ -271,8 +271,9 @@ foreach branch [lsort $branches] {
 # The hold margin is that of the clock tree stage, and only the ends that
 # miss it are padded, since the earlier stages no longer pad the rest.
 # Setup is repaired only where a path is under the margin.
-set setup_margin 80
-set hold_margin  10
+set setup_margin     80
+set hold_margin      10
+set hold_uncertainty 10
 
 source scripts/hold_census.tcl
 hold_census "on the extracted routes" $hold_margin $flow_dir/reports/6_1_hold_before.tsv
@@ -280,6 +281,25 @@ hold_census "on the extracted routes" $hold_margin $flow_dir/reports/6_1_hold_be
 repair_design
 if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
+}
+# Ends that sign-off's extraction read under its 9 ps aim get the shortfall
+# as extra hold uncertainty at their clock pin, so that the repair pads
+# them further. The list comes from a sign-off run of the same layout.
+if {[info exists ::env(HOLD_ENDS)] && $::env(HOLD_ENDS) ne ""} {
+    set count 0
+    foreach line [split [read [open [require_file $::env(HOLD_ENDS)]]] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} continue
+        lassign [split $line "\t"] end extra
+        set name [string map {"[" "\\[" "]" "\\]"} [join [lrange [split $end /] 0 end-1] /]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "hold end $end is not in the layout"
+        }
+        set clock_pin [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
+        set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] [get_pins "[$inst getName]/$clock_pin"]
+        incr count
+    }
+    puts "Hold ends: $count from $::env(HOLD_ENDS)"
 }
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin {*}$repair_hold_options
 detailed_placement

@@ -8,6 +8,11 @@
 
 PLACED_ODB     ?= $(FLOW_DIR)/3_4_detail.odb
 export PLACED_ODB
+
+# Ends that sign-off read short of the hold aim, which the ECO stage pads
+# further (scripts/hold_ends.py)
+HOLD_ENDS      ?= $(wildcard flow/eco/hold_ends_$(BLOCK_NAME).tsv)
+export HOLD_ENDS
 STAMP_DIR      := $(FLOW_DIR)/stamps
 CHECK_DIR      ?= $(BUILD_ROOT)/checks
 export CHECK_DIR
@@ -41,7 +46,7 @@ $(STAMP_DIR)/5_1_global_route: $(FLOW_DIR)/4_1_cts.odb flow/5_1_global_route.tcl
 	$(content_stamp)
 $(STAMP_DIR)/5_2_detail_route: $(FLOW_DIR)/5_1_global_route.odb flow/5_2_detail_route.tcl $(BACKEND_COMMON) FORCE
 	$(content_stamp)
-$(STAMP_DIR)/6_1_eco: $(FLOW_DIR)/5_2_detail_route.odb flow/6_1_eco.tcl $(BACKEND_COMMON) FORCE
+$(STAMP_DIR)/6_1_eco: $(FLOW_DIR)/5_2_detail_route.odb flow/6_1_eco.tcl $(BACKEND_COMMON) $(HOLD_ENDS) FORCE
 	$(content_stamp)
 $(STAMP_DIR)/7_1_gds: $(FLOW_DIR)/final.def flow/7_1_gds.py FORCE
 	$(content_stamp)
