@@ -449,6 +449,28 @@ foreach group [transfer_groups $pair_margin] {
         $pin connect $shared_net
     }
     estimate_parasitics -placement
+
+    # A gate whose subtree now arrives more than 5 ps after the latest branch
+    # of the group before the move goes back to its own net, since it would
+    # set the clock skew.
+    set latest [tcl::mathfunc::max {*}$before]
+    set kept {}
+    set returned {}
+    foreach {pin net} $moved {
+        set gate [$pin getInst]
+        if {[branch_arrival $gate fast] > $latest + 5.0} {
+            $pin disconnect
+            $pin connect $net
+            lappend returned [$gate getName]
+        } else {
+            lappend kept $pin $net
+        }
+    }
+    if {[llength $returned]} {
+        estimate_parasitics -placement
+        puts "Gate pairs: [join $returned {, }] back on their own clock nets, more than 5 ps after the group's latest branch"
+    }
+    set moved $kept
     set after [lmap gate $gates {format %.1f [branch_arrival $gate fast]}]
     set names [join [lmap gate $gates {$gate getName}] ", "]
     set ends_after [register_data_ends "with the group of [$anchor getName] joined"]
