@@ -19,7 +19,9 @@ the same way and gave findings H1 to H5, and the plan of the two-lane
 derivative ``iqe_l2`` gave findings D1 to D4. The plan of release 1.3 (spare
 cells, revision cells and an ECO drill) gave findings E1 to E5, and the plan
 of release 1.4 (tracing and recovering the hold cost of release 1.3) gave
-findings T1 to T5.
+findings T1 to T5. The plan of release 1.5 (stopping the macros' clocks in
+the cycles that do not use them, section 3.4 of the specification) gave
+findings P1 to P5.
 
 The covering tests are the runs of the top-level testbench (workload,
 window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
@@ -438,6 +440,70 @@ by the run record "Release 1.4". The findings are listed below.
        or revision row keeps its mix, counts and check.
      - The trace and the trials in run record "Release 1.4";
        ``make check-spares`` and the drills on the release 1.4 base.
+   * - P1
+     - Reading each capture row once and holding it breaks the moment
+       latency: at one lane row 255 is read in cycle 1,020 of a block and its
+       fourth symbol reaches the accumulator 11 cycles after that read (9 at
+       two lanes), against the bound of 8 counted from the edge that samples
+       the buffer address.
+     - high
+     - Dropped. A capture buffer is read in every cycle of its block, and
+       only cycles without an access lose their clock edge.
+     - The locked testbench's moment latency of 8 at both sizes, on the RTL
+       (sign-off's bench) and at gate level (sign-off's gatesim). Run record
+       "Release 1.5".
+   * - P2
+     - The power targets were not derived: gating alone leaves the one-lane
+       block near 36.6 mW, so a 34.0 mW bound was out of reach, while 33.0
+       mW at two lanes asked for nothing beyond gating.
+     - high
+     - The targets follow from the macros' clock-pin energy with each macro
+       clocked only in its access cycles: at most 37.0 mW at one lane and
+       33.0 mW at two (section 6.1).
+     - Sign-off's power at TT on the workload at both sizes, with
+       ``make power-trace`` by unit and kind beside release 1.4 over the same
+       window. Run record "Release 1.5".
+   * - P3
+     - A gate at the root of the history branch adds about 15 ps at FF and
+       25 ps at SS to a column that had no chain stage to give up, so the
+       column falls nearer the registers, setup and macro-input hold drop,
+       or the register root is delayed and every input padded against a
+       0 ps budget takes more hold buffers.
+     - high
+     - The gate takes the trunk buffer's place at the branch root, an
+       ICGx8DC on the history trunk and an ICGx4 with a BUFx12f behind it
+       on the capture trunks; the history column is held 57 to 60 ps ahead
+       and the capture buffers 50 to 60 ps; the tree stage builds each
+       branch from its gate.
+     - Sign-off's setup at SS and hold at FF by kind of end at both sizes;
+       the ECO stage's trim of each branch; the Liberty insertion delays
+       against release 1.4 in the integration notes. Run record
+       "Release 1.5".
+   * - P4
+     - An edge count that allows one extra edge per run of accesses passes
+       a gate left open for a whole read at two lanes, sign-off sets aside a
+       mutant that changes only a RAM's pins while idle, and a testbench may
+       not reach inside the design.
+     - high
+     - The project's own check runs the workload on a netlist and allows no
+       macro clock edge in a cycle with that macro's ``ce_in`` low, outside
+       reset, counting the reset cycles apart. It is seen to fail with a
+       gate held open and with an enable one cycle too long.
+     - ``make macro-edges`` on the final netlists of both sizes (in the
+       layout checks) and on the placed netlists in CI, with
+       ``make macro-edges-fault``. Run record "Release 1.5".
+   * - P5
+     - Holding every kind of end only to +7.65 ps, and buffers and skew to
+       release 1.4's plus 5 % and plus 1 ps, would let tap, AXI, register
+       data and scan ends fall below +9.0 ps and quietly replace release
+       1.4's open targets of 826 buffers and 15.1 ps.
+     - medium
+     - Hold at FF at least +9.0 ps on tap, AXI, register data and scan ends
+       and at least release 1.4's figure on macro inputs; hold buffers and
+       skew no more than release 1.4's; the open targets stay listed.
+     - Sign-off's hold at FF by kind of end, ``scripts/hold_buffers.py`` and
+       sign-off's clock skew at both sizes, beside release 1.4, and the rows
+       of ``signoff/pending``. Run record "Release 1.5".
 
 2 Lesser points
 ===============
@@ -472,3 +538,13 @@ constraint check of unconstrained endpoints runs on a placed database with
 spares (``make flow-check``, in CI at both sizes). The drill starts from the
 filled final database and runs no repair or filler step, and both sizes
 still read 0x49514501 at release 1.3.
+
+The review of release 1.5 folded several points into the plan. The two
+capture buffers of one ping-pong index share their enable, write and
+address, so two gates serve the capture column exactly and one gate the
+history column. The tree stage builds every macro branch from the clock pin
+itself and must keep the gate as the branch's root. The enable leads by the
+whole branch and the advance, and its path is derived with that lead and
+timed at SS with OCV (section 3.4 of the specification). Reset cycles, in
+which the design's gates may be held open, are left out of the edge count
+and counted apart. An ICGx4 alone is slow on a column trunk at SS.

@@ -630,11 +630,14 @@ branch's trunk, and the tree stage builds the branch from the gate's
 output. The gate's clock therefore arrives at the port's delay, while the
 registers that launch its enable are clocked at the full register
 insertion delay, which leads the macro pins by the branch and the advance.
-The enable path at SS has one period, less that lead, the launch and the
-gate's setup. With the register insertion at SS of about 345 ps, a gate
-clock at 26 ps and 30 ps of uncertainty, the enable must settle within
-about 540 ps of the launching edge. It is timed at SS with OCV like any
-other path and held to the repair's 80 ps aim.
+At SS with OCV the gate's clock arrives about 19 ps after the edge at the
+pin and the launching registers about 357 ps after it, so the enable has
+one period less that lead of about 338 ps, less 30 ps of uncertainty and
+the gate's setup of 59 ps (ICGx4) or 89 ps (ICGx8DC), that is about 515 ps
+for an ICGx4 and 485 ps for the ICGx8DC. The enable paths are timed at SS
+with OCV like any other path and held to the repair's 80 ps aim. In run 016
+they keep 188 and 211 ps (capture gates) and 136 ps (history gate) at one
+lane.
 
 4 Size and outline
 ==================
@@ -963,6 +966,43 @@ at a 50 µm pitch for each rail, as a bump array above it would feed it
 limit is 3% of the supply on each rail, counting 1.2 mW for each
 ``fakeram_256x64`` and 2.0 mW for each ``fakeram7_64x256`` (10.8 mW for the
 seven macros) with the standard cells at the power of the sustained workload.
+
+6.1 Power
+---------
+
+Power is judged at TT on the sustained workload over the whole run of the
+testbench (136,819 cycles of ``clk`` at one lane, 136,307 at two). The kit's
+macro views charge 1.345 pJ on each edge of a macro's clock pin whatever
+``ce_in`` says, 2.86 mW for each macro clocked in every cycle, and the
+specification's planning values add 10.8 mW for the seven macros whatever
+the activity. Each macro is therefore clocked only in its access cycles
+(section 3.4). A capture buffer is accessed in 62 % of the cycles at one
+lane and 37 % at two, and a history macro in 0.15 %, which leaves 7.1 mW
+of clock-pin power at one lane and 4.3 mW at two against 20.0 mW. With the
+register files and correction matrices gated as well, the targets are at
+most 37.0 mW at one lane and 33.0 mW at two. The saving is judged against
+the kit's views. A compiled SRAM whose own enable stops its internal clock
+would save less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Power at TT, workload (run 016)
+     - ``iqe``
+     - ``iqe_l2``
+   * - Total
+     - 34.10 mW
+     - 30.31 mW
+   * - SRAM macros (planning values 10.80 mW)
+     - 18.81 mW
+     - 16.00 mW
+   * - Clock network
+     - 3.65 mW
+     - 3.18 mW
+   * - Other cells
+     - 11.64 mW
+     - 11.13 mW
 
 7 Timing budgets
 ================
