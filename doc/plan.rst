@@ -434,7 +434,9 @@ straight from those of another, the gates take their clock from one net, so
 that the branches share their path down to the gates. The move is kept only
 if it leaves no more register data endpoints under 10 ps of hold at FF,
 since a subtree built for another place in the tree arrives early or late
-after the move.
+after the move. Gates of different clocks are never joined, and a gate
+whose branch comes more than 5 ps after the group's latest once the group
+is joined goes back to its own net, since it would set the clock skew.
 
 3.2 Crossings
 -------------
@@ -637,7 +639,7 @@ the gate's setup of 59 ps (ICGx4) or 89 ps (ICGx8DC), that is about 515 ps
 for an ICGx4 and 485 ps for the ICGx8DC. The enable paths are timed at SS
 with OCV like any other path and held to the repair's 80 ps aim. In run 016
 they keep 188 and 211 ps (capture gates) and 136 ps (history gate) at one
-lane.
+lane on the flow's extraction.
 
 4 Size and outline
 ==================
@@ -1096,7 +1098,10 @@ Synthesis maps to LVT and moves critical paths to SLVT within the 32% share.
 The layout runs as the project's own stages in order: floorplan, scan flop
 swap, spare cells, power grid, global placement, register cloning, chain stitching by
 location, detailed placement, clock tree with the chain order along it,
-routing and ECO. Hold is repaired only at the ends that miss the margin. Each stage saves
+routing and ECO. Hold is repaired only at the ends that miss the margin.
+Register ends that a sign-off run of the same layout read under +9.0 ps of
+hold at FF are listed for the ECO stage, which gives them the shortfall
+and 1 ps as extra hold margin. Each stage saves
 its database. The cloning stage reads the placed database and splits the
 sinks of every register whose fanout limits timing or exceeds 32, by
 location. A sink is a cell input reached from the register through buffers
@@ -1387,7 +1392,10 @@ gate's net (run 011). At release 1.3 the one-lane tree also met two pairs
 in the register file, the shadow gate after the pending stamps gate and the
 snapshot gate after the shadow gate. Both moves raised the register data
 endpoints under 10 ps, from 333 to 666 and 470, and both were undone
-(run 014).
+(run 014). At release 1.5 the two-lane tree joins the pending stamps, shadow and
+correction gates on the shadow gate's net and sends the snapshot gate back
+to its own, which took the clock skew from 28.1 to 17.3 ps and the hold
+buffers from 1,159 to 1,060 (run 016).
 
 10.4 Verification
 -----------------

@@ -57,3 +57,24 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,4e5b6e0,eco_drill,87.9,0.0,7.8,,0,9640.0,iqe revision drill 0x01 to 0x02: frozen pass; slack and equiv stopped for memory; not released
 015,4e5b6e0,signoff_release,87.9,0.0,7.8,,0,9640.0,iqe --release: SIGNOFF FAIL on rtl (tool) alone; 29 pass
 015,4e5b6e0,signoff_release,80.5,0.0,7.7,,0,10459.1,iqe_l2 --release: SIGNOFF FAIL on rtl (tool) alone; 29 pass
+016,1243805,trial,,,,,,,iqe: all three macro gates ICGx8DC on the clk pin; 3 root delay stages; 1067 hold buffers at the tree stage
+016,1243805,trial,,,,,,,iqe: history chain reserve 0 and aim 50 ps at the tree stage; 1 root delay stage; 840 hold buffers at the tree stage
+016,1243805,trial,,,,,,,both sizes: capture trunks driven by the ICGx4 alone; capture branches 15 to 20 ps later on extracted wires than estimated
+016,e38787e,trial,107.1,0.0,9.9,,0,9502.9,iqe: BUFx12f behind the capture gates and size pairs in the trim; 890 hold buffers; clk skew 12.0 ps; 34.10 mW
+016,e38787e,trial,99.3,0.0,7.7,,0,,iqe_l2: same flow; 1159 hold buffers; clk skew 28.1 ps; register data hold +8.12 ps; 30.33 mW
+016,e38787e,trial,,,,,,,iqe_l2: gate joins judged by the register data ends' shortfall in sum; 1193 hold buffers at the tree stage against 992; dropped
+016,7688580,trial,,,,,,,iqe_l2: tap and scan inputs repaired 1 ps beyond their budget in place of 2 ps; 1153 hold buffers; dropped
+016,d1b114d,trial,96.4,0.0,9.4,,0,,iqe_l2: a late gate goes back to its own net after a join; 1060 hold buffers; clk skew 17.3 ps; kept
+016,d1b114d,trial,,,,,,,both sizes: the shared net's driver resized after a join; no size came nearer the earlier arrival; dropped
+016,222464b,trial,,,,,,,both sizes: crossings repaired at the ECO stage against 30 and 50 ps; windows 30.7 and 50.8 ps (iqe) and 30.9 and 49.9 ps (iqe_l2) for 909 and 1086 hold buffers; not in release 1.5
+016,a1cf96a,signoff,107.1,0.0,9.9,,0,9502.9,iqe make signoff: SIGNOFF FAIL on record and rtl (s_axi_rresp[1] now named at one lane); 28 pass; 890 hold buffers; clk skew 12.0 ps; 34.10 mW
+016,a1cf96a,signoff,96.4,0.0,9.4,,0,10379.2,iqe_l2 make signoff: SIGNOFF FAIL on record only; 28 pass; rtl open (tool); 1060 hold buffers; clk skew 17.3 ps; 30.31 mW
+016,a1cf96a,signoff_record,107.1,0.0,9.9,,0,9502.9,iqe --record at 222464b: SIGNOFF OPEN; 28 pass
+016,a1cf96a,signoff_record,96.4,0.0,9.4,,0,10379.2,iqe_l2 --record at 222464b: SIGNOFF OPEN; 28 pass
+016,a1cf96a,signoff_release,107.1,0.0,9.9,,0,9502.9,iqe --release at d8d9f6e: SIGNOFF FAIL on rtl (tool) alone; 29 pass
+016,a1cf96a,signoff_release,96.4,0.0,9.4,,0,10379.2,iqe_l2 --release at d8d9f6e: SIGNOFF FAIL on rtl (tool) alone; 29 pass
+016,1562dd2,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: pass in 18 min 45 s
+016,d8d9f6e,ci,,,,,,,.ci/run on a clean checkout of the records commit with an empty HOME: pass in 19 min 10 s (a first run stopped on a full disk)
+016,a1cf96a,eco_drill,107.1,0.0,9.9,,0,9502.9,iqe revision drill 0x01 to 0x02: frozen slack equiv routing lvs pass; 2 nets rerouted; DRC not run; not released
+016,a1cf96a,eco_drill,107.1,0.0,9.9,,0,9502.9,iqe spare drill (12 spares of group 21): frozen slack equiv routing lvs pass; 15 nets rerouted; DRC seeds 1 2 6 found but not run; not released
+016,a1cf96a,eco_drill,96.4,0.0,9.4,,0,10379.2,iqe_l2 revision drill 0x01 to 0x02: frozen slack equiv routing lvs pass; 2 nets rerouted; DRC not run; not released

@@ -15,15 +15,16 @@ reads it in 512 cycles over two moment lanes, with the same ports, pin
 order, clocks, modes, budgets and macros and an outline of its own. Release
 1.3 put spare cells and a metal-programmable revision field into the base
 layers of both sizes, so that a later change can be made in metal alone,
-and release 1.4 traces and partly recovers the hold cost that came with
-them.
+release 1.4 traces and partly recovers the hold cost that came with
+them, and release 1.5 stops the SRAM macros' clocks in the cycles that do
+not use them, which takes the power from 49.44 to 34.10 mW at one lane.
 Both hand-off sets carry the module name `iqe`, so only one can sit in a
 library unless renamed.
 
 <img src="doc/layout_routed.png" alt="Routed block iqe" width="190"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="195">
 
 The pictures show the routed `iqe` (left) and `iqe_l2` (right) of release
-1.4 (run 015): capture buffers in the west column, history macros in the
+1.5 (run 016): capture buffers in the west column, history macros in the
 east column, solver and register file in the south band, signal pins on the
 west and south edges.
 
@@ -31,41 +32,194 @@ west and south edges.
 
 Each figure names its run record under `runs/` and the commit that built it.
 The figures of both sizes come from the sign-off command's whole run on
-release 1.4, from a clean checkout of commit 4e5b6e0 (run 015). Timing
+release 1.5, from a clean checkout of commit a1cf96a (run 016). Timing
 through the SRAMs rests on their typical-only views and is an estimate, and
 so are power and IR drop, which count the macros' stated power only.
 
-| Target | Specification | `iqe` (run 015) | `iqe_l2` (run 015) |
+| Target | Specification | `iqe` (run 016) | `iqe_l2` (run 016) |
 |---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 941 ps, repair aims at +80 ps | +87.9 ps (history read into window sum) | +80.5 ps (history read into window sum) |
+| Core clock `clk`, setup at SS with OCV | 941 ps, repair aims at +80 ps | +107.1 ps (solver multiplier) | +96.4 ps (lane to lane total) |
 | AXI clock `axi_clk` | 1,882 ps | met in `func` and `shift` | met in `func` and `shift` |
-| Scan shift (`shift` mode) | 200 MHz | setup +339.8 ps at SS | setup +372.1 ps at SS |
-| Hold at FF | 0 ps or more; release 1.4 aim +9.0 ps on every kind of end | +7.8 ps (history macro write data); other kinds +9.0 ps or more | +7.65 ps (history macro write data); other kinds +9.1 ps or more |
+| Scan shift (`shift` mode) | 200 MHz | setup +363.7 ps at SS | setup +329.5 ps at SS |
+| Hold at FF | 0 ps or more; release 1.5 aim +9.0 ps on tap, AXI, register data and scan ends, at least release 1.4's on macro inputs | +9.86 ps (register data); macro inputs +11.74 ps | +9.38 ps (register data); macro inputs +15.65 ps |
 | Asynchronous resets | `rst_n` 0.941 ns, `axi_rst_n` 1.882 ns | met | met |
-| Size | about 50,000 cells; `iqe_l2` at most 117,000 set | 52,113 synthesized, 57,960 routed and 840 spares | 57,425 synthesized, 63,397 routed and 768 spares |
+| Size | about 50,000 cells; `iqe_l2` at most 117,000 set | 52,713 synthesized, 58,030 routed and 840 spares | 57,412 synthesized, 63,443 routed and 768 spares |
 | Outline, west edge 1.6 times north | `iqe` 30,770 to 30,780 um2; `iqe_l2` 31,500 to 36,000 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 142.074 x 227.340 um, 32,299.1 um2 |
-| Utilization | 54 % at the floorplan | 54.38 % (57.35 % routed) | 54.36 % (57.23 % routed) |
+| Utilization | 54 % at the floorplan | 54.42 % with spares (56.90 % routed) | 54.36 % with spares (56.97 % routed) |
 | Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
 | Supply pins of the abstract | | M9 only | M9 only |
-| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.82 %, VSS 2.61 % | VDD 1.75 %, VSS 2.58 % |
-| SLVT share | at most 32 % | 12.9 % without spares | 8.5 % without spares |
+| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.00 %, VSS 1.95 % | VDD 0.80 %, VSS 1.55 % |
+| SLVT share | at most 32 % | 8.9 % without spares | 9.7 % without spares |
 | Registers of moment array and solver | at most 32 sinks | 32 | 32 |
-| Hold buffers (`scripts/hold_buffers.py`) | release 1.4 aim 826 and 1,009 | 960 | 944 |
-| Clock skew, latency at SS | release 1.4 aim 15.1 and 24.6 ps skew | 17.2 ps, 327.7 ps | 15.0 ps, 332.8 ps |
+| Hold buffers (`scripts/hold_buffers.py`) | release 1.5 at most 960 and 944; release 1.4 aim 826 at one lane | 890 | 1,060 (missed) |
+| Clock skew, latency at SS | release 1.5 at most 17.2 and 15.0 ps; release 1.4 aim 15.1 ps at one lane | 12.0 ps, 342.4 ps | 17.3 ps (missed), 332.8 ps |
+| Power at TT on the workload | release 1.5 at most 37.0 and 33.0 mW | 34.10 mW (estimate) | 30.31 mW (estimate) |
+| of which macros, clock, other cells | | 18.81, 3.65, 11.64 mW | 16.00, 3.18, 11.13 mW |
+| Macro clock edges with `ce_in` low, outside reset (`make macro-edges`) | 0 | 0 of 338,520 | 0 of 203,352 |
+| Crossing window at FF, `clk` to `axi_clk` and back | no narrower than release 1.4's | 29.0, 42.8 ps (missed, 45.9 ps in 1.4) | 28.1, 44.5 ps (missed, 28.5 and 48.3 ps in 1.4) |
 | Block read (`block_cycles`) | `iqe` 1,024, `iqe_l2` 512 at most | 1,024 | 512 |
 | Moment latency | at most 8 cycles | 8 | 8 |
 | Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 1,024 and 1,024 |
 | Update interval | at most 1,024 | 1,024 | 1,024 |
 | Solver run | within 900 cycles of the window close | 691 | same program, bench run solver passes |
-| Mutants caught | 85 % of all, 70 % of control | 93.3 %, 90.0 % | 93.3 %, 95.0 % |
+| Mutants caught | 85 % of all, 70 % of control | 100 %, 90.0 % | 100 %, 95.0 % |
 | Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 99.6 % lines, 98.5 % branches |
 | `ID` | 0x49514501, [7:0] the metal revision | 0x49514501 | 0x49514501 |
 | Spare groups, revision cells | about 25 um apart; 16 cells, 8 loaded | 35 groups, 16 and 8 | 32 groups, 16 and 8 |
-| Power, typical corner, workload | release 1.4 bound 48.87 and 47.98 mW | 49.44 mW (estimate) | 48.13 mW (estimate) |
-| of which macros, clock, other cells | | 31.75, 4.36, 13.33 mW | 31.75, 3.90, 12.48 mW |
 | Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` |
 
 Both blocks are flat, so there is no timing across levels to run.
+
+## Release 1.5
+
+Release 1.5 stops each SRAM macro's clock in the cycles that do not use it,
+and gates the other registers that the power trace shows clocked while they
+hold (run record 016). It is an RTL release, and its reason is the power
+table of release 1.4 (run 015). The outline, pins and their order, clocks,
+modes, budgets, macros, limits, testbench, spare and revision cells are those
+of release 1.4.
+
+What the trace found, at TT on the workload over the whole run (the same
+window for both releases):
+
+- 20.0 mW of release 1.4's 49.44 mW at one lane (and of 48.13 mW at two) is
+  the macros' clock pins. The kit's macro views charge 1.345 pJ on every
+  edge of `clk` whatever `ce_in` says, 2.86 mW for each macro. The history
+  macros are accessed in two cycles of each window close, and each capture
+  buffer in 62 % of the cycles at one lane and 37 % at two.
+- The solver's two register files (1,536 flops each) are clocked in every
+  busy cycle while a word is written in few of them (1.98 mW), and the
+  staged and released correction matrices in every cycle while they change
+  once in each update (0.51 mW).
+- The live record's counters (0.84 mW), the synchronous reset copies (0.34
+  mW), the capture registers at two lanes (0.40 mW) and the window adders
+  at two lanes (0.37 mW, combinational) were not gated.
+
+What changed:
+
+- RTL: one clock gate for each ping-pong index of the capture buffers and
+  one for the history column, each enabled by its macros' own access, with
+  `ce_in` as it was; one gate for each solver register file and one for the
+  correction matrices. Every gate takes `scan_en` like the others. Section
+  3.4 of the specification gives the gates and derives the enable's lead,
+  section 4.3 the RTL freeze table and section 6.1 the power.
+- Each macro branch now starts at its gate on the `clk` pin, in place of the
+  trunk buffer, so that the branch and its delay chain stop with it: the
+  history gate is an ICGx8DC driving its trunk, the capture gates are ICGx4
+  with a BUFx12f behind each. The history column is held 57 to 60 ps ahead
+  of the registers and the capture buffers 50 to 60 ps, and the ECO trim
+  picks the chain-end and spine sizes as a pair.
+- Gate groups are joined within one clock only, and a gate whose subtree
+  comes more than 5 ps late after a join goes back to its own net.
+- The ECO stage pads the register ends that sign-off read under +9.0 ps at
+  FF further (`scripts/hold_ends.py`, `flow/eco/hold_ends_iqe_l2.tsv`).
+- `make macro-edges` runs the workload on a netlist and allows no macro clock
+  edge in a cycle with that macro's `ce_in` low, outside reset; it runs on
+  the final netlist in the layout checks and on the placed one in CI, and
+  `make macro-edges-fault` sees it fail with a gate held open and with an
+  enable one cycle too long. `make power-trace` gives the power by unit and
+  kind beside another release.
+
+The saving is judged against the kit's macro views, which charge the clock
+pin on every edge. A compiled SRAM whose own enable stops its internal clock
+would save less.
+
+Figures beside release 1.4 (runs 015 and 016). Hold at FF is sign-off's,
+by kind of end, and power is at TT over the whole workload run.
+
+| Figure | `iqe` 1.4 | 1.5 | `iqe_l2` 1.4 | 1.5 |
+|---|---|---|---|---|
+| Power (macros, clock, other) | 49.44 mW (31.75, 4.36, 13.33) | 34.10 mW (18.81, 3.65, 11.64) | 48.13 mW (31.75, 3.90, 12.48) | 30.31 mW (16.00, 3.18, 11.13) |
+| of which macro clock pins | 20.01 mW | 7.07 mW | 20.01 mW | 4.27 mW |
+| Hold buffers | 960 | 890 | 944 | 1,060 |
+| of which tap, AXI, register data | 334, 205, 307 | 348, 189, 134 | 374, 190, 235 | 478, 195, 269 |
+| Hold at FF, tap input | +10.9 ps | +10.5 ps | +10.3 ps | +9.7 ps |
+| AXI input | +10.8 ps | +10.2 ps | +10.5 ps | +10.0 ps |
+| register data | +9.3 ps | +9.9 ps | +9.1 ps | +9.4 ps |
+| scan input | +9.0 ps | +10.1 ps | +10.2 ps | +10.1 ps |
+| macro input | +7.8 ps | +11.7 ps | +7.65 ps | +15.65 ps |
+| `clk` skew, latency at SS | 17.2, 327.7 ps | 12.0, 342.4 ps | 15.0, 332.8 ps | 17.3, 332.8 ps |
+| Setup at SS | +87.9 ps | +107.1 ps | +80.5 ps | +96.4 ps |
+| Crossing hold at FF, `clk` to `axi_clk` and back | 29.0, 45.9 ps | 29.0, 42.8 ps | 28.5, 48.3 ps | 28.1, 44.5 ps |
+| Static drop VDD, VSS | 1.82 %, 2.61 % | 1.00 %, 1.95 % | 1.75 %, 2.58 % | 0.80 %, 1.55 % |
+| SLVT share without spares | 12.9 % | 8.9 % | 8.5 % | 9.7 % |
+| Routed cells without spares, utilization | 57,960, 57.35 % | 58,030, 56.90 % | 63,397, 57.23 % | 63,443, 56.97 % |
+
+Met: power at both sizes (37.0 and 33.0 mW bounds); no macro clock edge
+with `ce_in` low outside reset at either size; hold at FF of +9.0 ps or more
+on tap, AXI, register data and scan ends and at least release 1.4's on macro
+inputs (now above +9.0 ps too, which closes release 1.4's open target); the
+one-lane hold buffers and skew within release 1.4's (and the skew within
+release 1.2's 15.1 ps, which closes that open target); every path above the
+setup repair's +80 ps aim; the drop, SLVT and sink limits; 0 router
+markers, DRC and LVS; the outline, LEF signal pins, spares and revision
+cells. The bench figures, the moment latency of 8 and the exact update
+latency hold at both sizes on the RTL and at gate level, and the
+equivalence proofs pass as in release 1.4.
+
+Interface change: the `clk` insertion delay in the Liberty views moves by
+more than 10 ps, because the macro branches now start at their gates. At
+one lane it is 17.6 and 16.2 ps shorter at SS (shortest and longest path)
+and 2.2 and 6.7 ps shorter at FF, and `axi_clk` 12.7 to 14.5 ps longer at
+SS; at two lanes `clk` is 42.8 and 34.3 ps shorter at SS and 19.1 and 18.3
+ps shorter at FF, and `axi_clk` within 2 ps. The integration notes give
+both releases' figures.
+
+Missed, each with its row in `signoff/pending`:
+
+- The derivative's hold buffers, 1,060 against at most 944, and its skew,
+  17.3 against at most 15.0 ps. The tap inputs are padded against a 0 ps
+  budget from a reference register whose early arrival lies further below
+  the mean than in release 1.4, and the register file's gate group keeps
+  copies between branches whose shared net is slower once the other gates
+  hang on it. Tried: gate joins judged by the shortfall in sum (worse), tap
+  inputs repaired 1 ps rather than 2 ps beyond their budget (1,153), a late
+  gate sent back to its own net (kept: 1,060 from 1,159 and 17.3 from 28.1
+  ps), the shared net's driver resized (no size came nearer).
+- The crossing window at FF from `axi_clk` to `clk`, 42.8 ps at one lane
+  against 45.9 ps, and both ways at two lanes (28.1 and 44.5 ps against
+  28.5 and 48.3 ps). The flow repairs the crossings against 28 and 32 ps.
+  Repairing them at the ECO stage against 30 and 50 ps met both windows in
+  a trial (30.7 and 50.8 ps, 30.9 and 49.9 ps) for 19 and 26 more hold
+  buffers; the trial came after the release build had started and is not
+  in release 1.5.
+- Release 1.4's open targets of 826 hold buffers at one lane (890) and the
+  robustness band on register data, which was not measured again.
+
+ECO drills on the release 1.5 base (run 016), run alone after the release
+runs. The revision drill 0x01 to 0x02 at both sizes and the spare drill on
+`iqe` (12 spares of group 21) each left 0 router markers and passed
+`frozen` (no cell added, removed, resized or moved; 2, 2 and 15 nets
+rerouted), `slack` (setup +107.1 and +96.4 ps at SS, hold at FF as
+released), `equiv`, `routing` and `lvs`. Their DRC was not run: the
+window search found seeds 1, 2 and 6 covering the spare drill's patch, but
+stopped on seed 3 for both one-lane drills, where `scripts/drc_windows.py`
+rejects a window whose shapes start 0.04 nm outside a grid row (its
+tolerance is 1e-6 um against the layout's 1 nm grid), and the DRC runs of
+about 22 minutes each did not fit the session. So no drill counts as
+DRC-clean on this base.
+
+Sign-off of release 1.5, from a clean checkout of a1cf96a with `build/` empty
+and an empty `HOME` (run record 016):
+
+- `make signoff` at each size: **SIGNOFF FAIL**, on `record` (power and, at
+  one lane, setup slack moved) and, at one lane, on `rtl`, whose comparison
+  now also names `s_axi_rresp[1]` there while the derivative's no longer
+  does; the pending rows were changed to match (222464b). The layout checks,
+  the macro clock edge check and the hand-off check passed at both sizes.
+- `signoff run ... --record` at each size (at 222464b, same layout):
+  **SIGNOFF OPEN (28 checks pass, `rtl` open)**, which wrote the release 1.5
+  rows of `runs/signoff.csv`.
+- `signoff run ... --release`, once at each size (at d8d9f6e, same layout):
+  **SIGNOFF FAIL (29 checks pass, `record` included; `rtl` fails alone)**.
+- `.ci/run` on a clean checkout of 1562dd2 (the RTL, the check and CI) with
+  an empty `HOME` passed in 18 min 45 s, and on a clean checkout of the
+  records commit d8d9f6e in 19 min 10 s (a first run there stopped when the
+  machine's disk filled, and passed when run again).
+
+Release 1.4 still builds from commit 4e5b6e0 (its records at e27f632),
+release 1.3 from 18d4298, release 1.2.1 from 236d797 and release 1.1 from
+bbfbba7.
 
 ## Release 1.4
 
@@ -462,7 +616,7 @@ Closed:
 - Specification (`doc/plan.rst`, `doc/solver.rst`), interface agreement
   (`doc/interface.rst`), integration notes and cloning tables of both sizes
   and the design review table (R1 to R14, S1 to S6, I1, H1 to H5, D1 to D4,
-  E1 to E5, T1 to T5).
+  E1 to E5, T1 to T5, P1 to P5).
 - Bit-exact reference model with its self-test, the RTL at `LANES` = 1 and 2
   (any other value stops elaboration) with its revision cells, and the
   self-checking testbench (seven runs), which expects the revision that the
@@ -483,22 +637,25 @@ Closed:
   ports' budgets and the macro trim, with the derivative's hold buffers and
   skew back within release 1.2's, and the DRC window cover of the drills
   (release 1.4).
-- Release 1.4 targets met (its section); release 1.1 targets (its section).
+- The power trace by unit and kind (`make power-trace`), the macro clock
+  gates with their check (`make macro-edges`) and the gating of the solver's
+  register files and the correction matrices, with the power of both sizes
+  within the release 1.5 bounds (release 1.5).
+- Release 1.5 targets met (its section); release 1.1 targets (its section).
 
 Open:
 
-- The `rtl` rows of both sizes (fault of the sign-off command). Since
-  release 1.3 the derivative's row also names the output `s_axi_rresp[1]`;
-  the check passes 7 of 7 on its netlist before cloning and with the clones
-  folded back (run 014).
-- Release 1.4 targets missed, each a row in `signoff/pending`: one-lane hold
-  buffers (960 against 826) and skew (17.2 against 15.1 ps), hold at FF on
-  the macro inputs (+7.8 and +7.65 ps against +9.0 ps), power (49.44 and
-  48.13 mW against 48.87 and 47.98 mW) and the robustness band on register
-  data at both sizes (run 015).
-- The ECO drills on the release 1.4 base ran part of their checks: the
-  revision drills lack `slack`, `equiv`, `gatesim` and a covering DRC draw,
-  and the spare drill lacks `slack`, `equiv`, `lvs` and `routing` (run 015).
+- The `rtl` rows (fault of the sign-off command). At release 1.5 the
+  one-lane row also names the output `s_axi_rresp[1]`, as the derivative's
+  did from release 1.3 to 1.4, and the derivative's no longer does (run 016).
+- Release 1.5 targets missed, each a row in `signoff/pending`: the
+  derivative's hold buffers (1,060 against 944) and skew (17.3 against 15.0
+  ps), and the crossing window at FF at both sizes (run 016).
+- Release 1.4's open targets: one-lane hold buffers (890 against 826) and
+  the robustness band on register data at both sizes, not measured again.
+- The drills' DRC on the release 1.5 base and its window cover, which were
+  not run, and the window check's grid tolerance, which rejects a window at
+  a row edge (run 016).
 
 Known weaknesses:
 
@@ -508,16 +665,24 @@ Known weaknesses:
   writes, `sum_valid` stuck at one, and a lost reset of the X datapath's
   output-stage flags, which the idle gate refills with zeros. At two lanes
   the run bursts catches `sum_valid`, and the other three survive (run 013).
+  At release 1.5 the draw catches all 30 mutants at both sizes, and of the
+  control draw `sum_valid` stuck at one (one lane) and the X datapath's lost
+  output-stage reset (both sizes) survive (run 016).
 - The solver accumulator's overflow bits cannot be raised by any input of
   the current program (section 6.3 of the solver chapter), so the
   saturation branch is never simulated.
 - Many hold buffers delay the input paths of the symbol tap and the AXI
   port, whose hold budget of 0 ps from the mean clock arrival needs some
-  25 ps on each short path (539 of 960 and 564 of 944 in run 015). The flow
+  25 ps on each short path (537 of 890 and 673 of 1,060 in run 016). The flow
   repairs the tap and scan inputs 2 ps beyond the budget, since sign-off
   reads them up to 3 ps shorter than the flow's extraction.
-- Setup at SS is +87.9 and +80.5 ps, about 20 ps less than in release 1.3,
-  on the history macros' read into the window sum (run 015).
+- The ECO stage's list of hold ends (`flow/eco/hold_ends_iqe_l2.tsv`) comes
+  from sign-off runs of the same layout. A layout that moves for another
+  reason needs the list made again from its own sign-off run.
+- The power saving is judged against the kit's macro views, which charge
+  the clock pin on every edge. A compiled SRAM whose own enable stops its
+  internal clock would save less. Power counts the specification's
+  planning values of 10.8 mW for the macros whatever the activity.
 - The hand-off timing check holds the port slacks to 1 ps without clock
   reconvergence pessimism removal. With it, output slacks of `iqe` differ by
   up to 20.3 ps, because the block's own SDC picks another register at each
@@ -530,10 +695,11 @@ Known weaknesses:
 - The spare drill uses spares of one group only. After a drill that uses
   spares, `make check-spares` fails on the used spares by design, and the
   net names of moved revision bits no longer give their value.
-- The tree stage's gate groups move only where the census guard allows. On
-  both sizes it refuses the register file's group (pending stamps, shadow,
-  snapshot), whose subtrees the builder sized for other places in the tree
-  (run 015).
+- The tree stage's gate groups move only where the census guard allows,
+  and a gate that comes out late after a join goes back to its own net. At
+  two lanes the register file's group (pending stamps, shadow, correction)
+  is joined without the snapshot gate, and its shared net is slower once
+  the other gates hang on it (run 016).
 - `LANES` = 3 is not implemented in the moment array.
 
 ## RTL freeze
@@ -541,10 +707,13 @@ Known weaknesses:
 RTL freeze is declared at commit 31d4730. The RTL changes since are the
 elaboration check on `LANES` and the define `IQE_LANES` that sets it, with a
 default of 1, which leave the one-lane synthesized netlist the same, byte
-for byte (runs 007 and 011), and the revision cells of release 1.3
+for byte (runs 007 and 011), the revision cells of release 1.3
 (`rtl/iqe_revision.sv`, `ID` [7:0] from them, the define `IQE_REVISION`),
 which change synthesis across the design (52,113 cells against 51,947 at
-one lane). `make equiv` proves the netlist equal to the RTL at each size.
+one lane), and the clock gates of release 1.5 on the macros, the solver's
+register files and the correction matrices (52,713 cells at one lane),
+whose reason is the power table of run 015 (section 4.3 of the
+specification). `make equiv` proves the netlist equal to the RTL at each size.
 The outlines stay those of release 1.2; the floorplan stage reports the
 slightly larger core that the new netlists would give and keeps the
 released one. The outlines come from the synthesized and scan-inserted netlists at
@@ -571,14 +740,22 @@ command's lock, design, bench, coverage and mutant checks on the RTL,
 synthesis and the layout flow through detailed placement with the constraint
 floorplan and spare checks, the equivalence proofs (RTL to the global placement
 netlist, and that netlist to the stitched one with its clones, each log
-naming the lanes), and the sign-off command's early checks on the placed
-design.
+naming the lanes), the sign-off command's early checks on the placed
+design, and the macro clock edge check on the placed netlist with its two
+planted faults.
 
 Every target takes `LANES=2` for the derivative, which builds in
 `build/iqe_l2/`, and `REVISION=N` for another metal revision. `make signoff` rebuilds a block to GDS and hand-off views,
 runs the project's own layout checks (sinks, SLVT share, clock trees,
-utilization, scan flush, four-state reset outputs) and then the whole
-sign-off. `make handoff` builds the views into `build/handoff/` or
+utilization, scan flush, four-state reset outputs, macro clock edges) and
+then the whole sign-off. `make macro-edges` runs the workload on the final
+netlist (`MACRO_EDGES_NETLIST` names another) and fails on any macro clock
+edge with `ce_in` low outside reset, and `make macro-edges-fault` must see
+it fail with a gate held open and with an enable one cycle too long.
+`make power-trace` sums a sign-off run's power by unit and kind
+(`POWER_REPORT`, and `POWER_REFERENCE` for another release over the same
+window). `scripts/hold_ends.py` writes the ECO stage's list of register ends
+that a sign-off run read under +9.0 ps of hold at FF. `make handoff` builds the views into `build/handoff/` or
 `build/iqe_l2/handoff/`. `make cloning-table RUN=NNN COMMIT=HASH` writes
 `doc/cloning.rst` (or `doc/cloning_l2.rst`), and
 `make integration-notes RUN=NNN COMMIT=HASH` writes `doc/integration.rst`
