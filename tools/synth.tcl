@@ -84,7 +84,10 @@ if {[llength $argv] > 3 && [lindex $argv 3] eq "units"} {
 
 read_rtl -top iqe -define IQE_LANES=$lanes -define IQE_REVISION=$revision {*}$sources
 
-read_sdc -read_dir /opt/signoff constraints/iqe_func.sdc
+# The level's functional constraints: iqe and iqe_l2 share iqe's, and the
+# speed grade iqe_1g2 has its own periods.
+set level_sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "iqe"}]
+read_sdc -read_dir /opt/signoff constraints/${level_sdc}_func.sdc
 
 # Logic is built 5% beyond the layout's late derate, which leaves room for
 # the wires, scan flops and clones that placement adds.

@@ -4,12 +4,16 @@
 
 THREADS        ?= 8
 
-# Build folders by the lane count, which the Makefile sets (BUILD_ROOT).
+# Build folders by the level, which the Makefile sets (BUILD_ROOT), and the
+# level's functional constraints, which synthesis reads too.
 BUILD_ROOT     ?= build
 SYNTH_DIR      ?= $(BUILD_ROOT)/synth
 FLOW_DIR       ?= $(BUILD_ROOT)/flow
 EQUIV_DIR      ?= $(BUILD_ROOT)/equiv
 export SYNTH_DIR FLOW_DIR
+LEVEL_SDC      ?= iqe
+FUNC_SDC       ?= constraints/$(LEVEL_SDC)_func.sdc
+export LEVEL_SDC
 
 # The project defines that set the lane count and the revision in the RTL
 LANES          ?= 1
@@ -40,7 +44,7 @@ export ROUTER_OPTIONS := tools/repair_options.tcl
 
 # The lane count and revision are inputs too, so that a folder never holds
 # another size's or revision's netlist.
-$(SYNTH_DIR)/inputs.in: $(RTL_SOURCES) constraints/iqe_func.sdc tools/synth.tcl always
+$(SYNTH_DIR)/inputs.in: $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl always
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out always,$^); echo "LANES $(LANES)"; echo "REVISION $(REVISION)"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
