@@ -5,21 +5,44 @@
 SHELL          := /bin/bash
 .SHELLFLAGS    := -eu -o pipefail -c
 
-# Lanes of the moment array. The one build variable that names the block:
-# 1 builds iqe in build/, 2 the two-lane derivative iqe_l2 in build/iqe_l2/.
-# It reaches synthesis, the equivalence reference, the simulator and the
-# hand-off through the project define IQE_LANES.
-LANES          ?= 1
-ifeq ($(LANES),1)
-BLOCK_NAME     := iqe
-BUILD_ROOT     := build
-else ifeq ($(LANES),2)
-BLOCK_NAME     := iqe_l2
-BUILD_ROOT     := build/iqe_l2
-else
-$(error LANES = $(LANES) is not built, only 1 and 2)
+# The level to build, the one build variable. It chooses the design file,
+# sign-off configuration, limits, constraints, build folder and document
+# suffix, and the lane count follows from it:
+#   iqe      one lane at 941 ps, in build/
+#   iqe_l2   the two-lane derivative at 941 ps, in build/iqe_l2/
+#   iqe_1g2  the one-lane speed grade at 833 ps, in build/iqe_1g2/
+# The lane count reaches synthesis, the equivalence reference, the simulator
+# and the hand-off through the project define IQE_LANES.
+LEVEL          ?= iqe
+ifeq ($(origin LANES),command line)
+$(error LANES follows from LEVEL: give LEVEL=iqe, iqe_l2 or iqe_1g2)
 endif
-export LANES
+ifeq ($(LEVEL),iqe)
+LANES          := 1
+BUILD_ROOT     := build
+DOC_SUFFIX     :=
+LEVEL_SDC      := iqe
+else ifeq ($(LEVEL),iqe_l2)
+LANES          := 2
+BUILD_ROOT     := build/iqe_l2
+DOC_SUFFIX     := _l2
+LEVEL_SDC      := iqe
+else ifeq ($(LEVEL),iqe_1g2)
+LANES          := 1
+BUILD_ROOT     := build/iqe_1g2
+DOC_SUFFIX     := _1g2
+LEVEL_SDC      := iqe_1g2
+else
+$(error LEVEL = $(LEVEL) is not built, only iqe, iqe_l2 and iqe_1g2)
+endif
+BLOCK_NAME     := $(LEVEL)
+export LEVEL LANES
+
+# Each mode's constraints of the level: iqe and iqe_l2 share them, and the
+# speed grade's are generated from them (scripts/level_constraints.py).
+FUNC_SDC       := constraints/$(LEVEL_SDC)_func.sdc
+SHIFT_SDC      := constraints/$(LEVEL_SDC)_shift.sdc
+export LEVEL_SDC
 
 # Metal revision that ID[7:0] reads, 1 at release. Like LANES it reaches
 # synthesis, the equivalence reference, the simulator and the testbench,
@@ -27,12 +50,10 @@ export LANES
 REVISION       ?= 1
 export REVISION
 
-# Committed documents of the derivative end in _l2.
-DOC_SUFFIX     := $(if $(filter 1,$(LANES)),,_l$(LANES))
-
 SIGNOFF_CONFIG := signoff/$(BLOCK_NAME).toml
-DESIGN_FILE    := $(if $(filter 1,$(LANES)),design.json,design_l2.json)
+DESIGN_FILE    := $(if $(filter iqe,$(LEVEL)),design.json,design$(DOC_SUFFIX).json)
 SIGNOFF_DIR    := $(BUILD_ROOT)/signoff
+SIGNOFF_JOBS   ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
@@ -50,7 +71,13 @@ model-test:
 # The sign-off design description must build the same lane count and
 # revision.
 design-lanes:
-	python3 scripts/check_design_lanes.py $(DESIGN_FILE) --lanes $(LANES) --revision $(REVISION)
+	python3 scripts/check_design_lanes.py $(DESIGN_FILE) --lanes $(LANES) --revision $(REVISION) \
+	    --sdc $(FUNC_SDC)
+
+# The speed grade's constraints must be what their generator makes of the
+# block's, so that both grades keep every constraint but the periods alike.
+level-constraints:
+	python3 scripts/level_constraints.py --check
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -59,7 +86,7 @@ design-lanes:
 # Testbench, coverage, mutants and the lock on the RTL alone.
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	    --out $(SIGNOFF_DIR)/function -j 8
+	    --out $(SIGNOFF_DIR)/function -j $(SIGNOFF_JOBS)
 
 # Constraints and taps on the placed design, before any tree or route.
 signoff-early: $(FLOW_DIR)/3_4_detail.def
@@ -79,12 +106,19 @@ macro-edges-placed: detail
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test design-lanes signoff-function detail flow-check equiv equiv-clones signoff-early \
+ci: model-test design-lanes level-constraints signoff-function detail flow-check equiv equiv-clones signoff-early \
     macro-edges-placed
 
-# The test command: both sizes, the block and the two-lane derivative
-test:
-	$(MAKE) ci LANES=1
-	$(MAKE) ci LANES=2
+# The test command: every level, side by side in folders of their own, each
+# level's output kept together. The router and synthesis take four threads
+# each, so that the three fit the machine's cores.
+LEVELS         := iqe iqe_l2 iqe_1g2
 
-.PHONY: model-test design-lanes signoff-function signoff-early signoff macro-edges-placed ci test
+test:
+	$(MAKE) -j 3 --output-sync=recurse $(addprefix test-,$(LEVELS))
+
+$(addprefix test-,$(LEVELS)): test-%:
+	$(MAKE) ci LEVEL=$* THREADS=4 SIGNOFF_JOBS=4
+
+.PHONY: model-test design-lanes level-constraints signoff-function signoff-early signoff macro-edges-placed ci test \
+        $(addprefix test-,$(LEVELS))

@@ -78,11 +78,32 @@ for {set pass 0} {$pass < 6} {incr pass} {
 # A released outline stays as it is, since the top level has placed it,
 # even where later cells such as the revision cells add area. The area
 # above then only shows how far the netlist has moved from it.
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 1}]
-if {[dict exists $released_core $lanes]} {
+if {[dict exists $released_core $level]} {
     puts [format "Outline: the netlist's area gives a core of %.3f x %.3f um, the released core is kept" \
         $core_width $core_height]
-    lassign [dict get $released_core $lanes] core_width core_height
+    lassign [dict get $released_core $level] core_width core_height
+} elseif {[dict exists $outline_from $level]} {
+    # The speed grade takes another level's core where its own netlist,
+    # with that core's taps, lies within the utilization band there.
+    set other [dict get $outline_from $level]
+    lassign [dict get $released_core $other] other_width other_height
+    set other_rows [expr {round($other_height / $row_height)}]
+    set other_free [expr {($other_width * $other_height - $macro_area) / $other_height}]
+    set other_taps [expr {$other_rows * (2 + $other_free / (2.0 * $tap_distance))}]
+    set other_use  [expr {($cell_area + $macro_area + $other_taps * $tap_area) / ($other_width * $other_height)}]
+    if {abs($other_use - $target_utilization) <= $utilization_band} {
+        puts [format "Outline: %s's core of %.3f x %.3f um gives %.2f %%, within the band, and is taken" \
+            $other $other_width $other_height [expr {100 * $other_use}]]
+        set core_width  $other_width
+        set core_height $other_height
+    } else {
+        puts [format "Outline: %s's core of %.3f x %.3f um would give %.2f %%, outside the band; a core of %.3f x %.3f um" \
+            $other $other_width $other_height [expr {100 * $other_use}] $core_width $core_height]
+    }
+}
+set die_area [expr {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin)}]
+if {$die_area > $max_die_area} {
+    error [format "the outline of %.1f um2 exceeds %.0f um2" $die_area $max_die_area]
 }
 
 set die_width  [expr {$core_width + 2 * $core_margin}]

@@ -19,7 +19,7 @@ export CHECK_DIR
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 KIT_VERILOG    := $(FLOW_HOME)/platforms/asap7/verilog
 
-BACKEND_COMMON := flow/platform.tcl flow/corners.tcl constraints/iqe_func.sdc scripts/hold_census.tcl \
+BACKEND_COMMON := flow/platform.tcl flow/corners.tcl $(FUNC_SDC) scripts/hold_census.tcl \
                   $(ROUTER_OPTIONS)
 
 # ----------------------------------------------------------------------------
@@ -100,7 +100,7 @@ $(HANDOFF_WORK)/views.in: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef \
 # no driving cells, which the top replaces by its real drivers, clocks
 # propagated, and every port budget counted from a register clock pin that
 # the final layout places at the mean register arrival at SS and FF.
-$(HANDOFF_DIR)/iqe_%.sdc $(HANDOFF_WORK)/reference_pins_%.tsv &: constraints/iqe_%.sdc \
+$(HANDOFF_DIR)/iqe_%.sdc $(HANDOFF_WORK)/reference_pins_%.tsv &: constraints/$(LEVEL_SDC)_%.sdc \
         $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef scripts/handoff_sdc.tcl flow/platform.tcl flow/corners.tcl
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_MODE=$* LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
@@ -111,10 +111,10 @@ $(HANDOFF_DIR)/iqe_%.sdc $(HANDOFF_WORK)/reference_pins_%.tsv &: constraints/iqe
 # Every port's worst setup and hold slack with the hand-off constraints and
 # sign-off's driving cells, against the block's own constraints, one router
 # session for each mode, corner and set of constraints.
-HANDOFF_TIMING := python3 scripts/check_handoff_timing.py --router "$(ROUTER_RUN)" \
+HANDOFF_TIMING := python3 scripts/check_handoff_timing.py --router "$(ROUTER_RUN)" --level-sdc $(LEVEL_SDC) \
                   --layout $(LAYOUT_DIR) --handoff $(HANDOFF_DIR) --jobs $(HANDOFF_JOBS)
 
-$(HANDOFF_WORK)/timing.ok: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/iqe_$(mode).sdc constraints/iqe_$(mode).sdc) \
+$(HANDOFF_WORK)/timing.ok: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/iqe_$(mode).sdc constraints/$(LEVEL_SDC)_$(mode).sdc) \
                            $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef scripts/handoff_timing.tcl \
                            scripts/check_handoff_timing.py flow/platform.tcl flow/corners.tcl
 	rm -f $@
@@ -123,7 +123,7 @@ $(HANDOFF_WORK)/timing.ok: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/iqe_$(
 
 # The same check on a copy of the functional constraints with one budget
 # raised, which it must fail on that budget's ports alone.
-handoff-check-mutant: $(HANDOFF_DIR)/iqe_func.sdc constraints/iqe_func.sdc \
+handoff-check-mutant: $(HANDOFF_DIR)/iqe_func.sdc $(FUNC_SDC) \
                       $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
 	$(HANDOFF_TIMING) --work $(HANDOFF_WORK)/mutant --mutant | tee $(HANDOFF_WORK)/mutant.log
 

@@ -28,7 +28,7 @@ always:
 # ----------------------------------------------------------------------------
 
 # Each stage reads the database of the one before and saves its own.
-$(FLOW_STAMPS)/2_1_floorplan.in:  $(SYNTH_DIR)/iqe_synth.v doc/pin_order.txt constraints/iqe_func.sdc
+$(FLOW_STAMPS)/2_1_floorplan.in:  $(SYNTH_DIR)/iqe_synth.v doc/pin_order.txt $(FUNC_SDC)
 $(FLOW_STAMPS)/2_2_scan_swap.in:  $(FLOW_DIR)/2_1_floorplan.odb
 $(FLOW_STAMPS)/2_3_spares.in:     $(FLOW_DIR)/2_2_scan_swap.odb
 $(FLOW_STAMPS)/2_4_power_grid.in: $(FLOW_DIR)/2_3_spares.odb
@@ -38,7 +38,7 @@ $(FLOW_STAMPS)/3_3_stitch.in:     $(FLOW_DIR)/3_2_clone.odb
 $(FLOW_STAMPS)/3_4_detail.in:     $(FLOW_DIR)/3_3_stitch.odb
 
 # Every stage opens its database with the functional constraints.
-$(FLOW_STAMPS)/%.in: flow/%.tcl flow/platform.tcl constraints/iqe_func.sdc always
+$(FLOW_STAMPS)/%.in: flow/%.tcl flow/platform.tcl $(FUNC_SDC) always
 	$(input_stamp)
 
 # A failed stage leaves no database behind, so the next call runs it again.
@@ -64,7 +64,7 @@ $(FLOW_DIR)/3_4_detail.def: $(FLOW_DIR)/3_4_detail.odb
 CHECK_LAYOUT   ?= $(FLOW_DIR)/3_4_detail.odb
 
 $(FLOW_STAMPS)/constraints.in: $(CHECK_LAYOUT) scripts/check_constraints.tcl \
-                               constraints/iqe_func.sdc constraints/iqe_shift.sdc always
+                               $(FUNC_SDC) $(SHIFT_SDC) always
 	$(input_stamp)
 
 $(FLOW_DIR)/constraints.ok: $(FLOW_STAMPS)/constraints.in

@@ -30,7 +30,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $found
     }]
 }
-read_sdc constraints/iqe_$mode.sdc
+read_sdc [mode_sdc $mode]
 
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_design_lanes.py : lane and revision defines of a design description
+# check_design_lanes.py : lane and revision defines and clock periods of a
+# level's design description
 # ============================================================================
 
 import argparse
 import json
+import re
 import sys
 
 
@@ -18,14 +20,18 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--revision", type=int, required=True)
+    parser.add_argument("--sdc", required=True, help="the level's functional constraints")
     args = parser.parse_args()
 
     try:
         with open(args.design) as handle:
-            defines = json.load(handle).get("defines") or []
+            design = json.load(handle)
+        with open(args.sdc) as handle:
+            sdc = handle.read()
     except (OSError, ValueError) as error:
-        print(f"FAIL: {args.design} could not be read ({error})")
+        print(f"FAIL: {error}")
         return 1
+    defines = design.get("defines") or []
 
     failed = False
 
@@ -42,9 +48,31 @@ def main():
         print(f"FAIL: {args.design} sets no IQE_REVISION={args.revision} (defines: {defines or 'none'})")
         failed = True
 
+    # Clocks: the workload, power and the bench run at the design file's
+    # periods, which must be those of the level's constraints
+    periods = {}
+    for name, period in re.findall(r"^create_clock -name (\w+)\s+-period (\S+)", sdc, re.M):
+        periods[name] = float(period) / 1000.0
+    if sorted(periods) != ["axi_clk", "clk"]:
+        print(f"FAIL: {args.sdc} creates the clocks {sorted(periods) or 'none'}, not clk and axi_clk")
+        failed = True
+    clocks = {clock.get("port"): clock for clock in design.get("clocks") or []}
+    for name, period in sorted(periods.items()):
+        clock = clocks.get(name, {})
+        for key in ("period_ns", "target_ns"):
+            if clock.get(key) is None or abs(float(clock[key]) - period) > 1e-9:
+                print(f"FAIL: {args.design} gives {name} {key} = {clock.get(key)}, "
+                      f"{args.sdc} a period of {period:g} ns")
+                failed = True
+    flow_sdc = (design.get("flow") or {}).get("sdc") or []
+    if flow_sdc != [args.sdc]:
+        print(f"FAIL: {args.design} names the constraints {flow_sdc}, not {args.sdc}")
+        failed = True
+
     if failed:
         return 1
-    print(f"Design lanes: {args.design} builds LANES = {found_lanes}, REVISION = {revisions[0]}")
+    print(f"Design lanes: {args.design} builds LANES = {found_lanes}, REVISION = {revisions[0]}, "
+          f"clk {periods['clk']:g} ns and axi_clk {periods['axi_clk']:g} ns as {args.sdc}")
     return 0
 
 

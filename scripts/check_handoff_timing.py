@@ -180,7 +180,7 @@ def check(args, modes, handoff_sdc):
     os.makedirs(args.work, exist_ok=True)
     sessions = []
     for mode in modes:
-        block_sdc = os.path.join(args.constraints, f"iqe_{mode}.sdc")
+        block_sdc = os.path.join(args.constraints, f"{args.level_sdc}_{mode}.sdc")
         for corner in CORNERS:
             sessions.append((f"{mode}_{corner}_block", corner, block_sdc, ""))
             sessions.append((f"{mode}_{corner}_handoff", corner, handoff_sdc[mode], block_sdc))
@@ -256,6 +256,7 @@ def main():
     parser.add_argument("--layout", required=True, help="folder of final.odb and final.spef")
     parser.add_argument("--handoff", required=True, help="folder of the hand-off constraints")
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--level-sdc", default="iqe", help="prefix of the level's constraints, iqe or iqe_1g2")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)

@@ -19,14 +19,14 @@ set out_path   $::env(FIGURES_OUT)
 read_slow_corner
 if {$database eq "placed"} {
     read_db [require_file $layout_dir/3_1_place.odb]
-    read_sdc constraints/iqe_func.sdc
+    read_sdc [mode_sdc func]
     source $platform_dir/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
     estimate_parasitics -placement
 } elseif {$database eq "routed"} {
     read_db [require_file $layout_dir/final.odb]
     set ::clock_tree_built 1
-    read_sdc constraints/iqe_func.sdc
+    read_sdc [mode_sdc func]
     source $platform_dir/setRC.tcl
     read_spef [require_file $layout_dir/final.spef]
 } else {

@@ -9,7 +9,7 @@ set mode       $::env(HANDOFF_MODE)
 set layout_dir $::env(LAYOUT_DIR)
 set out_dir    $::env(HANDOFF_DIR)
 set work_dir   $::env(HANDOFF_WORK)
-set block_sdc  [require_file constraints/iqe_$mode.sdc]
+set block_sdc  [require_file [mode_sdc $mode]]
 file mkdir $out_dir $work_dir
 
 # Both corners are loaded in one session. The block's constraints take, at
@@ -254,7 +254,7 @@ close $in
 set width [tcl::mathfunc::max {*}[lmap clock [dict keys $references] { string length [dict get $references $clock pin] }]]
 set note [list \
     "" \
-    "# Hand-off copy of constraints/iqe_$mode.sdc for the final layout. It stands" \
+    "# Hand-off copy of $block_sdc for the final layout. It stands" \
     "# alone, and the top level sets its own driving cells. Every port budget" \
     "# counts from a register clock pin whose arrival is the mean register" \
     "# arrival of its clock at SS and at FF:" \

@@ -134,14 +134,14 @@ reason = "scan_mode bypasses the synchronizer stages so that the tester drives t
 # must catch it.
 [[fault]]
 patch   = "tests/faults/l2_design_without_define.patch"
-command = "make design-lanes LANES=2"
+command = "make design-lanes LEVEL=iqe_l2"
 says    = "sets no IQE_LANES=2"
 
 # Synthesis without the define leaves a one-lane netlist in the derivative's
 # folder, which the layout's netlist is then compared against.
 [[fault]]
 name  = "synthesis_without_define"
-build = "make synth LANES=1 SYNTH_DIR=build/iqe_l2/synth"
+build = "make synth LEVEL=iqe SYNTH_DIR=build/iqe_l2/synth"
 fails = "equiv"
 
 # ----------------------------------------------------------------------------
@@ -153,7 +153,7 @@ fails = "equiv"
 # project's own check of the design file must catch it.
 [[fault]]
 patch   = "tests/faults/l2_design_without_revision.patch"
-command = "make design-lanes LANES=2"
+command = "make design-lanes LEVEL=iqe_l2"
 says    = "sets no IQE_REVISION=1"
 
 # ----------------------------------------------------------------------------
