@@ -495,9 +495,9 @@ hold_census "with the gates paired" 10
 # ----------------------------------------------------------------------------
 
 # The macro pins see the edge about 50 ps before the mean register arrival
-# at the fast corner. The ECO stage trims the capture buffers to 50 to 60
-# ps and the history macros to 57 to 60 ps, since their read sets setup
-# and their write data the worst hold. This gives the SRAM inputs their
+# at the fast corner (the history column 70 ps at 833 ps). The ECO stage
+# trims them into their level's band (flow/platform.tcl), since their read
+# sets setup and their write data the worst hold. This gives the SRAM inputs their
 # 50 ps hold without delay cells on 1,088 pins. At 40 ps the hold repair
 # here padded 16 macro inputs that the trim later covered (run 015).
 #
@@ -508,8 +508,10 @@ hold_census "with the gates paired" 10
 # extracted wires (run 015), which the ECO stage answers by adding stages,
 # and a reserve there would delay the whole register tree by another
 # stage.
-set macro_advance 50.0
 set chain_reserve {west 10.0 east 0.0}
+proc macro_advance {column} {
+    return [dict get $::tree_advance $column]
+}
 
 # Each branch starts at its clock gate, which takes the place of a trunk
 # buffer at the clock port, so that the whole branch and its delay chain
@@ -592,7 +594,7 @@ proc branch_advance {branch} {
 proc least_spare_advance {} {
     set least ""
     dict for {branch column} $::branch_columns {
-        set spare [expr {[branch_advance $branch] - $::macro_advance - [dict get $::chain_reserve $column]}]
+        set spare [expr {[branch_advance $branch] - [macro_advance $column] - [dict get $::chain_reserve $column]}]
         if {$least eq "" || $spare < $least} {
             set least $spare
         }
@@ -612,7 +614,8 @@ proc column_lag {names} {
 dict for {branch pins} $macro_branches {
     set names [lmap iterm $pins {pin_name $iterm}]
     lassign [dict get $spines $branch] root spine_x spine_y
-    set gap [delay_until $root $spine_x $spine_y [list column_lag $names] [expr {-$macro_advance}] \
+    set column [dict get $branch_columns $branch]
+    set gap [delay_until $root $spine_x $spine_y [list column_lag $names] [expr {-[macro_advance $column]}] \
         BUFx2_ASAP7_75t_L macro_clock_${branch}_delay]
     foreach name $names {
         puts [format "Macro clocks: %s branch %s at %.1f ps, %.1f ps ahead of the registers at fast" \
@@ -872,7 +875,7 @@ report_clock_latency
 # the typical-only macro views. From here on no cone of logic is rebuilt,
 # since a rebuilt cone can read a register from more gates and take it past
 # the 32 sinks that cloning left.
-set setup_margin 80
+set setup_margin $setup_aim
 set hold_margin  10
 
 repair_design

@@ -51,7 +51,7 @@ report_stage 5_1_routed
 # with nothing to mend still resizes cells and costs slack. Only the hold
 # ends that miss the margin are padded. Padding the ends that met it
 # narrowly as well cost some 1,300 buffers for fewer than 30 that missed.
-set setup_margin 80
+set setup_margin $setup_aim
 set hold_margin  8
 
 source scripts/hold_census.tcl

@@ -52,10 +52,9 @@ global_route -start_incremental
 # allows. The nearest count to 50 ps left the derivative's history column
 # 43.5 ps ahead and its inputs 8.8 ps of hold at sign-off, whose extraction
 # puts the long spines up to 8 ps later than this one. The history column
-# is held 57 to 60 ps ahead, since its read sets setup and its write data
-# the worst hold. A branch that the tree stage left without a chain and
-# over its band gets its first stage here.
-set advance_band {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
+# is held 57 to 60 ps ahead (77 to 80 ps at 833 ps), since its read sets
+# setup and its write data the worst hold. A branch that the tree stage
+# left without a chain and over its band gets its first stage here.
 set stage_cells   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set spine_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
@@ -271,7 +270,7 @@ foreach branch [lsort $branches] {
 # The hold margin is that of the clock tree stage, and only the ends that
 # miss it are padded, since the earlier stages no longer pad the rest.
 # Setup is repaired only where a path is under the margin.
-set setup_margin     80
+set setup_margin     $setup_aim
 set hold_margin      10
 set hold_uncertainty 10
 

@@ -29,13 +29,20 @@ proc read_corner_libraries {} {
     }
 }
 
-# The top level may bring the two clock pins up to 24 ps apart one way and
-# 28 ps the other. The crossings are repaired against a hold uncertainty of
-# 28 and 32 ps in place of the common 10 ps, which leaves them that much
-# hold slack in sign-off, a few ps over the window.
+# The top level may bring the two clock pins apart. The window on each side
+# is the least of hold at FF in one direction and setup at SS in the other:
+# axi_clk late takes hold from clk to axi_clk and setup from axi_clk to clk,
+# early the other two. The crossings are repaired against the common
+# uncertainty plus the level's window, which leaves them that much slack in
+# sign-off.
 proc set_crossing_window {} {
-    set_clock_uncertainty -hold 28 -from [get_clocks clk]     -to [get_clocks axi_clk]
-    set_clock_uncertainty -hold 32 -from [get_clocks axi_clk] -to [get_clocks clk]
+    lassign [dict get $::crossing_windows $::level] late early
+    set core [get_clocks clk]
+    set axi  [get_clocks axi_clk]
+    set_clock_uncertainty -hold  [expr {10 + $late}]  -from $core -to $axi
+    set_clock_uncertainty -hold  [expr {10 + $early}] -from $axi  -to $core
+    set_clock_uncertainty -setup [expr {30 + $late}]  -from $axi  -to $core
+    set_clock_uncertainty -setup [expr {30 + $early}] -from $core -to $axi
 }
 
 # Clock wires are estimated on M5, where the tree is routed, rather than at

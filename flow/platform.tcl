@@ -40,12 +40,26 @@ set slow_libs [list \
 # Settings by stage
 # ----------------------------------------------------------------------------
 
-# Floorplan. The cores of the released outlines, by lane count, are the
-# ones that the top level has placed (iqe 1.1, iqe_l2 1.2).
+# The level in the build, from make: iqe, iqe_l2 or iqe_1g2. It names the
+# constraints (iqe and iqe_l2 share iqe's) and the released outline.
+set level     [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "iqe"}]
+set level_sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "iqe"}]
+
+proc mode_sdc {mode} {
+    return constraints/${::level_sdc}_$mode.sdc
+}
+
+# Floorplan. The cores of the released outlines, by level, are the ones
+# that the top level has placed (iqe 1.1, iqe_l2 1.2). The speed grade takes
+# iqe's where its netlist fits that core within the utilization band, and
+# otherwise a core of its own.
 set target_utilization 0.54
+set utilization_band   0.005
+set released_core      {iqe {136.512 219.780} iqe_l2 {139.914 225.180}}
+set outline_from       {iqe_1g2 iqe}
+set max_die_area       33000
 set die_aspect         1.6
 set core_margin        1.08
-set released_core      {1 {136.512 219.780} 2 {139.914 225.180}}
 set macro_halo_x       1.944
 set macro_halo_y       0.54
 set m4_pitch           0.048
@@ -102,6 +116,52 @@ set spare_mix {
 set barred_cells [list DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*]
 
 # ----------------------------------------------------------------------------
+# Timing aims by level
+# ----------------------------------------------------------------------------
+
+# Setup repair aim from the tree stage on. At 941 ps every path is held to
+# +80 ps. At 833 ps the aim is 20 ps: sign-off read release 1.5's gate
+# enables 7.1 ps worse than the flow's extraction did, and the two released
+# levels' differences on register ends lie 11.6 ps apart.
+set setup_aims {iqe 80 iqe_l2 80 iqe_1g2 20}
+set setup_aim  [dict get $setup_aims $level]
+
+# At 833 ps the SRAM views, typical only, are guarded apart from the aim.
+# The flow times the macros' arcs 30 % later than the constraints do, 65 ps
+# of the 218 ps access, so that paths from a macro output come out at
+# +85 ps against sign-off's +80 ps, and the macro clock pins get 10 ps more
+# setup uncertainty for +25 ps into a macro input.
+set macro_guards {iqe_1g2 {late_derate 1.40 input_uncertainty 10}}
+
+# Macro clock advance at the fast corner, least, most and aim, by column:
+# the capture buffers (west) and the history column (east). At 833 ps the
+# history column is held 20 ps further ahead, since its read into the
+# window sums is the slowest path from a macro and its inputs, now
+# registered a cycle ahead, had over 120 ps in the trial.
+set advance_bands {
+    iqe     {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
+    iqe_l2  {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
+    iqe_1g2 {west {50.0 60.0 55.0} east {77.0 80.0 78.5}}
+}
+set advance_band [dict get $advance_bands $level]
+
+# The tree stage sets each column's chain to this advance, and the ECO stage
+# trims it into the band on extracted wires.
+set tree_advances {
+    iqe     {west 50.0 east 50.0}
+    iqe_l2  {west 50.0 east 50.0}
+    iqe_1g2 {west 50.0 east 70.0}
+}
+set tree_advance [dict get $tree_advances $level]
+
+# Crossing window, late and early, in ps: the specification's least by
+# level, and the one that the stages from the tree on repair to. On each
+# side it is bounded by hold at FF in one direction and setup at SS in the
+# other.
+set crossing_targets {iqe {30.0 45.9} iqe_l2 {30.0 48.3} iqe_1g2 {30.0 45.9}}
+set crossing_windows {iqe {32 50} iqe_l2 {32 50} iqe_1g2 {32 50}}
+
+# ----------------------------------------------------------------------------
 # Stage entry
 # ----------------------------------------------------------------------------
 
@@ -114,7 +174,7 @@ proc read_slow_corner {} {
 # The flow times the functional mode with the scan pins left free, so that
 # chain links get hold repair before the modes are judged apart.
 proc read_flow_constraints {} {
-    read_sdc constraints/iqe_func.sdc
+    read_sdc [mode_sdc func]
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
     source $::platform_dir/setRC.tcl
@@ -124,6 +184,13 @@ proc read_flow_constraints {} {
     # grid's drop analysis. These are the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+
+    if {[dict exists $::macro_guards $::level]} {
+        set guard  [dict get $::macro_guards $::level]
+        set_timing_derate -late -cell_delay [dict get $guard late_derate] \
+            [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+        set_clock_uncertainty -setup [expr {30 + [dict get $guard input_uncertainty]}] [get_pins {*.u_macro/clk}]
+    }
 }
 
 # Options of the tree and repair steps that only the router in use has
