@@ -84,8 +84,22 @@ module iqe_window (
   logic [5:0]   history_address;
   logic [767:0] history_rdata;
 
-  assign history_ce      = (read_phase && old_valid) || write_phase;
-  assign history_address = write_phase ? block_index : block_index - window_length[5:0];
+  // Enable and address are registered a cycle ahead of the access, so that
+  // the gate and the macros take them straight from a flop. The gate's own
+  // clock arrives well ahead of the registers', and the enable had too
+  // little of the cycle left at 833 ps. Closes are a block apart, so the
+  // count, k and index are settled by the cycle before each access.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      history_ce <= 1'b0;
+    end else begin
+      history_ce <= (ev_acc_close && old_valid) || read_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_address <= read_phase ? block_index : block_index - window_length[5:0];
+  end
 
   // The history column is clocked only in its two access cycles of each
   // window close, the read of the leaving block and the write of the new one.
