@@ -160,5 +160,11 @@ eco-drill-cover-fault: $(ECO_DIR)/final.def $(ECO_START_DIR)/final.odb
 	        || { echo "The cover check did not fail on the planted fault $$fault"; exit 1; }; \
 	done
 
+# The window grid's tolerance on cuts made up around seed 3's window61 of
+# the release 1.5 spare drill. Shapes within half a grid step of a cell
+# edge must be read, and those a step or more outside must be refused.
+drc-windows-grid:
+	$(KLAYOUT_PYTHON) scripts/drc_windows_test.py
+
 .PHONY: eco-drill eco-drill-synth eco-drill-check eco-drill-fault eco-drill-signoff \
-        eco-drill-windows eco-drill-cover eco-drill-cover-fault
+        eco-drill-windows eco-drill-cover eco-drill-cover-fault drc-windows-grid

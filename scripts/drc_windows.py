@@ -376,7 +376,7 @@ def window_grid(die, dbu):
     columns = math.ceil(width / WINDOW_SIZE - 1e-9)
     rows = math.ceil(height / WINDOW_SIZE - 1e-9)
     return {"columns": columns, "rows": rows, "pitch": (width / columns, height / rows),
-            "origin": (die[0] / dbu, die[1] / dbu), "size": (width, height)}
+            "origin": (die[0] / dbu, die[1] / dbu), "size": (width, height), "step": 1 / dbu}
 
 
 def grid_box(grid, column, row):
@@ -390,11 +390,15 @@ def cell_of(grid, axis, low, high, margin):
     pitch = grid["pitch"][axis]
     origin = grid["origin"][axis]
     count = grid["columns"] if axis == 0 else grid["rows"]
+
+    # The shapes lie on the layout's grid, while the cell edges fall between
+    # its points, so a shape within half a grid step of an edge is on it.
+    tolerance = grid["step"] / 2
     found = []
     for cell in range(count):
         start = origin + cell * pitch - margin
         end = origin + (cell + 1) * pitch + margin
-        if start - 1e-6 <= low and high <= end + 1e-6:
+        if start - tolerance <= low and high <= end + tolerance:
             found.append(cell)
     return found
 
@@ -417,6 +421,9 @@ def read_window(path, layer_map, margin, grid):
     if len(tops) != 1:
         fail("window %s has %d top cells" % (path, len(tops)))
     top = tops[0]
+    if layout.dbu > grid["step"] * (1 + 1e-9):
+        fail("window %s has a database unit of %g um, coarser than the layout's grid of %g um"
+             % (path, layout.dbu, grid["step"]))
 
     # Every routing shape that touches the cut's box is taken whole, so the
     # box starts left of every shape's right edge and ends right of every
