@@ -197,12 +197,12 @@ $(FLOW_DIR)/3_2_clone.tsv: $(FLOW_DIR)/3_2_clone.odb
 # Integration notes
 # ----------------------------------------------------------------------------
 
-# Both sizes' notes are written from the release build and name the run
+# Each level's notes are written from the release build and name the run
 # and commit that built the layout, for example make integration-notes
-# RUN=014 COMMIT=e42d8fb, or LANES=2 for the derivative, which is compared
-# with the block of the same build unless BLOCK_HANDOFF and the rest name
+# RUN=014 COMMIT=e42d8fb. The notes of iqe_l2 and iqe_1g2 compare with the
+# block iqe of the same build unless BLOCK_HANDOFF and the rest name
 # another. PREVIOUS_HANDOFF, PREVIOUS_RUN and PREVIOUS_COMMIT add the change
-# of the clock insertion delays since an earlier release of the same size.
+# of the clock insertion delays since an earlier release of the same level.
 #
 # The target lists no layout or view as a prerequisite, so that it never
 # rebuilds a stage or the views of a released database. A missing input
@@ -219,9 +219,9 @@ BLOCK_COMMIT   ?= $(COMMIT)
 NOTES           = python3 scripts/integration_notes.py --layout $(LAYOUT_DIR) --handoff $(HANDOFF_DIR) \
                   --crossing $(CROSSING_LOG) --scan-chains $(CHECK_DIR)/scan/chains.log \
                   --spares-log $(CHECK_DIR)/spares.log --clock-trees $(CHECK_DIR)/check_clock_trees.log \
-                  $(foreach lef,$(NOTES_LEFS),--lef $(lef)) --lanes $(LANES) --pin-order doc/pin_order.txt \
+                  $(foreach lef,$(NOTES_LEFS),--lef $(lef)) --level $(LEVEL) --pin-order doc/pin_order.txt \
                   --signoff-report $(SIGNOFF_REPORT) \
-                  $(if $(filter-out 1,$(LANES)),--block-handoff $(BLOCK_HANDOFF) --block-crossing $(BLOCK_CROSSING) \
+                  $(if $(filter-out iqe,$(LEVEL)),--block-handoff $(BLOCK_HANDOFF) --block-crossing $(BLOCK_CROSSING) \
                       --block-run $(BLOCK_RUN) --block-commit $(BLOCK_COMMIT)) \
                   $(if $(PREVIOUS_HANDOFF),--previous-handoff $(PREVIOUS_HANDOFF) \
                       --previous-run $(PREVIOUS_RUN) --previous-commit $(PREVIOUS_COMMIT)) \
@@ -394,15 +394,40 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # Worst crossing hold at FF and setup at SS in each direction, with the
-# block's own constraints, on the final database in LAYOUT_DIR.
-crossing-window: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef scripts/crossing_window.tcl
+# block's own constraints, on the final database in LAYOUT_DIR. The window
+# on each side, late and early, is the least of hold in one direction and
+# setup in the other, and the check fails where it is under the level's
+# least.
+CROSSING_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef scripts/crossing_window.tcl \
+                   flow/platform.tcl flow/corners.tcl $(FUNC_SDC)
+CROSSING_LINES  := ^(Crossing:|Window:|PASS|FAIL)
+
+crossing-window: $(CROSSING_INPUTS)
 	mkdir -p $(CHECK_DIR)
 	LAYOUT_DIR=$(LAYOUT_DIR) $(ROUTER_RUN) -log $(CHECK_DIR)/crossing_window.log \
 	    scripts/crossing_window.tcl > /dev/null \
-	    || { tail -20 $(CHECK_DIR)/crossing_window.log; exit 1; }
-	grep "^Crossing:" $(CHECK_DIR)/crossing_window.log
+	    || { grep -E "$(CROSSING_LINES)" $(CHECK_DIR)/crossing_window.log || tail -20 $(CHECK_DIR)/crossing_window.log; \
+	         exit 1; }
+	grep -E "$(CROSSING_LINES)" $(CHECK_DIR)/crossing_window.log
 
-.PHONY: crossing-window
+# The same check against a planted target of 1,000 ps on each side, which
+# it must fail on both sides with its own message. The log goes beside the
+# real one, which the integration notes read.
+CROSSING_PLANT  := 1000
+CROSSING_FAULT  := ^FAIL: crossing window, axi_clk (late|early) -?[0-9.]+ ps, under $(CROSSING_PLANT).0 ps, the planted target$$
+
+crossing-window-fault: $(CROSSING_INPUTS)
+	mkdir -p $(CHECK_DIR)
+	if CROSSING_PLANTED_TARGET=$(CROSSING_PLANT) LAYOUT_DIR=$(LAYOUT_DIR) $(ROUTER_RUN) \
+	        -log $(CHECK_DIR)/crossing_window_fault.log scripts/crossing_window.tcl > /dev/null; then \
+	    echo "FAIL: the crossing window passed a planted target of $(CROSSING_PLANT) ps"; exit 1; \
+	fi
+	grep -E "$(CROSSING_LINES)" $(CHECK_DIR)/crossing_window_fault.log || tail -20 $(CHECK_DIR)/crossing_window_fault.log
+	test "$$(grep -cE "$(CROSSING_FAULT)" $(CHECK_DIR)/crossing_window_fault.log)" = 2 \
+	    || { echo "FAIL: the crossing window stopped for another reason than the planted target"; exit 1; }
+	echo "PASS: the crossing window fails on a planted target of $(CROSSING_PLANT) ps on both sides"
+
+.PHONY: crossing-window crossing-window-fault
 
 # ----------------------------------------------------------------------------
 # Cells by stage

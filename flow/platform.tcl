@@ -172,8 +172,10 @@ proc read_slow_corner {} {
 }
 
 # The flow times the functional mode with the scan pins left free, so that
-# chain links get hold repair before the modes are judged apart.
-proc read_flow_constraints {} {
+# chain links get hold repair before the modes are judged apart. The macro
+# guard is the flow's own and is left out where a check reads the block's
+# constraints.
+proc read_flow_constraints {{guard 1}} {
     read_sdc [mode_sdc func]
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
@@ -185,7 +187,7 @@ proc read_flow_constraints {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 
-    if {[dict exists $::macro_guards $::level]} {
+    if {$guard && [dict exists $::macro_guards $::level]} {
         set guard  [dict get $::macro_guards $::level]
         set_timing_derate -late -cell_delay [dict get $guard late_derate] \
             [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]

@@ -11,7 +11,7 @@ set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$flow_di
 # Limits
 set tree_gap_limit   20.0
 set advance_least    25.0
-set advance_most     60.0
+set advance_most     [tcl::mathfunc::max {*}[lmap {column band} $advance_band {lindex $band 1}]]
 
 open_corners [require_file $odb] 1
 read_spef [require_file $spef]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# integration_notes.py : integration notes of both sizes from a release build
+# integration_notes.py : integration notes of each level from a release build
 # ============================================================================
 
 import argparse
@@ -30,6 +30,10 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 HANDOFF_READ = ("views.txt", "iqe.lef", "iqe_slow.lib", "iqe_fast.lib", "iqe_func.sdc",
                 "iqe_shift.sdc", "pin_order.txt", "iqe.v")
 CROSSINGS = (("clk", "axi_clk"), ("axi_clk", "clk"))
+
+# Lane count of each level: the block, the two-lane derivative and the
+# one-lane speed grade
+LEVEL_LANES = {"iqe": "1", "iqe_l2": "2", "iqe_1g2": "1"}
 
 SPARE_NAME = re.compile(r"spare_(\d+)_([A-Za-z0-9]+)_(\d+)$")
 REVISION_NAME = re.compile(r"(\S*u_revision)\.g_bit\[(\d+)\]\.u_(high|low)$")
@@ -104,6 +108,10 @@ def read_lef(path, library):
                 elif key == "LAYER":
                     pin.setdefault("layer", words[1])
                     pin.setdefault("layers", set()).add(words[1])
+                    pin["port_layer"] = words[1]
+                elif key == "RECT":
+                    pin.setdefault("rects", []).append((pin.get("port_layer"),
+                                                        tuple(number(word, path) for word in words[-4:])))
                 elif key == "END" and words[1:] == [pin["name"]]:
                     pin = None
                 continue
@@ -1036,15 +1044,51 @@ def read_reset_slacks(folder, resets):
 # ----------------------------------------------------------------------------
 
 CROSSING = re.compile(r"^Crossing: (\S+) to (\S+), hold at FF (-?[\d.]+) ps, setup at SS (-?[\d.]+) ps$", re.M)
+WINDOW = re.compile(r"^Window: axi_clk (late|early) (-?[\d.]+) ps, set by (hold at FF|setup at SS) "
+                    r"from (\S+) to (\S+), (\S+) to (\S+)$", re.M)
+WINDOW_RESULT = re.compile(r"^(PASS|FAIL): crossing window, axi_clk (late|early) (-?[\d.]+) ps, (?:at least|under) "
+                           r"([\d.]+) ps, (.*)$", re.M)
+
+# The check that bounds each side of the window in each direction
+WINDOW_CHECKS = {"late": {"hold at FF": ("clk", "axi_clk"), "setup at SS": ("axi_clk", "clk")},
+                 "early": {"hold at FF": ("axi_clk", "clk"), "setup at SS": ("clk", "axi_clk")}}
 
 
-def read_crossing(path):
+def read_crossing(path, level, settings):
+    """Worst crossing slacks in each direction, and the window on each side
+    with the check and path that set it, judged against the level's least."""
     with open(need(path)) as handle:
-        found = CROSSING.findall(handle.read())
+        text = handle.read()
+    found = CROSSING.findall(text)
     crossing = {(launch, capture): (float(hold), float(setup)) for launch, capture, hold, setup in found}
     if sorted(crossing) != sorted(CROSSINGS) or len(found) != 2:
         fail(f"{path}: not one crossing line in each direction between clk and axi_clk")
-    return crossing
+
+    windows = {}
+    for side, value, check, launch, capture, start, end in WINDOW.findall(text):
+        if side in windows or WINDOW_CHECKS[side][check] != (launch, capture):
+            fail(f"{path}: a second {side} window line, or one set by {check} from {launch} to {capture}")
+        figures = crossing[(launch, capture)]
+        if abs(figures[0 if check == "hold at FF" else 1] - float(value)) > 0.051 or \
+                float(value) > min(crossing[pair][0 if bound == "hold at FF" else 1]
+                                   for bound, pair in WINDOW_CHECKS[side].items()) + 0.051:
+            fail(f"{path}: the {side} window of {value} ps is not the least of its crossing slacks")
+        windows[side] = {"window": float(value), "check": check, "from": launch, "to": capture,
+                         "start": start, "end": end}
+    results = {side: (verdict, float(value), float(target), source)
+               for verdict, side, value, target, source in WINDOW_RESULT.findall(text)}
+    if sorted(windows) != ["early", "late"] or sorted(results) != ["early", "late"]:
+        fail(f"{path}: no window and result line for each side, as the crossing-window check writes them")
+    for side, (verdict, value, target, source) in results.items():
+        least = settings["window_least"][["late", "early"].index(side)]
+        if source != f"the least for {level}" or abs(target - least) > 1e-6 or value != windows[side]["window"]:
+            fail(f"{path}: the {side} window was judged against {target:g} ps, {source}, not against "
+                 f"the least for {level} ({least:g} ps)")
+        if (verdict == "PASS") != (value >= target):
+            fail(f"{path}: the {side} window of {value:g} ps is marked {verdict} against {target:g} ps")
+        windows[side]["least"] = target
+        windows[side]["met"] = verdict == "PASS"
+    return {"directions": crossing, "windows": windows}
 
 
 def read_chains(layout_folder, scan_log, placed_flops):
@@ -1214,24 +1258,109 @@ def read_signoff(path, def_path, block):
 # Flow settings and specification
 # ----------------------------------------------------------------------------
 
-def read_flow_settings():
-    """The macro clock advance of the ECO stage and the crossing window that
-    the stages from the tree on repair to."""
-    path = need(os.path.join(ROOT, "flow", "6_1_eco.tcl"))
+def tcl_words(text, where):
+    """The words of a Tcl list, braces stripped from the outer level."""
+    result, position = [], 0
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position == len(text):
+            return result
+        if text[position] == "{":
+            depth, start = 0, position
+            for position in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[position], 0)
+                if depth == 0:
+                    break
+            if depth != 0:
+                fail(f"{where}: unbalanced braces in '{text[:40]}'")
+            result.append(text[start + 1:position])
+            position += 1
+        else:
+            start = position
+            while position < len(text) and not text[position].isspace():
+                position += 1
+            result.append(text[start:position])
+
+
+def tcl_dict(text, where):
+    items = tcl_words(text, where)
+    if len(items) % 2:
+        fail(f"{where}: '{text[:40]}' is not a dictionary")
+    return dict(zip(items[::2], items[1::2]))
+
+
+def tcl_setting(text, name, path):
+    """The value of a top-level 'set NAME VALUE' line, braced or bare."""
+    match = re.search(rf"^set {name}\s+", text, re.M)
+    if not match:
+        fail(f"{path}: no setting {name}")
+    rest = text[match.end():]
+    if rest.startswith("{"):
+        return tcl_words(rest[:tcl_end(rest, path, name)], path)[0]
+    return rest.split("\n", 1)[0].split()[0]
+
+
+def tcl_end(text, path, name):
+    depth = 0
+    for position, character in enumerate(text):
+        depth += {"{": 1, "}": -1}.get(character, 0)
+        if depth == 0:
+            return position + 1
+    fail(f"{path}: the setting {name} has unbalanced braces")
+
+
+def by_level(text, name, path, level, optional=False):
+    table = tcl_dict(tcl_setting(text, name, path), path)
+    if level not in table and not optional:
+        fail(f"{path}: {name} has no entry for {level}")
+    return table.get(level)
+
+
+def read_flow_settings(level):
+    """The flow's settings of a level: the macro clock advance of the ECO
+    stage, the crossing window that the stages from the tree on repair to
+    with the specification's least, the setup aim and the macro guard."""
+    path = need(os.path.join(ROOT, "flow", "platform.tcl"))
     with open(path) as handle:
         text = handle.read()
-    match = re.search(r"^set advance_band \{west \{(\S+) (\S+) (\S+)\} east \{(\S+) (\S+) (\S+)\}\}", text, re.M)
-    if not match:
-        fail(f"{path}: no advance band for the west and east columns")
-    values = [number(value, path) for value in match.groups()]
+    bands = tcl_dict(by_level(text, "advance_bands", path, level), path)
+    if sorted(bands) != ["east", "west"]:
+        fail(f"{path}: the advance band of {level} has no west and east column")
+    advance = {}
+    for column, band in bands.items():
+        values = [number(value, path) for value in tcl_words(band, path)]
+        if len(values) != 3:
+            fail(f"{path}: the {column} advance band of {level} is not least, most and aim")
+        advance[column] = values
+    window = [number(value, path) for value in tcl_words(by_level(text, "crossing_windows", path, level), path)]
+    least = [number(value, path) for value in tcl_words(by_level(text, "crossing_targets", path, level), path)]
+    if len(window) != 2 or len(least) != 2:
+        fail(f"{path}: the crossing window or least of {level} is not late and early")
+    setup_aim = number(by_level(text, "setup_aims", path, level), path)
+    guard = by_level(text, "macro_guards", path, level, optional=True)
+    if guard is not None:
+        guard = {key: number(value, path) for key, value in tcl_dict(guard, path).items()}
+        if sorted(guard) != ["input_uncertainty", "late_derate"]:
+            fail(f"{path}: the macro guard of {level} is not a late derate and an input uncertainty")
+
+    # The window is added to the common uncertainty of each crossing check
     corners = need(os.path.join(ROOT, "flow", "corners.tcl"))
     with open(corners) as handle:
-        window = re.findall(r"set_clock_uncertainty -hold (\S+) -from \[get_clocks (\w+)\]\s+"
-                            r"-to \[get_clocks (\w+)\]", handle.read())
-    window = {(launch, capture): number(value, corners) for value, launch, capture in window}
-    if sorted(window) != sorted(CROSSINGS):
-        fail(f"{corners}: no crossing hold uncertainty in each direction")
-    return {"macro_advance": {"west": values[:3], "east": values[3:]}, "window": window}
+        body = re.search(r"^proc set_crossing_window \{\} \{\n(.*?)^\}", handle.read(), re.M | re.S)
+    clocks = {"core": "clk", "axi": "axi_clk"}
+    lines = re.findall(r"set_clock_uncertainty -(hold|setup)\s+\[expr \{(\S+) \+ \$(late|early)\}\]\s+"
+                       r"-from \$(core|axi)\s+-to \$(core|axi)", body.group(1) if body else "")
+    uncertainty = {(check, clocks[launch], clocks[capture]): (number(common, corners), side)
+                   for check, common, side, launch, capture in lines}
+    expected = {("hold", "clk", "axi_clk"): "late", ("hold", "axi_clk", "clk"): "early",
+                ("setup", "axi_clk", "clk"): "late", ("setup", "clk", "axi_clk"): "early"}
+    if len(lines) != 4 or {key: side for key, (_, side) in uncertainty.items()} != expected:
+        fail(f"{corners}: set_crossing_window does not add the late and early window to the hold and setup "
+             "uncertainty of each crossing")
+    return {"macro_advance": advance, "window": dict(zip(("late", "early"), window)), "window_least": least,
+            "uncertainty": {key: common for key, (common, _) in uncertainty.items()},
+            "setup_aim": setup_aim, "macro_guard": guard}
 
 
 def read_reset_lengths():
@@ -1310,8 +1439,82 @@ def spans(numbers):
     return ", ".join(result)
 
 
-def arrival_limit(slack):
-    return f"at most {math.floor(slack)} ps" if slack >= 0 else f"not at all (hold misses by {-slack:.1f} ps)"
+SIDES = ("late", "early")
+
+
+def arrival_limit(window):
+    slack = window["window"]
+    if slack < 0:
+        return f"not at all ({window['check']} misses by {-slack:.1f} ps)"
+    return f"at most {math.floor(slack)} ps"
+
+
+def window_limits(crossing):
+    windows = crossing["windows"]
+    return (f"``axi_clk`` may therefore arrive {arrival_limit(windows['late'])} after ``clk`` and "
+            f"{arrival_limit(windows['early'])} before it")
+
+
+def window_verdict(crossing):
+    windows = crossing["windows"]
+    short = [(side, windows[side]["least"] - windows[side]["window"]) for side in SIDES if not windows[side]["met"]]
+    if not short:
+        return "Both sides meet the specification's least, and the crossing-window check passes."
+    first = f"The {short[0][0]} side misses the specification's least by {short[0][1]:.1f} ps"
+    rest = f" and the {short[1][0]} side by {short[1][1]:.1f} ps" if len(short) > 1 else ""
+    return f"{first}{rest}, and the crossing-window check fails on this layout."
+
+
+def window_table(out, entries):
+    """Each side's window with the check and path that set it, for one
+    layout or for several side by side."""
+    several = len(entries) > 1
+    rows = []
+    for side in SIDES:
+        for index, (name, crossing) in enumerate(entries):
+            window = crossing["windows"][side]
+            check = window["check"][0].upper() + window["check"][1:]
+            rows.append([f"``axi_clk`` {side}" if index == 0 else ""] + ([f"``{name}``"] if several else []) +
+                        [ps(window["window"]), ps(window["least"]),
+                         f"{check}, ``{window['from']}`` to ``{window['to']}``",
+                         f"``{window['start']}`` to ``{window['end']}``"])
+    header = ["Side"] + (["Block"] if several else []) + ["Window", "Least", "Set by", "Path"]
+    table(out, header, rows, [12, 10, 10, 10, 20, 38] if several else [14, 11, 11, 22, 42])
+
+
+def window_repair(notes, common_text):
+    """How the stages from the clock tree on repair the crossings."""
+    settings, func = notes["settings"], notes["sdc"]["func"]["uncertainty"]
+    window, common = settings["window"], settings["uncertainty"]
+    for (check, launch, capture), value in common.items():
+        if value != func[check]:
+            fail(f"the flow adds the crossing window to {value:g} ps of {check} uncertainty from {launch} to "
+                 f"{capture}, the constraints set {func[check]:g} ps")
+
+    def repaired(check, launch, capture, side):
+        return f"{common[(check, launch, capture)] + window[side]:g} ps from ``{launch}`` to ``{capture}``"
+
+    return (f"The clock tree and later stages repair the crossings to a window of {window['late']:g} ps late "
+            f"and {window['early']:g} ps early{common_text}, which they add to the common uncertainty of each "
+            f"check. Hold is repaired against {repaired('hold', 'clk', 'axi_clk', 'late')} and "
+            f"{repaired('hold', 'axi_clk', 'clk', 'early')} in place of {func['hold']:g} ps, and setup against "
+            f"{repaired('setup', 'axi_clk', 'clk', 'late')} and {repaired('setup', 'clk', 'axi_clk', 'early')} "
+            f"in place of {func['setup']:g} ps.")
+
+
+def setup_margin(notes):
+    """What covers the top level's clock at the level's period."""
+    aim, setup = notes["settings"]["setup_aim"], notes["sdc"]["func"]["uncertainty"]["setup"]
+    period = notes["sdc"]["func"]["clocks"]["clk"][0]
+    if notes["level"] != "iqe_1g2":
+        return (f"The flow repairs setup to {aim:+g} ps on every path from the clock tree stage on, which at "
+                f"{period:,.0f} ps keeps margin for the top level's clock beyond the {setup:g} ps setup "
+                "uncertainty and the crossing window.")
+    block_aim, block_period = notes["block_aim"]
+    return (f"At {1000 / period:.1f} GHz the flow repairs setup to {aim:+g} ps from the clock tree stage on, so "
+            f"the top level's clock is covered by the {setup:g} ps setup uncertainty and the crossing window "
+            f"alone. At {block_period:,.0f} ps the {block_aim:+g} ps setup aim of ``iqe`` also kept margin "
+            "for it.")
 
 
 def words(items):
@@ -1659,19 +1862,23 @@ def write_block(out, notes):
     previous_insertion(out, notes, "the block's")
 
     crossing = notes["crossing"]
-    window = settings["window"]
+    directions = crossing["directions"]
     paragraph(out,
         "Skew between the two clock pins adds to the crossing paths, which the block signs off with the "
-        "pins aligned. The clock tree and later stages repair the crossing paths against a hold "
-        f"uncertainty of {window[('clk', 'axi_clk')]:g} ps from ``clk`` to ``axi_clk`` and "
-        f"{window[('axi_clk', 'clk')]:g} ps from ``axi_clk`` to ``clk``, in place of the common "
-        f"{func['uncertainty']['hold']:g} ps. The crossing-window check times the final database with the "
-        "block's own constraints and the extraction of the routed database. Its worst crossing hold slack "
-        f"at FF is {ps(crossing[('clk', 'axi_clk')][0])} from ``clk`` to ``axi_clk`` and "
-        f"{ps(crossing[('axi_clk', 'clk')][0])} from ``axi_clk`` to ``clk``, and the setup slack at SS is "
-        f"{ps(crossing[('clk', 'axi_clk')][1])} and {ps(crossing[('axi_clk', 'clk')][1])}. ``axi_clk`` may "
-        f"therefore arrive {arrival_limit(crossing[('clk', 'axi_clk')][0])} after ``clk`` and "
-        f"{arrival_limit(crossing[('axi_clk', 'clk')][0])} before it.")
+        "pins aligned. ``axi_clk`` arriving late takes from the hold slack from ``clk`` to ``axi_clk`` and "
+        "from the setup slack from ``axi_clk`` to ``clk``, and arriving early from the other two, so the "
+        "window on each side is the smaller of its two slacks. " + window_repair(notes, ""))
+    paragraph(out,
+        "The crossing-window check times the final database with the block's own constraints and the "
+        "extraction of the routed database. Its worst crossing hold slack at FF is "
+        f"{ps(directions[('clk', 'axi_clk')][0])} from ``clk`` to ``axi_clk`` and "
+        f"{ps(directions[('axi_clk', 'clk')][0])} from ``axi_clk`` to ``clk``, and the setup slack at SS is "
+        f"{ps(directions[('clk', 'axi_clk')][1])} and {ps(directions[('axi_clk', 'clk')][1])}. The window "
+        "that these leave on each side is listed below with the check and path that set it, against the "
+        "specification's least.")
+    window_table(out, [(views["block"], crossing)])
+    paragraph(out, f"{window_limits(crossing)}. {window_verdict(crossing)}")
+    paragraph(out, setup_margin(notes))
     modes = [mode for mode in MODES if mode in {scene[0] for scene in signoff["slack_scenes"]}]
     corners = [corner for corner in ("SS", "TT", "FF")
                if corner in {scene[1] for scene in signoff["slack_scenes"]}]
@@ -1699,16 +1906,7 @@ def write_block(out, notes):
         "specification, section 3.3). What a reset of one domain alone does is given in the "
         "specification and at the ports and registers in the interface document (Bebhionn-IQE "
         "interface, section 5.6).")
-    rows = []
-    for port, clock in (("rst_n", "clk"), ("axi_rst_n", "axi_clk")):
-        arcs = func["resets"][port]
-        bound = [value for value, targets in arcs if targets == "registers"]
-        outputs = [targets for _, targets in arcs if targets != "registers"][0]
-        period = func["clocks"][clock][0]
-        rows.append([f"``{port}``", f"{lengths[port]} ``{clock}`` cycles ({lengths[port] * period / 1000:.3f} ns)",
-                     f"{bound[0] / 1000:.3f} ns",
-                     "Every register, and " + words(f"``{output}``" for output in outputs)])
-    table(out, ["Reset", "Minimum length", "Bound from the pin", "Arcs bounded"], rows, [18, 22, 30, 30])
+    reset_table(out, func, lengths)
     reset_slacks = notes["reset_slacks"]
     inside = {}
     for port in ("rst_n", "axi_rst_n"):
@@ -1815,7 +2013,7 @@ def write_block(out, notes):
     table(out, ["File", "Content"], [list(row) for row in rows], [20, 80])
     paragraph(out,
         "The two-lane derivative ``iqe_l2`` has a set of the same files in ``build/iqe_l2/handoff`` "
-        f"(``make handoff LANES=2``), with its own notes in the {NOTES_TITLE} of ``iqe_l2``. Both sets "
+        f"(``make handoff LEVEL=iqe_l2``), with its own notes in the {NOTES_TITLE} of ``iqe_l2``. Both sets "
         "carry the module name ``iqe``, so only one of them can sit in a library unless the other is "
         f"renamed. ``views.txt`` states which block a set is (``lanes {views['lanes']}`` and the outline "
         f"{views['outline']} for ``{views['block']}``), and the chip's flow should check it before it "
@@ -1943,6 +2141,19 @@ def write_block(out, notes):
     table(out, ["Figure", "Basis"], [list(row) for row in rows], [40, 60])
 
 
+def reset_table(out, func, lengths):
+    rows = []
+    for port, clock in (("rst_n", "clk"), ("axi_rst_n", "axi_clk")):
+        arcs = func["resets"][port]
+        bound = [value for value, targets in arcs if targets == "registers"]
+        outputs = [targets for _, targets in arcs if targets != "registers"][0]
+        period = func["clocks"][clock][0]
+        rows.append([f"``{port}``", f"{lengths[port]} ``{clock}`` cycles ({lengths[port] * period / 1000:.3f} ns)",
+                     f"{bound[0] / 1000:.3f} ns",
+                     "Every register, and " + words(f"``{output}``" for output in outputs)])
+    table(out, ["Reset", "Minimum length", "Bound from the pin", "Arcs bounded"], rows, [18, 22, 30, 30])
+
+
 def budget_table(out, notes):
     rows = []
     for (ports, direction, clock), modes in notes["budgets"].items():
@@ -1956,35 +2167,67 @@ def budget_table(out, notes):
 
 
 # ----------------------------------------------------------------------------
-# The derivative's notes
+# The notes of the derivative and the speed grade
 # ----------------------------------------------------------------------------
 
 def write_derivative(out, notes):
     figures, source, views = notes["figures"], notes["source"], notes["views"]
     block = views["block"]
-    banner(out, notes, f"integration notes of the derivative {block}")
+    grade = notes["level"] == "iqe_1g2"
+    noun = "speed grade" if grade else "derivative"
+    func = notes["sdc"]["func"]
+    clk, axi = func["clocks"]["clk"], func["clocks"]["axi_clk"]
+    block_source = notes["block_insertion"][1]
+    banner(out, notes, f"integration notes of the {noun} {block}")
     title(out, f"{NOTES_TITLE}, {block}")
 
-    paragraph(out,
-        f"``{block}`` is the derivative of the block ``iqe`` built from the same RTL with ``LANES`` = "
-        f"{views['lanes']} and hardened with its own outline. These notes are generated by "
-        "``scripts/integration_notes.py`` through ``make integration-notes`` from the release database "
-        f"({source}). The text of the {NOTES_TITLE} holds for the derivative except for what is listed "
-        "below, under the same section numbers. A figure of those notes that is not restated here, such "
-        "as the macro clock advance of section 4 or the reset slacks of section 5, was measured on ``iqe`` "
-        f"alone and does not describe ``{block}``. Every figure below comes from that database ({source}) "
-        "unless it names another source.")
+    if grade:
+        paragraph(out,
+            f"``{block}`` is the speed grade of the block ``iqe``, built from the same RTL with ``LANES`` = "
+            f"{views['lanes']} and hardened with ``clk`` at {clk[0]:,.0f} ps ({1000 / clk[0]:.1f} GHz) and "
+            f"``axi_clk`` at {axi[0]:,.0f} ps. These notes are generated by ``scripts/integration_notes.py`` "
+            f"through ``make integration-notes`` from the release database ({source}). The text of the "
+            f"{NOTES_TITLE} holds for the speed grade except for what is listed below, under the same section "
+            "numbers. A figure of those notes that is not restated here, such as the reset slacks of section "
+            f"5, was measured on ``iqe`` alone and does not describe ``{block}``. Every figure below comes "
+            f"from that database ({source}) unless it names another source.")
+    else:
+        paragraph(out,
+            f"``{block}`` is the derivative of the block ``iqe`` built from the same RTL with ``LANES`` = "
+            f"{views['lanes']} and hardened with its own outline. These notes are generated by "
+            "``scripts/integration_notes.py`` through ``make integration-notes`` from the release database "
+            f"({source}). The text of the {NOTES_TITLE} holds for the derivative except for what is listed "
+            "below, under the same section numbers. A figure of those notes that is not restated here, such "
+            "as the macro clock advance of section 4 or the reset slacks of section 5, was measured on ``iqe`` "
+            f"alone and does not describe ``{block}``. Every figure below comes from that database ({source}) "
+            "unless it names another source.")
 
     # 1 Block
     heading(out, "1 Block", "=")
-    paragraph(out, f"The main figures of the derivative are listed below ({source}).")
+    paragraph(out, f"The main figures of the {noun} are listed below ({source}).")
     table(out, ["Item", "Value"], [list(row) for row in block_rows(notes)], [34, 66])
-    paragraph(out,
-        "The hand-off views of the block and of the derivative both carry the module name ``iqe``: the "
-        "design of the DEF, the macro of the abstract, the cell of both Liberty views and the top module "
-        "of the netlist. Only one of the two sets can therefore sit in a library unless the other is "
-        "renamed. The file ``views.txt`` of each set states its ``LANES`` and outline (section 8.1), and "
-        "the chip's flow should check it before it takes the views.")
+    if grade:
+        width, height = notes["block_views"]["size"]
+        if abs(width - figures["width"]) < 5e-4 and abs(height - figures["height"]) < 5e-4:
+            paragraph(out, f"The outline is that of ``iqe`` ({block_source}, ``views.txt``).")
+        else:
+            paragraph(out,
+                f"The outline differs from that of ``iqe``, {width:.3f} by {height:.3f} µm ({block_source}, "
+                f"``views.txt``), by {figures['width'] - width:+.3f} µm on the north edge and "
+                f"{figures['height'] - height:+.3f} µm on the west edge.")
+        paragraph(out,
+            "The hand-off views of the block and of the speed grade both carry the module name ``iqe``: the "
+            "design of the DEF, the macro of the abstract, the cell of both Liberty views and the top module "
+            "of the netlist. Both have ``LANES`` = 1, so only the block name of ``views.txt`` (section 8.1) "
+            "tells the two sets apart. Only one of them can sit in a library unless the other is renamed, and "
+            "the chip's flow should check ``views.txt`` before it takes the views.")
+    else:
+        paragraph(out,
+            "The hand-off views of the block and of the derivative both carry the module name ``iqe``: the "
+            "design of the DEF, the macro of the abstract, the cell of both Liberty views and the top module "
+            "of the netlist. Only one of the two sets can therefore sit in a library unless the other is "
+            "renamed. The file ``views.txt`` of each set states its ``LANES`` and outline (section 8.1), and "
+            "the chip's flow should check it before it takes the views.")
 
     # 3 Pins
     heading(out, "3 Pins", "=")
@@ -1994,6 +2237,23 @@ def write_derivative(out, notes):
         "counted from the lower left corner of the outline. The west edge runs from north to south and the "
         "south edge from west to east, as for the block.")
     edges_table(out, notes)
+    if grade:
+        moves = notes["pin_moves"]
+        if not (moves["moved"] or moves["missing"] or moves["extra"]):
+            paragraph(out,
+                f"Each of the {moves['pins']} signal pins has the place, shape and layer of the same pin in "
+                f"the abstract of ``iqe`` ({block_source}).")
+        else:
+            text = (f"{len(moves['moved'])} of the {moves['pins']} signal pins differ in place, shape or layer "
+                    f"from the same pins in the abstract of ``iqe`` ({block_source})")
+            if moves["moved"]:
+                text += f", their centres by up to {max(offset for _, offset in moves['moved']):.3f} µm"
+            for names, what in ((moves["missing"], "is not in the abstract of ``iqe``"),
+                                (moves["extra"], "of the abstract of ``iqe`` is not in the final DEF")):
+                if names:
+                    text += f". {'Pin' if len(names) == 1 else 'Pins'} {words(f'``{name}``' for name in names)} " \
+                            f"{what if len(names) == 1 else what.replace('is not', 'are not')}"
+            paragraph(out, text + ".")
     heading(out, "3.2 Order", "-")
     paragraph(out,
         "The pin-order file handed off with the views is the block's own, byte for byte (SHA-256 "
@@ -2003,6 +2263,27 @@ def write_derivative(out, notes):
 
     # 4 Clocks
     heading(out, "4 Clocks", "=")
+    if grade:
+        if abs(axi[0] - 2 * clk[0]) > 1e-6 or clk[1] != 0 or axi[1] != 0:
+            fail("the hand-off constraints do not define axi_clk as clk divided by two, both rising at 0")
+        paragraph(out,
+            f"``clk`` ({clk[0]:,.0f} ps) and ``axi_clk`` ({axi[0]:,.0f} ps) must come from the same source, "
+            "with ``axi_clk`` divided by two and in the phase that section 4 of the block's notes gives.")
+        trees, settings = notes["trees"], notes["settings"]
+        west, east = settings["macro_advance"]["west"], settings["macro_advance"]["east"]
+        block_east = notes["block_settings"]["macro_advance"]["east"]
+        paragraph(out,
+            "Inside the speed grade both trees are built to one insertion delay at the registers, "
+            f"{abs(trees['gap']['slow']):.1f} ps apart at SS and {abs(trees['gap']['fast']):.1f} ps apart at "
+            "FF. The ECO stage brings the capture buffers "
+            f"{west[0]:g} to {west[1]:g} ps ahead of the mean register arrival at FF, as near {west[2]:g} ps as "
+            f"a whole delay stage allows, and the history macros {east[0]:g} to {east[1]:g} ps ahead, as near "
+            f"{east[2]:g} ps"
+            + (f", where the block holds them {block_east[0]:g} to {block_east[1]:g} ps ahead"
+               if block_east != east else "")
+            + f". The {count(trees['macros'])} macro clock pins run {trees['slow'][0]:.1f} to "
+            f"{trees['slow'][1]:.1f} ps early at SS and {trees['fast'][0]:.1f} to {trees['fast'][1]:.1f} ps "
+            "early at FF (clock tree check of the final database).")
     paragraph(out,
         "The Liberty views give the insertion delay of each clock pin as clock tree paths, listed below for "
         f"a rising edge at zero input transition ({source}).")
@@ -2010,33 +2291,58 @@ def write_derivative(out, notes):
     block_insertion, insertion_source = notes["block_insertion"]
     paragraph(out,
         f"Against the block's views ({insertion_source}) the insertion delays change as listed below, the "
-        "derivative's figure less the block's. A top level that balances its clock to the block's "
-        f"insertion delay must use the derivative's own figures for ``{block}``.")
+        f"{noun}'s figure less the block's. A top level that balances its clock to the block's "
+        f"insertion delay must use the {noun}'s own figures for ``{block}``.")
     change_table(out, notes["insertion"], block_insertion)
-    previous_insertion(out, notes, "the derivative's")
+    previous_insertion(out, notes, f"the {noun}'s")
 
     crossing = notes["crossing"]
     block_crossing, crossing_source = notes["block_crossing"]
     paragraph(out,
         "The crossing-window check times the final database with the block's own constraints and the "
-        "extraction of the routed database. Its worst crossing slacks are listed below, for the derivative "
+        f"extraction of the routed database. Its worst crossing slacks are listed below, for the {noun} "
         f"({source}) and for the block ({crossing_source}).")
     rows = []
     for direction in CROSSINGS:
         launch, capture = direction
-        rows.append([f"``{launch}`` to ``{capture}``", ps(crossing[direction][0]), ps(crossing[direction][1]),
-                     ps(block_crossing[direction][0]), ps(block_crossing[direction][1])])
+        mine, theirs = crossing["directions"][direction], block_crossing["directions"][direction]
+        rows.append([f"``{launch}`` to ``{capture}``", ps(mine[0]), ps(mine[1]), ps(theirs[0]), ps(theirs[1])])
     table(out, ["Crossing", "Hold at FF", "Setup at SS", "Block, hold at FF", "Block, setup at SS"], rows,
           [28, 18, 18, 18, 18])
     paragraph(out,
-        f"``axi_clk`` may therefore arrive {arrival_limit(crossing[('clk', 'axi_clk')][0])} after ``clk`` and "
-        f"{arrival_limit(crossing[('axi_clk', 'clk')][0])} before it (for the block, "
-        f"{math.floor(block_crossing[('clk', 'axi_clk')][0])} ps and "
-        f"{math.floor(block_crossing[('axi_clk', 'clk')][0])} ps).")
+        "``axi_clk`` arriving late takes from the hold slack from ``clk`` to ``axi_clk`` and from the setup "
+        "slack from ``axi_clk`` to ``clk``, and arriving early from the other two. The window that these "
+        "leave on each side is listed below with the check and path that set it, against the "
+        "specification's least for each.")
+    window_table(out, [(block, crossing), ("iqe", block_crossing)])
+    block_windows = block_crossing["windows"]
+    paragraph(out,
+        f"{window_limits(crossing)} (for the block, {math.floor(block_windows['late']['window'])} ps and "
+        f"{math.floor(block_windows['early']['window'])} ps). {window_verdict(crossing)}")
+    same = notes["settings"]["window"] == notes["block_settings"]["window"]
+    paragraph(out, window_repair(notes, ", as for the block" if same else "") + " " + setup_margin(notes))
+    guard = notes["settings"]["macro_guard"]
+    if guard:
+        setup = func["uncertainty"]["setup"]
+        paragraph(out,
+            f"At {clk[0]:,.0f} ps the flow guards the SRAM macros, whose views are typical only, apart from "
+            f"the setup aim. It times their arcs with a late derate of {guard['late_derate']:.2f}, where the "
+            f"constraints set {func['derate'][('macros', 'late')]:.2f}, and repairs the paths into a macro "
+            f"against {setup + guard['input_uncertainty']:g} ps of setup uncertainty in place of {setup:g} ps.")
     signoff = notes["signoff"]
     paragraph(out,
         f"Sign-off of the same final DEF measures a clock skew of {signoff['clock_skew_ns'] * 1000:.1f} ps "
         f"and a clock latency of {signoff['clock_latency_ns'] * 1000:.1f} ps at SS ({source}).")
+
+    # 5 Resets
+    if grade:
+        heading(out, "5 Resets", "=")
+        paragraph(out,
+            "The resets behave as in the block, and their minimum lengths are counted in cycles of each "
+            "reset's own clock (Bebhionn-IQE specification, section 3.3). At the speed grade's periods they "
+            f"come to the lengths below, with the bounds from the pin that the hand-off constraints set "
+            f"({source}).")
+        reset_table(out, func, notes["reset_lengths"])
 
     # 6 Port budgets
     heading(out, "6 Port budgets", "=")
@@ -2048,7 +2354,7 @@ def write_derivative(out, notes):
     # 7 Power
     heading(out, "7 Power", "=")
     paragraph(out,
-        "The feed points of the derivative lie on its own M9 straps, 50 µm apart on each rail with the "
+        f"The feed points of the {noun} lie on its own M9 straps, 50 µm apart on each rail with the "
         f"rails interleaved, as for the block. The points of the final DEF ({source}) are listed below in "
         f"µm from the lower left corner of the outline, and the sign-off configuration of ``{block}`` feeds "
         "the same points.")
@@ -2066,7 +2372,7 @@ def write_derivative(out, notes):
     heading(out, "8 Hand-off views", "=")
     heading(out, "8.1 Files", "-")
     paragraph(out,
-        "The derivative's views have the block's file names and are built into its own hand-off folder. "
+        f"The {noun}'s views have the block's file names and are built into its own hand-off folder. "
         f"Its ``views.txt`` reads as below ({source}).")
     table(out, ["Entry", "Value"], [["``module``", f"``{views['module']}``"], ["``block``", f"``{block}``"],
                                     ["``lanes``", views["lanes"]], ["``outline``", views["outline"]]], [30, 70])
@@ -2104,16 +2410,16 @@ def write_derivative(out, notes):
     heading(out, "9 Scan", "=")
     chains = notes["chains"]
     paragraph(out,
-        f"The derivative has {len(chains)} scan chains. Their lengths and clocks come from the chain list of "
+        f"The {noun} has {len(chains)} scan chains. Their lengths and clocks come from the chain list of "
         "the clock tree stage, and their output polarity from the scan check of the routed netlist "
         f"({source}). {notes['same_leaf']:,} of the {notes['links']:,} links join two flops on one leaf "
         f"clock net. As in the block, the {count(len(notes['off_chains']))} synchronizer stages and the "
         f"{notes['spares']['flops']} spare flops are on no chain.")
     chain_table(out, chains)
-    inverted_chains(out, chains, "the derivative's hand-off netlist")
+    inverted_chains(out, chains, f"the {noun}'s hand-off netlist")
 
     # 10 Spare and revision cells
-    spare_section(out, notes, "The derivative")
+    spare_section(out, notes, f"The {noun}")
 
 
 # ----------------------------------------------------------------------------
@@ -2137,6 +2443,46 @@ def other_views(folder, lanes, what):
              f"not iqe with lanes {lanes} as {what} needs")
     check_checksums(folder)
     return handoff_views(folder)["insertion"]
+
+
+def abstract_pins(folder):
+    """Layer and box of each signal pin in another hand-off set's abstract."""
+    path = os.path.join(folder, "iqe.lef")
+    macro = read_lef(path, {"sites": {}, "macros": {}})["macros"].get("iqe")
+    if macro is None:
+        fail(f"{path}: no macro iqe")
+    pins = {}
+    for name, pin in macro["pins"].items():
+        if pin.get("use") != "SIGNAL":
+            continue
+        if len(pin.get("rects", [])) != 1:
+            fail(f"{path}: pin {name} is not one shape")
+        pins[name] = pin["rects"][0]
+    if not pins:
+        fail(f"{path}: no signal pins")
+    return pins
+
+
+def pin_moves(layout, other):
+    """Signal pins of the final DEF whose layer or box differs from those of
+    another abstract, with the offset of their centres in um."""
+    units = layout["units"]
+    x0, y0 = layout["die"][0], layout["die"][1]
+    moved, placed = [], set()
+    for pin in layout["pins"]:
+        name = unescape(pin["name"])
+        placed.add(name)
+        if name not in other:
+            continue
+        layer, box = other[name]
+        mine = ((pin["box"][0] - x0) / units, (pin["box"][1] - y0) / units,
+                (pin["box"][2] - x0) / units, (pin["box"][3] - y0) / units)
+        if layer != pin["layer"] or any(abs(first - second) > 5e-4 for first, second in zip(mine, box)):
+            offset = math.hypot((mine[0] + mine[2] - box[0] - box[2]) / 2,
+                                (mine[1] + mine[3] - box[1] - box[3]) / 2)
+            moved.append((name, offset))
+    return {"pins": len(layout["pins"]), "moved": moved, "missing": sorted(placed - set(other)),
+            "extra": sorted(set(other) - placed)}
 
 
 def output_budgets(raw):
@@ -2199,7 +2545,7 @@ def main():
     parser.add_argument("--spares-log", required=True)
     parser.add_argument("--clock-trees", required=True)
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--lanes", required=True)
+    parser.add_argument("--level", required=True, choices=LEVEL_LANES)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--block-handoff")
@@ -2216,9 +2562,10 @@ def main():
     args = parser.parse_args()
 
     source = check_source(args.run, args.commit, "the")
-    derivative = args.lanes != "1"
-    if derivative and not all((args.block_handoff, args.block_crossing, args.block_run, args.block_commit)):
-        fail("the derivative's notes need --block-handoff, --block-crossing, --block-run and --block-commit")
+    lanes = LEVEL_LANES[args.level]
+    compared = args.level != "iqe"
+    if compared and not all((args.block_handoff, args.block_crossing, args.block_run, args.block_commit)):
+        fail(f"the notes of {args.level} need --block-handoff, --block-crossing, --block-run and --block-commit")
     if args.previous_handoff and not (args.previous_run and args.previous_commit):
         fail("--previous-handoff needs --previous-run and --previous-commit")
     if not args.lef:
@@ -2226,9 +2573,9 @@ def main():
 
     # Hand-off views
     views = read_views(args.handoff)
-    if views["module"] != "iqe" or views["lanes"] != args.lanes:
-        fail(f"{args.handoff}/views.txt: module {views['module']} with lanes {views['lanes']}, "
-             f"not iqe with lanes {args.lanes}")
+    if views["module"] != "iqe" or views["lanes"] != lanes or views["block"] != args.level:
+        fail(f"{args.handoff}/views.txt: module {views['module']} with lanes {views['lanes']} as "
+             f"{views['block']}, not iqe with lanes {lanes} as {args.level}")
     check_checksums(args.handoff)
 
     # Layout, spares and revision cells
@@ -2253,14 +2600,16 @@ def main():
             fail(f"{args.handoff}/pin_order.txt differs from {args.pin_order}")
 
     # Comparisons
+    settings = read_flow_settings(args.level)
     block_insertion = block_crossing = previous = None
-    if derivative:
+    if compared:
         block_source = check_source(args.block_run, args.block_commit, "the block's")
         block_insertion = (other_views(args.block_handoff, "1", "the block"), block_source)
-        block_crossing = (read_crossing(args.block_crossing), block_source)
+        block_settings = read_flow_settings("iqe")
+        block_crossing = (read_crossing(args.block_crossing, "iqe", block_settings), block_source)
     if args.previous_handoff:
         previous_source = check_source(args.previous_run, args.previous_commit, "the previous release's")
-        previous = (other_views(args.previous_handoff, args.lanes, "the previous release"), previous_source)
+        previous = (other_views(args.previous_handoff, lanes, "the previous release"), previous_source)
 
     reference = read_reference_pins(args.handoff)
     budgets, raw_budgets = read_budgets(args.handoff, reference)
@@ -2285,7 +2634,8 @@ def main():
         "abstract_line": abstract_line, "arc_ratio": arc_ratio,
         "insertion": handoff["insertion"], "corners": {"slow": handoff["slow"], "fast": handoff["fast"]},
         "block_insertion": block_insertion, "previous": previous,
-        "crossing": read_crossing(args.crossing), "block_crossing": block_crossing,
+        "crossing": read_crossing(args.crossing, args.level, settings), "block_crossing": block_crossing,
+        "level": args.level, "settings": settings,
         "budgets": budgets, "feed_points": points, "straps": straps,
         "strap_widths": f"{widths.pop() / layout['units']:g} µm", "signoff": signoff,
         "macro_power": macro_power(views["block"], layout),
@@ -2293,15 +2643,24 @@ def main():
         "chains": chains, "same_leaf": same_leaf, "links": links, "off_chains": off_chains,
         "spares": spares, "revision": revision, "spares_result": spares_result,
     }
-    if derivative:
+    if compared:
         write = write_derivative
+        notes["block_settings"] = block_settings
+        if args.level == "iqe_1g2":
+            notes.update({
+                "block_views": read_views(args.block_handoff),
+                "pin_moves": pin_moves(layout, abstract_pins(args.block_handoff)),
+                "block_aim": (block_settings["setup_aim"],
+                              read_handoff_sdc(args.block_handoff)["func"]["clocks"]["clk"][0]),
+                "trees": read_clock_trees(args.clock_trees), "reset_lengths": read_reset_lengths(),
+            })
     else:
         write = write_block
         outputs = output_budgets(raw_budgets)
         notes.update({
             "south": south_groups(edges, def_path),
             "blockage": abstract_blockage(abstract, figures, args.handoff),
-            "trees": read_clock_trees(args.clock_trees), "settings": read_flow_settings(),
+            "trees": read_clock_trees(args.clock_trees),
             "reset_lengths": read_reset_lengths(), "reset_slacks": read_reset_slacks(args.handoff,
                                                                                     sdc["func"]["resets"]),
             "budget_of": {port: budget_of(outputs, port) for arcs in sdc["func"]["resets"].values()

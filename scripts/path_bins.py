@@ -104,9 +104,13 @@ def print_bins(title, ends):
 
 
 def worst_by_kind(ends):
+    """Worst slack by kind of end, with the ends of paths from a macro
+    output apart, since the macro guard is set on them."""
     worst = {}
     for entry in ends:
         kind = kind_of_end(entry)
+        if start_kind(entry[1]) == "macro output":
+            kind = f"{kind} from a macro output"
         worst[kind] = min(worst.get(kind, entry[4]), entry[4])
     return worst
 
