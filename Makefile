@@ -106,7 +106,7 @@ macro-edges-placed: detail
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test design-lanes level-constraints signoff-function detail flow-check equiv equiv-clones signoff-early \
+ci: model-test design-lanes level-constraints drc-windows-grid signoff-function detail flow-check equiv equiv-clones signoff-early \
     macro-edges-placed
 
 # The test command: every level, side by side in folders of their own, each

@@ -280,6 +280,15 @@ before the window fills are never used. The window close is the edge at
 which the window sums take their new value. The close of block n has
 ``window_full`` set when n ≥ 2^k - 1.
 
+The history column's enable (``history_ce``) and address are registered in
+the cycle before each access, so that its clock gate and the macros take
+them straight from a flop. The accumulators close at most once a block, at
+least 512 cycles apart, so the block count, k and index are settled in the
+cycle before every access. The macros therefore see the same enable and
+address in the same cycles as with the enable and address formed in the
+cycle of the access, and every result is unchanged. The registers were
+added at release 1.6 (section 4.3) and cost seven flops.
+
 The core runs the window with its own copy of k (6 after reset). When the
 configured k differs from it, the window restarts: the sums, the block count
 and the fill return to zero and the running k takes the configured value.
@@ -414,16 +423,18 @@ alone.
 ----------
 
 ``clk`` runs at 941 ps and ``axi_clk`` at 1,882 ps, divided by two from the
-same source by the chip's clock controller. Every other rising edge of
+same source by the chip's clock controller. The speed grade ``iqe_1g2``
+runs them at 833 and 1,666 ps (section 11.2). Every other rising edge of
 ``clk`` coincides with a rising edge of ``axi_clk``. The two trees are built
 to the same insertion delay at the registers, within 20 ps, and the tree
 builder's own skew is bounded at 10 ps. Clock gates are ICGx4 or larger,
 since a smaller gate lets the builder hang a deeper subtree that sign-off's
 extraction reads later than the flow's. The seven macro clock pins are
 clocked ahead of the register tree at FF, the capture buffers 50 to 60 ps
-and the history macros 57 to 60 ps, as near 55 and 58.5 ps as the delay
-stages and cell sizes allow. This meets the macros' 50 ps hold requirement
-without hold buffers on their 1,088 inputs, with room for the long column
+and the history macros 57 to 60 ps (77 to 80 ps at ``iqe_1g2``, section
+11.5), as near 55 and 58.5 ps as the delay stages and cell sizes allow.
+This meets the macros' 50 ps hold requirement without hold buffers on their
+1,088 inputs, with room for the long column
 spines, which sign-off's extraction puts up to 8 ps later than the flow's,
 at a small cost in write slack. The history macros get the larger advance
 because their read sets setup and their write data the worst hold. Each
@@ -442,10 +453,11 @@ is joined goes back to its own net, since it would set the clock skew.
 -------------
 
 Every crossing between the domains is timed and has no synchronizer. A path
-from ``clk`` to ``axi_clk``, or back, has one core period (941 ps) for setup,
-because the nearest capture edge comes one core period after the launch, and
-its hold check is at the shared edge. A signal crosses as a level or a
-toggle, never as a one-cycle pulse, because the core would see an AXI pulse
+from ``clk`` to ``axi_clk``, or back, has one core period (941 ps, 833 ps at
+``iqe_1g2``) for setup, because the nearest capture edge comes one core
+period after the launch, and its hold check is at the shared edge. A
+signal crosses as a level or a toggle, never as a one-cycle pulse, because
+the core would see an AXI pulse
 twice and the AXI side would miss half of the core's pulses. Every AXI port
 is registered on ``axi_clk``, since the 940 ps port budget leaves no room for
 logic or for a capture at the next ``clk`` edge. Two inputs are the exception.
@@ -487,6 +499,21 @@ gate of section 3.3. The crossings are listed below.
      - to AXI
      - level
      - Read data of the core registers.
+
+The crossing window is how far the ``axi_clk`` tree may arrive late or early
+against the ``clk`` tree before a crossing fails. On each side it is the
+smaller of the hold slack at FF in one direction and the setup slack at SS
+in the other. A late ``axi_clk`` is bounded by hold from ``clk`` to
+``axi_clk`` and by setup from ``axi_clk`` to ``clk``, and an early one by
+hold from ``axi_clk`` to ``clk`` and setup from ``clk`` to ``axi_clk``. The
+window must be at least 30 ps late at every level, and at least 45.9 ps
+early at ``iqe`` and ``iqe_1g2`` and 48.3 ps at ``iqe_l2``, the early
+figures of release 1.4. From the tree stage on, the flow repairs the
+crossings to the common uncertainty plus 32 ps on the late side and 50 ps on
+the early side, that is 42 and 60 ps of hold and 62 and 80 ps of setup, so
+that sign-off finds the window above these figures. The check
+``make crossing-window`` reports both sides with the path that sets each
+and fails below them.
 
 3.3 Resets
 ----------
@@ -611,7 +638,7 @@ resets them. The gates added at release 1.5 are listed below.
    * - ``u_window.u_history_gate``
      - The three history macros
      - ``history_ce``, the read of the leaving block and the write of the
-       new one
+       new one, registered a cycle ahead (section 2.4)
    * - ``u_solver.u_datapath_x.u_file_gate``, ``u_datapath_y.u_file_gate``
      - The datapath's 64-word register file
      - ``busy`` with any bit of ``write_select`` or ``reciprocal_select``
@@ -637,9 +664,12 @@ pin and the launching registers about 357 ps after it, so the enable has
 one period less that lead of about 338 ps, less 30 ps of uncertainty and
 the gate's setup of 59 ps (ICGx4) or 89 ps (ICGx8DC), that is about 515 ps
 for an ICGx4 and 485 ps for the ICGx8DC. The enable paths are timed at SS
-with OCV like any other path and held to the repair's 80 ps aim. In run 016
-they keep 188 and 211 ps (capture gates) and 136 ps (history gate) at one
-lane on the flow's extraction.
+with OCV like any other path and held to the repair's setup aim (80 ps at
+941 ps). In run 016 they keep 188 and 211 ps (capture gates) and 136 ps
+(history gate) at one lane on the flow's extraction. At 833 ps the history
+gate's enable, then formed through the block-count comparison, missed by
+3.1 ps (run 017, section 11.4). From release 1.6 it comes straight from a
+flop (section 2.4).
 
 4 Size and outline
 ==================
@@ -801,6 +831,12 @@ one-lane netlist the same, byte for byte, and are not listed.
        the macros' clock pins, charged on every ``clk`` edge whatever
        ``ce_in`` says, and the register files and correction matrices are
        clocked in cycles where all their flops hold
+   * - 1.6
+     - The history column's enable and address registered a cycle ahead of
+       the access (sections 2.4 and 11.4)
+     - At 833 ps the history gate's enable, launched from the register tree
+       into a gate on the ``clk`` pin, missed setup by 3.1 ps after the tree
+       and held back the repair of every other path (run 017)
 
 4.4 Pins
 --------
@@ -982,9 +1018,10 @@ the activity. Each macro is therefore clocked only in its access cycles
 lane and 37 % at two, and a history macro in 0.15 %, which leaves 7.1 mW
 of clock-pin power at one lane and 4.3 mW at two against 20.0 mW. With the
 register files and correction matrices gated as well, the targets are at
-most 37.0 mW at one lane and 33.0 mW at two. The saving is judged against
-the kit's views. A compiled SRAM whose own enable stops its internal clock
-would save less.
+most 37.0 mW at one lane and 33.0 mW at two. The speed grade ``iqe_1g2``
+has planning values and a target of its own at 1.2 GHz (section 11.6). The
+saving is judged against the kit's views. A compiled SRAM whose own enable
+stops its internal clock would save less.
 
 .. list-table::
    :header-rows: 1
@@ -1010,7 +1047,9 @@ would save less.
 ================
 
 The specification's targets are listed below. Setup is signed off at SS,
-0.63 V, 100 °C with 5% OCV, and hold at SS and FF.
+0.63 V, 100 °C with 5% OCV, and hold at SS and FF. They hold at every level,
+except that the speed grade ``iqe_1g2`` has the clock periods, reset bounds
+and internal budgets of section 11.2.
 
 .. list-table::
    :header-rows: 1
@@ -1108,6 +1147,10 @@ location. A sink is a cell input reached from the register through buffers
 and inverters only. The stage writes a table of each cloned register with
 its sinks and its slack before and after. The stage-4 registers of the
 moment array and the solver's operand registers are expected there.
+
+The setup repair aim, the guard on the macro views, the macro clock advance
+and the least crossing window depend on the level. They are set by level in
+``flow/platform.tcl`` (sections 3.2 and 11.5).
 
 8.1 Metal-only changes
 ----------------------
@@ -1441,3 +1484,403 @@ remain, for the reasons given there.
    * - Control mutants caught
      - 90.0 % (18 of 20)
      - 95.0 % (19 of 20)
+
+11 Speed grade
+==============
+
+11.1 Configuration
+------------------
+
+The speed grade ``iqe_1g2`` is the block ``iqe`` with ``clk`` at 833 ps
+(1.2 GHz). It is the same RTL with the top module ``iqe`` at ``LANES`` = 1,
+and it keeps the pins of ``iqe`` and their order, the macros, the modes, the
+port budgets in absolute terms, the spare and revision cells, the testbench
+and the outline (section 11.3). Every result at the ports and registers is
+that of ``iqe``, cycle for cycle.
+
+The level is chosen by one build variable, ``LEVEL``. It names the build
+folder, the design description, the sign-off configuration, the constraints
+and the suffix of the level's documents, and the lane count follows from
+it. The lane count reaches synthesis, the equivalence reference, the
+simulations and the hand-off as in section 10.1, but ``LANES`` cannot be
+given on its own. The three levels are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 15 27 20 10
+
+   * - ``LEVEL``
+     - Lanes, ``clk``
+     - Build folder
+     - Design description, sign-off configuration
+     - Constraints
+     - Document suffix
+   * - ``iqe``
+     - 1, 941 ps
+     - ``build/``
+     - ``design.json``, ``signoff/iqe.toml``
+     - ``constraints/iqe_*.sdc``
+     - none
+   * - ``iqe_l2``
+     - 2, 941 ps
+     - ``build/iqe_l2/``
+     - ``design_l2.json``, ``signoff/iqe_l2.toml``
+     - ``constraints/iqe_*.sdc``
+     - ``_l2``
+   * - ``iqe_1g2``
+     - 1, 833 ps
+     - ``build/iqe_1g2/``
+     - ``design_1g2.json``, ``signoff/iqe_1g2.toml``
+     - ``constraints/iqe_1g2_*.sdc``
+     - ``_1g2``
+
+The constraints of ``iqe_1g2`` are generated from those of ``iqe`` by
+``scripts/level_constraints.py``, which changes only the two periods, the
+reset bounds of one period and their comments. ``make level-constraints``
+checks that the committed files are what the script makes. The testbench,
+the coverage and mutant checks, the equivalence proofs and the macro clock
+edge check run at every level.
+
+11.2 Clocks and budgets
+-----------------------
+
+``clk`` runs at 833 ps (1.2 GHz) and ``axi_clk`` at 1,666 ps (600 MHz),
+divided by two from the same source as in section 3.1. In ``shift`` both
+clock pins run at 5.0 ns as at the other levels, and the uncertainty stays
+30 ps for setup and 10 ps for hold. Setup is signed off at SS with 5 % OCV,
+and hold at SS and FF. The targets of section 7 that change with the period
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Target
+     - ``iqe``, ``iqe_l2``
+     - ``iqe_1g2``
+   * - ``clk`` period
+     - 941 ps (1.06 GHz)
+     - 833 ps (1.2 GHz)
+   * - ``axi_clk`` period
+     - 1,882 ps (531 MHz)
+     - 1,666 ps (600 MHz)
+   * - ``rst_n`` to its registers and ``corr_strobe``
+     - 941 ps
+     - 833 ps
+   * - ``axi_rst_n`` to its registers and the AXI ready and valid outputs
+     - 1,882 ps
+     - 1,666 ps
+
+The port budgets stay those of ``iqe`` in picoseconds (400 ps on ``sym_*``
+inputs, 330 ps on ``corr_*`` outputs, and 940 ps both ways with a 5 fF load
+on ``s_axi_*``). Neither the equalizer's edge flops nor the fabric's AXI
+bridge get faster with the core, so the whole shortening of the period
+falls on the paths inside the block. Counted as in section 7, from the mean
+clock arrival at the registers, those paths have the time below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Arithmetic
+     - Inside the block
+   * - ``sym_*`` to first register
+     - 833 - 400 - 30
+     - 403 ps
+   * - Register to ``corr_*``
+     - 833 - 330 - 30
+     - 473 ps
+   * - ``s_axi_*`` to register, register to ``s_axi_*``
+     - 1,666 - 940 - 30
+     - 696 ps
+   * - Crossing between the domains
+     - 833 - 30
+     - 803 ps
+
+Each reset arc is bounded by one period of the clock that it resets, as in
+section 7. After the output budgets the arc from ``rst_n`` to
+``corr_strobe`` keeps 503 ps inside the block (833 - 330), and the arcs
+from ``axi_rst_n`` to the AXI ready and valid outputs keep 726 ps
+(1,666 - 940).
+
+11.3 Outline
+------------
+
+The speed grade takes the outline of ``iqe`` (138.672 by 221.940 µm, core
+136.512 by 219.780 µm) if its netlist fills that core to within 0.5 points
+of 54 %, counted without the spares as in section 4.2. Otherwise it gets a
+54 % outline of its own, a rectangle with the west edge 1.6 times the north
+edge and at most 33,000 µm² in area, with the pin names, layers, edges and
+order of ``iqe``. The floorplan stage (``flow/2_1_floorplan.tcl``) makes the
+choice and logs it.
+
+In the trial of section 11.4 (run 017) the netlist at 833 ps fills the core
+of ``iqe`` to 54.26 % without the spares and 54.62 % with them. Release
+1.5 gives 54.06 % and 54.42 % at 941 ps (run 016), so synthesis at the
+shorter period adds 0.20 points, about 60 µm², and stays 0.24 points inside
+the band. The speed grade therefore takes the outline of ``iqe``.
+
+11.4 Trial and RTL change
+-------------------------
+
+In the trial of run 017 the RTL of release 1.5 was taken through the tree
+stage at 833 ps with scan flops, the clock gates on their pins, the macro
+branches, OCV, uncertainty and propagated clocks. The setup ends under
+80 ps were binned by unit and by kind of start and end
+(``scripts/path_ends.tcl`` and ``scripts/path_bins.py``). There were 240 of
+them, and the ends that set the result are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - End
+     - Setup slack after the tree
+   * - History column's gate enable
+     - -3.1 ps
+   * - Solver multipliers
+     - +3.0 ps
+   * - Window sums, from the history macros
+     - +23.1 ps
+
+The worst end is the enable of the history column's clock gate. It is
+launched by the window's registers at about 377 ps of clock latency and
+reaches a gate that sits on the ``clk`` pin, whose clock arrives at about
+50 ps, through about ten cells of the block-count comparison. With the
+gate's setup time of 92.7 ps that leaves 833 - (377 - 50) - 30 - 92.7 =
+383 ps for the comparison, 3.1 ps less than it takes. The repair works from
+the worst end, so this end also held back the repair of every other path.
+
+Release 1.6 therefore registers the history column's enable and address a
+cycle ahead of the access (section 2.4), so that the gate and the macros
+take them straight from a flop. The change is made once in the RTL for
+every level and is bit-exact. The solver gains no stage, so its program
+still ends at cycle 691 and the update latency stays exactly 1,024 cycles.
+The seven flops (the enable and six address bits) take about 2.6 µm². At
+release 1.5 the upper edge of the band, 54.5 %, leaves about 130 µm² at
+``iqe`` (54.06 % of 30,002.6 µm²) and about 140 µm² at ``iqe_l2`` (54.05 %
+of 31,505.8 µm²), so the change fits every level's outline and needs no
+parameter. With the change the worst end of the trial after the tree rose
+from -3.1 to +44.1 ps, and the history macro inputs had over 120 ps of
+setup slack (run 017).
+
+11.5 Flow settings
+------------------
+
+Every level runs the stages of section 8. The settings that differ by level
+are listed below, and their reasons follow the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Setting
+     - 941 ps (``iqe``, ``iqe_l2``)
+     - 833 ps (``iqe_1g2``)
+   * - Setup repair aim, from the tree stage on
+     - 80 ps
+     - 20 ps
+   * - Late derate of the macro arcs in the flow
+     - 1.10
+     - 1.40
+   * - Setup uncertainty at the macro clock pins in the flow
+     - 30 ps
+     - 40 ps
+   * - Capture buffer clock advance at FF
+     - 50 to 60 ps
+     - 50 to 60 ps
+   * - History column clock advance at FF, after the ECO stage
+     - 57 to 60 ps
+     - 77 to 80 ps
+   * - History column clock advance set by the tree stage
+     - 50 ps
+     - 70 ps
+
+The flow settings not listed are the same at every level. Registers are
+cloned from the placed database, every register of the moment array and
+the solver has at most 32 sinks, SLVT cells are at most 32 % of the cells,
+and the block has at most 100,000 cells.
+
+At 941 ps every path is repaired to +80 ps, as released. At 833 ps the aim
+only has to cover the amount by which sign-off can read a path worse than
+the flow. That difference was measured on the routed databases of release
+1.5 (run 016) by kind of end, with the flow's worst slack taken from the
+extracted final database under the flow's constraints and sign-off's from
+its timing table at SS. The figures, in ps, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Kind of end
+     - ``iqe`` flow
+     - ``iqe`` sign-off
+     - Difference
+     - ``iqe_l2`` flow
+     - ``iqe_l2`` sign-off
+     - Difference
+   * - Clock gate enable
+     - +136.3
+     - +129.2
+     - -7.1
+     - +131.1
+     - +126.7
+     - -4.4
+   * - Crossing ``axi_clk`` to ``clk``
+     - +117.7
+     - +131.8
+     - +14.0
+     - +143.0
+     - +158.6
+     - +15.5
+   * - Macro input
+     - +177.1
+     - +183.6
+     - +6.5
+     - +159.6
+     - +165.7
+     - +6.0
+   * - Register
+     - +91.6
+     - +107.1
+     - +15.5
+     - +92.6
+     - +96.4
+     - +3.9
+   * - Register, path from a macro output
+     - +114.4
+     - +115.2
+     - +0.8
+     - +111.2
+     - +108.3
+     - -2.9
+
+Sign-off read the gate enables up to 7.1 ps worse than the flow. The
+differences on register ends at the two levels (+15.5 and +3.9 ps) lie
+11.6 ps apart, which is how far a difference measured at one level can be
+off at another. Together they come to 18.7 ps, and the aim is 20 ps.
+
+The SRAM views are typical only. They give a 218 ps access and a 50 ps
+setup at every corner, while the standard cells are timed at SS. The
+constraints derate the macros 10 % late, 22 ps of the access. The kit's
+ratio of SS to TT delay on standard cells is about 1.45, which on the
+access would add about 76 ps more (218 × 1.45 - 218 × 1.10). Paths that
+start at a macro output must therefore keep at least +80 ps at SS in
+sign-off, and paths that end at a macro input at least +25 ps, since the
+50 ps setup would grow by about 23 ps at the same ratio. At 941 ps the 80 ps
+aim covers both. At 833 ps the flow times the macro arcs 30 % later than the
+constraints do, 65 ps of the access, so that with the 20 ps aim a path from
+a macro output is repaired to +85 ps. The flow also gives the macro clock
+pins 10 ps more setup uncertainty, so that a path into a macro input is
+repaired to +30 ps. Sign-off uses the constraints alone.
+
+The macro clock pins are clocked ahead of the register tree at FF as in
+section 3.1. The history column's read into the window sums is the slowest
+path from a macro, and at 833 ps the column is held 20 ps further ahead,
+which gives that read 20 ps more and takes as much from the macro inputs.
+Registered a cycle ahead, those inputs had over 120 ps of setup slack in
+the trial (run 017), so the move costs them little. The tree stage sets the
+column at 70 ps and the ECO stage trims it into the band.
+
+The crossings are repaired as in section 3.2 at every level, and at
+``iqe_1g2`` the window must be at least 30 ps late and 45.9 ps early, as at
+``iqe``. At 941 ps the crossing from ``axi_clk`` to ``clk`` had 117.7 ps of
+setup slack at SS on the flow's extraction (run 016). A period 108 ps
+shorter would leave it about +10 ps at 833 ps before repair. At 1.2 GHz the
+top level's clock distribution to the two pins is covered by the 30 ps setup
+uncertainty and the crossing window alone, whereas at 941 ps the 80 ps aim
+also kept margin for it.
+
+11.6 Power
+----------
+
+The specification's planning values for the macros scale with the clock.
+At 1.2 GHz they are 1.36 mW for each ``fakeram_256x64`` and 2.26 mW for
+each ``fakeram7_64x256`` (1.2 and 2.0 mW times 941 / 833), 12.2 mW for the
+seven, and they count in the power limits and in the static drop. The drop
+limit stays 3 % per rail. Power at TT on the workload must be at most
+40.0 mW. The target is derived from release 1.5 as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Term
+     - ``iqe`` at 1.06 GHz (run 016)
+     - ``iqe_1g2`` at 1.2 GHz
+   * - Macro planning values
+     - 10.80 mW
+     - 12.2 mW
+   * - Leakage, macros and cells
+     - 1.1 mW
+     - 1.1 mW
+   * - Power that scales with the clock
+     - 22.2 mW
+     - 25.1 mW
+   * - Total at TT, workload
+     - 34.10 mW
+     - 38.4 mW
+   * - Target
+     - 37.0 mW
+     - 40.0 mW
+
+The power that scales with the clock is release 1.5's total less the
+planning values and the leakage. Scaled by 941 / 833 and added to the
+scaled planning values and the leakage, it gives 38.4 mW for the cells of
+release 1.5 at 833 ps. The remaining 1.6 mW of the target is left for the
+faster cells that synthesis and repair choose at the shorter period.
+
+11.7 Clock tree and hold
+------------------------
+
+At ``iqe_1g2`` the ``clk`` skew at SS must be at most 15.0 ps, hold at FF at
+least +9.0 ps on every kind of end, and the hold buffers at most 960, the
+spares apart. The buffer bound is release 1.5's bound at ``iqe`` and the
+skew bound release 1.5's bound at ``iqe_l2``. ``iqe`` met both at release
+1.5 with 890 buffers and 12.0 ps (run 016).
+
+Release 1.6 also holds ``iqe`` and ``iqe_l2`` to the figures of release
+1.5. The limits of the three levels are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``iqe``
+     - ``iqe_l2``
+     - ``iqe_1g2``
+   * - Setup at SS
+     - +80 ps or more on every path
+     - +80 ps or more on every path
+     - 0 ps or more on every path, +80 ps from a macro output and +25 ps
+       into a macro input
+   * - Hold at FF, every kind of end
+     - +9.0 ps or more
+     - +9.0 ps or more
+     - +9.0 ps or more
+   * - Hold buffers, spares apart
+     - At most 909
+     - At most 1,086
+     - At most 960
+   * - ``clk`` skew at SS
+     - At most 17.2 ps
+     - At most 17.3 ps
+     - At most 15.0 ps
+   * - Power at TT, workload
+     - At most 37.0 mW
+     - At most 33.0 mW
+     - At most 40.0 mW
+   * - Liberty insertion delays
+     - Within 10 ps of release 1.5's
+     - Within 10 ps of release 1.5's
+     - No earlier release
+
+The buffer bounds of ``iqe`` and ``iqe_l2`` are release 1.5's 890 and 1,060
+with the 19 and 26 buffers that a repair of the crossings at the ECO stage
+added in a trial on the release 1.5 layouts (run 016). The skew bounds are
+release 1.5's bound at ``iqe``, the 17.2 ps of release 1.4, and the 17.3 ps
+that ``iqe_l2`` reached at release 1.5 (run 016). An insertion delay that
+moves by more than 10 ps is given as an interface change in the
+Bebhionn-IQE integration notes.
