@@ -4,6 +4,7 @@
 
 source flow/platform.tcl
 source flow/corners.tcl
+set crossing_repair 1
 open_corners [require_file $flow_dir/5_2_detail_route.odb]
 
 set block [ord::get_db_block]

@@ -37,6 +37,9 @@ proc read_corner_libraries {} {
 # sign-off.
 proc set_crossing_window {} {
     lassign [dict get $::crossing_windows $::level] late early
+    if {!$::crossing_repair} {
+        lassign $::crossing_tree_window late early
+    }
     set core [get_clocks clk]
     set axi  [get_clocks axi_clk]
     set_clock_uncertainty -hold  [expr {10 + $late}]  -from $core -to $axi

@@ -159,7 +159,15 @@ set tree_advance [dict get $tree_advances $level]
 # side it is bounded by hold at FF in one direction and setup at SS in the
 # other.
 set crossing_targets {iqe {30.0 45.9} iqe_l2 {30.0 48.3} iqe_1g2 {30.0 45.9}}
-set crossing_windows {iqe {32 50} iqe_l2 {32 50} iqe_1g2 {32 50}}
+set crossing_windows {iqe {22 38} iqe_l2 {22 40} iqe_1g2 {22 38}}
+
+# Only the ECO stage repairs to the level's window. The stages before it
+# keep release 1.5's 18 and 22 ps: a wider window there adds crossing ends
+# to the hold census by which the tree stage judges its gate joins, and
+# with 32 and 50 ps it refused every join and took the block from 890 to
+# 1,588 hold buffers (run 017).
+set crossing_tree_window {18 22}
+set crossing_repair      0
 
 # ----------------------------------------------------------------------------
 # Stage entry

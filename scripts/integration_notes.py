@@ -1334,6 +1334,10 @@ def read_flow_settings(level):
             fail(f"{path}: the {column} advance band of {level} is not least, most and aim")
         advance[column] = values
     window = [number(value, path) for value in tcl_words(by_level(text, "crossing_windows", path, level), path)]
+    match = re.search(r"^set crossing_tree_window\s+\{(\S+) (\S+)\}$", text, re.M)
+    if not match:
+        fail(f"{path}: no crossing window of the stages before the ECO stage")
+    tree_window = [number(value, path) for value in match.groups()]
     least = [number(value, path) for value in tcl_words(by_level(text, "crossing_targets", path, level), path)]
     if len(window) != 2 or len(least) != 2:
         fail(f"{path}: the crossing window or least of {level} is not late and early")
@@ -1359,6 +1363,7 @@ def read_flow_settings(level):
         fail(f"{corners}: set_crossing_window does not add the late and early window to the hold and setup "
              "uncertainty of each crossing")
     return {"macro_advance": advance, "window": dict(zip(("late", "early"), window)), "window_least": least,
+            "tree_window": dict(zip(("late", "early"), tree_window)),
             "uncertainty": {key: common for key, (common, _) in uncertainty.items()},
             "setup_aim": setup_aim, "macro_guard": guard}
 
@@ -1483,7 +1488,7 @@ def window_table(out, entries):
 
 
 def window_repair(notes, common_text):
-    """How the stages from the clock tree on repair the crossings."""
+    """How the ECO stage and the stages before it repair the crossings."""
     settings, func = notes["settings"], notes["sdc"]["func"]["uncertainty"]
     window, common = settings["window"], settings["uncertainty"]
     for (check, launch, capture), value in common.items():
@@ -1494,12 +1499,15 @@ def window_repair(notes, common_text):
     def repaired(check, launch, capture, side):
         return f"{common[(check, launch, capture)] + window[side]:g} ps from ``{launch}`` to ``{capture}``"
 
-    return (f"The clock tree and later stages repair the crossings to a window of {window['late']:g} ps late "
-            f"and {window['early']:g} ps early{common_text}, which they add to the common uncertainty of each "
+    tree = settings["tree_window"]
+    return (f"The ECO stage repairs the crossings to a window of {window['late']:g} ps late "
+            f"and {window['early']:g} ps early{common_text}, which it adds to the common uncertainty of each "
             f"check. Hold is repaired against {repaired('hold', 'clk', 'axi_clk', 'late')} and "
             f"{repaired('hold', 'axi_clk', 'clk', 'early')} in place of {func['hold']:g} ps, and setup against "
             f"{repaired('setup', 'axi_clk', 'clk', 'late')} and {repaired('setup', 'clk', 'axi_clk', 'early')} "
-            f"in place of {func['setup']:g} ps.")
+            f"in place of {func['setup']:g} ps. The clock tree and routing stages before it add "
+            f"{tree['late']:g} and {tree['early']:g} ps, since a wider window there would count crossing ends "
+            f"against the tree stage's gate joins.")
 
 
 def setup_margin(notes):
