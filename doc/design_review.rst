@@ -21,7 +21,10 @@ cells, revision cells and an ECO drill) gave findings E1 to E5, and the plan
 of release 1.4 (tracing and recovering the hold cost of release 1.3) gave
 findings T1 to T5. The plan of release 1.5 (stopping the macros' clocks in
 the cycles that do not use them, section 3.4 of the specification) gave
-findings P1 to P5.
+findings P1 to P5. The plan of release 1.6 (the speed grade ``iqe_1g2`` at
+833 ps and the crossing window at every level, section 11 of the
+specification) gave findings S1 to S4 of its own, listed in section 3 apart
+from the first review's S1 to S6.
 
 The covering tests are the runs of the top-level testbench (workload,
 window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
@@ -548,3 +551,91 @@ whole branch and the advance, and its path is derived with that lead and
 timed at SS with OCV (section 3.4 of the specification). Reset cycles, in
 which the design's gates may be held open, are left out of the edge count
 and counted apart. An ICGx4 alone is slow on a column trunk at SS.
+
+3 Speed grade plan
+==================
+
+The findings on the plan of release 1.6 are listed below, each with the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - ``iqe`` sits at about 54.06 % at the floorplan without spares, so
+       its outline has about 130 µm² left in the 54 ± 0.5 % band. A
+       register on the history read (768 flops, about 280 µm²) in the one
+       RTL would take ``iqe`` to about 55.0 % and ``iqe_l2`` to about
+       54.9 %, and a synthesis at 833 ps draws on the same room.
+     - high
+     - Utilization 54 % within 0.5 points at the floorplan binds every
+       level. ``iqe_1g2`` takes ``iqe``'s outline only if its netlist fits
+       the band there, otherwise a 54 % rectangle of its own of at most
+       33,000 µm² with the same pins. A change that costs more than the
+       released levels' room stands behind a parameter that they leave
+       off. The one RTL change of release 1.6 costs 7 flops and needs none.
+     - The floorplan check (``make flow-check``) at every level in the
+       release build, and the outline goal on ``die_area_um2`` in each
+       level's limits. Run record "Release 1.6".
+   * - S2
+     - The ``axi_clk`` to ``clk`` crossing has 117.7 ps of setup at SS at
+       941 ps, so about +10 ps at 833 ps, while the top level may bring
+       ``axi_clk`` up to 24 ps late. A window read from hold at FF alone,
+       and repaired by padding hold ends, would still promise about 30 ps
+       late.
+     - high
+     - The window on each side is the smaller of hold at FF in one
+       direction and setup at SS in the other, at least 30 ps late at every
+       level and early at least 45.9 ps at ``iqe`` and ``iqe_1g2`` and
+       48.3 ps at ``iqe_l2``. The ECO stage repairs both checks against it.
+     - ``make crossing-window`` (both sides, the path that sets each, and a
+       failure under the least) at all three levels on the release
+       databases, with ``make crossing-window-fault``, and the integration
+       notes regenerated from them. Run record "Release 1.6".
+   * - S3
+     - A trial stopped at placement times ideal clocks with the macro
+       gates off the ``clk`` pin. The history gate's enable would read
+       about +366 ps there against about +28 ps at 833 ps, and the macro
+       paths would be off by the columns' advance, so the bins would steer
+       the RTL changes to the wrong paths.
+     - medium
+     - The trial runs through the tree stage with propagated clocks, gates
+       on their pins and the macro branches built, and bins clock gate
+       enables and crossings as kinds of end.
+     - The trial's bins in run record "Release 1.6" (section 1), made by
+       ``scripts/path_ends.tcl`` and ``scripts/path_bins.py`` on the tree
+       stage's database. They put the history gate's enable first, at
+       -3.1 ps, which set the one RTL change.
+   * - S4
+     - The build picked a size by ``LANES`` alone, so a third level at one
+       lane would build into ``iqe``'s folder with ``iqe``'s design file at
+       941 ps and overwrite its cloning table and integration notes.
+     - medium
+     - One variable, ``LEVEL``, chooses the design file, configuration,
+       limits, constraints, build folder and document suffix, and ``LANES``
+       follows from it. ``iqe_1g2``'s design file carries 0.833 and
+       1.666 ns, so the workload and power run at 1.2 GHz.
+     - ``make design-lanes`` holds each design file's periods to its
+       level's constraints (and its sign-off fault with a design file at
+       941 ps), ``make level-constraints`` holds the generated constraints
+       to the block's, CI runs all three levels side by side, and
+       ``make signoff`` runs for each level from a clean checkout with the
+       hand-off documents generated side by side. Run record "Release 1.6".
+
+The review folded smaller points into the plan. The constraints already
+derate the macros 10 % late, so the kit's SS-to-TT ratio leaves about
+76 ps, which the +80 ps guard on paths from a macro covers. The difference
+between the flow's and sign-off's worst slack is measured by kind of end,
+since no earlier record gives the flow's worst setup. At 1.2 GHz the top
+level's clock is covered by the 30 ps setup uncertainty and the crossing
+window, and the notes say so. A solver stage would move the run length in
+the specification, the interface and the bench's printed figure; none was
+added. ``iqe`` and ``iqe_l2`` are rebuilt and signed off again in release
+1.6, and run record "Release 1.6" sets their figures beside release 1.5's.
+
