@@ -116,6 +116,76 @@ proc remove_stage {buffer} {
     odb::dbNet_destroy $output
 }
 
+# The leaves of one spine reach their macros over unequal wires. In the
+# history column the middle leaf stands beside the spine and clocked its
+# macro 3.3 ps ahead of the outer two, more than the band's 3 ps, so that
+# the column's mean sat in the band while that macro was over it (run 017).
+# Each leaf that runs more than 1 ps ahead of the column's latest macro
+# takes the size that brings its macro nearest that one, before the trim
+# moves the whole column.
+set leaf_cells {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc leaf_macros {spine} {
+    set leaves {}
+    foreach iterm [[[$spine findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set leaf [$iterm getInst]
+        set pins {}
+        foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                lappend pins "[[$load getInst] getName]/clk"
+            }
+        }
+        if {[llength $pins]} {
+            lappend leaves [list $leaf $pins]
+        }
+    }
+    return $leaves
+}
+
+proc leaf_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival $pin fast]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc balance_leaves {branch spine} {
+    set leaves [leaf_macros $spine]
+    if {[llength $leaves] < 2} return
+    set latest ""
+    foreach entry $leaves {
+        lassign $entry leaf pins
+        $leaf setDoNotTouch 0
+        set at [leaf_arrival $pins]
+        if {$latest eq "" || $at > $latest} {
+            set latest $at
+        }
+    }
+    foreach entry $leaves {
+        lassign $entry leaf pins
+        set before [expr {$latest - [leaf_arrival $pins]}]
+        if {$before > 1.0} {
+            set best [list [[$leaf getMaster] getName] $before]
+            foreach cell $::leaf_cells {
+                replace_cell [$leaf getName] $cell
+                set ahead [expr {abs($latest - [leaf_arrival $pins])}]
+                if {$ahead < [lindex $best 1]} {
+                    set best [list $cell $ahead]
+                }
+            }
+            replace_cell [$leaf getName] [lindex $best 0]
+            puts [format "Leaf: %s branch's %s takes %s, %.1f ps ahead of the latest macro in place of %.1f ps" \
+                $branch [$leaf getName] [lindex $best 0] [expr {$latest - [leaf_arrival $pins]}] $before]
+        }
+    }
+    foreach entry $leaves {
+        [lindex $entry 0] setDoNotTouch 1
+    }
+}
+
 set db [ord::get_db]
 set register_arrival [mean_clock_arrival clk fast]
 set branches {}
@@ -144,6 +214,7 @@ foreach branch [lsort $branches] {
         error "the $branch branch reaches no macro"
     }
     lassign [dict get $advance_band $column] advance_least advance_most advance_aim
+    balance_leaves $branch $spine
     set advance [column_advance $names]
 
     set chain {}
@@ -179,6 +250,9 @@ foreach branch [lsort $branches] {
     # trunk end and the spine buffer take the pair of sizes that comes
     # nearest the aim in the band, or nearest the band. One size alone
     # moved a branch by a few ps against stages of 16 to 20 ps (run 016).
+    # A count that lands in the band more than 1 ps from the aim takes the
+    # sizes too: the history column landed at 59.5 ps against 58.5 ps, and
+    # its macros at 59.7 to 59.9 ps at the edge of the band (run 017).
     set steps ""
     set short ""
     for {set count -[llength $chain]} {$count <= [llength $chain] + 4} {incr count} {
@@ -212,7 +286,7 @@ foreach branch [lsort $branches] {
         }
         set advance [column_advance $names]
         puts [format "Trim: %s branch %+d stages of %.1f ps, %.1f ps ahead" $branch $steps $stage $advance]
-        if {$advance >= $advance_least && $advance <= $advance_most} break
+        if {$advance >= $advance_least && $advance <= $advance_most && abs($advance - $advance_aim) <= 1.0} break
         set end   [expr {[llength $chain] ? [lindex $chain end] : ""}]
         set sizes [expr {[llength $chain] ? $stage_cells : [list ""]}]
         set best  [list [expr {$end ne "" ? [[$end getMaster] getName] : ""}] [[$spine getMaster] getName] $advance]
