@@ -433,6 +433,10 @@ extraction reads later than the flow's. The seven macro clock pins are
 clocked ahead of the register tree at FF, the capture buffers 50 to 60 ps
 and the history macros 57 to 60 ps (77 to 80 ps at ``iqe_1g2``, section
 11.5), as near 55 and 58.5 ps as the delay stages and cell sizes allow.
+Each macro must lie in its band, not only the column's mean: the ECO
+stage first sizes each leaf buffer that runs more than 1 ps ahead of its
+column's latest macro, since the history column's middle leaf stands beside
+the spine and ran 3.3 ps ahead of the outer two (run 017).
 This meets the macros' 50 ps hold requirement without hold buffers on their
 1,088 inputs, with room for the long column
 spines, which sign-off's extraction puts up to 8 ps later than the flow's,
@@ -447,7 +451,13 @@ if it leaves no more register data endpoints under 10 ps of hold at FF,
 since a subtree built for another place in the tree arrives early or late
 after the move. Gates of different clocks are never joined, and a gate
 whose branch comes more than 5 ps after the group's latest once the group
-is joined goes back to its own net, since it would set the clock skew.
+is joined goes back to its own net, since it would set the clock skew. Once
+the root delay, the tree balance and the scan order are in, each gate of a
+joined group takes in turn the size from ICGx4 up to ICGx8DC that leaves
+the least hold shortfall under 10 ps over the register data ends at FF,
+with its branch kept within the group's spread: the branches had drifted
+up to 7 ps into the order that costs hold, and the sizing took the tree
+stage's hold buffers from 1,093 to 818 at ``iqe`` (run 017).
 
 3.2 Crossings
 -------------
@@ -508,10 +518,15 @@ in the other. A late ``axi_clk`` is bounded by hold from ``clk`` to
 hold from ``axi_clk`` to ``clk`` and setup from ``clk`` to ``axi_clk``. The
 window must be at least 30 ps late at every level, and at least 45.9 ps
 early at ``iqe`` and ``iqe_1g2`` and 48.3 ps at ``iqe_l2``, the early
-figures of release 1.4. From the tree stage on, the flow repairs the
-crossings to the common uncertainty plus 32 ps on the late side and 50 ps on
-the early side, that is 42 and 60 ps of hold and 62 and 80 ps of setup, so
-that sign-off finds the window above these figures. The check
+figures of release 1.4. The ECO stage repairs the crossings to the common
+uncertainty (10 ps of hold, 30 ps of setup) plus 22 ps on the late side and
+38 ps on the early side (40 ps at ``iqe_l2``), that is 32 and 48 ps of hold
+and 52 and 68 ps of setup, so that sign-off finds the window above these
+figures. The stages before it add 18 and 22 ps, as in release 1.5: a wider
+window there counts crossing ends in the hold census by which the tree
+stage judges its gate joins, and with 32 and 50 ps from the tree stage on
+every join was refused and the hold buffers rose from 890 to 1,588 at
+``iqe`` (run 017). The check
 ``make crossing-window`` reports both sides with the path that sets each
 and fails below them.
 

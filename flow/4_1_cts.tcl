@@ -436,6 +436,7 @@ proc register_sinks {net} {
     return $found
 }
 
+set joined_groups {}
 foreach group [transfer_groups $pair_margin] {
     lassign $group gates anchor
     set shared_net [[$anchor findITerm CLK] getNet]
@@ -485,6 +486,7 @@ foreach group [transfer_groups $pair_margin] {
         continue
     }
     set ends_before $ends_after
+    lappend joined_groups $gates
     puts [format "Gate pairs: %s now on the clock net of %s; branches at fast %s ps, were %s ps" \
         $names [$anchor getName] [join $after ", "] [join $before ", "]]
 }
@@ -851,6 +853,70 @@ puts "Scan order: [remove_unloaded_buffers] buffers on the old links removed"
 detailed_placement
 estimate_parasitics -placement
 hold_census "with the tree scan order" 10
+
+# ----------------------------------------------------------------------------
+# Gate sizes within the joined groups
+# ----------------------------------------------------------------------------
+
+# A joined group's branches drift apart once the root delay, the balance and
+# the scan order are in. In run 017 the shadow branch came 7 ps after the
+# pending stamps and correction branches that it captures from, and the
+# snapshot branch after the shadow branch at two lanes, and the hold repair
+# padded 116, 49 and 187 of those register copies. Each gate of a joined
+# group takes, in turn, the size of ICGx4 or larger that leaves the least
+# hold shortfall under the margin over all register data ends at FF, as
+# long as its branch stays within the group's spread before the sizing.
+set group_gate_cells {ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
+                      ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+
+proc register_data_shortfall {margin} {
+    set shortfall 0.0
+    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $end endpoint]]
+        if {![string match */D $name]} continue
+        set inst [$::block findInst [string range $name 0 end-2]]
+        if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set start [get_full_name [get_property $end startpoint]]
+        if {[string first / $start] < 0} continue
+        set shortfall [expr {$shortfall + $margin - [get_property $end slack]}]
+    }
+    return $shortfall
+}
+
+set shortfall [register_data_shortfall 10]
+puts [format "Gate sizes: register data shortfall under 10 ps at fast %.1f ps before sizing" $shortfall]
+foreach gates $joined_groups {
+    set arrivals [lmap gate $gates {branch_arrival $gate fast}]
+    set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - 2.0}]
+    set latest   [expr {[tcl::mathfunc::max {*}$arrivals] + 2.0}]
+    foreach gate $gates {
+        set original [[$gate getMaster] getName]
+        set chosen   $original
+        set touch    [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        foreach cell $group_gate_cells {
+            if {$cell eq $original} continue
+            replace_cell [$gate getName] $cell
+            set at [branch_arrival $gate fast]
+            if {$at < $earliest || $at > $latest} continue
+            set trial [register_data_shortfall 10]
+            if {$trial < $shortfall - 0.5} {
+                set shortfall $trial
+                set chosen $cell
+            }
+        }
+        replace_cell [$gate getName] $chosen
+        $gate setDoNotTouch $touch
+        if {$chosen ne $original} {
+            puts [format "Gate sizes: %s from %s to %s, branch at fast %.1f ps, shortfall %.1f ps" \
+                [$gate getName] $original $chosen [branch_arrival $gate fast] $shortfall]
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+hold_census "with the group gates sized" 10
 
 # ----------------------------------------------------------------------------
 # Tree report
