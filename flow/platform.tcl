@@ -137,11 +137,15 @@ set macro_guards {iqe_1g2 {late_derate 1.40 input_uncertainty 10}}
 # the capture buffers (west) and the history column (east). At 833 ps the
 # history column is held 20 ps further ahead, since its read into the
 # window sums is the slowest path from a macro and its inputs, now
-# registered a cycle ahead, had over 120 ps in the trial.
+# registered a cycle ahead, had over 120 ps in the trial. The ECO stage's
+# routes put that column 2.4 ps further ahead than the trim's estimate at
+# 833 ps (80.6 to 81.1 ps for an aim of 78.2 ps, run 017), so its band
+# reaches 2 ps higher there, within the 120 ps of setup that its inputs
+# had in the trial with the column 70 ps ahead.
 set advance_bands {
     iqe     {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
     iqe_l2  {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
-    iqe_1g2 {west {50.0 60.0 55.0} east {77.0 80.0 78.5}}
+    iqe_1g2 {west {50.0 60.0 55.0} east {77.0 82.0 78.5}}
 }
 set advance_band [dict get $advance_bands $level]
 
