@@ -431,7 +431,7 @@ builder's own skew is bounded at 10 ps. Clock gates are ICGx4 or larger,
 since a smaller gate lets the builder hang a deeper subtree that sign-off's
 extraction reads later than the flow's. The seven macro clock pins are
 clocked ahead of the register tree at FF, the capture buffers 50 to 60 ps
-and the history macros 57 to 60 ps (77 to 82 ps at ``iqe_1g2``, section
+and the history macros 57 to 60 ps (76 to 84 ps at ``iqe_1g2``, section
 11.5), as near 55 and 58.5 ps as the delay stages and cell sizes allow.
 Each macro must lie in its band, not only the column's mean: the ECO
 stage first sizes each leaf buffer that runs more than 1 ps ahead of its
@@ -1707,7 +1707,7 @@ are listed below, and their reasons follow the table.
      - 50 to 60 ps
    * - History column clock advance at FF, after the ECO stage
      - 57 to 60 ps
-     - 77 to 82 ps
+     - 76 to 84 ps
    * - History column clock advance set by the tree stage
      - 50 ps
      - 70 ps
@@ -1796,11 +1796,14 @@ path from a macro, and at 833 ps the column is held 20 ps further ahead,
 which gives that read 20 ps more and takes as much from the macro inputs.
 Registered a cycle ahead, those inputs had over 120 ps of setup slack in
 the trial (run 017), so the move costs them little. The tree stage sets the
-column at 70 ps and the ECO stage trims it into the band. The band reaches
-82 ps, 3.5 ps above the aim of 78.5 ps, because the ECO stage's routes put
-the column 2.4 ps further ahead than the trim's estimate at 833 ps (80.6 to
-81.1 ps against 78.2 ps, run 017), while the band of 57 to 60 ps at 941 ps
-took the routes within 0.4 ps of the estimate.
+column at 70 ps and the ECO stage trims it into the band. The band is 76 to
+84 ps around the aim of 78.5 ps, because the ECO stage's routes put the
+column 2.4 to 4.7 ps further ahead than the trim's estimate at 833 ps
+(three builds, run 017), against 0.4 ps at 941 ps: with the band ending
+1.5 ps above the aim the routed column failed the clock tree check at
+80.6 ps, and with it ending at 82 ps the trim took a whole stage off and
+the routed column came to 85.0 ps. With 76 to 84 ps the trim set 78.5 ps
+and the routes 83.2 to 83.6 ps.
 
 The crossings are repaired as in section 3.2 at every level, and at
 ``iqe_1g2`` the window must be at least 30 ps late and 45.9 ps early, as at

@@ -53,7 +53,7 @@ global_route -start_incremental
 # allows. The nearest count to 50 ps left the derivative's history column
 # 43.5 ps ahead and its inputs 8.8 ps of hold at sign-off, whose extraction
 # puts the long spines up to 8 ps later than this one. The history column
-# is held 57 to 60 ps ahead (77 to 82 ps at 833 ps), since its read sets
+# is held 57 to 60 ps ahead (76 to 84 ps at 833 ps), since its read sets
 # setup and its write data the worst hold. A branch that the tree stage
 # left without a chain and over its band gets its first stage here.
 set stage_cells   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}

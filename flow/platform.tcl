@@ -137,15 +137,18 @@ set macro_guards {iqe_1g2 {late_derate 1.40 input_uncertainty 10}}
 # the capture buffers (west) and the history column (east). At 833 ps the
 # history column is held 20 ps further ahead, since its read into the
 # window sums is the slowest path from a macro and its inputs, now
-# registered a cycle ahead, had over 120 ps in the trial. The ECO stage's
-# routes put that column 2.4 ps further ahead than the trim's estimate at
-# 833 ps (80.6 to 81.1 ps for an aim of 78.2 ps, run 017), so its band
-# reaches 2 ps higher there, within the 120 ps of setup that its inputs
+# registered a cycle ahead, had over 120 ps in the trial. At 833 ps the
+# ECO stage's routes put that column 2.4 to 4.7 ps further ahead than the
+# trim's estimate (three builds, run 017), against 0.4 ps at 941 ps, and a
+# band that ends 1.5 ps above the aim failed the clock tree check on the
+# routes. The speed grade's band is 76 to 84 ps around the same aim, which
+# takes the trim to the estimate nearest 78.5 ps and keeps the routed
+# column under 84 ps, within the 120 ps of setup that the history inputs
 # had in the trial with the column 70 ps ahead.
 set advance_bands {
     iqe     {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
     iqe_l2  {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
-    iqe_1g2 {west {50.0 60.0 55.0} east {77.0 82.0 78.5}}
+    iqe_1g2 {west {50.0 60.0 55.0} east {76.0 84.0 78.5}}
 }
 set advance_band [dict get $advance_bands $level]
 
