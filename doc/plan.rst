@@ -450,12 +450,16 @@ that the branches share their path down to the gates. The move is kept only
 if it leaves no more register data endpoints under 10 ps of hold at FF,
 since a subtree built for another place in the tree arrives early or late
 after the move. Gates of different clocks are never joined, and a gate
-whose branch comes more than 5 ps after the group's latest once the group
-is joined goes back to its own net, since it would set the clock skew. Once
+whose branch comes more than 5 ps after the group's latest or before its
+earliest once the group is joined goes back to its own net, since it would
+set the clock skew (at two lanes the correction gate came 11.7 ps early and
+set a skew of 31.0 ps, run 017). Once
 the root delay, the tree balance and the scan order are in, each gate of a
 joined group takes in turn the size from ICGx4 up to ICGx8DC that leaves
 the least hold shortfall under 10 ps over the register data ends at FF,
-with its branch kept within the group's spread: the branches had drifted
+with its branch kept within the group's spread at FF (2 ps either way)
+and at SS, where a smaller gate on the accumulators set a skew of 19.4 ps
+(run 017): the branches had drifted
 up to 7 ps into the order that costs hold, and the sizing took the tree
 stage's hold buffers from 1,093 to 818 at ``iqe`` (run 017).
 

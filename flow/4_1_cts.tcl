@@ -452,14 +452,19 @@ foreach group [transfer_groups $pair_margin] {
     estimate_parasitics -placement
 
     # A gate whose subtree now arrives more than 5 ps after the latest branch
-    # of the group before the move goes back to its own net, since it would
-    # set the clock skew.
-    set latest [tcl::mathfunc::max {*}$before]
+    # of the group before the move, or more than 5 ps before the earliest,
+    # goes back to its own net, since it would set the clock skew. At two
+    # lanes the correction gate's branch came 11.7 ps before the group's
+    # earliest once joined, and its registers set a skew of 31.0 ps at
+    # sign-off (run 017).
+    set latest   [tcl::mathfunc::max {*}$before]
+    set earliest [tcl::mathfunc::min {*}$before]
     set kept {}
     set returned {}
     foreach {pin net} $moved {
         set gate [$pin getInst]
-        if {[branch_arrival $gate fast] > $latest + 5.0} {
+        set at [branch_arrival $gate fast]
+        if {$at > $latest + 5.0 || $at < $earliest - 5.0} {
             $pin disconnect
             $pin connect $net
             lappend returned [$gate getName]
@@ -469,7 +474,7 @@ foreach group [transfer_groups $pair_margin] {
     }
     if {[llength $returned]} {
         estimate_parasitics -placement
-        puts "Gate pairs: [join $returned {, }] back on their own clock nets, more than 5 ps after the group's latest branch"
+        puts "Gate pairs: [join $returned {, }] back on their own clock nets, more than 5 ps outside the group's branches"
     }
     set moved $kept
     set after [lmap gate $gates {format %.1f [branch_arrival $gate fast]}]
@@ -865,7 +870,10 @@ hold_census "with the tree scan order" 10
 # padded 116, 49 and 187 of those register copies. Each gate of a joined
 # group takes, in turn, the size of ICGx4 or larger that leaves the least
 # hold shortfall under the margin over all register data ends at FF, as
-# long as its branch stays within the group's spread before the sizing.
+# long as its branch stays within the group's spread before the sizing, at
+# FF within 2 ps and at SS within it. Without the bound at SS the
+# accumulators' gate went from ICGx8DC to ICGx4DC, its registers came last
+# at SS and the clock skew rose from 12.0 to 19.4 ps at sign-off (run 017).
 set group_gate_cells {ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
                       ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
@@ -890,6 +898,9 @@ foreach gates $joined_groups {
     set arrivals [lmap gate $gates {branch_arrival $gate fast}]
     set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - 2.0}]
     set latest   [expr {[tcl::mathfunc::max {*}$arrivals] + 2.0}]
+    set slow_arrivals [lmap gate $gates {branch_arrival $gate slow}]
+    set slow_earliest [tcl::mathfunc::min {*}$slow_arrivals]
+    set slow_latest   [tcl::mathfunc::max {*}$slow_arrivals]
     foreach gate $gates {
         set original [[$gate getMaster] getName]
         set chosen   $original
@@ -900,6 +911,8 @@ foreach gates $joined_groups {
             replace_cell [$gate getName] $cell
             set at [branch_arrival $gate fast]
             if {$at < $earliest || $at > $latest} continue
+            set slow_at [branch_arrival $gate slow]
+            if {$slow_at < $slow_earliest || $slow_at > $slow_latest} continue
             set trial [register_data_shortfall 10]
             if {$trial < $shortfall - 0.5} {
                 set shortfall $trial
