@@ -17,6 +17,24 @@ iqe,setup_slack_ns,0.107117
 iqe,synth_cells,52713
 iqe,timed_endpoints,50754
 iqe,wire_length_um,430217
+iqe_1g2,bench_block_cycles,1024
+iqe_1g2,bench_moment_latency_cycles,8
+iqe_1g2,bench_update_interval_max_cycles,1024
+iqe_1g2,bench_update_latency_max_cycles,1024
+iqe_1g2,bench_update_latency_min_cycles,1024
+iqe_1g2,cell_area_um2,9638.08
+iqe_1g2,core_area_um2,30002.6
+iqe_1g2,die_area_um2,30776.9
+iqe_1g2,excepted_endpoints,76
+iqe_1g2,exceptions,14
+iqe_1g2,hold_slack_ns,0.009101
+iqe_1g2,max_delays_ns,2.499
+iqe_1g2,period_ns,0.833
+iqe_1g2,power_mw,38.8793
+iqe_1g2,setup_slack_ns,0.041562
+iqe_1g2,synth_cells,52972
+iqe_1g2,timed_endpoints,51120
+iqe_1g2,wire_length_um,422554
 iqe_l2,bench_block_cycles,512
 iqe_l2,bench_moment_latency_cycles,8
 iqe_l2,bench_update_interval_max_cycles,1024
