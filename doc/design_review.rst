@@ -582,7 +582,10 @@ check or run that covers it.
        off. The one RTL change of release 1.6 costs 7 flops and needs none.
      - The floorplan check (``make flow-check``) at every level in the
        release build, and the outline goal on ``die_area_um2`` in each
-       level's limits. Run record "Release 1.6".
+       level's limits. In run 017 the floorplan stage read 54.06, 54.11
+       and 54.26 % without the spares and 54.42, 54.43 and 54.62 % with
+       them at ``iqe``, ``iqe_l2`` and ``iqe_1g2``, the last in ``iqe``'s
+       outline.
    * - S2
      - The ``axi_clk`` to ``clk`` crossing has 117.7 ps of setup at SS at
        941 ps, so about +10 ps at 833 ps, while the top level may bring
@@ -597,7 +600,9 @@ check or run that covers it.
      - ``make crossing-window`` (both sides, the path that sets each, and a
        failure under the least) at all three levels on the release
        databases, with ``make crossing-window-fault``, and the integration
-       notes regenerated from them. Run record "Release 1.6".
+       notes regenerated from them. In run 017 the windows were 32.3 and
+       48.3 ps at ``iqe``, 34.9 and 50.4 ps at ``iqe_l2`` and 35.5 and
+       48.3 ps at ``iqe_1g2``, late and early.
    * - S3
      - A trial stopped at placement times ideal clocks with the macro
        gates off the ``clk`` pin. The history gate's enable would read
@@ -626,7 +631,8 @@ check or run that covers it.
        941 ps), ``make level-constraints`` holds the generated constraints
        to the block's, CI runs all three levels side by side, and
        ``make signoff`` runs for each level from a clean checkout with the
-       hand-off documents generated side by side. Run record "Release 1.6".
+       hand-off documents generated side by side. Run record 017 builds
+       the three levels from one clean checkout, each in its own folder.
 
 The review folded smaller points into the plan. The constraints already
 derate the macros 10 % late, so the kit's SS-to-TT ratio leaves about

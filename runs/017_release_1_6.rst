@@ -127,5 +127,228 @@ timing table at SS), sets the speed grade's repair aim::
        differences
    * - Crossing from ``axi_clk`` to ``clk``, 117.7 ps of setup at 941 ps
      - Would be about +10 ps at 833 ps, short of a late ``axi_clk``
-     - Flow, every level: the crossings repaired against the common
-       uncertainty plus 32 ps late and 50 ps early, on hold and setup
+     - Flow, every level: the crossings repaired on hold and setup
+       against the common uncertainty plus the level's window (section 3)
+
+3. Flow changes after the first builds
+======================================
+
+The first builds of the three levels with the flow of section 2 were read
+before any sign-off run. Each row gives the cause found in the build's own
+logs and reports, the change and what it gained, on the same level's build
+with the change alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 34
+
+   * - Finding
+     - Cause
+     - Change and gain
+   * - 1,588 hold buffers at ``iqe`` and 1,560 at ``iqe_1g2``, against
+       890 at release 1.5; 421 of the ends in ``u_regs.u_core``
+     - The crossing window of 32 and 50 ps was applied from the tree stage
+       on. Its crossing ends joined the hold census by which the tree
+       stage judges each gate join, and every join was refused
+     - Only the ECO stage repairs to the level's window (22 and 38 ps, 40
+       ps early at ``iqe_l2``); the stages before it keep release 1.5's 18
+       and 22 ps (commit 90b6171). ``iqe`` 1,588 to 1,258 hold buffers
+   * - ``iqe``'s clock tree check failed: ``g_history[1]`` 60.7 ps ahead
+       at FF against the band's 60 ps, the other two history macros at
+       57.4 ps
+     - The trim holds the column's mean in the band. The middle leaf of
+       the history spine stands beside the spine buffer, the outer two
+       some 47 µm away, so its macro ran 3.3 ps ahead of theirs
+     - The ECO stage sizes each leaf that runs over 1 ps ahead of its
+       column's latest macro (the middle leaf took BUFx5 for BUFx8), and a
+       stage count that lands over 1 ps from the aim is sized too (commit
+       1aa8d24). History macros 59.7 to 59.9 ps, capture macros 49.6 to
+       54.7 ps
+   * - Still 1,258 hold buffers at ``iqe`` and 1,391 at ``iqe_l2``; at the
+       tree stage 420 and 419 of them on register data, against 219 in a
+       rebuild of release 1.5 at two lanes (commit a1cf96a) through the
+       same stage
+     - The register copies between joined gate branches: before the tree
+       stage's hold repair, 116 ends from pending stamps to shadow and 49
+       from correction to shadow at ``iqe``, 187 from shadow to snapshot
+       and 72 from correction to shadow at ``iqe_l2``, where the release
+       1.5 rebuild had 3 from shadow to snapshot and 68 from pending stamps
+       to shadow. After the join, the root delay, the
+       balance and the scan order, the capture branch came up to 7 ps
+       after the branch it captures from
+     - Each gate of a joined group is sized, ICGx4 to ICGx8DC, to the
+       least hold shortfall under 10 ps over the register data ends at
+       FF, within the group's spread (commit bdd6e1a). Tree stage 1,093 to
+       818 hold buffers at ``iqe``; after the ECO stage 1,258 to 933 at
+       ``iqe``, 1,391 to 1,214 at ``iqe_l2``, 1,141 unchanged at
+       ``iqe_1g2``, whose groups took no other size
+   * - ``iqe_1g2``'s clock tree check failed: history macros 80.6 to
+       81.1 ps ahead against the band's 80 ps
+     - The trim set the column at 78.2 ps on estimated wires; the ECO
+       stage's routes put it 2.4 ps further ahead, against 0.4 ps at
+       ``iqe``
+     - The speed grade's history band reaches 82 ps, the aim stays
+       78.5 ps (commit 7b40b10)
+
+The layouts of commit bdd6e1a were signed off once before the last two
+changes (the skew bounds of commit d70165b), from a clean checkout. ``iqe``
+ended SIGNOFF OPEN with 29 checks passing, ``record`` among them, but with
+a ``clk`` skew of 19.4 ps and tap input hold at FF of +7.94 ps; ``iqe_l2``
+ended SIGNOFF FAIL on ``rtl``, whose outputs item named ``s_axi_rresp[1]``
+and ``s_axi_bresp[1]`` with no pending row, with a skew of 31.0 ps. The
+speed grade's layout of commit dd0a061 ended SIGNOFF FAIL on ``record``
+alone (no recorded row yet), with a skew of 24.5 ps.
+
+4. Release build
+================
+
+The three levels were built from one clean checkout of commit d70165b
+(``build/`` empty, an empty ``HOME``), side by side at five threads each
+(``make signoff LEVEL=...``). The flow, the project's layout checks, the
+macro clock edge check and the hand-off check passed at every level::
+
+    PASS macro edges: 338520 edges on 7 macros, none with ce_in low outside reset
+    PASS macro edges: 203352 edges on 7 macros, none with ce_in low outside reset
+    PASS macro edges: 338520 edges on 7 macros, none with ce_in low outside reset
+
+The sign-off step of the three was ended by the out-of-memory killer
+(about 15 GB each at ``-j 8`` on a 47 GB machine). Sign-off then ran on the
+same layouts two at a time at ``-j 4``. The speed grade was recorded at
+6b5987d and its rows committed (1ad5844); the release runs followed::
+
+    SIGNOFF OPEN iqe_1g2 (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF FAIL iqe (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL iqe_l2 (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL iqe_1g2 (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels
+
+Under the release bars an open item fails, so ``rtl`` (pending, the
+sign-off command's fault with register clones) fails alone at each level.
+The ``record`` check of ``iqe`` and ``iqe_l2`` passed against release 1.5's
+rows, so they were not recorded again. The crossing window on the final
+databases (``make crossing-window``)::
+
+    iqe      Window: axi_clk late 32.3 ps, set by hold at FF from clk to axi_clk (u_regs.u_core.read_data[21] to u_regs.u_axi.rdata_q[21])
+             Window: axi_clk early 48.3 ps, set by hold at FF from axi_clk to clk (u_regs.u_axi.scale2_q[20] to u_solver.constant_operand[20])
+    iqe_l2   Window: axi_clk late 34.9 ps, early 50.4 ps, both set by hold at FF
+    iqe_1g2  Window: axi_clk late 35.5 ps, set by hold at FF (setup at SS from axi_clk to clk 54.1 ps)
+             Window: axi_clk early 48.3 ps, set by hold at FF
+
+and ``make crossing-window-fault`` failed on its planted target as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``iqe`` 1.5
+     - ``iqe`` 1.6
+     - ``iqe_l2`` 1.5
+     - ``iqe_l2`` 1.6
+     - ``iqe_1g2`` 1.6
+   * - Setup at SS, ``func`` and ``shift``
+     - +107.1, +363.7 ps
+     - +99.8, +388.0 ps
+     - +96.4, +329.5 ps
+     - +93.7, +349.1 ps
+     - +41.6, +214.8 ps
+   * - Hold at FF, tap, AXI, register data, scan, macro input
+     - +10.5, +10.2, +9.9, +10.1, +11.7 ps
+     - +9.18, +10.44, +9.02, +10.02, +16.95 ps
+     - +9.7, +10.0, +9.4, +10.1, +15.65 ps
+     - +6.71, +10.00, +8.65, +10.29, +16.73 ps
+     - +9.10, +12.41, +9.34, +9.88, +13.09 ps
+   * - Hold buffers, tap, AXI, register data
+     - 890: 348, 189, 134
+     - 1,053: 380, 179, 356
+     - 1,060: 478, 195, 269
+     - 1,321: 492, 185, 517
+     - 1,141: 480, 314, 249
+   * - ``clk`` skew, latency at SS
+     - 12.0, 342.4 ps
+     - 12.1, 339.4 ps
+     - 17.3, 332.8 ps
+     - 12.7, 329.9 ps
+     - 24.5, 381.4 ps
+   * - Crossing window, late and early
+     - 29.0, 42.8 ps (hold only)
+     - 32.3, 48.3 ps
+     - 28.1, 44.5 ps (hold only)
+     - 34.9, 50.4 ps
+     - 35.5, 48.3 ps
+   * - Power (macros, clock, other)
+     - 34.10 mW (18.81, 3.65, 11.64)
+     - 33.95 mW (18.81, 3.49, 11.65)
+     - 30.31 mW (16.00, 3.18, 11.13)
+     - 30.44 mW (16.00, 3.22, 11.22)
+     - 38.88 mW (21.15, 4.37, 13.36)
+   * - Static drop VDD, VSS
+     - 1.00 %, 1.95 %
+     - 0.95 %, 1.95 %
+     - 0.80 %, 1.55 %
+     - 0.86 %, 1.55 %
+     - 1.13 %, 2.21 %
+   * - SLVT share without spares
+     - 8.9 %
+     - 7.2 %
+     - 9.7 %
+     - 9.4 %
+     - 10.6 %
+   * - Synthesized cells; routed cells without spares, utilization
+     - 52,713; 58,030, 56.90 %
+     - 52,620; 57,927, 56.90 %
+     - 57,412; 63,443, 56.97 %
+     - 57,671; 63,647, 57.21 %
+     - 52,972; 59,039, 57.35 %
+   * - Utilization at the floorplan, without and with spares
+     - with spares 54.42 %
+     - 54.06, 54.42 %
+     - with spares 54.36 %
+     - 54.11, 54.43 %
+     - 54.26, 54.62 %
+   * - Mutants, control mutants caught
+     - 100 %, 90.0 %
+     - 100 %, 90.0 %
+     - 100 %, 95.0 %
+     - 100 %, 95.0 %
+     - 100 %, 90.0 %
+
+At 833 ps the worst path is a solver multiplier row (+41.6 ps). Sign-off's
+table keeps only the worst path of each end, so the paths from a macro
+output were timed on the flow's extraction with the block's constraints,
+without the flow's macro guard: +116.3 ps from a history macro into the
+window sums; into a macro input sign-off gives +267.5 ps (the capture
+buffers' address). The macro branches at the ECO stage, and the routed
+advance at FF from the clock tree check::
+
+    iqe      Trim: east branch's trunk-end cell none and spine BUFx8_ASAP7_75t_L, 59.9 ps ahead
+             history 58.1 to 58.5 ps, capture 54.4 to 55.6 ps routed
+    iqe_l2   Trim: east branch's trunk-end cell none and spine BUFx12_ASAP7_75t_L, 57.6 ps ahead
+             history 56.3 to 56.7 ps routed
+    iqe_1g2  Trim: east branch's trunk-end cell BUFx4f_ASAP7_75t_L and spine BUFx12_ASAP7_75t_L, 78.5 ps ahead
+             history 83.2 to 83.6 ps, capture 49.0 to 56.3 ps routed
+
+The Liberty insertion delays of ``iqe`` lie within 7.3 ps of release 1.5's
+and those of ``iqe_l2`` within 5.6 ps (the integration notes, against the
+release 1.5 views built again from a1cf96a). Sinks per register stay at 32,
+there are 0 router markers, and DRC and LVS pass at every level.
+
+.. image:: ../doc/layout_routed.png
+   :width: 190
+
+.. image:: ../doc/layout_routed_l2.png
+   :width: 195
+
+.. image:: ../doc/layout_routed_1g2.png
+   :width: 190
+
+The pictures show the routed ``iqe``, ``iqe_l2`` and ``iqe_1g2`` of this
+run.
+
+5. ECO drills
+=============
+
+The drills start from a copy of each level's release database
+(``ECO_START`` and ``ECO_START_SYNTH`` naming the copies), after the release
+runs, in a checkout of 1ad5844: ``make eco-drill``, then
+``make eco-drill-signoff ONLY=frozen,slack,equiv,routing,lvs``, the window
+search (``make eco-drill-windows``), one DRC run for each seed it keeps
+(``make eco-drill-signoff ONLY=drc SEED=N``) and ``make eco-drill-cover``.

@@ -78,3 +78,17 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016,a1cf96a,eco_drill,107.1,0.0,9.9,,0,9502.9,iqe revision drill 0x01 to 0x02: frozen slack equiv routing lvs pass; 2 nets rerouted; DRC not run; not released
 016,a1cf96a,eco_drill,107.1,0.0,9.9,,0,9502.9,iqe spare drill (12 spares of group 21): frozen slack equiv routing lvs pass; 15 nets rerouted; DRC seeds 1 2 6 found but not run; not released
 016,a1cf96a,eco_drill,96.4,0.0,9.4,,0,10379.2,iqe_l2 revision drill 0x01 to 0x02: frozen slack equiv routing lvs pass; 2 nets rerouted; DRC not run; not released
+017,32581f3,trial,-3.1,,,,,,iqe_1g2 trial: release 1.5 RTL through the tree stage at 833 ps; worst end the history gate enable; 240 ends under 80 ps
+017,0f3ee2a,trial,44.1,,,,,,iqe_1g2 trial: history enable and address registered a cycle ahead; 221 ends under 80 ps; history macro inputs over 120 ps
+017,3f981e9,trial,,,,,,,iqe and iqe_1g2: crossing window 32 and 50 ps from the tree stage on; every gate join refused; 1588 and 1560 hold buffers; dropped
+017,99be067,trial,,,,,,,all levels: window at the ECO stage only; iqe clock tree check failed (history macro 60.7 ps ahead); 1391 hold buffers at iqe_l2 and 1141 at iqe_1g2
+017,1aa8d24,trial,,,,,,,iqe: leaf of the history spine sized; history macros 59.7 to 59.9 ps ahead; 1258 hold buffers
+017,bdd6e1a,trial,110.1,0.0,7.9,,0,,iqe: joined group gates sized at FF; 933 hold buffers; clk skew 19.4 ps; tap input hold +7.94 ps at sign-off
+017,bdd6e1a,trial,98.9,0.0,8.1,,0,,iqe_l2: same flow; 1214 hold buffers; clk skew 31.0 ps; tap input hold +8.12 ps at sign-off
+017,7b40b10,trial,,,,,,,iqe_1g2: history band 77 to 82 ps; trim took a stage off; history column 85.0 ps ahead routed; clock tree check failed
+017,dd0a061,trial,41.6,0.0,9.1,,0,,iqe_1g2: history band 76 to 84 ps; 83.2 to 83.6 ps routed; 1141 hold buffers; clk skew 24.5 ps; 38.88 mW
+017,d70165b,signoff,,,,,,,make signoff at the three levels side by side from a clean checkout: flow and the project's checks pass; the sign-off step ended by the out-of-memory killer at -j 8 each
+017,d70165b,signoff_record,41.6,0.0,9.1,,0,9638.1,iqe_1g2 --record at 6b5987d: SIGNOFF OPEN; 28 pass; 1141 hold buffers; clk skew 24.5 ps; 38.88 mW
+017,d70165b,signoff_release,99.8,0.0,9.0,,0,9505.0,iqe --release at 6b5987d: SIGNOFF FAIL on rtl (tool) alone; 29 pass; 1053 hold buffers; clk skew 12.1 ps; 33.95 mW
+017,d70165b,signoff_release,93.7,0.0,6.7,,0,10454.3,iqe_l2 --release at 1ad5844: SIGNOFF FAIL on rtl (tool) alone; 29 pass; 1321 hold buffers; clk skew 12.7 ps; tap input hold +6.71 ps; 30.44 mW
+017,d70165b,signoff_release,41.6,0.0,9.1,,0,9638.1,iqe_1g2 --release at 1ad5844: SIGNOFF FAIL on rtl (tool) alone; 29 pass; 1141 hold buffers; clk skew 24.5 ps; 38.88 mW

@@ -9,66 +9,233 @@ solver that returns a receive correction matrix to the equalizer exactly
 configuration are reached over AXI4-Lite. The block is hardened on ASAP7 as
 one flat block with seven SRAM macros at 941 ps (SS, 0.63 V, 100 C).
 
-The same RTL is built at two sizes. The block `iqe` (`LANES` = 1) reads a
-block of symbols in 1,024 cycles. The derivative `iqe_l2` (`LANES` = 2)
-reads it in 512 cycles over two moment lanes, with the same ports, pin
-order, clocks, modes, budgets and macros and an outline of its own. Release
-1.3 put spare cells and a metal-programmable revision field into the base
-layers of both sizes, so that a later change can be made in metal alone,
-release 1.4 traces and partly recovers the hold cost that came with
-them, and release 1.5 stops the SRAM macros' clocks in the cycles that do
-not use them, which takes the power from 49.44 to 34.10 mW at one lane.
-Both hand-off sets carry the module name `iqe`, so only one can sit in a
-library unless renamed.
+The same RTL is built at three levels. The block `iqe` (`LANES` = 1)
+reads a block of symbols in 1,024 cycles. The derivative `iqe_l2`
+(`LANES` = 2) reads it in 512 cycles over two moment lanes, with the same
+ports, pin order, clocks, modes, budgets and macros and an outline of its
+own. The speed grade `iqe_1g2` (release 1.6) is the one-lane block closed at
+833 ps (1.2 GHz), with `axi_clk` at 1,666 ps, `iqe`'s pins, pin order,
+outline, macros, modes, absolute port budgets, spares and revision cells.
+Release 1.3 put spare cells and a metal-programmable revision field into the
+base layers, so that a later change can be made in metal alone, release 1.4
+traces and partly recovers the hold cost that came with them, release 1.5
+stops the SRAM macros' clocks in the cycles that do not use them, which
+takes the power from 49.44 to 34.10 mW at one lane, and release 1.6 adds
+the speed grade and holds the `clk` to `axi_clk` crossing window on both
+sides at every level. The three hand-off sets carry the module name `iqe`,
+so only one can sit in a library unless renamed.
 
-<img src="doc/layout_routed.png" alt="Routed block iqe" width="190"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="195">
+<img src="doc/layout_routed.png" alt="Routed block iqe" width="190"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="195"> <img src="doc/layout_routed_1g2.png" alt="Routed speed grade iqe_1g2" width="190">
 
-The pictures show the routed `iqe` (left) and `iqe_l2` (right) of release
-1.5 (run 016): capture buffers in the west column, history macros in the
-east column, solver and register file in the south band, signal pins on the
-west and south edges.
+The pictures show the routed `iqe` (left), `iqe_l2` (middle) and `iqe_1g2`
+(right) of release 1.6 (run 017): capture buffers in the west column,
+history macros in the east column, solver and register file in the south
+band, signal pins on the west and south edges.
 
 ## Targets and results
 
 Each figure names its run record under `runs/` and the commit that built it.
-The figures of both sizes come from the sign-off command's whole run on
-release 1.5, from a clean checkout of commit a1cf96a (run 016). Timing
-through the SRAMs rests on their typical-only views and is an estimate, and
-so are power and IR drop, which count the macros' stated power only.
+The figures of all three levels come from release 1.6, built from one clean
+checkout of commit d70165b (run 017), and from the sign-off command's
+release runs on that layout (`iqe` at 6b5987d, `iqe_l2` and `iqe_1g2` at
+1ad5844, which differ from d70165b only in the pending rows and the
+recorded figures). Timing through the SRAMs rests on their typical-only
+views and is an estimate, and so are power and IR drop, which count the
+macros' stated power only.
 
-| Target | Specification | `iqe` (run 016) | `iqe_l2` (run 016) |
-|---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 941 ps, repair aims at +80 ps | +107.1 ps (solver multiplier) | +96.4 ps (lane to lane total) |
-| AXI clock `axi_clk` | 1,882 ps | met in `func` and `shift` | met in `func` and `shift` |
-| Scan shift (`shift` mode) | 200 MHz | setup +363.7 ps at SS | setup +329.5 ps at SS |
-| Hold at FF | 0 ps or more; release 1.5 aim +9.0 ps on tap, AXI, register data and scan ends, at least release 1.4's on macro inputs | +9.86 ps (register data); macro inputs +11.74 ps | +9.38 ps (register data); macro inputs +15.65 ps |
-| Asynchronous resets | `rst_n` 0.941 ns, `axi_rst_n` 1.882 ns | met | met |
-| Size | about 50,000 cells; `iqe_l2` at most 117,000 set | 52,713 synthesized, 58,030 routed and 840 spares | 57,412 synthesized, 63,443 routed and 768 spares |
-| Outline, west edge 1.6 times north | `iqe` 30,770 to 30,780 um2; `iqe_l2` 31,500 to 36,000 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 142.074 x 227.340 um, 32,299.1 um2 |
-| Utilization | 54 % at the floorplan | 54.42 % with spares (56.90 % routed) | 54.36 % with spares (56.97 % routed) |
-| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
-| Supply pins of the abstract | | M9 only | M9 only |
-| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.00 %, VSS 1.95 % | VDD 0.80 %, VSS 1.55 % |
-| SLVT share | at most 32 % | 8.9 % without spares | 9.7 % without spares |
-| Registers of moment array and solver | at most 32 sinks | 32 | 32 |
-| Hold buffers (`scripts/hold_buffers.py`) | release 1.5 at most 960 and 944; release 1.4 aim 826 at one lane | 890 | 1,060 (missed) |
-| Clock skew, latency at SS | release 1.5 at most 17.2 and 15.0 ps; release 1.4 aim 15.1 ps at one lane | 12.0 ps, 342.4 ps | 17.3 ps (missed), 332.8 ps |
-| Power at TT on the workload | release 1.5 at most 37.0 and 33.0 mW | 34.10 mW (estimate) | 30.31 mW (estimate) |
-| of which macros, clock, other cells | | 18.81, 3.65, 11.64 mW | 16.00, 3.18, 11.13 mW |
-| Macro clock edges with `ce_in` low, outside reset (`make macro-edges`) | 0 | 0 of 338,520 | 0 of 203,352 |
-| Crossing window at FF, `clk` to `axi_clk` and back | no narrower than release 1.4's | 29.0, 42.8 ps (missed, 45.9 ps in 1.4) | 28.1, 44.5 ps (missed, 28.5 and 48.3 ps in 1.4) |
-| Block read (`block_cycles`) | `iqe` 1,024, `iqe_l2` 512 at most | 1,024 | 512 |
-| Moment latency | at most 8 cycles | 8 | 8 |
-| Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 1,024 and 1,024 |
-| Update interval | at most 1,024 | 1,024 | 1,024 |
-| Solver run | within 900 cycles of the window close | 691 | same program, bench run solver passes |
-| Mutants caught | 85 % of all, 70 % of control | 100 %, 90.0 % | 100 %, 95.0 % |
-| Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 99.6 % lines, 98.5 % branches |
-| `ID` | 0x49514501, [7:0] the metal revision | 0x49514501 | 0x49514501 |
-| Spare groups, revision cells | about 25 um apart; 16 cells, 8 loaded | 35 groups, 16 and 8 | 32 groups, 16 and 8 |
-| Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` |
+| Target | Specification | `iqe` (run 017) | `iqe_l2` (run 017) | `iqe_1g2` (run 017) |
+|---|---|---|---|---|
+| Core clock `clk`, setup at SS with OCV | 941 ps (`iqe_1g2` 833 ps); release 1.6 targets every path at +80 ps at 941 ps, met at 833 ps | +99.8 ps (solver pivot) | +93.7 ps (solver sequencer) | +41.6 ps (solver multiplier) |
+| Setup from a macro output and into a macro input at SS | `iqe_1g2` at least +80 and +25 ps | +128.3 and +285.7 ps | +118.7 and +349.3 ps | +116.3 ps (flow's extraction without its guard) and +267.5 ps |
+| AXI clock `axi_clk` | 1,882 ps (`iqe_1g2` 1,666 ps) | met in `func` and `shift` | met in `func` and `shift` | met in `func` and `shift` |
+| Scan shift (`shift` mode) | 200 MHz | setup +388.0 ps at SS | setup +349.1 ps at SS | setup +214.8 ps at SS |
+| Hold at FF, every kind of end | 0 ps or more; release 1.6 target +9.0 ps | +9.02 ps (register data); tap +9.18, scan +10.02, AXI +10.44, macro inputs +16.95 ps | +6.71 ps (tap input, missed); register data +8.65 (missed), AXI +10.00, scan +10.29, macro inputs +16.73 ps | +9.10 ps (tap input); register data +9.34, scan +9.88, AXI +12.41, macro inputs +13.09 ps |
+| Asynchronous resets | `rst_n` one core period, `axi_rst_n` one AXI period | met | met | met |
+| Size | about 50,000 cells; `iqe_l2` at most 117,000 set | 52,620 synthesized, 57,927 routed and 840 spares | 57,671 synthesized, 63,647 routed and 768 spares | 52,972 synthesized, 59,039 routed and 840 spares |
+| Outline, west edge 1.6 times north | `iqe` and `iqe_1g2` 30,770 to 30,780 um2 (`iqe_1g2` at most 33,000); `iqe_l2` 31,500 to 36,000 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 142.074 x 227.340 um, 32,299.1 um2 | 138.672 x 221.940 um, 30,776.9 um2 (`iqe`'s) |
+| Utilization | 54 % within 0.5 points at the floorplan | 54.06 % without spares, 54.42 % with (56.90 % routed) | 54.11 % without spares, 54.43 % with (57.21 % routed) | 54.26 % without spares, 54.62 % with (57.35 % routed) |
+| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
+| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 0.95 %, VSS 1.95 % | VDD 0.86 %, VSS 1.55 % | VDD 1.13 %, VSS 2.21 % |
+| SLVT share | at most 32 % | 7.2 % without spares | 9.4 % without spares | 10.6 % without spares |
+| Registers of moment array and solver | at most 32 sinks | 32 | 32 | 32 |
+| Hold buffers (`scripts/hold_buffers.py`), spares apart | release 1.6 at most 909, 1,086 and 960 | 1,053 (missed) | 1,321 (missed) | 1,141 (missed) |
+| `clk` skew and latency at SS | release 1.6 at most 17.2, 17.3 and 15.0 ps | 12.1 ps, 339.4 ps | 12.7 ps, 329.9 ps | 24.5 ps (missed), 381.4 ps |
+| Power at TT on the workload | release 1.6 at most 37.0, 33.0 and 40.0 mW | 33.95 mW (estimate) | 30.44 mW (estimate) | 38.88 mW (estimate) |
+| of which macros, clock, other cells | | 18.81, 3.49, 11.65 mW | 16.00, 3.22, 11.22 mW | 21.15, 4.37, 13.36 mW |
+| Macro clock edges with `ce_in` low, outside reset (`make macro-edges`) | 0 | 0 of 338,520 | 0 of 203,352 | 0 of 338,520 |
+| Crossing window, `axi_clk` late and early (`make crossing-window`) | at least 30 ps late; early 45.9 ps (`iqe_l2` 48.3 ps) | 32.3 and 48.3 ps | 34.9 and 50.4 ps | 35.5 and 48.3 ps |
+| Block read (`block_cycles`) | `iqe` and `iqe_1g2` 1,024, `iqe_l2` 512 at most | 1,024 | 512 | 1,024 |
+| Moment latency | at most 8 cycles | 8 | 8 | 8 |
+| Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 1,024 and 1,024 | 1,024 and 1,024 |
+| Update interval | at most 1,024 | 1,024 | 1,024 | 1,024 |
+| Solver run | within 900 cycles of the window close | 691 | same program, bench run solver passes | same program, bench run solver passes |
+| Mutants caught | 85 % of all, 70 % of control | 100 %, 90.0 % | 100 %, 95.0 % | 100 %, 90.0 % |
+| Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 99.6 % lines, 98.6 % branches | 99.6 % lines, 98.6 % branches |
+| `ID` | 0x49514501, [7:0] the metal revision | 0x49514501 | 0x49514501 | 0x49514501 |
+| Spare groups, revision cells | about 25 um apart; 16 cells, 8 loaded | 35 groups, 16 and 8 | 32 groups, 16 and 8 | 35 groups, 16 and 8 |
+| Liberty insertion delays against release 1.5 | within 10 ps, or given as an interface change | within 7.3 ps | within 5.6 ps | no earlier release; against `iqe` in its notes |
+| Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` | `doc/cloning_1g2.rst`, `doc/integration_1g2.rst` |
 
-Both blocks are flat, so there is no timing across levels to run.
+The three blocks are flat, so there is no timing across levels to run.
+
+## Release 1.6
+
+Release 1.6 adds the speed grade `iqe_1g2`, the one-lane block closed at
+833 ps (1.2 GHz) with `axi_clk` at 1,666 ps, and holds the `clk` to
+`axi_clk` crossing window on both sides at every level (run record 017).
+`iqe` and `iqe_l2` are rebuilt and signed off again from the same commit.
+The pins and their order, modes, absolute port budgets, macros, spare and
+revision cells, testbench and limits of the 941 ps levels are those of
+release 1.5, and `iqe_1g2` takes them with `iqe`'s outline.
+
+What the trial found (release 1.5's RTL taken through the tree stage at
+833 ps with scan flops, clock gates on their pins, macro branches, OCV,
+uncertainty and propagated clocks, run 017 section 1):
+
+- The history column's clock gate enable missed setup by 3.1 ps. It was
+  launched from the register tree into a gate on the clock pin, and since
+  the repair works on the worst end first it held back every other path
+  (solver multipliers at +3.0 ps, window sums at +9.7 ps).
+- The window sums read from the history macros came at +23.1 ps, against
+  the +80 ps that paths from a macro output must keep at SS because the
+  macros have typical views only.
+- No capture gate enable, macro input, crossing or moment multiplier was
+  under +29.9 ps. The crossing from `axi_clk` to `clk`, with 117.7 ps of
+  setup at 941 ps, would have been about +10 ps at 833 ps.
+- Sign-off read the worst setup of each kind of end within -7.1 to +15.5
+  ps of the flow's on release 1.5's layouts, which sets the speed grade's
+  repair aim at +20 ps.
+
+What changed:
+
+- RTL, at every level: the history column's enable and address are
+  registered a cycle ahead of the access (7 flops, section 4.3 of the
+  specification). After the tree the worst path rose from -3.1 to
+  +44.1 ps in the trial.
+- One build variable, `LEVEL`, chooses the design file, configuration,
+  limits, constraints, build folder and document suffix; `LANES` follows
+  from it. The speed grade's constraints are generated from the block's
+  with the periods changed (`make level-constraints`), its design file
+  runs the bench and the power at 1.2 GHz, and CI runs all three levels.
+- Flow settings by level (section 11 of the specification): at 833 ps a
+  +20 ps repair aim, the macros' arcs timed 30 % later in the flow than
+  in the constraints and their clock pins given 10 ps more setup uncertainty, so that paths from
+  a macro keep +80 ps and paths into one +25 ps at sign-off, and the
+  history column held 76 to 84 ps ahead at FF in place of 57 to 60 ps.
+- Crossing window: defined on each side as the smaller of hold at FF and
+  setup at SS over the crossings; `make crossing-window` reports both
+  sides with the path that sets each. The ECO stage repairs both checks
+  against 22 ps late and 38 ps early (40 ps at `iqe_l2`); the stages
+  before it keep release 1.5's 18 and 22 ps, since the wider window there
+  made the tree stage refuse every gate join (1,588 hold buffers at
+  `iqe`).
+- Tree and ECO stages, from the first builds' logs (run 017 section 3):
+  each macro leaf that runs over 1 ps ahead of its column's latest macro
+  is sized (the middle history leaf sat beside the spine, 3.3 ps ahead);
+  each gate of a joined group is sized to the least hold shortfall at FF
+  within the group's spread at FF and SS; and a joined gate more than
+  5 ps before the group's earliest branch goes back to its own net, as
+  one more than 5 ps after its latest did.
+- `scripts/drc_windows.py` accepts shapes within half the layout's 1 nm
+  grid step of a window edge, which the spare drill of release 1.5 needed,
+  and `make drc-windows-grid` sees it refuse windows a step or more off.
+
+Figures beside release 1.5 (runs 016 and 017). Hold at FF is sign-off's by
+kind of end, setup is at SS, power at TT over the whole workload run, and
+the crossing window is `make crossing-window`'s on the final database
+(release 1.5's row gives hold at FF only, its definition then).
+
+| Figure | `iqe` 1.5 | `iqe` 1.6 | `iqe_l2` 1.5 | `iqe_l2` 1.6 | `iqe_1g2` 1.6 |
+|---|---|---|---|---|---|
+| Setup at SS, `func` and `shift` | +107.1, +363.7 ps | +99.8, +388.0 ps | +96.4, +329.5 ps | +93.7, +349.1 ps | +41.6, +214.8 ps |
+| Hold at FF, tap, AXI, register data, scan, macro input | +10.5, +10.2, +9.9, +10.1, +11.7 ps | +9.18, +10.44, +9.02, +10.02, +16.95 ps | +9.7, +10.0, +9.4, +10.1, +15.65 ps | +6.71, +10.00, +8.65, +10.29, +16.73 ps | +9.10, +12.41, +9.34, +9.88, +13.09 ps |
+| Hold buffers, tap, AXI, register data | 890: 348, 189, 134 | 1,053: 380, 179, 356 | 1,060: 478, 195, 269 | 1,321: 492, 185, 517 | 1,141: 480, 314, 249 |
+| `clk` skew, latency at SS | 12.0, 342.4 ps | 12.1, 339.4 ps | 17.3, 332.8 ps | 12.7, 329.9 ps | 24.5, 381.4 ps |
+| Crossing window, late and early | 29.0, 42.8 ps (hold only) | 32.3, 48.3 ps | 28.1, 44.5 ps (hold only) | 34.9, 50.4 ps | 35.5, 48.3 ps |
+| Power (macros, clock, other) | 34.10 mW (18.81, 3.65, 11.64) | 33.95 mW (18.81, 3.49, 11.65) | 30.31 mW (16.00, 3.18, 11.13) | 30.44 mW (16.00, 3.22, 11.22) | 38.88 mW (21.15, 4.37, 13.36) |
+| Static drop VDD, VSS | 1.00 %, 1.95 % | 0.95 %, 1.95 % | 0.80 %, 1.55 % | 0.86 %, 1.55 % | 1.13 %, 2.21 % |
+| SLVT share without spares | 8.9 % | 7.2 % | 9.7 % | 9.4 % | 10.6 % |
+| Synthesized cells; routed cells without spares, utilization | 52,713; 58,030, 56.90 % | 52,620; 57,927, 56.90 % | 57,412; 63,443, 56.97 % | 57,671; 63,647, 57.21 % | 52,972; 59,039, 57.35 % |
+| History macros ahead of the registers at FF | | 58.1 to 58.5 ps | | 56.3 to 56.7 ps | 83.2 to 83.6 ps |
+
+Met: setup at every level (every path at +80 ps or more at 941 ps, and at
+833 ps every path met with +116.3 ps from a macro output and +267.5 ps into
+a macro input); the crossing window on both sides at every level, which
+closes release 1.5's open crossing rows; power within 37.0, 33.0 and
+40.0 mW; hold at FF of +9.0 ps on every kind of end at `iqe` and
+`iqe_1g2`; the `clk` skew at `iqe` and `iqe_l2`, which also closes
+release 1.5's open row on the derivative's skew (15.0 ps); utilization at
+the floorplan within 54 ± 0.5 % at every level, with `iqe_1g2` in `iqe`'s
+outline; no macro clock edge with `ce_in` low outside reset; the reset
+bounds, bench figures, drop, SLVT and sink limits; 0 router markers, DRC
+and LVS; spares and revision cells with their check; the outline goals and
+the LEF's signal pins. The 941 ps levels' Liberty insertion delays lie
+within 7.3 ps of release 1.5's, so no interface change; the speed grade's
+notes give its outline, pins and insertion delays against `iqe`'s.
+
+Missed, each with its row in `signoff/pending`:
+
+- Hold buffers at every level: 1,053 against 909, 1,321 against 1,086 and
+  1,141 against 960. Tried: the crossing window repaired at the ECO stage
+  only (1,588 to 1,258 at `iqe`), the joined gates sized to the least hold
+  shortfall (1,258 to 933 at `iqe`, 1,391 to 1,214 at `iqe_l2`), and the
+  skew bounds on those sizes and on the joins, which took them back to
+  1,053 and 1,321 for skews of 12.1 and 12.7 ps in place of 19.4 and
+  31.0 ps. The rest lies in the register copies between gated branches
+  and in the port inputs; at 833 ps every AXI input chain is of BUFx2
+  cells (314 buffers for 65 ends, against 179 of mostly BUFx4 at `iqe`),
+  which was seen but not changed.
+- The speed grade's `clk` skew, 24.5 against 15.0 ps: the joined
+  accumulator and holding-register branches come about 13 ps after the
+  bulk of the registers at SS and the lane-total branch about 11 ps
+  before it, while the joins are judged at FF, where they lie within 4 ps.
+  A join bound at SS (7 ps from the mean) left the joins as they were and
+  was not kept.
+- Hold at FF at `iqe_l2`: tap input +6.71 ps and register data +8.65 ps
+  against +9.0 ps. The ECO stage's list of hold ends
+  (`scripts/hold_ends.py`) made from this run's sign-off is the known
+  remedy; it was found on the release run and not applied in this release.
+- The derivative's history column, 56.3 to 56.7 ps ahead at FF on the
+  routes against the specification's 57 to 60 ps: the trim set 57.6 ps on
+  its estimate, and the clock tree check holds each macro only to 25 to
+  60 ps. Its inputs keep +16.73 ps of hold at FF.
+- Release 1.4's open targets: 826 hold buffers at one lane (1,053) and the
+  robustness band, not measured again.
+
+Sign-off of release 1.6, from one clean checkout of d70165b with `build/`
+empty and an empty `HOME` (run record 017):
+
+- `make signoff` at each level, the three side by side: the flow, the
+  project's layout checks, the macro clock edge check and the hand-off
+  check passed at every level. The sign-off step itself was ended by the
+  machine's out-of-memory killer with the three runs at `-j 8` (47 GB), and
+  was run again on the same layouts, two at a time at `-j 4`, as below.
+- `signoff run signoff/iqe_1g2.toml --record` at 6b5987d: **SIGNOFF OPEN
+  (28 checks pass, `rtl` open)**, which wrote the speed grade's rows of
+  `runs/signoff.csv` (1ad5844). `iqe` and `iqe_l2` were not recorded again:
+  their release runs' `record` check passed against release 1.5's rows.
+- `signoff run ... --release`, once at each level (`iqe` at 6b5987d,
+  `iqe_l2` and `iqe_1g2` at 1ad5844): **SIGNOFF FAIL (29 checks pass,
+  `record` included; `rtl` fails alone)** at each, in 42 min 56 s, 43 min
+  2 s and 38 min 53 s, since the release bars admit no open item.
+- The `rtl` rows are the sign-off command's fault with the clone stage's
+  register clones (`signoff/pending`): at every level the AXI response
+  outputs and the register pairing, while the equivalence proofs
+  (`make equiv`, `make equiv-clones`, and sign-off's `equiv` of the final
+  netlist against the synthesized one) and the gate-level bench runs pass.
+
+ECO drills on the release 1.6 bases (run 017): the revision drill at every
+level and the spare drill on `iqe` and `iqe_1g2`, each started from a copy
+of its level's release database after the release runs. Their results are
+in run record 017, section 5; a drill that has no result there was not
+finished.
+
+Release 1.5 still builds from commit a1cf96a (its records at d8d9f6e): in
+run 017 it was built again at both sizes through the hand-off views, which
+passed their check and gave the integration notes their earlier figures.
+Release 1.4 builds from 4e5b6e0 (its records at e27f632), release 1.3 from
+18d4298, release 1.2.1 from 236d797 and release 1.1 from bbfbba7; these were
+not built again in this release.
 
 ## Release 1.5
 
@@ -614,48 +781,51 @@ admit no open item.
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/solver.rst`), interface agreement
-  (`doc/interface.rst`), integration notes and cloning tables of both sizes
-  and the design review table (R1 to R14, S1 to S6, I1, H1 to H5, D1 to D4,
-  E1 to E5, T1 to T5, P1 to P5).
+  (`doc/interface.rst`), integration notes and cloning tables of the three
+  levels and the design review table (R1 to R14, S1 to S6, I1, H1 to H5,
+  D1 to D4, E1 to E5, T1 to T5, P1 to P5, and the speed grade plan's S1 to
+  S4).
 - Bit-exact reference model with its self-test, the RTL at `LANES` = 1 and 2
   (any other value stops elaboration) with its revision cells, and the
   self-checking testbench (seven runs), which expects the revision that the
   define gives.
 - Constraints for `func` and `shift` under the specification's one-period
-  reset bounds, synthesis, and the layout of both sizes from floorplan to
-  GDS, with every path meeting setup and hold in both modes at every corner,
-  clean routing, DRC and LVS, and the static drop within 3 % on both rails.
-- Hand-off views of both sizes (`make handoff`, `make handoff LANES=2`):
-  merged GDS, final netlist, LEF abstract, Liberty at SS and FF, SPEF, both
-  modes' stand-alone SDC, checked port by port against the block's own
-  timing, the pin-order file and `views.txt`.
-- The testbench's reset trials at both sizes, with the derivative's
-  coverage and mutant checks (release 1.2.1).
-- Spare cells and revision cells in both layouts, with their check, and the
-  two ECO drills on `iqe` (release 1.3).
-- The trace of release 1.3's hold cost and its fixes in the tree stage, the
-  ports' budgets and the macro trim, with the derivative's hold buffers and
-  skew back within release 1.2's, and the DRC window cover of the drills
-  (release 1.4).
+  reset bounds, the speed grade's generated from them, synthesis, and the
+  layout of the three levels from floorplan to GDS, with every path meeting
+  setup and hold in both modes at every corner, clean routing, DRC and LVS,
+  and the static drop within 3 % on both rails.
+- Hand-off views of the three levels (`make handoff LEVEL=...`): merged
+  GDS, final netlist, LEF abstract, Liberty at SS and FF, SPEF, both modes'
+  stand-alone SDC, checked port by port against the block's own timing, the
+  pin-order file and `views.txt`.
+- The testbench's reset trials, with coverage and mutant checks at every
+  level.
+- Spare cells and revision cells in every layout, with their check, and
+  the ECO drills (releases 1.3 to 1.6).
 - The power trace by unit and kind (`make power-trace`), the macro clock
-  gates with their check (`make macro-edges`) and the gating of the solver's
-  register files and the correction matrices, with the power of both sizes
-  within the release 1.5 bounds (release 1.5).
-- Release 1.5 targets met (its section); release 1.1 targets (its section).
+  gates with their check (`make macro-edges`) and the gating of the
+  solver's register files and the correction matrices (release 1.5).
+- The speed grade `iqe_1g2` at 833 ps, the level variable, and the
+  crossing window on both sides at every level (release 1.6).
+- Release 1.6 targets met (its section), and release 1.5's open crossing
+  window and the derivative's skew, now met.
 
 Open:
 
-- The `rtl` rows (fault of the sign-off command). At release 1.5 the
-  one-lane row also names the output `s_axi_rresp[1]`, as the derivative's
-  did from release 1.3 to 1.4, and the derivative's no longer does (run 016).
-- Release 1.5 targets missed, each a row in `signoff/pending`: the
-  derivative's hold buffers (1,060 against 944) and skew (17.3 against 15.0
-  ps), and the crossing window at FF at both sizes (run 016).
-- Release 1.4's open targets: one-lane hold buffers (890 against 826) and
-  the robustness band on register data at both sizes, not measured again.
-- The drills' DRC on the release 1.5 base and its window cover, which were
-  not run, and the window check's grid tolerance, which rejects a window at
-  a row edge (run 016).
+- The `rtl` rows (fault of the sign-off command). At release 1.6 every
+  level's row names the AXI response outputs (`s_axi_rresp[1]`, and
+  `s_axi_bresp[1]` at `iqe_l2` and `iqe_1g2`) and the register pairing;
+  the macros item now passes at every level (run 017).
+- Release 1.6 targets missed, each a row in `signoff/pending`: hold buffers
+  at every level (1,053, 1,321 and 1,141 against 909, 1,086 and 960), the
+  speed grade's `clk` skew (24.5 against 15.0 ps) and the derivative's hold
+  at FF on tap inputs and register data (+6.71 and +8.65 against +9.0 ps)
+  (run 017).
+- Release 1.4's open targets: one-lane hold buffers (826) and the
+  robustness band on register data at both 941 ps levels, not measured
+  again.
+- The ECO drills' results on the release 1.6 bases, where run record 017
+  section 5 gives none.
 
 Known weaknesses:
 
@@ -673,12 +843,13 @@ Known weaknesses:
   saturation branch is never simulated.
 - Many hold buffers delay the input paths of the symbol tap and the AXI
   port, whose hold budget of 0 ps from the mean clock arrival needs some
-  25 ps on each short path (537 of 890 and 673 of 1,060 in run 016). The flow
+  25 ps on each short path (559 of 1,053, 677 of 1,321 and 794 of 1,141 at the three levels in run 017). The flow
   repairs the tap and scan inputs 2 ps beyond the budget, since sign-off
   reads them up to 3 ps shorter than the flow's extraction.
 - The ECO stage's list of hold ends (`flow/eco/hold_ends_iqe_l2.tsv`) comes
-  from sign-off runs of the same layout. A layout that moves for another
-  reason needs the list made again from its own sign-off run.
+  from sign-off runs of release 1.5's layout. A layout that moves for
+  another reason needs the list made again from its own sign-off run, which
+  release 1.6 did not do (the derivative's hold miss, run 017).
 - The power saving is judged against the kit's macro views, which charge
   the clock pin on every edge. A compiled SRAM whose own enable stops its
   internal clock would save less. Power counts the specification's
@@ -696,11 +867,23 @@ Known weaknesses:
   spares, `make check-spares` fails on the used spares by design, and the
   net names of moved revision bits no longer give their value.
 - The tree stage's gate groups move only where the census guard allows,
-  and a gate that comes out late after a join goes back to its own net. At
-  two lanes the register file's group (pending stamps, shadow, correction)
-  is joined without the snapshot gate, and its shared net is slower once
-  the other gates hang on it (run 016).
+  and a gate that comes out more than 5 ps late or early after a join goes
+  back to its own net. At two lanes the register file's group is joined
+  without the snapshot and correction gates, and the two moment lanes'
+  gates without the lane total's (run 017).
 - `LANES` = 3 is not implemented in the moment array.
+- The macro trim judges a column on estimated wires for the cells it
+  changes. At 833 ps the routes put the history column 2.4 to 4.7 ps
+  further ahead than the estimate, which the speed grade's wider band
+  (76 to 84 ps) absorbs, and at two lanes 0.3 to 1.3 ps behind it, under
+  the band's 57 ps; a second trim on the routed database is not in the
+  flow (run 017).
+- The tree stage judges gate joins and gate sizes at FF, and sizes only
+  within the group's spread at SS; the speed grade's joined branches still
+  lie 11 to 13 ps from the bulk at SS (run 017).
+- The clock tree check holds each macro to 25 ps and the band's top, not
+  to the band's least; the derivative's history column sits 0.3 to 0.7 ps
+  under 57 ps (run 017).
 
 ## RTL freeze
 
@@ -713,7 +896,11 @@ which change synthesis across the design (52,113 cells against 51,947 at
 one lane), and the clock gates of release 1.5 on the macros, the solver's
 register files and the correction matrices (52,713 cells at one lane),
 whose reason is the power table of run 015 (section 4.3 of the
-specification). `make equiv` proves the netlist equal to the RTL at each size.
+specification), and in release 1.6 the history column's enable and address
+registered a cycle ahead of the access (7 flops, the same at every level),
+whose reason is the speed grade's trial (run 017), where the history gate's
+enable missed setup by 3.1 ps at 833 ps. `make equiv` proves the netlist
+equal to the RTL at each level.
 The outlines stay those of release 1.2; the floorplan stage reports the
 slightly larger core that the new netlists would give and keeps the
 released one. The outlines come from the synthesized and scan-inserted netlists at
@@ -733,34 +920,48 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs `make ci` for each size (`LANES=1`, then `LANES=2`): the model
-self-test, the check of the design description's lane and revision
-defines, the sign-off
+It runs `make ci` for each level (`iqe`, `iqe_l2` and `iqe_1g2`) side by
+side, each in its own build folder with four threads and its output kept
+together: the model self-test, the check of the design description's lane
+and revision defines and of its clock periods against the level's
+constraints, the check that the speed grade's constraints are what their
+generator makes of the block's, the DRC window grid test, the sign-off
 command's lock, design, bench, coverage and mutant checks on the RTL,
-synthesis and the layout flow through detailed placement with the constraint
-floorplan and spare checks, the equivalence proofs (RTL to the global placement
-netlist, and that netlist to the stitched one with its clones, each log
-naming the lanes), the sign-off command's early checks on the placed
-design, and the macro clock edge check on the placed netlist with its two
-planted faults.
+synthesis and the layout flow through detailed placement with the
+floorplan and spare checks, the equivalence proofs (RTL to the global
+placement netlist, and that netlist to the stitched one with its clones,
+each log naming the lanes), the sign-off command's early checks on the
+placed design, and the macro clock edge check on the placed netlist with
+its two planted faults.
 
-Every target takes `LANES=2` for the derivative, which builds in
-`build/iqe_l2/`, and `REVISION=N` for another metal revision. `make signoff` rebuilds a block to GDS and hand-off views,
+One variable, `LEVEL`, chooses what is built: `iqe` (the default, one lane
+at 941 ps, in `build/`), `iqe_l2` (two lanes at 941 ps, in
+`build/iqe_l2/`) or `iqe_1g2` (one lane at 833 ps, in `build/iqe_1g2/`).
+It sets the design file, sign-off configuration, limits, constraints,
+build folder and the suffix of the generated documents, and the lane count
+follows from it; `LANES` on the command line is refused. `REVISION=N`
+builds another metal revision. `make level-constraints` writes the speed
+grade's constraints (`constraints/iqe_1g2_*.sdc`) from the block's.
+`make signoff` rebuilds a level to GDS and hand-off views,
 runs the project's own layout checks (sinks, SLVT share, clock trees,
 utilization, scan flush, four-state reset outputs, macro clock edges) and
 then the whole sign-off. `make macro-edges` runs the workload on the final
 netlist (`MACRO_EDGES_NETLIST` names another) and fails on any macro clock
 edge with `ce_in` low outside reset, and `make macro-edges-fault` must see
 it fail with a gate held open and with an enable one cycle too long.
+`make crossing-window` gives the `clk` to `axi_clk` crossing window on both
+sides, with the path that sets each, and fails under the level's least;
+`make crossing-window-fault` must see it fail.
 `make power-trace` sums a sign-off run's power by unit and kind
 (`POWER_REPORT`, and `POWER_REFERENCE` for another release over the same
 window). `scripts/hold_ends.py` writes the ECO stage's list of register ends
-that a sign-off run read under +9.0 ps of hold at FF. `make handoff` builds the views into `build/handoff/` or
-`build/iqe_l2/handoff/`. `make cloning-table RUN=NNN COMMIT=HASH` writes
-`doc/cloning.rst` (or `doc/cloning_l2.rst`), and
+that a sign-off run read under +9.0 ps of hold at FF. `make handoff` builds
+the views into the level's `handoff/` folder.
+`make cloning-table RUN=NNN COMMIT=HASH` writes `doc/cloning.rst`
+(`doc/cloning_l2.rst`, `doc/cloning_1g2.rst`), and
 `make integration-notes RUN=NNN COMMIT=HASH` writes `doc/integration.rst`
-(or `doc/integration_l2.rst`), both from the placed and routed databases,
-after `make crossing-window`. `make spare-figures` gives routed cells, SLVT
+(`doc/integration_l2.rst`, `doc/integration_1g2.rst`), both from the placed
+and routed databases, after `make crossing-window`. `make spare-figures` gives routed cells, SLVT
 share and power with and without the spares.
 `make stage-cells`, `make crossing-window`, `make lane-paths`,
 `make congestion-map` and `make synth-units` report cells by stage, the
@@ -801,11 +1002,11 @@ tool-specific command and script.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/sim/` simulation models of macros, the clock gate cell and the tie cells |
 | `model/` | reference model, solver program generator and its self-test |
 | `tb/`, `tests/` | testbench and its expected-result files with their generator, planted faults |
-| `constraints/` | `func` and `shift` mode constraints |
+| `constraints/` | `func` and `shift` mode constraints of the block, and the speed grade's, generated from them |
 | `flow/` | layout stages, from floorplan to GDS and views |
 | `scripts/` | the project's own checks and layout reports |
-| `signoff/` | sign-off configurations of both sizes, the specification's locked limits, pending items |
-| `doc/` | specification, interface, integration notes and cloning tables of both sizes, design review |
+| `signoff/` | sign-off configurations of the three levels and their drills, the specification's locked limits, pending items |
+| `doc/` | specification, interface, integration notes and cloning tables of the three levels, design review |
 | `runs/` | run table, records and recorded sign-off figures |
 | `tools/` | tool commands, synthesis script, tool notes |
-| `design.json`, `design_l2.json` | sign-off design descriptions of `iqe` and `iqe_l2` |
+| `design.json`, `design_l2.json`, `design_1g2.json` | sign-off design descriptions of `iqe`, `iqe_l2` and `iqe_1g2` |
