@@ -37,6 +37,20 @@ def stop(process):
     process.wait()
 
 
+def remove_folder(folder):
+    """Remove a stopped run's folder. A deck process of the run can still
+    write into it for a moment after the stop, which made one removal fail
+    with a folder not empty (run 017), so the removal is tried again."""
+    for attempt in range(10):
+        try:
+            shutil.rmtree(folder)
+            return
+        except OSError:
+            if attempt == 9:
+                raise
+            time.sleep(3)
+
+
 def wait_for_windows(process, folder, log, limit):
     """Wait until the run has cut every window and its deck has started on them."""
     deadline = time.time() + limit
@@ -119,7 +133,7 @@ def main():
                 listing.write("window%d cell %d %d box %.3f %.3f %.3f %.3f\n"
                               % (number, window["cell"][0], window["cell"][1], box[0], box[1], box[2], box[3]))
         if not arguments.keep:
-            shutil.rmtree(folder)
+            remove_folder(folder)
         found[seed] = {window["cell"] for window in windows}
         print("Seed %-4d %3d windows in %3.0f s, cells of the patch read: %s"
               % (seed, len(windows), time.time() - began, drc_windows.format_cells(found[seed] & needed)))
