@@ -117,8 +117,11 @@ LEVELS         := iqe iqe_l2 iqe_1g2
 test:
 	$(MAKE) -j 3 --output-sync=recurse $(addprefix test-,$(LEVELS))
 
+# The folders that the includes export are dropped, so that each level
+# sets its own from its build folder and none builds into another's.
 $(addprefix test-,$(LEVELS)): test-%:
-	$(MAKE) ci LEVEL=$* THREADS=4 SIGNOFF_JOBS=4
+	env -u SYNTH_DIR -u FLOW_DIR -u PLACED_ODB -u HOLD_ENDS -u CHECK_DIR \
+	    $(MAKE) ci LEVEL=$* THREADS=4 SIGNOFF_JOBS=4
 
 .PHONY: model-test design-lanes level-constraints signoff-function signoff-early signoff macro-edges-placed ci test \
         $(addprefix test-,$(LEVELS))
