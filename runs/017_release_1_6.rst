@@ -352,3 +352,99 @@ runs, in a checkout of 1ad5844: ``make eco-drill``, then
 ``make eco-drill-signoff ONLY=frozen,slack,equiv,routing,lvs``, the window
 search (``make eco-drill-windows``), one DRC run for each seed it keeps
 (``make eco-drill-signoff ONLY=drc SEED=N``) and ``make eco-drill-cover``.
+The five drills ran side by side, at most four sign-off runs at a time.
+The first attempt of the two-lane revision drill was ended by the
+out-of-memory killer when a fourth drill and a flow trial ran beside it,
+and the drill was run again. The window search of the speed grade's
+revision drill stopped once on a folder that a stopped deck process still
+wrote into, which commit c8462db mends by trying the removal again; the
+search was then run again::
+
+    revision, iqe:      ECO: 0 spares used, 2 nets moved, 4 nets to route; Route: 0 violations left
+    spares, iqe:        ECO: 12 spares used, 0 nets moved, 15 nets to route; Route: 0 violations left
+    revision, iqe_l2:   ECO: 0 spares used, 2 nets moved, 4 nets to route; Route: 0 violations left
+    revision, iqe_1g2:  ECO: 0 spares used, 2 nets moved, 4 nets to route; Route: 0 violations left
+    spares, iqe_1g2:    ECO: 12 spares used, 0 nets moved, 17 nets to route; Route: 0 violations left
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision, ``iqe``
+     - Spares, ``iqe``
+     - Revision, ``iqe_l2``
+     - Revision, ``iqe_1g2``
+     - Spares, ``iqe_1g2``
+   * - ``frozen``
+     - PASS 7 of 7
+     - PASS 7 of 7
+     - PASS 7 of 7
+     - PASS 7 of 7
+     - PASS 7 of 7
+   * - ``slack``, setup at SS and hold at FF
+     - PASS, +99.9 and +9.02 ps
+     - PASS, +99.8 and +9.02 ps
+     - PASS, +93.7 and +6.71 ps
+     - PASS, +41.6 and +9.10 ps
+     - PASS, +41.6 and +9.10 ps
+   * - ``equiv``, ``routing``, ``lvs``
+     - PASS 6, 6 and 7 of each
+     - PASS 6, 6 and 7 of each
+     - PASS 6, 6 and 7 of each
+     - PASS 6, 6 and 7 of each
+     - PASS 6, 6 and 7 of each
+
+No cell was added, removed, resized or moved in any drill, and the base
+layers, pins, outline and V7 to M9 are unchanged. The spare drill's patch
+maps onto the speed grade's group 21 as onto ``iqe``'s: the speed grade
+has its 35 spare groups in ``iqe``'s outline, and ``make eco-drill-check``
+mapped every patch cell onto a spare of that group.
+
+The window search (``make eco-drill-windows``) kept, for each drill, the
+fewest seeds whose DRC windows read every grid cell of its patch. Each of
+those seeds' DRC runs passed (about 22 to 28 minutes each, side by side),
+and ``make eco-drill-cover`` found every rerouted net inside the windows
+read::
+
+    revision, iqe:      Patch: 2 rerouted nets in the cells (7,0) (7,1) (7,2) (7,3); seeds 1 6
+    spares, iqe:        Patch: 15 rerouted nets in the cells (5,10) (5,11) (6,11); seeds 1 2
+    revision, iqe_l2:   Patch: 2 rerouted nets in the cells (7,0) (7,1) (7,2) (8,0) (8,1) (8,2); seeds 1 2 6
+    revision, iqe_1g2:  Patch: 2 rerouted nets in the cells (7,0) (7,1) (7,2); seeds 3 4
+    spares, iqe_1g2:    Patch: 17 rerouted nets in the cells (5,9) (5,10) (5,11) (6,9) (6,11) (7,8) (7,9) (7,10) (8,8); seeds 1 6 7
+    PASS  drc          3 of 3 items passed          (each of the 12 seed runs)
+    PASS every one of the N rerouted nets lies inside the windows read   (each drill)
+
+Two seed runs of the revision drills, started side by side, raced on the
+drill's synthesis stamp and one stopped before sign-off began; it was run
+again alone. ``make eco-drill-cover-fault`` on the spare drill of ``iqe``
+failed on its made-up net and on an unread window, as it must. All five
+drills are DRC-clean on the windows that hold their patch; the rest of
+each die was not drawn in these runs.
+
+6. Not checked
+==============
+
+The robustness band of release 1.4 (``make census-from``) was not run
+again. The trials of section 3 were judged on the flow's own figures,
+``scripts/hold_buffers.py`` and the clock tree check; only the layouts of
+bdd6e1a and dd0a061 went through sign-off before the release build. The
+hold-end list that would answer the derivative's hold miss was made from
+the release run, but its trial was stopped before the ECO stage, when the
+drills needed the memory, so its effect is not measured. The paths from a
+macro output at 833 ps were timed on the flow's extraction, not in
+sign-off's table, which keeps each end's worst path only. The buffer
+choice of the hold repair on the speed grade's AXI inputs was seen and not
+traced. Release 1.4, 1.3, 1.2.1 and 1.1 were not built again. Power rests
+on the kit's typical macro views and the specification's planning values,
+scaled to 1.2 GHz at the speed grade.
+
+7. Continuous integration
+=========================
+
+``.ci/run`` on a clean checkout of c8462db stopped: under ``make test``
+the levels' runs inherited the build folders that the includes export,
+and the speed grade synthesized into ``iqe``'s folder beside ``iqe``
+(``can't write build/synth/stages/sized.v``). Commit 8e1b9bd drops those
+folders from each level's run, and ``.ci/run`` on a clean checkout of
+8e1b9bd with an empty ``HOME`` passed in 22 min 14 s, with the drills'
+DRC runs on the same machine.

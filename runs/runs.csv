@@ -92,3 +92,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,d70165b,signoff_release,99.8,0.0,9.0,,0,9505.0,iqe --release at 6b5987d: SIGNOFF FAIL on rtl (tool) alone; 29 pass; 1053 hold buffers; clk skew 12.1 ps; 33.95 mW
 017,d70165b,signoff_release,93.7,0.0,6.7,,0,10454.3,iqe_l2 --release at 1ad5844: SIGNOFF FAIL on rtl (tool) alone; 29 pass; 1321 hold buffers; clk skew 12.7 ps; tap input hold +6.71 ps; 30.44 mW
 017,d70165b,signoff_release,41.6,0.0,9.1,,0,9638.1,iqe_1g2 --release at 1ad5844: SIGNOFF FAIL on rtl (tool) alone; 29 pass; 1141 hold buffers; clk skew 24.5 ps; 38.88 mW
+017,d70165b,eco_drill,99.9,0.0,9.0,,0,9505.0,iqe revision drill 0x01 to 0x02: frozen slack equiv routing lvs pass; 2 nets rerouted; DRC seeds 1 6 pass; cover pass; not released
+017,d70165b,eco_drill,99.8,0.0,9.0,,0,9505.0,iqe spare drill (12 spares of group 21): frozen slack equiv routing lvs pass; 15 nets rerouted; DRC seeds 1 2 pass; cover pass; not released
+017,d70165b,eco_drill,93.7,0.0,6.7,,0,10454.3,iqe_l2 revision drill 0x01 to 0x02: frozen slack equiv routing lvs pass; 2 nets rerouted; DRC seeds 1 2 6 pass; cover pass; not released
+017,d70165b,eco_drill,41.6,0.0,9.1,,0,9638.1,iqe_1g2 revision drill 0x01 to 0x02: frozen slack equiv routing lvs pass; 2 nets rerouted; DRC seeds 3 4 pass; cover pass; not released
+017,d70165b,eco_drill,41.6,0.0,9.1,,0,9638.1,iqe_1g2 spare drill (12 spares of group 21): frozen slack equiv routing lvs pass; 17 nets rerouted; DRC seeds 1 6 7 pass; cover pass; not released
+017,c8462db,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: stopped, the speed grade synthesized into iqe's folder under make test
+017,8e1b9bd,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: pass in 22 min 14 s

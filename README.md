@@ -224,13 +224,27 @@ empty and an empty `HOME` (run record 017):
   (`make equiv`, `make equiv-clones`, and sign-off's `equiv` of the final
   netlist against the synthesized one) and the gate-level bench runs pass.
 
-ECO drills on the release 1.6 bases (run 017): the revision drill at every
-level and the spare drill on `iqe` and `iqe_1g2`, each started from a copy
-of its level's release database after the release runs. Their results are
-in run record 017, section 5; a drill that has no result there was not
-finished.
+ECO drills on the release 1.6 bases (run 017), each started from a copy of
+its level's release database after the release runs: the revision drill
+0x01 to 0x02 at every level and the spare drill (12 spares of group 21) on
+`iqe` and `iqe_1g2`. Each left 0 router markers and passed `frozen` (no
+cell added, removed, resized or moved; 2, 15, 2, 2 and 17 nets rerouted),
+`slack` (setup at SS and hold at FF as released), `equiv`, `routing` and
+`lvs`. Each passed `drc` on every seed that the window search kept (seeds
+1 and 6, 1 and 2, 1, 2 and 6, 3 and 4, and 1, 6 and 7), and
+`make eco-drill-cover` found every rerouted net inside the windows read,
+so all five drills are DRC-clean on the windows that hold their patch;
+`make eco-drill-cover-fault` failed on its two planted faults as it must.
+No drill is released.
 
-Release 1.5 still builds from commit a1cf96a (its records at d8d9f6e): in
+`.ci/run` on a clean checkout of 8e1b9bd with an empty `HOME` passed in
+22 min 14 s, the three levels side by side. A first run on c8462db
+stopped because the speed grade synthesized into `iqe`'s folder under
+`make test`, which 8e1b9bd mends.
+
+Release 1.6 builds from commit d70165b; its sign-off rows, records and
+documents are in the commits after it. Release 1.5 still builds from
+commit a1cf96a (its records at d8d9f6e): in
 run 017 it was built again at both sizes through the hand-off views, which
 passed their check and gave the integration notes their earlier figures.
 Release 1.4 builds from 4e5b6e0 (its records at e27f632), release 1.3 from
@@ -801,7 +815,8 @@ Closed:
 - The testbench's reset trials, with coverage and mutant checks at every
   level.
 - Spare cells and revision cells in every layout, with their check, and
-  the ECO drills (releases 1.3 to 1.6).
+  the ECO drills with their DRC window cover (releases 1.3 to 1.6; five
+  drills on the release 1.6 bases).
 - The power trace by unit and kind (`make power-trace`), the macro clock
   gates with their check (`make macro-edges`) and the gating of the
   solver's register files and the correction matrices (release 1.5).
@@ -824,8 +839,6 @@ Open:
 - Release 1.4's open targets: one-lane hold buffers (826) and the
   robustness band on register data at both 941 ps levels, not measured
   again.
-- The ECO drills' results on the release 1.6 bases, where run record 017
-  section 5 gives none.
 
 Known weaknesses:
 
