@@ -377,7 +377,7 @@ window search found seeds 1, 2 and 6 covering the spare drill's patch, but
 stopped on seed 3 for both one-lane drills, where `scripts/drc_windows.py`
 rejects a window whose shapes start 0.04 nm outside a grid row (its
 tolerance is 1e-6 um against the layout's 1 nm grid), and the DRC runs of
-about 22 minutes each did not fit the session. So no drill counts as
+about 22 minutes each did not fit the time left in that release. So no drill counts as
 DRC-clean on this base.
 
 Sign-off of release 1.5, from a clean checkout of a1cf96a with `build/` empty
