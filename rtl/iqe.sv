@@ -16,9 +16,17 @@
 `define IQE_REVISION 1
 `endif
 
+// The window history's macro count, from the project define
+// IQE_HISTORY_MACROS: three 64x256 macros, or one 256x256 at the cost-down
+// derivative iqe_h1. Without the define the block has three.
+`ifndef IQE_HISTORY_MACROS
+`define IQE_HISTORY_MACROS 3
+`endif
+
 module iqe #(
-  parameter int LANES    = `IQE_LANES,
-  parameter int REVISION = `IQE_REVISION
+  parameter int LANES          = `IQE_LANES,
+  parameter int REVISION       = `IQE_REVISION,
+  parameter int HISTORY_MACROS = `IQE_HISTORY_MACROS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -70,6 +78,17 @@ module iqe #(
     $error("iqe: REVISION = %0d does not fit the eight revision cells", REVISION);
   end
 
+  // The single history macro writes the new block over three cycles after
+  // the window close, so it needs the one-lane holding register behind the
+  // accumulators.
+  if (HISTORY_MACROS != 3 && HISTORY_MACROS != 1) begin : g_history_unbuilt
+    $error("iqe: HISTORY_MACROS = %0d is not built, only 3 and 1", HISTORY_MACROS);
+  end
+
+  if (HISTORY_MACROS == 1 && LANES != 1) begin : g_history_lanes_unbuilt
+    $error("iqe: HISTORY_MACROS = 1 is built at one lane only");
+  end
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -118,6 +137,7 @@ module iqe #(
   logic                         moment_valid;
   logic                         moment_first;
   logic                         moment_last;
+  logic                         close_ahead;
   logic [23:0][31:0]            block_sum;
 
   logic                         ev_first_beat;
@@ -176,7 +196,8 @@ module iqe #(
   );
 
   iqe_moment_array #(
-    .LANES (LANES)
+    .LANES       (LANES),
+    .CLOSE_AHEAD (HISTORY_MACROS == 1)
   ) u_moment_array (
     .clk          (clk),
     .rst_sync_n   (core_rst_sync_n),
@@ -190,7 +211,8 @@ module iqe #(
     .lane_moment  (lane_moment),
     .moment_valid (moment_valid),
     .moment_first (moment_first),
-    .moment_last  (moment_last)
+    .moment_last  (moment_last),
+    .close_ahead  (close_ahead)
   );
 
   iqe_accum #(
@@ -207,12 +229,15 @@ module iqe #(
     .ev_acc_close (ev_acc_close)
   );
 
-  iqe_window u_window (
+  iqe_window #(
+    .HISTORY_MACROS (HISTORY_MACROS)
+  ) u_window (
     .clk             (clk),
     .rst_sync_n      (core_rst_sync_n),
     .scan_en         (scan_en),
     .block_sum       (block_sum),
     .ev_acc_close    (ev_acc_close),
+    .close_ahead     (close_ahead),
     .window_k        (window_k),
     .solver_busy     (solver_busy),
     .window_sum      (window_sum),

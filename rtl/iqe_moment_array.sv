@@ -3,7 +3,8 @@
 // ============================================================================
 
 module iqe_moment_array #(
-  parameter int LANES = 2
+  parameter int LANES       = 2,
+  parameter bit CLOSE_AHEAD = 0
 ) (
   input  logic                           clk,
   input  logic                           rst_sync_n,
@@ -19,7 +20,8 @@ module iqe_moment_array #(
   output logic [LANES-1:0][23:0][19:0]   lane_moment,
   output logic                           moment_valid,
   output logic                           moment_first,
-  output logic                           moment_last
+  output logic                           moment_last,
+  output logic                           close_ahead
 );
 
   if (LANES != 1 && LANES != 2) begin : g_lanes_unbuilt
@@ -50,6 +52,11 @@ module iqe_moment_array #(
   assign moment_valid = stage_valid[6];
   assign moment_first = stage_first[6];
   assign moment_last  = stage_last[6];
+
+  // The accumulators close four cycles after the last word leaves stage 3,
+  // unless a reset clears the stage flags on the way. The single history
+  // macro reads ahead on it; with three macros the output is tied low.
+  assign close_ahead = CLOSE_AHEAD ? stage_valid[3] && stage_last[3] : 1'b0;
 
   // ==========================================================================
   // Lanes
