@@ -7,6 +7,10 @@ set out_dir [lindex $argv 0]
 set lanes    [expr {[llength $argv] > 1 ? [lindex $argv 1] : 1}]
 # Metal revision, as the project define IQE_REVISION: 1 unless given
 set revision [expr {[llength $argv] > 2 ? [lindex $argv 2] : 1}]
+# Window history macros, as the project define IQE_HISTORY_MACROS: three
+# 64x256 unless given, or one 256x256
+set history_macros [expr {[llength $argv] > 3 ? [lindex $argv 3] : 3}]
+set history_view   [expr {$history_macros == 1 ? "fakeram7_256x256" : "fakeram7_64x256"}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
@@ -30,14 +34,14 @@ read_liberty [list \
     $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
     $lib_dir/fakeram_256x64.lib \
-    $lib_dir/fakeram7_64x256.lib]
+    $lib_dir/$history_view.lib]
 
 read_lef [list \
     $lef_dir/asap7_tech_1x_201209.lef \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
     $lef_dir/fakeram_256x64.lef \
-    $lef_dir/fakeram7_64x256.lef]
+    $lef_dir/$history_view.lef]
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -77,15 +81,16 @@ set sources [concat \
     [lsort [lsearch -all -inline -not [glob rtl/*.sv] *_pkg.sv]]]
 
 # A count by unit keeps the units apart. The layout's netlist is flat.
-if {[llength $argv] > 3 && [lindex $argv 3] eq "units"} {
+if {[llength $argv] > 4 && [lindex $argv 4] eq "units"} {
     set_keep_hierarchy iqe_capture iqe_moment_lane iqe_moment_array iqe_accum iqe_window \
         iqe_solver iqe_correction iqe_regs
 }
 
-read_rtl -top iqe -define IQE_LANES=$lanes -define IQE_REVISION=$revision {*}$sources
+read_rtl -top iqe -define IQE_LANES=$lanes -define IQE_HISTORY_MACROS=$history_macros \
+    -define IQE_REVISION=$revision {*}$sources
 
-# The level's functional constraints: iqe and iqe_l2 share iqe's, and the
-# speed grade iqe_1g2 has its own periods.
+# The level's functional constraints: iqe, iqe_l2 and iqe_h1 share iqe's,
+# and the speed grade iqe_1g2 has its own periods.
 set level_sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "iqe"}]
 read_sdc -read_dir /opt/signoff constraints/${level_sdc}_func.sdc
 

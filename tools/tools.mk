@@ -15,10 +15,13 @@ LEVEL_SDC      ?= iqe
 FUNC_SDC       ?= constraints/$(LEVEL_SDC)_func.sdc
 export LEVEL_SDC
 
-# The project defines that set the lane count and the revision in the RTL
+# The project defines that set the lane count, the history macros and the
+# revision in the RTL, and the history macro's views
 LANES          ?= 1
+HISTORY_MACROS ?= 3
+HISTORY_VIEW   ?= fakeram7_64x256
 REVISION       ?= 1
-RTL_DEFINES    := IQE_LANES=$(LANES) IQE_REVISION=$(REVISION)
+RTL_DEFINES    := IQE_LANES=$(LANES) IQE_HISTORY_MACROS=$(HISTORY_MACROS) IQE_REVISION=$(REVISION)
 RTL_DEFINE_OPTIONS := $(foreach define,$(RTL_DEFINES),-D $(define))
 
 RTL_SOURCES    := $(wildcard rtl/*.sv)
@@ -42,17 +45,18 @@ export ROUTER_OPTIONS := tools/repair_options.tcl
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The lane count and revision are inputs too, so that a folder never holds
-# another size's or revision's netlist.
+# The lane count, history macros and revision are inputs too, so that a
+# folder never holds another level's or revision's netlist.
 $(SYNTH_DIR)/inputs.in: $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl always
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out always,$^); echo "LANES $(LANES)"; echo "REVISION $(REVISION)"; } > $@.new
+	@{ sha256sum $(filter-out always,$^); echo "LANES $(LANES)"; echo "HISTORY_MACROS $(HISTORY_MACROS)"; \
+	   echo "REVISION $(REVISION)"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/iqe_synth.v: $(SYNTH_DIR)/inputs.in
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages $@
-	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(REVISION) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(REVISION) $(HISTORY_MACROS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	test -s $@ || { echo "Synthesis wrote no netlist"; exit 1; }
 	grep -E "FLOW-040" $(SYNTH_DIR)/synth.log || true
@@ -67,7 +71,7 @@ UNITS_DIR      ?= $(BUILD_ROOT)/synth_units
 
 synth-units: $(SYNTH_DIR)/inputs.in
 	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
-	$(SYNTHESIS) tools/synth.tcl $(UNITS_DIR) $(LANES) $(REVISION) units > $(UNITS_DIR)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(UNITS_DIR) $(LANES) $(REVISION) $(HISTORY_MACROS) units > $(UNITS_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(UNITS_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040" $(UNITS_DIR)/synth.log
 
@@ -92,7 +96,7 @@ EQUIV_LIB_FILES = $(LIB_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                   $(LIB_NLDM)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
                   $(LIB_NLDM)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
                   $(LIB_NLDM)/fakeram_256x64.lib \
-                  $(LIB_NLDM)/fakeram7_64x256.lib
+                  $(LIB_NLDM)/$(HISTORY_VIEW).lib
 comma          := ,
 EQUIV_LIBS      = $(subst ' ','$(comma) ',$(patsubst %,'%',$(EQUIV_LIB_FILES)))
 RTL_ORDERED     = $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
@@ -156,7 +160,7 @@ equiv-clones: $(CLONED_NETLIST) $(SINGLE_NETLIST)
 CONGESTION_DIR    ?= $(BUILD_ROOT)/congestion
 CONGESTION_LAYOUT ?= $(FLOW_DIR)/4_1_cts.odb
 MACRO_LEFS         = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-                     $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+                     $(FLOW_HOME)/platforms/asap7/lef/$(HISTORY_VIEW).lef
 
 congestion-map: $(CONGESTION_LAYOUT)
 	mkdir -p $(CONGESTION_DIR)
