@@ -7,39 +7,59 @@ SHELL          := /bin/bash
 
 # The level to build, the one build variable. It chooses the design file,
 # sign-off configuration, limits, constraints, build folder and document
-# suffix, and the lane count follows from it:
+# suffix, and the lane count and history macros follow from it:
 #   iqe      one lane at 941 ps, in build/
 #   iqe_l2   the two-lane derivative at 941 ps, in build/iqe_l2/
 #   iqe_1g2  the one-lane speed grade at 833 ps, in build/iqe_1g2/
-# The lane count reaches synthesis, the equivalence reference, the simulator
-# and the hand-off through the project define IQE_LANES.
+#   iqe_h1   the one-lane cost-down derivative at 941 ps, with the window
+#            history in one 256x256 macro, in build/iqe_h1/
+# The lane count and the history macro count reach synthesis, the
+# equivalence reference, the simulator and the hand-off through the project
+# defines IQE_LANES and IQE_HISTORY_MACROS.
 LEVEL          ?= iqe
 ifeq ($(origin LANES),command line)
-$(error LANES follows from LEVEL: give LEVEL=iqe, iqe_l2 or iqe_1g2)
+$(error LANES follows from LEVEL: give LEVEL=iqe, iqe_l2, iqe_1g2 or iqe_h1)
+endif
+ifeq ($(origin HISTORY_MACROS),command line)
+$(error HISTORY_MACROS follows from LEVEL: give LEVEL=iqe, iqe_l2, iqe_1g2 or iqe_h1)
 endif
 ifeq ($(LEVEL),iqe)
 LANES          := 1
+HISTORY_MACROS := 3
 BUILD_ROOT     := build
 DOC_SUFFIX     :=
 LEVEL_SDC      := iqe
 else ifeq ($(LEVEL),iqe_l2)
 LANES          := 2
+HISTORY_MACROS := 3
 BUILD_ROOT     := build/iqe_l2
 DOC_SUFFIX     := _l2
 LEVEL_SDC      := iqe
 else ifeq ($(LEVEL),iqe_1g2)
 LANES          := 1
+HISTORY_MACROS := 3
 BUILD_ROOT     := build/iqe_1g2
 DOC_SUFFIX     := _1g2
 LEVEL_SDC      := iqe_1g2
+else ifeq ($(LEVEL),iqe_h1)
+LANES          := 1
+HISTORY_MACROS := 1
+BUILD_ROOT     := build/iqe_h1
+DOC_SUFFIX     := _h1
+LEVEL_SDC      := iqe
 else
-$(error LEVEL = $(LEVEL) is not built, only iqe, iqe_l2 and iqe_1g2)
+$(error LEVEL = $(LEVEL) is not built, only iqe, iqe_l2, iqe_1g2 and iqe_h1)
 endif
 BLOCK_NAME     := $(LEVEL)
-export LEVEL LANES
+export LEVEL LANES HISTORY_MACROS
 
-# Each mode's constraints of the level: iqe and iqe_l2 share them, and the
-# speed grade's are generated from them (scripts/level_constraints.py).
+# The window history's macro, whose views the tools read: three 64x256, or
+# one 256x256
+HISTORY_VIEW   := $(if $(filter 1,$(HISTORY_MACROS)),fakeram7_256x256,fakeram7_64x256)
+export HISTORY_VIEW
+
+# Each mode's constraints of the level: iqe, iqe_l2 and iqe_h1 share them,
+# and the speed grade's are generated from them (scripts/level_constraints.py).
 FUNC_SDC       := constraints/$(LEVEL_SDC)_func.sdc
 SHIFT_SDC      := constraints/$(LEVEL_SDC)_shift.sdc
 export LEVEL_SDC
@@ -68,11 +88,11 @@ include flow/power_trace.mk
 model-test:
 	python3 model/test_model.py
 
-# The sign-off design description must build the same lane count and
-# revision.
+# The sign-off design description must build the same lane count, history
+# macros and revision.
 design-lanes:
-	python3 scripts/check_design_lanes.py $(DESIGN_FILE) --lanes $(LANES) --revision $(REVISION) \
-	    --sdc $(FUNC_SDC)
+	python3 scripts/check_design_lanes.py $(DESIGN_FILE) --lanes $(LANES) --history-macros $(HISTORY_MACROS) \
+	    --revision $(REVISION) --sdc $(FUNC_SDC)
 
 # The speed grade's constraints must be what their generator makes of the
 # block's, so that both grades keep every constraint but the periods alike.
@@ -91,7 +111,7 @@ signoff-function:
 # Constraints and taps on the placed design, before any tree or route.
 signoff-early: $(FLOW_DIR)/3_4_detail.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_4_detail.def \
-	    --out $(SIGNOFF_DIR)/early -j 8
+	    --out $(SIGNOFF_DIR)/early -j $(SIGNOFF_JOBS)
 
 # Every check on the finished layout, after the project's own layout checks.
 signoff: backend
@@ -111,11 +131,11 @@ ci: model-test design-lanes level-constraints drc-windows-grid signoff-function 
 
 # The test command: every level, side by side in folders of their own, each
 # level's output kept together. The router and synthesis take four threads
-# each, so that the three fit the machine's cores.
-LEVELS         := iqe iqe_l2 iqe_1g2
+# each, so that the four levels take about the machine's cores.
+LEVELS         := iqe iqe_l2 iqe_1g2 iqe_h1
 
 test:
-	$(MAKE) -j 3 --output-sync=recurse $(addprefix test-,$(LEVELS))
+	$(MAKE) -j $(words $(LEVELS)) --output-sync=recurse $(addprefix test-,$(LEVELS))
 
 # The folders that the includes export are dropped, so that each level
 # sets its own from its build folder and none builds into another's.

@@ -46,7 +46,7 @@ set_timing_derate -late  -net_delay  1.05
 
 # The SRAM macros come with a typical view only, so they take twice the
 # derate of the cells.
-set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set macro_cells [get_lib_cells */fakeram*]
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late  -cell_delay 1.10 $macro_cells
 

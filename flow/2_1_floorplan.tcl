@@ -140,7 +140,7 @@ proc macros_of {master_name} {
 
 # The macro pins are M4 bars that lie on the M4 tracks only when the lower
 # edge is a multiple of the 0.048 um pitch, so each macro is snapped down to
-# that grid. The clock pin sits at the top edge of both SRAM types and has no
+# that grid. The clock pin sits at the top edge of every SRAM type and has no
 # way in under an abutted macro, so the next one starts ten M4 pitches below.
 proc place_column {names x orientation} {
     set top $::core_uy
@@ -155,9 +155,18 @@ proc place_column {names x orientation} {
     }
 }
 
+# The four capture buffers, and the history: three 64x256 macros, or one
+# 256x256 at iqe_h1
+set capture_buffers [macros_of $capture_master]
+set history_macros  [macros_of $history_master]
+set history_count   [dict get $history_counts $history_master]
+if {[llength $capture_buffers] != 4 || [llength $history_macros] != $history_count} {
+    error "expected four capture buffers and $history_count history macros of $history_master,\
+        found [llength $capture_buffers] and [llength $history_macros]"
+}
+
 # The capture buffers form the west column, flush with the core edge and
 # mirrored so that their pins face the port registers to the east.
-set capture_buffers [macros_of fakeram_256x64]
 place_column $capture_buffers $core_lx MY
 
 # The history macros form the east column at the north end, pins facing west.
@@ -170,7 +179,6 @@ place_column $capture_buffers $core_lx MY
 # edge to its west edge lies 0.5 um clear of every M9 strap and its east
 # edge 0.25 um clear. The straps of both nets are centred a quarter pitch
 # from the core edge, half a pitch apart.
-set history_macros [macros_of fakeram7_64x256]
 set history_width  [microns [[[$block findInst [lindex $history_macros 0]] getMaster] getWidth]]
 set flush_x        [expr {$core_ux - $history_width}]
 set strap_step     [expr {$mesh_pitch_m9 / 2}]
@@ -207,10 +215,6 @@ if {$step > 0} {
         [expr {$flush_x - $history_x}]]
 }
 place_column $history_macros $history_x R0
-
-if {[llength $capture_buffers] != 4 || [llength $history_macros] != 3} {
-    error "expected four capture buffers and three history macros"
-}
 
 # ----------------------------------------------------------------------------
 # Rows, blockages and taps

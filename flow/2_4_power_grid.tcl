@@ -54,7 +54,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The SRAM supply pins are M4 bars across each macro. The M9 straps above
 # reach them by via stacks, as the macros block only M1 to M4.
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_64x256} \
+define_pdn_grid -name macros -macro -cells [list $capture_master $history_master] \
     -voltage_domains CORE -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 

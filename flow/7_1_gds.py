@@ -14,13 +14,20 @@ flow_dir = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
 def_path = os.path.join(flow_dir, "final.def")
 gds_path = os.path.join(flow_dir, "final.gds")
 
+# The SRAM views are those of the macros that the DEF places: the capture
+# buffers and the window history, three 64x256 or one 256x256.
+sram_masters = ["fakeram_256x64", "fakeram7_64x256", "fakeram7_256x256"]
+with open(def_path) as handle:
+    placed = set(re.findall(r"^\s*- \S+ (fakeram\w+)", handle.read(), re.MULTILINE))
+unknown = sorted(placed - set(sram_masters))
+if unknown:
+    sys.exit("no view for macros: " + ", ".join(unknown))
+
 lef_files = [
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram_256x64.lef",
-    "fakeram7_64x256.lef",
-]
+] + [f"{name}.lef" for name in sram_masters if name in placed]
 cell_layouts = [
     "asap7sc7p5t_28_L_220121a.gds",
     "asap7sc7p5t_28_SL_220121a.gds",

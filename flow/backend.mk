@@ -199,8 +199,8 @@ $(FLOW_DIR)/3_2_clone.tsv: $(FLOW_DIR)/3_2_clone.odb
 
 # Each level's notes are written from the release build and name the run
 # and commit that built the layout, for example make integration-notes
-# RUN=014 COMMIT=e42d8fb. The notes of iqe_l2 and iqe_1g2 compare with the
-# block iqe of the same build unless BLOCK_HANDOFF and the rest name
+# RUN=014 COMMIT=e42d8fb. The notes of iqe_l2, iqe_1g2 and iqe_h1 compare
+# with the block iqe of the same build unless BLOCK_HANDOFF and the rest name
 # another. PREVIOUS_HANDOFF, PREVIOUS_RUN and PREVIOUS_COMMIT add the change
 # of the clock insertion delays since an earlier release of the same level.
 #
@@ -208,7 +208,7 @@ $(FLOW_DIR)/3_2_clone.tsv: $(FLOW_DIR)/3_2_clone.odb
 # rebuilds a stage or the views of a released database. A missing input
 # stops the script instead.
 NOTES_LEFS     := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-                  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
+                  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef $(HISTORY_VIEW).lef)
 SIGNOFF_REPORT ?= build/signoff/$(BLOCK_NAME)/report.json
 CROSSING_LOG   ?= $(CHECK_DIR)/crossing_window.log
 BLOCK_HANDOFF  ?= build/handoff
@@ -302,9 +302,9 @@ $(CHECK_DIR)/scan/scan.log: $(CHECK_DIR)/scan/scan.f
 
 # Four-state reset check on the RTL, whose pessimism shows any state that
 # the resets leave unknown.
-$(CHECK_DIR)/reset/reset.f: scripts/reset_outputs_tb.sv design.json
+$(CHECK_DIR)/reset/reset.f: scripts/reset_outputs_tb.sv $(DESIGN_FILE)
 	mkdir -p $(CHECK_DIR)/reset
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" \
+	python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_FILE)'))['files']))" \
 	    | sed 's|^|$(CURDIR)/|' > $@
 	printf "%s\n" $(abspath $(wildcard rtl/sim/*.sv)) $(abspath scripts/reset_outputs_tb.sv) >> $@
 
@@ -318,7 +318,8 @@ $(CHECK_DIR)/reset/reset.log: $(CHECK_DIR)/reset/reset.f $(RTL_SOURCES)
 # on a macro's clk pin outside reset must come with its ce_in high.
 MACRO_EDGES_NETLIST ?= $(FLOW_DIR)/final.v
 MACRO_EDGES_DIR     := $(CHECK_DIR)/macro_edges
-MACRO_EDGES_VERDICT := python3 scripts/macro_edges.py verdict --netlist $(MACRO_EDGES_NETLIST)
+MACRO_EDGES_VERDICT := python3 scripts/macro_edges.py verdict --history-macros $(HISTORY_MACROS) \
+                       --netlist $(MACRO_EDGES_NETLIST)
 MACRO_EDGES_INPUTS  := scripts/macro_edges_tb.sv tb/iqe_tb.sv tests/cases/workload.hex $(wildcard rtl/sim/fakeram*.sv)
 
 # The stamp holds the netlist's path with its hash, so that naming another
@@ -329,7 +330,8 @@ $(MACRO_EDGES_DIR)/inputs.in: $(MACRO_EDGES_NETLIST) scripts/macro_edges.py FORC
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(MACRO_EDGES_DIR)/macro_pins.svh: $(MACRO_EDGES_DIR)/inputs.in
-	python3 scripts/macro_edges.py pins $(MACRO_EDGES_NETLIST) $@ | tee $(MACRO_EDGES_DIR)/pins.log
+	python3 scripts/macro_edges.py pins --history-macros $(HISTORY_MACROS) $(MACRO_EDGES_NETLIST) $@ \
+	    | tee $(MACRO_EDGES_DIR)/pins.log
 
 # One file list for the clean run and one for each planted fault (open,
 # wide). The simulator runs in the top folder, where the testbench reads
@@ -348,7 +350,11 @@ $(MACRO_EDGES_DIR)/macro_edges.ok: $(MACRO_EDGES_DIR)/clean.f
 
 # The run with a capture gate held open, then with the history gate's
 # enable one cycle too long, must fail on exactly the macros behind that
-# gate.
+# gate: three 64x256, or the one 256x256 at iqe_h1.
+HISTORY_BEHIND_GATE := $(if $(filter 1,$(HISTORY_MACROS)),u_window\.g_history_deep\.u_history\.u_macro, \
+                       u_window\.g_history\[0\]\.u_history\.u_macro u_window\.g_history\[1\]\.u_history\.u_macro \
+                       u_window\.g_history\[2\]\.u_history\.u_macro)
+
 macro-edges-fault: $(MACRO_EDGES_DIR)/open.f $(MACRO_EDGES_DIR)/wide.f
 	for fault in open wide; do \
 	    $(call SIMULATE,$(MACRO_EDGES_DIR)/$$fault.f,macro_edges_tb,$(MACRO_EDGES_DIR)/$$fault.log,netlist) \
@@ -358,8 +364,7 @@ macro-edges-fault: $(MACRO_EDGES_DIR)/open.f $(MACRO_EDGES_DIR)/wide.f
 	    grep -E "^(planted|FAIL|ERROR)" $(MACRO_EDGES_DIR)/report_$$fault.txt; \
 	    case $$fault in \
 	        open) macros="u_capture\.g_buffer\[1\]\.u_buffer\.u_macro u_capture\.g_buffer\[3\]\.u_buffer\.u_macro" ;; \
-	        wide) macros="u_window\.g_history\[0\]\.u_history\.u_macro u_window\.g_history\[1\]\.u_history\.u_macro \
-	                      u_window\.g_history\[2\]\.u_history\.u_macro" ;; \
+	        wide) macros="$(strip $(HISTORY_BEHIND_GATE))" ;; \
 	    esac; \
 	    expected="^1 FAIL macro edges: $$(for macro in $$macros; do printf '%s [0-9]+ edges with ce_in low; ' $$macro; done)"; \
 	    echo "$$status $$(grep '^FAIL' $(MACRO_EDGES_DIR)/report_$$fault.txt); " | grep -qE "$$expected$$" \

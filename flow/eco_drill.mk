@@ -82,7 +82,8 @@ $(DRILL_DESIGN): $(DESIGN_FILE) scripts/check_design_lanes.py
 	python3 -c "import json, sys; design = json.load(open(sys.argv[1])); \
 	    design['defines'] = [d for d in design['defines'] if not d.startswith('IQE_REVISION=')] + ['IQE_REVISION=$(DRILL_REVISION)']; \
 	    json.dump(design, open(sys.argv[2], 'w'), indent=2)" $< $@
-	python3 scripts/check_design_lanes.py $@ --lanes $(LANES) --revision $(DRILL_REVISION) --sdc $(FUNC_SDC)
+	python3 scripts/check_design_lanes.py $@ --lanes $(LANES) --history-macros $(HISTORY_MACROS) \
+	    --revision $(DRILL_REVISION) --sdc $(FUNC_SDC)
 endif
 
 # ----------------------------------------------------------------------------

@@ -80,7 +80,7 @@ $(FLOW_DIR)/constraints.ok: $(FLOW_STAMPS)/constraints.in
 check-floorplan: $(FLOW_DIR)/3_4_detail.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def \
 	    --placed $(FLOW_DIR)/3_4_detail.def --settings flow/platform.tcl \
-	    --pin-order doc/pin_order.txt
+	    --pin-order doc/pin_order.txt --level $(LEVEL)
 
 # Spare groups and revision cells on the placed design: the groups and
 # their mix, fixed where the spare stage put them, inputs on their own ties,
@@ -110,7 +110,7 @@ check-spares-fault: $(FLOW_DIR)/3_4_detail.def
 # Picture
 # ----------------------------------------------------------------------------
 
-$(FLOW_STAMPS)/3_4_detail_picture.in: $(FLOW_DIR)/3_4_detail.def flow/picture.tcl always
+$(FLOW_STAMPS)/3_4_detail_picture.in: $(FLOW_DIR)/3_4_detail.def flow/picture.tcl flow/platform.tcl always
 	$(input_stamp)
 
 $(FLOW_DIR)/3_4_detail.png: $(FLOW_STAMPS)/3_4_detail_picture.in

@@ -10,17 +10,31 @@ set flow_dir     [expr {[info exists ::env(FLOW_DIR)]  ? $::env(FLOW_DIR)  : "bu
 set synth_dir    [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/synth"}]
 set check_dir    [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
 
+# The level in the build, from make: iqe, iqe_l2, iqe_1g2 or iqe_h1. It
+# names the constraints (iqe, iqe_l2 and iqe_h1 share iqe's), the history
+# macro and the released outline.
+set level     [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "iqe"}]
+set level_sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "iqe"}]
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
+
+# The window history is three 64x256 macros, or one 256x256 at iqe_h1. Only
+# the level's own history view is read, so that the released levels read
+# exactly the views that they were built with.
+set capture_master  fakeram_256x64
+set history_masters {iqe fakeram7_64x256 iqe_l2 fakeram7_64x256 iqe_1g2 fakeram7_64x256 iqe_h1 fakeram7_256x256}
+set history_master  [dict get $history_masters $level]
+set history_counts  {fakeram7_64x256 3 fakeram7_256x256 1}
 
 set tech_lef   $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs  [list \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list \
-    $lef_dir/fakeram_256x64.lef \
-    $lef_dir/fakeram7_64x256.lef]
+    $lef_dir/$capture_master.lef \
+    $lef_dir/$history_master.lef]
 
 # Slow corner, SS 0.63 V 100 C
 set slow_libs [list \
@@ -33,17 +47,12 @@ set slow_libs [list \
     $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
-    $lib_dir/fakeram_256x64.lib \
-    $lib_dir/fakeram7_64x256.lib]
+    $lib_dir/$capture_master.lib \
+    $lib_dir/$history_master.lib]
 
 # ----------------------------------------------------------------------------
 # Settings by stage
 # ----------------------------------------------------------------------------
-
-# The level in the build, from make: iqe, iqe_l2 or iqe_1g2. It names the
-# constraints (iqe and iqe_l2 share iqe's) and the released outline.
-set level     [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "iqe"}]
-set level_sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "iqe"}]
 
 proc mode_sdc {mode} {
     return constraints/${::level_sdc}_$mode.sdc
@@ -52,7 +61,8 @@ proc mode_sdc {mode} {
 # Floorplan. The cores of the released outlines, by level, are the ones
 # that the top level has placed (iqe 1.1, iqe_l2 1.2). The speed grade takes
 # iqe's where its netlist fits that core within the utilization band, and
-# otherwise a core of its own.
+# otherwise a core of its own. The cost-down derivative iqe_h1 has no
+# released core yet and takes the one that its netlist's area gives.
 set target_utilization 0.54
 set utilization_band   0.005
 set released_core      {iqe {136.512 219.780} iqe_l2 {139.914 225.180}}
@@ -123,7 +133,7 @@ set barred_cells [list DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*]
 # +80 ps. At 833 ps the aim is 20 ps: sign-off read release 1.5's gate
 # enables 7.1 ps worse than the flow's extraction did, and the two released
 # levels' differences on register ends lie 11.6 ps apart.
-set setup_aims {iqe 80 iqe_l2 80 iqe_1g2 20}
+set setup_aims {iqe 80 iqe_l2 80 iqe_1g2 20 iqe_h1 80}
 set setup_aim  [dict get $setup_aims $level]
 
 # At 833 ps the SRAM views, typical only, are guarded apart from the aim.
@@ -149,6 +159,7 @@ set advance_bands {
     iqe     {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
     iqe_l2  {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
     iqe_1g2 {west {50.0 60.0 55.0} east {76.0 84.0 78.5}}
+    iqe_h1  {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
 }
 set advance_band [dict get $advance_bands $level]
 
@@ -158,6 +169,7 @@ set tree_advances {
     iqe     {west 50.0 east 50.0}
     iqe_l2  {west 50.0 east 50.0}
     iqe_1g2 {west 50.0 east 70.0}
+    iqe_h1  {west 50.0 east 50.0}
 }
 set tree_advance [dict get $tree_advances $level]
 
@@ -165,8 +177,8 @@ set tree_advance [dict get $tree_advances $level]
 # level, and the one that the stages from the tree on repair to. On each
 # side it is bounded by hold at FF in one direction and setup at SS in the
 # other.
-set crossing_targets {iqe {30.0 45.9} iqe_l2 {30.0 48.3} iqe_1g2 {30.0 45.9}}
-set crossing_windows {iqe {22 38} iqe_l2 {22 40} iqe_1g2 {22 38}}
+set crossing_targets {iqe {30.0 45.9} iqe_l2 {30.0 48.3} iqe_1g2 {30.0 45.9} iqe_h1 {30.0 45.9}}
+set crossing_windows {iqe {22 38} iqe_l2 {22 40} iqe_1g2 {22 38} iqe_h1 {22 38}}
 
 # Only the ECO stage repairs to the level's window. The stages before it
 # keep release 1.5's 18 and 22 ps: a wider window there adds crossing ends
@@ -205,7 +217,7 @@ proc read_flow_constraints {{guard 1}} {
     if {$guard && [dict exists $::macro_guards $::level]} {
         set guard  [dict get $::macro_guards $::level]
         set_timing_derate -late -cell_delay [dict get $guard late_derate] \
-            [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+            [get_lib_cells [list */$::capture_master */$::history_master]]
         set_clock_uncertainty -setup [expr {30 + [dict get $guard input_uncertainty]}] [get_pins {*.u_macro/clk}]
     }
 }

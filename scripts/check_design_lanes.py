@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_design_lanes.py : lane and revision defines and clock periods of a
-# level's design description
+# check_design_lanes.py : lane, history and revision defines and clock
+# periods of a level's design description
 # ============================================================================
 
 import argparse
@@ -19,6 +19,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--history-macros", type=int, required=True)
     parser.add_argument("--revision", type=int, required=True)
     parser.add_argument("--sdc", required=True, help="the level's functional constraints")
     args = parser.parse_args()
@@ -40,6 +41,14 @@ def main():
     found_lanes = lanes[-1] if lanes else "1"
     if len(lanes) > 1 or found_lanes != str(args.lanes) or (args.lanes != 1 and not lanes):
         print(f"FAIL: {args.design} sets no IQE_LANES={args.lanes} (defines: {defines or 'none'})")
+        failed = True
+
+    # History macros: the RTL builds three without the define
+    history = define_values(defines, "IQE_HISTORY_MACROS")
+    found_history = history[-1] if history else "3"
+    if len(history) > 1 or found_history != str(args.history_macros) or (args.history_macros != 3 and not history):
+        print(f"FAIL: {args.design} sets no IQE_HISTORY_MACROS={args.history_macros} "
+              f"(defines: {defines or 'none'})")
         failed = True
 
     # Revision: stated at every value, so that the bench expects the same ID
@@ -71,7 +80,8 @@ def main():
 
     if failed:
         return 1
-    print(f"Design lanes: {args.design} builds LANES = {found_lanes}, REVISION = {revisions[0]}, "
+    print(f"Design lanes: {args.design} builds LANES = {found_lanes}, HISTORY_MACROS = {found_history}, "
+          f"REVISION = {revisions[0]}, "
           f"clk {periods['clk']:g} ns and axi_clk {periods['axi_clk']:g} ns as {args.sdc}")
     return 0
 

@@ -22,6 +22,7 @@ ROW_HEIGHT = 0.27
 GRID = 0.001
 WEST_CLEARANCE = 0.5
 EAST_CLEARANCE = 0.25
+MACRO_LEFS = ("fakeram_256x64.lef", "fakeram7_64x256.lef", "fakeram7_256x256.lef")
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"reset\.retimed_n\\?\[0\\?\]")
 
 # ----------------------------------------------------------------------------
@@ -140,6 +141,12 @@ def read_settings(path):
     return settings
 
 
+def tcl_pairs(value):
+    """A flat Tcl dict of plain words, such as {iqe fakeram7_64x256 ...}."""
+    words = value.strip("{}").split()
+    return dict(zip(words[0::2], words[1::2]))
+
+
 def read_pin_order(path):
     order = {"west": [], "south": []}
     with open(path) as handle:
@@ -229,20 +236,31 @@ def check_column(boxes, count, orient, edge_x, side, core, pitch, gap, failures,
           % (label, count, orient, side, " ".join("%.3f" % box[3] for box in boxes)))
 
 
-def check_macros(layout, masters, settings, failures):
+def check_macros(layout, masters, settings, level, failures):
     core = core_box(layout)
     pitch = float(settings["m4_pitch"])
     gap = float(settings["macro_gap"])
-    check_column(macro_boxes(layout, masters, "fakeram_256x64"), 4, "FN", core[0], "west",
+    capture_master = settings["capture_master"]
+    check_column(macro_boxes(layout, masters, capture_master), 4, "FN", core[0], "west",
                  core, pitch, gap, failures, "capture buffers")
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
 
+    # The level's history is three 64x256 macros or one 256x256, and no
+    # other macro may stand in the layout.
+    history_master = tcl_pairs(settings["history_masters"])[level]
+    history_count = int(tcl_pairs(settings["history_counts"])[history_master])
+    others = sorted({component["master"] for component in layout["components"].values()
+                     if masters[component["master"]].get("block")} - {capture_master, history_master})
+    if others:
+        failures.append("history macros: %s placed, the level's history is %d %s"
+                        % (", ".join(others), history_count, history_master))
+
     # The history column may stand up to one M9 pitch west of the core edge,
     # so that no M9 strap crosses the strip from its halo edge to its west
     # edge, with 0.5 um to spare, or its east edge, with 0.25 um.
-    history = macro_boxes(layout, masters, "fakeram7_64x256")
-    check_column(history, 3, "N", core[2], "east", core, pitch, gap, failures, "history macros",
+    history = macro_boxes(layout, masters, history_master)
+    check_column(history, history_count, "N", core[2], "east", core, pitch, gap, failures, "history macros",
                  inset=float(settings["mesh_pitch_m9"]))
     if not layout["m9_straps"]:
         failures.append("history macros: no M9 strap found in the layout")
@@ -253,7 +271,7 @@ def check_macros(layout, masters, settings, failures):
             if crossing:
                 failures.append("history macros: the M9 strap at %.3f um crosses %s's %s (%.3f to %.3f um)"
                                 % (crossing[0][0], name, edge, low, high))
-    macros = macro_boxes(layout, masters, "fakeram_256x64") + macro_boxes(layout, masters, "fakeram7_64x256")
+    macros = macro_boxes(layout, masters, capture_master) + history
     intruders = 0
     for component in layout["components"].values():
         width, height = masters[component["master"]]["size"]
@@ -437,14 +455,14 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--level", required=True)
     arguments = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     masters = read_lef([os.path.join(lef_dir, name) for name in (
-        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x64.lef", "fakeram7_64x256.lef")])
-    for name in ("fakeram_256x64", "fakeram7_64x256"):
-        masters[name]["block"] = True
+        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef") + MACRO_LEFS])
+    for name in MACRO_LEFS:
+        masters[name[:-len(".lef")]]["block"] = True
     settings = read_settings(arguments.settings)
     order = read_pin_order(arguments.pin_order)
 
@@ -452,7 +470,7 @@ def main():
     placed = read_def(arguments.placed)
     checks = [
         lambda failures: check_utilization(floorplan, masters, failures),
-        lambda failures: check_macros(placed, masters, settings, failures),
+        lambda failures: check_macros(placed, masters, settings, arguments.level, failures),
         lambda failures: check_pins(placed, order, failures),
         lambda failures: check_chains(placed, masters, settings, failures),
         lambda failures: check_layers(placed, settings, failures)]

@@ -12,7 +12,7 @@ import numpy
 
 REVISION_BITS = 8
 LEF_FILES = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-             "fakeram_256x64.lef", "fakeram7_64x256.lef")
+             "fakeram_256x64.lef", "fakeram7_64x256.lef", "fakeram7_256x256.lef")
 SPARE_NAME = re.compile(r"spare_(\d+)_([A-Za-z0-9]+)_(\d+)$")
 TIE_KINDS = {"TIEHI": "high", "TIELO": "low"}
 

@@ -7,14 +7,13 @@ import argparse
 import re
 import sys
 
-MACROS = [f"u_capture.g_buffer[{buffer}].u_buffer.u_macro" for buffer in range(4)] + \
-         [f"u_window.g_history[{bank}].u_history.u_macro" for bank in range(3)]
-MACRO_CELLS = ("fakeram_256x64", "fakeram7_64x256")
+CAPTURE = [f"u_capture.g_buffer[{buffer}].u_buffer.u_macro" for buffer in range(4)]
+MACRO_CELLS = ("fakeram_256x64", "fakeram7_64x256", "fakeram7_256x256")
 
-# Macros whose gate takes each planted fault
-FAULT_MACROS = {
-    "open": "u_capture.g_buffer[1].u_buffer.u_macro",
-    "wide": "u_window.g_history[0].u_history.u_macro",
+# The window history by its macro count: three 64x256, or one 256x256
+HISTORY = {
+    3: [f"u_window.g_history[{bank}].u_history.u_macro" for bank in range(3)],
+    1: ["u_window.g_history_deep.u_history.u_macro"],
 }
 
 BENCH = "bench.dut"
@@ -69,6 +68,7 @@ def trace_gate(net, cells, drivers, aliases):
 
 
 def write_pins(args):
+    macros = CAPTURE + HISTORY[args.history_macros]
     cells, aliases = read_netlist(args.netlist)
     drivers = {}
     for name, (cell, pins) in cells.items():
@@ -78,7 +78,7 @@ def write_pins(args):
 
     errors = []
     gates = {}
-    for macro in MACROS:
+    for macro in macros:
         if macro not in cells:
             errors.append(f"no macro {macro} in {args.netlist}")
             continue
@@ -94,7 +94,7 @@ def write_pins(args):
         else:
             print(f"macro {macro}: {cell}, no clock gate ({reason})")
 
-    extra = sorted(name for name, (cell, pins) in cells.items() if cell in MACRO_CELLS and name not in MACROS)
+    extra = sorted(name for name, (cell, pins) in cells.items() if cell in MACRO_CELLS and name not in macros)
     if extra:
         errors.append(f"macros outside the list: {', '.join(extra)}")
     if errors:
@@ -103,22 +103,25 @@ def write_pins(args):
         sys.exit(1)
 
     lines = [f"// Written by scripts/macro_edges.py from {args.netlist}", ""]
-    lines.append(f"localparam int MACROS = {len(MACROS)};")
-    lines.append("localparam string MACRO_NAME [MACROS] = '{%s};" % ", ".join(f'"{m}"' for m in MACROS))
+    lines.append(f"localparam int MACROS = {len(macros)};")
+    lines.append("localparam string MACRO_NAME [MACROS] = '{%s};" % ", ".join(f'"{m}"' for m in macros))
     lines.append("")
     lines.append("wire [MACROS-1:0] macro_clk;")
     lines.append("wire [MACROS-1:0] macro_ce;")
     lines.append("")
-    for index, macro in enumerate(MACROS):
+    for index, macro in enumerate(macros):
         lines.append(f"assign macro_clk[{index}] = {BENCH}.{escaped(macro)}.clk;")
         lines.append(f"assign macro_ce[{index}]  = {BENCH}.{escaped(macro)}.ce_in;")
     lines.append("")
 
+    # Macros whose gate takes each planted fault
+    faulted = {"open": CAPTURE[1], "wide": HISTORY[args.history_macros][0]}
+
     # The force goes on the cell model's own copy of ENA. ENA shares its
     # net with the macros' ce_in, and a force on the pin would move ce_in
     # with it.
-    open_gate = gates[FAULT_MACROS["open"]]
-    wide_gate = gates[FAULT_MACROS["wide"]]
+    open_gate = gates[faulted["open"]]
+    wide_gate = gates[faulted["wide"]]
     lines.append(f'localparam string OPEN_GATE = "{open_gate or "none"}";')
     lines.append(f'localparam string WIDE_GATE = "{wide_gate or "none"}";')
     if wide_gate:
@@ -130,19 +133,19 @@ def write_pins(args):
     if open_gate:
         lines.append(f"  force {BENCH}.{escaped(open_gate)}.delayed_ENA = 1'b1;")
     else:
-        lines.append(f'  $fatal(1, "macro edges: no clock gate drives {FAULT_MACROS["open"]}");')
+        lines.append(f'  $fatal(1, "macro edges: no clock gate drives {faulted["open"]}");')
     lines.append("endtask")
     lines.append("")
     lines.append("task automatic plant_wide_enable();")
     if wide_gate:
         lines.append(f"  force {BENCH}.{escaped(wide_gate)}.delayed_ENA = wide_enable | wide_enable_late;")
     else:
-        lines.append(f'  $fatal(1, "macro edges: no clock gate drives {FAULT_MACROS["wide"]}");')
+        lines.append(f'  $fatal(1, "macro edges: no clock gate drives {faulted["wide"]}");')
     lines.append("endtask")
 
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"macro pins: {len(MACROS)} macros, {len(set(filter(None, gates.values())))} clock gates, "
+    print(f"macro pins: {len(macros)} macros, {len(set(filter(None, gates.values())))} clock gates, "
           f"written to {args.output}")
 
 
@@ -155,6 +158,7 @@ FIGURES = ("edges", "ce_in high", "ce_in low", "in reset", "reset cycles", "cycl
 
 def verdict(args):
     """Exit 0 on a clean count, 1 on edges with ce_in low, 2 where the run can't be read."""
+    macros = CAPTURE + HISTORY[args.history_macros]
     try:
         with open(args.log, errors="replace") as log:
             text = log.read()
@@ -169,7 +173,7 @@ def verdict(args):
     for found in pattern.finditer(text):
         rows[found.group(1)] = [int(value) for value in found.groups()[1:]]
 
-    for macro in MACROS:
+    for macro in macros:
         if macro not in rows:
             problems.append(f"no count for {macro}")
     if "BENCH PASS" not in text.splitlines():
@@ -196,7 +200,7 @@ def verdict(args):
         print("planted: " + fault.group(1))
     header = "macro " + " " * 43 + "".join(f"{figure:>15}" for figure in FIGURES)
     print(header)
-    for macro in MACROS:
+    for macro in macros:
         if macro in rows:
             print(f"macro {macro:43s}" + "".join(f"{value:15d}" for value in rows[macro]))
 
@@ -221,5 +225,7 @@ verdict_command = commands.add_parser("verdict")
 verdict_command.add_argument("log")
 verdict_command.add_argument("--netlist")
 verdict_command.set_defaults(run=verdict)
+for command in (pins_command, verdict_command):
+    command.add_argument("--history-macros", type=int, choices=sorted(HISTORY), default=3)
 arguments = parser.parse_args()
 arguments.run(arguments)
