@@ -80,6 +80,7 @@ include flow/flow.mk
 -include flow/backend.mk
 include flow/eco_drill.mk
 include flow/power_trace.mk
+include tests/lockstep.mk
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -127,7 +128,7 @@ macro-edges-placed: detail
 # ----------------------------------------------------------------------------
 
 ci: model-test design-lanes level-constraints drc-windows-grid signoff-function detail flow-check equiv equiv-clones signoff-early \
-    macro-edges-placed
+    macro-edges-placed $(if $(filter 1,$(HISTORY_MACROS)),lockstep lockstep-fault)
 
 # The test command: every level, side by side in folders of their own, each
 # level's output kept together. The router and synthesis take four threads
