@@ -165,8 +165,7 @@ module iqe_window #(
   // the close clears staged_valid, since the window then starts empty and
   // takes the leaving block as zero.
   if (HISTORY_MACROS == 1) begin : g_history_deep
-    logic              stage_ce;
-    logic              stage_clk;
+    logic [1:0]        stage_ce;
     logic [1:0][255:0] staged;
     logic [255:0]      history_word;
     logic [255:0]      write_word;
@@ -179,13 +178,13 @@ module iqe_window #(
         read_ahead   <= '0;
         write_trail  <= 1'b0;
         history_we   <= 1'b0;
-        stage_ce     <= 1'b0;
+        stage_ce     <= '0;
         staged_valid <= 1'b0;
       end else begin
         read_ahead   <= {read_ahead[1] && !restart, read_ahead[0] && !restart, ahead_request};
         write_trail  <= write_phase;
         history_we   <= read_phase || write_phase || write_trail;
-        stage_ce     <= read_ahead[0] || read_ahead[1];
+        stage_ce     <= read_ahead[1:0];
         staged_valid <= !restart && (read_ahead[2] || staged_valid);
       end
     end
@@ -202,15 +201,22 @@ module iqe_window #(
       .rdata (history_word)
     );
 
-    iqe_clock_gate u_stage_gate (
-      .clk       (clk),
-      .enable    (stage_ce),
-      .scan_en   (scan_en),
-      .gated_clk (stage_clk)
-    );
+    // Each staged slice has a gate of its own and loads straight from the
+    // macro, so that no slice shifts through the other on a path with no
+    // logic between two flops.
+    for (genvar slice = 0; slice < 2; slice++) begin : g_stage
+      logic stage_clk;
 
-    always_ff @(posedge stage_clk) begin
-      staged <= {history_word, staged[1]};
+      iqe_clock_gate u_stage_gate (
+        .clk       (clk),
+        .enable    (stage_ce[slice]),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        staged[slice] <= history_word;
+      end
     end
 
     assign history_rdata = {history_word, staged[1], staged[0]};
