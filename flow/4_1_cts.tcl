@@ -436,11 +436,35 @@ proc register_sinks {net} {
     return $found
 }
 
+# Span of the register arrivals of the whole tree at each corner, before any
+# gate is joined.
+proc sink_span {pins corner} {
+    set times [lmap pin $pins {arrival $pin $corner}]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+if {$join_span} {
+    set tree_sinks {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend tree_sinks [get_full_name $pin]
+        }
+    }
+    foreach corner $join_corners {
+        set tree_span($corner) [sink_span $tree_sinks $corner]
+        puts [format "Gate pairs: register arrivals at %s span %.1f to %.1f ps before the joins" \
+            $corner {*}$tree_span($corner)]
+    }
+}
+
 set joined_groups {}
 foreach group [transfer_groups $pair_margin] {
     lassign $group gates anchor
     set shared_net [[$anchor findITerm CLK] getNet]
     set before [lmap gate $gates {format %.1f [branch_arrival $gate fast]}]
+    foreach corner $join_corners {
+        set spread($corner) [lmap gate $gates {format %.1f [branch_arrival $gate $corner]}]
+    }
     set moved {}
     foreach gate $gates {
         set pin [$gate findITerm CLK]
@@ -457,14 +481,29 @@ foreach group [transfer_groups $pair_margin] {
     # lanes the correction gate's branch came 11.7 ps before the group's
     # earliest once joined, and its registers set a skew of 31.0 ps at
     # sign-off (run 017).
-    set latest   [tcl::mathfunc::max {*}$before]
-    set earliest [tcl::mathfunc::min {*}$before]
     set kept {}
     set returned {}
     foreach {pin net} $moved {
         set gate [$pin getInst]
-        set at [branch_arrival $gate fast]
-        if {$at > $latest + 5.0 || $at < $earliest - 5.0} {
+        set outside 0
+        foreach corner $join_corners {
+            set latest   [tcl::mathfunc::max {*}$spread($corner)]
+            set earliest [tcl::mathfunc::min {*}$spread($corner)]
+            set at [branch_arrival $gate $corner]
+            if {$at > $latest + $join_bound || $at < $earliest - $join_bound} {
+                set outside 1
+            }
+            if {$join_span} {
+                lassign [sink_span [register_sinks [[$gate findITerm GCLK] getNet]] $corner] low high
+                lassign $tree_span($corner) tree_low tree_high
+                if {$low < $tree_low || $high > $tree_high} {
+                    puts [format "Gate pairs: %s joined spans %.1f to %.1f ps at %s, outside the tree's %.1f to %.1f ps" \
+                        [$gate getName] $low $high $corner $tree_low $tree_high]
+                    set outside 1
+                }
+            }
+        }
+        if {$outside} {
             $pin disconnect
             $pin connect $net
             lappend returned [$gate getName]
@@ -474,7 +513,7 @@ foreach group [transfer_groups $pair_margin] {
     }
     if {[llength $returned]} {
         estimate_parasitics -placement
-        puts "Gate pairs: [join $returned {, }] back on their own clock nets, more than 5 ps outside the group's branches"
+        puts "Gate pairs: [join $returned {, }] back on their own clock nets, more than [format %g $join_bound] ps outside the group's branches"
     }
     set moved $kept
     set after [lmap gate $gates {format %.1f [branch_arrival $gate fast]}]

@@ -159,19 +159,52 @@ set advance_bands {
     iqe     {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
     iqe_l2  {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
     iqe_1g2 {west {50.0 60.0 55.0} east {76.0 84.0 78.5}}
-    iqe_h1  {west {50.0 60.0 55.0} east {57.0 60.0 58.5}}
+    iqe_h1  {west {50.0 60.0 52.0} east {57.0 60.0 60.0}}
 }
 set advance_band [dict get $advance_bands $level]
 
+# At the cost-down derivative the ECO stage's routes put the capture column
+# nearest the pins 5.5 ps further ahead than the trim's estimate (60.8 ps
+# against 55.0 ps) and the history macro 2.2 ps behind it (56.0 ps against
+# 58.2 ps), so the aims sit at 52 and 60 ps inside the same bands (run 018).
+
 # The tree stage sets each column's chain to this advance, and the ECO stage
-# trims it into the band on extracted wires.
+# trims it into the band on extracted wires. The cost-down derivative's
+# staging flops load straight from the history macro, whose typical-only
+# clock-to-output does not grow at SS while the tree does, so their hold at
+# SS is the macro's advance there. With the column 47 ps ahead at FF on the
+# global routes they had 0.1 ps at SS and took 407 hold buffers, against
+# +18.6 ps on the routed layout without them (run 018). The tree stage
+# sets that column 40 ps ahead, and the ECO trim still brings it into the
+# band.
 set tree_advances {
     iqe     {west 50.0 east 50.0}
     iqe_l2  {west 50.0 east 50.0}
     iqe_1g2 {west 50.0 east 70.0}
-    iqe_h1  {west 50.0 east 50.0}
+    iqe_h1  {west 50.0 east 40.0}
 }
 set tree_advance [dict get $tree_advances $level]
+
+# A gate joined to another's clock net goes back to its own when its branch
+# lands more than 5 ps outside the group's branches, judged at FF. At the
+# cost-down derivative the joined correction gate came late at SS and set
+# the clock skew there with the accumulator total gate (20.3 ps against
+# 15.0 ps, run 018), so there the joins are judged at SS too. That sends
+# the correction gate back and leaves 18.4 ps, set by the total gate's
+# registers, early, and the hold gate's, late.
+set join_corners_by_level {iqe fast iqe_l2 fast iqe_1g2 fast iqe_h1 {fast slow}}
+set join_corners [dict get $join_corners_by_level $level]
+#
+# The bound of 5 ps is kept at every level, and a joined gate is not held to
+# the span of the whole tree's register arrivals (join_span 0). At the
+# cost-down derivative a bound of 3 ps and, apart, the span rule each sent
+# the accumulator total and hold gates back to their own nets: the clock
+# skew at SS fell from 18.4 to 15.9 and 12.4 ps, and the hold buffers rose
+# from 1,066 to 1,882 and 1,950 (run 018), so the joins stay.
+set join_bound_by_level {iqe 5.0 iqe_l2 5.0 iqe_1g2 5.0 iqe_h1 5.0}
+set join_bound [dict get $join_bound_by_level $level]
+set join_span_by_level {iqe 0 iqe_l2 0 iqe_1g2 0 iqe_h1 0}
+set join_span [dict get $join_span_by_level $level]
 
 # Crossing window, late and early, in ps: the specification's least by
 # level, and the one that the stages from the tree on repair to. On each
