@@ -148,14 +148,23 @@ $(addprefix $(HANDOFF_DIR)/,iqe.gds iqe.v iqe.spef pin_order.txt):
 	mkdir -p $(@D)
 	cp $< $@
 
-# Both sizes' views carry the module name iqe, so each set names its lane
-# count and outline, taken from the layout.
-$(HANDOFF_DIR)/views.txt: $(LAYOUT_DIR)/final.def
+# Every level's views carry the module name iqe, so each set names its
+# level, lane count, history macros and outline, the last taken from the
+# layout. The level's entries are a stamp of their own, so that a file
+# written for another level or without one of them is written again.
+$(HANDOFF_WORK)/level.in: always
+	@mkdir -p $(@D)
+	@echo "block $(BLOCK_NAME) lanes $(LANES) history_macros $(HISTORY_MACROS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_DIR)/views.txt: $(LAYOUT_DIR)/final.def $(HANDOFF_WORK)/level.in
 	mkdir -p $(@D)
-	awk -v lanes=$(LANES) -v block=$(BLOCK_NAME) \
+	awk -v lanes=$(LANES) -v history=$(HISTORY_MACROS) -v block=$(BLOCK_NAME) \
 	    '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
-	     /^DIEAREA/ { printf "# Hand-off views of %s, written by make handoff\nmodule iqe\nblock %s\nlanes %d\noutline %.3f x %.3f um\n", \
-	                  block, block, lanes, ($$7 - $$3) / units, ($$8 - $$4) / units; exit }' $< > $@
+	     /^DIEAREA/ { printf "# Hand-off views of %s, written by make handoff\nmodule iqe\nblock %s\nlanes %d\n", \
+	                  block, block, lanes; \
+	                  printf "history_macros %d\noutline %.3f x %.3f um\n", \
+	                  history, ($$7 - $$3) / units, ($$8 - $$4) / units; exit }' $< > $@
 	grep -q "^outline" $@ || { echo "No outline in $<"; rm -f $@; exit 1; }
 
 # The views are held to the layout, the pin order and each other, and the
@@ -164,7 +173,8 @@ $(HANDOFF_WORK)/handoff.ok: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(LAYO
                             scripts/check_handoff.py
 	rm -f $@
 	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(LAYOUT_DIR)/final.def \
-	    --pin-order doc/pin_order.txt --lanes $(LANES) | tee $(HANDOFF_WORK)/check.log
+	    --pin-order doc/pin_order.txt --block $(BLOCK_NAME) --lanes $(LANES) \
+	    --history-macros $(HISTORY_MACROS) | tee $(HANDOFF_WORK)/check.log
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > checksums.sha256
 	touch $@
 
@@ -516,3 +526,26 @@ tree-trace: scripts/tree_trace.py
 	column -t -s "$$(printf '\t')" $(CHECK_DIR)/tree_trace.tsv
 
 .PHONY: census-from tree-trace
+
+# ----------------------------------------------------------------------------
+# Released layouts
+# ----------------------------------------------------------------------------
+
+# A rebuild of a released level against that release's own build. The GDS
+# writer stamps the library and each cell with the time of writing, so those
+# dates are the only records allowed to differ.
+GDS_REFERENCE  ?=
+
+gds-compare: $(FLOW_DIR)/final.gds
+	test -n "$(GDS_REFERENCE)" || { echo "Give GDS_REFERENCE, the released build's GDS"; exit 1; }
+	python3 scripts/gds_compare.py $(GDS_REFERENCE) $(FLOW_DIR)/final.gds
+
+# The comparison must fail on a copy with one coordinate moved.
+gds-compare-fault: $(FLOW_DIR)/final.gds
+	python3 scripts/gds_compare.py --moved-copy $(FLOW_DIR)/moved.gds $(FLOW_DIR)/final.gds
+	if python3 scripts/gds_compare.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/moved.gds; then \
+	    echo "FAIL: the comparison passed a moved coordinate"; exit 1; fi
+	rm -f $(FLOW_DIR)/moved.gds
+	echo "PASS: the comparison fails on a moved coordinate"
+
+.PHONY: gds-compare gds-compare-fault

@@ -15,6 +15,9 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"]
 SUPPLY_LAYER = "M9"
 VOLTAGE = {"slow": 0.63, "fast": 0.77}
 
+# The window history's macro at each count
+HISTORY_MASTERS = {3: "fakeram7_64x256", 1: "fakeram7_256x256"}
+
 # The fast corner's clock-to-output must stay well below the slow one's, and
 # the written view within a few ps of its own session's arrivals.
 FAST_RATIO = 0.85
@@ -348,9 +351,10 @@ def check_files(directory, pin_order_path):
     return True
 
 
-# Both sizes carry the module name iqe, so the set must name its own lane
-# count and outline, and these must be the layout's.
-def check_manifest(directory, lanes, die):
+# Every level carries the module name iqe, so the set must name its own
+# level, lane count, history macros and outline, and these must be the
+# build's and the layout's.
+def check_manifest(directory, block, lanes, history_macros, die):
     fields = {}
     for line in read(os.path.join(directory, "views.txt")).splitlines():
         if line.strip() and not line.startswith("#"):
@@ -358,13 +362,32 @@ def check_manifest(directory, lanes, die):
             fields[key] = value.strip()
     if fields.get("module") != "iqe":
         fault(f"views.txt names module {fields.get('module')}, not iqe")
+    if fields.get("block") != block:
+        fault(f"views.txt names block {fields.get('block')}, the build is {block}")
     if fields.get("lanes") != str(lanes):
         fault(f"views.txt states LANES = {fields.get('lanes')}, the build has {lanes}")
+    if "history_macros" not in fields:
+        fault("views.txt states no history_macros")
+    elif fields["history_macros"] != str(history_macros):
+        fault(f"views.txt states HISTORY_MACROS = {fields['history_macros']}, the build has {history_macros}")
+
+    # The netlist must hold the build's history macros and none of the other size
+    netlist = read(os.path.join(directory, "iqe.v"))
+    found = {master: len(re.findall(rf"^\s*{master}\s", netlist, re.MULTILINE)) for master in HISTORY_MASTERS.values()}
+    wanted = {master: 0 for master in HISTORY_MASTERS.values()}
+    wanted[HISTORY_MASTERS[history_macros]] = history_macros
+    if found != wanted:
+        fault(f"iqe.v holds {' and '.join(f'{number} {master}' for master, number in found.items())}, "
+              f"not the build's {history_macros} {HISTORY_MASTERS[history_macros]} alone")
+
     outline = re.fullmatch(r"([0-9.]+) x ([0-9.]+) um", fields.get("outline", ""))
     if not outline:
         fault("views.txt states no outline")
     elif abs(float(outline.group(1)) - die[0]) > 0.0005 or abs(float(outline.group(2)) - die[1]) > 0.0005:
         fault(f"views.txt states an outline of {outline.group(0)}, the layout's is {die[0]:.3f} x {die[1]:.3f} um")
+    print(f"Views: block {fields.get('block')}, LANES = {fields.get('lanes')}, HISTORY_MACROS = "
+          f"{fields.get('history_macros')} ({found[HISTORY_MASTERS[history_macros]]} "
+          f"{HISTORY_MASTERS[history_macros]} in the netlist), outline {fields.get('outline')}")
 
 
 def main():
@@ -372,12 +395,14 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--block", required=True)
     parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--history-macros", type=int, choices=sorted(HISTORY_MASTERS), required=True)
     args = parser.parse_args()
 
     try:
         if check_files(args.views, args.pin_order):
-            check_manifest(args.views, args.lanes, def_die(args.def_path))
+            check_manifest(args.views, args.block, args.lanes, args.history_macros, def_die(args.def_path))
             check_abstract(os.path.join(args.views, "iqe.lef"), pin_order(args.pin_order),
                            def_die(args.def_path))
             check_liberty(args.views)
