@@ -73,7 +73,7 @@ export REVISION
 SIGNOFF_CONFIG := signoff/$(BLOCK_NAME).toml
 DESIGN_FILE    := $(if $(filter iqe,$(LEVEL)),design.json,design$(DOC_SUFFIX).json)
 SIGNOFF_DIR    := $(BUILD_ROOT)/signoff
-SIGNOFF_JOBS   ?= 8
+SIGNOFF_JOBS   ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
@@ -116,7 +116,7 @@ signoff-early: $(FLOW_DIR)/3_4_detail.def
 
 # Every check on the finished layout, after the project's own layout checks.
 signoff: backend
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(BLOCK_NAME) -j 8
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(BLOCK_NAME) -j $(SIGNOFF_JOBS)
 
 # Macro clock edges over the workload on the placed netlist, with the
 # check's two planted faults. The release runs it on the final netlist.
