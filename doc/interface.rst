@@ -9,10 +9,11 @@ Bebhionn-IQE interface
 1 Ports
 =======
 
-The block ``iqe`` has two parameters, ``LANES`` (default 1, the built size)
-and ``REVISION`` (default 1, the metal revision that ``ID`` reads), and the
-ports below. The AXI4-Lite slave has no protection inputs, which the
-protocol allows.
+The block ``iqe`` has three parameters, ``LANES`` (default 1, the built
+size), ``REVISION`` (default 1, the metal revision that ``ID`` reads) and
+``HISTORY_MACROS`` (default 3, and 1 at the cost-down derivative
+``iqe_h1``), and the ports below. The AXI4-Lite slave has no protection
+inputs, which the protocol allows.
 
 .. list-table::
    :header-rows: 1
@@ -858,7 +859,8 @@ section 3.3).
 ----------------------
 
 Where two requests meet on one address or resource, the outcome is as listed
-below.
+below. In these cases the ports behave as those of ``iqe`` at every level,
+and only the history's own accesses differ by level.
 
 .. list-table::
    :header-rows: 1
@@ -888,6 +890,11 @@ below.
    * - History read and write of one index (k = 6)
      - The leaving block is read in the cycle before the new one is written
        there, and the read returns the old block.
+   * - History read and write of one index (k = 6), ``iqe_h1``
+     - The leaving block's three words are read, two before the accumulator
+       close and one after it, before the new block's three words are
+       written over them in the window close and the two cycles after it
+       (specification, section 12.2). The reads return the old block.
    * - Window restart while a release is pending
      - The release fires as planned.
    * - Solver constants written during a run

@@ -271,6 +271,10 @@ idle between blocks and the window takes the sums from them directly.
 The window holds 2^k blocks, with k from 0 to 6. The history word of a block
 is its 24 sums (768 bits) spread over the three macros. Macro m holds moments
 8m to 8m + 7, moment 8m + j at bits [32j +: 32].
+At the cost-down derivative ``iqe_h1`` the history is one 256x256 macro,
+which holds the three macros' slices of a block in three consecutive words
+and is read and written around each close as section 12.2 gives. The window
+sums take the same values at the same edges.
 
 Block n, counted from the last restart, is written at index n mod 64. The
 block that leaves, n - 2^k, is read at index (n - 2^k) mod 64 in the cycle
@@ -829,9 +833,10 @@ stack to 140.4 µm and are 33.3 µm wide, which leaves a standard-cell span of
 
 The RTL was frozen at commit 31d4730. A later change keeps the ports, the
 pins and their order, the clocks, the modes, the budgets, the macros, the
-limits and the testbench as released, and each change and its reason are
-listed below. The define ``IQE_LANES`` and its elaboration check leave the
-one-lane netlist the same, byte for byte, and are not listed.
+limits and the testbench of every released level as released, and each
+change and its reason are listed below. The define ``IQE_LANES`` and its
+elaboration check leave the one-lane netlist the same, byte for byte, and
+are not listed.
 
 .. list-table::
    :header-rows: 1
@@ -856,6 +861,12 @@ one-lane netlist the same, byte for byte, and are not listed.
      - At 833 ps the history gate's enable, launched from the register tree
        into a gate on the ``clk`` pin, missed setup by 3.1 ps after the tree
        and held back the repair of every other path (run 017)
+   * - 1.7
+     - The window history in one 256x256 macro at ``HISTORY_MACROS`` = 1,
+       with the read-ahead and the staging flops (section 12.2), and the
+       define ``IQE_HISTORY_MACROS`` with its elaboration checks
+     - The specification of the cost-down derivative ``iqe_h1`` (section
+       12). The netlists of the released levels are unchanged
 
 4.4 Pins
 --------
@@ -1522,7 +1533,8 @@ folder, the design description, the sign-off configuration, the constraints
 and the suffix of the level's documents, and the lane count follows from
 it. The lane count reaches synthesis, the equivalence reference, the
 simulations and the hand-off as in section 10.1, but ``LANES`` cannot be
-given on its own. The three levels are listed below.
+given on its own. The levels are listed below, with the cost-down
+derivative ``iqe_h1`` of section 12.
 
 .. list-table::
    :header-rows: 1
@@ -1552,6 +1564,12 @@ given on its own. The three levels are listed below.
      - ``design_1g2.json``, ``signoff/iqe_1g2.toml``
      - ``constraints/iqe_1g2_*.sdc``
      - ``_1g2``
+   * - ``iqe_h1``
+     - 1, 941 ps
+     - ``build/iqe_h1/``
+     - ``design_h1.json``, ``signoff/iqe_h1.toml``
+     - ``constraints/iqe_*.sdc``
+     - ``_h1``
 
 The constraints of ``iqe_1g2`` are generated from those of ``iqe`` by
 ``scripts/level_constraints.py``, which changes only the two periods, the
@@ -1910,3 +1928,360 @@ release 1.5's bound at ``iqe``, the 17.2 ps of release 1.4, and the 17.3 ps
 that ``iqe_l2`` reached at release 1.5 (run 016). An insertion delay that
 moves by more than 10 ps is given as an interface change in the
 Bebhionn-IQE integration notes.
+
+12 Cost-down derivative
+=======================
+
+12.1 Configuration
+------------------
+
+The cost-down derivative ``iqe_h1`` is the block ``iqe`` with its window
+history in one ``fakeram7_256x256`` in place of the three
+``fakeram7_64x256``, so it carries five macros and has a smaller outline.
+It is the same RTL at ``LANES`` = 1, with ``clk`` at 941 ps and the
+constraints of ``iqe``. It keeps the pins and their order, the clocks, the
+modes, the port budgets, the register map, the spare and revision cells and
+the testbench of ``iqe``, and every result at the ports and registers is
+that of ``iqe``, cycle for cycle. The level is chosen by ``LEVEL``, and the
+table of section 11.1 gives its build folder, design description, sign-off
+configuration and document suffix.
+
+The history macro count is the parameter ``HISTORY_MACROS`` of ``iqe``,
+which passes it to ``iqe_window``. Its value comes from the project define
+``IQE_HISTORY_MACROS``, whose default is 3. ``LEVEL`` sets it to 1 at
+``iqe_h1`` and to 3 at the other levels, and it reaches synthesis, the
+equivalence reference, the simulations and the hand-off as the lane count
+does (section 10.1). Elaboration stops with an error in ``iqe`` for any
+value but 3 and 1, and for 1 with ``LANES`` other than 1. The trailing
+writes of section 12.2 take the new block from the one-lane holding register
+of section 2.3, which the two-lane block does not build.
+
+With ``HISTORY_MACROS`` = 3 the instance names stay those of release 1.6
+(``u_window.g_history[*]``), which the constraints and checks query. With 1
+the macro is ``u_window.g_history_deep.u_history``, clocked through the same
+gate ``u_window.u_history_gate``, and the two staged slices are clocked through
+``u_window.g_history_deep.g_stage[0].u_stage_gate`` and
+``u_window.g_history_deep.g_stage[1].u_stage_gate``. Synthesis of commit b387a41 at
+``iqe``, ``iqe_l2`` and ``iqe_1g2`` gives netlists that are the same, byte
+for byte, as those of release 1.6. A released level whose GDS from this
+release differs from its release 1.6 build is signed off again and must hold
+its release 1.6 figures, because a change to a shared flow script can move a
+layout whose netlist is unchanged.
+
+The top module is ``iqe`` and ``ID`` reads as at ``iqe``, because the ports
+must match. The hand-off views and the integration notes of ``iqe_h1``
+therefore name the level, ``HISTORY_MACROS`` and the outline, so that they
+are not taken for those of ``iqe``.
+
+The targets of section 7 hold as at ``iqe``. Every path must keep +80 ps of
+setup at SS in both modes. Paths through the history macro are estimates,
+because its views repeat the timing of the 64x256 at four times the depth.
+Hold at FF must be at least +9.0 ps on every kind of end, with no more hold
+buffers than the 1,053 of ``iqe`` at release 1.6, the spares apart, while
+the bound of 909 at ``iqe`` stays open. The ``clk`` skew at SS must be at
+most 15.0 ps and the crossing window at least 30 ps late and 45.9 ps early.
+The history macro is clocked ahead of the register tree in the band of
+``iqe``, 57 to 60 ps at FF.
+
+12.2 History memory map and access schedule
+-------------------------------------------
+
+The macro has 256 words of 256 bits. Block n, counted from the last restart,
+takes three words. Its slice s (0 to 2) holds sums 8s to 8s + 7, sum 8s + j
+at bits [32j +: 32], which is what macro s holds at ``iqe``, and lies at word
+3 (n mod 64) + s. The longest window uses words 0 to 191, and words 192 to
+255 are never addressed.
+
+``iqe`` reads the leaving block and writes the new one in the two cycles
+after the accumulator close, which a single port cannot do for three words
+each. The macro is idle through the rest of the block, so the first two
+slices of the leaving block are read ahead of the close into 512 staging
+flops. The third slice is read in the cycle in which ``iqe`` reads, and the
+new block's three slices are written in the window close and the two cycles
+after it. The window sums take W + new - old at the same edge as at
+``iqe``, with sums 0 to 15 of the old block from the staging flops and sums
+16 to 23 from the macro's read.
+
+The read-ahead starts from ``close_ahead`` of the moment array, the valid
+and last flags of stage 3. These flags reach ``ev_acc_close`` through four
+registers (the flags of stages 4 to 6 and the accumulators' ``sum_valid``),
+so ``close_ahead`` is high in C - 4, where C is the cycle that ends with the
+accumulator close edge. A core reset in between clears those flags, so no
+close follows, and it clears the read-ahead state with them. At
+``HISTORY_MACROS`` = 3 ``close_ahead`` is tied low.
+
+The schedule of one close with a full window and no restart is listed
+below. A signal is given as it stands in the cycle, and the macro and the
+staging flops act at the edge that ends the cycle. The leaving block has
+index m = (n - 2^k) mod 64, and n stands for n mod 64. The macro's read data
+appears in the next cycle and holds while the macro is not clocked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 9 9 8 8 15 9 9 16
+
+   * - Cycle
+     - ``close_ahead``
+     - ``history_ce``
+     - ``history_we``
+     - Address
+     - ``stage_ce[1:0]``
+     - Staging flops
+     - ``staged_valid``
+     - Window sums
+     - Macro
+   * - C - 4
+     - 1
+     - 0
+     - 0
+     - held
+     - 00
+     -
+     - held
+     -
+     -
+   * - C - 3
+     - 0
+     - 1
+     - 0
+     - 3m
+     - 00
+     -
+     - held
+     -
+     - Reads slice 0 of m
+   * - C - 2
+     - 0
+     - 1
+     - 0
+     - 3m + 1
+     - 01
+     - ``staged[0]`` takes slice 0
+     - held
+     -
+     - Reads slice 1 of m
+   * - C - 1
+     - 0
+     - 0
+     - 0
+     - 3m + 1
+     - 10
+     - ``staged[1]`` takes slice 1
+     - held
+     -
+     -
+   * - C
+     - 0
+     - 0
+     - 0
+     - 3m + 1
+     - 00
+     -
+     - 1
+     -
+     -
+   * - C + 1
+     - 0
+     - 1
+     - 0
+     - 3m + 2
+     - 00
+     -
+     - 1
+     -
+     - Reads slice 2 of m
+   * - C + 2
+     - 0
+     - 1
+     - 1
+     - 3n
+     - 00
+     -
+     - 1
+     - W + new - old
+     - Writes slice 0 of n
+   * - C + 3
+     - 0
+     - 1
+     - 1
+     - 3n + 1
+     - 00
+     -
+     - 1
+     -
+     - Writes slice 1 of n
+   * - C + 4
+     - 0
+     - 1
+     - 1
+     - 3n + 2
+     - 00
+     -
+     - 1
+     -
+     - Writes slice 2 of n
+
+``staged_valid`` is set at the edge that ends C - 1 and otherwise holds, so
+with a full window it stays 1 from close to close. While the window fills,
+``old_valid`` is 0 at C - 4, no read-ahead starts, the macro is read neither
+ahead nor at C + 1, and only the three writes are made. At k = 6 the
+leaving and the new block share an index, so the words are read before they
+are written over, and each read returns the old block.
+
+The count, k and block index of ``iqe`` are settled only from C to C + 2,
+while ``window_busy`` holds off a restart. A restart can come in any cycle
+up to C - 1 and again from C + 3, and a reset of either domain at any time,
+so the read-ahead and the trailing writes fall in cycles where the index and
+the fill can change. The rules below keep every port that of ``iqe``.
+
+The read-ahead is requested in C - 4 only where ``old_valid`` holds and no
+restart is taken in that cycle. Three flags carry the request to the edge
+that ends C - 1, a restart on the way stops them, and the last of them sets
+``staged_valid``. Any restart or core reset clears ``staged_valid``.
+``old_valid`` changes only at a window close, a restart or a reset, and
+window closes are at least 1,024 cycles apart, so ``staged_valid`` at every
+close equals the condition under which ``iqe`` reads the old block at that
+close. After a restart from C - 4 to C - 1 both levels take the leaving
+block as zero. The staged slices count under ``staged_valid``, and the third
+slice under ``old_read`` of ``iqe``. A read that a restart overtakes still
+takes place, and its data is not used.
+
+The address of the slice 2 read is set in C from the block index and k, and
+that of the first write in C + 1 from the block index, both settled then.
+The two trailing writes step on from that address, so a restart at C + 3,
+which clears the block index, does not move them. Words written after a
+restart are overwritten before the new window reads them. The write data's
+three-way select is made from ``write_phase`` and its delayed copy
+``write_trail``, both flops, and the data comes from the holding register,
+which keeps the block for the next 1,024 cycles. A core reset clears
+``history_ce``, ``history_we`` and ``write_trail`` and so stops the
+trailing writes, and the window that follows starts empty. A reset of the
+AXI domain alone acts on the window only through the restart that the
+change of k to 6 brings, as at ``iqe``.
+
+With a full window the macro takes six clock edges per close (three while
+the window fills), and each staged slice is clocked at one edge per block
+(none while the window fills). Every address and enable (``history_ce``,
+``history_we``, the address and ``stage_ce``) comes from a flop, as the
+history gate's enable does at every level since release 1.6 (section 2.4).
+
+12.3 Outline and floorplan
+--------------------------
+
+The outline follows from the floorplan figures of ``iqe`` at release 1.6,
+where 16,220 µm² are placed at 54.06 % of a 30,002.6 µm² core. The
+256x256 macro is 33.25 by 84.0 µm (2,793 µm²) against 4,668 µm² for the
+three 64x256, which saves 1,875 µm². The read-ahead adds its 512 staging
+flops and the write data's select, the two staging gates and the read-ahead
+control. The estimate is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Term
+     - ``iqe``, release 1.6 floorplan
+     - ``iqe_h1``, estimate
+   * - History macros
+     - 4,668.3 µm² (3 x 1,556.1 µm²)
+     - 2,793.0 µm² (1 x 33.25 by 84.0 µm)
+   * - Staging flops
+     -
+     - about 187 µm² (512 flops)
+   * - Write select, staging gates, control
+     -
+     - about 55 µm²
+   * - Placed total
+     - 16,220 µm²
+     - about 14,600 µm²
+   * - Core
+     - 30,002.6 µm² at 54.06 %
+     - about 27,000 µm² at 54 %
+   * - Core, north by west edge
+     - 136.512 by 219.780 µm
+     - about 130 by 208 µm
+   * - Outline
+     - 30,777 µm² (138.672 by 221.940 µm)
+     - about 27,700 µm²
+
+The outline is about 10 % under that of ``iqe`` and inside the
+specification's band of 26,000 to 28,500 µm². Synthesis of commit b387a41
+at ``iqe_h1`` gives 53,382 cells, the five macros among them, and
+13,532 µm² with the macros, against 52,627 cells and 15,124 µm² at ``iqe``.
+Synthesis counts the macros at their Liberty areas (2,751.9 µm² for the
+256x256 and 4,552.2 µm² for the three 64x256), so the difference of
+1,592 µm² is the 1,800 µm² saved there less 208 µm² of added cells. The
+floorplan stage sets the outline from the measured scan-inserted area at
+54 % with the west edge 1.6 times the north edge, as for ``iqe_l2``
+(section 10.2), and the measured outline will be added here from the trial.
+
+The floorplan is that of section 5. The capture buffers stand in the west
+column, where they take 168.0 µm of a core about 208 µm high. The history
+macro stands at the north end of the east core edge, with its pins facing
+west toward the window sums, and the solver and register file take the
+south band. The macro's 512 data pins lie at a 0.144 µm pitch over 77 µm,
+where each 64x256 has them at 0.048 µm. Its place keeps the pin grid of the
+released floorplan, with its lower edge on the 0.048 µm M4 pitch, and the
+strap rule of section 10.2, which leaves it flush with the core edge or
+steps it west until no M9 strap crosses its west halo edge or its east
+edge. The pins keep the names, layers, edges and order of ``iqe`` (section
+4.4), on a west edge of about 208 µm (259 pins, about 0.80 µm each) and a
+south edge of about 130 µm (144 pins, about 0.90 µm each).
+
+12.4 Power
+----------
+
+The specification counts a planning value for each macro whatever its
+activity, and prices only the 256x64 (1.2 mW) and the 64x256 (2.0 mW). A
+value that grows linearly with the rows and with the columns, about 2.92 µW
+a row and 7.08 µW a column, fits both figures and gives 2.56 mW for 256 rows
+of 256 columns. Four 256x64 side by side would give 4.8 mW, but that counts
+four peripheries. The 256x256 is planned at 3.0 mW for margin, which is an
+estimate until a compiled macro's figure exists. The five macros then count
+7.8 mW against 10.8 mW at ``iqe``, and the limits and the static drop use
+3.0 mW for the history macro. The drop limit stays 3 % per rail.
+
+Power at TT on the workload must be at most 32.0 mW, and at most 23.5 mW
+without the macros' planning values, a bound that holds whatever figure
+replaces the 3.0 mW. The second bound is derived from release 1.6 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Term
+     - ``iqe``, release 1.6 (run 017)
+     - ``iqe_h1``, bound
+   * - Total at TT, workload
+     - 33.95 mW
+     - 32.0 mW
+   * - Macro planning values
+     - 10.80 mW
+     - 7.8 mW
+   * - Without the planning values
+     - 23.15 mW
+     - 23.5 mW
+
+The kit's views give the 256x256 the clock-pin energy of a 64x256 (1.345 pJ
+an edge), and the macro takes six clock edges per close, as the three
+macros of ``iqe`` do together. The 0.35 mW above ``iqe`` is therefore left
+for the staging flops and their gate. The two macros fewer also drop
+0.26 mW of leakage (128.9 µW each in the kit's views), which the bound
+keeps as margin. The derivative's power is judged from sign-off's power at
+TT on the workload, with the trace by unit and kind beside that of ``iqe``.
+
+12.5 Verification
+-----------------
+
+The locked testbench runs unchanged at ``iqe_h1``, every run on the RTL and
+at gate level. Its runs do not place a restart and each reset in each of the
+cycles around a close in which the two schedules differ, so a lockstep bench in
+``tests/`` covers them. It runs ``iqe`` and ``iqe_h1`` side by side on one
+stimulus and compares every output of the two in every cycle.
+``make lockstep`` runs it over the stimulus of the locked testbench's runs
+and over directed cases that land a ``WINDOW`` write, an ``axi_rst_n``
+pulse and an ``rst_n`` pulse in each cycle from C - 3 to C + 4, for k
+stepped from 6 to 0 and from 0 to 6, with a full window and while it fills.
+``make lockstep-fault`` builds the derivative twice with a fault, once with
+the window close one cycle late and once with the staged slices kept across
+a restart and counted, and the bench must fail on each.
