@@ -45,6 +45,17 @@ TIE_PINS = {"TIEHI": "H", "TIELO": "L"}
 # A planted fault, which the notes must refuse to be written from
 PLANTS = ("no-spares",)
 
+# Port groups of the slack comparison, each in the mode where its budgets apply
+PORT_GROUPS = (
+    ("``sym_valid``, ``sym_first``, ``sym_data``", "input", "func", re.compile(r"sym_")),
+    ("``corr_strobe``, ``corr_data``", "output", "func", re.compile(r"corr_")),
+    ("``s_axi_*`` inputs", "input", "func", re.compile(r"s_axi_")),
+    ("``s_axi_*`` outputs", "output", "func", re.compile(r"s_axi_")),
+    ("``rst_n``, ``axi_rst_n``", "input", "func", re.compile(r"(rst_n|axi_rst_n)$")),
+    ("``scan_in``, ``scan_en``, ``scan_mode``", "input", "shift", re.compile(r"scan_")),
+    ("``scan_out``", "output", "shift", re.compile(r"scan_out")),
+)
+
 
 def fail(message):
     sys.exit(f"integration notes: {message}")
@@ -766,8 +777,16 @@ def read_views(folder):
     if not outline or not entries.get("lanes", "").isdigit() or "module" not in entries \
             or "block" not in entries:
         fail(f"{path}: no module, block, lanes or outline line")
+    if not entries.get("history_macros", "3").isdigit():
+        fail(f"{path}: history_macros '{entries['history_macros']}' is not a count")
     entries["size"] = (float(outline.group(1)), float(outline.group(2)))
     return entries
+
+
+def stated_history(views):
+    """History macros of a set. The sets of release 1.6 and earlier have no
+    history_macros line, and every one of them holds three."""
+    return int(views.get("history_macros", "3"))
 
 
 def check_checksums(folder):
@@ -821,7 +840,8 @@ def read_check_log(folder):
     ratio = [match for match in ratio if match]
     if "PASS: hand-off" not in lines or len(abstract) != 1 or len(ratio) != 1:
         fail(f"{path}: no PASS line, abstract line or clock-to-output ratio")
-    return abstract[0], ratio[0].groups()
+    manifest = [line for line in lines if line.startswith("Views:")]
+    return abstract[0], ratio[0].groups(), manifest[0] if manifest else None
 
 
 def read_reference_pins(folder):
@@ -1563,8 +1583,10 @@ def block_rows(notes):
     goal = notes["signoff"]["area_goal"]
     signoff = notes["signoff"]
     return [
-        ("Module", f"``iqe`` with ``LANES`` = {notes['views']['lanes']}, built and signed off as "
-                   f"``{notes['views']['block']}``"),
+        ("Module", f"``iqe`` with ``LANES`` = {notes['views']['lanes']}"
+                   + (f" and ``HISTORY_MACROS`` = {notes['views']['history_macros']}"
+                      if "history_macros" in notes["views"] else "")
+                   + f", built and signed off as ``{notes['views']['block']}``"),
         ("Outline", f"{width:.3f} by {height:.3f} µm (north edge by west edge), "
                     f"{width * height:,.1f} µm², west edge {height / width:.2f} times the north edge"
                     + (f", within the sign-off goal of {goal[0]:,.0f} to {goal[1]:,.0f} µm²" if goal else "")),
@@ -2017,7 +2039,8 @@ def write_block(out, notes):
                                                 "SDC that stands alone (section 8.2). They set no driving cell, "
                                                 "because the chip drives the pins with its own cells."),
         ("``pin_order.txt``", "Pin-order file of the interface agreement, one range per line in edge order."),
-        ("``views.txt``", "Module name, block name, ``LANES`` and outline of the set."),
+        ("``views.txt``", "Module name, block name, ``LANES``"
+                          + (", ``HISTORY_MACROS``" if "history_macros" in views else "") + " and outline of the set."),
         ("``checksums.sha256``", "SHA-256 sum of each view."),
     ]
     table(out, ["File", "Content"], [list(row) for row in rows], [20, 80])
@@ -2025,16 +2048,19 @@ def write_block(out, notes):
         "The two-lane derivative ``iqe_l2`` has a set of the same files in ``build/iqe_l2/handoff`` "
         f"(``make handoff LEVEL=iqe_l2``), with its own notes in the {NOTES_TITLE} of ``iqe_l2``. Both sets "
         "carry the module name ``iqe``, so only one of them can sit in a library unless the other is "
-        f"renamed. ``views.txt`` states which block a set is (``lanes {views['lanes']}`` and the outline "
-        f"{views['outline']} for ``{views['block']}``), and the chip's flow should check it before it "
-        "takes the views.")
+        f"renamed. ``views.txt`` states which block a set is (``lanes {views['lanes']}``"
+        + (f", ``history_macros {views['history_macros']}``" if "history_macros" in views else "")
+        + f" and the outline {views['outline']} for ``{views['block']}``), and the chip's flow should check "
+        "it before it takes the views.")
     arcs, low, high = notes["arc_ratio"]
     paragraph(out,
         "The target ends with two checks. The first, whose report is ``build/handoff/work/check.log``, "
         "holds the abstract to the die of the final DEF, to the pin-order file (edge, layer and order of "
-        "every pin) and to the blocking rules above, and ``views.txt`` to the build's ``LANES`` and to the "
-        "outline of the final DEF. It requires every clock-to-output arc of the fast view to be well below "
-        f"the slow one ({int(arcs):,} arcs at {low} to {high} of it), and the arcs of "
+        "every pin) and to the blocking rules above, and ``views.txt`` to the build's "
+        + ("block name, ``LANES`` and ``HISTORY_MACROS``, to the history macros of the netlist "
+           if "history_macros" in views else "``LANES`` ")
+        + "and to the outline of the final DEF. It requires every clock-to-output arc of the fast view to be "
+        f"well below the slow one ({int(arcs):,} arcs at {low} to {high} of it), and the arcs of "
         f"{count(notes['arc_outputs'])} outputs in each view to equal, within "
         f"{check_handoff.ARRIVAL_TOLERANCE_PS:g} ps or {100 * check_handoff.ARRIVAL_TOLERANCE:g} %, the "
         "arrivals that the writing session itself reports without derates. A fast view that holds the slow "
@@ -2177,6 +2203,145 @@ def budget_table(out, notes):
 
 
 # ----------------------------------------------------------------------------
+# The cost-down derivative against the block
+# ----------------------------------------------------------------------------
+
+def pin_comparison(out, notes, block_source):
+    """Each edge's pins against the same pins in the block's abstract."""
+    units = notes["units"]
+    die_x, die_y = notes["die_origin"]
+    block_size = notes["block_views"]["size"]
+    pins = {"mine": {}, "theirs": notes["block_pins"]}
+    for pin in notes["layout_pins"]:
+        left, bottom, right, top = (value / units for value in pin["box"])
+        pins["mine"][unescape(pin["name"])] = (pin["layer"], (left - die_x, bottom - die_y, right - die_x, top - die_y))
+    unlike = [f"``{name}``" for name in sorted(set(pins["mine"]) ^ set(pins["theirs"]))]
+
+    def edge_of(box, size):
+        touching = [edge for edge, test in (("west", abs(box[0]) < 5e-4), ("south", abs(box[1]) < 5e-4),
+                                             ("east", abs(box[2] - size[0]) < 5e-4),
+                                             ("north", abs(box[3] - size[1]) < 5e-4)) if test]
+        return touching[0] if len(touching) == 1 else None
+
+    rows = []
+    for edge in notes["edges"]:
+        names = [name for name in map(unescape, edge["pins"]) if name in pins["theirs"]]
+        index = 1 if edge["axis"] == "y" else 0
+        falling = edge["edge"] in ("west", "east")
+        spans, centres = {}, {}
+        for side in ("theirs", "mine"):
+            centres[side] = [((pins[side][name][1][0] + pins[side][name][1][2]) / 2,
+                              (pins[side][name][1][1] + pins[side][name][1][3]) / 2) for name in names]
+            along = [centre[index] for centre in centres[side]]
+            if any((second >= first) if falling else (second <= first) for first, second in zip(along, along[1:])):
+                unlike.append(f"the order of the {edge['edge']} edge")
+            steps = [abs(second - first) for first, second in zip(along, along[1:])]
+            spans[side] = (along[0], along[-1], min(steps), max(steps))
+        for name in names:
+            (layer, box), (other_layer, other) = pins["mine"][name], pins["theirs"][name]
+            if layer != other_layer or edge_of(other, block_size) != edge["edge"] or \
+                    abs((box[2] - box[0]) - (other[2] - other[0])) > 5e-4 or \
+                    abs((box[3] - box[1]) - (other[3] - other[1])) > 5e-4:
+                unlike.append(f"``{name}``")
+        moves = [math.hypot(first[0] - second[0], first[1] - second[1])
+                 for first, second in zip(centres["mine"], centres["theirs"])]
+        rows.append([edge["edge"].capitalize(), f"{len(names)}"]
+                    + [f"{spans[side][0]:.3f} to {spans[side][1]:.3f} µm" for side in ("theirs", "mine")]
+                    + [f"{spans[side][2]:.2f} to {spans[side][3]:.2f} µm" for side in ("theirs", "mine")]
+                    + [f"{min(moves):.3f} to {max(moves):.3f} µm"])
+    if unlike:
+        paragraph(out,
+            f"Against the abstract of ``iqe`` ({block_source}) the following differ in layer, shape, edge or "
+            f"order, or stand in one abstract only: {words(sorted(set(unlike)))}.")
+    else:
+        paragraph(out,
+            f"Against the abstract of ``iqe`` ({block_source}) every signal pin keeps its layer, shape, edge "
+            "and order, and only its place along the edge changes, since both edges are shorter. The span "
+            "from the first to the last pin and the pitch of each edge are listed below for both, with the "
+            "distance that the pins' centres move. Positions are counted from the lower left corner of "
+            "each outline, along y on the west edge and along x on the south edge.")
+    block = notes["views"]["block"]
+    table(out, ["Edge", "Pins", "Span, ``iqe``", f"Span, ``{block}``", "Pitch, ``iqe``", f"Pitch, ``{block}``",
+                "Pins moved by"], rows, [8, 7, 18, 18, 15, 15, 19])
+
+
+def macro_clocks(out, notes):
+    trees, settings = notes["trees"], notes["settings"]
+    west, east = settings["macro_advance"]["west"], settings["macro_advance"]["east"]
+    block_east = notes["block_settings"]["macro_advance"]["east"]
+    history = notes["history"]["count"]
+    paragraph(out,
+        "Inside the derivative both trees are built to one insertion delay at the registers, "
+        f"{abs(trees['gap']['slow']):.1f} ps apart at SS and {abs(trees['gap']['fast']):.1f} ps apart at FF. "
+        f"The ECO stage brings the capture buffers {west[0]:g} to {west[1]:g} ps ahead of the mean register "
+        f"arrival at FF, as near {west[2]:g} ps as a whole delay stage allows, and the history "
+        f"macro{'s' if history > 1 else ''} {east[0]:g} to {east[1]:g} ps ahead, as near {east[2]:g} ps"
+        + (", as in the block" if block_east == east else
+           f", where the block holds its history macros {block_east[0]:g} to {block_east[1]:g} ps ahead")
+        + f". The {count(trees['macros'])} macro clock pins run {trees['slow'][0]:.1f} to "
+        f"{trees['slow'][1]:.1f} ps early at SS and {trees['fast'][0]:.1f} to {trees['fast'][1]:.1f} ps early "
+        "at FF (clock tree check of the final database).")
+
+
+def port_comparison(out, notes, block_source):
+    """Worst port slack of each port group with the hand-off constraints,
+    against the block's."""
+    block = notes["views"]["block"]
+    rows, changes, negative = [], [], []
+    for label, direction, mode, _ in PORT_GROUPS:
+        cells = []
+        for check, corner in (("setup", "SS"), ("hold", "FF")):
+            values = []
+            for slacks in (notes["port_slacks"], notes["block_port_slacks"]):
+                found = slacks.get((label, mode, check, corner), [])
+                values.append(min(found) if found else None)
+            cells += [signed(value) if value is not None else "no timed path" for value in values]
+            if None not in values:
+                changes.append((abs(values[0] - values[1]), values[0] - values[1], check, label))
+            if values[0] is not None and values[0] < 0:
+                negative.append(f"{check} of the {label}")
+        rows.append([label, f"``{mode}``"] + cells)
+    paragraph(out,
+        "The worst slack of each group of ports with the hand-off constraints is listed below against that "
+        f"of ``iqe`` ({block_source}), setup at SS and hold at FF, both with CRPR. Each layout is timed "
+        "with its own SPEF in the hand-off timing check (section 8.3). The scan ports are given in "
+        "``shift``, where their budgets apply, and the others in ``func``.")
+    table(out, ["Ports", "Mode", f"Setup, ``{block}``", "Setup, ``iqe``", f"Hold, ``{block}``", "Hold, ``iqe``"],
+          rows, [30, 10, 15, 15, 15, 15])
+    largest = max(changes)
+    paragraph(out,
+        (f"Every port of ``{block}`` meets its budget. " if not negative else
+         f"The {words(negative)} miss their budgets. ")
+        + f"The largest change against ``iqe`` is {signed(largest[1])} in the {largest[2]} slack of the "
+        f"{largest[3]}.")
+
+
+def estimates(out, notes):
+    history, block_history = notes["history"], notes["block_history"]
+    powers = {master: power for master, _, power in notes["macro_power"]}
+    heading(out, "11 Estimates", "=")
+    paragraph(out,
+        "The SRAM macros are timed with typical-only Liberty and simulated with the project's own models, "
+        "and the macro powers are planning values. The specification prices the 256x64 and the 64x256 "
+        f"macros only, so the ``{history['master']}`` is planned at {powers[history['master']]:.1f} mW, and "
+        f"its Liberty repeats the timing of the ``{block_history['master']}`` at four times the depth "
+        "(Bebhionn-IQE specification, sections 12.1 and 12.4). The figures below rest on them and are "
+        "estimates.")
+    rows = [
+        ("Slack of every path that starts or ends at an SRAM macro, at SS and FF",
+         f"Typical-only Liberty of both macros, with a doubled derate, and the arcs of the "
+         f"``{block_history['master']}`` for the ``{history['master']}``"),
+        ("Macro clock advance and the shortest ``clk`` insertion delay of the Liberty views",
+         "Hold requirement of the typical-only macro Liberty"),
+        ("Static drop on both rails", f"Planning powers of the macros, {powers[history['master']]:.1f} mW for "
+                                      f"the ``{history['master']}``"),
+        ("Power at the typical corner", "Planning powers of the macros, and the workload's activity through "
+                                        "the project's models of the macros"),
+    ]
+    table(out, ["Figure", "Basis"], [list(row) for row in rows], [40, 60])
+
+
+# ----------------------------------------------------------------------------
 # The notes of the derivative and the speed grade
 # ----------------------------------------------------------------------------
 
@@ -2184,6 +2349,7 @@ def write_derivative(out, notes):
     figures, source, views = notes["figures"], notes["source"], notes["views"]
     block = views["block"]
     grade = notes["level"] == "iqe_1g2"
+    cost_down = LEVEL_HISTORY_MACROS[notes["level"]] != LEVEL_HISTORY_MACROS["iqe"]
     noun = "speed grade" if grade else "derivative"
     func = notes["sdc"]["func"]
     clk, axi = func["clocks"]["clk"], func["clocks"]["axi_clk"]
@@ -2201,18 +2367,23 @@ def write_derivative(out, notes):
             "numbers. A figure of those notes that is not restated here, such as the reset slacks of section "
             f"5, was measured on ``iqe`` alone and does not describe ``{block}``. Every figure below comes "
             f"from that database ({source}) unless it names another source.")
-    elif LEVEL_HISTORY_MACROS[notes["level"]] != 3:
+    elif cost_down:
+        history, block_history = notes["history"], notes["block_history"]
+        macros = sum(number for number, _ in figures["macro_columns"].values())
+        block_macros = macros - history["count"] + block_history["count"]
         paragraph(out,
             f"``{block}`` is the cost-down derivative of the block ``iqe``, built from the same RTL with "
-            f"``LANES`` = {views['lanes']} and ``HISTORY_MACROS`` = {LEVEL_HISTORY_MACROS[notes['level']]}, "
-            "which holds the window history in one 256x256 macro in place of three 64x256 macros, and "
-            "hardened with its own outline. These notes are generated by "
-            "``scripts/integration_notes.py`` through ``make integration-notes`` from the release database "
-            f"({source}). The text of the {NOTES_TITLE} holds for the derivative except for what is listed "
-            "below, under the same section numbers. A figure of those notes that is not restated here, such "
-            "as the macro clock advance of section 4 or the reset slacks of section 5, was measured on ``iqe`` "
-            f"alone and does not describe ``{block}``. Every figure below comes from that database ({source}) "
-            "unless it names another source.")
+            f"``LANES`` = {views['lanes']} and ``HISTORY_MACROS`` = {history['count']}. Its window history is "
+            f"held in {count(history['count'])} ``{history['master']}`` in place of the "
+            f"{count(block_history['count'])} ``{block_history['master']}`` of the block, so it carries "
+            f"{count(macros)} SRAM macros in place of {count(block_macros)} and has a smaller outline. Its "
+            "pins and their order, clocks, modes, port budgets and register map are those of ``iqe``. These "
+            "notes are generated by ``scripts/integration_notes.py`` through ``make integration-notes`` from "
+            f"the release database ({source}). The text of the {NOTES_TITLE} holds for the derivative except "
+            "for what is listed below, under the same section numbers. A figure of those notes that is not "
+            f"restated here, such as the reset slacks of section 5, was measured on ``iqe`` alone and does not "
+            f"describe ``{block}``. Every figure below comes from that database ({source}) unless it names "
+            "another source.")
     else:
         paragraph(out,
             f"``{block}`` is the derivative of the block ``iqe`` built from the same RTL with ``LANES`` = "
@@ -2243,13 +2414,26 @@ def write_derivative(out, notes):
             "of the netlist. Both have ``LANES`` = 1, so only the block name of ``views.txt`` (section 8.1) "
             "tells the two sets apart. Only one of them can sit in a library unless the other is renamed, and "
             "the chip's flow should check ``views.txt`` before it takes the views.")
-    elif views["lanes"] == LEVEL_LANES["iqe"]:
+    elif cost_down:
+        block_views = notes["block_views"]
+        width, height = block_views["size"]
+        area, block_area = figures["width"] * figures["height"], width * height
+        paragraph(out,
+            f"The outline is {figures['width']:.3f} by {figures['height']:.3f} µm against {width:.3f} by "
+            f"{height:.3f} µm for ``iqe`` ({block_source}, ``views.txt``), {area:,.0f} µm² against "
+            f"{block_area:,.0f} µm² or {100 * (1 - area / block_area):.1f} % less. The north edge is "
+            f"{width - figures['width']:.3f} µm and the west edge {height - figures['height']:.3f} µm shorter.")
         paragraph(out,
             "The hand-off views of the block and of the derivative both carry the module name ``iqe``: the "
             "design of the DEF, the macro of the abstract, the cell of both Liberty views and the top module "
-            "of the netlist. Both have ``LANES`` = 1, so the block name and the outline of ``views.txt`` "
-            "(section 8.1) tell the two sets apart. Only one of them can sit in a library unless the other is "
-            "renamed, and the chip's flow should check ``views.txt`` before it takes the views.")
+            "of the netlist. ``ID`` reads the same at both, because their ports must match, so software "
+            "cannot tell them apart. Both have ``LANES`` = 1, and only the block name, the history macros and "
+            "the outline of ``views.txt`` (section 8.1) tell the two sets apart: "
+            f"``block {block}``, ``history_macros {views['history_macros']}`` and ``outline "
+            f"{views['outline']}`` here, against ``block {block_views['block']}``, "
+            f"{notes['block_history']['count']} history macros and ``outline {block_views['outline']}`` for "
+            "``iqe``. Only one of the two sets can sit in a library unless the other is renamed, and the "
+            "chip's flow must check ``views.txt`` before it takes the views.")
     else:
         paragraph(out,
             "The hand-off views of the block and of the derivative both carry the module name ``iqe``: the "
@@ -2283,6 +2467,8 @@ def write_derivative(out, notes):
                     text += f". {'Pin' if len(names) == 1 else 'Pins'} {words(f'``{name}``' for name in names)} " \
                             f"{what if len(names) == 1 else what.replace('is not', 'are not')}"
             paragraph(out, text + ".")
+    if cost_down:
+        pin_comparison(out, notes, block_source)
     heading(out, "3.2 Order", "-")
     paragraph(out,
         "The pin-order file handed off with the views is the block's own, byte for byte (SHA-256 "
@@ -2313,6 +2499,8 @@ def write_derivative(out, notes):
             + f". The {count(trees['macros'])} macro clock pins run {trees['slow'][0]:.1f} to "
             f"{trees['slow'][1]:.1f} ps early at SS and {trees['fast'][0]:.1f} to {trees['fast'][1]:.1f} ps "
             "early at FF (clock tree check of the final database).")
+    elif cost_down:
+        macro_clocks(out, notes)
     paragraph(out,
         "The Liberty views give the insertion delay of each clock pin as clock tree paths, listed below for "
         f"a rising edge at zero input transition ({source}).")
@@ -2379,6 +2567,8 @@ def write_derivative(out, notes):
         f"The hand-off constraints set the port budgets below ({source}), each counted from the reference "
         "pin of its clock (section 8.2).")
     budget_table(out, notes)
+    if cost_down:
+        port_comparison(out, notes, block_source)
 
     # 7 Power
     heading(out, "7 Power", "=")
@@ -2403,13 +2593,25 @@ def write_derivative(out, notes):
     paragraph(out,
         f"The {noun}'s views have the block's file names and are built into its own hand-off folder. "
         f"Its ``views.txt`` reads as below ({source}).")
-    table(out, ["Entry", "Value"], [["``module``", f"``{views['module']}``"], ["``block``", f"``{block}``"],
-                                    ["``lanes``", views["lanes"]], ["``outline``", views["outline"]]], [30, 70])
+    entries = [["``module``", f"``{views['module']}``"], ["``block``", f"``{block}``"], ["``lanes``", views["lanes"]]]
+    if "history_macros" in views:
+        entries.append(["``history_macros``", views["history_macros"]])
+    table(out, ["Entry", "Value"], entries + [["``outline``", views["outline"]]], [30, 70])
     arcs, low, high = notes["arc_ratio"]
-    paragraph(out,
-        "The hand-off check holds the outline of ``views.txt`` to the final DEF. It found "
-        f"{int(arcs):,} clock-to-output arcs, the fast view's at {low} to {high} of the slow one's, and "
-        f"passed ({source}).")
+    if "history_macros" in views:
+        paragraph(out,
+            "The hand-off check holds the block name, ``LANES`` and ``HISTORY_MACROS`` of ``views.txt`` to "
+            "the build, the history macros also to the netlist, and the outline to the final DEF. Its line "
+            "on ``views.txt`` reads:")
+        out.write(f"::\n\n    {notes['views_line']}\n\n")
+        paragraph(out,
+            f"It found {int(arcs):,} clock-to-output arcs, the fast view's at {low} to {high} of the slow "
+            f"one's, and passed ({source}).")
+    else:
+        paragraph(out,
+            "The hand-off check holds the outline of ``views.txt`` to the final DEF. It found "
+            f"{int(arcs):,} clock-to-output arcs, the fast view's at {low} to {high} of the slow one's, and "
+            f"passed ({source}).")
 
     heading(out, "8.2 Constraints", "-")
     reference = notes["reference"]
@@ -2450,6 +2652,10 @@ def write_derivative(out, notes):
     # 10 Spare and revision cells
     spare_section(out, notes, f"The {noun}")
 
+    # 11 Estimates
+    if cost_down:
+        estimates(out, notes)
+
 
 # ----------------------------------------------------------------------------
 # Main
@@ -2464,12 +2670,13 @@ def check_source(run, commit, what):
     return f"run {run}, layout of commit {commit}"
 
 
-def other_views(folder, lanes, what):
-    """Insertion delays of another hand-off set of the given lane count."""
+def other_views(folder, lanes, history, what):
+    """Insertion delays of another hand-off set of the given lane count and
+    history macros."""
     views = read_views(folder)
-    if views["module"] != "iqe" or views["lanes"] != lanes:
-        fail(f"{folder}/views.txt: module {views['module']} with lanes {views['lanes']}, "
-             f"not iqe with lanes {lanes} as {what} needs")
+    if views["module"] != "iqe" or views["lanes"] != lanes or stated_history(views) != history:
+        fail(f"{folder}/views.txt: module {views['module']} with lanes {views['lanes']} and "
+             f"{stated_history(views)} history macros, not iqe with lanes {lanes} and {history} as {what} needs")
     check_checksums(folder)
     return handoff_views(folder)["insertion"]
 
@@ -2552,6 +2759,42 @@ def read_untimed_ports(folder):
     return untimed
 
 
+def read_port_slacks(folder):
+    """Slacks with CRPR of the ports with the hand-off constraints, by port
+    group, mode, check and corner."""
+    slacks = {}
+    for mode in MODES:
+        for corner, name in CORNERS.items():
+            path = need(os.path.join(folder, "work", "timing", f"{mode}_{corner}_handoff.tsv"))
+            rows = 0
+            with open(path) as handle:
+                for line in handle:
+                    match = check_handoff_timing.LINE.match(line.rstrip("\n"))
+                    if not match:
+                        continue
+                    port, direction, check, slack = match.groups()[:4]
+                    groups = [label for label, kind, _, pattern in PORT_GROUPS
+                              if kind == direction and pattern.match(port)]
+                    if len(groups) != 1:
+                        fail(f"{path}: {direction} {port} belongs to {len(groups)} port groups, not one")
+                    found = slacks.setdefault((groups[0], mode, check, name), [])
+                    if slack != "none":
+                        found.append(float(slack))
+                    rows += 1
+            if rows == 0:
+                fail(f"{path}: no port rows")
+    return slacks
+
+
+def history_macros(layout, history, path):
+    """The history macros of the final DEF, which must be the level's."""
+    masters = check_handoff.HISTORY_MASTERS
+    found = {master: layout["masters"].get(master, 0) for master in masters.values()}
+    if found != {master: history if master == masters[history] else 0 for master in masters.values()}:
+        fail(f"{path}: history macros {found}, not the {history} {masters[history]} of the level")
+    return {"count": history, "master": masters[history]}
+
+
 def macro_power(block, layout):
     path = need(os.path.join(ROOT, "signoff", f"{block}.limits.toml"))
     with open(path, "rb") as handle:
@@ -2592,6 +2835,7 @@ def main():
 
     source = check_source(args.run, args.commit, "the")
     lanes = LEVEL_LANES[args.level]
+    history = LEVEL_HISTORY_MACROS[args.level]
     compared = args.level != "iqe"
     if compared and not all((args.block_handoff, args.block_crossing, args.block_run, args.block_commit)):
         fail(f"the notes of {args.level} need --block-handoff, --block-crossing, --block-run and --block-commit")
@@ -2605,6 +2849,9 @@ def main():
     if views["module"] != "iqe" or views["lanes"] != lanes or views["block"] != args.level:
         fail(f"{args.handoff}/views.txt: module {views['module']} with lanes {views['lanes']} as "
              f"{views['block']}, not iqe with lanes {lanes} as {args.level}")
+    if stated_history(views) != history or (history != 3 and "history_macros" not in views):
+        fail(f"{args.handoff}/views.txt: history_macros {views.get('history_macros', 'missing')}, "
+             f"not the {history} of {args.level}")
     check_checksums(args.handoff)
 
     # Layout, spares and revision cells
@@ -2633,17 +2880,20 @@ def main():
     block_insertion = block_crossing = previous = None
     if compared:
         block_source = check_source(args.block_run, args.block_commit, "the block's")
-        block_insertion = (other_views(args.block_handoff, "1", "the block"), block_source)
+        block_insertion = (other_views(args.block_handoff, "1", LEVEL_HISTORY_MACROS["iqe"], "the block"),
+                           block_source)
         block_settings = read_flow_settings("iqe")
         block_crossing = (read_crossing(args.block_crossing, "iqe", block_settings), block_source)
     if args.previous_handoff:
         previous_source = check_source(args.previous_run, args.previous_commit, "the previous release's")
-        previous = (other_views(args.previous_handoff, lanes, "the previous release"), previous_source)
+        previous = (other_views(args.previous_handoff, lanes, history, "the previous release"), previous_source)
 
     reference = read_reference_pins(args.handoff)
     budgets, raw_budgets = read_budgets(args.handoff, reference)
     sdc = read_handoff_sdc(args.handoff)
-    abstract_line, arc_ratio = read_check_log(args.handoff)
+    abstract_line, arc_ratio, views_line = read_check_log(args.handoff)
+    if "history_macros" in views and views_line is None:
+        fail(f"{args.handoff}/work/check.log: no Views line, which the check writes for a set with history_macros")
     timing, timing_result = read_timing_log(args.handoff)
     chains, same_leaf, links, off_chains = read_chains(args.layout, args.scan_chains, set(layout["flops"]))
     stage, markers = read_stage_report(args.layout)
@@ -2660,7 +2910,7 @@ def main():
         "die_origin": (layout["die"][0] / layout["units"], layout["die"][1] / layout["units"]),
         "supply_pins": layout["supply_pins"], "sdc": sdc, "stage": stage, "markers": markers,
         "edges": edges, "pin_order_digest": sha256(args.pin_order),
-        "abstract_line": abstract_line, "arc_ratio": arc_ratio,
+        "abstract_line": abstract_line, "arc_ratio": arc_ratio, "views_line": views_line,
         "insertion": handoff["insertion"], "corners": {"slow": handoff["slow"], "fast": handoff["fast"]},
         "block_insertion": block_insertion, "previous": previous,
         "crossing": read_crossing(args.crossing, args.level, settings), "block_crossing": block_crossing,
@@ -2682,6 +2932,17 @@ def main():
                 "block_aim": (block_settings["setup_aim"],
                               read_handoff_sdc(args.block_handoff)["func"]["clocks"]["clk"][0]),
                 "trees": read_clock_trees(args.clock_trees), "reset_lengths": read_reset_lengths(),
+            })
+        if history != LEVEL_HISTORY_MACROS["iqe"]:
+            block_views = read_views(args.block_handoff)
+            notes.update({
+                "block_views": block_views, "history": history_macros(layout, history, def_path),
+                "block_history": {"count": stated_history(block_views),
+                                  "master": check_handoff.HISTORY_MASTERS[stated_history(block_views)]},
+                "layout_pins": layout["pins"], "block_pins": abstract_pins(args.block_handoff),
+                "trees": read_clock_trees(args.clock_trees),
+                "port_slacks": read_port_slacks(args.handoff),
+                "block_port_slacks": read_port_slacks(args.block_handoff),
             })
     else:
         write = write_block
