@@ -130,13 +130,15 @@ macro-edges-placed: detail
 ci: model-test design-lanes level-constraints drc-windows-grid signoff-function detail flow-check equiv equiv-clones signoff-early \
     macro-edges-placed $(if $(filter 1,$(HISTORY_MACROS)),lockstep lockstep-fault)
 
-# The test command: every level, side by side in folders of their own, each
-# level's output kept together. The router and synthesis take four threads
-# each, so that the four levels take about the machine's cores.
+# The test command: every level in a folder of its own, each level's output
+# kept together. Each level runs sign-off checks at four jobs, and no more
+# than two sign-off runs may share the machine, so two levels run side by
+# side, the router and synthesis at four threads each.
 LEVELS         := iqe iqe_l2 iqe_1g2 iqe_h1
+TEST_JOBS      := 2
 
 test:
-	$(MAKE) -j $(words $(LEVELS)) --output-sync=recurse $(addprefix test-,$(LEVELS))
+	$(MAKE) -j $(TEST_JOBS) --output-sync=recurse $(addprefix test-,$(LEVELS))
 
 # The folders that the includes export are dropped, so that each level
 # sets its own from its build folder and none builds into another's.
