@@ -2277,6 +2277,7 @@ def macro_clocks(out, notes):
         f"arrival at FF, as near {west[2]:g} ps as a whole delay stage allows, and the history "
         f"macro{'s' if history > 1 else ''} {east[0]:g} to {east[1]:g} ps ahead, as near {east[2]:g} ps"
         + (", as in the block" if block_east == east else
+           f", where the block aims at {block_east[2]:g} ps in the same band" if block_east[:2] == east[:2] else
            f", where the block holds its history macros {block_east[0]:g} to {block_east[1]:g} ps ahead")
         + f". The {count(trees['macros'])} macro clock pins run {trees['slow'][0]:.1f} to "
         f"{trees['slow'][1]:.1f} ps early at SS and {trees['fast'][0]:.1f} to {trees['fast'][1]:.1f} ps early "
