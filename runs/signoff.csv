@@ -35,6 +35,24 @@ iqe_1g2,setup_slack_ns,0.041562
 iqe_1g2,synth_cells,52972
 iqe_1g2,timed_endpoints,51120
 iqe_1g2,wire_length_um,422554
+iqe_h1,bench_block_cycles,1024
+iqe_h1,bench_moment_latency_cycles,8
+iqe_h1,bench_update_interval_max_cycles,1024
+iqe_h1,bench_update_latency_max_cycles,1024
+iqe_h1,bench_update_latency_min_cycles,1024
+iqe_h1,cell_area_um2,9792.02
+iqe_h1,core_area_um2,26991.3
+iqe_h1,die_area_um2,27725.9
+iqe_h1,excepted_endpoints,76
+iqe_h1,exceptions,14
+iqe_h1,hold_slack_ns,0.009373
+iqe_h1,max_delays_ns,2.823
+iqe_h1,period_ns,0.941
+iqe_h1,power_mw,31.0497
+iqe_h1,setup_slack_ns,0.116438
+iqe_h1,synth_cells,53086
+iqe_h1,timed_endpoints,52018
+iqe_h1,wire_length_um,424521
 iqe_l2,bench_block_cycles,512
 iqe_l2,bench_moment_latency_cycles,8
 iqe_l2,bench_update_interval_max_cycles,1024
