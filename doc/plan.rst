@@ -2213,7 +2213,12 @@ Synthesis counts the macros at their Liberty areas (2,751.9 µm² for the
 1,592 µm² is the 1,800 µm² saved there less 208 µm² of added cells. The
 floorplan stage sets the outline from the measured scan-inserted area at
 54 % with the west edge 1.6 times the north edge, as for ``iqe_l2``
-(section 10.2), and the measured outline will be added here from the trial.
+(section 10.2). The RTL of commit 78f5854, with the two staging gates,
+synthesizes to 53,091 cells and 13,523.5 µm², and the floorplan stage gives
+it a core of 129.492 by 208.440 µm and a die of 131.652 by 210.600 µm
+(27,726 µm², 9.9 % under ``iqe``'s 30,777 µm²) at 53.99 % without the
+spares and 54.44 % with them. The macro steps 3.686 µm west of the core
+edge to clear the M9 straps (run 018).
 
 The floorplan is that of section 5. The capture buffers stand in the west
 column, where they take 168.0 µm of a core about 208 µm high. The history
@@ -2285,3 +2290,15 @@ stepped from 6 to 0 and from 0 to 6, with a full window and while it fills.
 ``make lockstep-fault`` builds the derivative twice with a fault, once with
 the window close one cycle late and once with the staged slices kept across
 a restart and counted, and the bench must fail on each.
+
+On the RTL of commit 78f5854 ``make lockstep`` ran the seven runs of the
+locked testbench through the pair and the 144 directed cases (three events,
+eight cycles, k from 6 and from 0, a window full, newly full and filling)
+with no difference in 37,895,996 comparisons, and ``make lockstep-fault`` saw the bench fail on
+each of its two faults (run 018). The bench has these limits, which no other
+test makes up for. A window at k = 1 to 5 meets a restart or a reset only
+through the runs of the locked testbench, since the directed cases start
+from k = 6 or k = 0 and a ``WINDOW`` write moves k between those two. No case
+resets both domains in one cycle. The pair runs on the RTL only; the
+derivative's netlists run the locked testbench alone, and the equivalence
+proofs tie them to the RTL.
