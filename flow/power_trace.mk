@@ -8,13 +8,17 @@
 # and must have been counted over the same window of the workload.
 POWER_REPORT    ?= build/signoff/$(BLOCK_NAME)
 POWER_REFERENCE ?=
+# The reference's own limits, where its macros differ, such as iqe's beside
+# iqe_h1's
+POWER_REFERENCE_LIMITS ?=
 POWER_NETLIST   ?=
 POWER_TRACE_DIR ?= $(BUILD_ROOT)/power_trace
 POWER_TRACE      = python3 scripts/power_trace.py --limits signoff/$(BLOCK_NAME).limits.toml
 
 power-trace: scripts/power_trace.py
 	$(POWER_TRACE) $(POWER_REPORT) --out $(POWER_TRACE_DIR) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST)) \
-	    $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
+	    $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) \
+	    $(if $(POWER_REFERENCE_LIMITS),--reference-limits $(POWER_REFERENCE_LIMITS))
 
 # The same folder with one capture buffer's power doubled in its instance
 # table, which no longer adds up to sign-off's total and must be refused.
