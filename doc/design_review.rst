@@ -24,7 +24,9 @@ the cycles that do not use them, section 3.4 of the specification) gave
 findings P1 to P5. The plan of release 1.6 (the speed grade ``iqe_1g2`` at
 833 ps and the crossing window at every level, section 11 of the
 specification) gave findings S1 to S4 of its own, listed in section 3 apart
-from the first review's S1 to S6.
+from the first review's S1 to S6. The plan of release 1.7 (the cost-down
+derivative ``iqe_h1``, section 12 of the specification) gave findings C1 to
+C4, listed in section 4.
 
 The covering tests are the runs of the top-level testbench (workload,
 window_k3, window_k0, resets, bursts, axi and solver), the self-test of the
@@ -645,3 +647,118 @@ the specification, the interface and the bench's printed figure; none was
 added. ``iqe`` and ``iqe_l2`` are rebuilt and signed off again in release
 1.6, and run record "Release 1.6" sets their figures beside release 1.5's.
 
+
+4 Cost-down derivative plan
+===========================
+
+The findings on the plan of release 1.7 (the level ``iqe_h1``, the one-lane
+block at 941 ps with its window history in one ``fakeram7_256x256``,
+section 12 of the specification) are listed below, each with the check or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - With k = 6, a full window and the solver idle, a ``WINDOW`` write to
+       0 or an ``axi_rst_n`` pulse alone restarts the window in cycle
+       C - 1 or C - 2 before the accumulator close C, after the first two
+       slices of the leaving block were read ahead. ``iqe`` takes the old
+       block as zero at C, so a staged slice that is used corrupts
+       ``WSUM``, the estimates and the correction bus. The trailing writes
+       at C + 3 and C + 4 fall after ``window_busy`` ends, when the block
+       index has moved and a new restart is allowed. The locked testbench
+       lands no restart in those cycles, so a comparison over its runs
+       alone would pass the fault.
+     - high
+     - The staged slices count only under ``staged_valid``, which a
+       request carries to the close only while no restart comes and which
+       any restart or core reset clears, so it equals ``iqe``'s close-time
+       condition for reading the old block. The slice 2 read and the first
+       write take their address at the close, the trailing writes step on
+       from it, and the block comes from the holding register (section
+       12.2 of the specification).
+     - ``make lockstep``: ``iqe`` and ``iqe_h1`` side by side on one
+       stimulus, every output compared in every cycle, over the seven runs
+       of the locked testbench and 144 directed cases that land a
+       ``WINDOW`` write, an ``axi_rst_n`` pulse and an ``rst_n`` pulse in
+       each cycle from C - 3 to C + 4, from k = 6 and from k = 0, with the
+       window full, newly full and filling: no difference in 37,895,996
+       comparisons. ``make lockstep-fault`` sees it fail with the window
+       close one cycle late and with a staged slice kept across a restart.
+       Run record "Release 1.7", section 1 and specification section 12.5,
+       which lists what the bench does not cover.
+   * - C2
+     - The specification prices only the 256x64 (1.2 mW) and the 64x256
+       (2.0 mW). A planning value of 1.5 times the 64x256's for four times
+       the rows follows from neither, and four 256x64 side by side would
+       give 4.8 mW and about 32.5 mW in all, over the 32.0 mW bound, so the
+       bound rested on a guess.
+     - medium
+     - The planning value is derived from both figures, linear in rows and
+       columns (2.56 mW), taken up to 3.0 mW for margin and stated as an
+       estimate, and the power bound is also given without the planning
+       values: at most 23.5 mW against ``iqe``'s 23.15 mW (specification
+       section 12.4). The comment on the 256x256's value in the locked
+       limits still gives the 1.5 times reasoning; the value there is
+       3.0 mW.
+     - Sign-off's power at TT on the workload and its static drop with
+       3.0 mW for the history macro, and the power trace by unit and kind
+       beside ``iqe`` (run record "Release 1.7", section 4.2): 31.05 mW
+       against 33.95 mW, 23.25 mW without the planning values against
+       23.15 mW, with the staging gates at 0.014 mW and the history
+       macro's clock pin as for the three; drop 1.20 and 1.57 %.
+   * - C3
+     - The released levels' netlists are unchanged, but the derivative
+       changes shared flow scripts (floorplan, power grid, macro branches
+       and trim, spare lattice, macro edge check), any of which can move
+       ``iqe``'s layout with its netlist the same, and a generate scope
+       around the history macros would rename ``u_window.g_history[*]``,
+       which constraints and checks query.
+     - medium
+     - With ``HISTORY_MACROS`` = 3 the instance names stay those of
+       release 1.6, and the new flow settings are set by level. A released
+       level whose GDS from the release is not the same, record for
+       record, as its release 1.6 build is signed off again and holds its
+       release 1.6 figures.
+     - ``make gds-compare`` of ``iqe``, ``iqe_l2`` and ``iqe_1g2`` built
+       from the release's layout commit against the same levels built from
+       d70165b on the same machine: every record is the same apart from
+       the library's and cells' dates, at every level; ``make
+       gds-compare-fault`` sees the comparison fail on a moved coordinate
+       (run record "Release 1.7", section 5).
+   * - C4
+     - A trial that stops at placement times ideal clocks. The history
+       macro's advance, which sets the macro output and input guards and
+       hold at the macro and the staging flops, and the gate enables, timed
+       against a gate clock some 338 ps early, do not exist yet. Release
+       1.6's deciding end, the history gate enable at -3.1 ps, showed only
+       after the tree stage.
+     - medium
+     - The trial runs through the tree stage with the gates on their pins,
+       the macro branches and propagated clocks, and bins the macro,
+       staging and gate enable ends apart.
+     - The trial's bins in run record "Release 1.7", section 1, made by
+       ``scripts/path_ends.tcl`` and ``scripts/path_bins.py`` on the tree
+       stage's database before any routing: no end under +80 ps, the
+       staging flops and their gate enable over +450 ps. The hold of the
+       staging flops at SS, which the bins of setup could not show, came
+       out at the first routed builds (section 3 of the same record).
+
+The review folded smaller points into the plan. The read-ahead costs about
+240 µm² with the write data's three-way select, which the outline estimate
+uses. The derivative's hold buffers are held to ``iqe``'s release 1.6 figure
+of 1,053 while ``iqe``'s own bound of 909 stays open. The derivative carries
+``iqe``'s module name and ``ID``, because its ports must match, so its views
+and notes name the level, ``HISTORY_MACROS`` and the outline. The signal
+pins lie on the west and south edges, each shorter than ``iqe``'s. The
+history macro's views repeat the 64x256's timing at four times the depth,
+so paths through it are estimates. The macro's place keeps the grid's strap
+rule and pin grid. The staging flops take one gate each for the two slices,
+and the derivative's row of the history access timing is in the interface.

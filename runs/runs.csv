@@ -99,3 +99,15 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,d70165b,eco_drill,41.6,0.0,9.1,,0,9638.1,iqe_1g2 spare drill (12 spares of group 21): frozen slack equiv routing lvs pass; 17 nets rerouted; DRC seeds 1 6 7 pass; cover pass; not released
 017,c8462db,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: stopped, the speed grade synthesized into iqe's folder under make test
 017,8e1b9bd,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: pass in 22 min 14 s
+018,b387a41,trial,87.0,,10.0,,,13532,iqe_h1 trial: first RTL through the tree stage; no end under 80 ps; staging ends and their gate enable over 450 ps; 53382 cells
+018,b387a41,trial,90.3,,,,,,iqe_h1 run 1: first routed build; 1250 hold buffers (190 in the staged-slice shift); clk skew 20.5 ps
+018,78f5854,trial,97.2,,,,,,iqe_h1 run 2: two staging gates; 1306 hold buffers (407 on the staging flops at SS); clk skew 20.5 ps
+018,78f5854,trial,89.4,,9.8,,,,iqe_h1 run 3: history column 40 ps ahead at the tree stage; 1101 hold buffers; clock tree check failed (capture 60.8 ps ahead)
+018,3fb5a30,trial,101.6,0.0,10.1,,0,,iqe_h1 run 4: trim aims 52 and 60 ps; joins judged at SS; 1066 hold buffers; clk skew 18.4 ps by the check; clock trees pass
+018,3fb5a30,trial,89.4,,9.8,,,,iqe_h1 run 4a: join bound 3 ps; clk skew 15.9 ps; 1882 hold buffers; not kept
+018,3fb5a30,trial,94.8,,9.8,,,,iqe_h1 run 4b: joins held to the tree's span; clk skew 12.4 ps; 1950 hold buffers; not kept
+018,12dcf1f,signoff,116.4,0.0,7.5,,0,9791.9,iqe_h1 make signoff from a clean checkout: SIGNOFF FAIL on rtl and record; tap input hold +7.51 ps at FF
+018,a06db93,signoff,116.4,0.0,9.4,,0,9792.0,iqe_h1 make signoff from a clean checkout with the hold end padded: SIGNOFF FAIL on rtl (no row yet) and record; 1067 hold buffers; clk skew 17.2 ps; 31.05 mW
+018,a06db93,signoff_record,116.4,0.0,9.4,,0,9792.0,iqe_h1 --record at 120e7c8: SIGNOFF OPEN; 28 pass; rtl open (tool rows)
+018,a06db93,signoff_release,116.4,0.0,9.4,,0,9792.0,iqe_h1 --release at 7e2af26: SIGNOFF FAIL on rtl (tool) alone; 29 pass; lock and record pass
+018,a06db93,gds_compare,,,,,,,iqe iqe_l2 iqe_1g2 built from a06db93 and from d70165b: every GDS record the same apart from dates; release 1.6 sign-off stands

@@ -9,21 +9,26 @@ solver that returns a receive correction matrix to the equalizer exactly
 configuration are reached over AXI4-Lite. The block is hardened on ASAP7 as
 one flat block with seven SRAM macros at 941 ps (SS, 0.63 V, 100 C).
 
-The same RTL is built at three levels. The block `iqe` (`LANES` = 1)
+The same RTL is built at four levels. The block `iqe` (`LANES` = 1)
 reads a block of symbols in 1,024 cycles. The derivative `iqe_l2`
 (`LANES` = 2) reads it in 512 cycles over two moment lanes, with the same
 ports, pin order, clocks, modes, budgets and macros and an outline of its
 own. The speed grade `iqe_1g2` (release 1.6) is the one-lane block closed at
 833 ps (1.2 GHz), with `axi_clk` at 1,666 ps, `iqe`'s pins, pin order,
 outline, macros, modes, absolute port budgets, spares and revision cells.
+The cost-down derivative `iqe_h1` (release 1.7) is the one-lane block at
+941 ps with its window history in one 256x256 SRAM macro in place of three
+64x256 (`HISTORY_MACROS` = 1), five macros in all and an outline 9.9 %
+smaller, cycle-exact with `iqe` at its ports.
 Release 1.3 put spare cells and a metal-programmable revision field into the
 base layers, so that a later change can be made in metal alone, release 1.4
 traces and partly recovers the hold cost that came with them, release 1.5
 stops the SRAM macros' clocks in the cycles that do not use them, which
 takes the power from 49.44 to 34.10 mW at one lane, and release 1.6 adds
 the speed grade and holds the `clk` to `axi_clk` crossing window on both
-sides at every level. The three hand-off sets carry the module name `iqe`,
-so only one can sit in a library unless renamed.
+sides at every level, and release 1.7 adds the cost-down derivative. The
+four hand-off sets carry the module name `iqe`, so only one can sit in a
+library unless renamed.
 
 <img src="doc/layout_routed.png" alt="Routed block iqe" width="190"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="195"> <img src="doc/layout_routed_1g2.png" alt="Routed speed grade iqe_1g2" width="190">
 
@@ -35,7 +40,11 @@ band, signal pins on the west and south edges.
 ## Targets and results
 
 Each figure names its run record under `runs/` and the commit that built it.
-The figures of all three levels come from release 1.6, built from one clean
+The figures of `iqe_h1` come from release 1.7 (run 018, layout of a06db93)
+and stand in the table of the section "Release 1.7" beside `iqe`'s. The
+three levels below were rebuilt at release 1.7 and their GDS is the same
+as release 1.6's, so their figures stand. The figures of those three levels
+come from release 1.6, built from one clean
 checkout of commit d70165b (run 017), and from the sign-off command's
 release runs on that layout (`iqe` at 6b5987d, `iqe_l2` and `iqe_1g2` at
 1ad5844, which differ from d70165b only in the pending rows and the
@@ -77,6 +86,194 @@ macros' stated power only.
 | Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` | `doc/cloning_1g2.rst`, `doc/integration_1g2.rst` |
 
 The three blocks are flat, so there is no timing across levels to run.
+
+## Release 1.7
+
+Release 1.7 adds the cost-down derivative `iqe_h1`: the one-lane block at
+941 ps with its sliding-window history in one `fakeram7_256x256` in place
+of the three `fakeram7_64x256`, so five macros in place of seven and an
+outline 9.9 % smaller, with everything at its ports that of `iqe`, cycle by
+cycle (section 12 of the specification, run record 018). The pins and their
+order, clocks, modes, port budgets, register map, `ID`, spare and revision
+cells, testbench and constraints are `iqe`'s. `iqe`, `iqe_l2` and `iqe_1g2`
+were rebuilt from the release's layout commit and their GDS is the same as
+release 1.6's (below), so their release 1.6 sign-off stands.
+
+<img src="doc/layout_routed_h1.png" alt="Routed cost-down derivative iqe_h1" width="180">
+
+The picture shows the routed `iqe_h1` (run 018, layout of a06db93): capture
+buffers in the west column, the one 256x256 history macro at the north end
+of the east column, solver and register file in the south band.
+
+What the trial found (the derivative's first RTL through the tree stage
+with scan flops, clock gates on their pins, macro branches, OCV,
+uncertainty and propagated clocks, before any routing; run 018 section 1):
+
+- Synthesis: 53,382 cells and 13,532 um2 with the macros against 52,627
+  and 15,124 um2 at `iqe`; the outline from the measured area, 131.652 x
+  210.600 um (27,726 um2), inside the specification's 26,000 to
+  28,500 um2.
+- No setup end under +80 ps after the tree: the solver's Y datapath was
+  worst at +87.0 ps, the single macro's outputs into the window sums
+  +101.7 ps (`iqe`'s three +102.5 to +114.2 ps), the history gate enable
+  +153.1 ps, the macro inputs +216.0 ps, and the staging flops and their
+  gate enables over +450 ps.
+- The staging flops' hold was the question the bins could not show: at the
+  first routed builds the shift from one staged slice into the other took
+  190 hold buffers, and the staging flops loading straight from the macro,
+  whose typical-only clock-to-output does not grow at SS, took 407 at SS.
+
+What changed:
+
+- RTL: the parameter `HISTORY_MACROS` (3 at `iqe`, `iqe_l2` and `iqe_1g2`,
+  1 at `iqe_h1`, any other value stops elaboration) and the wrapper
+  `iqe_sram_256x256`. With 1, block n's slice s lies at word 3 (n mod 64) +
+  s; the leaving block's first two slices are read in C - 3 and C - 2 into
+  512 staging flops, each slice behind a clock gate of its own, and count
+  only under a flag that a restart or core reset clears; the third slice
+  is read as at `iqe`, and the new block's slices are written at the window
+  close and the two cycles after from a captured address. Every address
+  and enable comes from a flop. With 3, the netlists of the released levels
+  are the same, byte for byte, as release 1.6's.
+- The level `iqe_h1` (`LEVEL=iqe_h1`, `design_h1.json`,
+  `signoff/iqe_h1.toml`, `build/iqe_h1/`, suffix `_h1`), the constraints'
+  macro derate on every fakeram, and the history macro's views chosen by
+  level in synthesis, the stages and the checks.
+- The lockstep bench (`make lockstep`, `make lockstep-fault`) and the GDS
+  comparison of rebuilt released levels (`make gds-compare`).
+- Flow, at `iqe_h1` only: the history column set 40 ps ahead at the tree
+  stage and trimmed to 60 ps (capture 52 ps) inside the released bands,
+  joined clock gates judged at SS as well as FF, and the one register end
+  that sign-off read under +9.0 ps of hold at FF padded at the ECO stage
+  (`flow/eco/hold_ends_iqe_h1.tsv`).
+- Hand-off: `views.txt` names `history_macros`, and the hand-off check
+  holds it to the build and the netlist's history macros. `make test` runs
+  the four levels two at a time, and `make signoff` runs at `SIGNOFF_JOBS`
+  (4) jobs.
+
+Figures of `iqe_h1` (run 018, layout of a06db93, sign-off of a clean
+checkout of that commit) beside `iqe` (release 1.6, run 017; its GDS is the
+same at this release). Hold at FF is sign-off's by kind of end, setup is at
+SS, power is sign-off's at TT over the whole workload run.
+
+| Figure | `iqe` 1.6 | `iqe_h1` 1.7 |
+|---|---|---|
+| Outline | 138.672 x 221.940 um, 30,776.9 um2 | 131.652 x 210.600 um, 27,725.9 um2 (9.9 % less) |
+| Macros (Liberty area) | 4 x 256x64, 3 x 64x256 (7,477.3 um2) | 4 x 256x64, 1 x 256x256 (5,602.0 um2) |
+| Synthesized cells; routed cells without spares | 52,620; 57,927 | 53,086; 58,568 |
+| Utilization at the floorplan without and with spares; routed | 54.06, 54.42 %; 56.90 % | 53.99, 54.44 %; 57.34 % |
+| Setup at SS, `func` and `shift` | +99.8, +388.0 ps | +116.4 ps (solver Y multiplier), +371.6 ps |
+| Hold at FF, tap, AXI, register data, scan, macro input | +9.18, +10.44, +9.02, +10.02, +16.95 ps | +9.87, +10.68, +9.37, +10.09, +20.35 ps |
+| Hold buffers (spares apart), tap, AXI, register data | 1,053: 380, 179, 356 | 1,067: 399, 285, 213 |
+| `clk` skew, latency at SS (sign-off) | 12.1, 339.4 ps | 17.2, 373.7 ps |
+| Crossing window, late and early | 32.3, 48.3 ps | 32.8, 48.7 ps |
+| Power at TT on the workload | 33.95 mW | 31.05 mW |
+| of which macros; without the macros' planning values | 18.81 mW; 23.15 mW (10.80 mW planned) | 15.55 mW; 23.25 mW (7.8 mW planned) |
+| Static drop VDD, VSS | 0.95 %, 1.95 % | 1.20 %, 1.57 % |
+| SLVT share without spares | 7.2 % | 8.7 % |
+| Macro clock edges with `ce_in` low, outside reset | 0 of 338,520 | 0 of 338,520 (five macros) |
+| Mutants, control mutants caught; coverage | 100 %, 90.0 %; 99.6 % lines, 98.6 % branches | 100 %, 90.0 %; 99.6 % lines, 98.6 % branches |
+
+The area saved is 3,051 um2 of outline (9.9 %); the synthesized netlist
+has 466 cells more (the staging flops and the write select) and 1,875 um2
+less macro. The power saving of 2.90 mW is mostly the planning values
+(10.80 to 7.8 mW); without them the derivative takes 0.10 mW more than
+`iqe`, within the 23.5 mW bound. The macros' power is an estimate: the
+256x256 is planned at 3.0 mW, derived in section 12.4 of the specification
+from the two figures that the specification prices.
+
+Lockstep: `make lockstep` runs `iqe` and `iqe_h1` side by side on one
+stimulus and compares every output and every AXI read at both clocks'
+edges, over the seven runs of the locked testbench and 144 directed cases
+that land a `WINDOW` write, an `axi_rst_n` pulse and an `rst_n` pulse in
+each cycle from C - 3 to C + 4 around the accumulator close, from k = 6 and
+from k = 0, with the window full, newly full and filling: no difference in
+37,895,996 comparisons. `make lockstep-fault` sees it fail with the
+derivative's window close a cycle late and with the staged slices kept
+across a restart. It covers the RTL only, moves k between 6 and 0 only in
+the directed cases, and never resets both domains in one cycle.
+
+Met: setup (every path at +80 ps or more in both modes), hold at FF of
++9.0 ps on every kind of end, the crossing window on both sides, power
+within 32.0 mW and within 23.5 mW without the planning values, the static
+drop, utilization at the floorplan, the outline goal, SLVT and sinks, no
+macro clock edge with `ce_in` low outside reset, no lockstep difference,
+the reset bounds, the bench figures (block 1,024 cycles, moment latency 8,
+update latency exactly 1,024, interval 1,024), 0 router markers, DRC and
+LVS, spares and revision cells with their check, the LEF's signal pins,
+mutants and coverage. `make equiv` and `make equiv-clones` at `iqe_h1` pass
+(749 clones mapped).
+
+Missed, each with its row in `signoff/pending`:
+
+- Hold buffers, 1,067 against `iqe`'s 1,053 (tap 399, AXI 285, register
+  data 213, other 147). Tried: two staging gates in place of the shift
+  (1,306, of which 407 on the staging flops), the history column set
+  40 ps ahead at the tree stage (1,101), and the trim aims with joins
+  judged at SS (1,066; 1,067 with the hold end padded). The joined clock
+  gates hold some 850 buffers off: sending them back (a join bound of
+  3 ps, or the tree's span) took the count to 1,882 and 1,950. The AXI
+  inputs take 106 more than at `iqe`, with `axi_clk` 19.8 ps later at FF,
+  balanced to a register tree that the builder made two levels deeper.
+- `clk` skew at SS, 17.2 ps at sign-off (18.4 ps by the clock tree check)
+  against 15.0 ps: the accumulator total gate's registers come early and
+  the holding register's late, both joined to other gates' nets for hold.
+  Tried: the joins judged at SS (20.3 to 18.4 ps by the check, kept), a
+  join bound of 3 ps (15.9 ps) and the tree's span (12.4 ps), the last two
+  not kept for their hold buffers.
+- `iqe`'s own bound of 909 hold buffers and the other release 1.6 rows,
+  which stand as they were, since the released layouts did not change.
+
+Released levels: `iqe`, `iqe_l2` and `iqe_1g2` built from one checkout of
+a06db93 at four threads were compared with the same levels built from
+d70165b on the same machine (`make gds-compare GDS_REFERENCE=...`): every
+record is the same apart from the library's and cells' dates, at all three
+levels, so their release 1.6 figures and sign-off stand; `make
+gds-compare-fault` failed on a moved coordinate as it must. The `rtl` rows
+of the three were tried again (`signoff run ... --only rtl`): the same
+items fail as at release 1.6 (`iqe`: `s_axi_rresp[1]` and the register
+pairing; `iqe_l2` and `iqe_1g2`: `s_axi_rresp[1]`, `s_axi_bresp[1]` and
+the pairing), so the rows stay.
+
+Sign-off of release 1.7 (run record 018):
+
+- `make signoff LEVEL=iqe_h1` on a clean checkout of a06db93 (`build/`
+  empty, an empty `HOME`, 43 min 45 s): the flow, the project's layout
+  checks, the macro clock edge check and the hand-off check passed, and
+  sign-off ended **SIGNOFF FAIL (28 checks pass; `rtl` and `record`
+  fail)**, since that commit had no `rtl` rows for the level and no
+  recorded figures yet.
+- The `rtl` items that fail at `iqe_h1` are the register pairing and the
+  history macro's write data (256 of 567 macro inputs), whose select
+  registers the clone stage copied 31 and 15 times. Both pass, 7 of 7
+  items, on the derivative's netlist before cloning and with the clones
+  folded back, so they are `tool:` rows of this level (120e7c8).
+- `signoff run signoff/iqe_h1.toml --record` at 120e7c8, same layout:
+  **SIGNOFF OPEN (28 checks pass, `rtl` open)**, which wrote the level's
+  rows of `runs/signoff.csv` (7e2af26).
+- `signoff run signoff/iqe_h1.toml --release`, once, at 7e2af26 (35 min
+  47 s): **SIGNOFF FAIL (29 checks pass, `record` and `lock` included;
+  `rtl` fails alone)**, since the release bars admit no open item, as at
+  the released levels. Sign-off ran at most two at a time at `-j 4`.
+
+ECO drills on the release base of `iqe_h1` (run 018), each started from a
+copy of the release database: the revision drill 0x01 to 0x02 and the
+spare drill (12 spares, 11 of group 23 and one of group 22) each left 0
+router markers and passed `frozen` (no cell added, removed, resized or
+moved; 2 and 16 nets rerouted), `slack` (+116.4 ps at SS, +9.37 and
++9.38 ps at FF), `equiv`, `routing` and `lvs`. Each passed `drc` on every
+seed that the window search kept (seeds 1 and 4, and 1, 2, 3 and 23), and
+`make eco-drill-cover` found every rerouted net inside the windows read;
+`make eco-drill-cover-fault` failed on its two planted faults as it must.
+No drill is released.
+
+Release 1.7 builds from commit a06db93 (the layout), with its records and
+documents in the commits after it. Release 1.6 still builds from d70165b,
+and was built again from it in this release for the comparison above.
+Release 1.5 builds from commit a1cf96a (its records at d8d9f6e), release
+1.4 from 4e5b6e0 (its records at e27f632), release 1.3 from 18d4298,
+release 1.2.1 from 236d797 and release 1.1 from bbfbba7; these were not
+built again in this release.
 
 ## Release 1.6
 
@@ -795,10 +992,10 @@ admit no open item.
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/solver.rst`), interface agreement
-  (`doc/interface.rst`), integration notes and cloning tables of the three
+  (`doc/interface.rst`), integration notes and cloning tables of the four
   levels and the design review table (R1 to R14, S1 to S6, I1, H1 to H5,
-  D1 to D4, E1 to E5, T1 to T5, P1 to P5, and the speed grade plan's S1 to
-  S4).
+  D1 to D4, E1 to E5, T1 to T5, P1 to P5, the speed grade plan's S1 to
+  S4 and the cost-down plan's C1 to C4).
 - Bit-exact reference model with its self-test, the RTL at `LANES` = 1 and 2
   (any other value stops elaboration) with its revision cells, and the
   self-checking testbench (seven runs), which expects the revision that the
@@ -822,6 +1019,10 @@ Closed:
   solver's register files and the correction matrices (release 1.5).
 - The speed grade `iqe_1g2` at 833 ps, the level variable, and the
   crossing window on both sides at every level (release 1.6).
+- The cost-down derivative `iqe_h1` with `HISTORY_MACROS` = 1, its
+  lockstep bench against `iqe` with two planted faults, its hand-off set,
+  notes and cloning table, its ECO drills, and the GDS comparison that
+  shows the released levels unchanged (release 1.7).
 - Release 1.6 targets met (its section), and release 1.5's open crossing
   window and the derivative's skew, now met.
 
@@ -831,6 +1032,12 @@ Open:
   level's row names the AXI response outputs (`s_axi_rresp[1]`, and
   `s_axi_bresp[1]` at `iqe_l2` and `iqe_1g2`) and the register pairing;
   the macros item now passes at every level (run 017).
+- Release 1.7 targets missed at `iqe_h1`, each a row in `signoff/pending`:
+  hold buffers (1,067 against 1,053) and the `clk` skew at SS (17.2 against
+  15.0 ps) (run 018).
+- The `rtl` rows of `iqe_h1` (fault of the sign-off command with the clone
+  stage's clones): the register pairing and the history macro's write data,
+  both passing before cloning and with the clones folded back (run 018).
 - Release 1.6 targets missed, each a row in `signoff/pending`: hold buffers
   at every level (1,053, 1,321 and 1,141 against 909, 1,086 and 960), the
   speed grade's `clk` skew (24.5 against 15.0 ps) and the derivative's hold
@@ -885,6 +1092,19 @@ Known weaknesses:
   without the snapshot and correction gates, and the two moment lanes'
   gates without the lane total's (run 017).
 - `LANES` = 3 is not implemented in the moment array.
+- The lockstep bench runs on the RTL only. Its directed cases start from
+  k = 6 or k = 0, so a window at k = 1 to 5 meets a restart or reset only
+  in the locked testbench's runs, and no case resets both domains in one
+  cycle (run 018).
+- The history macro's views repeat the 64x256's timing at four times the
+  depth, and its 3.0 mW is a planning value derived from the two macros
+  that the specification prices, so the derivative's paths through it, its
+  power and drop are estimates. The locked limits' comment on that value
+  still gives the 1.5 times reasoning that the specification does not use.
+- At `iqe_h1` the register tree is two levels deeper than at `iqe` and
+  `axi_clk`, balanced to it, arrives 19.8 ps later at FF, which is the
+  likely cause of its 106 extra AXI input hold buffers; not changed
+  (run 018).
 - The macro trim judges a column on estimated wires for the cells it
   changes. At 833 ps the routes put the history column 2.4 to 4.7 ps
   further ahead than the estimate, which the speed grade's wider band
@@ -912,8 +1132,12 @@ whose reason is the power table of run 015 (section 4.3 of the
 specification), and in release 1.6 the history column's enable and address
 registered a cycle ahead of the access (7 flops, the same at every level),
 whose reason is the speed grade's trial (run 017), where the history gate's
-enable missed setup by 3.1 ps at 833 ps. `make equiv` proves the netlist
-equal to the RTL at each level.
+enable missed setup by 3.1 ps at 833 ps, and in release 1.7 the window
+history in one 256x256 macro at `HISTORY_MACROS` = 1 (the read-ahead, the
+512 staging flops behind two clock gates and the captured write address),
+whose reason is the specification of the cost-down derivative (section 12)
+and which leaves the netlists of the other levels the same, byte for byte.
+`make equiv` proves the netlist equal to the RTL at each level.
 The outlines stay those of release 1.2; the floorplan stage reports the
 slightly larger core that the new netlists would give and keeps the
 released one. The outlines come from the synthesized and scan-inserted netlists at
@@ -933,8 +1157,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs `make ci` for each level (`iqe`, `iqe_l2` and `iqe_1g2`) side by
-side, each in its own build folder with four threads and its output kept
+It runs `make ci` for each level (`iqe`, `iqe_l2`, `iqe_1g2` and `iqe_h1`),
+two levels side by side so that no more than two sign-off runs share the
+machine, each in its own build folder with four threads and its output kept
 together: the model self-test, the check of the design description's lane
 and revision defines and of its clock periods against the level's
 constraints, the check that the speed grade's constraints are what their
@@ -945,14 +1170,25 @@ floorplan and spare checks, the equivalence proofs (RTL to the global
 placement netlist, and that netlist to the stitched one with its clones,
 each log naming the lanes), the sign-off command's early checks on the
 placed design, and the macro clock edge check on the placed netlist with
-its two planted faults.
+its two planted faults. At `iqe_h1` it also runs the lockstep bench and its
+two planted faults (`make lockstep`, `make lockstep-fault`).
 
 One variable, `LEVEL`, chooses what is built: `iqe` (the default, one lane
 at 941 ps, in `build/`), `iqe_l2` (two lanes at 941 ps, in
-`build/iqe_l2/`) or `iqe_1g2` (one lane at 833 ps, in `build/iqe_1g2/`).
-It sets the design file, sign-off configuration, limits, constraints,
-build folder and the suffix of the generated documents, and the lane count
-follows from it; `LANES` on the command line is refused. `REVISION=N`
+`build/iqe_l2/`), `iqe_1g2` (one lane at 833 ps, in `build/iqe_1g2/`) or
+`iqe_h1` (one lane at 941 ps with the history in one 256x256 macro, in
+`build/iqe_h1/`). It sets the design file, sign-off configuration, limits,
+constraints, build folder and the suffix of the generated documents, and
+the lane count and `HISTORY_MACROS` follow from it; `LANES` on the command
+line is refused. `make lockstep` runs `iqe` and `iqe_h1` side by side on one
+stimulus over the testbench's seven runs and 144 directed cases around the
+accumulator close and fails on any difference at the ports, and
+`make lockstep-fault` must see it fail on two planted faults of the
+derivative. `make gds-compare GDS_REFERENCE=FILE` compares a level's GDS
+with another build record by record, allowing only the dates of the
+library and its cells, and `make gds-compare-fault` must see it fail on a
+moved coordinate. `make signoff` runs the sign-off command at
+`SIGNOFF_JOBS` (4) jobs. `REVISION=N`
 builds another metal revision. `make level-constraints` writes the speed
 grade's constraints (`constraints/iqe_1g2_*.sdc`) from the block's.
 `make signoff` rebuilds a level to GDS and hand-off views,
@@ -971,9 +1207,10 @@ window). `scripts/hold_ends.py` writes the ECO stage's list of register ends
 that a sign-off run read under +9.0 ps of hold at FF. `make handoff` builds
 the views into the level's `handoff/` folder.
 `make cloning-table RUN=NNN COMMIT=HASH` writes `doc/cloning.rst`
-(`doc/cloning_l2.rst`, `doc/cloning_1g2.rst`), and
+(`doc/cloning_l2.rst`, `doc/cloning_1g2.rst`, `doc/cloning_h1.rst`), and
 `make integration-notes RUN=NNN COMMIT=HASH` writes `doc/integration.rst`
-(`doc/integration_l2.rst`, `doc/integration_1g2.rst`), both from the placed
+(`doc/integration_l2.rst`, `doc/integration_1g2.rst`,
+`doc/integration_h1.rst`), both from the placed
 and routed databases, after `make crossing-window`. `make spare-figures` gives routed cells, SLVT
 share and power with and without the spares.
 `make stage-cells`, `make crossing-window`, `make lane-paths`,
@@ -1014,12 +1251,12 @@ tool-specific command and script.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/sim/` simulation models of macros, the clock gate cell and the tie cells |
 | `model/` | reference model, solver program generator and its self-test |
-| `tb/`, `tests/` | testbench and its expected-result files with their generator, planted faults |
+| `tb/`, `tests/` | testbench and its expected-result files with their generator, planted faults, the lockstep bench of `iqe` and `iqe_h1` |
 | `constraints/` | `func` and `shift` mode constraints of the block, and the speed grade's, generated from them |
 | `flow/` | layout stages, from floorplan to GDS and views |
 | `scripts/` | the project's own checks and layout reports |
-| `signoff/` | sign-off configurations of the three levels and their drills, the specification's locked limits, pending items |
-| `doc/` | specification, interface, integration notes and cloning tables of the three levels, design review |
+| `signoff/` | sign-off configurations of the four levels and their drills, the specification's locked limits, pending items |
+| `doc/` | specification, interface, integration notes and cloning tables of the four levels, design review |
 | `runs/` | run table, records and recorded sign-off figures |
 | `tools/` | tool commands, synthesis script, tool notes |
-| `design.json`, `design_l2.json`, `design_1g2.json` | sign-off design descriptions of `iqe`, `iqe_l2` and `iqe_1g2` |
+| `design.json`, `design_l2.json`, `design_1g2.json`, `design_h1.json` | sign-off design descriptions of `iqe`, `iqe_l2`, `iqe_1g2` and `iqe_h1` |
