@@ -435,3 +435,14 @@ derivative's netlists. The released levels were compared with a rebuild of
 release 1.6, not with the files of run 017. Release 1.5, 1.4, 1.3, 1.2.1
 and 1.1 were not built again. Power and drop rest on the kit's typical
 macro views and the planning values, 3.0 mW for the 256x256.
+
+8. Continuous integration
+=========================
+
+``.ci/run`` on a clean checkout of ab6c434 (``build/`` empty, an empty
+``HOME``) passed in 24 min 52 s (1,492 s). ``make test`` ran the four
+levels two at a time, at four threads each, and at ``iqe_h1`` the lockstep
+bench and its faults::
+
+    PASS: the derivative matches the block at every port over every run
+    PASS: the lockstep runs fail on a late window close and on staged slices kept across a restart

@@ -111,3 +111,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018,a06db93,signoff_record,116.4,0.0,9.4,,0,9792.0,iqe_h1 --record at 120e7c8: SIGNOFF OPEN; 28 pass; rtl open (tool rows)
 018,a06db93,signoff_release,116.4,0.0,9.4,,0,9792.0,iqe_h1 --release at 7e2af26: SIGNOFF FAIL on rtl (tool) alone; 29 pass; lock and record pass
 018,a06db93,gds_compare,,,,,,,iqe iqe_l2 iqe_1g2 built from a06db93 and from d70165b: every GDS record the same apart from dates; release 1.6 sign-off stands
+018,ab6c434,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: pass in 24 min 52 s, four levels two at a time

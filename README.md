@@ -267,6 +267,10 @@ seed that the window search kept (seeds 1 and 4, and 1, 2, 3 and 23), and
 `make eco-drill-cover-fault` failed on its two planted faults as it must.
 No drill is released.
 
+`.ci/run` on a clean checkout of ab6c434 (the release records) with an
+empty `HOME` passed in 24 min 52 s, the four levels two at a time, the
+lockstep bench and its faults at `iqe_h1` included.
+
 Release 1.7 builds from commit a06db93 (the layout), with its records and
 documents in the commits after it. Release 1.6 still builds from d70165b,
 and was built again from it in this release for the comparison above.
