@@ -1,7 +1,7 @@
 # Bebhionn-IQE cost-down derivative (LANES = 1, history in one 256x256 macro) limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                     # twice the planned 50,000 cells
+cells = 50000                      # the planned size, about 50,000 cells
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail

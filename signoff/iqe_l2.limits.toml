@@ -1,7 +1,7 @@
 # Bebhionn-IQE two-lane derivative (LANES = 2) limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 117000                     # twice the 58,479 cells of flat trial synthesis at LANES = 2
+cells = 58479                      # the planned size, flat trial synthesis at LANES = 2
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
