@@ -152,6 +152,7 @@ module iqe #(
   logic                         window_busy;
   logic [23:0][37:0]            window_sum;
   logic [2:0]                   running_k;
+  logic                         window_restart;
 
   logic                         solver_busy;
   logic [3:0][23:0]             estimate_x;
@@ -244,6 +245,7 @@ module iqe #(
     .running_k       (running_k),
     .window_full     (window_full),
     .window_busy     (window_busy),
+    .window_restart  (window_restart),
     .ev_window_close (ev_window_close)
   );
 
@@ -334,6 +336,7 @@ module iqe #(
     .window_full     (window_full),
     .window_sum      (window_sum),
     .running_k       (running_k),
+    .window_restart  (window_restart),
     .solver_busy     (solver_busy),
     .estimate_x      (estimate_x),
     .estimate_y      (estimate_y),

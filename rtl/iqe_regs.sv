@@ -50,6 +50,7 @@ module iqe_regs #(
   input  logic              window_full,
   input  logic [23:0][37:0] window_sum,
   input  logic [2:0]        running_k,
+  input  logic              window_restart,
 
   input  logic              solver_busy,
   input  logic [3:0][23:0]  estimate_x,
@@ -154,6 +155,7 @@ module iqe_regs #(
     .window_full      (window_full),
     .window_sum       (window_sum),
     .running_k        (running_k),
+    .window_restart   (window_restart),
     .solver_busy      (solver_busy),
     .estimate_x       (estimate_x),
     .estimate_y       (estimate_y),

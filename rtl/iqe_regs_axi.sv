@@ -337,7 +337,9 @@ module iqe_regs_axi (
           read_outside_q <= (araddr_q[11:9] != '0) || (araddr_q[1:0] != 2'b00);
           read_core_q    <= araddr_q[11:2] >= 10'h008;
           read_blocked_q <= core_in_reset;
-          if ((araddr_q[11:2] == WORD_REC_SEQ) && !core_in_reset) begin
+          // Only the mapped REC_SEQ word takes the snapshot: the byte offset
+          // that makes a read unmapped also keeps it from taking one.
+          if ((araddr_q[11:2] == WORD_REC_SEQ) && (araddr_q[1:0] == 2'b00) && !core_in_reset) begin
             snapshot_toggle_q <= ~snapshot_toggle_q;
           end
           read_state <= READ_FETCH;

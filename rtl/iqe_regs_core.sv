@@ -28,6 +28,7 @@ module iqe_regs_core (
   input  logic                  window_full,
   input  logic [23:0][37:0]     window_sum,
   input  logic [2:0]            running_k,
+  input  logic                  window_restart,
 
   input  logic                  solver_busy,
   input  logic [3:0][23:0]      estimate_x,
@@ -162,7 +163,6 @@ module iqe_regs_core (
   logic [6:0] errors;
   logic [6:0] error_events;
   logic       window_full_held;
-  logic [2:0] running_k_previous;
 
   assign error_events = {ev_update_drop, burst_abort_q, burst_drop_q,
                          overflow_y, overflow_x, pivot_fail_y, pivot_fail_x};
@@ -176,18 +176,15 @@ module iqe_regs_core (
     end
   end
 
-  // A change of the running k means the window restarted empty
+  // The bit clears at the restart edge itself, with the running k, the
+  // block count and the window sums. A restart never falls on a window close.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      window_full_held   <= 1'b0;
-      running_k_previous <= 3'd6;
-    end else begin
-      running_k_previous <= running_k;
-      if (ev_window_close) begin
-        window_full_held <= window_full;
-      end else if (running_k != running_k_previous) begin
-        window_full_held <= 1'b0;
-      end
+      window_full_held <= 1'b0;
+    end else if (ev_window_close) begin
+      window_full_held <= window_full;
+    end else if (window_restart) begin
+      window_full_held <= 1'b0;
     end
   end
 

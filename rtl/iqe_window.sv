@@ -19,6 +19,7 @@ module iqe_window #(
   output logic [2:0]          running_k,
   output logic                window_full,
   output logic                window_busy,
+  output logic                window_restart,
   output logic                ev_window_close
 );
 
@@ -47,6 +48,7 @@ module iqe_window #(
   // A change of k waits until no update is in flight and the solver is idle,
   // because either would otherwise see a half-cleared window.
   assign restart = (window_k != running_k) && !window_busy && !solver_busy;
+  assign window_restart = restart;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
