@@ -622,8 +622,9 @@ and ``s_axi_wvalid`` are high, so address and data may arrive in either order
 or together. Each accepted request gets one response. The timing of a transfer
 is fixed and the same for every address, ``REC_SEQ`` included. It is listed
 below in ``axi_clk`` edges, where edge 0 is the first edge at which the valid
-of the request is high, and each entry names the edge that samples or launches
-it.
+of the request is high, and no earlier than the edge at which the AXI reset
+ends or the edge after the channel's previous response handshake. Each entry
+names the edge that samples or launches it.
 
 .. list-table::
    :header-rows: 1
@@ -656,11 +657,12 @@ The read data and the response therefore come exactly 2 ``axi_clk`` cycles
 after the address handshake, and the write response 2 cycles after the
 write handshake. The core-side word is sampled at the ``clk`` edge midway
 between edges 3 and 4, and a ``REC_SEQ`` snapshot is copied at that same
-edge. The valid output falls at the edge of the response handshake, because
-``s_axi_rready`` and ``s_axi_bready`` reach their valid registers through one
-gate. The next ready output of the channel rises 2 edges after the response
-handshake at the earliest, so with the ready inputs held high a channel
-serves one request every 6 cycles.
+edge. A word from 0x000 to 0x01C is sampled at edge 4. The valid output
+falls at the edge of the response handshake, because ``s_axi_rready`` and
+``s_axi_bready`` reach their valid registers through one gate. The next
+ready output of the channel rises 2 edges after the response handshake at
+the earliest, so with the ready inputs held high a channel serves one
+request every 6 cycles.
 
 Every request ends with one of the responses below. A request that gets
 SLVERR has no effect, and a read that gets SLVERR returns 0.
@@ -677,7 +679,7 @@ SLVERR has no effect, and a read that gets SLVERR returns 0.
      - SLVERR
    * - Write to a read-only register
      - SLVERR
-   * - Write to ``WINDOW`` of a value above 6
+   * - Write to ``WINDOW`` of a 32-bit value above 6, read as unsigned
      - SLVERR
    * - Write to ``THRESHOLD`` below 0x00020000 or at or above 0x00800000
      - SLVERR
@@ -761,9 +763,11 @@ The registers change at the window close as follows. ``WSUM`` takes the new
 window sums. ``STATUS.window_full`` is set at the close of block 2^k - 1. When
 the solver starts, ``STATUS.solver_busy`` and ``STATUS.release_pending`` rise.
 During the run ``EST`` changes as iterations commit, and at its end ``EST``
-holds the run's final estimates and ``solver_busy`` falls. A failed pivot sets
-its ``pivot_fail`` bit, and that polarization's ``EST`` words return to zero
-when the iteration commits. A failure does not carry into the next run.
+holds the run's final estimates. ``solver_busy`` is 1 in cycles 1 to 691 of
+the run and falls with ``solver_done``. A failed pivot sets its ``pivot_fail``
+bit at an edge of the run that is free, by ``solver_done`` at the latest, and
+that polarization's ``EST`` words return to zero when the iteration commits.
+A failure does not carry into the next run.
 
 5.3 Update
 ----------
@@ -910,10 +914,11 @@ and only the history's own accesses differ by level.
    * - Access to a core register and the start of a core reset
      - Order free for an access in progress at the edge at which
        ``CORE_STATE[0]`` rises. It completes normally or gets SLVERR with no
-       effect. An access that starts after that edge gets SLVERR.
-   * - Clear of ``ERRORS`` and AXI reset
-     - Order free. The clear is applied once or not at all, and no response
-       is given.
+       effect. A later access follows the rule of section 4.1.
+   * - Write or ``REC_SEQ`` read and AXI reset
+     - Order free. The write, the ``ERRORS`` clear or the snapshot takes
+       effect once or not at all, and no response is given. The AXI
+       registers then return to their reset values.
    * - The two words of one ``WSUM`` and a window close
      - Order free. Words read on either side of the close belong to two
        windows.

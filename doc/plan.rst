@@ -296,9 +296,10 @@ added at release 1.6 (section 4.3) and cost seven flops.
 The core runs the window with its own copy of k (6 after reset). When the
 configured k differs from it, the window restarts: the sums, the block count
 and the fill return to zero and the running k takes the configured value.
-The restart waits for a cycle in which no window update is in progress
-(from accumulator close to window close) and the solver is idle, because a
-restart in the middle of a run would hand the solver sums of two windows.
+The block restarts at the first edge, from the one at which the core first
+sees the new k, that is not the accumulator close, either of the two edges
+after it, or an edge that ends cycles 1 to 691 of a solver run. A restart in
+the middle of a run would hand the solver sums of two windows.
 A block that is being accumulated at the restart becomes block 0 of the new
 window. A release that is already counting still fires.
 
@@ -1106,7 +1107,7 @@ and internal budgets of section 11.2.
    * - Other ports
      - Driven by ``BUFx2_ASAP7_75t_L``, 3 fF load
    * - Reset port to synchronizer
-     - 0.941 ns
+     - 941 ps from ``rst_n``, 1,882 ps from ``axi_rst_n``
    * - Utilization at the floorplan
      - 54%
    * - Outline

@@ -540,8 +540,8 @@ from the generated package, and the last four are the registers.
 The program has 367 words in three parts. The preamble (PC 0 to 6) loads 1.0,
 ``KAPPA`` and ``SCALE4`` by constant load and forms ``SCALE4`` · 1/4 and
 ``SCALE4`` · 3/4. The pass (PC 7 to 324) ends with LOOP and runs twice. The
-tail (PC 325 to 366) forms the correction matrix and ends with END. The
-content of one pass is counted below.
+tail (PC 325 to 366) forms the correction matrix and ends with END. Every
+word is listed in section 6.4. The content of one pass is counted below.
 
 .. list-table::
    :header-rows: 1
@@ -601,6 +601,8 @@ The saturation and the overflow bits guard against a future program with
 longer sums. The model's self-test counts the terms of every sum of the
 generated program and fails when a sum could reach the limit.
 
+.. include:: solver_program.rst
+
 7 Cycle schedule
 ================
 
@@ -649,8 +651,16 @@ data.
 
 With features that are exact moments of R T x, two runs of two passes from
 zero come within 1e-4 of the true parameters at imbalances of a few percent,
-the remainder being the truncation of the model. On the test stimulus the
-rounding of the 8-bit taps and of the 10-bit products biases the moments of a
-constellation with few points, and the estimates land within about 0.02 of
-the truth at RMS 32. The receive correction then removes most of the receive
-imbalance, as the model's self-tests show.
+the remainder being the truncation of the model.
+
+On the test stimulus of appendix A of the interface the rounding of the 8-bit
+taps and of the 10-bit products biases the moments of a constellation with
+few points, and that bias sets the accuracy. The bound below holds for QPSK
+(``KAPPA`` = 1.0) and 16-QAM (``KAPPA`` at reset) at an RMS level of 32, with
+each of gt, pt, gr and pr between -0.06 and +0.06 in both polarizations and
+a window of 16 blocks (k = 4). The estimates of the fifth run, at the close
+of the 20th block, lie within 0.05 of the truth. The model's self-test checks it on
+the 16 corners of the range and 24 seeded points inside it for each
+constellation, where the largest error is 0.045 (16-QAM, pr). The receive
+correction then removes most of the receive imbalance, as the model's
+self-tests show.

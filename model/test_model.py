@@ -3,8 +3,10 @@
 # test_model.py : self-tests of the solver mathematics and model
 # ============================================================================
 
+import itertools
 import math
 import os
+import random
 import sys
 import tempfile
 from fractions import Fraction
@@ -173,6 +175,14 @@ def test_program():
     committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "iqe_solver_program_pkg.sv")
     with open(committed) as handle:
         check("committed program package matches the generator", handle.read() == fresh)
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "listing.rst")
+        solver_program.write_listing(path, built)
+        with open(path) as handle:
+            fresh = handle.read()
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "solver_program.rst")
+    with open(committed) as handle:
+        check("committed program listing matches the generator", handle.read() == fresh)
 
 
 def accumulate_sums(built):
@@ -327,6 +337,48 @@ def test_signal_loss():
           f"error {error:.4f}")
 
 
+def _last_estimates(constellation, amplitude, settings, truth_x, truth_y, seed):
+    matrix_x = imbalance_matrix(amplitude, truth_x)
+    matrix_y = imbalance_matrix(amplitude, truth_y)
+    state = seed
+    bursts = []
+    for index in range(ACCURACY_BURSTS):
+        beats, state = iqe_model.generate_burst(state, matrix_x, matrix_y, constellation)
+        bursts.append({"start": 100 + iqe_model.BURST_SPACING * index, "beats": beats})
+    model = iqe_model.Model(dict(settings, k=ACCURACY_K))
+    last = model.run(bursts)[-1]
+    return max(largest_error(last["estimates"][:4], truth_x), largest_error(last["estimates"][4:], truth_y))
+
+
+# The accuracy statement of the solver chapter: every corner of the range,
+# with the other polarization mirrored, and seeded points inside it
+ACCURACY_K      = 4
+ACCURACY_BURSTS = (1 << ACCURACY_K) + 4
+ACCURACY_RANGE  = 0.06
+ACCURACY_BOUND  = 0.05
+ACCURACY_POINTS = 24
+
+
+def test_accuracy():
+    cases = (("QPSK", iqe_model.QPSK, 32.0, {"kappa": 0x100000}),
+             ("16-QAM", iqe_model.QAM16, 32 / math.sqrt(5), {}))
+    for name, constellation, amplitude, settings in cases:
+        scenarios = []
+        for signs in itertools.product((-1, 1), repeat=4):
+            truth_x = tuple(ACCURACY_RANGE * sign for sign in signs)
+            truth_y = tuple(-ACCURACY_RANGE * sign for sign in reversed(signs))
+            scenarios.append((truth_x, truth_y, 1))
+        draw = random.Random(1)
+        for _ in range(ACCURACY_POINTS):
+            truth_x = tuple(draw.uniform(-ACCURACY_RANGE, ACCURACY_RANGE) for _ in range(4))
+            truth_y = tuple(draw.uniform(-ACCURACY_RANGE, ACCURACY_RANGE) for _ in range(4))
+            scenarios.append((truth_x, truth_y, draw.randrange(1, 1 << 32)))
+        error = max(_last_estimates(constellation, amplitude, settings, truth_x, truth_y, seed)
+                    for truth_x, truth_y, seed in scenarios)
+        check(f"{name} estimates within {ACCURACY_BOUND} over imbalances up to {ACCURACY_RANGE}",
+              error < ACCURACY_BOUND, f"{len(scenarios)} scenarios, largest error {error:.4f}")
+
+
 def test_capture_rules():
     bursts = _stream(["signal"] * 4, iqe_model.QAM16, 32 / math.sqrt(5))
     bursts[1]["start"] = bursts[0]["start"] + 1023
@@ -345,6 +397,7 @@ def main():
     test_convergence()
     test_closed_loop()
     test_signal_loss()
+    test_accuracy()
     test_capture_rules()
     print(f"{results['passed']} passed, {results['failed']} failed")
     sys.exit(1 if results["failed"] else 0)
