@@ -582,6 +582,34 @@ module iqe_tb;
     end
   endtask
 
+  // Requests placed by the clk edge at which the core samples them. A
+  // request driven just after edge E - 9 has its edge 0 at E - 7, and the
+  // core samples it at E, midway between its edges 3 and 4. axi_clk rises
+  // at the odd edges of the count, so E must be even.
+  task automatic wait_core_edge(input longint core_edge, input string what);
+    if (cycle > core_edge - 9 || core_edge % 2 != 0) begin
+      fail($sformatf("%s cannot reach the core at edge %0d", what, core_edge));
+    end
+    wait_drive_edge(core_edge - 8);
+    if (cycle != core_edge - 9 || axi_clk !== 1'b1) begin
+      fail($sformatf("%s for core edge %0d driven at edge %0d", what, core_edge, cycle));
+    end
+  endtask
+
+  task automatic read_at(input logic [11:0] address, input longint core_edge, output logic [31:0] data);
+    logic [1:0] response;
+    wait_core_edge(core_edge, $sformatf("read of %03h", address));
+    axi_read(address, data, response);
+    if (response !== OKAY) begin
+      fail($sformatf("read of %03h answered %b", address, response));
+    end
+  endtask
+
+  task automatic write_at(input logic [11:0] address, input logic [31:0] data, input longint core_edge);
+    wait_core_edge(core_edge, $sformatf("write to %03h", address));
+    write_expect(address, data, OKAY);
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -1608,6 +1636,97 @@ module iqe_tb;
     read_expect(address, new_value);
   endtask
 
+  // Snapshot words behind REC_SEQ
+  localparam int RECORD_WORDS = 18;
+
+  function automatic logic [11:0] record_address(input int index);
+    if (index < 6) begin
+      return ADDR_REC_FIRST + 12'(4 * index);
+    end
+    if (index < 14) begin
+      return ADDR_REC_EST + 12'(4 * (index - 6));
+    end
+    return ADDR_REC_MATRIX + 12'(4 * (index - 14));
+  endfunction
+
+  logic [31:0] held_record [RECORD_WORDS];
+
+  task automatic take_record();
+    for (int index = 0; index < RECORD_WORDS; index++) begin
+      read_word(record_address(index), held_record[index]);
+    end
+  endtask
+
+  // One failure per changed snapshot, so that later cases still run
+  task automatic check_record_held(input string after);
+    logic [31:0] word;
+    int          changed;
+    int          first;
+    logic [31:0] first_word;
+    changed = 0;
+    first   = 0;
+    for (int index = 0; index < RECORD_WORDS; index++) begin
+      read_word(record_address(index), word);
+      if (word !== held_record[index]) begin
+        if (changed == 0) begin
+          first      = index;
+          first_word = word;
+        end
+        changed++;
+      end
+    end
+    if (changed > 0) begin
+      fail($sformatf("snapshot changed after %s: %0d words differ, %03h read %08h, expected %08h", after, changed,
+                     record_address(first), first_word, held_record[first]));
+    end
+  endtask
+
+  // Refused requests at REC_SEQ take no snapshot. Each case holds the
+  // snapshot of one update across the next, and a REC_SEQ read then
+  // moves it on.
+  task automatic snapshot_refusals();
+    logic [31:0] seq;
+    logic [31:0] first_beat;
+    logic [11:0] aliases [4];
+    longint      start;
+    int          seen;
+
+    check_updates = 1'b0;
+    pulse_resets(1'b1, 1'b0);
+    wait_core_ready();
+    aliases = '{12'h240, 12'h440, 12'h840, 12'hC40};
+    seen    = strobe_count;
+    send_block(cycle + 40, 0);
+    wait_strobes(seen + 1, 3 * BLOCK_SPACING);
+    read_expect(ADDR_REC_SEQ, 32'd1);
+    take_record();
+
+    for (int trial = 0; trial < 4; trial++) begin
+      start = cycle + 40;
+      send_block(start, 0);
+      wait_strobes(seen + trial + 2, 3 * BLOCK_SPACING);
+      if (trial < 3) begin
+        read_error(ADDR_REC_SEQ + 12'(trial + 1), 1'b1);
+        check_record_held($sformatf("a read of %03h", ADDR_REC_SEQ + 12'(trial + 1)));
+      end else begin
+        foreach (aliases[entry]) begin
+          read_error(aliases[entry], 1'b1);
+        end
+        check_record_held("reads of its aliases");
+        write_expect(ADDR_REC_SEQ, 32'h0000_0001, SLVERR);
+        check_record_held("a write to REC_SEQ");
+      end
+      read_word(ADDR_REC_SEQ, seq);
+      expect_word($sformatf("REC_SEQ after update %0d", trial + 2), seq, 32'(trial + 2));
+      first_beat = held_record[0];
+      take_record();
+      if (difference(held_record[0], first_beat) != start - block_edge[block_edge.size() - 2]) begin
+        fail($sformatf("REC_SEQ read %0d moved the first beat stamp by %0d cycles, blocks were %0d apart", seq,
+                       difference(held_record[0], first_beat), start - block_edge[block_edge.size() - 2]));
+      end
+    end
+  endtask
+
   task automatic run_axi();
     logic [31:0] data;
     logic [31:0] seq;
@@ -1849,6 +1968,162 @@ module iqe_tb;
     if (expected_index != update_count()) begin
       fail($sformatf("%0d updates accounted, %0d expected", expected_index, update_count()));
     end
+
+    // Updates beyond the expected results, after a core reset
+    snapshot_refusals();
+  endtask
+
+  // ==========================================================================
+  // Window restart
+  // ==========================================================================
+
+  // Edge count minus CYCLE, and first beat to accumulator and window close
+  longint stamp_offset;
+  longint accumulate_delay;
+  longint close_delay;
+
+  // A CYCLE read at a known core edge ties the stamps to the edge count,
+  // and the record of one block gives its delays
+  task automatic measure_close();
+    logic [31:0] count;
+    logic [31:0] seq;
+    logic [31:0] first_beat;
+    logic [31:0] acc_close;
+    logic [31:0] window_close;
+    longint      sample_edge;
+    int          seen;
+    seen = strobe_count;
+    send_block(cycle + 40, 0);
+    wait_strobes(seen + 1, 3 * BLOCK_SPACING);
+    read_word(ADDR_REC_SEQ, seq);
+    read_word(ADDR_REC_FIRST, first_beat);
+    read_word(ADDR_REC_ACC, acc_close);
+    read_word(ADDR_REC_WINDOW, window_close);
+    sample_edge = cycle + 20 + cycle % 2;
+    read_at(ADDR_CYCLE, sample_edge, count);
+    stamp_offset     = sample_edge - longint'(count);
+    accumulate_delay = difference(acc_close, first_beat);
+    close_delay      = difference(window_close, first_beat);
+    if (longint'(first_beat) + stamp_offset != block_edge[block_edge.size() - 1]) begin
+      fail($sformatf("first beat stamped %0d, CYCLE read %0d at edge %0d, beat at edge %0d", first_beat, count,
+                     sample_edge, block_edge[block_edge.size() - 1]));
+    end
+  endtask
+
+  // First start edge after the checks that puts the given event of the
+  // block on an edge of the given parity
+  function automatic longint trial_start(input longint delay, input int parity);
+    longint start;
+    start = cycle + 40;
+    if (start < block_edge[block_edge.size() - 1] + BLOCK_SPACING) begin
+      start = block_edge[block_edge.size() - 1] + BLOCK_SPACING;
+    end
+    if ((start + delay) % 2 != parity) begin
+      start++;
+    end
+    return start;
+  endfunction
+
+  task automatic expect_at(input logic [11:0] address, input longint close, input int offset,
+                           input logic [31:0] mask, input logic [31:0] expected);
+    logic [31:0] data;
+    read_at(address, close + offset, data);
+    expect_word($sformatf("%03h sampled %0d edges after the window close", address, offset), data & mask, expected);
+  endtask
+
+  // The block closes a full window at k = 0 and starts a run, during which
+  // WINDOW = k is written. The restart waits for the first edge after the
+  // run, close + 692, so reads sampled up to close + 691 see the old window
+  // and reads from close + 693 on see the new one.
+  task automatic restart_after_run(input int k, input int trial);
+    logic [31:0] data;
+    logic [31:0] seq;
+    logic [31:0] window_close;
+    logic [31:0] restarted;
+    longint      start;
+    longint      close;
+    int          seen;
+    seen      = strobe_count;
+    restarted = 32'(k << 4) | 32'h4;
+    start     = trial_start(close_delay, 1);
+    close     = start + close_delay;
+    send_block(start, 0);
+    wait_drive_edge(close + 100);
+    set_window(k);
+
+    case (trial)
+      0: begin
+        expect_at(ADDR_STATUS, close, 681, '1, 32'h07);
+        expect_at(ADDR_STATUS, close, 693, '1, restarted);
+        expect_at(ADDR_WSUM, close, 705, '1, 32'h0);
+      end
+      1: begin
+        // Word 0 sums squares, so a block leaves it nonzero
+        read_at(ADDR_WSUM, close + 681, data);
+        if (data == 32'h0) begin
+          fail("WSUM word 0 zero before the restart");
+        end
+        expect_at(ADDR_WSUM, close, 693, '1, 32'h0);
+        expect_at(ADDR_WSUM + 12'h4, close, 705, '1, 32'h0);
+      end
+      2: begin
+        // Last cycle of the run
+        expect_at(ADDR_STATUS, close, 691, '1, 32'h07);
+        expect_at(ADDR_STATUS, close, 703, '1, restarted);
+      end
+      default: begin
+        expect_at(ADDR_STATUS, close, 681, '1, 32'h07);
+        expect_at(ADDR_STATUS, close, 693, '1, restarted);
+      end
+    endcase
+
+    // The record places the close where the reads assumed it
+    wait_strobes(seen + 1, 2 * BLOCK_SPACING);
+    read_word(ADDR_REC_SEQ, seq);
+    read_word(ADDR_REC_WINDOW, window_close);
+    if (longint'(window_close) + stamp_offset != close) begin
+      fail($sformatf("window close of run %0d at edge %0d, predicted %0d", seq,
+                     longint'(window_close) + stamp_offset, close));
+    end
+    set_window(0);
+  endtask
+
+  // With the solver off, WINDOW = k reaches the core at the accumulator
+  // close. The window update in progress defers the restart to the edge
+  // after the window close.
+  task automatic restart_after_close(input int k);
+    longint start;
+    longint close;
+    start = trial_start(accumulate_delay, 0);
+    close = start + close_delay;
+    send_block(start, 0);
+    fork
+      write_at(ADDR_WINDOW, 32'(k), start + accumulate_delay);
+      begin
+        expect_at(ADDR_STATUS, close, 2, '1, 32'(k << 4));
+        expect_at(ADDR_WSUM, close, 14, '1, 32'h0);
+      end
+    join
+    set_window(0);
+  endtask
+
+  // Restarts placed by their cycle, beyond the expected results
+  task automatic window_restarts();
+    check_updates = 1'b0;
+    write_expect(ADDR_CTRL, CTRL_RESET, OKAY);
+    write_expect(ADDR_THRESHOLD, THRESHOLD_RESET, OKAY);
+    write_expect(ADDR_SCALE2, SCALE_RESET, OKAY);
+    write_expect(ADDR_SCALE4, SCALE_RESET, OKAY);
+    write_expect(ADDR_KAPPA, KAPPA_RESET, OKAY);
+    measure_close();
+    for (int trial = 0; trial < 3; trial++) begin
+      restart_after_run(2, trial);
+    end
+    restart_after_run(1, 3);
+    write_expect(ADDR_CTRL, 32'h0000_0001, OKAY);
+    restart_after_close(3);
+    restart_after_close(4);
+    write_expect(ADDR_CTRL, CTRL_RESET, OKAY);
   endtask
 
   // ==========================================================================
@@ -1943,6 +2218,8 @@ module iqe_tb;
     if (update != update_count()) begin
       fail($sformatf("%0d solver runs checked, %0d expected", update, update_count()));
     end
+
+    window_restarts();
   endtask
 
   // ==========================================================================
