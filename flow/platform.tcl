@@ -140,8 +140,14 @@ set setup_aim  [dict get $setup_aims $level]
 # The flow times the macros' arcs 30 % later than the constraints do, 65 ps
 # of the 218 ps access, so that paths from a macro output come out at
 # +85 ps against sign-off's +80 ps, and the macro clock pins get 10 ps more
-# setup uncertainty for +25 ps into a macro input.
-set macro_guards {iqe_1g2 {late_derate 1.40 input_uncertainty 10}}
+# setup uncertainty for +25 ps into a macro input. At two lanes sign-off
+# reads the history column's trunk 9 ps later than the flow's extraction
+# does (+74.3 ps against +81.4 ps from a history macro into the window
+# sums), so those arcs are timed 5 % later, 12 ps of the 240 ps access.
+set macro_guards {
+    iqe_l2  {late_derate 1.05 input_uncertainty 0}
+    iqe_1g2 {late_derate 1.40 input_uncertainty 10}
+}
 
 # Macro clock advance at the fast corner, least, most and aim, by column:
 # the capture buffers (west) and the history column (east). At 833 ps the
