@@ -59,13 +59,12 @@ proc mode_sdc {mode} {
 }
 
 # Floorplan. The cores of the released outlines, by level, are the ones
-# that the top level has placed (iqe 1.1, iqe_l2 1.2). The speed grade takes
-# iqe's where its netlist fits that core within the utilization band, and
-# otherwise a core of its own. The cost-down derivative iqe_h1 has no
-# released core yet and takes the one that its netlist's area gives.
+# that the top level has placed (iqe 1.1, iqe_l2 1.2, iqe_h1 1.7). The speed
+# grade takes iqe's where its netlist fits that core within the utilization
+# band, and otherwise a core of its own.
 set target_utilization 0.54
 set utilization_band   0.005
-set released_core      {iqe {136.512 219.780} iqe_l2 {139.914 225.180}}
+set released_core      {iqe {136.512 219.780} iqe_l2 {139.914 225.180} iqe_h1 {129.492 208.440}}
 set outline_from       {iqe_1g2 iqe}
 set max_die_area       33000
 set die_aspect         1.6
