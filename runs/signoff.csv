@@ -4,70 +4,70 @@ iqe,bench_moment_latency_cycles,8
 iqe,bench_update_interval_max_cycles,1024
 iqe,bench_update_latency_max_cycles,1024
 iqe,bench_update_latency_min_cycles,1024
-iqe,cell_area_um2,9502.92
+iqe,cell_area_um2,9515.99
 iqe,core_area_um2,30002.6
 iqe,die_area_um2,30776.9
 iqe,excepted_endpoints,76
 iqe,exceptions,14
-iqe,hold_slack_ns,0.009864
+iqe,hold_slack_ns,0.009249
 iqe,max_delays_ns,2.823
 iqe,period_ns,0.941
-iqe,power_mw,34.1037
-iqe,setup_slack_ns,0.107117
-iqe,synth_cells,52713
-iqe,timed_endpoints,50754
-iqe,wire_length_um,430217
+iqe,power_mw,34.0296
+iqe,setup_slack_ns,0.097908
+iqe,synth_cells,52688
+iqe,timed_endpoints,50756
+iqe,wire_length_um,425193
 iqe_1g2,bench_block_cycles,1024
 iqe_1g2,bench_moment_latency_cycles,8
 iqe_1g2,bench_update_interval_max_cycles,1024
 iqe_1g2,bench_update_latency_max_cycles,1024
 iqe_1g2,bench_update_latency_min_cycles,1024
-iqe_1g2,cell_area_um2,9638.08
+iqe_1g2,cell_area_um2,9590.14
 iqe_1g2,core_area_um2,30002.6
 iqe_1g2,die_area_um2,30776.9
 iqe_1g2,excepted_endpoints,76
 iqe_1g2,exceptions,14
-iqe_1g2,hold_slack_ns,0.009101
+iqe_1g2,hold_slack_ns,0.009674
 iqe_1g2,max_delays_ns,2.499
 iqe_1g2,period_ns,0.833
-iqe_1g2,power_mw,38.8793
-iqe_1g2,setup_slack_ns,0.041562
-iqe_1g2,synth_cells,52972
-iqe_1g2,timed_endpoints,51120
-iqe_1g2,wire_length_um,422554
+iqe_1g2,power_mw,38.464
+iqe_1g2,setup_slack_ns,0.040641
+iqe_1g2,synth_cells,53203
+iqe_1g2,timed_endpoints,50746
+iqe_1g2,wire_length_um,420452
 iqe_h1,bench_block_cycles,1024
 iqe_h1,bench_moment_latency_cycles,8
 iqe_h1,bench_update_interval_max_cycles,1024
 iqe_h1,bench_update_latency_max_cycles,1024
 iqe_h1,bench_update_latency_min_cycles,1024
-iqe_h1,cell_area_um2,9792.02
+iqe_h1,cell_area_um2,9807.57
 iqe_h1,core_area_um2,26991.3
 iqe_h1,die_area_um2,27725.9
 iqe_h1,excepted_endpoints,76
 iqe_h1,exceptions,14
-iqe_h1,hold_slack_ns,0.009373
+iqe_h1,hold_slack_ns,0.009141
 iqe_h1,max_delays_ns,2.823
 iqe_h1,period_ns,0.941
-iqe_h1,power_mw,31.0497
-iqe_h1,setup_slack_ns,0.116438
-iqe_h1,synth_cells,53086
-iqe_h1,timed_endpoints,52018
-iqe_h1,wire_length_um,424521
+iqe_h1,power_mw,30.8342
+iqe_h1,setup_slack_ns,0.100411
+iqe_h1,synth_cells,52887
+iqe_h1,timed_endpoints,52024
+iqe_h1,wire_length_um,423514
 iqe_l2,bench_block_cycles,512
 iqe_l2,bench_moment_latency_cycles,8
 iqe_l2,bench_update_interval_max_cycles,1024
 iqe_l2,bench_update_latency_max_cycles,1024
 iqe_l2,bench_update_latency_min_cycles,1024
-iqe_l2,cell_area_um2,10379.2
+iqe_l2,cell_area_um2,10442.8
 iqe_l2,core_area_um2,31505.8
 iqe_l2,die_area_um2,32299.1
 iqe_l2,excepted_endpoints,76
 iqe_l2,exceptions,14
-iqe_l2,hold_slack_ns,0.009383
+iqe_l2,hold_slack_ns,0.009581
 iqe_l2,max_delays_ns,2.823
 iqe_l2,period_ns,0.941
-iqe_l2,power_mw,30.3114
-iqe_l2,setup_slack_ns,0.096445
-iqe_l2,synth_cells,57412
-iqe_l2,timed_endpoints,53080
-iqe_l2,wire_length_um,459536
+iqe_l2,power_mw,30.425
+iqe_l2,setup_slack_ns,0.097965
+iqe_l2,synth_cells,57962
+iqe_l2,timed_endpoints,53248
+iqe_l2,wire_length_um,461515
