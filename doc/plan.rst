@@ -2218,8 +2218,10 @@ floorplan stage sets the outline from the measured scan-inserted area at
 synthesizes to 53,091 cells and 13,523.5 µm², and the floorplan stage gives
 it a core of 129.492 by 208.440 µm and a die of 131.652 by 210.600 µm
 (27,726 µm², 9.9 % under ``iqe``'s 30,777 µm²) at 53.99 % without the
-spares and 54.44 % with them. The macro steps 3.686 µm west of the core
-edge to clear the M9 straps (run 018).
+spares and 54.44 % with them (run 018). That core is the derivative's
+released one, which the floorplan stage keeps. The RTL of release 1.8 fills
+it to 53.95 % and 54.40 % (run 019). The macro steps 3.686 µm west of the
+core edge to clear the M9 straps.
 
 The floorplan is that of section 5. The capture buffers stand in the west
 column, where they take 168.0 µm of a core about 208 µm high. The history
@@ -2279,12 +2281,12 @@ TT on the workload, with the trace by unit and kind beside that of ``iqe``.
 12.5 Verification
 -----------------
 
-The locked testbench runs unchanged at ``iqe_h1``, every run on the RTL and
+The testbench runs unchanged at ``iqe_h1``, every run on the RTL and
 at gate level. Its runs do not place a restart and each reset in each of the
 cycles around a close in which the two schedules differ, so a lockstep bench in
 ``tests/`` covers them. It runs ``iqe`` and ``iqe_h1`` side by side on one
 stimulus and compares every output of the two in every cycle.
-``make lockstep`` runs it over the stimulus of the locked testbench's runs
+``make lockstep`` runs it over the stimulus of the testbench's runs
 and over directed cases that land a ``WINDOW`` write, an ``axi_rst_n``
 pulse and an ``rst_n`` pulse in each cycle from C - 3 to C + 4, for k
 stepped from 6 to 0 and from 0 to 6, with a full window and while it fills.
@@ -2292,14 +2294,14 @@ stepped from 6 to 0 and from 0 to 6, with a full window and while it fills.
 the window close one cycle late and once with the staged slices kept across
 a restart and counted, and the bench must fail on each.
 
-On the RTL of commit 78f5854 ``make lockstep`` ran the seven runs of the
-locked testbench through the pair and the 144 directed cases (three events,
-eight cycles, k from 6 and from 0, a window full, newly full and filling)
-with no difference in 37,895,996 comparisons, and ``make lockstep-fault`` saw the bench fail on
-each of its two faults (run 018). The bench has these limits, which no other
+On the RTL of release 1.8 ``make lockstep`` ran the seven runs of the
+testbench through the pair and the 144 directed cases (three events, eight
+cycles, k from 6 and from 0, a window full, newly full and filling) with no
+difference in 37,997,230 comparisons, and ``make lockstep-fault`` saw the
+bench fail on each of its two faults (run 019). The bench has these limits, which no other
 test makes up for. A window at k = 1 to 5 meets a restart or a reset only
-through the runs of the locked testbench, since the directed cases start
+through the runs of the testbench, since the directed cases start
 from k = 6 or k = 0 and a ``WINDOW`` write moves k between those two. No case
 resets both domains in one cycle. The pair runs on the RTL only; the
-derivative's netlists run the locked testbench alone, and the equivalence
+derivative's netlists run the testbench alone, and the equivalence
 proofs tie them to the RTL.

@@ -112,3 +112,13 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018,a06db93,signoff_release,116.4,0.0,9.4,,0,9792.0,iqe_h1 --release at 7e2af26: SIGNOFF FAIL on rtl (tool) alone; 29 pass; lock and record pass
 018,a06db93,gds_compare,,,,,,,iqe iqe_l2 iqe_1g2 built from a06db93 and from d70165b: every GDS record the same apart from dates; release 1.6 sign-off stands
 018,ab6c434,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: pass in 24 min 52 s, four levels two at a time
+019,d444d43,signoff_slack,97.9,0.0,7.7,,,,iqe first build without hold-end lists: one tap input under +9.0 ps at FF
+019,d444d43,signoff_slack,74.3,0.0,9.0,,,,iqe_l2 first build: history macro to window sums under +80 ps (flow read +81.4); hand-off timing check failed by 0.34 ps
+019,d444d43,signoff_slack,40.6,0.0,7.0,,,,iqe_1g2 first build: capture macro write data at +6.96 ps at FF (flow read +13.79)
+019,d444d43,signoff_slack,116.1,0.0,9.1,,,,iqe_h1 first build on a core from the netlist's area (die 131.598 um wide)
+019,62f47cb,signoff_record,97.9,0.0,9.2,,0,9516.0,iqe --record at f4e27b4: SIGNOFF OPEN; 28 pass; rtl open (tool rows); 962 hold buffers
+019,62f47cb,signoff_record,98.0,0.0,9.6,,0,10442.8,iqe_l2 --record at f4e27b4 with the macro guard: SIGNOFF OPEN; 28 pass; rtl open (tool rows); 1088 hold buffers
+019,62f47cb,signoff_record,40.6,0.0,9.7,,0,9590.1,iqe_1g2 --record at f4e27b4 with the macro hold end: SIGNOFF OPEN; 28 pass; rtl open (tool rows); 1184 hold buffers; skew 15.02 ps
+019,e7d1811,signoff_slack,100.4,0.0,9.0,,,,iqe_h1 on the released core (record run stopped after its timing checks): one register end at +8.999 ps at FF; 1663 hold buffers; hand-off timing check fails by 0.20 ps
+019,24b82d1,signoff_record,100.4,0.0,9.1,,0,9807.6,iqe_h1 --record at 24b82d1: SIGNOFF OPEN; 28 pass; rtl open (tool rows); 1664 hold buffers
+019,24b82d1,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: pass in 27 min 40 s beside a sign-off run

@@ -24,68 +24,164 @@ Release 1.3 put spare cells and a metal-programmable revision field into the
 base layers, so that a later change can be made in metal alone, release 1.4
 traces and partly recovers the hold cost that came with them, release 1.5
 stops the SRAM macros' clocks in the cycles that do not use them, which
-takes the power from 49.44 to 34.10 mW at one lane, and release 1.6 adds
+takes the power from 49.44 to 34.10 mW at one lane, release 1.6 adds
 the speed grade and holds the `clk` to `axi_clk` crossing window on both
-sides at every level, and release 1.7 adds the cost-down derivative. The
+sides at every level, release 1.7 adds the cost-down derivative, and
+release 1.8 mends two defects of the register file at every level. The
 four hand-off sets carry the module name `iqe`, so only one can sit in a
 library unless renamed.
 
-<img src="doc/layout_routed.png" alt="Routed block iqe" width="190"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="195"> <img src="doc/layout_routed_1g2.png" alt="Routed speed grade iqe_1g2" width="190">
+<img src="doc/layout_routed.png" alt="Routed block iqe" width="140"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="143"> <img src="doc/layout_routed_1g2.png" alt="Routed speed grade iqe_1g2" width="140"> <img src="doc/layout_routed_h1.png" alt="Routed cost-down derivative iqe_h1" width="133">
 
-The pictures show the routed `iqe` (left), `iqe_l2` (middle) and `iqe_1g2`
-(right) of release 1.6 (run 017): capture buffers in the west column,
-history macros in the east column, solver and register file in the south
-band, signal pins on the west and south edges.
+The pictures show, from the left, the routed `iqe`, `iqe_l2`, `iqe_1g2` and
+`iqe_h1` of release 1.8 (run 019): capture buffers in the west column,
+history macros in the east column (one 256x256 at its north end at
+`iqe_h1`), solver and register file in the south band, signal pins on the
+west and south edges.
 
 ## Targets and results
 
-Each figure names its run record under `runs/` and the commit that built it.
-The figures of `iqe_h1` come from release 1.7 (run 018, layout of a06db93)
-and stand in the table of the section "Release 1.7" beside `iqe`'s. The
-three levels below were rebuilt at release 1.7 and their GDS is the same
-as release 1.6's, so their figures stand. The figures of those three levels
-come from release 1.6, built from one clean
-checkout of commit d70165b (run 017), and from the sign-off command's
-release runs on that layout (`iqe` at 6b5987d, `iqe_l2` and `iqe_1g2` at
-1ad5844, which differ from d70165b only in the pending rows and the
-recorded figures). Timing through the SRAMs rests on their typical-only
-views and is an estimate, and so are power and IR drop, which count the
-macros' stated power only.
+Each figure comes from release 1.8 (run record 019), whose layout commit
+is 24b82d1, from the sign-off command's record run of each level on
+that layout (`iqe`, `iqe_l2` and `iqe_1g2` at f4e27b4, whose layouts
+24b82d1 builds again DEF for DEF, and `iqe_h1` at 24b82d1) and from the
+project's own checks of the same builds, at four router threads. Timing through the SRAMs rests on their typical-only views and is
+an estimate, and so are power and IR drop, which count the macros' stated
+power only. Hold at FF is sign-off's, read by kind of end from its timing
+table, and hold buffers are counted by `scripts/hold_buffers.py`.
 
-| Target | Specification | `iqe` (run 017) | `iqe_l2` (run 017) | `iqe_1g2` (run 017) |
-|---|---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 941 ps (`iqe_1g2` 833 ps); release 1.6 targets every path at +80 ps at 941 ps, met at 833 ps | +99.8 ps (solver pivot) | +93.7 ps (solver sequencer) | +41.6 ps (solver multiplier) |
-| Setup from a macro output and into a macro input at SS | `iqe_1g2` at least +80 and +25 ps | +128.3 and +285.7 ps | +118.7 and +349.3 ps | +116.3 ps (flow's extraction without its guard) and +267.5 ps |
-| AXI clock `axi_clk` | 1,882 ps (`iqe_1g2` 1,666 ps) | met in `func` and `shift` | met in `func` and `shift` | met in `func` and `shift` |
-| Scan shift (`shift` mode) | 200 MHz | setup +388.0 ps at SS | setup +349.1 ps at SS | setup +214.8 ps at SS |
-| Hold at FF, every kind of end | 0 ps or more; release 1.6 target +9.0 ps | +9.02 ps (register data); tap +9.18, scan +10.02, AXI +10.44, macro inputs +16.95 ps | +6.71 ps (tap input, missed); register data +8.65 (missed), AXI +10.00, scan +10.29, macro inputs +16.73 ps | +9.10 ps (tap input); register data +9.34, scan +9.88, AXI +12.41, macro inputs +13.09 ps |
-| Asynchronous resets | `rst_n` one core period, `axi_rst_n` one AXI period | met | met | met |
-| Size | about 50,000 cells; `iqe_l2` at most 117,000 set | 52,620 synthesized, 57,927 routed and 840 spares | 57,671 synthesized, 63,647 routed and 768 spares | 52,972 synthesized, 59,039 routed and 840 spares |
-| Outline, west edge 1.6 times north | `iqe` and `iqe_1g2` 30,770 to 30,780 um2 (`iqe_1g2` at most 33,000); `iqe_l2` 31,500 to 36,000 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 142.074 x 227.340 um, 32,299.1 um2 | 138.672 x 221.940 um, 30,776.9 um2 (`iqe`'s) |
-| Utilization | 54 % within 0.5 points at the floorplan | 54.06 % without spares, 54.42 % with (56.90 % routed) | 54.11 % without spares, 54.43 % with (57.21 % routed) | 54.26 % without spares, 54.62 % with (57.35 % routed) |
-| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
-| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 0.95 %, VSS 1.95 % | VDD 0.86 %, VSS 1.55 % | VDD 1.13 %, VSS 2.21 % |
-| SLVT share | at most 32 % | 7.2 % without spares | 9.4 % without spares | 10.6 % without spares |
-| Registers of moment array and solver | at most 32 sinks | 32 | 32 | 32 |
-| Hold buffers (`scripts/hold_buffers.py`), spares apart | release 1.6 at most 909, 1,086 and 960 | 1,053 (missed) | 1,321 (missed) | 1,141 (missed) |
-| `clk` skew and latency at SS | release 1.6 at most 17.2, 17.3 and 15.0 ps | 12.1 ps, 339.4 ps | 12.7 ps, 329.9 ps | 24.5 ps (missed), 381.4 ps |
-| Power at TT on the workload | release 1.6 at most 37.0, 33.0 and 40.0 mW | 33.95 mW (estimate) | 30.44 mW (estimate) | 38.88 mW (estimate) |
-| of which macros, clock, other cells | | 18.81, 3.49, 11.65 mW | 16.00, 3.22, 11.22 mW | 21.15, 4.37, 13.36 mW |
-| Macro clock edges with `ce_in` low, outside reset (`make macro-edges`) | 0 | 0 of 338,520 | 0 of 203,352 | 0 of 338,520 |
-| Crossing window, `axi_clk` late and early (`make crossing-window`) | at least 30 ps late; early 45.9 ps (`iqe_l2` 48.3 ps) | 32.3 and 48.3 ps | 34.9 and 50.4 ps | 35.5 and 48.3 ps |
-| Block read (`block_cycles`) | `iqe` and `iqe_1g2` 1,024, `iqe_l2` 512 at most | 1,024 | 512 | 1,024 |
-| Moment latency | at most 8 cycles | 8 | 8 | 8 |
-| Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 1,024 and 1,024 | 1,024 and 1,024 |
-| Update interval | at most 1,024 | 1,024 | 1,024 | 1,024 |
-| Solver run | within 900 cycles of the window close | 691 | same program, bench run solver passes | same program, bench run solver passes |
-| Mutants caught | 85 % of all, 70 % of control | 100 %, 90.0 % | 100 %, 95.0 % | 100 %, 90.0 % |
-| Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 99.6 % lines, 98.6 % branches | 99.6 % lines, 98.6 % branches |
-| `ID` | 0x49514501, [7:0] the metal revision | 0x49514501 | 0x49514501 | 0x49514501 |
-| Spare groups, revision cells | about 25 um apart; 16 cells, 8 loaded | 35 groups, 16 and 8 | 32 groups, 16 and 8 | 35 groups, 16 and 8 |
-| Liberty insertion delays against release 1.5 | within 10 ps, or given as an interface change | within 7.3 ps | within 5.6 ps | no earlier release; against `iqe` in its notes |
-| Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` | `doc/cloning_1g2.rst`, `doc/integration_1g2.rst` |
+| Target | Specification | `iqe` | `iqe_l2` | `iqe_1g2` | `iqe_h1` |
+|---|---|---|---|---|---|
+| Core clock `clk`, setup at SS with OCV | 941 ps (`iqe_1g2` 833 ps); every path at +80 ps at 941 ps (release 1.6) | +97.9 ps | +98.0 ps | +40.6 ps | +100.4 ps |
+| Setup from a macro output and into a macro input at SS | `iqe_1g2` at least +80 and +25 ps | +102.7, +351.8 ps | +107.3, +394.0 ps | +99.8, +276.9 ps | +110.8, +222.2 ps |
+| AXI clock `axi_clk` | 1,882 ps (`iqe_1g2` 1,666 ps) | met in `func` and `shift` | met in `func` and `shift` | met in `func` and `shift` | met in `func` and `shift` |
+| Scan shift (`shift` mode) | 200 MHz | setup +364.7 ps at SS | setup +370.2 ps at SS | setup +225.0 ps at SS | setup +374.3 ps at SS |
+| Hold at FF, every kind of end | 0 ps or more; +9.0 ps (release 1.6) | +9.25 ps (register data); scan +9.68, AXI +10.13, tap +10.85, macro +15.61 ps | +9.58 ps (register data); AXI +9.99, scan +10.03, tap +10.51, macro +10.69 ps | +9.67 ps (register data); macro +9.92, scan +10.26, AXI +10.75, tap +12.90 ps | +9.14 ps (register data); scan +10.16, macro +10.24, tap +10.49, AXI +10.70 ps |
+| Asynchronous resets | `rst_n` one core period, `axi_rst_n` one AXI period | met | met | met | met |
+| Size, synthesized cells (sign-off's count) | at most 1.5 times 50,000 (`iqe_l2` 58,479) | 52,531; 57,956 routed and 840 spares | 57,768; 64,047 routed and 768 spares | 53,050; 58,800 routed and 840 spares | 52,745; 59,000 routed and 936 spares |
+| Outline, west edge 1.6 times north | `iqe` and `iqe_1g2` 30,770 to 30,780 um2; `iqe_l2` 31,500 to 36,000 um2; `iqe_h1` 26,000 to 28,500 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 142.074 x 227.340 um, 32,299.1 um2 | `iqe`'s | 131.652 x 210.600 um, 27,725.9 um2 |
+| Utilization | 54 % within 0.5 points at the floorplan | 54.06 % without spares, 54.43 % with (56.94 % routed) | 54.13 %, 54.45 % (57.17 % routed) | 54.32 %, 54.68 % (57.19 % routed) | 53.95 %, 54.40 % (57.40 % routed) |
+| Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
+| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.01 %, VSS 1.95 % | VDD 0.83 %, VSS 1.55 % | VDD 1.19 %, VSS 2.22 % | VDD 1.09 %, VSS 1.58 % |
+| SLVT share | at most 32 % | 10.2 % without spares | 11.1 % | 7.0 % | 7.5 % |
+| Registers of moment array and solver | at most 32 sinks | 32 | 32 | 32 | 32 |
+| Hold buffers, spares apart | at most 909, 1,086 and 960 (release 1.6); `iqe_h1` no more than `iqe`'s 1,053 (release 1.7) | 962 (missed) | 1,088 (missed) | 1,184 (missed) | 1,664 (missed) |
+| `clk` skew and latency at SS (sign-off) | at most 17.2, 17.3, 15.0 and 15.0 ps (releases 1.6 and 1.7) | 12.2 ps, 340.9 ps | 14.4 ps, 324.6 ps | 15.02 ps (missed), 375.8 ps | 13.0 ps, 344.7 ps |
+| Power at TT on the workload | at most 37.0, 33.0 and 40.0 mW (release 1.6); `iqe_h1` 32.0 mW (release 1.7) | 34.03 mW | 30.43 mW | 38.46 mW | 30.83 mW |
+| of which macros, clock, other cells | | 18.81, 3.54, 11.68 mW | 16.00, 3.10, 11.32 mW | 21.15, 4.07, 13.24 mW | 15.55, 3.60, 11.68 mW |
+| Macro clock edges with `ce_in` low, outside reset (`make macro-edges`) | 0 | 0 of 338,520 | 0 of 203,352 | 0 of 338,520 | 0 of 338,520 |
+| Crossing window, `axi_clk` late and early (`make crossing-window`) | at least 30 ps late; early 45.9 ps (`iqe_l2` 48.3 ps) | 32.1 and 48.1 ps | 31.7 and 50.7 ps | 32.4 and 48.7 ps | 33.4 and 48.4 ps |
+| Block read (`block_cycles`) | `iqe`, `iqe_1g2`, `iqe_h1` 1,024, `iqe_l2` 512 at most | 1,024 | 512 | 1,024 | 1,024 |
+| Moment latency | at most 8 cycles | 8 | 8 | 8 | 8 |
+| Update latency, min and max | exactly 1,024 | 1,024 and 1,024 | 1,024 and 1,024 | 1,024 and 1,024 | 1,024 and 1,024 |
+| Update interval | at most 1,024 | 1,024 | 1,024 | 1,024 | 1,024 |
+| Solver run | within 900 cycles of the window close | 691 | 691 | 691 | 691 |
+| Mutants caught | 85 % of all, 70 % of control | 100 %, 90.0 % | 100 %, 95.0 % | 100 %, 90.0 % | 100 %, 90.0 % |
+| Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 99.6 %, 98.6 % | 99.6 %, 98.6 % | 99.6 %, 98.6 % |
+| `ID` | 0x49514501, [7:0] the metal revision | 0x49514501 | 0x49514501 | 0x49514501 | 0x49514501 |
+| Spare groups, revision cells | about 25 um apart; 16 cells, 8 loaded | 35 groups, 16 and 8 | 32 groups, 16 and 8 | 35 groups, 16 and 8 | 39 groups, 16 and 8 |
+| Liberty insertion delays against release 1.7 | within 10 ps, or given as an interface change | within 7.4 ps | within 7.2 ps | within 8.2 ps | up to 29.0 ps earlier (`axi_clk` at SS), given as an interface change in section 4 of `doc/integration_h1.rst` |
+| Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` | `doc/cloning_1g2.rst`, `doc/integration_1g2.rst` | `doc/cloning_h1.rst`, `doc/integration_h1.rst` |
 
-The three blocks are flat, so there is no timing across levels to run.
+The blocks are flat, so there is no timing across levels to run.
+
+## Release 1.8
+
+Release 1.8 mends two defects of the register file, which every level
+shares, and takes the four levels through layout and sign-off again (run
+record 019). The ports, pins and their order, outlines, macros, modes,
+budgets, spare and revision cells are unchanged.
+
+- A read of `REC_SEQ` at an unaligned address (0x041 to 0x043) got SLVERR
+  but took the snapshot, so the other `REC_*` words showed the next record.
+  The snapshot now needs address bits [1:0] at zero, the same check that
+  makes the read unmapped.
+- `STATUS.window_full` cleared one `clk` edge after a window restart, so a
+  `STATUS` sampled in the cycle after a deferred restart read 0x25 in place
+  of 0x24. The bit now clears at the restart edge, with the running k, the
+  block count and the window sums.
+
+The testbench's `axi` and `solver` runs check both cases to the cycle. They
+fail at every level on the RTL before the repair (957cfc9) and pass after
+it. The specification's new limits set `cells` to the planned size (50,000,
+and 58,479 at `iqe_l2`), and every level is within 1.5 times it. The
+interface, the specification and the solver chapter were corrected where a
+reader had to guess, the solver chapter lists the program word by word, and
+its accuracy statement is a figure that the model's self-test checks.
+
+Layout (run 019, layout of 24b82d1). Each level was built again from
+the mended RTL at four router threads and read by sign-off's slack check
+before its record run:
+
+- `iqe`: one tap input at +7.71 ps of hold at FF gets 2.3 ps of extra
+  margin at the ECO stage (`flow/eco/hold_ends_iqe.tsv`).
+- `iqe_l2`: setup read +74.3 ps from a history macro into the window sums,
+  where the flow read +81.4 ps, since sign-off times the trunk into the
+  east column's delay cell 8.9 ps later. The flow now times the macros'
+  arcs 5 % later at this level: +98.0 ps.
+- `iqe_1g2`: a capture macro's write data read +6.96 ps of hold at FF, where
+  the flow, with the macro clock 6.8 ps earlier, read +13.79 ps.
+  `scripts/hold_ends.py --macros --macro-extra 7` lists the macro, and the
+  ECO stage pads its inputs: +9.92 ps.
+- `iqe_h1`: its first build took a core 0.054 um narrower than release
+  1.7's, because the derivative's core was not yet among the released ones.
+  It is now, and the outline is release 1.7's. On that outline the tree
+  stage left the register file's and the accumulator's clock gates on
+  their own nets (run 019), so the hold buffers rose to 1,664, and one
+  register end at +8.999 ps of hold at FF gets 1.0 ps of extra margin
+  (`flow/eco/hold_ends_iqe_h1.tsv`).
+- The hold-end lists of release 1.7 (`flow/eco/release_1_7/`, for `iqe_l2`
+  and `iqe_h1`) named ends of that release's layouts. They stay outside the
+  build and run at a06db93.
+
+Met at every level: setup (+80 ps at 941 ps), hold at FF of +9.0 ps on every
+kind of end, the crossing window, power, drop, utilization, SLVT, sinks, no
+macro clock edge with `ce_in` low, the bench figures, routing, DRC, LVS,
+mutants and coverage. Met now, missed before: the `clk` skew of
+`iqe_h1` and the hold at FF of `iqe_l2`. Missed:
+
+- Hold buffers at `iqe` (962 against 909), `iqe_l2` (1,088 against 1,086),
+  `iqe_1g2` (1,184 against 960) and `iqe_h1` (1,664 against 1,053). At the
+  first three most pad the port inputs, whose hold budget of 0 ps from the
+  mean clock arrival needs some 25 ps on each short path; at `iqe_h1` 812
+  pad register data, 611 of them in the register file. The `iqe_l2` layout
+  without the macro guard took 1,058 and missed setup.
+- The hand-off timing check at `iqe_h1`: the hand-off constraints, with one
+  reference pin for `axi_clk` at both corners, read the AXI ports' slack up
+  to 1.20 ps below the block's own constraints, against the check's 1 ps.
+- The `clk` skew of `iqe_1g2` at SS, 15.02 ps at sign-off against 15.0 ps
+  (13.0 ps by the clock tree check).
+- The release 1.4 robustness band on register data, not measured again.
+
+Sign-off of release 1.8 (run record 019): `signoff run ... --record` once
+at each level, at most two side by side at four jobs. `iqe`, `iqe_l2` and
+`iqe_1g2` ran at f4e27b4 on the layouts of 62f47cb, which the layout commit
+24b82d1 builds again DEF for DEF, and `iqe_h1` at 24b82d1. Each ended
+**SIGNOFF OPEN (28 checks pass, `rtl` open)** and wrote its level's rows of
+`runs/signoff.csv`. The `rtl` items are the `tool:` rows of release 1.7,
+tried again: the register pairing at every level, `s_axi_rresp[1]` at
+`iqe`, `iqe_l2` and `iqe_1g2`, and the history macro's write data at
+`iqe_h1`. No `--release` run was made; with those rows open it fails at
+every level, as at release 1.7. `.ci/run` on a clean checkout of 24b82d1
+with an empty `HOME` passed in 27 min 40 s, beside a sign-off run.
+
+The insertion delays of `iqe_h1` come up to 29.0 ps earlier than at
+release 1.7 (`axi_clk` at SS, 13.6 ps for `clk`). Its `axi_clk` now
+arrives 5.9 ps after `iqe`'s at FF, against 19.8 ps at release 1.7 (clock
+tree check). A top level balanced to release 1.7's views
+must take this release's (integration notes of `iqe_h1`, section 4).
+
+`make lockstep` at `iqe_h1` on the mended RTL found no difference in
+37,997,230 comparisons, and `make lockstep-fault` failed on both planted
+faults. The ECO drills were not run on the new layouts.
+
+Release 1.8 builds from commit 24b82d1 (the layout), with its records
+and documents in the commits after it. Release 1.7 builds from a06db93,
+release 1.6 from d70165b, release 1.5 from a1cf96a, release 1.4 from
+4e5b6e0, release 1.3 from 18d4298, release 1.2.1 from 236d797 and release
+1.1 from bbfbba7. Release 1.7's views were built again from a06db93 for the
+insertion delay comparison of the integration notes; the older releases
+were not built again.
 
 ## Release 1.7
 
@@ -98,12 +194,6 @@ order, clocks, modes, port budgets, register map, `ID`, spare and revision
 cells, testbench and constraints are `iqe`'s. `iqe`, `iqe_l2` and `iqe_1g2`
 were rebuilt from the release's layout commit and their GDS is the same as
 release 1.6's (below), so their release 1.6 sign-off stands.
-
-<img src="doc/layout_routed_h1.png" alt="Routed cost-down derivative iqe_h1" width="180">
-
-The picture shows the routed `iqe_h1` (run 018, layout of a06db93): capture
-buffers in the west column, the one 256x256 history macro at the north end
-of the east column, solver and register file in the south band.
 
 What the trial found (the derivative's first RTL through the tree stage
 with scan flops, clock gates on their pins, macro branches, OCV,
@@ -145,7 +235,7 @@ What changed:
   stage and trimmed to 60 ps (capture 52 ps) inside the released bands,
   joined clock gates judged at SS as well as FF, and the one register end
   that sign-off read under +9.0 ps of hold at FF padded at the ECO stage
-  (`flow/eco/hold_ends_iqe_h1.tsv`).
+  (`flow/eco/release_1_7/hold_ends_iqe_h1.tsv`).
 - Hand-off: `views.txt` names `history_macros`, and the hand-off check
   holds it to the build and the netlist's history macros. `make test` runs
   the four levels two at a time, and `make signoff` runs at `SIGNOFF_JOBS`
@@ -494,7 +584,7 @@ What changed:
 - Gate groups are joined within one clock only, and a gate whose subtree
   comes more than 5 ps late after a join goes back to its own net.
 - The ECO stage pads the register ends that sign-off read under +9.0 ps at
-  FF further (`scripts/hold_ends.py`, `flow/eco/hold_ends_iqe_l2.tsv`).
+  FF further (`scripts/hold_ends.py`, `flow/eco/release_1_7/hold_ends_iqe_l2.tsv`).
 - `make macro-edges` runs the workload on a netlist and allows no macro clock
   edge in a cycle with that macro's `ce_in` low, outside reset; it runs on
   the final netlist in the layout checks and on the placed one in CI, and
@@ -1029,27 +1119,34 @@ Closed:
   shows the released levels unchanged (release 1.7).
 - Release 1.6 targets met (its section), and release 1.5's open crossing
   window and the derivative's skew, now met.
+- The register file repair of release 1.8 (the unaligned `REC_SEQ` read and
+  `STATUS.window_full` at a restart) at every level, with its testbench
+  checks, the layouts of the four levels again, and the specification's
+  new size limits, met at every level (run 019).
 
 Open:
 
-- The `rtl` rows (fault of the sign-off command). At release 1.6 every
-  level's row names the AXI response outputs (`s_axi_rresp[1]`, and
-  `s_axi_bresp[1]` at `iqe_l2` and `iqe_1g2`) and the register pairing;
-  the macros item now passes at every level (run 017).
-- Release 1.7 targets missed at `iqe_h1`, each a row in `signoff/pending`:
-  hold buffers (1,067 against 1,053) and the `clk` skew at SS (17.2 against
-  15.0 ps) (run 018).
-- The `rtl` rows of `iqe_h1` (fault of the sign-off command with the clone
-  stage's clones): the register pairing and the history macro's write data,
-  both passing before cloning and with the clones folded back (run 018).
-- Release 1.6 targets missed, each a row in `signoff/pending`: hold buffers
-  at every level (1,053, 1,321 and 1,141 against 909, 1,086 and 960), the
-  speed grade's `clk` skew (24.5 against 15.0 ps) and the derivative's hold
-  at FF on tap inputs and register data (+6.71 and +8.65 against +9.0 ps)
-  (run 017).
+- The `rtl` rows of `signoff/pending` (faults of the sign-off command, run
+  019): at every level the register pairing with the clone stage's clones
+  in the netlist, at `iqe`, `iqe_l2` and `iqe_1g2` the AXI read response
+  output `s_axi_rresp[1]`, and at `iqe_h1` the history macro's write data.
+  Each passes before cloning and with the clones folded back.
+- Release 1.6 targets missed: hold buffers at `iqe` (962 against 909),
+  `iqe_l2` (1,088 against 1,086) and `iqe_1g2` (1,184 against 960), and the
+  `clk` skew of `iqe_1g2` at SS (15.02 against 15.0 ps) (run 019).
+- Release 1.7 target missed: hold buffers at `iqe_h1` (1,664 against
+  1,053) (run 019).
+- The hand-off timing check at `iqe_h1`: with one reference pin for both
+  corners the hand-off constraints read the AXI ports' slack up to 1.20 ps
+  below the block's own, against the check's 1 ps, the hand-off side
+  being the tighter (run 019). `make signoff LEVEL=iqe_h1` therefore stops
+  before sign-off, which was run on its own.
 - Release 1.4's open targets: one-lane hold buffers (826) and the
   robustness band on register data at both 941 ps levels, not measured
   again.
+- The locked pending list now admits only `tool:` rows, so the missed
+  targets above are listed here and in run record 019, not in
+  `signoff/pending`.
 
 Known weaknesses:
 
@@ -1067,13 +1164,20 @@ Known weaknesses:
   saturation branch is never simulated.
 - Many hold buffers delay the input paths of the symbol tap and the AXI
   port, whose hold budget of 0 ps from the mean clock arrival needs some
-  25 ps on each short path (559 of 1,053, 677 of 1,321 and 794 of 1,141 at the three levels in run 017). The flow
+  25 ps on each short path (595 of 962, 622 of 1,088, 723 of 1,184 and 650
+  of 1,016 at the four levels in run 019). The flow
   repairs the tap and scan inputs 2 ps beyond the budget, since sign-off
   reads them up to 3 ps shorter than the flow's extraction.
-- The ECO stage's list of hold ends (`flow/eco/hold_ends_iqe_l2.tsv`) comes
-  from sign-off runs of release 1.5's layout. A layout that moves for
-  another reason needs the list made again from its own sign-off run, which
-  release 1.6 did not do (the derivative's hold miss, run 017).
+- The ECO stage's hold-end lists (`flow/eco/hold_ends_*.tsv`) name ends of
+  one layout, read by a sign-off run of it. A layout that moves for another
+  reason needs its lists made again from its own sign-off run. On a macro
+  the list pads every input of the macro, and the extra margin includes
+  the difference between the flow's and sign-off's clock arrival at the
+  macro, read by hand (7 ps at `iqe_1g2`, run 019).
+- The flow's extraction reads the long trunk wires into the macro columns'
+  delay cells 6 to 9 ps faster than sign-off's (run 019). The macro guard
+  at `iqe_l2` and `iqe_1g2` and the hold-end margin cover it; the other
+  levels have no guard.
 - The power saving is judged against the kit's macro views, which charge
   the clock pin on every edge. A compiled SRAM whose own enable stops its
   internal clock would save less. Power counts the specification's
@@ -1098,17 +1202,20 @@ Known weaknesses:
 - `LANES` = 3 is not implemented in the moment array.
 - The lockstep bench runs on the RTL only. Its directed cases start from
   k = 6 or k = 0, so a window at k = 1 to 5 meets a restart or reset only
-  in the locked testbench's runs, and no case resets both domains in one
+  in the testbench's runs, and no case resets both domains in one
   cycle (run 018).
 - The history macro's views repeat the 64x256's timing at four times the
   depth, and its 3.0 mW is a planning value derived from the two macros
   that the specification prices, so the derivative's paths through it, its
   power and drop are estimates. The locked limits' comment on that value
   still gives the 1.5 times reasoning that the specification does not use.
-- At `iqe_h1` the register tree is two levels deeper than at `iqe` and
-  `axi_clk`, balanced to it, arrives 19.8 ps later at FF, which is the
-  likely cause of its 106 extra AXI input hold buffers; not changed
-  (run 018).
+- The tree stage's gate joins follow small changes of the layout. At
+  `iqe_h1`, where they are judged at SS as well as FF, the register file's
+  pending-stamp and correction gates went back to their own nets and the
+  accumulator group was left apart, so the hold buffers rose from 1,067 to
+  1,664 with the repaired RTL. Judged at FF alone the same layout took
+  1,296 and a skew of 15.1 ps at SS by the clock tree check; not kept
+  (run 019).
 - The macro trim judges a column on estimated wires for the cells it
   changes. At 833 ps the routes put the history column 2.4 to 4.7 ps
   further ahead than the estimate, which the speed grade's wider band
@@ -1140,7 +1247,11 @@ enable missed setup by 3.1 ps at 833 ps, and in release 1.7 the window
 history in one 256x256 macro at `HISTORY_MACROS` = 1 (the read-ahead, the
 512 staging flops behind two clock gates and the captured write address),
 whose reason is the specification of the cost-down derivative (section 12)
-and which leaves the netlists of the other levels the same, byte for byte.
+and which leaves the netlists of the other levels the same, byte for byte,
+and in release 1.8 the register file repair (the snapshot decoded with the
+byte offset, and the restart strobe from the window to `STATUS`), whose
+reason is the interface's rules for unmapped reads and for `window_full`
+(run 019).
 `make equiv` proves the netlist equal to the RTL at each level.
 The outlines stay those of release 1.2; the floorplan stage reports the
 slightly larger core that the new netlists would give and keeps the
@@ -1208,7 +1319,11 @@ sides, with the path that sets each, and fails under the level's least;
 `make power-trace` sums a sign-off run's power by unit and kind
 (`POWER_REPORT`, and `POWER_REFERENCE` for another release over the same
 window). `scripts/hold_ends.py` writes the ECO stage's list of register ends
-that a sign-off run read under +9.0 ps of hold at FF. `make handoff` builds
+that a sign-off run read under +9.0 ps of hold at FF, and with `--macros`
+the worst input of each macro under it (`--macro-extra` adds the difference
+by which the flow reads the macro's clock earlier). The lists of release
+1.7's layouts stand in `flow/eco/release_1_7/`, outside the build; they run
+at a06db93. `make handoff` builds
 the views into the level's `handoff/` folder.
 `make cloning-table RUN=NNN COMMIT=HASH` writes `doc/cloning.rst`
 (`doc/cloning_l2.rst`, `doc/cloning_1g2.rst`, `doc/cloning_h1.rst`), and
