@@ -1317,11 +1317,13 @@ together. The runs are listed below.
      - Drops, aborts and stray beats on both phases of ``axi_clk``.
    * - axi
      - Reset values, illegal values and strobes, read-only and unmapped
-       addresses, back-pressure, meeting accesses, and ``update_hold`` and
-       ``REC_SEQ`` swept across a release.
+       addresses, back-pressure, meeting accesses, ``update_hold`` and
+       ``REC_SEQ`` swept across a release, and refused ``REC_SEQ``
+       accesses (unaligned, aliases, a write) that must keep the snapshot.
    * - solver
      - Format extremes (largest tap level, scales and threshold), silent
-       input, ``KAPPA`` = 3, QPSK, and the solver switched off.
+       input, ``KAPPA`` = 3, QPSK, the solver switched off, and ``STATUS``
+       read in the cycles around a window restart, deferred by a run or not.
 
 The test-mode check repeats one core reset with ``scan_mode`` at 0 and at 1,
 and ``scan_en`` at 0. With the synchronizer stages bypassed only the two
