@@ -236,8 +236,14 @@ Sign-off's figures (``report.json``)::
     iqe_1g2  +40.6 / +225.0 ps     +9.67 ps  15.0, 375.8 ps         38.46 (21.15, 4.07) mW     1.19 / 2.22 %
     iqe_h1   +100.4 / +374.3 ps    +9.14 ps  13.0, 344.7 ps         30.83 (15.55, 3.60) mW     1.09 / 1.58 %
 
-No ``--release`` run was made in this release. With the ``rtl`` rows open
-it fails at every level, as at release 1.7.
+``signoff run --release`` ran once at ``iqe`` and at ``iqe_h1``, at 7dc881e
+on the same layouts, side by side::
+
+    iqe      SIGNOFF FAIL (29 checks pass; rtl fails)   lock 3 of 3, record 20 of 20 pass
+    iqe_h1   SIGNOFF FAIL (29 checks pass; rtl fails)   lock 3 of 3, record 20 of 20 pass
+
+The release bars admit no open item, so the ``rtl`` rows fail there, as at
+release 1.7. ``iqe_l2`` and ``iqe_1g2`` had no release run.
 
 The integration notes compare each level's views with release 1.7's, built
 again from a06db93 for this. The insertion delays of ``iqe``, ``iqe_l2`` and
@@ -254,6 +260,6 @@ as an interface change.
 - The ECO drills (revision and spares) were not run on the new layouts.
   Their scripts are unchanged and start from the release database.
 - The release 1.4 robustness band was not measured again.
-- No ``--release`` run of the sign-off command.
+- No ``--release`` run at ``iqe_l2`` and ``iqe_1g2``.
 - ``make equiv`` and ``make equiv-clones`` ran in the CI run only, at
   placement; sign-off's equiv passed on each final netlist.

@@ -122,3 +122,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019,e7d1811,signoff_slack,100.4,0.0,9.0,,,,iqe_h1 on the released core (record run stopped after its timing checks): one register end at +8.999 ps at FF; 1663 hold buffers; hand-off timing check fails by 0.20 ps
 019,24b82d1,signoff_record,100.4,0.0,9.1,,0,9807.6,iqe_h1 --record at 24b82d1: SIGNOFF OPEN; 28 pass; rtl open (tool rows); 1664 hold buffers
 019,24b82d1,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: pass in 27 min 40 s beside a sign-off run
+019,24b82d1,signoff_release,97.9,0.0,9.2,,0,9516.0,iqe --release at 7dc881e: SIGNOFF FAIL on rtl (tool) alone; 29 pass; lock and record pass
+019,24b82d1,signoff_release,100.4,0.0,9.1,,0,9807.6,iqe_h1 --release at 7dc881e: SIGNOFF FAIL on rtl (tool) alone; 29 pass; lock and record pass

@@ -161,8 +161,10 @@ at each level, at most two side by side at four jobs. `iqe`, `iqe_l2` and
 `runs/signoff.csv`. The `rtl` items are the `tool:` rows of release 1.7,
 tried again: the register pairing at every level, `s_axi_rresp[1]` at
 `iqe`, `iqe_l2` and `iqe_1g2`, and the history macro's write data at
-`iqe_h1`. No `--release` run was made; with those rows open it fails at
-every level, as at release 1.7. `.ci/run` on a clean checkout of 24b82d1
+`iqe_h1`. `signoff run ... --release` at 7dc881e, at `iqe` and `iqe_h1`:
+**SIGNOFF FAIL (29 checks pass, `lock` and `record` included; `rtl` fails
+alone)**, since the release bars admit no open item, as at release 1.7.
+`iqe_l2` and `iqe_1g2` had no release run. `.ci/run` on a clean checkout of 24b82d1
 with an empty `HOME` passed in 27 min 40 s, beside a sign-off run.
 
 The insertion delays of `iqe_h1` come up to 29.0 ps earlier than at
