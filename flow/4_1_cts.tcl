@@ -457,82 +457,320 @@ if {$join_span} {
     }
 }
 
-set joined_groups {}
-foreach group [transfer_groups $pair_margin] {
-    lassign $group gates anchor
-    set shared_net [[$anchor findITerm CLK] getNet]
-    set before [lmap gate $gates {format %.1f [branch_arrival $gate fast]}]
-    foreach corner $join_corners {
-        set spread($corner) [lmap gate $gates {format %.1f [branch_arrival $gate $corner]}]
-    }
-    set moved {}
-    foreach gate $gates {
-        set pin [$gate findITerm CLK]
-        if {[$pin getNet] eq $shared_net} continue
-        lappend moved $pin [$pin getNet]
-        $pin disconnect
-        $pin connect $shared_net
-    }
-    estimate_parasitics -placement
+# At the levels in group_leaf (flow/platform.tcl) a group's gates are not
+# hung on the anchor's own leaf net. The tree builder balanced each gate's
+# subtree by where it hung the gate, and those leaf nets drive two or three
+# gates each: at the derivative the extra gates came 6 to 9 ps later on the
+# anchor's leaf and the correction gate 4 ps earlier than their branches had
+# been, the bound and the census undid every move, and the register file's
+# copies took 611 hold buffers (run 020). The group gets a leaf buffer of its
+# own, beside the anchor's leaf buffer on the same parent net and placed
+# among the gates, sized so that the group's mean branch arrival at FF is
+# what it was. Each gate then takes the size (join_gate_cells) that brings
+# its branch nearest the group's mean before the move, at FF and, half
+# weighted, at SS, and a gate still more than the bound early gets delay
+# cells ahead of its clock pin. The bound and the census below judge the
+# result as before. The other levels keep the anchor's leaf net.
+set group_gate_cells {ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
+                      ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
-    # A gate whose subtree now arrives more than 5 ps after the latest branch
-    # of the group before the move, or more than 5 ps before the earliest,
-    # goes back to its own net, since it would set the clock skew. At two
-    # lanes the correction gate's branch came 11.7 ps before the group's
-    # earliest once joined, and its registers set a skew of 31.0 ps at
-    # sign-off (run 017).
-    set kept {}
-    set returned {}
-    foreach {pin net} $moved {
-        set gate [$pin getInst]
-        set outside 0
-        foreach corner $join_corners {
-            set latest   [tcl::mathfunc::max {*}$spread($corner)]
-            set earliest [tcl::mathfunc::min {*}$spread($corner)]
-            set at [branch_arrival $gate $corner]
-            if {$at > $latest + $join_bound || $at < $earliest - $join_bound} {
-                set outside 1
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "the clock net [$net getName] has no driver"
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Each moved gate goes back to its own net and its own size.
+proc restore_gates {moved} {
+    foreach {gate net master} $moved {
+        set pin [$gate findITerm CLK]
+        $pin disconnect
+        $pin connect $net
+        if {[[$gate getMaster] getName] ne $master} {
+            replace_cell [$gate getName] $master
+        }
+    }
+}
+
+# Delay cells ahead of a gate that went back to its own net drive nothing.
+proc remove_unloaded_delays {name} {
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$::block getInsts] {
+            if {![string match ${name}_g*_delay_* [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {[llength [$net getITerms]] > 1} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            set again 1
+        }
+    }
+}
+
+proc remove_group_buffer {buffer} {
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            error "the group buffer [$buffer getName] still drives [[$iterm getInst] getName]"
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+set joined_groups {}
+if {$group_leaf} {
+    set group_index 0
+    foreach group [transfer_groups $pair_margin] {
+        lassign $group gates anchor
+        set names [join [lmap gate $gates {$gate getName}] ", "]
+        foreach corner {fast slow} {
+            set spread($corner) [lmap gate $gates {branch_arrival $gate $corner}]
+        }
+        set before [lmap value $spread(fast) {format %.1f $value}]
+        set target_fast [mean $spread(fast)]
+        set target_slow [mean $spread(slow)]
+
+        set leaf_driver [net_driver [[$anchor findITerm CLK] getNet]]
+        set parent [[$leaf_driver findITerm A] getNet]
+        set points {}
+        foreach gate $gates {
+            lassign [[$gate findITerm CLK] getAvgXY] ok x y
+            lappend points [list $x $y]
+        }
+        set name group_clock_$group_index
+        incr group_index
+        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+        set group_net [odb::dbNet_create $block ${name}_net]
+        $group_net setSigType CLOCK
+        $buffer setLocation [expr {round([mean [lmap point $points {lindex $point 0}]])}] \
+            [expr {round([mean [lmap point $points {lindex $point 1}]])}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $group_net
+        set moved {}
+        foreach gate $gates {
+            set pin [$gate findITerm CLK]
+            lappend moved $gate [$pin getNet] [[$gate getMaster] getName]
+            $pin disconnect
+            $pin connect $group_net
+        }
+        detailed_placement
+        estimate_parasitics -placement
+
+        set best ""
+        foreach cell $group_buffer_cells {
+            replace_cell $name $cell
+            set error [expr {abs([mean [lmap gate $gates {branch_arrival $gate fast}]] - $target_fast)}]
+            if {$best eq "" || $error < $best} {
+                set best $error
+                set chosen $cell
             }
-            if {$join_span} {
-                lassign [sink_span [register_sinks [[$gate findITerm GCLK] getNet]] $corner] low high
-                lassign $tree_span($corner) tree_low tree_high
-                if {$low < $tree_low || $high > $tree_high} {
-                    puts [format "Gate pairs: %s joined spans %.1f to %.1f ps at %s, outside the tree's %.1f to %.1f ps" \
-                        [$gate getName] $low $high $corner $tree_low $tree_high]
-                    set outside 1
+        }
+        replace_cell $name $chosen
+        foreach gate $gates {
+            set best ""
+            foreach cell [concat [list [[$gate getMaster] getName]] $join_gate_cells] {
+                replace_cell [$gate getName] $cell
+                set error [expr {abs([branch_arrival $gate fast] - $target_fast)
+                                 + 0.5 * abs([branch_arrival $gate slow] - $target_slow)}]
+                if {$best eq "" || $error < $best} {
+                    set best $error
+                    set gate_cell $cell
                 }
             }
+            replace_cell [$gate getName] $gate_cell
         }
-        if {$outside} {
-            $pin disconnect
-            $pin connect $net
-            lappend returned [$gate getName]
-        } else {
-            lappend kept $pin $net
-        }
-    }
-    if {[llength $returned]} {
+        detailed_placement
         estimate_parasitics -placement
-        puts "Gate pairs: [join $returned {, }] back on their own clock nets, more than [format %g $join_bound] ps outside the group's branches"
+
+        # A gate whose subtree is so much faster than the others' that no
+        # size brings it within the bound gets delay cells ahead of its
+        # clock pin. At the speed grade the accumulator total gate came
+        # 20 ps before the moment lane's on the group's buffer (run 020).
+        # The delay cells load the group's net, so the buffer is sized again.
+        set delayed 0
+        foreach gate $gates {
+            if {[branch_arrival $gate fast] < $target_fast - $join_bound} {
+                lassign [[$gate findITerm CLK] getAvgXY] ok x y
+                delay_until [$gate findITerm CLK] $x $y [list branch_arrival $gate fast] $target_fast \
+                    BUFx2_ASAP7_75t_L ${name}_g[lsearch $gates $gate]_delay
+                set delayed 1
+            }
+        }
+        if {$delayed} {
+            set best ""
+            foreach cell $group_buffer_cells {
+                replace_cell $name $cell
+                set error [expr {abs([mean [lmap gate $gates {branch_arrival $gate fast}]] - $target_fast)}]
+                if {$best eq "" || $error < $best} {
+                    set best $error
+                    set chosen $cell
+                }
+            }
+            replace_cell $name $chosen
+            detailed_placement
+            estimate_parasitics -placement
+        }
+        puts [format "Gate pairs: %s on %s (%s), branches at fast %s ps, were %s ps" $names $name $chosen \
+            [join [lmap gate $gates {format %.1f [branch_arrival $gate fast]}] ", "] [join $before ", "]]
+
+        # A gate whose subtree now arrives more than 5 ps after the latest branch
+        # of the group before the move, or more than 5 ps before the earliest,
+        # goes back to its own net, since it would set the clock skew. At two
+        # lanes the correction gate's branch came 11.7 ps before the group's
+        # earliest once joined, and its registers set a skew of 31.0 ps at
+        # sign-off (run 017).
+        set kept {}
+        set returned {}
+        foreach {gate net master} $moved {
+            set outside 0
+            foreach corner $join_corners {
+                set latest   [tcl::mathfunc::max {*}$spread($corner)]
+                set earliest [tcl::mathfunc::min {*}$spread($corner)]
+                set at [branch_arrival $gate $corner]
+                if {$at > $latest + $join_bound || $at < $earliest - $join_bound} {
+                    set outside 1
+                }
+                if {$join_span} {
+                    lassign [sink_span [register_sinks [[$gate findITerm GCLK] getNet]] $corner] low high
+                    lassign $tree_span($corner) tree_low tree_high
+                    if {$low < $tree_low || $high > $tree_high} {
+                        puts [format "Gate pairs: %s joined spans %.1f to %.1f ps at %s, outside the tree's %.1f to %.1f ps" \
+                            [$gate getName] $low $high $corner $tree_low $tree_high]
+                        set outside 1
+                    }
+                }
+            }
+            if {$outside} {
+                restore_gates [list $gate $net $master]
+                lappend returned [$gate getName]
+            } else {
+                lappend kept $gate $net $master
+            }
+        }
+        remove_unloaded_delays $name
+        if {[llength $returned]} {
+            puts "Gate pairs: [join $returned {, }] back on their own clock nets, more than [format %g $join_bound] ps outside the group's branches"
+        }
+        if {[llength $kept] < 6} {
+            restore_gates $kept
+            remove_unloaded_delays $name
+            remove_group_buffer $buffer
+            detailed_placement
+            estimate_parasitics -placement
+            puts "Gate pairs: $names left on their own clock nets, fewer than two gates within the bound"
+            continue
+        }
+        estimate_parasitics -placement
+        set ends_after [register_data_ends "with the group of [$anchor getName] joined"]
+        if {$ends_after > $ends_before} {
+            restore_gates $kept
+            remove_unloaded_delays $name
+            remove_group_buffer $buffer
+            detailed_placement
+            estimate_parasitics -placement
+            puts [format "Gate pairs: %s left on their own clock nets; joined, %d register data ends under 10 ps against %d" \
+                $names $ends_after $ends_before]
+            continue
+        }
+        set ends_before $ends_after
+        if {[llength [[[$buffer findITerm Y] getNet] getITerms]] == 1} {
+            remove_group_buffer $buffer
+            detailed_placement
+            estimate_parasitics -placement
+        }
+        set joined [lmap {gate net master} $kept {set gate}]
+        lappend joined_groups $joined
+        puts [format "Gate pairs: %s now on %s; branches at fast %s ps, were %s ps" \
+            [join [lmap gate $joined {$gate getName}] ", "] $name \
+            [join [lmap gate $joined {format %.1f [branch_arrival $gate fast]}] ", "] $before]
     }
-    set moved $kept
-    set after [lmap gate $gates {format %.1f [branch_arrival $gate fast]}]
-    set names [join [lmap gate $gates {$gate getName}] ", "]
-    set ends_after [register_data_ends "with the group of [$anchor getName] joined"]
-    if {$ends_after > $ends_before} {
+} else {
+    foreach group [transfer_groups $pair_margin] {
+        lassign $group gates anchor
+        set shared_net [[$anchor findITerm CLK] getNet]
+        set before [lmap gate $gates {format %.1f [branch_arrival $gate fast]}]
+        foreach corner $join_corners {
+            set spread($corner) [lmap gate $gates {format %.1f [branch_arrival $gate $corner]}]
+        }
+        set moved {}
+        foreach gate $gates {
+            set pin [$gate findITerm CLK]
+            if {[$pin getNet] eq $shared_net} continue
+            lappend moved $pin [$pin getNet]
+            $pin disconnect
+            $pin connect $shared_net
+        }
+        estimate_parasitics -placement
+
+        # A gate whose subtree now arrives more than 5 ps after the latest branch
+        # of the group before the move, or more than 5 ps before the earliest,
+        # goes back to its own net, since it would set the clock skew. At two
+        # lanes the correction gate's branch came 11.7 ps before the group's
+        # earliest once joined, and its registers set a skew of 31.0 ps at
+        # sign-off (run 017).
+        set kept {}
+        set returned {}
         foreach {pin net} $moved {
-            $pin disconnect
-            $pin connect $net
+            set gate [$pin getInst]
+            set outside 0
+            foreach corner $join_corners {
+                set latest   [tcl::mathfunc::max {*}$spread($corner)]
+                set earliest [tcl::mathfunc::min {*}$spread($corner)]
+                set at [branch_arrival $gate $corner]
+                if {$at > $latest + $join_bound || $at < $earliest - $join_bound} {
+                    set outside 1
+                }
+                if {$join_span} {
+                    lassign [sink_span [register_sinks [[$gate findITerm GCLK] getNet]] $corner] low high
+                    lassign $tree_span($corner) tree_low tree_high
+                    if {$low < $tree_low || $high > $tree_high} {
+                        puts [format "Gate pairs: %s joined spans %.1f to %.1f ps at %s, outside the tree's %.1f to %.1f ps" \
+                            [$gate getName] $low $high $corner $tree_low $tree_high]
+                        set outside 1
+                    }
+                }
+            }
+            if {$outside} {
+                $pin disconnect
+                $pin connect $net
+                lappend returned [$gate getName]
+            } else {
+                lappend kept $pin $net
+            }
         }
-        estimate_parasitics -placement
-        puts [format "Gate pairs: %s left on their own clock nets; joined on the net of %s, branches at fast %s ps, were %s ps, and %d register data ends under 10 ps against %d" \
-            $names [$anchor getName] [join $after ", "] [join $before ", "] $ends_after $ends_before]
-        continue
+        if {[llength $returned]} {
+            estimate_parasitics -placement
+            puts "Gate pairs: [join $returned {, }] back on their own clock nets, more than [format %g $join_bound] ps outside the group's branches"
+        }
+        set moved $kept
+        set after [lmap gate $gates {format %.1f [branch_arrival $gate fast]}]
+        set names [join [lmap gate $gates {$gate getName}] ", "]
+        set ends_after [register_data_ends "with the group of [$anchor getName] joined"]
+        if {$ends_after > $ends_before} {
+            foreach {pin net} $moved {
+                $pin disconnect
+                $pin connect $net
+            }
+            estimate_parasitics -placement
+            puts [format "Gate pairs: %s left on their own clock nets; joined on the net of %s, branches at fast %s ps, were %s ps, and %d register data ends under 10 ps against %d" \
+                $names [$anchor getName] [join $after ", "] [join $before ", "] $ends_after $ends_before]
+            continue
+        }
+        set ends_before $ends_after
+        lappend joined_groups $gates
+        puts [format "Gate pairs: %s now on the clock net of %s; branches at fast %s ps, were %s ps" \
+            $names [$anchor getName] [join $after ", "] [join $before ", "]]
     }
-    set ends_before $ends_after
-    lappend joined_groups $gates
-    puts [format "Gate pairs: %s now on the clock net of %s; branches at fast %s ps, were %s ps" \
-        $names [$anchor getName] [join $after ", "] [join $before ", "]]
 }
 hold_census "with the gates paired" 10
 
@@ -913,9 +1151,6 @@ hold_census "with the tree scan order" 10
 # FF within 2 ps and at SS within it. Without the bound at SS the
 # accumulators' gate went from ICGx8DC to ICGx4DC, its registers came last
 # at SS and the clock skew rose from 12.0 to 19.4 ps at sign-off (run 017).
-set group_gate_cells {ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
-                      ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-
 proc register_data_shortfall {margin} {
     set shortfall 0.0
     foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \

@@ -339,6 +339,263 @@ foreach branch [lsort $branches] {
 }
 
 # ----------------------------------------------------------------------------
+# AXI gated group
+# ----------------------------------------------------------------------------
+
+# The AXI registers behind the configuration gate came 1.8 to 4.9 ps after
+# the free ones on extracted wires at every level and in every layout read
+# (run 020), while the tree stage's estimates put them together. The mean
+# register arrival then falls between the two groups. The block's own
+# constraints count the AXI budgets from the register nearest the mean at
+# the corner timed, and the hand-off constraints from one register for both
+# corners, the one whose early and late arrivals come nearest those of both
+# corners' choices (scripts/handoff_sdc.tcl). Where that register is more
+# than 0.5 ps off, half the hand-off timing check's tolerance, each gate of
+# axi_clk takes the size that brings it nearest, at the levels in
+# axi_gate_trim.
+proc register_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend found "[$inst getName]/CLK"
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend found {*}[register_sinks [$output getNet]]
+        }
+    }
+    return $found
+}
+
+proc edges {pin corner} {
+    with_output_to_variable text {
+        report_arrival -scene $corner -digits 6 $pin
+    }
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $pin"
+    }
+    return [list $early $late]
+}
+
+# The reference gap of a clock's registers, as the hand-off constraints
+# choose their reference: each corner's choice is the register whose
+# midway arrival is nearest the mean, and the gap is the least, over the
+# registers within 2 ps of the mean at both corners, of the largest
+# difference of their early and late arrivals to those of the choices.
+proc reference_gap {pins} {
+    foreach corner {slow fast} {
+        set mid($corner) {}
+        foreach pin $pins {
+            set pair [edges $pin $corner]
+            dict set edge($corner) $pin $pair
+            dict set mid($corner) $pin [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+        }
+        set mean($corner) [expr {[tcl::mathop::+ {*}[dict values $mid($corner)]] / [dict size $mid($corner)]}]
+        set ranked [lmap {pin time} $mid($corner) {list [expr {abs($time - $mean($corner))}] $pin}]
+        set chosen($corner) [dict get $edge($corner) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]]
+    }
+    set best ""
+    foreach pin $pins {
+        set near 1
+        foreach corner {slow fast} {
+            if {abs([dict get $mid($corner) $pin] - $mean($corner)) > 2.0} {
+                set near 0
+            }
+        }
+        if {!$near} continue
+        set gap 0.0
+        foreach corner {slow fast} {
+            foreach own [dict get $edge($corner) $pin] target $chosen($corner) {
+                set gap [expr {max($gap, abs($own - $target))}]
+            }
+        }
+        if {$best eq "" || $gap < $best} {
+            set best $gap
+        }
+    }
+    # No register near the mean at both corners: the hand-off constraints
+    # could not be written, and any size that finds one is better.
+    if {$best eq ""} {
+        return 1e9
+    }
+    return $best
+}
+
+if {$axi_gate_trim} {
+    set axi_sinks {}
+    foreach pin [all_registers -rise_clock axi_clk -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend axi_sinks "[$inst getName]/CLK"
+        }
+    }
+    set axi_gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        set sinks [register_sinks [[$inst findITerm GCLK] getNet]]
+        if {[llength $sinks] && [lindex $sinks 0] in $axi_sinks} {
+            lappend axi_gates $inst
+        }
+    }
+    if {![llength $axi_gates]} {
+        error "axi_clk has no clock gate"
+    }
+    set gap [reference_gap $axi_sinks]
+    puts [format "AXI gate: reference gap %.3f ps" $gap]
+    if {$gap >= 1e9} {
+        puts "AXI gate: no register within 2 ps of the mean arrival at both corners"
+    }
+    if {$gap > 0.5} {
+        foreach gate $axi_gates {
+            set original [[$gate getMaster] getName]
+            set touch [$gate isDoNotTouch]
+            $gate setDoNotTouch 0
+            set best ""
+            foreach cell [concat [list $original] $axi_gate_cells] {
+                replace_cell [$gate getName] $cell
+                set trial [reference_gap $axi_sinks]
+                if {$best eq "" || $trial < [lindex $best 1] - 0.01} {
+                    set best [list $cell $trial]
+                }
+            }
+            replace_cell [$gate getName] [lindex $best 0]
+            $gate setDoNotTouch $touch
+            puts [format "AXI gate: %s %s to %s, reference gap %.3f ps, was %.3f ps" \
+                [$gate getName] $original {*}$best $gap]
+            set gap [lindex $best 1]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock skew trim
+# ----------------------------------------------------------------------------
+
+# The tree stage balances the gated branches on estimated wires at FF. On
+# extracted wires at SS a branch can come out a few ps before or after the
+# rest, and the clk skew there, the latest register arrival less the
+# earliest, macros apart, went over the level's 15.0 ps target at the
+# derivative (run 020). At the levels in skew_trim_aims, while the skew at
+# SS is over the aim, the clock gate, or the gate group's leaf buffer, of
+# the earliest and of the latest register takes the size that lowers the
+# skew at the least cost in register data hold at FF under the repair's
+# 10 ps margin. The aim is 2.0 ps under the target, the most by which
+# sign-off's reading has exceeded the flow's (run 019).
+proc clk_register_sinks {} {
+    set sinks {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend sinks "[$inst getName]/CLK"
+        }
+    }
+    return $sinks
+}
+
+proc register_data_shortfall {margin} {
+    set shortfall 0.0
+    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $end endpoint]]
+        if {![string match */D $name]} continue
+        set inst [$::block findInst [string range $name 0 end-2]]
+        if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set start [get_full_name [get_property $end startpoint]]
+        if {[string first / $start] < 0} continue
+        set shortfall [expr {$shortfall + $margin - [get_property $end slack]}]
+    }
+    return $shortfall
+}
+
+proc skew_of {times} {
+    return [expr {[tcl::mathfunc::max {*}[dict values $times]] - [tcl::mathfunc::min {*}[dict values $times]]}]
+}
+
+if {[dict exists $skew_trim_aims $level]} {
+    set aim [dict get $skew_trim_aims $level]
+    set slow_at {}
+    foreach pin [clk_register_sinks] {
+        dict set slow_at $pin [arrival $pin slow]
+    }
+    # The knobs: each clock gate of clk that drives registers, and each
+    # gate group's leaf buffer, with the registers that each moves.
+    set knobs {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]]} continue
+        if {[string match ICG* $master]} {
+            set sinks [register_sinks [[$inst findITerm GCLK] getNet]]
+        } elseif {[regexp {^group_clock_\d+$} [$inst getName]]} {
+            set sinks [register_sinks [[$inst findITerm Y] getNet]]
+        } else {
+            continue
+        }
+        if {[llength $sinks] && [dict exists $slow_at [lindex $sinks 0]]} {
+            dict set knobs $inst $sinks
+        }
+    }
+    set skew [skew_of $slow_at]
+    puts [format "Skew trim: clk skew at SS %.1f ps, aim %.1f ps, %d gates and group buffers" $skew $aim [dict size $knobs]]
+    set shortfall ""
+    for {set round 0} {$round < 8 && $skew > $aim} {incr round} {
+        set ordered [lsort -real -stride 2 -index 1 $slow_at]
+        set extremes [list [lindex $ordered 0] [lindex $ordered end-1]]
+        set candidates {}
+        dict for {knob sinks} $knobs {
+            foreach pin $extremes {
+                if {$pin in $sinks && $knob ni $candidates} {
+                    lappend candidates $knob
+                }
+            }
+        }
+        if {$shortfall eq ""} {
+            set shortfall [register_data_shortfall 10]
+        }
+        set best ""
+        foreach knob $candidates {
+            set sinks [dict get $knobs $knob]
+            set original [[$knob getMaster] getName]
+            set cells [expr {[string match ICG* $original] ? $clock_gate_cells : $group_buffer_cells}]
+            set touch [$knob isDoNotTouch]
+            $knob setDoNotTouch 0
+            foreach cell $cells {
+                if {$cell eq $original} continue
+                replace_cell [$knob getName] $cell
+                set trial $slow_at
+                foreach pin $sinks {
+                    dict set trial $pin [arrival $pin slow]
+                }
+                set trial_skew [skew_of $trial]
+                if {$trial_skew > $skew - 0.3} continue
+                set cost [expr {[register_data_shortfall 10] - $shortfall}]
+                if {$best eq "" || $cost < [lindex $best 3] - 0.5
+                    || ($cost < [lindex $best 3] + 0.5 && $trial_skew < [lindex $best 2])} {
+                    set best [list $knob $cell $trial_skew $cost $original]
+                }
+            }
+            replace_cell [$knob getName] $original
+            $knob setDoNotTouch $touch
+        }
+        if {$best eq ""} {
+            puts "Skew trim: no size of the gates of the earliest and latest registers lowers the skew"
+            break
+        }
+        lassign $best knob cell trial_skew cost original
+        replace_cell [$knob getName] $cell
+        foreach pin [dict get $knobs $knob] {
+            dict set slow_at $pin [arrival $pin slow]
+        }
+        set shortfall [expr {$shortfall + $cost}]
+        puts [format "Skew trim: %s %s to %s, clk skew at SS %.1f ps, was %.1f ps, register data hold shortfall at FF %+.1f ps" \
+            [$knob getName] $original $cell [skew_of $slow_at] $skew $cost]
+        set skew [skew_of $slow_at]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -211,6 +211,31 @@ set join_bound [dict get $join_bound_by_level $level]
 set join_span_by_level {iqe 0 iqe_l2 0 iqe_1g2 0 iqe_h1 0}
 set join_span [dict get $join_span_by_level $level]
 
+# Levels whose tree stage joins a gate group on a leaf buffer of its own,
+# with the buffer and the gates sized to the group's branches before the
+# move (flow/4_1_cts.tcl), and the sizes offered. The other levels hang the
+# group on the anchor's leaf net, and their layouts are release 1.8's: at
+# iqe a trial with the group leaf took 985 hold buffers against 962, and at
+# iqe_l2 1,051 against 1,088 (run 020).
+set group_leaf [expr {$level in {iqe_1g2 iqe_h1}}]
+set join_gate_cells {ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+                     ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
+                     ICGx8DC_ASAP7_75t_L}
+set group_buffer_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                        BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Levels whose ECO stage sizes the AXI clock gates to the free AXI
+# registers' arrival (flow/6_1_eco.tcl). The layouts of iqe and iqe_l2 are
+# release 1.8's, on which the hand-off timing check passes with the gated
+# group 2.7 and 4.2 ps late at SS, and they are not built again here.
+set axi_gate_trim [expr {$level in {iqe_1g2 iqe_h1}}]
+# Levels whose ECO stage trims the clk skew at SS, with the aim in ps
+# (flow/6_1_eco.tcl), and the sizes that a clock gate may take there.
+set skew_trim_aims {iqe_1g2 13.0 iqe_h1 13.0}
+set clock_gate_cells $join_gate_cells
+set axi_gate_cells {ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
+                    ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+
 # Crossing window, late and early, in ps: the specification's least by
 # level, and the one that the stages from the tree on repair to. On each
 # side it is bounded by hold at FF in one direction and setup at SS in the
