@@ -11,7 +11,7 @@ top_layer = "M7"                   # signals on M1 to M7
 top_supply_layer = "M9"            # the grid's straps on M8 and M9
 
 [power]
-macro_mw = { fakeram_256x64 = 1.2, fakeram7_256x256 = 3.0 }   # the 256x256 at 1.5 times the 64x256, same word, four times the rows
+macro_mw = { fakeram_256x64 = 1.2, fakeram7_256x256 = 3.0 }   # the 256x256 planned at 3.0 mW for margin over 2.56 mW (specification 12.4)
 
 [timing]
 max_delay_ns = 1.882               # an asynchronous reset reaches its registers and gated ports within one period
