@@ -1168,13 +1168,50 @@ proc register_data_shortfall {margin} {
 
 set shortfall [register_data_shortfall 10]
 puts [format "Gate sizes: register data shortfall under 10 ps at fast %.1f ps before sizing" $shortfall]
-foreach gates $joined_groups {
+
+# At the levels in size_unjoined (flow/platform.tcl) the gates of the pair
+# groups that stayed apart are sized as well, each within the span of the
+# whole tree's register arrivals at FF and SS. At the speed grade the moment
+# lane's gate and the lane total's stay apart, since joining them moved the
+# lane's 1,336 registers and raised the register data ends under 10 ps from
+# 190 to 443, and their 143 copies took a hold buffer each (run 020).
+set size_groups [lmap gates $joined_groups {list $gates 0}]
+if {$size_unjoined} {
+    set joined_gates [concat {*}$joined_groups]
+    set span_sinks {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend span_sinks [get_full_name $pin]
+        }
+    }
+    foreach corner {fast slow} {
+        set size_span($corner) [sink_span $span_sinks $corner]
+    }
+    foreach group [transfer_groups $pair_margin] {
+        set apart {}
+        foreach gate [lindex $group 0] {
+            if {$gate ni $joined_gates} {
+                lappend apart $gate
+            }
+        }
+        if {[llength $apart]} {
+            lappend size_groups [list $apart 1]
+        }
+    }
+}
+foreach entry $size_groups {
+    lassign $entry gates in_span
     set arrivals [lmap gate $gates {branch_arrival $gate fast}]
     set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - 2.0}]
     set latest   [expr {[tcl::mathfunc::max {*}$arrivals] + 2.0}]
     set slow_arrivals [lmap gate $gates {branch_arrival $gate slow}]
     set slow_earliest [tcl::mathfunc::min {*}$slow_arrivals]
     set slow_latest   [tcl::mathfunc::max {*}$slow_arrivals]
+    if {$in_span} {
+        lassign $size_span(fast) earliest latest
+        lassign $size_span(slow) slow_earliest slow_latest
+    }
     foreach gate $gates {
         set original [[$gate getMaster] getName]
         set chosen   $original

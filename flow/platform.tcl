@@ -218,6 +218,7 @@ set join_span [dict get $join_span_by_level $level]
 # iqe a trial with the group leaf took 985 hold buffers against 962, and at
 # iqe_l2 1,051 against 1,088 (run 020).
 set group_leaf [expr {$level in {iqe_1g2 iqe_h1}}]
+set size_unjoined [expr {$level in {iqe_1g2}}]
 set join_gate_cells {ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
                      ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
                      ICGx8DC_ASAP7_75t_L}
