@@ -40,19 +40,19 @@ iqe_h1,bench_moment_latency_cycles,8
 iqe_h1,bench_update_interval_max_cycles,1024
 iqe_h1,bench_update_latency_max_cycles,1024
 iqe_h1,bench_update_latency_min_cycles,1024
-iqe_h1,cell_area_um2,9807.57
+iqe_h1,cell_area_um2,9769.05
 iqe_h1,core_area_um2,26991.3
 iqe_h1,die_area_um2,27725.9
 iqe_h1,excepted_endpoints,76
 iqe_h1,exceptions,14
-iqe_h1,hold_slack_ns,0.009141
+iqe_h1,hold_slack_ns,0.009108
 iqe_h1,max_delays_ns,2.823
 iqe_h1,period_ns,0.941
-iqe_h1,power_mw,30.8342
-iqe_h1,setup_slack_ns,0.100411
+iqe_h1,power_mw,30.8671
+iqe_h1,setup_slack_ns,0.106706
 iqe_h1,synth_cells,52887
 iqe_h1,timed_endpoints,52024
-iqe_h1,wire_length_um,423514
+iqe_h1,wire_length_um,423034
 iqe_l2,bench_block_cycles,512
 iqe_l2,bench_moment_latency_cycles,8
 iqe_l2,bench_update_interval_max_cycles,1024
