@@ -213,11 +213,10 @@ set join_span [dict get $join_span_by_level $level]
 
 # Levels whose tree stage joins a gate group on a leaf buffer of its own,
 # with the buffer and the gates sized to the group's branches before the
-# move (flow/4_1_cts.tcl), and the sizes offered. The other levels hang the
-# group on the anchor's leaf net, and their layouts are release 1.8's: at
-# iqe a trial with the group leaf took 985 hold buffers against 962, and at
-# iqe_l2 1,051 against 1,088 (run 020).
-set group_leaf [expr {$level in {iqe_1g2 iqe_h1}}]
+# move (flow/4_1_cts.tcl), and the sizes offered. iqe hangs the group on the
+# anchor's leaf net, and its layout is release 1.8's: a trial with the group
+# leaf took 985 hold buffers there against 962 (run 020).
+set group_leaf [expr {$level in {iqe_l2 iqe_1g2 iqe_h1}}]
 set size_unjoined [expr {$level in {iqe_1g2}}]
 set join_gate_cells {ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
                      ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
@@ -225,13 +224,16 @@ set join_gate_cells {ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L 
 set group_buffer_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                         BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# Levels whose ECO stage sizes the AXI clock gates to the free AXI
-# registers' arrival (flow/6_1_eco.tcl). The layouts of iqe and iqe_l2 are
-# release 1.8's, on which the hand-off timing check passes with the gated
-# group 2.7 and 4.2 ps late at SS, and they are not built again here.
+# Levels whose ECO stage sizes the AXI clock gate for the hand-off
+# constraints' reference register (flow/6_1_eco.tcl). On iqe's layout the
+# hand-off timing check passes with the gated group 2.7 ps late at SS, and
+# at iqe_l2 the check passed on the group leaf's layout without the trim,
+# which cost 17 hold buffers there (run 020).
 set axi_gate_trim [expr {$level in {iqe_1g2 iqe_h1}}]
 # Levels whose ECO stage trims the clk skew at SS, with the aim in ps
-# (flow/6_1_eco.tcl), and the sizes that a clock gate may take there.
+# (flow/6_1_eco.tcl), and the sizes that a clock gate may take there. The
+# aim is 2 ps under each level's 15.0 ps target; iqe and iqe_l2, whose
+# targets are 17.2 and 17.3 ps, have no trim.
 set skew_trim_aims {iqe_1g2 13.0 iqe_h1 13.0}
 set clock_gate_cells $join_gate_cells
 set axi_gate_cells {ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
