@@ -124,3 +124,13 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019,24b82d1,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: pass in 27 min 40 s beside a sign-off run
 019,24b82d1,signoff_release,97.9,0.0,9.2,,0,9516.0,iqe --release at 7dc881e: SIGNOFF FAIL on rtl (tool) alone; 29 pass; lock and record pass
 019,24b82d1,signoff_release,100.4,0.0,9.1,,0,9807.6,iqe_h1 --release at 7dc881e: SIGNOFF FAIL on rtl (tool) alone; 29 pass; lock and record pass
+020,66815ea,4_1_cts,,,,,,,iqe_h1 trials from the release 1.8 netlist: every join kept on the anchor's leaf net 337 register data ends under 10 ps before repair and 1122 tree-stage hold buffers (release 1.8: 572 and 1440)
+020,66815ea,4_1_cts,,,,,,,iqe_h1 trial: group leaf buffer with each gate sized to its branch: 47 register data ends and 877 tree-stage hold buffers
+020,7eacdf6,6_1_eco,,,,,,,iqe_h1: AXI gate ICGx5 to ICGx5p33DC (reference gap 0.931 to 0.479 ps); skew trim 16.6 to 13.1 ps at SS; 963 hold buffers; hand-off timing check passes
+020,0feef01,6_1_eco,,,,,,,iqe_1g2 with the unjoined gates sized: 1017 hold buffers; skew trim 16.8 to 12.3 ps; AXI gate reference gap 0.554 to 0.392 ps
+020,0feef01,signoff_record,106.7,0.0,9.1,,0,9769.1,iqe_h1 --record: SIGNOFF OPEN; 28 pass; rtl open (tool rows); 963 hold buffers; skew 13.9 ps
+020,3f4a715,signoff_record,34.7,0.0,6.4,,0,9587.8,iqe_1g2 --record before its hold-end list: SIGNOFF OPEN; 28 pass; hold at FF +6.44 ps at a capture macro's write data and +8.59 ps at an AXI input (aim +9.0)
+020,753c51a,signoff_slack,,,8.96,,,,iqe_1g2 record run stopped after its timing checks: three AXI inputs at +8.96 to +8.98 ps at FF
+020,14674b3,signoff_record,93.0,0.0,9.2,,0,10436.0,iqe_l2 --record: SIGNOFF OPEN; 28 pass; rtl open (tool rows); 1047 hold buffers; skew 14.7 ps
+020,03f3ea2,signoff_record,34.6,0.0,9.0,,0,9589.5,iqe_1g2 --record: SIGNOFF OPEN; 28 pass; rtl open (tool rows); 1035 hold buffers; skew 13.3 ps
+020,03f3ea2,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: pass in 31 min 7 s

@@ -27,48 +27,53 @@ stops the SRAM macros' clocks in the cycles that do not use them, which
 takes the power from 49.44 to 34.10 mW at one lane, release 1.6 adds
 the speed grade and holds the `clk` to `axi_clk` crossing window on both
 sides at every level, release 1.7 adds the cost-down derivative, and
-release 1.8 mends two defects of the register file at every level. The
-four hand-off sets carry the module name `iqe`, so only one can sit in a
-library unless renamed.
+release 1.8 mends two defects of the register file at every level, and
+release 1.8.1 builds `iqe_l2`, `iqe_1g2` and `iqe_h1` again to win back the
+hold buffers and the hand-off timing check that the repair's layouts had
+lost. The four hand-off sets carry the module name `iqe`, so only one can
+sit in a library unless renamed.
 
 <img src="doc/layout_routed.png" alt="Routed block iqe" width="140"> <img src="doc/layout_routed_l2.png" alt="Routed derivative iqe_l2" width="143"> <img src="doc/layout_routed_1g2.png" alt="Routed speed grade iqe_1g2" width="140"> <img src="doc/layout_routed_h1.png" alt="Routed cost-down derivative iqe_h1" width="133">
 
-The pictures show, from the left, the routed `iqe`, `iqe_l2`, `iqe_1g2` and
-`iqe_h1` of release 1.8 (run 019): capture buffers in the west column,
+The pictures show, from the left, the routed `iqe` of release 1.8 (run 019)
+and `iqe_l2`, `iqe_1g2` and `iqe_h1` of release 1.8.1 (run 020): capture
+buffers in the west column,
 history macros in the east column (one 256x256 at its north end at
 `iqe_h1`), solver and register file in the south band, signal pins on the
 west and south edges.
 
 ## Targets and results
 
-Each figure comes from release 1.8 (run record 019), whose layout commit
-is 24b82d1, from the sign-off command's record run of each level on
-that layout (`iqe`, `iqe_l2` and `iqe_1g2` at f4e27b4, whose layouts
-24b82d1 builds again DEF for DEF, and `iqe_h1` at 24b82d1) and from the
-project's own checks of the same builds, at four router threads. Timing through the SRAMs rests on their typical-only views and is
+The figures of `iqe` come from release 1.8 (run record 019, layout
+commit 24b82d1, sign-off's record run at f4e27b4 on a layout that 24b82d1
+builds again DEF for DEF), and those of `iqe_l2`, `iqe_1g2` and `iqe_h1`
+from release 1.8.1 (run record 020, layout commit 753c51a, sign-off's
+record run of each level on that layout), with the project's own checks
+of the same builds, at four router threads; 753c51a builds `iqe`'s release
+1.8 DEF as well. Timing through the SRAMs rests on their typical-only views and is
 an estimate, and so are power and IR drop, which count the macros' stated
 power only. Hold at FF is sign-off's, read by kind of end from its timing
 table, and hold buffers are counted by `scripts/hold_buffers.py`.
 
 | Target | Specification | `iqe` | `iqe_l2` | `iqe_1g2` | `iqe_h1` |
 |---|---|---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 941 ps (`iqe_1g2` 833 ps); every path at +80 ps at 941 ps (release 1.6) | +97.9 ps | +98.0 ps | +40.6 ps | +100.4 ps |
-| Setup from a macro output and into a macro input at SS | `iqe_1g2` at least +80 and +25 ps | +102.7, +351.8 ps | +107.3, +394.0 ps | +99.8, +276.9 ps | +110.8, +222.2 ps |
+| Core clock `clk`, setup at SS with OCV | 941 ps (`iqe_1g2` 833 ps); every path at +80 ps at 941 ps (release 1.6) | +97.9 ps | +93.0 ps | +34.6 ps | +106.7 ps |
+| Setup from a macro output and into a macro input at SS | `iqe_1g2` at least +80 and +25 ps | +118.2, +351.8 ps | +93.0, +392.2 ps | +231.2, +238.3 ps | +106.7, +226.4 ps |
 | AXI clock `axi_clk` | 1,882 ps (`iqe_1g2` 1,666 ps) | met in `func` and `shift` | met in `func` and `shift` | met in `func` and `shift` | met in `func` and `shift` |
-| Scan shift (`shift` mode) | 200 MHz | setup +364.7 ps at SS | setup +370.2 ps at SS | setup +225.0 ps at SS | setup +374.3 ps at SS |
-| Hold at FF, every kind of end | 0 ps or more; +9.0 ps (release 1.6) | +9.25 ps (register data); scan +9.68, AXI +10.13, tap +10.85, macro +15.61 ps | +9.58 ps (register data); AXI +9.99, scan +10.03, tap +10.51, macro +10.69 ps | +9.67 ps (register data); macro +9.92, scan +10.26, AXI +10.75, tap +12.90 ps | +9.14 ps (register data); scan +10.16, macro +10.24, tap +10.49, AXI +10.70 ps |
+| Scan shift (`shift` mode) | 200 MHz | setup +364.7 ps at SS | setup +364.5 ps at SS | setup +215.0 ps at SS | setup +365.0 ps at SS |
+| Hold at FF, every kind of end | 0 ps or more; +9.0 ps (release 1.6) | +9.25 ps (register data); scan +9.68, AXI +10.13, tap +10.85, macro +15.61 ps | +9.24 ps (register data); AXI +9.80, scan +9.88, tap +10.24, macro +15.24 ps | +9.01 ps (AXI); register data +9.18, scan +9.33, tap +11.76, macro +15.48 ps | +9.11 ps (macro); AXI +9.34, register data +9.59, scan +9.98, tap +10.41 ps |
 | Asynchronous resets | `rst_n` one core period, `axi_rst_n` one AXI period | met | met | met | met |
-| Size, synthesized cells (sign-off's count) | at most 1.5 times 50,000 (`iqe_l2` 58,479) | 52,531; 57,956 routed and 840 spares | 57,768; 64,047 routed and 768 spares | 53,050; 58,800 routed and 840 spares | 52,745; 59,000 routed and 936 spares |
+| Size, synthesized cells (sign-off's count) | at most 1.5 times 50,000 (`iqe_l2` 58,479) | 52,531; 57,956 routed and 840 spares | 57,768; 63,961 routed and 768 spares | 53,050; 58,719 routed and 840 spares | 52,745; 58,214 routed and 936 spares |
 | Outline, west edge 1.6 times north | `iqe` and `iqe_1g2` 30,770 to 30,780 um2; `iqe_l2` 31,500 to 36,000 um2; `iqe_h1` 26,000 to 28,500 um2 | 138.672 x 221.940 um, 30,776.9 um2 | 142.074 x 227.340 um, 32,299.1 um2 | `iqe`'s | 131.652 x 210.600 um, 27,725.9 um2 |
-| Utilization | 54 % within 0.5 points at the floorplan | 54.06 % without spares, 54.43 % with (56.94 % routed) | 54.13 %, 54.45 % (57.17 % routed) | 54.32 %, 54.68 % (57.19 % routed) | 53.95 %, 54.40 % (57.40 % routed) |
+| Utilization | 54 % within 0.5 points at the floorplan | 54.06 % without spares, 54.43 % with (56.94 % routed) | 54.13 %, 54.45 % (57.15 % routed) | 54.32 %, 54.68 % (57.19 % routed) | 53.95 %, 54.40 % (57.26 % routed) |
 | Signal routing M1 to M7, grid on M8 and M9 | | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
-| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.01 %, VSS 1.95 % | VDD 0.83 %, VSS 1.55 % | VDD 1.19 %, VSS 2.22 % | VDD 1.09 %, VSS 1.58 % |
-| SLVT share | at most 32 % | 10.2 % without spares | 11.1 % | 7.0 % | 7.5 % |
+| Static IR drop per rail, feed points 50 um apart | 3 % | VDD 1.01 %, VSS 1.95 % | VDD 0.83 %, VSS 1.54 % | VDD 1.18 %, VSS 2.22 % | VDD 1.13 %, VSS 1.58 % |
+| SLVT share | at most 32 % | 10.2 % without spares | 11.2 % | 7.5 % | 8.0 % |
 | Registers of moment array and solver | at most 32 sinks | 32 | 32 | 32 | 32 |
-| Hold buffers, spares apart | at most 909, 1,086 and 960 (release 1.6); `iqe_h1` no more than `iqe`'s 1,053 (release 1.7) | 962 (missed) | 1,088 (missed) | 1,184 (missed) | 1,664 (missed) |
-| `clk` skew and latency at SS (sign-off) | at most 17.2, 17.3, 15.0 and 15.0 ps (releases 1.6 and 1.7) | 12.2 ps, 340.9 ps | 14.4 ps, 324.6 ps | 15.02 ps (missed), 375.8 ps | 13.0 ps, 344.7 ps |
-| Power at TT on the workload | at most 37.0, 33.0 and 40.0 mW (release 1.6); `iqe_h1` 32.0 mW (release 1.7) | 34.03 mW | 30.43 mW | 38.46 mW | 30.83 mW |
-| of which macros, clock, other cells | | 18.81, 3.54, 11.68 mW | 16.00, 3.10, 11.32 mW | 21.15, 4.07, 13.24 mW | 15.55, 3.60, 11.68 mW |
+| Hold buffers, spares apart | at most 909, 1,086 and 960 (release 1.6); `iqe_h1` no more than `iqe`'s 1,053 (release 1.7) | 962 (missed) | 1,047 | 1,035 (missed) | 963 |
+| `clk` skew and latency at SS (sign-off) | at most 17.2, 17.3, 15.0 and 15.0 ps (releases 1.6 and 1.7) | 12.2 ps, 340.9 ps | 14.7 ps, 326.4 ps | 13.3 ps, 374.9 ps | 13.9 ps, 343.0 ps |
+| Power at TT on the workload | at most 37.0, 33.0 and 40.0 mW (release 1.6); `iqe_h1` 32.0 mW (release 1.7) | 34.03 mW | 30.42 mW | 38.44 mW | 30.87 mW |
+| of which macros, clock, other cells | | 18.81, 3.54, 11.68 mW | 16.00, 3.10, 11.32 mW | 21.15, 4.07, 13.22 mW | 15.56, 3.62, 11.69 mW |
 | Macro clock edges with `ce_in` low, outside reset (`make macro-edges`) | 0 | 0 of 338,520 | 0 of 203,352 | 0 of 338,520 | 0 of 338,520 |
 | Crossing window, `axi_clk` late and early (`make crossing-window`) | at least 30 ps late; early 45.9 ps (`iqe_l2` 48.3 ps) | 32.1 and 48.1 ps | 31.7 and 50.7 ps | 32.4 and 48.7 ps | 33.4 and 48.4 ps |
 | Block read (`block_cycles`) | `iqe`, `iqe_1g2`, `iqe_h1` 1,024, `iqe_l2` 512 at most | 1,024 | 512 | 1,024 | 1,024 |
@@ -80,10 +85,106 @@ table, and hold buffers are counted by `scripts/hold_buffers.py`.
 | Coverage | 90 % of lines and branches | 99.6 % lines, 98.6 % branches | 99.6 %, 98.6 % | 99.6 %, 98.6 % | 99.6 %, 98.6 % |
 | `ID` | 0x49514501, [7:0] the metal revision | 0x49514501 | 0x49514501 | 0x49514501 | 0x49514501 |
 | Spare groups, revision cells | about 25 um apart; 16 cells, 8 loaded | 35 groups, 16 and 8 | 32 groups, 16 and 8 | 35 groups, 16 and 8 | 39 groups, 16 and 8 |
-| Liberty insertion delays against release 1.7 | within 10 ps, or given as an interface change | within 7.4 ps | within 7.2 ps | within 8.2 ps | up to 29.0 ps earlier (`axi_clk` at SS), given as an interface change in section 4 of `doc/integration_h1.rst` |
+| Liberty insertion delays against the level's previous release | within 10 ps, or given as an interface change | within 7.4 ps of release 1.7 (run 019) | within 8.2 ps of release 1.8 | within 2.0 ps of release 1.8 | within 10.9 ps of release 1.8 (`clk` shortest at SS), given as an interface change in section 4 of `doc/integration_h1.rst`; up to 30.3 ps earlier than release 1.7 |
 | Cloning table, integration notes | from the release database | `doc/cloning.rst`, `doc/integration.rst` | `doc/cloning_l2.rst`, `doc/integration_l2.rst` | `doc/cloning_1g2.rst`, `doc/integration_1g2.rst` | `doc/cloning_h1.rst`, `doc/integration_h1.rst` |
 
 The blocks are flat, so there is no timing across levels to run.
+
+## Release 1.8.1
+
+Release 1.8.1 builds `iqe_l2`, `iqe_1g2` and `iqe_h1` again. Release 1.8's
+layouts of `iqe_h1` and `iqe_1g2` had taken the hold buffers past the
+figures that the project gave before (1,664 against 1,067, and 1,184
+against 1,141), and at `iqe_h1` the hand-off timing check failed, so that
+`make signoff` stopped there. This release mends the causes in the clock
+tree and ECO stages and restores the missed targets to `signoff/pending`
+(run record 020). The RTL, testbench, constraints, outlines, pins, macros,
+spare and revision cells are release 1.8's. `iqe` builds the same DEF as at
+release 1.8, so its release 1.8 figures and sign-off stand.
+
+Causes and mends:
+
+- Gate groups. The tree stage hangs the clock gates of register copies
+  that capture from one another on one clock net. At `iqe_h1` the anchor
+  gate's leaf net, built for two or three gates, put the joined gates 6 to
+  9 ps off their branches, the bound and the census undid every join, and
+  the register file's copies took 611 hold buffers; at `iqe_l2` the
+  register file's group was left apart too. At `iqe_l2`, `iqe_1g2` and
+  `iqe_h1` a group now gets a leaf buffer of its own beside the anchor's,
+  sized to the group's mean branch arrival at FF, with each gate sized to
+  its branch before the move and an early gate delayed; the bound and the
+  census judge as before. At `iqe_1g2` the moment lane's and lane total's
+  gates still stay apart (joining them moved the lane's 1,336 registers),
+  so the gate-size step also sizes the gates that stay apart, within the
+  tree's register span, and their 143 lane-to-total copies no longer take
+  a hold buffer each. At `iqe` the group's own leaf took 985 hold buffers
+  against 962 in a trial, so `iqe` keeps the anchor's leaf net.
+- Hand-off reference. The AXI registers behind the configuration gate came
+  1.8 to 4.9 ps after the free ones on extracted wires in every layout
+  read, so the mean arrival lay between the two groups, and the hand-off
+  constraints' single reference register, chosen for both corners, could
+  lie more than 1 ps from the block's own choice at each corner. At
+  `iqe_1g2` and `iqe_h1` the ECO stage gives the AXI gate the size with the
+  least such gap on extracted wires, where the gap is over 0.5 ps.
+- Clock skew. On extracted wires at SS a joined or sized branch came out a
+  few ps off the rest (16.6 and 16.8 ps of `clk` skew before the trim). At
+  `iqe_1g2` and `iqe_h1` the ECO stage sizes the gate or group buffer of the
+  earliest and latest registers while the skew at SS is over 13.0 ps, 2 ps
+  under their target, at the least cost in register data hold at FF.
+- Hold-end lists. Those of release 1.8 for `iqe_h1` and `iqe_1g2` named
+  ends of those layouts and move to `flow/eco/release_1_8/` (they run at
+  66815ea). `iqe_1g2` has a new list, made from its own sign-off runs (two
+  capture macros and nine AXI inputs, 18 hold buffers); `iqe_l2` and
+  `iqe_h1` read every kind of end at +9.0 ps or more at FF without one.
+
+Figures (run 020; sign-off's record run of each level on its final layout,
+layout commit 03f3ea2):
+
+| Figure | `iqe_l2` 1.8 | `iqe_l2` 1.8.1 | `iqe_1g2` 1.8 | `iqe_1g2` 1.8.1 | `iqe_h1` 1.8 | `iqe_h1` 1.8.1 |
+|---|---|---|---|---|---|---|
+| Hold buffers, spares apart | 1,088 | 1,047 | 1,184 | 1,035 | 1,664 | 963 |
+| of which tap, AXI, register data | 443, 179, 299 | 441, 179, 308 | 537, 186, 350 | 460, 186, 218 | 515, 182, 812 | 486, 182, 175 |
+| Hand-off timing check, worst port | passes | passes, 0.45 ps | passes | passes, 0.46 ps | fails, 1.20 ps | passes, 0.42 ps |
+| Setup at SS, `func` | +98.0 ps | +93.0 ps | +40.6 ps | +34.6 ps | +100.4 ps | +106.7 ps |
+| Least hold at FF | +9.58 ps | +9.24 ps | +9.67 ps | +9.01 ps | +9.14 ps | +9.11 ps |
+| `clk` skew at SS (sign-off) | 14.4 ps | 14.7 ps | 15.02 ps | 13.3 ps | 13.0 ps | 13.9 ps |
+| Power at TT | 30.43 mW | 30.42 mW | 38.46 mW | 38.44 mW | 30.83 mW | 30.87 mW |
+| Static drop VDD, VSS | 0.83, 1.55 % | 0.83, 1.54 % | 1.19, 2.22 % | 1.18, 2.22 % | 1.09, 1.58 % | 1.13, 1.58 % |
+| Crossing window, late and early | 31.7, 50.7 ps | 31.7, 50.7 ps | 32.4, 48.7 ps | 32.4, 48.7 ps | 33.4, 48.4 ps | 33.4, 48.4 ps |
+
+Met at the three levels: setup (+80 ps at 941 ps; `iqe_1g2` at 833 ps),
+hold at FF of +9.0 ps on every kind of end, the crossing window, power,
+drop, size, utilization, outline, SLVT, sinks, skew, no macro clock edge
+with `ce_in` low, routing, DRC and LVS, the bench figures, mutants and
+coverage, and the hand-off timing check, so that `make signoff` runs
+through at every level. Met now, missed at release 1.8: the hold buffers
+of `iqe_l2` (1,047 against 1,086) and `iqe_h1` (963 against 1,053), and the
+`clk` skew of `iqe_1g2`. Still missed: the hold buffers of `iqe_1g2`
+(1,035 against 960, below release 1.7's 1,141) and, unchanged, of `iqe`,
+each with its row in `signoff/pending`. Setup and the least hold at FF are
+lower than at release 1.8 at `iqe_l2` and `iqe_1g2`, and within their
+targets.
+
+The insertion delays are within 10.9 ps of release 1.8's views at
+`iqe_h1` (`clk` shortest at SS, the macro pins), 8.2 ps at `iqe_l2` and
+2.0 ps at `iqe_1g2`; each level's integration notes give the change as an
+interface change. Against release 1.7's views `iqe_h1`'s are still up to
+30.3 ps earlier (`axi_clk` at SS), as at release 1.8.
+
+Sign-off: `signoff run ... --record` on each level's final layout, at most
+two side by side at four jobs: `iqe_h1` at 0feef01, `iqe_l2` at 14674b3,
+`iqe_1g2` at 03f3ea2, each **SIGNOFF OPEN (28 checks pass, `rtl` open)**
+with only the levels' `tool:` rows open, tried again with the same items.
+`iqe_1g2` was built at 03f3ea2; the commits after 14674b3 (`iqe_l2`) and
+0feef01 (`iqe_h1`) change nothing that those levels' stages read, and a
+build of `iqe_h1` at 753c51a gave its DEF again. `.ci/run` on a clean
+checkout of 03f3ea2 (the later commits hold records and documents only)
+with an empty `HOME` passed in 31 min 7 s.
+
+Release 1.8.1 builds from commit 03f3ea2 (the layouts), with its records
+and documents in the commits after it. Release 1.8 builds from 24b82d1;
+its views of `iqe_l2`, `iqe_1g2` and `iqe_h1` were built again from 66815ea
+for the insertion delay comparison.
 
 ## Release 1.8
 
@@ -129,7 +230,8 @@ before its record run:
   stage left the register file's and the accumulator's clock gates on
   their own nets (run 019), so the hold buffers rose to 1,664, and one
   register end at +8.999 ps of hold at FF gets 1.0 ps of extra margin
-  (`flow/eco/hold_ends_iqe_h1.tsv`).
+  (`flow/eco/hold_ends_iqe_h1.tsv`, in `flow/eco/release_1_8/` since
+  release 1.8.1).
 - The hold-end lists of release 1.7 (`flow/eco/release_1_7/`, for `iqe_l2`
   and `iqe_h1`) named ends of that release's layouts. They stay outside the
   build and run at a06db93.
@@ -1125,6 +1227,15 @@ Closed:
   `STATUS.window_full` at a restart) at every level, with its testbench
   checks, the layouts of the four levels again, and the specification's
   new size limits, met at every level (run 019).
+- Release 1.8.1 (run 020): the gate groups joined on a leaf buffer of their
+  own at `iqe_l2`, `iqe_1g2` and `iqe_h1`, the unjoined gates sized at
+  `iqe_1g2`, the ECO stage's AXI gate and skew trims at `iqe_1g2` and
+  `iqe_h1`, and those three levels laid out and signed off again: the hold
+  buffers of `iqe_h1` and `iqe_l2` within their targets, those of
+  `iqe_1g2` below release 1.7's figure, the `clk` skew of `iqe_1g2` within
+  its target, and the hand-off timing check passing at every level, so
+  that `make signoff` runs through at each. The missed targets are rows of
+  `signoff/pending` again.
 
 Open:
 
@@ -1133,22 +1244,11 @@ Open:
   in the netlist, at `iqe`, `iqe_l2` and `iqe_1g2` the AXI read response
   output `s_axi_rresp[1]`, and at `iqe_h1` the history macro's write data.
   Each passes before cloning and with the clones folded back.
-- Release 1.6 targets missed: hold buffers at `iqe` (962 against 909),
-  `iqe_l2` (1,088 against 1,086) and `iqe_1g2` (1,184 against 960), and the
-  `clk` skew of `iqe_1g2` at SS (15.02 against 15.0 ps) (run 019).
-- Release 1.7 target missed: hold buffers at `iqe_h1` (1,664 against
-  1,053) (run 019).
-- The hand-off timing check at `iqe_h1`: with one reference pin for both
-  corners the hand-off constraints read the AXI ports' slack up to 1.20 ps
-  below the block's own, against the check's 1 ps, the hand-off side
-  being the tighter (run 019). `make signoff LEVEL=iqe_h1` therefore stops
-  before sign-off, which was run on its own.
-- Release 1.4's open targets: one-lane hold buffers (826) and the
-  robustness band on register data at both 941 ps levels, not measured
-  again.
-- The locked pending list now admits only `tool:` rows, so the missed
-  targets above are listed here and in run record 019, not in
-  `signoff/pending`.
+- Release 1.6 targets missed, each a `targets:` row of `signoff/pending`:
+  hold buffers at `iqe` (962 against 909, run 019; release 1.4's 826 with
+  it) and at `iqe_1g2` (1,035 against 960, run 020).
+- Release 1.4's robustness band on register data at `iqe` and `iqe_l2`,
+  not measured since release 1.5 (`targets:` rows).
 
 Known weaknesses:
 
@@ -1166,8 +1266,8 @@ Known weaknesses:
   saturation branch is never simulated.
 - Many hold buffers delay the input paths of the symbol tap and the AXI
   port, whose hold budget of 0 ps from the mean clock arrival needs some
-  25 ps on each short path (595 of 962, 622 of 1,088, 723 of 1,184 and 650
-  of 1,016 at the four levels in run 019). The flow
+  25 ps on each short path (595 of 962 at `iqe` in run 019; 620 of 1,047,
+  646 of 1,035 and 668 of 963 at `iqe_l2`, `iqe_1g2` and `iqe_h1` in run 020). The flow
   repairs the tap and scan inputs 2 ps beyond the budget, since sign-off
   reads them up to 3 ps shorter than the flow's extraction.
 - The ECO stage's hold-end lists (`flow/eco/hold_ends_*.tsv`) name ends of
@@ -1175,7 +1275,9 @@ Known weaknesses:
   reason needs its lists made again from its own sign-off run. On a macro
   the list pads every input of the macro, and the extra margin includes
   the difference between the flow's and sign-off's clock arrival at the
-  macro, read by hand (7 ps at `iqe_1g2`, run 019).
+  macro, read by hand (7 ps at `iqe_1g2`, run 019). At `iqe_1g2` an AXI
+  input padded by 1.2 ps still read +8.96 ps at sign-off, and its list was
+  made again from that run, keeping the earlier margins (run 020).
 - The flow's extraction reads the long trunk wires into the macro columns'
   delay cells 6 to 9 ps faster than sign-off's (run 019). The macro guard
   at `iqe_l2` and `iqe_1g2` and the hold-end margin cover it; the other
@@ -1198,9 +1300,12 @@ Known weaknesses:
   net names of moved revision bits no longer give their value.
 - The tree stage's gate groups move only where the census guard allows,
   and a gate that comes out more than 5 ps late or early after a join goes
-  back to its own net. At two lanes the register file's group is joined
-  without the snapshot and correction gates, and the two moment lanes'
-  gates without the lane total's (run 017).
+  back to its own net. At `iqe` the register file's group stays apart on
+  the anchor's leaf net; the group's own leaf buffer took 985 hold buffers
+  there against 962 and is not used (run 020). At `iqe_1g2` the moment
+  lane's and lane total's gates and the accumulator's and holding
+  register's stay apart, and at `iqe_h1` the correction gate and the moment
+  lane's pair; which joins hold follows small changes of the layout.
 - `LANES` = 3 is not implemented in the moment array.
 - The lockstep bench runs on the RTL only. Its directed cases start from
   k = 6 or k = 0, so a window at k = 1 to 5 meets a restart or reset only
@@ -1209,15 +1314,19 @@ Known weaknesses:
 - The history macro's views repeat the 64x256's timing at four times the
   depth, and its 3.0 mW is a planning value derived from the two macros
   that the specification prices, so the derivative's paths through it, its
-  power and drop are estimates. The locked limits' comment on that value
-  still gives the 1.5 times reasoning that the specification does not use.
-- The tree stage's gate joins follow small changes of the layout. At
-  `iqe_h1`, where they are judged at SS as well as FF, the register file's
-  pending-stamp and correction gates went back to their own nets and the
-  accumulator group was left apart, so the hold buffers rose from 1,067 to
-  1,664 with the repaired RTL. Judged at FF alone the same layout took
-  1,296 and a skew of 15.1 ps at SS by the clock tree check; not kept
-  (run 019).
+  power and drop are estimates.
+- The hand-off constraints name one reference register for both corners,
+  and the block's own constraints the register nearest the mean at each.
+  The check holds them within 1 ps only where some register lies near the
+  mean at both corners. The ECO stage sizes the AXI gate for it at
+  `iqe_1g2` and `iqe_h1`; nothing steers the `clk` reference, which a
+  trial layout of `iqe_1g2` missed by 1.217 ps, and `iqe` and `iqe_l2`
+  pass without the trim (run 020).
+- The ECO stage's skew trim sizes clock gates and group buffers on
+  extracted wires and leaves the hold repair after it to pay for what they
+  move; it aims 2 ps under the 15.0 ps target, the largest difference seen
+  between the flow's reading and sign-off's, which is not a bound
+  (run 020).
 - The macro trim judges a column on estimated wires for the cells it
   changes. At 833 ps the routes put the history column 2.4 to 4.7 ps
   further ahead than the estimate, which the speed grade's wider band
@@ -1225,8 +1334,9 @@ Known weaknesses:
   the band's 57 ps; a second trim on the routed database is not in the
   flow (run 017).
 - The tree stage judges gate joins and gate sizes at FF, and sizes only
-  within the group's spread at SS; the speed grade's joined branches still
-  lie 11 to 13 ps from the bulk at SS (run 017).
+  within the group's spread at SS (the unjoined gates at `iqe_1g2` within
+  the tree's span). The skew at SS is trimmed on extracted wires at
+  `iqe_1g2` and `iqe_h1` only (run 020).
 - The clock tree check holds each macro to 25 ps and the band's top, not
   to the band's least; the derivative's history column sits 0.3 to 0.7 ps
   under 57 ps (run 017).
