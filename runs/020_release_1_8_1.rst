@@ -312,6 +312,15 @@ at SS, the macro pins), ``iqe_l2`` within 8.2 ps (``clk`` shortest at SS), ``iqe
 SS; ``clk`` 15.9 ps), as at release 1.8. Each set of notes gives the change
 against release 1.8 as an interface change.
 
+``signoff run ... --release`` ran once at ``iqe_h1`` and at ``iqe_1g2``, at
+ef2588b on the same layouts, side by side::
+
+    iqe_h1   SIGNOFF FAIL (29 checks pass; rtl fails)   lock 3 of 3, record 20 of 20 pass
+    iqe_1g2  SIGNOFF FAIL (29 checks pass; rtl fails)   lock 3 of 3, record 20 of 20 pass
+
+The release bars admit no open item, so the ``rtl`` rows fail there, as at
+release 1.8.
+
 8. Continuous integration
 =========================
 
@@ -326,6 +335,6 @@ bench). The commits after 03f3ea2 hold records and documents only.
 
 - The ECO drills (revision and spares) on the new layouts.
 - The release 1.4 robustness band.
-- ``signoff run ... --release`` at any level of this release.
+- ``signoff run ... --release`` at ``iqe_l2``.
 - ``make lockstep`` and the equivalence proofs at placement ran in the CI
   run only; the RTL is release 1.8's.

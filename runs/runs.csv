@@ -134,3 +134,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,14674b3,signoff_record,93.0,0.0,9.2,,0,10436.0,iqe_l2 --record: SIGNOFF OPEN; 28 pass; rtl open (tool rows); 1047 hold buffers; skew 14.7 ps
 020,03f3ea2,signoff_record,34.6,0.0,9.0,,0,9589.5,iqe_1g2 --record: SIGNOFF OPEN; 28 pass; rtl open (tool rows); 1035 hold buffers; skew 13.3 ps
 020,03f3ea2,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: pass in 31 min 7 s
+020,ef2588b,signoff_release,106.7,0.0,9.1,,0,9769.1,iqe_h1 --release at ef2588b: SIGNOFF FAIL on rtl (tool) alone; 29 pass; lock and record pass
+020,ef2588b,signoff_release,34.6,0.0,9.0,,0,9589.5,iqe_1g2 --release at ef2588b: SIGNOFF FAIL on rtl (tool) alone; 29 pass; lock and record pass

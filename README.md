@@ -179,7 +179,10 @@ with only the levels' `tool:` rows open, tried again with the same items.
 0feef01 (`iqe_h1`) change nothing that those levels' stages read, and a
 build of `iqe_h1` at 753c51a gave its DEF again. `.ci/run` on a clean
 checkout of 03f3ea2 (the later commits hold records and documents only)
-with an empty `HOME` passed in 31 min 7 s.
+with an empty `HOME` passed in 31 min 7 s. `signoff run ... --release` at
+ef2588b, at `iqe_h1` and `iqe_1g2` side by side: **SIGNOFF FAIL (29 checks
+pass, `lock` and `record` included; `rtl` fails alone)**, since the release
+bars admit no open item, as at release 1.8; `iqe_l2` had no release run.
 
 Release 1.8.1 builds from commit 03f3ea2 (the layouts), with its records
 and documents in the commits after it. Release 1.8 builds from 24b82d1;
