@@ -1586,7 +1586,7 @@ def block_rows(notes):
         ("Module", f"``iqe`` with ``LANES`` = {notes['views']['lanes']}"
                    + (f" and ``HISTORY_MACROS`` = {notes['views']['history_macros']}"
                       if "history_macros" in notes["views"] else "")
-                   + f", built and signed off as ``{notes['views']['block']}``"),
+                   + f", built as ``{notes['views']['block']}``"),
         ("Outline", f"{width:.3f} by {height:.3f} µm (north edge by west edge), "
                     f"{width * height:,.1f} µm², west edge {height / width:.2f} times the north edge"
                     + (f", within the sign-off goal of {goal[0]:,.0f} to {goal[1]:,.0f} µm²" if goal else "")),
@@ -1896,7 +1896,7 @@ def write_block(out, notes):
     crossing = notes["crossing"]
     directions = crossing["directions"]
     paragraph(out,
-        "Skew between the two clock pins adds to the crossing paths, which the block signs off with the "
+        "Skew between the two clock pins adds to the crossing paths, which are timed in the block with the "
         "pins aligned. ``axi_clk`` arriving late takes from the hold slack from ``clk`` to ``axi_clk`` and "
         "from the setup slack from ``axi_clk`` to ``clk``, and arriving early from the other two, so the "
         "window on each side is the smaller of its two slacks. " + window_repair(notes, ""))
@@ -1972,7 +1972,7 @@ def write_block(out, notes):
         load_text += " except the " + words(f"{'AXI outputs' if 's_axi_' in ports else ports}, which carry "
                                             f"{value:g} fF" for value, ports in special)
     paragraph(out,
-        "The block is signed off against the port budgets of its constraints, listed below as the "
+        "The block is timed against the port budgets of its constraints, listed below as the "
         "hand-off constraints set them. Each budget is the delay outside the block, counted from the mean "
         "clock arrival at the block's registers. In the hand-off constraints it counts from the clock pin "
         "of one register at that mean (section 8.2). The chip's clock should reach the partner flops at "
@@ -1982,7 +1982,7 @@ def write_block(out, notes):
     budget_table(out, notes)
     derate = func["derate"]
     paragraph(out,
-        f"In ``func`` the scan ports are quiet and carry a nominal budget only. Setup is signed off at SS, "
+        f"In ``func`` the scan ports are quiet and carry a nominal budget only. Setup is timed at SS, "
         f"{corner_text(notes['corners']['slow'])} with {100 * (derate[('cells', 'late')] - 1):.0f} % OCV "
         f"({100 * (derate[('macros', 'late')] - 1):.0f} % on the SRAM macros) and "
         f"{func['uncertainty']['setup']:g} ps uncertainty, and hold at SS and FF with "
