@@ -644,8 +644,8 @@ since no earlier record gives the flow's worst setup. At 1.2 GHz the top
 level's clock is covered by the 30 ps setup uncertainty and the crossing
 window, and the notes say so. A solver stage would move the run length in
 the specification, the interface and the bench's printed figure; none was
-added. ``iqe`` and ``iqe_l2`` are rebuilt and signed off again in release
-1.6, and run record "Release 1.6" sets their figures beside release 1.5's.
+added. ``iqe`` and ``iqe_l2`` are rebuilt and taken through sign-off again in
+release 1.6, and run record "Release 1.6" sets their figures beside release 1.5's.
 
 
 4 Cost-down derivative plan
@@ -725,7 +725,7 @@ run that covers it.
      - With ``HISTORY_MACROS`` = 3 the instance names stay those of
        release 1.6, and the new flow settings are set by level. A released
        level whose GDS from the release is not the same, record for
-       record, as its release 1.6 build is signed off again and holds its
+       record, as its release 1.6 build goes through sign-off again and holds its
        release 1.6 figures.
      - ``make gds-compare`` of ``iqe``, ``iqe_l2`` and ``iqe_1g2`` built
        from the release's layout commit against the same levels built from

@@ -1077,7 +1077,7 @@ stops its internal clock would save less.
 7 Timing budgets
 ================
 
-The specification's targets are listed below. Setup is signed off at SS,
+The specification's targets are listed below. Setup is checked at SS,
 0.63 V, 100 °C with 5% OCV, and hold at SS and FF. They hold at every level,
 except that the speed grade ``iqe_1g2`` has the clock periods, reset bounds
 and internal budgets of section 11.2.
@@ -1158,7 +1158,7 @@ The arc from ``rst_n`` through the synchronizer's clear to ``corr_strobe``
 is counted to the equalizer's flops, which leaves it 611 ps inside the
 block. The arcs from ``axi_rst_n`` to the AXI ready and valid outputs are
 bounded at 1,882 ps in the same way and keep 942 ps after their 940 ps output
-budget. Sign-off passes both bounds (run 010), which settles the conflict of
+budget. Sign-off's timing checks meet both bounds (run 010), which settles the conflict of
 Bebhionn-IQE design review, finding I1.
 
 8 Implementation flow
@@ -1587,7 +1587,7 @@ edge check run at every level.
 ``clk`` runs at 833 ps (1.2 GHz) and ``axi_clk`` at 1,666 ps (600 MHz),
 divided by two from the same source as in section 3.1. In ``shift`` both
 clock pins run at 5.0 ns as at the other levels, and the uncertainty stays
-30 ps for setup and 10 ps for hold. Setup is signed off at SS with 5 % OCV,
+30 ps for setup and 10 ps for hold. Setup is checked at SS with 5 % OCV,
 and hold at SS and FF. The targets of section 7 that change with the period
 are listed below.
 
@@ -1967,7 +1967,7 @@ gate ``u_window.u_history_gate``, and the two staged slices are clocked through
 ``u_window.g_history_deep.g_stage[1].u_stage_gate``. Synthesis of commit b387a41 at
 ``iqe``, ``iqe_l2`` and ``iqe_1g2`` gives netlists that are the same, byte
 for byte, as those of release 1.6. A released level whose GDS from this
-release differs from its release 1.6 build is signed off again and must hold
+release differs from its release 1.6 build goes through sign-off again and must hold
 its release 1.6 figures, because a change to a shared flow script can move a
 layout whose netlist is unchanged.
 

@@ -24,7 +24,7 @@ same final DEF, byte for byte. The back end reported the following::
     Utilization: 57.71 % (cells 9748.3, taps 90.2, macros 7477.3, core 30002.6 um2)
     PASS: hand-off
 
-The first build was signed off with ``--record``, which ended in SIGNOFF
+The first build went through sign-off with ``--record``, which ended in SIGNOFF
 OPEN with only ``rtl`` open and wrote ``runs/signoff.csv`` (commit
 6827c79). The second was then brought to 6827c79, which changes no input of
 the build, and ``make signoff`` ran there.

@@ -127,7 +127,7 @@ ends. The release build (run 010) carries this change.
 ==============
 
 A clean checkout of commit 0124809, which carries trial 4 and the crossing
-window, was built and signed off with ``make signoff``. Every check passed
+window, was built and taken through ``make signoff``. Every check passed
 but ``record``, whose recorded area and wire length are those of 1.0, and
 ``rtl``, which stays open as in 1.0. It routed 57,359 cells with 827 hold
 buffers, setup at SS was +91.2 ps and hold at FF +9.3 ps, and power was

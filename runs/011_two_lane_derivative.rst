@@ -7,7 +7,7 @@ Run 011: the two-lane derivative
 =======================================
 
 This run takes the derivative ``iqe_l2`` (``LANES`` = 2) from its first
-synthesis to a signed-off layout in three layout builds, and checks that the
+synthesis to a layout taken through sign-off in three layout builds, and checks that the
 block ``iqe`` stays as released. Each build ran from the synthesized netlist
 with ``make ... LANES=2`` in ``build/iqe_l2``, and each sign-off was the
 whole ``make signoff LANES=2``. The commits are named with each build.

@@ -7,7 +7,7 @@ Run 012: release 1.2
 ======================================
 
 This run builds release 1.2 from a clean checkout of commit 2b1c6a5 with an
-empty build folder and an empty ``HOME``, and signs off both sizes: the
+empty build folder and an empty ``HOME``, and runs sign-off at both sizes: the
 block ``iqe``, which must stay as released in 1.1, and the derivative
 ``iqe_l2``. The layout inputs of ``iqe_l2`` are those of the third build of
 run 011.

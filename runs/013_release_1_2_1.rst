@@ -7,7 +7,8 @@ Run 013: release 1.2.1
 =============================
 
 This run builds release 1.2.1 from a clean checkout of commit 236d797 with
-an empty build folder and an empty ``HOME``, and signs off both sizes. The
+an empty build folder and an empty ``HOME``, and runs sign-off at both
+sizes. The
 release changes the testbench alone, so both layouts must stay those of
 release 1.2.
 

@@ -7,7 +7,8 @@ Run 014: release 1.3
 =========================
 
 This run builds release 1.3 from a clean checkout of commit 18d4298 with an
-empty build folder and an empty ``HOME``, signs off both sizes, and runs the
+empty build folder and an empty ``HOME``, runs sign-off at both sizes, and
+runs the
 two ECO drills on ``iqe``. Release 1.3 adds spare cells and revision cells
 to the base layers of both sizes (specification, sections 2.8, 5.1 and 5.2)
 and ends the core M8 straps at the core edge.
@@ -210,7 +211,7 @@ integration notes give to the top level.
 =============
 
 Both drills start from a copy of this build's final database and its
-synthesis (``make eco-drill``), and are signed off with their own
+synthesis (``make eco-drill``), and go through sign-off with their own
 configurations against the release DEF. Neither is released.
 
 The revision drill moves two bit nets::

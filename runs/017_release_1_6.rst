@@ -190,7 +190,7 @@ with the change alone.
      - The speed grade's history band reaches 82 ps, the aim stays
        78.5 ps (commit 7b40b10)
 
-The layouts of commit bdd6e1a were signed off once before the last two
+The layouts of commit bdd6e1a went through sign-off once before the last two
 changes (the skew bounds of commit d70165b), from a clean checkout. ``iqe``
 ended SIGNOFF OPEN with 29 checks passing, ``record`` among them, but with
 a ``clk`` skew of 19.4 ps and tap input hold at FF of +7.94 ps; ``iqe_l2``

@@ -309,7 +309,8 @@ allowed)::
     make gds-compare-fault:  GDS compare: FAIL, 1 records differ  ->  PASS: the comparison fails on a moved coordinate
 
 The same held for the builds of 12dcf1f, so the release 1.6 figures and
-sign-off of the three levels stand, and none of them was signed off again.
+sign-off of the three levels stand, and none of them went through sign-off
+again.
 The comparison is against a rebuild of release 1.6, not against the files
 of run 017, which are not on this machine; it shows that this release's
 flow gives the released levels the layout that the release 1.6 flow gives.

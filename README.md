@@ -481,7 +481,8 @@ built again in this release.
 Release 1.6 adds the speed grade `iqe_1g2`, the one-lane block closed at
 833 ps (1.2 GHz) with `axi_clk` at 1,666 ps, and holds the `clk` to
 `axi_clk` crossing window on both sides at every level (run record 017).
-`iqe` and `iqe_l2` are rebuilt and signed off again from the same commit.
+`iqe` and `iqe_l2` are rebuilt and taken through sign-off again from the same
+commit.
 The pins and their order, modes, absolute port budgets, macros, spare and
 revision cells, testbench and limits of the 941 ps levels are those of
 release 1.5, and `iqe_1g2` takes them with `iqe`'s outline.
@@ -1182,13 +1183,20 @@ What changed since 1.0 (run records 009 and 010):
   census and the slack of 1.0's worst path.
 
 Release 1.0 still builds from commit 0b61a1f (its sign-off at 6827c79).
-Release 1.1 was signed off at commit 4f4cc4b on a clean build of c7f9b4a
+Release 1.1's sign-off ran at commit 4f4cc4b on a clean build of c7f9b4a
 (run 010): `make signoff` ended SIGNOFF FAIL on `record` alone (figures
 moved from 1.0), `--record` SIGNOFF OPEN with 27 checks passing and `rtl`
 open, and `--release` SIGNOFF FAIL on `rtl` alone, since the release bars
 admit no open item.
 
 ## Status
+
+No level is signed off: sign-off of the current layouts ends SIGNOFF OPEN
+at every level on the `rtl` items, faults of the sign-off command listed as
+`tool:` rows of `signoff/pending` (runs 019 and 020), and each release run
+made (`--release` at `iqe` and `iqe_h1` in run 019, at `iqe_h1` and
+`iqe_1g2` in run 020) ends SIGNOFF FAIL on them. Hand-off and release go
+on from each level's best routed database.
 
 Closed:
 
@@ -1233,12 +1241,12 @@ Closed:
 - Release 1.8.1 (run 020): the gate groups joined on a leaf buffer of their
   own at `iqe_l2`, `iqe_1g2` and `iqe_h1`, the unjoined gates sized at
   `iqe_1g2`, the ECO stage's AXI gate and skew trims at `iqe_1g2` and
-  `iqe_h1`, and those three levels laid out and signed off again: the hold
-  buffers of `iqe_h1` and `iqe_l2` within their targets, those of
-  `iqe_1g2` below release 1.7's figure, the `clk` skew of `iqe_1g2` within
-  its target, and the hand-off timing check passing at every level, so
-  that `make signoff` runs through at each. The missed targets are rows of
-  `signoff/pending` again.
+  `iqe_h1`, and those three levels laid out and taken through sign-off again
+  (SIGNOFF OPEN on the `rtl` items alone): the hold buffers of `iqe_h1` and
+  `iqe_l2` within their targets, those of `iqe_1g2` below release 1.7's
+  figure, the `clk` skew of `iqe_1g2` within its target, and the hand-off
+  timing check passing at every level, so that `make signoff` runs through
+  at each. The missed targets are rows of `signoff/pending` again.
 
 Open:
 
